@@ -1,0 +1,449 @@
+Hodder-PIMC specification
+=========================
+
+Hodder-PIMC cancels passive intermodulation (PIM) in the eight receive branches of an
+8T8R FDD radio unit. Each branch forms a PIM estimate from two transmit streams, its own
+and its cross-polarized partner's, and subtracts it from its receive stream. The estimate
+comes from a 12-term complex FIR. Its coefficients are solved once per block of samples
+by conjugate gradient (CG) on the block's correlation statistics.
+
+The design is built as one hardened branch partition, ``pimc_branch``, placed eight times
+under the top level ``pimc_top``. It is implemented in ASAP7 at 1.0625 GHz (941 ps).
+The interface seen at the ports and registers is given in the interface document, and
+the review findings with their tests are in the design review document.
+
+Levels and sizes
+----------------
+
+========== ============= =========================== ============== =======
+level      module        instances                   cell estimate  SRAMs
+========== ============= =========================== ============== =======
+partition  pimc_branch   ``u_branch0`` .. ``u_branch7`` 27,000       5
+top        pimc_top      1                           13,000         0
+========== ============= =========================== ============== =======
+
+The branches are instantiated one by one, with no generate loop and no parameter
+override. The sizing parameter ``MAC_CELLS`` lives in the package ``pimc_pkg``.
+
+Number formats
+--------------
+
+Every complex value has an I and a Q part of the same format, in two's complement.
+
+================== ======= ===================== ======================================
+quantity           bits    real value            notes
+================== ======= ===================== ======================================
+TX, RX, cancel     16      int / 2^15            Q1.15 at the ports
+power terms ``m``  17-18   int / 2^15            unsigned
+basis term ``X``   18      int / 2^14            Q4.14
+coefficient ``A``  18      int / 2^17            Q1.17
+estimate sum ``E`` 40      int / 2^31            before rounding
+R and p            32      see below             accumulator SRAM words
+CG vectors         32      int / 2^24            normalized units, see CG
+================== ======= ===================== ======================================
+
+Branch pipeline
+---------------
+
+Samples
+~~~~~~~
+
+Stream ``a`` is the branch's own TX stream, ``b`` its partner's and ``y`` its RX stream.
+``rx_valid`` defines a sample. Sample spacing is counted in core cycles at the partition
+input register, from one ``rx_valid`` to the next.
+
+============== ================================================================
+gap            treatment
+============== ================================================================
+16 or less     *early* sample: ``cancel = rx``, counted in ``EARLY_COUNT``. It
+               enters neither the tap memory nor the block, and it is not correlated.
+17 or 18       normal sample
+19 or more     normal sample, but the tap memory (kernels at ``n-1`` and ``n-2`` and
+               the partial sum) is cleared first, because the carriers were muted
+============== ================================================================
+
+The first sample after reset or after a gap of 19 or more has its older taps at zero.
+In the cycle of ``rx_valid``, a TX stream whose valid is low contributes a zero sample.
+Each normal sample with either TX valid low adds one to ``MISMATCH_COUNT``.
+
+Basis kernels
+~~~~~~~~~~~~~
+
+For each normal sample ``n`` the basis generator computes four kernels. All shifts are
+arithmetic and truncate toward minus infinity.
+
+.. code-block:: text
+
+   ma  = (a.i*a.i + a.q*a.q) >> 15        17 bits, unsigned
+   mb  = (b.i*b.i + b.q*b.q) >> 15        17 bits, unsigned
+   maa = (ma*ma) >> 15                    18 bits, unsigned
+   mab = (ma*mb) >> 15                    18 bits, unsigned
+   K0  = (a * ma)  >> 16                  a|a|^2
+   K1  = (a * mb)  >> 16                  a|b|^2
+   K2  = (a * maa) >> 16                  a|a|^4
+   K3  = (a * mab) >> 16                  a|a|^2|b|^2
+
+Here ``a * m`` multiplies I and Q separately by the real ``m``. Each kernel part fits
+18 bits, so no kernel saturates. The twelve basis terms of sample ``n`` are
+``X[4t + k] = K_k(n - t)`` for tap ``t`` in 0..2 and kernel ``k`` in 0..3.
+
+FIR and canceller
+~~~~~~~~~~~~~~~~~
+
+The estimate is ``E(n) = sum over i of A[i] * X[i](n)``, a full complex product of two
+18-bit values summed exactly in 40 bits. The output is
+
+.. code-block:: text
+
+   est(n)    = (E(n) + 2^15) >> 16                 round half up
+   cancel(n) = sat16(y(n) - est(n))
+
+The FIR has one complex MAC (four 18 x 18 multipliers, two pipeline stages) and a
+one-cycle accumulator add. The sum is split. When sample ``n`` arrives, its partial sum
+``P(n) = sum of A[i] X[i](n)`` over ``i = 4..11`` was already formed in the previous
+sample slot, because those terms use kernels of samples ``n-1`` and ``n-2``. Sample
+``n`` therefore issues only its four tap-``n`` MACs, adds them to ``P(n)``, and then
+issues the eight MACs of ``P(n+1)``. Twelve MACs per sample fit in the 17-cycle slot.
+
+Coefficient sets and the swap point
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The FIR reads the *active* set. Register writes go to the *staging* set, and a CG solve
+writes its iterates to the *result* set. A *swap point* lies in every normal sample's
+slot, after the sample has issued its four tap-``n`` MACs and before the MACs of
+``P(n+1)`` start. At a swap point, at most one copy is made, all twelve coefficients in
+one cycle:
+
+1. an apply request (``COEF_APPLY``) copies staging to active; a pending hand-over is
+   then dropped;
+2. otherwise, if the sample closed a block and a hand-over is pending, the result set is
+   copied to active.
+
+The first sample whose whole sum uses a new set is therefore the sample after the swap
+point. For a hand-over this is the first sample of the next block.
+
+Latency
+~~~~~~~
+
+The RX path from the ``rx_*`` pins to the ``cancel_*`` pins is fixed for normal and
+early samples alike. It must be at most 30 core cycles. The bench prints the measured
+value as ``FIGURE rx_latency_cycles``. The planned steps are in the latency table of the
+interface document.
+
+Adaptation
+----------
+
+Blocks
+~~~~~~
+
+Adaptation runs while ``CTRL.adapt`` is set. Normal samples are counted into blocks of
+``L = 64 << CTRL.block`` samples (64 to 1,024). A change of ``CTRL.block`` takes effect
+at the next block boundary. Setting ``CTRL.adapt`` starts block 0 at the next normal
+sample, with both banks empty and no solve.
+
+The correlator takes every ``D``-th sample of a block, the samples whose index in the
+block is a multiple of ``D``, where ``D = 4`` for two MAC cells and ``D = 8`` for one.
+For a taken sample it updates R (upper triangle with the diagonal) and p:
+
+.. code-block:: text
+
+   R[i][j] += (conj(X[i]) * X[j]) >> 12      i <= j, 78 entries
+   p[i]    += (conj(X[i]) * y)    >> 13      12 entries
+
+Each product is exact (37 bits per part) before the shift. The sum saturates at 32 bits
+per part. The first update of a block writes the shifted product without reading. With
+these shifts, a solution of ``R w = p`` is the real coefficient ``A / 2^17``.
+
+Banks and overrun
+~~~~~~~~~~~~~~~~~
+
+The four accumulator SRAMs form two banks. At a block boundary (the last sample of a
+block has been counted):
+
+* if no solve is running, the banks swap, a solve starts on the bank just filled, and the
+  other bank accumulates the new block from empty;
+* if a solve is still running, the accumulating bank restarts from empty, the finished
+  block is discarded, and ``DISCARD_COUNT`` rises by one.
+
+A solve is never cut at a boundary. At each boundary a pending hand-over (the last
+completed iterate) goes to active at that sample's swap point, as above. A solve that
+finishes inside a block hands over at the next boundary. A boundary that falls in the
+12-cycle write of an iterate into the result set hands over nothing; that iterate goes
+over at the next boundary. In normal operation every solve ends inside the block after
+the one whose statistics it uses, so the coefficients that block ``b`` yields are active
+from the first sample of block ``b + 2``.
+
+Storage in the array
+~~~~~~~~~~~~~~~~~~~~
+
+Entry ``(i, j)`` of R with ``i <= j`` lives in *lane* ``(i + j) mod 2``. Every row of
+the full matrix then has six entries in each lane. p entries go to lane 0 for ``i < 3``
+and to lane 1 otherwise, so each lane holds 45 words at addresses 0..44.
+
+====== ============================================= ==================================
+lane   entries                                       address
+====== ============================================= ==================================
+0      ``i``, ``j`` both even, ``i <= j``            ``T(i/2, j/2)``, 0..20
+0      ``i``, ``j`` both odd, ``i <= j``             ``21 + T((i-1)/2, (j-1)/2)``
+0      ``p[0..2]``                                   ``42 + i``
+1      one even ``e`` and one odd ``o``              ``6 (e/2) + (o-1)/2``, 0..35
+1      ``p[3..11]``                                  ``36 + (i - 3)``
+====== ============================================= ==================================
+
+``T(u, v) = 6u - u(u-1)/2 + (v - u)`` for ``u <= v <= 5``. Each lane has one SRAM in each
+bank. With two MAC cells, cell ``c`` serves lane ``c``. With one cell, it serves lane 0
+and then lane 1. A word holds the I part in bits 31:0 and the Q part in bits 63:32.
+
+CG solve
+~~~~~~~~
+
+A solve works on normalized integers. Vectors are 32-bit per part in units of 2^-24.
+The 18-bit view of a vector ``v`` is ``v >> s_v``, where the vector's exponent ``s_v``
+is found while the vector is written:
+
+.. code-block:: text
+
+   h   = highest set bit of OR over entries and parts of (v XOR (v >> 31)), or -1
+   s_v = max(0, h - 16)
+
+All products below are exact, and ``shift(x, s)`` is ``x << s`` for ``s >= 0`` and
+``x >> -s`` otherwise, computed without loss and then saturated to 32 bits.
+
+.. code-block:: text
+
+   # normalization
+   S      = max(0, h(max over i of max(R[i][i].i, 0)) - 16)
+   Rs(i,j) = sat18(R(i,j) >> S), with DIAG_LOAD added to the I part of the diagonal
+             before saturation; Rs(j,i) = conj(Rs(i,j))
+   Ps(i)   = p(i) >> S
+
+   # start
+   w[i] = A_active[i] << 7
+   r[i] = sat32((Ps(i) << 7) - ((sum over j of Rs(i,j) * A_active[j]) >> 10))
+   d    = r
+   rr   = sum of |r18[i]|^2,   er2 = 2 s_r
+
+   # iteration k = 1 .. K
+   q[i]  = sat32((sum over j of Rs(i,j) * d18[j]) >> (17 - s_d))
+   dq    = sum of Re(conj(d18[i]) * q18[i]),   edq = s_d + s_q
+   (ma, ea0, err) = divide(rr, dq);  if err: end the solve
+   ea    = ea0 + er2 - edq
+   w[i]  = sat32(w[i] + shift(ma * d18[i], ea + s_d))
+   result[i] = sat18(w[i] >> 7)                     iterate k is complete
+   r[i]  = sat32(r[i] - shift(ma * q18[i], ea + s_q))
+   rr'   = sum of |r18[i]|^2,  er2' = 2 s_r
+   (mb, eb0, err) = divide(rr', rr);  if err: end the solve
+   d[i]  = sat32(r[i] + shift(mb * d18[i], eb0 + er2' - er2 + s_d))
+   rr = rr', er2 = er2'
+
+``K`` is ``CTRL.iterations`` (1 to 12; 0 is taken as 1 and 13 to 15 as 12). An iterate
+is complete when its result set has been written, and that makes a hand-over pending.
+A solve that ends on a division error hands over its last completed iterate, or nothing
+if no iteration completed, and adds one to ``DIVERR_COUNT``. A solve that runs all its
+iterations adds one to ``SOLVE_COUNT``. Each hand-over adds one to ``HANDOVER_COUNT``.
+
+The array runs a correlation update ahead of any CG step that is waiting. A CG step (one
+matrix row, or a vector pass) is not split, so an update may wait up to one step. Values
+do not depend on this timing; only the solve time does.
+
+Stopping adaptation
+~~~~~~~~~~~~~~~~~~~
+
+Clearing ``CTRL.adapt`` stops accumulation at once, drops a pending hand-over, and copies
+the active set to the staging set, so that a later single coefficient write changes only
+that coefficient. A running solve stops after any division in flight has returned.
+Coefficient writes and applies are accepted at any time.
+
+Shortest block
+~~~~~~~~~~~~~~
+
+A solve of ``K`` iterations must end inside one block, with all eight branches asking the
+divider at once. The estimate below comes from the schedule. One iteration needs about
+150 array cycles with two cells (300 with one) and two divisions. The array is free for
+CG in about a third of the cycles, and a division may wait for seven others of at most
+24 cycles each. The start (normalization and the first residual) needs about 100 array
+cycles (200 with one cell).
+
+.. code-block:: text
+
+   cycles(K) = 3 * start + K * (3 * iteration + 2 * 8 * 24)
+   L_min(K)  = the smallest legal block length of more than cycles(K) / 17.29 samples
+
+============ ======= ======= ======= =======
+block length 128     256     512     1,024
+============ ======= ======= ======= =======
+MAC_CELLS 2  K <= 2  K <= 4  K <= 10 K <= 12
+MAC_CELLS 1  K <= 1  K <= 2  K <= 6  K <= 12
+============ ======= ======= ======= =======
+
+A 64-sample block is too short for any solve by this estimate.
+
+A block shorter than ``L_min(K)`` can overrun and discard blocks, as described above.
+The overrun run of the bench shows that case.
+
+Divider
+~~~~~~~
+
+The top holds one divider for all branches. A branch sends ``div_num`` (48 bits, not
+negative) and ``div_den`` (48 bits, signed) and holds them until the answer returns.
+
+.. code-block:: text
+
+   if den <= 0:   err = 1, quot = 2^17 - 1, exp = 0
+   elif num == 0: quot = 0, exp = 0
+   else:
+       sn = 46 - msb(num);  sd = 46 - msb(den)
+       quot = ((num << sn) << 16) // (den << sd)       2^15 <= quot < 2^17
+       exp  = sd - sn - 16                             8 bits, signed
+   num / den is about quot * 2^exp
+
+Requests are served one at a time in round-robin order. The divider takes the first
+pending branch at or after its pointer (0 after reset), and the pointer moves to the
+branch after the one taken. Each quotient returns at most 40 cycles after its request
+is taken.
+
+Top
+---
+
+============== =================== ==================================================
+unit           module              job
+============== =================== ==================================================
+AXI slave      axi_lite_slave      AXI4-Lite on ``clk_axi``, one access at a time
+registers      register_file       global registers, branch window decode, SLVERR
+register bus   register_bus        one-cycle strobe to a partition, reply held
+divider        scalar_divider      one division at a time, round robin
+TX             tx_distribution     port registers, own and partner stations
+RX             rx_stations         port registers and one station per branch
+cancel         cancel_stations     one station per branch at the north edge
+clock          clock_divider       divide-by-two, test bypass, ``s_axi_aclk``, hold-off
+gates          root_clock_gates    one gate per partition and its enable
+============== =================== ==================================================
+
+Clocks and modes
+~~~~~~~~~~~~~~~~
+
+=============== ========================================= ========== ========
+clock           source                                    period     mode
+=============== ========================================= ========== ========
+``clk_core``    port ``clk``                              0.941 ns   func
+``clk_axi``     divide-by-two of ``clk_core``             1.882 ns   func
+``clk_axi_out`` ``clk_axi`` forwarded on ``s_axi_aclk``   1.882 ns   func
+``clk_scan``    port ``clk``                              10 ns      shift
+=============== ========================================= ========== ========
+
+In ``shift`` (``test_mode = 1``, ``scan_en = 1``) the divider is bypassed by a test mux,
+every clock gate is open through its test enable, and every flop shifts at 10 ns.
+
+Resets
+~~~~~~
+
+``rst_n`` and ``axi_rst_n`` are active low and asynchronous at the pins. Each passes a
+two-flop synchronizer on ``clk`` and is then used as a synchronous reset, because
+ASAP7's scan flops have no asynchronous reset.
+
+============ ============================================= ================================
+reset        clears                                        keeps
+============ ============================================= ================================
+rst_n        every branch's datapath and registers, TX,    register file, AXI slave,
+             RX and cancel stations, the divider unit,     clock divider
+             the root gate enables
+axi_rst_n    AXI slave, register file, register bus        datapath, divider
+             pending and reply state
+both         all of the above; the clock divider is held
+============ ============================================= ================================
+
+Each reset must be asserted for at least 32 core cycles (30.1 ns). That covers the
+synchronizer, the reset pipeline to the farthest partition, and a register round trip
+in flight, so that no late reply reaches a cleared register bus.
+
+* The AXI domain stays in reset for 8 ``clk_axi`` cycles after its synchronized reset
+  ends. The forwarded ``s_axi_aclk`` is stopped low whenever the AXI domain is in reset
+  or in this hold-off, and is restarted glitch-free by a clock gate. The master therefore
+  sees its first edge only after every AXI output flop has been cleared.
+* While ``rst_n`` is in effect, the branches' TX and RX inputs are ignored,
+  ``cancel_valid`` is low and the root gates are open. Each partition drives
+  ``reset_done`` high once its reset has ended. Until the top sees ``reset_done``, the
+  branch's gate stays open and its register window answers SLVERR.
+* If ``rst_n`` is asserted while a branch access is outstanding, the register bus
+  completes that access at once with SLVERR.
+
+Register bus
+~~~~~~~~~~~~
+
+An AXI access to a branch window is issued as a one-core-cycle strobe in the first core
+cycle of an AXI cycle, to that branch only. The partition answers every strobe exactly
+once with a one-cycle ``reg_ack``, and the top holds the reply until the AXI side takes
+it. Each access therefore happens once, whatever the number of stations.
+
+Root clock gates
+~~~~~~~~~~~~~~~~
+
+Each partition's clock passes one ``ICGx1_ASAP7_75t_R`` at the top, placed under the
+partition's clock pin. Its enable is registered at the top and is set by any of:
+
+* the branch's reset not done, or ``rst_n`` in effect;
+* a valid of the branch at the top's stations (TX own, TX partner or RX);
+* a register access to the branch pending, or a division answer on its way;
+* the partition's ``busy``;
+* fewer than 32 cycles since the branch's last valid at the stations.
+
+``busy`` covers samples in the pipeline, a ``cancel_valid`` still to leave, adaptation
+enabled, a division in flight and a register reply. The 32-cycle hold covers ``busy``'s
+own return latency and the tap clear at 19 cycles. The top's port registers and stations
+are clock-gated by their own valid, so they hold in idle.
+
+Idle is carriers muted, adaptation stopped and the AXI master polling a global register.
+Then every partition sits behind a closed gate, and only the top's ungated logic toggles.
+
+Floorplan
+---------
+
+The die is about 420 x 205 um. The eight partitions (about 44 x 180 um) sit in one row
+along the north side in R0, in branch order from west to east, with 8 um channels. A
+strip of about 18 um along the south edge holds the top logic: TX and RX stations and the
+root gates under each branch pair, the clock root and divider at the centre, and the
+register file and AXI slave at the east end beside the AXI pins. The cancel stations sit
+in the channels at the north ends of the partitions.
+
+Inside a partition the five SRAMs stand in one column along the east edge in R0, their
+pins facing the logic. From south to north: bank 0 lane 0, bank 0 lane 1, bank 1 lane 0,
+bank 1 lane 1, CG vectors. Inputs and the clock pin are on the south edge (clock at its
+centre) and ``cancel_*`` on the north edge.
+
+Partitions route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power only.
+
+Clock budget
+~~~~~~~~~~~~
+
+========================================================= =============
+segment                                                   budget at SS
+========================================================= =============
+``clk`` pin to the eight root gates (balanced trunk)      280 ps
+root gate to the partition clock pin (at most 10 um)      40 ps
+partition clock pin to its flops and SRAM clock pins      240 ps
+total insertion (limit 595 ps)                            560 ps
+through the divider to ``clk_axi`` sinks (limit 714 ps)   the ``clk_core`` mean
+========================================================= =============
+
+Skew must stay within 80 ps in a partition and 100 ps across the hierarchy. SRAM clock
+pins are taken off the tree builder's macro tree and balanced with the flops. The top's
+flops are balanced against the partitions' sinks, and the ``clk_axi`` sinks against the
+same mean, so that paths between the two clocks need no hold buffers beyond the skew.
+
+Power and threshold voltage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+RVT is the default. LVT and SLVT are used only where timing needs them, and SLVT stays
+near 10% of cells in the partitions (cap 35%). At SS and 100 C an SLVT cell leaks about
+40 times an RVT cell, so the SLVT share sets the idle floor. Each partition has M1 and M2
+rails and M5 and M6 straps with its supply pins on M6; the top has M7 straps joined to the
+partitions' M6 straps and an M8 and M9 mesh, fed from 16 um bumps at a pitch of at most
+50 um per rail. The 2.5% IR-drop limit is split 0.4% in a partition and 2.1% at the top.
+
+Scan
+~~~~
+
+Every flop is a scan flop, except the divider flop, which is bypassed in ``shift``. Each
+partition has four chains on its own ports and the top has four, so the top has 36
+``scan_in`` and ``scan_out`` ports. Clock gates have their test enable tied to
+``scan_en``. ASAP7's ``SDFHx1`` has only QN, so the chains invert.

@@ -1,0 +1,18 @@
+// Hodder-PIMC package
+
+package pimc_pkg;
+
+  // correlator cells per branch (1 or 2)
+  localparam int MAC_CELLS = 2;
+
+  localparam int BRANCHES = 8;
+  localparam int TAPS = 12;
+  localparam int KERNELS = 4;
+  localparam int SAMPLE_BITS = 16;
+  localparam int BASIS_BITS = 18;
+  localparam int COEF_BITS = 18;
+
+  // correlator takes every fourth sample with two cells, every eighth with one
+  localparam int DECIMATION = (MAC_CELLS == 2) ? 4 : 8;
+
+endpackage
