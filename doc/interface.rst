@@ -153,8 +153,8 @@ write and read valid in the same cycle             the write is taken first; the
                                                    the written value
 register write to staging and a hand-over at       they touch different sets; the hand-over
 the same swap point                                copies the result set to active
-apply and hand-over at the same swap point         staging is copied to active, and the
-                                                   hand-over is dropped
+apply and hand-over at the same swap point         staging is copied to active; the hand-over
+                                                   waits for the next block end
 eight branches ask the divider in one cycle        served in round-robin order from the pointer
 access to a branch in reset                        SLVERR, nothing written, read data zero
 access to a branch behind a closed gate            the gate opens, and the access completes

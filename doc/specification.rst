@@ -114,10 +114,11 @@ slot, after the sample has issued its four tap-``n`` MACs and before the MACs of
 ``P(n+1)`` start. At a swap point, at most one copy is made, all twelve coefficients in
 one cycle:
 
-1. an apply request (``COEF_APPLY``) copies staging to active; a pending hand-over is
-   then dropped;
+1. an apply request (``COEF_APPLY``) copies staging to active;
 2. otherwise, if the sample closed a block and a hand-over is pending, the result set is
    copied to active.
+
+A hand-over that meets an apply stays pending and goes over at the next block end.
 
 The first sample whose whole sum uses a new set is therefore the sample after the swap
 point. For a hand-over this is the first sample of the next block.
