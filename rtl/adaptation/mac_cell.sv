@@ -1,0 +1,219 @@
+// Complex MAC cell
+
+module mac_cell (
+  input  logic               clk,
+  input  logic               reset,
+  input  logic               load,
+  input  logic signed [17:0] a_i,
+  input  logic signed [17:0] a_q,
+  input  logic signed [17:0] b_i,
+  input  logic signed [17:0] b_q,
+  input  logic               conjugate,
+  input  logic               correlate,
+  input  logic               accumulate,
+  input  logic               first,
+  input  logic               p_entry,
+  input  logic [63:0]        read_data,
+  output logic signed [36:0] product_i,
+  output logic signed [36:0] product_q,
+  output logic               write_enable,
+  output logic [63:0]        write_data,
+  output logic signed [41:0] sum_i,
+  output logic signed [41:0] sum_q
+);
+
+  // register operands
+  logic               operand_valid;
+  logic signed [17:0] operand_a_i;
+  logic signed [17:0] operand_a_q;
+  logic signed [17:0] operand_b_i;
+  logic signed [17:0] operand_b_q;
+  logic [3:0]         operand_mode;
+  logic               operand_conjugate;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      operand_valid <= 1'b0;
+    end else begin
+      operand_valid <= load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      operand_a_i <= a_i;
+      operand_a_q <= a_q;
+      operand_b_i <= b_i;
+      operand_b_q <= b_q;
+      operand_conjugate <= conjugate;
+      operand_mode <= {correlate, accumulate, first, p_entry};
+    end
+  end
+
+  // Split each 18 x 18 product on the b operand into a signed upper half and
+  // an unsigned lower half, so that the multiply spans two stages.
+  logic signed [9:0]  b_i_low;
+  logic signed [9:0]  b_q_low;
+  logic signed [8:0]  b_i_high;
+  logic signed [8:0]  b_q_high;
+
+  assign b_i_low = $signed({1'b0, operand_b_i[8:0]});
+  assign b_q_low = $signed({1'b0, operand_b_q[8:0]});
+  assign b_i_high = operand_b_i[17:9];
+  assign b_q_high = operand_b_q[17:9];
+
+  logic               partial_valid;
+  logic [3:0]         partial_mode;
+  logic               partial_conjugate;
+  logic signed [26:0] ii_high;
+  logic signed [27:0] ii_low;
+  logic signed [26:0] qq_high;
+  logic signed [27:0] qq_low;
+  logic signed [26:0] iq_high;
+  logic signed [27:0] iq_low;
+  logic signed [26:0] qi_high;
+  logic signed [27:0] qi_low;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      partial_valid <= 1'b0;
+    end else begin
+      partial_valid <= operand_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (operand_valid) begin
+      partial_mode <= operand_mode;
+      partial_conjugate <= operand_conjugate;
+      ii_high <= operand_a_i * b_i_high;
+      ii_low <= operand_a_i * b_i_low;
+      qq_high <= operand_a_q * b_q_high;
+      qq_low <= operand_a_q * b_q_low;
+      iq_high <= operand_a_i * b_q_high;
+      iq_low <= operand_a_i * b_q_low;
+      qi_high <= operand_a_q * b_i_high;
+      qi_low <= operand_a_q * b_i_low;
+    end
+  end
+
+  // add the partial products
+  logic               full_valid;
+  logic [3:0]         full_mode;
+  logic               full_conjugate;
+  logic signed [35:0] ii;
+  logic signed [35:0] qq;
+  logic signed [35:0] iq;
+  logic signed [35:0] qi;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      full_valid <= 1'b0;
+    end else begin
+      full_valid <= partial_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (partial_valid) begin
+      full_mode <= partial_mode;
+      full_conjugate <= partial_conjugate;
+      ii <= 36'(ii_high) * 36'sd512 + 36'(ii_low);
+      qq <= 36'(qq_high) * 36'sd512 + 36'(qq_low);
+      iq <= 36'(iq_high) * 36'sd512 + 36'(iq_low);
+      qi <= 36'(qi_high) * 36'sd512 + 36'(qi_low);
+    end
+  end
+
+  // combine into conj(a) * b or a * b
+  logic       product_valid;
+  logic [3:0] product_mode;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      product_valid <= 1'b0;
+    end else begin
+      product_valid <= full_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (full_valid) begin
+      product_mode <= full_mode;
+      if (full_conjugate) begin
+        product_i <= 37'(ii) + 37'(qq);
+        product_q <= 37'(iq) - 37'(qi);
+      end else begin
+        product_i <= 37'(ii) - 37'(qq);
+        product_q <= 37'(iq) + 37'(qi);
+      end
+    end
+  end
+
+  // add to the accumulator word or the running sum
+  logic               mode_correlate;
+  logic               mode_accumulate;
+  logic               mode_first;
+  logic               mode_p_entry;
+  logic signed [41:0] addend_i;
+  logic signed [41:0] addend_q;
+  logic signed [41:0] term_i;
+  logic signed [41:0] term_q;
+  logic signed [41:0] total_i;
+  logic signed [41:0] total_q;
+
+  assign mode_correlate = product_mode[3];
+  assign mode_accumulate = product_mode[2];
+  assign mode_first = product_mode[1];
+  assign mode_p_entry = product_mode[0];
+
+  always_comb begin
+    if (mode_first) begin
+      addend_i = '0;
+      addend_q = '0;
+    end else if (mode_correlate) begin
+      addend_i = 42'($signed(read_data[31:0]));
+      addend_q = 42'($signed(read_data[63:32]));
+    end else begin
+      addend_i = sum_i;
+      addend_q = sum_q;
+    end
+  end
+
+  always_comb begin
+    if (!mode_correlate) begin
+      term_i = 42'(product_i);
+      term_q = 42'(product_q);
+    end else if (mode_p_entry) begin
+      term_i = 42'(product_i >>> 13);
+      term_q = 42'(product_q >>> 13);
+    end else begin
+      term_i = 42'(product_i >>> 12);
+      term_q = 42'(product_q >>> 12);
+    end
+  end
+
+  assign total_i = addend_i + term_i;
+  assign total_q = addend_q + term_q;
+
+  function automatic logic [31:0] saturate32(input logic signed [41:0] value);
+    if (value > 42'sh0007fffffff) begin
+      saturate32 = 32'h7fffffff;
+    end else if (value < -42'sh00080000000) begin
+      saturate32 = 32'h80000000;
+    end else begin
+      saturate32 = value[31:0];
+    end
+  endfunction
+
+  assign write_enable = product_valid && mode_correlate;
+  assign write_data = {saturate32(total_q), saturate32(total_i)};
+
+  always_ff @(posedge clk) begin
+    if (product_valid && mode_accumulate) begin
+      sum_i <= total_i;
+      sum_q <= total_q;
+    end
+  end
+
+endmodule
