@@ -244,7 +244,9 @@ if no iteration completed, and adds one to ``DIVERR_COUNT``. A solve that runs a
 iterations adds one to ``SOLVE_COUNT``. Each hand-over adds one to ``HANDOVER_COUNT``.
 
 The array runs a correlation update ahead of any CG step that is waiting. A CG step (one
-matrix row, or a vector pass) is not split, so an update may wait up to one step. Values
+matrix row, or a vector pass of at most 12 array slots) is not split, so an update waits
+at most one step. The residual update, which reads two words per entry from the vector
+SRAM, runs as two steps of six entries. Values
 do not depend on this timing; only the solve time does.
 
 Stopping adaptation
@@ -259,25 +261,34 @@ Shortest block
 ~~~~~~~~~~~~~~
 
 A solve of ``K`` iterations must end inside one block, with all eight branches asking the
-divider at once. The estimate below comes from the schedule. One iteration needs about
-150 array cycles with two cells (300 with one) and two divisions. The array is free for
-CG in about a third of the cycles, and a division may wait for seven others of at most
-24 cycles each. The start (normalization and the first residual) needs about 100 array
-cycles (200 with one cell).
+divider at once. The figures below were measured on the RTL in a unit test of the solver
+with random traffic, and are the worst seen, not a proven bound.
+
+================================================== =========== ===========
+figure (cycles)                                    MAC_CELLS 2 MAC_CELLS 1
+================================================== =========== ===========
+correlation update, array busy                     45          90
+start, array                                       96          168
+start, wall with correlation running               311         567
+iteration, array                                   132         204
+iteration, wall with correlation running           501         841
+================================================== =========== ===========
+
+A division may wait for seven others of 24 cycles each, so
 
 .. code-block:: text
 
-   cycles(K) = 3 * start + K * (3 * iteration + 2 * 8 * 24)
+   cycles(K) = start + K * (iteration + 2 * 8 * 24)
    L_min(K)  = the smallest legal block length of more than cycles(K) / 17.29 samples
 
 ============ ======= ======= ======= =======
 block length 128     256     512     1,024
 ============ ======= ======= ======= =======
-MAC_CELLS 2  K <= 2  K <= 4  K <= 10 K <= 12
-MAC_CELLS 1  K <= 1  K <= 2  K <= 6  K <= 12
+MAC_CELLS 2  K <= 2  K <= 4  K <= 9  K <= 12
+MAC_CELLS 1  K <= 1  K <= 3  K <= 6  K <= 12
 ============ ======= ======= ======= =======
 
-A 64-sample block is too short for any solve by this estimate.
+A 64-sample block is too short for any solve.
 
 A block shorter than ``L_min(K)`` can overrun and discard blocks, as described above.
 The overrun run of the bench shows that case.
