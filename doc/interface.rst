@@ -138,9 +138,11 @@ Access timing
 
 The slave takes one access at a time. It raises ``awready`` and ``wready`` together,
 once both ``awvalid`` and ``wvalid`` are high, and ``arready`` once ``arvalid`` is high.
-A global register answers two ``s_axi_aclk`` cycles after the address is taken. A branch
-register answers after the register bus round trip, 4 to 8 ``s_axi_aclk`` cycles with
-the branch's gate open and 1 more with it closed. ``bvalid`` and ``rvalid`` stay high
+A global register answers two ``s_axi_aclk`` cycles after the address is taken, and so
+does every access that answers SLVERR at once. A branch register answers after the
+register bus round trip: 8 ``s_axi_aclk`` cycles for branches 0 and 1, 7 for 2 and 3, 6 for
+4 and 5 and 5 for 6 and 7 with the branch's gate open, and exactly 1 more with it closed.
+``bvalid`` and ``rvalid`` stay high
 until ``bready`` or ``rready``.
 
 Requests that meet

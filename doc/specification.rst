@@ -370,7 +370,10 @@ in flight, so that no late reply reaches a cleared register bus.
 
 * The AXI domain stays in reset for 8 ``clk_axi`` cycles after its synchronized reset
   ends. The forwarded ``s_axi_aclk`` is stopped low whenever the AXI domain is in reset
-  or in this hold-off, and is restarted glitch-free by a clock gate. The master therefore
+  or in this hold-off, and is restarted glitch-free by a clock gate. The gate's enable is
+  a ``clk`` flop that changes only at the core edge in the middle of an AXI cycle, because
+  a ``clk_axi`` flop would keep its old value through a joint reset, while the divider is
+  held. The master therefore
   sees its first edge only after every AXI output flop has been cleared.
 * While ``rst_n`` is in effect, the branches' TX and RX inputs are ignored,
   ``cancel_valid`` is low and the root gates are open. Each partition drives
