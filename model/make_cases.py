@@ -211,6 +211,10 @@ def spaced_cycles(rng, start, count, long_share=0.29):
     return start + np.cumsum(gaps)
 
 
+def block_code(length):
+    return (length // 64).bit_length() - 1
+
+
 def ctrl_value(adapt, iterations, block):
     return int(adapt) | (iterations << 4) | (block << 8)
 
@@ -243,10 +247,10 @@ def workload():
 def blocks():
     case = Case("blocks")
     rng = np.random.default_rng(2002)
-    block = 128
-    samples = 6 * block
+    block = 256
+    samples = 5 * block
     for branch in range(model.BRANCHES):
-        case.branch_write(branch, model.CTRL, ctrl_value(1, 2, 1))
+        case.branch_write(branch, model.CTRL, ctrl_value(1, 3, 2))
     start = case.cycle + 1000
 
     # Hold traffic before the last sample of block 3 so that the apply meets a hand-over.
@@ -284,7 +288,7 @@ def blocks():
     for index in range(model.TERMS):
         for part in (0, 1):
             case.final.append(model.branch_address(5, model.stage_offset(index, part)))
-    case.notes.append("block 128, 2 iterations, 6 blocks; apply on branch 2 meets the hand-over "
+    case.notes.append("block 256, 3 iterations, 5 blocks; apply on branch 2 meets the hand-over "
                       "at the end of block 3")
     return case
 
@@ -438,7 +442,7 @@ def division_error_search(block, iterations):
         rx = exact_rx(own[:block], np.zeros((block, 2), dtype=int), coefficients)
         branch = model.Branch()
         branch.write(model.DIAG_LOAD, 0)
-        branch.write(model.CTRL, ctrl_value(1, iterations, 1))
+        branch.write(model.CTRL, ctrl_value(1, iterations, block_code(block)))
         for n in range(block):
             branch.normal_sample(pair(own[n]), (0, 0), rx[n], n == 0, True)
         outcome = branch.solve_log[0]
@@ -450,7 +454,7 @@ def division_error_search(block, iterations):
 def fullscale():
     case = Case("fullscale")
     rng = np.random.default_rng(6006)
-    block = 128
+    block = 256
     iterations = 2
 
     # configure
@@ -461,7 +465,7 @@ def fullscale():
         case.branch_write(branch, model.COEF_APPLY, 1)
     for branch in (2, 3, 4, 5):
         case.branch_write(branch, model.DIAG_LOAD, 0 if branch in (4, 5) else 0x40)
-        case.branch_write(branch, model.CTRL, ctrl_value(1, iterations, 1))
+        case.branch_write(branch, model.CTRL, ctrl_value(1, iterations, block_code(block)))
 
     seed, own4, exact, completed = division_error_search(block, iterations)
     case.notes.append("branch 4: seed %d, solve 0 ends on a division error after %d iteration(s)"
@@ -503,8 +507,8 @@ def fullscale():
             case.event(int(cycle), stream, 1, 1, pair_tx[stream - 2][n], rx[n])
 
     # stop adaptation and change one coefficient
-    case.branch_write(2, model.CTRL, ctrl_value(0, iterations, 1), stop_cycle)
-    case.branch_write(3, model.CTRL, ctrl_value(0, iterations, 1), stop_cycle + OP_SPACING)
+    case.branch_write(2, model.CTRL, ctrl_value(0, iterations, block_code(block)), stop_cycle)
+    case.branch_write(3, model.CTRL, ctrl_value(0, iterations, block_code(block)), stop_cycle + OP_SPACING)
     case.branch_write(2, model.stage_offset(5, 1), 0x1F000, stop_cycle + 2 * OP_SPACING)
     case.branch_write(2, model.COEF_APPLY, 1, stop_cycle + 3 * OP_SPACING)
     case.branch_read(3, model.STAGE_BASE, stop_cycle + 4 * OP_SPACING)

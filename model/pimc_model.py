@@ -1,6 +1,6 @@
 # Hodder-PIMC reference model
 
-MAC_CELLS = 2
+MAC_CELLS = 1
 BRANCHES = 8
 TAPS = 3
 KERNELS = 4

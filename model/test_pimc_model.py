@@ -231,9 +231,9 @@ def test_block_statistics():
         if n >= 2 * block and n % model.decimation() == 0:
             taken.append((model.basis(history), y))
 
-    # block 2 sits in bank 0 again and holds only its own every fourth sample
+    # block 2 sits in bank 0 again and holds only its own decimated samples
     bank = branch.banks[0]
-    assert len(taken) == block // 4
+    assert len(taken) == block // model.decimation()
     for i in range(model.TERMS):
         for j in range(i, model.TERMS):
             total = [0, 0]
@@ -328,7 +328,7 @@ def test_registers():
     top = model.Top()
     base = model.branch_address(3, 0)
     assert top.read(model.ID) == 0x50494D43
-    assert top.read(model.CONFIG) == 0x802
+    assert top.read(model.CONFIG) == (8 << 8) | model.MAC_CELLS
     assert top.read(model.BRANCH_ENABLE) == 0xFF
     assert top.read(base + model.CTRL) == 0x480
     assert top.read(base + model.DIAG_LOAD) == 0x10

@@ -3,7 +3,7 @@
 package pimc_pkg;
 
   // correlator cells per branch (1 or 2)
-  localparam int MAC_CELLS = 2;
+  localparam int MAC_CELLS = 1;
 
   localparam int BRANCHES = 8;
   localparam int TAPS = 12;
