@@ -46,24 +46,38 @@ module adaptation (
   logic        counted;
   logic        closing;
   logic        taken;
+  logic        fresh;
 
   assign next_length = (block_code >= 3'd5) ? 11'd1024 : (11'd64 << block_code);
   assign counted = sample_valid && adapt_enable;
   assign closing = counted && ({1'b0, sample_index} == block_length - 11'd1);
   assign taken = counted && (sample_index[DECIMATION_BITS-1:0] == '0);
 
+  // Follow CTRL.block until the first sample of block 0, because the write that sets
+  // CTRL.adapt may change the block length in the same cycle.
   always_ff @(posedge clk) begin
     if (reset) begin
       sample_index <= '0;
       block_length <= 11'd1024;
       block_end <= 1'b0;
+      fresh <= 1'b1;
     end else begin
       block_end <= closing;
+      if (!adapt_enable) begin
+        fresh <= 1'b1;
+      end else if (counted) begin
+        fresh <= 1'b0;
+      end
       if (!adapt_enable || closing) begin
         sample_index <= '0;
         block_length <= next_length;
-      end else if (counted) begin
-        sample_index <= sample_index + 10'd1;
+      end else begin
+        if (fresh) begin
+          block_length <= next_length;
+        end
+        if (counted) begin
+          sample_index <= sample_index + 10'd1;
+        end
       end
     end
   end
