@@ -138,9 +138,10 @@ Blocks
 ~~~~~~
 
 Adaptation runs while ``CTRL.adapt`` is set. Normal samples are counted into blocks of
-``L = 64 << CTRL.block`` samples (64 to 1,024). A change of ``CTRL.block`` takes effect
-at the next block boundary. Setting ``CTRL.adapt`` starts block 0 at the next normal
-sample, with both banks empty and no solve.
+``L = 64 << CTRL.block`` samples (64 to 1,024). Setting ``CTRL.adapt`` starts block 0 at
+the next normal sample, with both banks empty and no solve. Block 0 takes the length that
+``CTRL.block`` holds at its first sample, so one write can set both fields. Later changes
+of ``CTRL.block`` take effect at the next block boundary.
 
 The correlator takes every ``D``-th sample of a block, the samples whose index in the
 block is a multiple of ``D``, where ``D = 4`` for two MAC cells and ``D = 8`` for one.
