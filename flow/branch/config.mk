@@ -1,0 +1,39 @@
+# Branch partition flow settings
+
+include flow/branch/synth.mk
+
+# Floorplan
+export DIE_AREA = 0 0 44.064 378.000
+export CORE_AREA = 0.432 0.540 43.632 377.460
+export FOOTPRINT_TCL = flow/branch/pins.tcl
+export PIN_LAYER_HORIZONTAL = M4
+export PIN_LAYER_VERTICAL = M3
+export PINS_NORTH = cancel_*
+export POST_FLOORPLAN_TCL = flow/common/scan_swap.tcl
+# Remove the synthesis buffers instead of repairing timing before placement, which found nothing to gain on the multiplier stages.
+export REMOVE_ABC_BUFFERS = 1
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# Macro placement
+export MACRO_PLACEMENT_TCL = flow/branch/macros.tcl
+export SRAM_COLUMN_BOTTOM = 189.00
+export SRAM_PIN_STRIP = 2.0
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+
+# Power grid
+export PDN_TCL = flow/branch/pdn.tcl
+
+# Placement
+export POST_GLOBAL_PLACE_TCL = flow/common/connect_supplies.tcl
+export POST_RESIZE_TCL = flow/common/connect_supplies.tcl
+export PLACE_DENSITY = 0.62
+export GPL_ROUTABILITY_DRIVEN = 1
+export GPL_TIMING_DRIVEN = 1
+export TNS_END_PERCENT = 100
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+
+# Reports
+export SKIP_REPORT_METRICS = 0

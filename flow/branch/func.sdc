@@ -1,0 +1,37 @@
+# Branch partition, functional mode
+
+# Units are ps and fF, from the ASAP7 Liberty.
+
+# Core clock
+create_clock -name clk_core -period 941 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk_core]
+set_clock_uncertainty -hold 10 [get_clocks clk_core]
+
+# Port drivers and loads
+set data_inputs [delete_from_list [all_inputs] [get_ports clk]]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
+set_load 4 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM Liberty is typical only, so its arcs and checks get twice the cell derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -early 0.90 -cell_check [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeregfile_64x64]
+
+# Port budgets against the mean clock arrival
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk_core]
+
+# Inputs from the top's stations
+set_input_delay {*}$outside -max 400 $data_inputs
+set_input_delay {*}$outside -min 20 $data_inputs
+
+# Outputs to the top's stations
+set_output_delay {*}$outside -max 400 [all_outputs]
+set_output_delay {*}$outside -min -20 [all_outputs]

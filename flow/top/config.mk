@@ -1,0 +1,75 @@
+# pimc_top flow settings
+
+export DESIGN_NAME = pimc_top
+export DESIGN_NICKNAME = pimc_top
+export PLATFORM = asap7
+
+# Partition views
+# The partition flow writes the LEF and one Liberty view per corner from its placed database.
+BRANCH_VIEWS ?= build/branch/views
+export BRANCH_LEF = $(BRANCH_VIEWS)/pimc_branch.lef
+export BRANCH_SLOW_LIB = $(BRANCH_VIEWS)/pimc_branch_slow.lib
+export BRANCH_FAST_LIB = $(BRANCH_VIEWS)/pimc_branch_fast.lib
+export ADDITIONAL_LEFS = $(BRANCH_LEF)
+export ADDITIONAL_LIBS = $(BRANCH_SLOW_LIB)
+
+# Sources
+# The partitions come in as black boxes from their Liberty view, so their RTL stays out.
+export VERILOG_FILES = $(filter-out rtl/branch/% rtl/adaptation/%, \
+  $(shell python3 flow/common/design_files.py designs/pimc_top.json))
+export SDC_FILE = flow/top/func.sdc
+
+# Corners
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BRANCH_SLOW_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BRANCH_FAST_LIB)
+export ASAP7_USE_VT = RVT LVT SLVT
+
+# Synthesis
+export SYNTH_SCRIPT = flow/common/synth.tcl
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_ARGS =
+export ADDER_MAP_FILE =
+export ABC_AREA = 0
+export ABC_CLOCK_PERIOD_IN_PS = 941
+export SYNTH_DFF_LIB_FILE = $(firstword $(WC_NLDM_DFF_LIB_FILE))
+export SYNTH_ABC_DONT_USE =
+export SYNTH_CLOCK_GATE = ICGx1_ASAP7_75t_R ENA:CLK:GCLK SE
+export SYNTH_CLOCK_GATE_MIN = 4
+
+# Floorplan
+# The die is 420 um wide. Its height takes the partition from its LEF, a south strip of
+# 18 um for the top logic and a north band of 7.2 um for the cancel stations, rounded up to
+# whole rows, with a core margin of four rows.
+BRANCH_HEIGHT := $(shell awk '$$1 == "SIZE" { print $$4; exit }' $(BRANCH_LEF) 2>/dev/null)
+DIE_HEIGHT := $(shell awk 'BEGIN { rows = int(($(BRANCH_HEIGHT) + 25.2) / 0.27 + 0.999); \
+  printf "%.2f", rows * 0.27 }')
+export DIE_AREA = 0 0 420.012 $(DIE_HEIGHT)
+export CORE_AREA = 1.08 1.08 418.932 $(shell awk 'BEGIN { printf "%.2f", $(DIE_HEIGHT) - 1.08 }')
+export FOOTPRINT_TCL = flow/top/floorplan.tcl
+export IO_CONSTRAINTS = flow/top/pins.tcl
+export POST_FLOORPLAN_TCL = flow/top/post_floorplan.tcl
+export SCAN_EXCLUDE_INSTANCES = u_clock_divider.divided_clock$$_SDFF_PP0_
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 2
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Power grid
+export PDN_TCL = flow/top/pdn.tcl
+
+# Placement
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = flow/top/clock_cells.tcl
+export POST_DETAIL_PLACE_TCL = flow/top/post_place.tcl
+export PLACE_DENSITY = 0.50
+export GPL_ROUTABILITY_DRIVEN = 1
+# Timing-driven global placement aborts in the resizer's rebuffering (an assertion on STA's
+# required times) once the partition's timing views are loaded, so it is left off.
+export GPL_TIMING_DRIVEN = 0
+export TNS_END_PERCENT = 100
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+
+# Reports
+export SKIP_REPORT_METRICS = 0

@@ -1,0 +1,45 @@
+# pimc_top scan shift mode
+
+# Units are ps and fF, from the ASAP7 Liberty.
+
+# Scan controls
+# Hold test_mode and scan_en high in shift. The bypass mux then passes clk to the AXI side,
+# and every clock gate opens through its test enable.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# Scan clock
+create_clock -name clk_scan -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk_scan]
+set_clock_uncertainty -hold 10 [get_clocks clk_scan]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs]
+set_load 4 [all_outputs]
+
+# Tester budgets
+# Every data port shifts or holds in this mode, so each gets the same tester budget. The
+# scan clock reaches s_axi_aclk through the open gate and is timed there as data.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk_scan]
+set held [get_ports {clk test_mode scan_en rst_n axi_rst_n}]
+set data_inputs [delete_from_list [all_inputs] $held]
+set data_outputs [all_outputs]
+set_input_delay {*}$outside -max 4000 $data_inputs
+set_input_delay {*}$outside -min 0 $data_inputs
+set_output_delay {*}$outside -max 4000 $data_outputs
+set_output_delay {*}$outside -min 0 $data_outputs
+
+# Resets
+# rst_n and axi_rst_n are asynchronous and each enters a two-flop synchronizer on clk. A zero
+# input delay starts their paths, which are bounded to one shift period without clock
+# latency and carry no hold check.
+set_input_delay -clock clk_scan 0 [get_ports {rst_n axi_rst_n}]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
+set_false_path -hold -from [get_ports {rst_n axi_rst_n}]

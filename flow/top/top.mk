@@ -1,0 +1,90 @@
+# pimc_top build
+
+TOP_CONFIG := flow/top/config.mk
+TOP_WORK := build/top
+TOP_RESULTS := $(TOP_WORK)/results/asap7/pimc_top/base
+TOP_LOGS := $(TOP_WORK)/logs/asap7/pimc_top/base
+TOP_STAMPS := $(TOP_WORK)/stamps
+TOP_RTL := $(shell python3 flow/common/design_files.py designs/pimc_top.json)
+
+# Partition views
+# The top is built against the partition's LEF and Liberty, so their content is part of its key.
+BRANCH_VIEWS ?= build/branch/views
+TOP_VIEWS := $(BRANCH_VIEWS)/pimc_branch.lef $(BRANCH_VIEWS)/pimc_branch_slow.lib \
+  $(BRANCH_VIEWS)/pimc_branch_fast.lib
+
+TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) BRANCH_VIEWS=$(BRANCH_VIEWS) \
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(BRANCH_DONT_USE)'
+
+TOP_SYNTH_INPUTS := Makefile flow/top/top.mk designs/pimc_top.json $(TOP_RTL) $(TOP_VIEWS) \
+  $(TOP_CONFIG) flow/top/func.sdc flow/common/synth.tcl flow/common/design_files.py
+TOP_FLOORPLAN_INPUTS := flow/top/floorplan.tcl flow/top/pins.tcl flow/top/pdn.tcl \
+  flow/top/post_floorplan.tcl flow/top/fences.tcl \
+  flow/common/scan_swap.tcl
+TOP_PLACE_INPUTS := flow/top/clock_cells.tcl flow/top/post_place.tcl
+
+TOP_SYNTH_KEY := $(call content_key,$(TOP_SYNTH_INPUTS))
+TOP_FLOORPLAN_KEY := $(call content_key,$(TOP_FLOORPLAN_INPUTS),$(TOP_SYNTH_KEY))
+TOP_PLACE_KEY := $(call content_key,$(TOP_PLACE_INPUTS),$(TOP_FLOORPLAN_KEY))
+
+.PHONY: top-views
+top-views:
+	@for view in $(TOP_VIEWS); do \
+	  test -f $$view || { echo "Missing partition view $$view: build the partition first"; exit 1; }; \
+	done
+
+$(TOP_STAMPS)/synth-$(TOP_SYNTH_KEY): | top-views
+	$(TOP_ORFS) do-yosys do-1_synth
+	python3 flow/common/cell_count.py $(TOP_RESULTS)/1_2_yosys.v
+	@mkdir -p $(@D) && touch $@
+
+$(TOP_STAMPS)/floorplan-$(TOP_FLOORPLAN_KEY): | $(TOP_STAMPS)/synth-$(TOP_SYNTH_KEY)
+	$(TOP_ORFS) do-floorplan
+	@mkdir -p $(@D) && touch $@
+
+$(TOP_STAMPS)/global-place-$(TOP_PLACE_KEY): | $(TOP_STAMPS)/floorplan-$(TOP_FLOORPLAN_KEY)
+	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	@mkdir -p $(@D) && touch $@
+
+$(TOP_STAMPS)/place-$(TOP_PLACE_KEY): | $(TOP_STAMPS)/global-place-$(TOP_PLACE_KEY)
+	$(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	@mkdir -p $(@D) && touch $@
+
+.PHONY: synth-top floorplan-top global-place-top place-top
+synth-top: $(TOP_STAMPS)/synth-$(TOP_SYNTH_KEY)
+floorplan-top: $(TOP_STAMPS)/floorplan-$(TOP_FLOORPLAN_KEY)
+global-place-top: $(TOP_STAMPS)/global-place-$(TOP_PLACE_KEY)
+place-top: $(TOP_STAMPS)/place-$(TOP_PLACE_KEY)
+
+# Checks of the placed top
+TOP_PLACED_ODB := $(TOP_RESULTS)/3_place.odb
+TOP_SDC_func := flow/top/func_mode.sdc flow/top/func.sdc
+TOP_SDC_shift := flow/top/shift.sdc
+
+.PHONY: check-top-func check-top-shift timing-top-func timing-top-shift early-top picture-top
+check-top-func check-top-shift: check-top-%: place-top
+	$(TOP_ORFS) run RUN_SCRIPT=flow/common/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks_$* \
+	  CHECK_ODB=$(TOP_PLACED_ODB) CHECK_SDC='$(TOP_SDC_$*)'
+	@! grep -E "^\[WARNING STA-[0-9]+\].*(not found|matches no)" $(TOP_LOGS)/ci_checks_$*.log
+
+timing-top-func timing-top-shift: timing-top-%: place-top
+	$(TOP_ORFS) run RUN_SCRIPT=flow/common/report_timing.tcl RUN_LOG_NAME_STEM=timing_$* \
+	  CHECK_ODB=$(TOP_PLACED_ODB) CHECK_SDC='$(TOP_SDC_$*)'
+
+early-top: place-top
+	signoff run signoff/pimc_top.toml --early $(TOP_PLACED_ODB)
+
+# Layout picture
+# The picture is drawn by KLayout from the placed DEF, because OpenROAD draws no image
+# without a display.
+TOP_PICTURE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(abspath $(BRANCH_VIEWS)/pimc_branch.lef)
+
+picture-top: place-top
+	$(TOP_ORFS) 3_place.odb.def
+	klayout -zz -r flow/top/picture.py -rd design=$(TOP_RESULTS)/3_place.odb.def \
+	  -rd lefs="$(TOP_PICTURE_LEFS)" -rd out=doc/images/pimc_top_placed.png
