@@ -56,7 +56,15 @@ module cg_engine (
 
   localparam int CELLS = pimc_pkg::MAC_CELLS;
   localparam int ROW_SLOTS = 6 * (3 - CELLS);
-  localparam int STAGES = 9;
+  // Slot stages after issue: the cell operands are registered at 5, the
+  // product is ready at 9 and the running sum at 10.
+  localparam int OPERAND_STAGE = 4;
+  localparam int BASE_READ_STAGE = 8;
+  localparam int PRODUCT_STAGE = 9;
+  localparam int SUM_STAGE = 10;
+  localparam int STEP_STAGE = 10;
+  localparam int UPDATE_STAGE = 11;
+  localparam int STAGES = 12;
 
   // place the vectors in the CG vector SRAM
   localparam logic [1:0] VECTOR_W = 2'd0;
@@ -118,7 +126,7 @@ module cg_engine (
     fold = value[30:0] ^ {31{value[31]}};
   endfunction
 
-  function automatic logic [31:0] shift_saturate(input logic signed [36:0] value, input logic signed [9:0] amount);
+  function automatic logic [68:0] shift_wide(input logic signed [36:0] value, input logic signed [9:0] amount);
     logic signed [68:0] wide;
     logic [5:0]         right;
     if (!amount[9]) begin
@@ -135,7 +143,7 @@ module cg_engine (
       end
       wide = 69'(value >>> right);
     end
-    shift_saturate = saturate32(wide);
+    shift_wide = wide;
   endfunction
 
   // locate matrix entry (u, v), u <= v, in its lane
@@ -204,13 +212,15 @@ module cg_engine (
   logic [STAGES:1] stage_valid;
   logic            finish_valid;
   logic            finish_shift_valid;
+  logic            finish_value_valid;
   logic            write_valid;
   logic            copy_pending;
   logic            pipeline_busy;
   logic            drained;
   logic            division_waiting;
 
-  assign pipeline_busy = (|stage_valid) || finish_valid || finish_shift_valid || write_valid || copy_pending;
+  assign pipeline_busy = (|stage_valid) || finish_valid || finish_shift_valid || finish_value_valid
+                      || write_valid || copy_pending;
   assign drained = (steps_left == 4'd0) && !issuing && !pipeline_busy;
 
   // order the phases
@@ -500,7 +510,7 @@ module cg_engine (
     end
   end
 
-  // Read the operand vector at issue and the base vector six cycles later.
+  // Read the operand vector at issue and the base vector eight cycles later.
   // The r update reads both, so it runs as two steps of six entries.
   logic       operand_read;
   logic [1:0] operand_vector;
@@ -530,7 +540,7 @@ module cg_engine (
     endcase
   end
 
-  assign base_read = stage_valid[6] && ((phase == UPDATE_W) || (phase == UPDATE_R_LOW) || (phase == UPDATE_R_HIGH) || (phase == UPDATE_D));
+  assign base_read = stage_valid[BASE_READ_STAGE] && ((phase == UPDATE_W) || (phase == UPDATE_R_LOW) || (phase == UPDATE_R_HIGH) || (phase == UPDATE_D));
   assign base_vector = (phase == UPDATE_W) ? VECTOR_W : VECTOR_R;
 
   always_ff @(posedge clk) begin
@@ -543,7 +553,7 @@ module cg_engine (
 
   always_ff @(posedge clk) begin
     if (base_read) begin
-      vector_read_address <= {base_vector, stage_entry[6]};
+      vector_read_address <= {base_vector, stage_entry[BASE_READ_STAGE]};
     end else if (issue_valid && operand_read) begin
       vector_read_address <= {operand_vector, entry};
     end
@@ -708,63 +718,95 @@ module cg_engine (
     end
   end
 
+  // select the cell operands
+  logic [CELLS-1:0]    cell_load;
+  logic [CELLS-1:0]    cell_conjugate;
+  logic [CELLS-1:0]    cell_accumulate;
+  logic [CELLS-1:0]    cell_first;
+  logic [18*CELLS-1:0] cell_a_i;
+  logic [18*CELLS-1:0] cell_a_q;
+  logic [18*CELLS-1:0] cell_b_i;
+  logic [18*CELLS-1:0] cell_b_q;
+
   always_comb begin
-    cg_load = '0;
-    cg_conjugate = '0;
-    cg_accumulate = '0;
-    cg_first = '0;
-    cg_a_i = '0;
-    cg_a_q = '0;
-    cg_b_i = '0;
-    cg_b_q = '0;
-    if (stage_valid[4]) begin
+    cell_load = '0;
+    cell_conjugate = '0;
+    cell_accumulate = '0;
+    cell_first = '0;
+    cell_a_i = '0;
+    cell_a_q = '0;
+    cell_b_i = '0;
+    cell_b_q = '0;
+    if (stage_valid[OPERAND_STAGE]) begin
       case (phase)
         START_ROWS, MATVEC: begin
           for (int c = 0; c < CELLS; c++) begin
-            cg_load[c] = stage_lane_valid[4][operand_lane[c]];
-            cg_conjugate[c] = stage_lane_conjugate[4][operand_lane[c]];
-            cg_accumulate[c] = 1'b1;
-            cg_first[c] = stage_first[4];
-            cg_a_i[18*c +: 18] = normal_i[operand_lane[c]];
-            cg_a_q[18*c +: 18] = normal_q[operand_lane[c]];
-            cg_b_i[18*c +: 18] = cache_i[operand_column[c]];
-            cg_b_q[18*c +: 18] = cache_q[operand_column[c]];
+            cell_load[c] = stage_lane_valid[4][operand_lane[c]];
+            cell_conjugate[c] = stage_lane_conjugate[4][operand_lane[c]];
+            cell_accumulate[c] = 1'b1;
+            cell_first[c] = stage_first[4];
+            cell_a_i[18*c +: 18] = normal_i[operand_lane[c]];
+            cell_a_q[18*c +: 18] = normal_q[operand_lane[c]];
+            cell_b_i[18*c +: 18] = cache_i[operand_column[c]];
+            cell_b_q[18*c +: 18] = cache_q[operand_column[c]];
           end
         end
         START_NORM, INNER_RR: begin
-          cg_load[0] = 1'b1;
-          cg_conjugate[0] = 1'b1;
-          cg_accumulate[0] = 1'b1;
-          cg_first[0] = (stage_entry[4] == 4'd0);
-          cg_a_i[17:0] = view_i;
-          cg_a_q[17:0] = view_q;
-          cg_b_i[17:0] = view_i;
-          cg_b_q[17:0] = view_q;
+          cell_load[0] = 1'b1;
+          cell_conjugate[0] = 1'b1;
+          cell_accumulate[0] = 1'b1;
+          cell_first[0] = (stage_entry[4] == 4'd0);
+          cell_a_i[17:0] = view_i;
+          cell_a_q[17:0] = view_q;
+          cell_b_i[17:0] = view_i;
+          cell_b_q[17:0] = view_q;
         end
         INNER_DQ: begin
-          cg_load[0] = 1'b1;
-          cg_conjugate[0] = 1'b1;
-          cg_accumulate[0] = 1'b1;
-          cg_first[0] = (stage_entry[4] == 4'd0);
-          cg_a_i[17:0] = cache_i[stage_entry[4]];
-          cg_a_q[17:0] = cache_q[stage_entry[4]];
-          cg_b_i[17:0] = view_i;
-          cg_b_q[17:0] = view_q;
+          cell_load[0] = 1'b1;
+          cell_conjugate[0] = 1'b1;
+          cell_accumulate[0] = 1'b1;
+          cell_first[0] = (stage_entry[4] == 4'd0);
+          cell_a_i[17:0] = cache_i[stage_entry[4]];
+          cell_a_q[17:0] = cache_q[stage_entry[4]];
+          cell_b_i[17:0] = view_i;
+          cell_b_q[17:0] = view_q;
         end
         UPDATE_W, UPDATE_D: begin
-          cg_load[0] = 1'b1;
-          cg_a_i[17:0] = scalar;
-          cg_b_i[17:0] = cache_i[stage_entry[4]];
-          cg_b_q[17:0] = cache_q[stage_entry[4]];
+          cell_load[0] = 1'b1;
+          cell_a_i[17:0] = scalar;
+          cell_b_i[17:0] = cache_i[stage_entry[4]];
+          cell_b_q[17:0] = cache_q[stage_entry[4]];
         end
         UPDATE_R_LOW, UPDATE_R_HIGH: begin
-          cg_load[0] = 1'b1;
-          cg_a_i[17:0] = scalar;
-          cg_b_i[17:0] = view_i;
-          cg_b_q[17:0] = view_q;
+          cell_load[0] = 1'b1;
+          cell_a_i[17:0] = scalar;
+          cell_b_i[17:0] = view_i;
+          cell_b_q[17:0] = view_q;
         end
-        default: cg_load = '0;
+        default: cell_load = '0;
       endcase
+    end
+  end
+
+  // Register the operands here, so that the normalize adder and the operand
+  // selects do not share a cycle with the array's own select.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      cg_load <= '0;
+    end else begin
+      cg_load <= cell_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_valid[OPERAND_STAGE]) begin
+      cg_conjugate <= cell_conjugate;
+      cg_accumulate <= cell_accumulate;
+      cg_first <= cell_first;
+      cg_a_i <= cell_a_i;
+      cg_a_q <= cell_a_q;
+      cg_b_i <= cell_b_i;
+      cg_b_q <= cell_b_q;
     end
   end
 
@@ -779,17 +821,26 @@ module cg_engine (
     end
   end
 
-  // shift and saturate the scaled product
-  logic [31:0] step_i;
-  logic [31:0] step_q;
-  logic        update_phase;
+  // shift the scaled product, then saturate it
+  logic signed [68:0] step_wide_i;
+  logic signed [68:0] step_wide_q;
+  logic [31:0]        step_i;
+  logic [31:0]        step_q;
+  logic               update_phase;
 
   assign update_phase = (phase == UPDATE_W) || (phase == UPDATE_R_LOW) || (phase == UPDATE_R_HIGH) || (phase == UPDATE_D);
 
   always_ff @(posedge clk) begin
-    if (stage_valid[8] && update_phase) begin
-      step_i <= shift_saturate(product_i, update_shift);
-      step_q <= shift_saturate(product_q, update_shift);
+    if (stage_valid[PRODUCT_STAGE] && update_phase) begin
+      step_wide_i <= shift_wide(product_i, update_shift);
+      step_wide_q <= shift_wide(product_q, update_shift);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_valid[STEP_STAGE] && update_phase) begin
+      step_i <= saturate32(step_wide_i);
+      step_q <= saturate32(step_wide_q);
     end
   end
 
@@ -803,13 +854,15 @@ module cg_engine (
 
   assign subtract = (phase == UPDATE_R_LOW) || (phase == UPDATE_R_HIGH);
 
-  always_comb begin
-    if (subtract) begin
-      update_sum_i = 34'($signed(vector_hold[31:0])) - 34'($signed(step_i));
-      update_sum_q = 34'($signed(vector_hold[63:32])) - 34'($signed(step_q));
-    end else begin
-      update_sum_i = 34'($signed(vector_hold[31:0])) + 34'($signed(step_i));
-      update_sum_q = 34'($signed(vector_hold[63:32])) + 34'($signed(step_q));
+  always_ff @(posedge clk) begin
+    if (stage_valid[UPDATE_STAGE] && update_phase) begin
+      if (subtract) begin
+        update_sum_i <= 34'($signed(vector_hold[31:0])) - 34'($signed(step_i));
+        update_sum_q <= 34'($signed(vector_hold[63:32])) - 34'($signed(step_q));
+      end else begin
+        update_sum_i <= 34'($signed(vector_hold[31:0])) + 34'($signed(step_i));
+        update_sum_q <= 34'($signed(vector_hold[63:32])) + 34'($signed(step_q));
+      end
     end
   end
 
@@ -835,7 +888,7 @@ module cg_engine (
   assign inner_result = $signed(sum_i[41:0]);
 
   always_ff @(posedge clk) begin
-    if (stage_valid[9] && stage_final[9]) begin
+    if (stage_valid[SUM_STAGE] && stage_final[SUM_STAGE]) begin
       if (phase == START_NORM) begin
         rr_current <= inner_result;
       end else if (phase == INNER_DQ) begin
@@ -868,17 +921,19 @@ module cg_engine (
     if (reset) begin
       finish_valid <= 1'b0;
       finish_shift_valid <= 1'b0;
+      finish_value_valid <= 1'b0;
     end else begin
-      finish_valid <= stage_valid[9] && stage_row_end[9];
+      finish_valid <= stage_valid[SUM_STAGE] && stage_row_end[SUM_STAGE];
       finish_shift_valid <= finish_valid;
+      finish_value_valid <= finish_shift_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (stage_valid[9] && stage_row_end[9]) begin
+    if (stage_valid[SUM_STAGE] && stage_row_end[SUM_STAGE]) begin
       row_sum_i <= row_total_i;
       row_sum_q <= row_total_q;
-      finish_row <= stage_entry[9];
+      finish_row <= stage_entry[SUM_STAGE];
     end
   end
 
@@ -899,14 +954,18 @@ module cg_engine (
 
   logic signed [44:0] row_value_i;
   logic signed [44:0] row_value_q;
+  logic [3:0]         finish_value_row;
 
-  always_comb begin
-    if (phase == START_ROWS) begin
-      row_value_i = (45'(p_scaled_i) <<< 7) - 45'(row_shifted_i);
-      row_value_q = (45'(p_scaled_q) <<< 7) - 45'(row_shifted_q);
-    end else begin
-      row_value_i = 45'(row_shifted_i);
-      row_value_q = 45'(row_shifted_q);
+  always_ff @(posedge clk) begin
+    if (finish_shift_valid) begin
+      if (phase == START_ROWS) begin
+        row_value_i <= (45'(p_scaled_i) <<< 7) - 45'(row_shifted_i);
+        row_value_q <= (45'(p_scaled_q) <<< 7) - 45'(row_shifted_q);
+      end else begin
+        row_value_i <= 45'(row_shifted_i);
+        row_value_q <= 45'(row_shifted_q);
+      end
+      finish_value_row <= finish_shift_row;
     end
   end
 
@@ -919,8 +978,9 @@ module cg_engine (
       write_valid <= 1'b0;
       copy_pending <= 1'b0;
     end else begin
-      write_valid <= (issue_valid && phase == DIAGONAL) || (stage_valid[9] && update_phase) || finish_shift_valid || copy_pending;
-      copy_pending <= finish_shift_valid && (phase == START_ROWS);
+      write_valid <= (issue_valid && phase == DIAGONAL) || (stage_valid[STAGES] && update_phase) || finish_value_valid
+                  || copy_pending;
+      copy_pending <= finish_value_valid && (phase == START_ROWS);
     end
   end
 
@@ -930,15 +990,15 @@ module cg_engine (
       vector_write_data[31:0] <= 32'(cache_i[slot]) <<< 7;
       vector_write_data[63:32] <= 32'(cache_q[slot]) <<< 7;
       write_track <= 1'b0;
-    end else if (stage_valid[9] && update_phase) begin
-      vector_write_address <= {update_vector, stage_entry[9]};
+    end else if (stage_valid[STAGES] && update_phase) begin
+      vector_write_address <= {update_vector, stage_entry[STAGES]};
       vector_write_data <= {updated_q, updated_i};
       write_track <= (phase != UPDATE_W);
-    end else if (finish_shift_valid) begin
-      vector_write_address <= {(phase == START_ROWS) ? VECTOR_R : VECTOR_Q, finish_shift_row};
+    end else if (finish_value_valid) begin
+      vector_write_address <= {(phase == START_ROWS) ? VECTOR_R : VECTOR_Q, finish_value_row};
       vector_write_data <= {saturate32(69'(row_value_q)), saturate32(69'(row_value_i))};
       write_track <= 1'b1;
-      copy_entry <= finish_shift_row;
+      copy_entry <= finish_value_row;
     end else if (copy_pending) begin
       vector_write_address <= {VECTOR_D, copy_entry};
       write_track <= 1'b0;
@@ -1024,7 +1084,7 @@ module cg_engine (
   assign division_pending = division_waiting;
 
   // write the result set from the new w
-  assign result_start = stage_valid[9] && (phase == UPDATE_W) && (stage_entry[9] == 4'd0);
+  assign result_start = stage_valid[STAGES] && (phase == UPDATE_W) && (stage_entry[STAGES] == 4'd0);
   assign result_write = write_valid && (phase == UPDATE_W);
   assign result_entry = vector_write_address[3:0];
   assign result_value_i = saturate18(33'($signed(vector_write_data[31:0]) >>> 7));

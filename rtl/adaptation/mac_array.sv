@@ -42,7 +42,11 @@ module mac_array (
 
   localparam int CELLS = pimc_pkg::MAC_CELLS;
   localparam int UPDATE_SLOTS = 45 * (3 - CELLS);
-  localparam int STAGES = 8;
+  localparam int DECODE_STAGE = 4;
+  localparam int LOAD_STAGE = 5;
+  localparam int READ_STAGE = 7;
+  localparam int PRODUCT_STAGE = 9;
+  localparam int STAGES = 10;
 
   // hold the taken sample
   logic [215:0] snapshot_i;
@@ -106,7 +110,7 @@ module mac_array (
     end
   end
 
-  // Carry slot tags down the pipeline. Correlation slots reach the cells four
+  // Carry slot tags down the pipeline. Correlation slots reach the cells five
   // cycles after issue, as CG slots do, so the two streams never collide.
   logic [STAGES:1] tag_valid;
   logic [STAGES:1] tag_lane;
@@ -258,11 +262,13 @@ module mac_array (
     logic signed [41:0] cell_sum_i;
     logic signed [41:0] cell_sum_q;
     logic [1:0]         read_select;
+    logic               write_lane;
+    logic [1:0]         write_select;
 
     // decode the entry one stage ahead of the operand select
     always_ff @(posedge clk) begin
-      if (tag_valid[3]) begin
-        entry <= decode_entry((CELLS == 2) ? 1'(c) : tag_lane[3], tag_address[3]);
+      if (tag_valid[DECODE_STAGE]) begin
+        entry <= decode_entry((CELLS == 2) ? 1'(c) : tag_lane[DECODE_STAGE], tag_address[DECODE_STAGE]);
       end
     end
 
@@ -285,7 +291,7 @@ module mac_array (
     end
 
     always_comb begin
-      if (tag_valid[4]) begin
+      if (tag_valid[LOAD_STAGE]) begin
         load = 1'b1;
         a_i = x_a_i;
         a_q = x_a_q;
@@ -294,7 +300,7 @@ module mac_array (
         conjugate = 1'b1;
         correlate = 1'b1;
         accumulate = 1'b0;
-        first = tag_first[4];
+        first = tag_first[LOAD_STAGE];
       end else begin
         load = cg_load[c];
         a_i = cg_a_i[18*c +: 18];
@@ -308,8 +314,10 @@ module mac_array (
       end
     end
 
-    assign lane = (CELLS == 2) ? 1'(c) : tag_lane[STAGES];
-    assign read_select = {tag_bank[STAGES], lane};
+    assign lane = (CELLS == 2) ? 1'(c) : tag_lane[PRODUCT_STAGE];
+    assign read_select = {tag_bank[PRODUCT_STAGE], lane};
+    assign write_lane = (CELLS == 2) ? 1'(c) : tag_lane[STAGES];
+    assign write_select = {tag_bank[STAGES], write_lane};
 
     mac_cell u_mac_cell (
       .clk          (clk),
@@ -341,10 +349,10 @@ module mac_array (
     for (genvar s = 0; s < 4; s++) begin : g_route
       if (CELLS == 2) begin : g_fixed
         if (s % 2 == c) begin : g_own
-          assign cell_write_enable[s] = cell_write && (tag_bank[STAGES] == 1'(s / 2));
+          assign cell_write_enable[s] = cell_write && (write_select == 2'(s));
         end
       end else begin : g_shared
-        assign cell_write_enable[s] = cell_write && (read_select == 2'(s));
+        assign cell_write_enable[s] = cell_write && (write_select == 2'(s));
       end
     end
 
@@ -360,10 +368,10 @@ module mac_array (
   logic       read_stage_bank;
   logic [5:0] read_stage_address;
 
-  assign read_stage_valid = tag_valid[6] && !tag_first[6];
-  assign read_stage_lane = tag_lane[6];
-  assign read_stage_bank = tag_bank[6];
-  assign read_stage_address = tag_address[6];
+  assign read_stage_valid = tag_valid[READ_STAGE] && !tag_first[READ_STAGE];
+  assign read_stage_lane = tag_lane[READ_STAGE];
+  assign read_stage_bank = tag_bank[READ_STAGE];
+  assign read_stage_address = tag_address[READ_STAGE];
 
   for (genvar s = 0; s < 4; s++) begin : g_sram
     logic bank;

@@ -196,6 +196,33 @@ module mac_cell (
   assign total_i = addend_i + term_i;
   assign total_q = addend_q + term_q;
 
+  always_ff @(posedge clk) begin
+    if (product_valid && mode_accumulate) begin
+      sum_i <= total_i;
+      sum_q <= total_q;
+    end
+  end
+
+  // Register the correlation sum and saturate it onto the SRAM pins one cycle
+  // later. No address is read again within one update, so the late write is safe.
+  logic signed [41:0] entry_sum_i;
+  logic signed [41:0] entry_sum_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_enable <= 1'b0;
+    end else begin
+      write_enable <= product_valid && mode_correlate;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (product_valid && mode_correlate) begin
+      entry_sum_i <= total_i;
+      entry_sum_q <= total_q;
+    end
+  end
+
   function automatic logic [31:0] saturate32(input logic signed [41:0] value);
     if (value > 42'sh0007fffffff) begin
       saturate32 = 32'h7fffffff;
@@ -206,14 +233,6 @@ module mac_cell (
     end
   endfunction
 
-  assign write_enable = product_valid && mode_correlate;
-  assign write_data = {saturate32(total_q), saturate32(total_i)};
-
-  always_ff @(posedge clk) begin
-    if (product_valid && mode_accumulate) begin
-      sum_i <= total_i;
-      sum_q <= total_q;
-    end
-  end
+  assign write_data = {saturate32(entry_sum_q), saturate32(entry_sum_i)};
 
 endmodule

@@ -169,41 +169,59 @@ module branch_registers (
     end
   end
 
-  // select the read data
-  logic [31:0] read_data;
+  // Select the read data in two steps. Each group of words (control and
+  // counters, staging set, active set) is narrowed to one word in the strobe
+  // cycle, and the group is picked in front of the partition's output register,
+  // because the coefficient sets are spread over the partition.
+  localparam logic [1:0] GROUP_CONTROL = 2'd0;
+  localparam logic [1:0] GROUP_STAGING = 2'd1;
+  localparam logic [1:0] GROUP_ACTIVE = 2'd2;
+
+  logic [31:0] control_words [64];
+  logic [17:0] staging_words [64];
+  logic [17:0] active_words [64];
+  logic [1:0]  read_group;
 
   always_comb begin
-    read_data = '0;
-    case (reg_addr)
-      ADDR_CTRL:           read_data = {21'd0, block_code, iterations, 3'd0, adapt_enable};
-      ADDR_DIAG_LOAD:      read_data = {15'd0, diag_load};
-      ADDR_COEF_APPLY:     read_data = {31'd0, apply_request};
-      ADDR_STATUS:         read_data = {28'd0, adapting, work_busy, handover_pending, solve_running};
-      ADDR_MISMATCH_COUNT: read_data = {16'd0, mismatch_count};
-      ADDR_EARLY_COUNT:    read_data = {16'd0, early_count};
-      ADDR_DISCARD_COUNT:  read_data = {16'd0, discard_count};
-      ADDR_HANDOVER_COUNT: read_data = {16'd0, handover_count};
-      ADDR_DIVERR_COUNT:   read_data = {16'd0, diverr_count};
-      ADDR_SOLVE_COUNT:    read_data = {16'd0, solve_count};
-      default:             read_data = '0;
-    endcase
+    for (int w = 0; w < 64; w++) begin
+      control_words[w] = '0;
+      staging_words[w] = '0;
+      active_words[w] = '0;
+    end
+    control_words[ADDR_CTRL] = {21'd0, block_code, iterations, 3'd0, adapt_enable};
+    control_words[ADDR_DIAG_LOAD] = {15'd0, diag_load};
+    control_words[ADDR_COEF_APPLY] = {31'd0, apply_request};
+    control_words[ADDR_STATUS] = {28'd0, adapting, work_busy, handover_pending, solve_running};
+    control_words[ADDR_MISMATCH_COUNT] = {16'd0, mismatch_count};
+    control_words[ADDR_EARLY_COUNT] = {16'd0, early_count};
+    control_words[ADDR_DISCARD_COUNT] = {16'd0, discard_count};
+    control_words[ADDR_HANDOVER_COUNT] = {16'd0, handover_count};
+    control_words[ADDR_DIVERR_COUNT] = {16'd0, diverr_count};
+    control_words[ADDR_SOLVE_COUNT] = {16'd0, solve_count};
     for (int c = 0; c < TAPS; c++) begin
-      if (reg_addr == 6'(ADDR_STAGE + 2 * c)) begin
-        read_data = 32'($signed(staging_i[COEF_BITS * c +: COEF_BITS]));
-      end
-      if (reg_addr == 6'(ADDR_STAGE + 2 * c + 1)) begin
-        read_data = 32'($signed(staging_q[COEF_BITS * c +: COEF_BITS]));
-      end
-      if (reg_addr == 6'(ADDR_ACTIVE + 2 * c)) begin
-        read_data = 32'($signed(active_i[COEF_BITS * c +: COEF_BITS]));
-      end
-      if (reg_addr == 6'(ADDR_ACTIVE + 2 * c + 1)) begin
-        read_data = 32'($signed(active_q[COEF_BITS * c +: COEF_BITS]));
-      end
+      staging_words[ADDR_STAGE + 2 * c] = staging_i[COEF_BITS * c +: COEF_BITS];
+      staging_words[ADDR_STAGE + 2 * c + 1] = staging_q[COEF_BITS * c +: COEF_BITS];
+      active_words[ADDR_ACTIVE + 2 * c] = active_i[COEF_BITS * c +: COEF_BITS];
+      active_words[ADDR_ACTIVE + 2 * c + 1] = active_q[COEF_BITS * c +: COEF_BITS];
+    end
+  end
+
+  always_comb begin
+    if (reg_addr >= 6'(ADDR_ACTIVE)) begin
+      read_group = GROUP_ACTIVE;
+    end else if (reg_addr >= 6'(ADDR_STAGE)) begin
+      read_group = GROUP_STAGING;
+    end else begin
+      read_group = GROUP_CONTROL;
     end
   end
 
   // reply one cycle after the strobe
+  logic [1:0]         reply_group;
+  logic [31:0]        reply_control;
+  logic signed [17:0] reply_staging;
+  logic signed [17:0] reply_active;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       reply_ack <= 1'b0;
@@ -214,8 +232,19 @@ module branch_registers (
 
   always_ff @(posedge clk) begin
     if (reg_req) begin
-      reply_data <= read_data;
+      reply_group <= read_group;
+      reply_control <= control_words[reg_addr];
+      reply_staging <= staging_words[reg_addr];
+      reply_active <= active_words[reg_addr];
     end
+  end
+
+  always_comb begin
+    case (reply_group)
+      GROUP_STAGING: reply_data = 32'(reply_staging);
+      GROUP_ACTIVE: reply_data = 32'(reply_active);
+      default: reply_data = reply_control;
+    endcase
   end
 
   assign busy = reply_ack;

@@ -26,9 +26,11 @@ module canceller (
 );
 
   // Stage k of the line holds a sample k + 2 cycles after it was at the
-  // partition pins. The estimate of a normal sample is ready at stage 12 and
+  // partition pins. The estimate of a normal sample is ready at stage 13 and
   // stays until the next normal sample's estimate, at least 17 cycles later.
-  localparam int DEPTH = 15;
+  // The difference is registered at the end of the line and saturated in the
+  // next cycle.
+  localparam int DEPTH = 14;
   localparam int TAP_STAGE = 6;
 
   logic [15:0]      line_i [DEPTH];
@@ -63,21 +65,36 @@ module canceller (
   assign tap_i = line_i[TAP_STAGE];
   assign tap_q = line_q[TAP_STAGE];
 
-  // subtract and saturate
+  // subtract
   logic signed [15:0] y_i;
   logic signed [15:0] y_q;
   logic signed [23:0] used_i;
   logic signed [23:0] used_q;
   logic signed [24:0] difference_i;
   logic signed [24:0] difference_q;
+  logic               difference_valid;
 
   assign y_i = line_i[DEPTH - 1];
   assign y_q = line_q[DEPTH - 1];
   assign used_i = line_early[DEPTH - 1] ? 24'sd0 : estimate_i;
   assign used_q = line_early[DEPTH - 1] ? 24'sd0 : estimate_q;
-  assign difference_i = 25'(y_i) - 25'(used_i);
-  assign difference_q = 25'(y_q) - 25'(used_q);
 
+  always_ff @(posedge clk) begin
+    if (line_valid[DEPTH - 1]) begin
+      difference_i <= 25'(y_i) - 25'(used_i);
+      difference_q <= 25'(y_q) - 25'(used_q);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      difference_valid <= 1'b0;
+    end else begin
+      difference_valid <= line_valid[DEPTH - 1];
+    end
+  end
+
+  // saturate
   function automatic logic [15:0] saturate16(input logic signed [24:0] value);
     if (value > 25'sd32767) begin
       return 16'h7FFF;
@@ -89,7 +106,7 @@ module canceller (
   endfunction
 
   always_ff @(posedge clk) begin
-    if (line_valid[DEPTH - 1]) begin
+    if (difference_valid) begin
       cancel_i <= saturate16(difference_i);
       cancel_q <= saturate16(difference_q);
     end
@@ -99,10 +116,10 @@ module canceller (
     if (reset) begin
       cancel_valid <= 1'b0;
     end else begin
-      cancel_valid <= line_valid[DEPTH - 1];
+      cancel_valid <= difference_valid;
     end
   end
 
-  assign busy = (|line_valid) | cancel_valid;
+  assign busy = (|line_valid) | difference_valid | cancel_valid;
 
 endmodule

@@ -170,24 +170,47 @@ module pim_fir
     end
   end
 
-  // add the halves into the complex product
-  logic signed [36:0] product_re_next;
-  logic signed [36:0] product_im_next;
+  // add the halves of each real product
+  logic signed [35:0] ii;
+  logic signed [35:0] qq;
+  logic signed [35:0] iq;
+  logic signed [35:0] qi;
+  logic               full_valid;
+  logic               full_restart;
+  logic               full_last;
+
+  always_ff @(posedge clk) begin
+    if (partial_valid) begin
+      ii <= (36'(ii_high) <<< 9) + 36'(ii_low);
+      qq <= (36'(qq_high) <<< 9) + 36'(qq_low);
+      iq <= (36'(iq_high) <<< 9) + 36'(iq_low);
+      qi <= (36'(qi_high) <<< 9) + 36'(qi_low);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      full_valid <= 1'b0;
+      full_restart <= 1'b0;
+      full_last <= 1'b0;
+    end else begin
+      full_valid <= partial_valid;
+      full_restart <= partial_restart;
+      full_last <= partial_last;
+    end
+  end
+
+  // form the complex product
   logic signed [36:0] product_re;
   logic signed [36:0] product_im;
   logic               product_valid;
   logic               product_restart;
   logic               product_last;
 
-  assign product_re_next = (37'(ii_high) <<< 9) + 37'(ii_low)
-                         - (37'(qq_high) <<< 9) - 37'(qq_low);
-  assign product_im_next = (37'(iq_high) <<< 9) + 37'(iq_low)
-                         + (37'(qi_high) <<< 9) + 37'(qi_low);
-
   always_ff @(posedge clk) begin
-    if (partial_valid) begin
-      product_re <= product_re_next;
-      product_im <= product_im_next;
+    if (full_valid) begin
+      product_re <= 37'(ii) - 37'(qq);
+      product_im <= 37'(iq) + 37'(qi);
     end
   end
 
@@ -197,9 +220,9 @@ module pim_fir
       product_restart <= 1'b0;
       product_last <= 1'b0;
     end else begin
-      product_valid <= partial_valid;
-      product_restart <= partial_restart;
-      product_last <= partial_last;
+      product_valid <= full_valid;
+      product_restart <= full_restart;
+      product_last <= full_last;
     end
   end
 
@@ -237,6 +260,6 @@ module pim_fir
     end
   end
 
-  assign busy = kernel_start | running | operand_valid | partial_valid | product_valid | sum_done;
+  assign busy = kernel_start | running | operand_valid | partial_valid | full_valid | product_valid | sum_done;
 
 endmodule
