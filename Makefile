@@ -9,7 +9,8 @@ NUM_CORES := 8
 
 # Each stage is keyed on the content of its inputs, never on file dates.
 # A stage runs when no stamp carries its key, and later stages fold in the key before them.
-content_key = $(shell (echo $(2); sha256sum $(sort $(1))) | sha256sum | cut -c1-16)
+# A stage that runs first removes its own stamps and those after it, because the results no longer match them.
+content_key = $(shell (echo '$(2)'; sha256sum $(sort $(1))) | sha256sum | cut -c1-16)
 
 # Branch partition
 BRANCH_CONFIG := flow/branch/config.mk
@@ -26,32 +27,36 @@ BRANCH_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(BRANCH_CONFIG) WORK_HOME=$(BRANCH_WORK) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(BRANCH_DONT_USE)'
 
-BRANCH_SYNTH_INPUTS := Makefile designs/pimc_branch.json $(BRANCH_RTL) flow/branch/synth.mk \
+BRANCH_SYNTH_INPUTS := designs/pimc_branch.json $(BRANCH_RTL) flow/branch/synth.mk \
   flow/common/synth.tcl flow/common/design_files.py
 BRANCH_FLOORPLAN_INPUTS := $(BRANCH_CONFIG) flow/branch/func.sdc flow/branch/pins.tcl \
   flow/branch/macros.tcl flow/branch/pdn.tcl flow/common/scan_swap.tcl
 BRANCH_PLACE_INPUTS := $(BRANCH_CONFIG) flow/common/connect_supplies.tcl
 
-BRANCH_SYNTH_KEY := $(call content_key,$(BRANCH_SYNTH_INPUTS))
+BRANCH_SYNTH_KEY := $(call content_key,$(BRANCH_SYNTH_INPUTS),$(BRANCH_DONT_USE))
 BRANCH_FLOORPLAN_KEY := $(call content_key,$(BRANCH_FLOORPLAN_INPUTS),$(BRANCH_SYNTH_KEY))
 BRANCH_PLACE_KEY := $(call content_key,$(BRANCH_PLACE_INPUTS),$(BRANCH_FLOORPLAN_KEY))
 
 $(BRANCH_STAMPS)/synth-$(BRANCH_SYNTH_KEY):
+	rm -f $(BRANCH_STAMPS)/synth-* $(BRANCH_STAMPS)/floorplan-* $(BRANCH_STAMPS)/*place-*
 	$(BRANCH_ORFS) do-yosys do-1_synth
 	python3 flow/common/cell_count.py $(BRANCH_RESULTS)/1_2_yosys.v
 	@mkdir -p $(@D) && touch $@
 
 # The netlist's database is rewritten with the current SDC, so a change of constraints needs no synthesis.
 $(BRANCH_STAMPS)/floorplan-$(BRANCH_FLOORPLAN_KEY): | $(BRANCH_STAMPS)/synth-$(BRANCH_SYNTH_KEY)
+	rm -f $(BRANCH_STAMPS)/floorplan-* $(BRANCH_STAMPS)/*place-*
 	cp flow/branch/func.sdc $(BRANCH_RESULTS)/1_2_yosys.sdc
 	$(BRANCH_ORFS) do-1_synth do-floorplan
 	@mkdir -p $(@D) && touch $@
 
 $(BRANCH_STAMPS)/global-place-$(BRANCH_PLACE_KEY): | $(BRANCH_STAMPS)/floorplan-$(BRANCH_FLOORPLAN_KEY)
+	rm -f $(BRANCH_STAMPS)/*place-*
 	$(BRANCH_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	@mkdir -p $(@D) && touch $@
 
 $(BRANCH_STAMPS)/place-$(BRANCH_PLACE_KEY): | $(BRANCH_STAMPS)/global-place-$(BRANCH_PLACE_KEY)
+	rm -f $(BRANCH_STAMPS)/place-*
 	$(BRANCH_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	@mkdir -p $(@D) && touch $@
 
@@ -72,12 +77,14 @@ final-branch: route-branch
 # Checks of the placed partition
 BRANCH_CHECK_ODB := $(BRANCH_RESULTS)/3_3_place_gp.odb
 
-.PHONY: check-branch-func check-branch-shift check-branch-floorplan early-branch ci-flow
-check-branch-func check-branch-shift: check-branch-%: global-place-branch
+.PHONY: check-branch-flow check-branch-func check-branch-floorplan early-branch ci-flow
+check-branch-flow check-branch-func: check-branch-%: global-place-branch
 	$(BRANCH_ORFS) run RUN_SCRIPT=flow/common/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks_$* \
 	  CHECK_ODB=$(BRANCH_CHECK_ODB) CHECK_SDC='$(BRANCH_SDC_$*)'
 	@! grep -E "^\[WARNING STA-[0-9]+\] [a-z ]+ '[^']*' not found" $(BRANCH_LOGS)/ci_checks_$*.log
 
+# Shift is checked by sign-off alone. With scan_en held at 1, OpenSTA passes no clock through the clock gates.
+BRANCH_SDC_flow := flow/branch/func.sdc
 BRANCH_SDC_func := flow/branch/func_mode.sdc flow/branch/func.sdc
 BRANCH_SDC_shift := flow/branch/shift.sdc
 
@@ -88,7 +95,7 @@ check-branch-floorplan: global-place-branch
 early-branch: global-place-branch
 	signoff run signoff/pimc_branch.toml --early $(BRANCH_CHECK_ODB)
 
-ci-flow: check-branch-func check-branch-shift check-branch-floorplan early-branch
+ci-flow: check-branch-flow check-branch-func check-branch-floorplan early-branch
 
 # Timing and picture of the placed partition
 BRANCH_PLACED_ODB := $(BRANCH_RESULTS)/3_place.odb

@@ -84,10 +84,7 @@
   "platform": "asap7",
   "flow": {
     "config": "flow/top/config.mk",
-    "sdc": [
-      "flow/top/func_mode.sdc",
-      "flow/top/func.sdc"
-    ]
+    "sdc": ["flow/top/func.sdc"]
   },
   "goal": {
     "figure": "area",

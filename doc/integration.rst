@@ -22,23 +22,28 @@ core height             376.92 um         1,396 rows of 0.27 um, see below
 die height              378.00 um         core plus a margin of two rows at each end
 ======================= ================= =================================================
 
-The core height is found from the cell area of the first synthesis with ``MAC_CELLS = 1``:
+The core height is found from the cell area of the synthesized netlist with
+``MAC_CELLS = 1``:
 
-======================================== ==========
-contribution                             area
-======================================== ==========
-synthesized cells, SRAMs included        8,124.6 um2
-scan swap (6,565 flops, 0.0729 um2 each) 478.6 um2
-tap and end cells (about 5,600)          163 um2
-total at 54% of the core                 8,766 um2
-core area needed                         16,233 um2
-======================================== ==========
+========================================== ============
+contribution                               area
+========================================== ============
+synthesized cells, SRAMs included          8,111.7 um2
+scan swap (6,566 flops, 0.0729 um2 each)   478.7 um2
+tap and end cells (3,493)                  101.9 um2
+total                                      8,692.3 um2
+core area at 54%                           16,097 um2
+========================================== ============
 
-Dividing by the core width gives 375.8 um, which is rounded up to whole rows. Note that this
-outline is 2.1 times the 44 x 180 um of the plan, because the RTL synthesizes to about
-56,000 cells against the estimate of 27,000. At 180 um the same logic would need 113% of the
-core. The top's die height must grow to about 400 um, or the RTL must shrink, before the
-outline is frozen.
+Dividing by the core width gives 372.6 um. The outline was set at 1,396 rows from the first
+netlist of that size, which was 13 um2 larger, so the start is at 53.4%. The floorplan
+measures 51.5%, because it removes the 4,813 buffers that synthesis inserted. Timing-driven
+global placement buffers the long wires again and ends at 58.3%.
+
+Note that this outline is 2.1 times the 44 x 180 um of the plan, because the RTL
+synthesizes to about 56,000 cells against the estimate of 27,000. At 180 um the same logic
+would need 112% of the core. The top's die height must grow to about 400 um, or the RTL
+must shrink, before the outline is frozen.
 
 SRAM column
 -----------

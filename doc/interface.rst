@@ -63,8 +63,9 @@ RX path step                                     cycles
 ================================================ ======
 top RX port register and station                 2
 partition input register                         1
-wait for the estimate                            15
-subtract and saturate                            1
+wait for the estimate                            14
+subtract                                         1
+saturate                                         1
 partition output register                        1
 top cancel station and output register           2
 total, pin to pin                                22

@@ -98,7 +98,7 @@ The estimate is ``E(n) = sum over i of A[i] * X[i](n)``, a full complex product 
    est(n)    = (E(n) + 2^15) >> 16                 round half up
    cancel(n) = sat16(y(n) - est(n))
 
-The FIR has one complex MAC (four 18 x 18 multipliers, two pipeline stages) and a
+The FIR has one complex MAC (four 18 x 18 multipliers, three pipeline stages) and a
 one-cycle accumulator add. The sum is split. When sample ``n`` arrives, its partial sum
 ``P(n) = sum of A[i] X[i](n)`` over ``i = 4..11`` was already formed in the previous
 sample slot, because those terms use kernels of samples ``n-1`` and ``n-2``. Sample

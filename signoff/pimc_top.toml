@@ -14,10 +14,10 @@ synth = "build/top/results/asap7/pimc_top/base/1_2_yosys.v"
 odb = "build/top/results/asap7/pimc_top/base/6_final.odb"
 gds = "build/top/results/asap7/pimc_top/base/6_final.gds"
 
-# Functional mode holds scan_en at 0
+# Functional mode holds test_mode and scan_en at 0
 [[mode]]
 name = "func"
-sdc = ["flow/top/func_mode.sdc", "flow/top/func.sdc"]
+sdc = ["flow/top/func.sdc"]
 
 # Scan shift at 10 ns
 [[mode]]

@@ -9,7 +9,7 @@ set_clock_uncertainty -hold 10 [get_clocks clk_core]
 
 # Port drivers and loads
 set data_inputs [delete_from_list [all_inputs] [get_ports clk]]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # On-chip variation
@@ -18,10 +18,10 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM Liberty is typical only, so its arcs and checks get twice the cell derate.
+# The SRAM Liberty is typical only, so its arcs get twice the cell derate and its setup and hold checks grow by 10%.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
-set_timing_derate -early 0.90 -cell_check [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeregfile_64x64]
 
 # Port budgets against the mean clock arrival

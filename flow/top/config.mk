@@ -63,7 +63,9 @@ export PDN_TCL = flow/top/pdn.tcl
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = flow/top/clock_cells.tcl
 export POST_DETAIL_PLACE_TCL = flow/top/post_place.tcl
 export PLACE_DENSITY = 0.50
-export GPL_ROUTABILITY_DRIVEN = 1
+# Routability-driven placement reads the partitions as blocked tiles (over 70% overflow)
+# and inflates cells without end, so it is left off. The top's rows are lightly used.
+export GPL_ROUTABILITY_DRIVEN = 0
 # Timing-driven global placement aborts in the resizer's rebuffering (an assertion on STA's
 # required times) once the partition's timing views are loaded, so it is left off.
 export GPL_TIMING_DRIVEN = 0

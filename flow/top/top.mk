@@ -59,7 +59,7 @@ place-top: $(TOP_STAMPS)/place-$(TOP_PLACE_KEY)
 
 # Checks of the placed top
 TOP_PLACED_ODB := $(TOP_RESULTS)/3_place.odb
-TOP_SDC_func := flow/top/func_mode.sdc flow/top/func.sdc
+TOP_SDC_func := flow/top/func.sdc
 TOP_SDC_shift := flow/top/shift.sdc
 
 .PHONY: check-top-func check-top-shift timing-top-func timing-top-shift early-top picture-top
