@@ -263,7 +263,10 @@ Shortest block
 
 A solve of ``K`` iterations must end inside one block, with all eight branches asking the
 divider at once. The figures below were measured on the RTL in a unit test of the solver
-with random traffic, and are the worst seen, not a proven bound.
+with random traffic, and are the worst seen, not a proven bound. They were taken before
+the solver's operand and update stages were added for timing, which lengthen each array
+step by three cycles, so they understate the current solve time; the bench's blocks run
+at 256 samples and three iterations still hands over on time.
 
 ================================================== =========== ===========
 figure (cycles)                                    MAC_CELLS 2 MAC_CELLS 1
