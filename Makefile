@@ -60,6 +60,25 @@ $(BRANCH_STAMPS)/place-$(BRANCH_PLACE_KEY): | $(BRANCH_STAMPS)/global-place-$(BR
 	$(BRANCH_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	@mkdir -p $(@D) && touch $@
 
+# Repair setup after detailed placement, with placement parasitics
+$(BRANCH_STAMPS)/repair-place-$(BRANCH_PLACE_KEY): | $(BRANCH_STAMPS)/place-$(BRANCH_PLACE_KEY)
+	$(BRANCH_ORFS) do-3_6_place_repair_timing
+	@mkdir -p $(@D) && touch $@
+
+# Partition views for the top, one corner per session
+BRANCH_VIEW_ODB := $(BRANCH_RESULTS)/3_6_place_repair_timing.odb
+$(BRANCH_STAMPS)/views-$(BRANCH_PLACE_KEY): flow/branch/write_views.tcl | $(BRANCH_STAMPS)/repair-place-$(BRANCH_PLACE_KEY)
+	mkdir -p $(BRANCH_WORK)/views
+	for corner in slow fast; do \
+	  $(BRANCH_ORFS) run CORNERS=$$corner RUN_SCRIPT=flow/branch/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    VIEW_ODB=$(BRANCH_VIEW_ODB) VIEW_DIR=$(BRANCH_WORK)/views VIEW_CORNER=$$corner || exit 1; \
+	done
+	@mkdir -p $(@D) && touch $@
+
+.PHONY: repair-place-branch views-branch
+repair-place-branch: $(BRANCH_STAMPS)/repair-place-$(BRANCH_PLACE_KEY)
+views-branch: $(BRANCH_STAMPS)/views-$(BRANCH_PLACE_KEY)
+
 .PHONY: synth-branch floorplan-branch global-place-branch place-branch cts-branch route-branch final-branch
 synth-branch: $(BRANCH_STAMPS)/synth-$(BRANCH_SYNTH_KEY)
 floorplan-branch: $(BRANCH_STAMPS)/floorplan-$(BRANCH_FLOORPLAN_KEY)
@@ -98,14 +117,14 @@ early-branch: global-place-branch
 ci-flow: check-branch-flow check-branch-func check-branch-floorplan early-branch
 
 # Timing and picture of the placed partition
-BRANCH_PLACED_ODB := $(BRANCH_RESULTS)/3_place.odb
+BRANCH_PLACED_ODB := $(BRANCH_RESULTS)/3_6_place_repair_timing.odb
 
 .PHONY: timing-branch-func timing-branch-shift picture-branch
-timing-branch-func timing-branch-shift: timing-branch-%: place-branch
+timing-branch-func timing-branch-shift: timing-branch-%: repair-place-branch
 	$(BRANCH_ORFS) run RUN_SCRIPT=flow/common/report_timing.tcl RUN_LOG_NAME_STEM=timing_$* \
 	  CHECK_ODB=$(BRANCH_PLACED_ODB) CHECK_SDC='$(BRANCH_SDC_$*)'
 
-picture-branch: place-branch
+picture-branch: repair-place-branch
 	$(BRANCH_ORFS) run RUN_SCRIPT=flow/common/save_picture.tcl RUN_LOG_NAME_STEM=picture \
 	  CHECK_ODB=$(BRANCH_PLACED_ODB) PICTURE=doc/images/pimc_branch_placed.png
 

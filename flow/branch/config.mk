@@ -3,8 +3,8 @@
 include flow/branch/synth.mk
 
 # Floorplan
-export DIE_AREA = 0 0 44.064 378.000
-export CORE_AREA = 0.432 0.540 43.632 377.460
+export DIE_AREA = 0 0 64.152 255.690
+export CORE_AREA = 0.432 0.540 63.720 255.150
 export FOOTPRINT_TCL = flow/branch/pins.tcl
 export PIN_LAYER_HORIZONTAL = M4
 export PIN_LAYER_VERTICAL = M3
@@ -17,7 +17,7 @@ export MAX_ROUTING_LAYER = M6
 
 # Macro placement
 export MACRO_PLACEMENT_TCL = flow/branch/macros.tcl
-export SRAM_COLUMN_BOTTOM = 189.00
+export SRAM_COLUMN_BOTTOM = 100.17
 export SRAM_PIN_STRIP = 2.0
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0

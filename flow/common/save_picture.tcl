@@ -2,15 +2,15 @@
 
 read_db $::env(CHECK_ODB)
 
-# Show cells, macros and pins without the grid
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Shape Types/Pins" visible true
-gui::set_display_controls "Misc/Scale bar" visible true
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Shape Types/Routing/*" visible false
+# Drop the grid from this session only, so the cells and macros show
+# Display controls need the GUI, which does not run here.
+foreach net [[ord::get_db_block] getNets] {
+  if { [$net isSpecial] } {
+    foreach wire [$net getSWires] {
+      odb::dbSWire_destroy $wire
+    }
+  }
+}
 
 # Keep the image near 1,000 pixels tall
 set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]

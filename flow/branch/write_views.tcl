@@ -1,0 +1,33 @@
+# Partition abstract and timing view
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(VIEW_ODB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Read the constraints without port drivers
+# write_timing_model counts a driving cell into every arc, so the view would read faster hold at the top.
+set views_sdc $::env(VIEW_DIR)/pimc_branch_views.sdc
+set source [open flow/branch/func.sdc r]
+set target [open $views_sdc w]
+foreach line [split [read $source] "\n"] {
+  if { ![string match "set_driving_cell*" $line] } {
+    puts $target $line
+  }
+}
+close $source
+close $target
+read_sdc flow/branch/func_mode.sdc
+read_sdc $views_sdc
+estimate_parasitics -placement
+
+# Write the view of the one corner loaded in this session
+set corner $::env(VIEW_CORNER)
+write_timing_model -library_name pimc_branch_$corner $::env(VIEW_DIR)/pimc_branch_$corner.lib
+puts "Wrote $::env(VIEW_DIR)/pimc_branch_$corner.lib"
+
+# Write the abstract once, from the slow session
+if { $corner == "slow" } {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/pimc_branch.lef
+  puts "Wrote $::env(VIEW_DIR)/pimc_branch.lef"
+}

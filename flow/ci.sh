@@ -1,0 +1,60 @@
+#!/usr/bin/env bash
+# Checks run on every landing
+
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+# Run one named check and count its verdict
+check() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  echo "ci: $name started"
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "ci: $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "ci: $name FAILED in $((SECONDS - start)) s; last lines of $log:"
+    tail -n 25 "$log"
+  fi
+}
+
+
+# Start the sign-off groups of both levels beside the partition flow
+check model python3 model/test_pimc_model.py
+( check_log=build/ci/signoff_branch.log
+  signoff run signoff/pimc_branch.toml --only lock,design,bench,mutants -j 3 --out build/signoff/ci_branch > "$check_log" 2>&1
+  echo $? > build/ci/signoff_branch.status ) &
+branch_job=$!
+( check_log=build/ci/signoff_top.log
+  signoff run signoff/pimc_top.toml --only lock,design,bench,mutants -j 3 --out build/signoff/ci_top > "$check_log" 2>&1
+  echo $? > build/ci/signoff_top.status ) &
+top_job=$!
+
+check partition-flow make ci-flow
+check top-early make ci-early-top
+
+wait $branch_job $top_job
+for level in branch top; do
+  status=$(cat build/ci/signoff_$level.status 2>/dev/null || echo 1)
+  tail -n 3 build/ci/signoff_$level.log
+  if [ "$status" = 0 ] && grep -qE "^SIGNOFF (PARTIAL|OPEN|PASS)" build/ci/signoff_$level.log; then
+    passed=$((passed + 1))
+    echo "ci: signoff-$level passed"
+  else
+    failed=$((failed + 1))
+    failures+=("signoff-$level")
+    echo "ci: signoff-$level FAILED; last lines of build/ci/signoff_$level.log:"
+    tail -n 40 build/ci/signoff_$level.log
+  fi
+done
+
+[ ${#failures[@]} -eq 0 ] || echo "ci: failed checks: ${failures[*]}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
