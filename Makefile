@@ -116,6 +116,24 @@ early-branch: global-place-branch
 
 ci-flow: check-branch-flow check-branch-func check-branch-floorplan early-branch
 
+# Views from the globally placed partition, so that CI can synthesize the top and hold its
+# constraints to the limits without placing the partition in full
+.PHONY: ci-views-branch ci-early-top ci
+ci-views-branch: global-place-branch
+	mkdir -p $(BRANCH_WORK)/views
+	for corner in slow fast; do \
+	  $(BRANCH_ORFS) run CORNERS=$$corner RUN_SCRIPT=flow/branch/write_views.tcl RUN_LOG_NAME_STEM=ci_views_$$corner \
+	    VIEW_ODB=$(BRANCH_CHECK_ODB) VIEW_DIR=$(BRANCH_WORK)/views VIEW_CORNER=$$corner || exit 1; \
+	done
+
+ci-early-top: ci-views-branch
+	$(MAKE) --no-print-directory synth-top
+	signoff run signoff/pimc_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/ci_top_early
+
+# Every check of a landing
+ci:
+	flow/ci.sh
+
 # Timing and picture of the placed partition
 BRANCH_PLACED_ODB := $(BRANCH_RESULTS)/3_6_place_repair_timing.odb
 
