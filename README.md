@@ -1,0 +1,80 @@
+# Hodder-PIMC
+
+Hodder-PIMC cancels passive intermodulation in the eight receive branches of an 8T8R FDD
+radio unit. Each branch builds a PIM estimate from its own and its cross-polarized
+partner's TX stream with a 12-term complex FIR, subtracts it from its RX stream, and
+solves the FIR's coefficients once per block by conjugate gradient on correlation
+statistics held in SRAM. One hardened branch partition (`pimc_branch`, five 64x64 SRAMs)
+is placed eight times under the top level (`pimc_top`), which holds the AXI4-Lite
+registers, the shared divider, the stations and the root clock gates. The target is ASAP7
+at 1.0625 GHz (941 ps).
+
+![Placed partition](doc/images/pimc_branch_placed.png)
+
+**Status: not signed off.** The design is at the trial-netlist stage: specification,
+reference model, RTL, testbench and constraints are complete at full size, the partition
+is placed, and the top is being brought up. Clock trees, routing, GDS and sign-off have
+not been run. Figures below come from the runs that each row names.
+
+## Targets and measured results
+
+| target | limit | measured | run |
+|---|---|---|---|
+| RX latency, pin to pin | at most 30 core cycles | 22 cycles | bench, every run with samples |
+| sustained throughput, slowest branch | at least 61.44 MS/s | 62.51 MS/s | bench `workload` |
+| partition cells | estimate 27,000; ceiling 54,000 | 55,987 (51,154 without buffers and ties) | runs/01_mac_cells.rst |
+| partition utilization at start | 54% | 51.5% at floorplan, 58.3% after global placement (44 x 378 um outline) | runs/02_placement.rst |
+| placed setup WNS at SS, func | no worse than -47 ps (5%) | -357.6 ps before repair (RTL before the pipelining commit) | runs/02_placement.rst |
+| channels between partitions | at most 12 um | 8 um (planned) | not yet placed |
+| insertion delay | at most 595 ps, 714 ps through the divider | not measured | no clock tree yet |
+| skew | 80 ps in a partition, 100 ps across | not measured | no clock tree yet |
+| hold buffers | under 10% of cell area | not measured | no clock tree yet |
+| idle standard-cell power | at most 18% of full load | not measured | no power run yet |
+| static IR drop | 2.5% per rail (0.4% partition, 2.1% top) | not measured | no power run yet |
+| SLVT share | at most 35% at every level | 15.4% of partition cells after synthesis | runs/01_trial_synthesis.rst |
+
+## What is closed and what is open
+
+Closed:
+- The specification (`doc/specification.rst`), the interface (`doc/interface.rst`) and the
+  review table (`doc/design_review.rst`) cover every finding of the plan's review and the
+  cases of its second review.
+- The bit-exact reference model (`model/`) and its generated vectors (`tests/cases/`).
+- The RTL of both levels at full size, with `MAC_CELLS = 1` chosen from trial synthesis.
+- The top-level testbench (`tb/`): eleven runs, all passing on the RTL, bit-exact against
+  the model, with mutants caught within the bars.
+- `signoff run --only lock,design,bench,mutants` passes on `pimc_branch`.
+
+Open:
+- Placed timing of the partition misses the -47 ps target; see the run records.
+- The partition is about twice the plan's cell estimate, so its outline is 64 x 256 um and
+  the die about 570 x 283 um instead of 420 x 205 um. The outline is not frozen yet.
+- Five mutants survive in the solver and the correlator; each needs a better test.
+- Scan stitching, clock trees, routing, GDS, the hand-off views, flat timing, the clock
+  report, power and IR figures, and every other check of `make signoff`.
+- The solver's solve-time figures in the specification predate its last pipeline stages.
+
+## Using the repository
+
+You need the machine's installed tools: OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with
+`read_slang`, Verilator, Icarus Verilog, KLayout, and the `signoff` command, which is the
+project's sign-off tool. Only `SIGNOFF PASS` from `signoff` counts as signed off.
+
+| command | what it does |
+|---|---|
+| `make ci` | the checks of every landing (also run by `.ci/run`) |
+| `tb/run.sh [RUN...]` | builds the testbench with Verilator and runs it |
+| `python3 model/test_pimc_model.py` | the model's unit tests |
+| `python3 model/make_cases.py` | regenerates the bench vectors |
+| `make place-branch`, `make repair-place-branch` | the partition through placement and repair |
+| `make views-branch` | the partition's abstract and timing views for the top |
+| `make place-top` | the top through placement on the partition's views |
+| `signoff run signoff/pimc_branch.toml` | sign-off of a level (`--only` for some checks) |
+
+The test command is `make ci`. It runs the model tests, the partition flow through global
+placement with its constraint, placement and floorplan checks, `signoff run --early` on
+both levels, and `signoff run --only lock,design,bench,mutants` on both levels.
+
+Every stage of the flow is keyed on the content of its inputs, so a fresh checkout with an
+old `build/` folder rebuilds what changed. `build/` should be a link to a folder outside
+the checkout.
