@@ -69,8 +69,9 @@ $(BRANCH_STAMPS)/repair-place-$(BRANCH_PLACE_KEY): | $(BRANCH_STAMPS)/place-$(BR
 BRANCH_VIEW_ODB := $(BRANCH_RESULTS)/3_6_place_repair_timing.odb
 $(BRANCH_STAMPS)/views-$(BRANCH_PLACE_KEY): flow/branch/write_views.tcl | $(BRANCH_STAMPS)/repair-place-$(BRANCH_PLACE_KEY)
 	mkdir -p $(BRANCH_WORK)/views
-	for corner in slow fast; do \
-	  $(BRANCH_ORFS) run CORNERS=$$corner RUN_SCRIPT=flow/branch/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	for corner in slow fast typ; do \
+	  $(BRANCH_ORFS) run CORNERS=$$corner TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
+	    RUN_SCRIPT=flow/branch/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 	    VIEW_ODB=$(BRANCH_VIEW_ODB) VIEW_DIR=$(BRANCH_WORK)/views VIEW_CORNER=$$corner || exit 1; \
 	done
 	@mkdir -p $(@D) && touch $@
@@ -121,8 +122,9 @@ ci-flow: check-branch-flow check-branch-func check-branch-floorplan early-branch
 .PHONY: ci-views-branch ci-early-top ci
 ci-views-branch: global-place-branch
 	mkdir -p $(BRANCH_WORK)/views
-	for corner in slow fast; do \
-	  $(BRANCH_ORFS) run CORNERS=$$corner RUN_SCRIPT=flow/branch/write_views.tcl RUN_LOG_NAME_STEM=ci_views_$$corner \
+	for corner in slow fast typ; do \
+	  $(BRANCH_ORFS) run CORNERS=$$corner TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
+	    RUN_SCRIPT=flow/branch/write_views.tcl RUN_LOG_NAME_STEM=ci_views_$$corner \
 	    VIEW_ODB=$(BRANCH_CHECK_ODB) VIEW_DIR=$(BRANCH_WORK)/views VIEW_CORNER=$$corner || exit 1; \
 	done
 

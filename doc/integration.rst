@@ -111,7 +111,8 @@ The partition's supply pins are its M6 straps. You join them from M7 straps at t
 Because pdngen places the vias between M6 and M7 straps 34 nm apart and the deck asks for
 45 nm, give that ``add_pdn_connect`` a ``-cut_pitch {0.34 0.08}``. The partition takes
 0.4% of the 2.5% drop, and the SRAMs draw most of its current (2.0 mW each, estimate),
-so they get M5 straps at 1.08 um pitch in place of 2.7 um.
+so they get M5 straps at 1.08 um pitch in place of 2.7 um. The drop of this grid has not
+been measured yet.
 
 Port budgets
 ------------
@@ -151,3 +152,226 @@ earlier than 20 ps after the mean edge, and the top covers its late stations bey
 
 In ``shift`` the same budgets are timed against ``clk_scan`` at 10 ns. Only the scan ports
 carry data in that mode.
+
+Top floorplan
+-------------
+
+The top ``pimc_top`` holds the eight partitions in one row along the north side of the die,
+all in R0, ``u_branch0`` to ``u_branch7`` from west to east. Every branch's data then runs
+straight from its pins on the south edge, through the partition, to its pins on the north
+edge. A strip along the south edge holds the top's own logic, and a narrow band along the
+north edge holds the cancel stations.
+
+``flow/top/floorplan.tcl`` places the row from the partition's LEF, and the flow settings
+size the die from the same LEF, so the outline follows the partition until it is frozen.
+The table gives the rule and its values for the partition of 64.152 x 255.69 um.
+
+======================= ============ ===================================================
+dimension               value        derivation
+======================= ============ ===================================================
+row of eight            569.2 um     8 x 64.152 um plus seven channels of 8 um
+die width               580.77 um    the row plus 5.76 um at each end, in whole sites
+south strip             18.0 um      TX and RX stations, root gates, AXI, clock divider
+north band              7.38 um      cancel stations, at least 7.2 um, in whole rows
+die height              281.07 um    18.0 + 255.69 + 7.38 um, 1,041 rows of 0.27 um
+core                    1.08 um in   four rows and 20 sites from each die edge
+======================= ============ ===================================================
+
+The die is then 2.07 times as wide as it is tall. With the earlier partition of
+44.064 x 378 um the same rule gave 420.066 x 403.38 um, about square.
+
+``place_macro`` moves each partition onto the routing tracks, so the channels come out at
+7.992 um or 8.04 um. All channels are plain, with rows 1 um from the partitions on each
+side.
+
+========== =========== =========== ===============================
+partition  x (um)      y (um)      channel to the west (um)
+========== =========== =========== ===============================
+u_branch0  5.808       18.000      (west margin)
+u_branch1  77.952      18.000      7.992
+u_branch2  150.096     18.000      7.992
+u_branch3  222.240     18.000      7.992
+u_branch4  294.432     18.000      8.040
+u_branch5  366.576     18.000      7.992
+u_branch6  438.720     18.000      7.992
+u_branch7  510.864     18.000      7.992
+========== =========== =========== ===============================
+
+Placement fences
+~~~~~~~~~~~~~~~~
+
+Exclusive fences (``flow/top/fences.tcl``) hold the station groups where the plan puts
+them. They are made after the scan flop swap, because the swap replaces every register
+instance. A register joins a station fence when it lies within three cells of logic of a
+stream port or of a partition's stream pin, so the fences follow the netlist rather than
+register names. The clock divider and the AXI side are found by their module's instance
+name, or by the module output that a register drives. Everything else, such as the
+register bus and the shared divider, is placed freely in the upper part of the strip and
+in the channels.
+
+============= ============================= ================================================
+fence         area                          registers
+============= ============================= ================================================
+stations0..3  lowest 15 rows of the strip,   TX port registers, own and partner stations, RX
+              under each branch pair        port registers and stations, gate enables
+clock         strip at the die centre,      clock divider, AXI phase and hold-off
+              8 um wide
+axi           strip east of the middle of   AXI slave and register file
+              ``u_branch7``
+cancel0..7    north band above each         cancel stations and output registers
+              partition
+============= ============================= ================================================
+
+Fence edges lie on the site grid, because an edge between sites lets the legalizer leave a
+cell across it.
+
+Root clock gates
+~~~~~~~~~~~~~~~~
+
+Each root gate (``u_root_clock_gates.u_root_gate<k>.u_icg``) is placed and fixed before
+global placement (``flow/top/clock_cells.tcl``), in the highest row under its partition's
+clock pin, on the free site nearest the pin. The gate then drives about 2.1 um of wire to
+the pin, well inside the limit of 10 um.
+
+Top pins
+--------
+
+Every pin lies on a routing track, at least three tracks from its neighbour. South and
+north pins are on M5, east pins on M4.
+
+====================================== ======= =================================================
+pins                                   edge    position
+====================================== ======= =================================================
+``rx_*``, ``tx_*`` of stream k, and    south   under ``u_branch<k>``, 1 um in from its edges,
+``scan_in``, ``scan_out`` [4k+3:4k]            74 pins spread evenly
+``cancel_*`` of stream k               north   above ``u_branch<k>``, 33 pins
+``scan_in``, ``scan_out`` [35:32],     south   the channel at the die centre, 13 pins within
+``rst_n``, ``test_mode``, ``clk``,             3 um of the centre, ``clk`` in the middle
+``scan_en``, ``axi_rst_n``
+``s_axi_*``, ``s_axi_aclk``            east    113 pins from 1.44 um to 17.57 um, beside the
+                                               AXI fence
+====================================== ======= =================================================
+
+Top power grid
+--------------
+
+The top feeds the partitions through their M6 straps, which are their supply pins. M7
+straps run over the whole die and join every partition strap that they cross. M8 and M9
+carry power only and form a dense mesh under the bumps.
+
+======= ======== ========= ========= =====================================================
+layer   width    spacing   pitch     use
+======= ======== ========= ========= =====================================================
+M1, M2  0.018    --        0.54      rails on the top's rows
+M7      0.544    2.156     5.4       straps over the whole die, VDD and VSS 2.7 um apart
+M8      1.6      1.1       5.4       mesh
+M9      1.6      1.1       5.4       mesh, fed by the bumps
+======= ======== ========= ========= =====================================================
+
+The M2 rails join M7 directly through stacked vias. Every channel row is 6 um long, so the
+M7 pitch of 5.4 um gives each of them at least one strap of each net. Cuts are spread to
+the pitches in the table below, because the generated arrays break the deck's spacing on
+V6 and V8.
+
+============== =============
+connection     cut pitch (um)
+============== =============
+M2 to M7       0.34 x 0.08
+M6 to M7       0.34 x 0.08
+M7 to M8       0.08 x 0.08
+M8 to M9       0.114 x 0.114
+============== =============
+
+The top takes 2.1% of the 2.5% drop per rail. For IR analysis the supplies come from a
+bump array of 16 um pads, 50 um apart per rail, with each VSS pad 25 um east of a VDD pad.
+Each pad feeds the M9 straps of its net that lie under it, at its centre and 6 um above and
+below. ``flow/top/bumps.py --width W --height H`` writes these source lists into the
+sign-off configuration for a die of W x H um. Run it again whenever the outline changes.
+
+Top constraints
+---------------
+
+Constraints are in picoseconds and femtofarads. ``func.sdc`` is the flow's constraint file.
+Sign-off reads ``func_mode.sdc`` ahead of it, which holds ``scan_en`` low. The flow leaves
+``scan_en`` free so that shift paths get hold repair after the clock tree.
+
+=============== ======================================== ========= ======================
+clock           source                                   period    mode
+=============== ======================================== ========= ======================
+``clk_core``    port ``clk``                             941 ps    func
+``clk_axi``     ``u_clock_divider.u_axi_clock_mux.       1,882 ps  func
+                u_and_or/Y``, divide by 2 of ``clk``
+``clk_axi_out`` port ``s_axi_aclk``, from ``clk_axi``    1,882 ps  func
+``clk_scan``    port ``clk``                             10 ns     shift
+=============== ======================================== ========= ======================
+
+``clk_axi`` is defined on the bypass mux output, one cell after the divider flop, because
+the tree builder fails on a generated clock at the flop's own output. The AXI budgets count
+from ``s_axi_aclk``, where the master's clock leaves. Every clock has 30 ps of setup and
+10 ps of hold uncertainty, and cells and nets are derated by 5% early and late.
+
+The port budgets of ``tx_*``, ``rx_*``, ``cancel_*`` and ``s_axi_*`` are those of the
+interface document. The scan ports get the stream budgets in ``func``, because the
+partition views still time their scan pins. In ``shift`` every data port gets a tester
+budget of 0 to 4 ns against ``clk_scan``.
+
+=================================== ============================================================
+exception                           reason
+=================================== ============================================================
+``test_mode`` held 0 (func)         the bypass mux passes the divided clock
+``scan_en`` held 0 (func, sign-off) scan flops take their functional input
+``test_mode``, ``scan_en`` held 1   the bypass mux passes ``clk`` and every clock gate is open
+(shift)
+``set_max_delay`` of one period     ``rst_n`` and ``axi_rst_n`` are asynchronous and enter
+from ``rst_n`` and ``axi_rst_n``,   two-flop synchronizers, so they need a bound but no hold
+with ``set_false_path -hold``       check
+=================================== ============================================================
+
+Sign-off lists both resets as synchronizer crossings in ``func``, and as untimed in
+``shift``, where the synchronizer flops shift scan data.
+
+Top synthesis and placement
+---------------------------
+
+The top's own logic is synthesized flat by the partition's synthesis script, with the same
+threshold-voltage order, barred cells and clock gating on ``ICGx1_ASAP7_75t_R``. The
+partitions are read from their slow Liberty view as black boxes, so their RTL stays out of
+the top's synthesis. After floorplan, every flop becomes a scan flop, except the divider
+flop ``u_clock_divider.divided_clock``, which the test mux bypasses in ``shift``.
+
+======================== ========
+kind                     cells
+======================== ========
+flops                    3,217
+clock gates              99
+buffers                  478
+inverters                2,698
+other logic              4,264
+total                    10,757
+======================== ========
+
+The cells are 93.1% RVT, 1.2% LVT and 5.6% SLVT.
+
+Global placement runs neither timing-driven nor routability-driven. With the partitions'
+timing views loaded, the timing-driven mode stops on an assertion in the resizer, and the
+routability mode reads the partitions as blocked tiles and never settles. After detailed
+placement, ``flow/top/post_place.tcl`` repairs setup, legalizes again and connects the
+supplies of the cells that placement added.
+
+The figures below were measured with the earlier partition of 44.064 x 378 um, on views
+written from the partition's placed database in a scratch area before the partition flow
+wrote its own, so they are estimates. Clocks are ideal before the tree.
+
+============================ ============ =====================================================
+figure at SS                 value        worst path
+============================ ============ =====================================================
+WNS, TNS in ``func``         -4.0, -4.0   ``u_scalar_divider.selected[0]`` to ``half_den[93]``
+next endpoints in ``func``   +12.7, +14.7 ``half_den[92]``, ``half_den[91]``
+WNS in ``shift``             -296.8       ``clk`` to ``s_axi_aclk``, the scan clock as data
+hold at FF, both modes       +2.3, +10.2  before the tree, no hold repair yet
+============================ ============ =====================================================
+
+The ``func`` misses sit in the shared divider, whose operand select fans out to all eight
+branches' operands along the strip. The ``shift`` miss is the unbuffered clock net: the
+falling edge of ``clk_scan`` reaches ``s_axi_aclk`` 1.27 ns late, which the clock tree
+removes. Every other ``shift`` endpoint has more than 5.6 ns of slack.

@@ -104,6 +104,9 @@ sources.VDD = [
   ["M9", 269.38, 21.5], ["M9", 269.38, 27.5], ["M9", 269.38, 33.5], ["M9", 274.78, 21.5], ["M9", 274.78, 27.5], ["M9", 274.78, 33.5],
   ["M9", 317.98, 21.5], ["M9", 317.98, 27.5], ["M9", 317.98, 33.5], ["M9", 323.38, 21.5], ["M9", 323.38, 27.5], ["M9", 323.38, 33.5], ["M9", 328.78, 21.5], ["M9", 328.78, 27.5], ["M9", 328.78, 33.5],
   ["M9", 366.58, 21.5], ["M9", 366.58, 27.5], ["M9", 366.58, 33.5], ["M9", 371.98, 21.5], ["M9", 371.98, 27.5], ["M9", 371.98, 33.5], ["M9", 377.38, 21.5], ["M9", 377.38, 27.5], ["M9", 377.38, 33.5],
+  ["M9", 420.58, 21.5], ["M9", 420.58, 27.5], ["M9", 420.58, 33.5], ["M9", 425.98, 21.5], ["M9", 425.98, 27.5], ["M9", 425.98, 33.5],
+  ["M9", 469.18, 21.5], ["M9", 469.18, 27.5], ["M9", 469.18, 33.5], ["M9", 474.58, 21.5], ["M9", 474.58, 27.5], ["M9", 474.58, 33.5],
+  ["M9", 517.78, 21.5], ["M9", 517.78, 27.5], ["M9", 517.78, 33.5], ["M9", 523.18, 21.5], ["M9", 523.18, 27.5], ["M9", 523.18, 33.5], ["M9", 528.58, 21.5], ["M9", 528.58, 27.5], ["M9", 528.58, 33.5],
   ["M9", 15.58, 71.5], ["M9", 15.58, 77.5], ["M9", 15.58, 83.5], ["M9", 20.98, 71.5], ["M9", 20.98, 77.5], ["M9", 20.98, 83.5], ["M9", 26.38, 71.5], ["M9", 26.38, 77.5], ["M9", 26.38, 83.5],
   ["M9", 69.58, 71.5], ["M9", 69.58, 77.5], ["M9", 69.58, 83.5], ["M9", 74.98, 71.5], ["M9", 74.98, 77.5], ["M9", 74.98, 83.5],
   ["M9", 118.18, 71.5], ["M9", 118.18, 77.5], ["M9", 118.18, 83.5], ["M9", 123.58, 71.5], ["M9", 123.58, 77.5], ["M9", 123.58, 83.5], ["M9", 128.98, 71.5], ["M9", 128.98, 77.5], ["M9", 128.98, 83.5],
@@ -112,6 +115,9 @@ sources.VDD = [
   ["M9", 269.38, 71.5], ["M9", 269.38, 77.5], ["M9", 269.38, 83.5], ["M9", 274.78, 71.5], ["M9", 274.78, 77.5], ["M9", 274.78, 83.5],
   ["M9", 317.98, 71.5], ["M9", 317.98, 77.5], ["M9", 317.98, 83.5], ["M9", 323.38, 71.5], ["M9", 323.38, 77.5], ["M9", 323.38, 83.5], ["M9", 328.78, 71.5], ["M9", 328.78, 77.5], ["M9", 328.78, 83.5],
   ["M9", 366.58, 71.5], ["M9", 366.58, 77.5], ["M9", 366.58, 83.5], ["M9", 371.98, 71.5], ["M9", 371.98, 77.5], ["M9", 371.98, 83.5], ["M9", 377.38, 71.5], ["M9", 377.38, 77.5], ["M9", 377.38, 83.5],
+  ["M9", 420.58, 71.5], ["M9", 420.58, 77.5], ["M9", 420.58, 83.5], ["M9", 425.98, 71.5], ["M9", 425.98, 77.5], ["M9", 425.98, 83.5],
+  ["M9", 469.18, 71.5], ["M9", 469.18, 77.5], ["M9", 469.18, 83.5], ["M9", 474.58, 71.5], ["M9", 474.58, 77.5], ["M9", 474.58, 83.5],
+  ["M9", 517.78, 71.5], ["M9", 517.78, 77.5], ["M9", 517.78, 83.5], ["M9", 523.18, 71.5], ["M9", 523.18, 77.5], ["M9", 523.18, 83.5], ["M9", 528.58, 71.5], ["M9", 528.58, 77.5], ["M9", 528.58, 83.5],
   ["M9", 15.58, 121.5], ["M9", 15.58, 127.5], ["M9", 15.58, 133.5], ["M9", 20.98, 121.5], ["M9", 20.98, 127.5], ["M9", 20.98, 133.5], ["M9", 26.38, 121.5], ["M9", 26.38, 127.5], ["M9", 26.38, 133.5],
   ["M9", 69.58, 121.5], ["M9", 69.58, 127.5], ["M9", 69.58, 133.5], ["M9", 74.98, 121.5], ["M9", 74.98, 127.5], ["M9", 74.98, 133.5],
   ["M9", 118.18, 121.5], ["M9", 118.18, 127.5], ["M9", 118.18, 133.5], ["M9", 123.58, 121.5], ["M9", 123.58, 127.5], ["M9", 123.58, 133.5], ["M9", 128.98, 121.5], ["M9", 128.98, 127.5], ["M9", 128.98, 133.5],
@@ -120,6 +126,9 @@ sources.VDD = [
   ["M9", 269.38, 121.5], ["M9", 269.38, 127.5], ["M9", 269.38, 133.5], ["M9", 274.78, 121.5], ["M9", 274.78, 127.5], ["M9", 274.78, 133.5],
   ["M9", 317.98, 121.5], ["M9", 317.98, 127.5], ["M9", 317.98, 133.5], ["M9", 323.38, 121.5], ["M9", 323.38, 127.5], ["M9", 323.38, 133.5], ["M9", 328.78, 121.5], ["M9", 328.78, 127.5], ["M9", 328.78, 133.5],
   ["M9", 366.58, 121.5], ["M9", 366.58, 127.5], ["M9", 366.58, 133.5], ["M9", 371.98, 121.5], ["M9", 371.98, 127.5], ["M9", 371.98, 133.5], ["M9", 377.38, 121.5], ["M9", 377.38, 127.5], ["M9", 377.38, 133.5],
+  ["M9", 420.58, 121.5], ["M9", 420.58, 127.5], ["M9", 420.58, 133.5], ["M9", 425.98, 121.5], ["M9", 425.98, 127.5], ["M9", 425.98, 133.5],
+  ["M9", 469.18, 121.5], ["M9", 469.18, 127.5], ["M9", 469.18, 133.5], ["M9", 474.58, 121.5], ["M9", 474.58, 127.5], ["M9", 474.58, 133.5],
+  ["M9", 517.78, 121.5], ["M9", 517.78, 127.5], ["M9", 517.78, 133.5], ["M9", 523.18, 121.5], ["M9", 523.18, 127.5], ["M9", 523.18, 133.5], ["M9", 528.58, 121.5], ["M9", 528.58, 127.5], ["M9", 528.58, 133.5],
   ["M9", 15.58, 171.5], ["M9", 15.58, 177.5], ["M9", 15.58, 183.5], ["M9", 20.98, 171.5], ["M9", 20.98, 177.5], ["M9", 20.98, 183.5], ["M9", 26.38, 171.5], ["M9", 26.38, 177.5], ["M9", 26.38, 183.5],
   ["M9", 69.58, 171.5], ["M9", 69.58, 177.5], ["M9", 69.58, 183.5], ["M9", 74.98, 171.5], ["M9", 74.98, 177.5], ["M9", 74.98, 183.5],
   ["M9", 118.18, 171.5], ["M9", 118.18, 177.5], ["M9", 118.18, 183.5], ["M9", 123.58, 171.5], ["M9", 123.58, 177.5], ["M9", 123.58, 183.5], ["M9", 128.98, 171.5], ["M9", 128.98, 177.5], ["M9", 128.98, 183.5],
@@ -128,6 +137,9 @@ sources.VDD = [
   ["M9", 269.38, 171.5], ["M9", 269.38, 177.5], ["M9", 269.38, 183.5], ["M9", 274.78, 171.5], ["M9", 274.78, 177.5], ["M9", 274.78, 183.5],
   ["M9", 317.98, 171.5], ["M9", 317.98, 177.5], ["M9", 317.98, 183.5], ["M9", 323.38, 171.5], ["M9", 323.38, 177.5], ["M9", 323.38, 183.5], ["M9", 328.78, 171.5], ["M9", 328.78, 177.5], ["M9", 328.78, 183.5],
   ["M9", 366.58, 171.5], ["M9", 366.58, 177.5], ["M9", 366.58, 183.5], ["M9", 371.98, 171.5], ["M9", 371.98, 177.5], ["M9", 371.98, 183.5], ["M9", 377.38, 171.5], ["M9", 377.38, 177.5], ["M9", 377.38, 183.5],
+  ["M9", 420.58, 171.5], ["M9", 420.58, 177.5], ["M9", 420.58, 183.5], ["M9", 425.98, 171.5], ["M9", 425.98, 177.5], ["M9", 425.98, 183.5],
+  ["M9", 469.18, 171.5], ["M9", 469.18, 177.5], ["M9", 469.18, 183.5], ["M9", 474.58, 171.5], ["M9", 474.58, 177.5], ["M9", 474.58, 183.5],
+  ["M9", 517.78, 171.5], ["M9", 517.78, 177.5], ["M9", 517.78, 183.5], ["M9", 523.18, 171.5], ["M9", 523.18, 177.5], ["M9", 523.18, 183.5], ["M9", 528.58, 171.5], ["M9", 528.58, 177.5], ["M9", 528.58, 183.5],
   ["M9", 15.58, 221.5], ["M9", 15.58, 227.5], ["M9", 15.58, 233.5], ["M9", 20.98, 221.5], ["M9", 20.98, 227.5], ["M9", 20.98, 233.5], ["M9", 26.38, 221.5], ["M9", 26.38, 227.5], ["M9", 26.38, 233.5],
   ["M9", 69.58, 221.5], ["M9", 69.58, 227.5], ["M9", 69.58, 233.5], ["M9", 74.98, 221.5], ["M9", 74.98, 227.5], ["M9", 74.98, 233.5],
   ["M9", 118.18, 221.5], ["M9", 118.18, 227.5], ["M9", 118.18, 233.5], ["M9", 123.58, 221.5], ["M9", 123.58, 227.5], ["M9", 123.58, 233.5], ["M9", 128.98, 221.5], ["M9", 128.98, 227.5], ["M9", 128.98, 233.5],
@@ -136,30 +148,9 @@ sources.VDD = [
   ["M9", 269.38, 221.5], ["M9", 269.38, 227.5], ["M9", 269.38, 233.5], ["M9", 274.78, 221.5], ["M9", 274.78, 227.5], ["M9", 274.78, 233.5],
   ["M9", 317.98, 221.5], ["M9", 317.98, 227.5], ["M9", 317.98, 233.5], ["M9", 323.38, 221.5], ["M9", 323.38, 227.5], ["M9", 323.38, 233.5], ["M9", 328.78, 221.5], ["M9", 328.78, 227.5], ["M9", 328.78, 233.5],
   ["M9", 366.58, 221.5], ["M9", 366.58, 227.5], ["M9", 366.58, 233.5], ["M9", 371.98, 221.5], ["M9", 371.98, 227.5], ["M9", 371.98, 233.5], ["M9", 377.38, 221.5], ["M9", 377.38, 227.5], ["M9", 377.38, 233.5],
-  ["M9", 15.58, 271.5], ["M9", 15.58, 277.5], ["M9", 15.58, 283.5], ["M9", 20.98, 271.5], ["M9", 20.98, 277.5], ["M9", 20.98, 283.5], ["M9", 26.38, 271.5], ["M9", 26.38, 277.5], ["M9", 26.38, 283.5],
-  ["M9", 69.58, 271.5], ["M9", 69.58, 277.5], ["M9", 69.58, 283.5], ["M9", 74.98, 271.5], ["M9", 74.98, 277.5], ["M9", 74.98, 283.5],
-  ["M9", 118.18, 271.5], ["M9", 118.18, 277.5], ["M9", 118.18, 283.5], ["M9", 123.58, 271.5], ["M9", 123.58, 277.5], ["M9", 123.58, 283.5], ["M9", 128.98, 271.5], ["M9", 128.98, 277.5], ["M9", 128.98, 283.5],
-  ["M9", 166.78, 271.5], ["M9", 166.78, 277.5], ["M9", 166.78, 283.5], ["M9", 172.18, 271.5], ["M9", 172.18, 277.5], ["M9", 172.18, 283.5], ["M9", 177.58, 271.5], ["M9", 177.58, 277.5], ["M9", 177.58, 283.5],
-  ["M9", 215.38, 271.5], ["M9", 215.38, 277.5], ["M9", 215.38, 283.5], ["M9", 220.78, 271.5], ["M9", 220.78, 277.5], ["M9", 220.78, 283.5], ["M9", 226.18, 271.5], ["M9", 226.18, 277.5], ["M9", 226.18, 283.5],
-  ["M9", 269.38, 271.5], ["M9", 269.38, 277.5], ["M9", 269.38, 283.5], ["M9", 274.78, 271.5], ["M9", 274.78, 277.5], ["M9", 274.78, 283.5],
-  ["M9", 317.98, 271.5], ["M9", 317.98, 277.5], ["M9", 317.98, 283.5], ["M9", 323.38, 271.5], ["M9", 323.38, 277.5], ["M9", 323.38, 283.5], ["M9", 328.78, 271.5], ["M9", 328.78, 277.5], ["M9", 328.78, 283.5],
-  ["M9", 366.58, 271.5], ["M9", 366.58, 277.5], ["M9", 366.58, 283.5], ["M9", 371.98, 271.5], ["M9", 371.98, 277.5], ["M9", 371.98, 283.5], ["M9", 377.38, 271.5], ["M9", 377.38, 277.5], ["M9", 377.38, 283.5],
-  ["M9", 15.58, 321.5], ["M9", 15.58, 327.5], ["M9", 15.58, 333.5], ["M9", 20.98, 321.5], ["M9", 20.98, 327.5], ["M9", 20.98, 333.5], ["M9", 26.38, 321.5], ["M9", 26.38, 327.5], ["M9", 26.38, 333.5],
-  ["M9", 69.58, 321.5], ["M9", 69.58, 327.5], ["M9", 69.58, 333.5], ["M9", 74.98, 321.5], ["M9", 74.98, 327.5], ["M9", 74.98, 333.5],
-  ["M9", 118.18, 321.5], ["M9", 118.18, 327.5], ["M9", 118.18, 333.5], ["M9", 123.58, 321.5], ["M9", 123.58, 327.5], ["M9", 123.58, 333.5], ["M9", 128.98, 321.5], ["M9", 128.98, 327.5], ["M9", 128.98, 333.5],
-  ["M9", 166.78, 321.5], ["M9", 166.78, 327.5], ["M9", 166.78, 333.5], ["M9", 172.18, 321.5], ["M9", 172.18, 327.5], ["M9", 172.18, 333.5], ["M9", 177.58, 321.5], ["M9", 177.58, 327.5], ["M9", 177.58, 333.5],
-  ["M9", 215.38, 321.5], ["M9", 215.38, 327.5], ["M9", 215.38, 333.5], ["M9", 220.78, 321.5], ["M9", 220.78, 327.5], ["M9", 220.78, 333.5], ["M9", 226.18, 321.5], ["M9", 226.18, 327.5], ["M9", 226.18, 333.5],
-  ["M9", 269.38, 321.5], ["M9", 269.38, 327.5], ["M9", 269.38, 333.5], ["M9", 274.78, 321.5], ["M9", 274.78, 327.5], ["M9", 274.78, 333.5],
-  ["M9", 317.98, 321.5], ["M9", 317.98, 327.5], ["M9", 317.98, 333.5], ["M9", 323.38, 321.5], ["M9", 323.38, 327.5], ["M9", 323.38, 333.5], ["M9", 328.78, 321.5], ["M9", 328.78, 327.5], ["M9", 328.78, 333.5],
-  ["M9", 366.58, 321.5], ["M9", 366.58, 327.5], ["M9", 366.58, 333.5], ["M9", 371.98, 321.5], ["M9", 371.98, 327.5], ["M9", 371.98, 333.5], ["M9", 377.38, 321.5], ["M9", 377.38, 327.5], ["M9", 377.38, 333.5],
-  ["M9", 15.58, 371.5], ["M9", 15.58, 377.5], ["M9", 15.58, 383.5], ["M9", 20.98, 371.5], ["M9", 20.98, 377.5], ["M9", 20.98, 383.5], ["M9", 26.38, 371.5], ["M9", 26.38, 377.5], ["M9", 26.38, 383.5],
-  ["M9", 69.58, 371.5], ["M9", 69.58, 377.5], ["M9", 69.58, 383.5], ["M9", 74.98, 371.5], ["M9", 74.98, 377.5], ["M9", 74.98, 383.5],
-  ["M9", 118.18, 371.5], ["M9", 118.18, 377.5], ["M9", 118.18, 383.5], ["M9", 123.58, 371.5], ["M9", 123.58, 377.5], ["M9", 123.58, 383.5], ["M9", 128.98, 371.5], ["M9", 128.98, 377.5], ["M9", 128.98, 383.5],
-  ["M9", 166.78, 371.5], ["M9", 166.78, 377.5], ["M9", 166.78, 383.5], ["M9", 172.18, 371.5], ["M9", 172.18, 377.5], ["M9", 172.18, 383.5], ["M9", 177.58, 371.5], ["M9", 177.58, 377.5], ["M9", 177.58, 383.5],
-  ["M9", 215.38, 371.5], ["M9", 215.38, 377.5], ["M9", 215.38, 383.5], ["M9", 220.78, 371.5], ["M9", 220.78, 377.5], ["M9", 220.78, 383.5], ["M9", 226.18, 371.5], ["M9", 226.18, 377.5], ["M9", 226.18, 383.5],
-  ["M9", 269.38, 371.5], ["M9", 269.38, 377.5], ["M9", 269.38, 383.5], ["M9", 274.78, 371.5], ["M9", 274.78, 377.5], ["M9", 274.78, 383.5],
-  ["M9", 317.98, 371.5], ["M9", 317.98, 377.5], ["M9", 317.98, 383.5], ["M9", 323.38, 371.5], ["M9", 323.38, 377.5], ["M9", 323.38, 383.5], ["M9", 328.78, 371.5], ["M9", 328.78, 377.5], ["M9", 328.78, 383.5],
-  ["M9", 366.58, 371.5], ["M9", 366.58, 377.5], ["M9", 366.58, 383.5], ["M9", 371.98, 371.5], ["M9", 371.98, 377.5], ["M9", 371.98, 383.5], ["M9", 377.38, 371.5], ["M9", 377.38, 377.5], ["M9", 377.38, 383.5],
+  ["M9", 420.58, 221.5], ["M9", 420.58, 227.5], ["M9", 420.58, 233.5], ["M9", 425.98, 221.5], ["M9", 425.98, 227.5], ["M9", 425.98, 233.5],
+  ["M9", 469.18, 221.5], ["M9", 469.18, 227.5], ["M9", 469.18, 233.5], ["M9", 474.58, 221.5], ["M9", 474.58, 227.5], ["M9", 474.58, 233.5],
+  ["M9", 517.78, 221.5], ["M9", 517.78, 227.5], ["M9", 517.78, 233.5], ["M9", 523.18, 221.5], ["M9", 523.18, 227.5], ["M9", 523.18, 233.5], ["M9", 528.58, 221.5], ["M9", 528.58, 227.5], ["M9", 528.58, 233.5],
 ]
 sources.VSS = [
   ["M9", 45.28, 21.5], ["M9", 45.28, 27.5], ["M9", 45.28, 33.5], ["M9", 50.68, 21.5], ["M9", 50.68, 27.5], ["M9", 50.68, 33.5],
@@ -170,6 +161,9 @@ sources.VSS = [
   ["M9", 293.68, 21.5], ["M9", 293.68, 27.5], ["M9", 293.68, 33.5], ["M9", 299.08, 21.5], ["M9", 299.08, 27.5], ["M9", 299.08, 33.5], ["M9", 304.48, 21.5], ["M9", 304.48, 27.5], ["M9", 304.48, 33.5],
   ["M9", 342.28, 21.5], ["M9", 342.28, 27.5], ["M9", 342.28, 33.5], ["M9", 347.68, 21.5], ["M9", 347.68, 27.5], ["M9", 347.68, 33.5], ["M9", 353.08, 21.5], ["M9", 353.08, 27.5], ["M9", 353.08, 33.5],
   ["M9", 390.88, 21.5], ["M9", 390.88, 27.5], ["M9", 390.88, 33.5], ["M9", 396.28, 21.5], ["M9", 396.28, 27.5], ["M9", 396.28, 33.5], ["M9", 401.68, 21.5], ["M9", 401.68, 27.5], ["M9", 401.68, 33.5],
+  ["M9", 444.88, 21.5], ["M9", 444.88, 27.5], ["M9", 444.88, 33.5], ["M9", 450.28, 21.5], ["M9", 450.28, 27.5], ["M9", 450.28, 33.5],
+  ["M9", 493.48, 21.5], ["M9", 493.48, 27.5], ["M9", 493.48, 33.5], ["M9", 498.88, 21.5], ["M9", 498.88, 27.5], ["M9", 498.88, 33.5], ["M9", 504.28, 21.5], ["M9", 504.28, 27.5], ["M9", 504.28, 33.5],
+  ["M9", 542.08, 21.5], ["M9", 542.08, 27.5], ["M9", 542.08, 33.5], ["M9", 547.48, 21.5], ["M9", 547.48, 27.5], ["M9", 547.48, 33.5], ["M9", 552.88, 21.5], ["M9", 552.88, 27.5], ["M9", 552.88, 33.5],
   ["M9", 45.28, 71.5], ["M9", 45.28, 77.5], ["M9", 45.28, 83.5], ["M9", 50.68, 71.5], ["M9", 50.68, 77.5], ["M9", 50.68, 83.5],
   ["M9", 93.88, 71.5], ["M9", 93.88, 77.5], ["M9", 93.88, 83.5], ["M9", 99.28, 71.5], ["M9", 99.28, 77.5], ["M9", 99.28, 83.5], ["M9", 104.68, 71.5], ["M9", 104.68, 77.5], ["M9", 104.68, 83.5],
   ["M9", 142.48, 71.5], ["M9", 142.48, 77.5], ["M9", 142.48, 83.5], ["M9", 147.88, 71.5], ["M9", 147.88, 77.5], ["M9", 147.88, 83.5], ["M9", 153.28, 71.5], ["M9", 153.28, 77.5], ["M9", 153.28, 83.5],
@@ -178,6 +172,9 @@ sources.VSS = [
   ["M9", 293.68, 71.5], ["M9", 293.68, 77.5], ["M9", 293.68, 83.5], ["M9", 299.08, 71.5], ["M9", 299.08, 77.5], ["M9", 299.08, 83.5], ["M9", 304.48, 71.5], ["M9", 304.48, 77.5], ["M9", 304.48, 83.5],
   ["M9", 342.28, 71.5], ["M9", 342.28, 77.5], ["M9", 342.28, 83.5], ["M9", 347.68, 71.5], ["M9", 347.68, 77.5], ["M9", 347.68, 83.5], ["M9", 353.08, 71.5], ["M9", 353.08, 77.5], ["M9", 353.08, 83.5],
   ["M9", 390.88, 71.5], ["M9", 390.88, 77.5], ["M9", 390.88, 83.5], ["M9", 396.28, 71.5], ["M9", 396.28, 77.5], ["M9", 396.28, 83.5], ["M9", 401.68, 71.5], ["M9", 401.68, 77.5], ["M9", 401.68, 83.5],
+  ["M9", 444.88, 71.5], ["M9", 444.88, 77.5], ["M9", 444.88, 83.5], ["M9", 450.28, 71.5], ["M9", 450.28, 77.5], ["M9", 450.28, 83.5],
+  ["M9", 493.48, 71.5], ["M9", 493.48, 77.5], ["M9", 493.48, 83.5], ["M9", 498.88, 71.5], ["M9", 498.88, 77.5], ["M9", 498.88, 83.5], ["M9", 504.28, 71.5], ["M9", 504.28, 77.5], ["M9", 504.28, 83.5],
+  ["M9", 542.08, 71.5], ["M9", 542.08, 77.5], ["M9", 542.08, 83.5], ["M9", 547.48, 71.5], ["M9", 547.48, 77.5], ["M9", 547.48, 83.5], ["M9", 552.88, 71.5], ["M9", 552.88, 77.5], ["M9", 552.88, 83.5],
   ["M9", 45.28, 121.5], ["M9", 45.28, 127.5], ["M9", 45.28, 133.5], ["M9", 50.68, 121.5], ["M9", 50.68, 127.5], ["M9", 50.68, 133.5],
   ["M9", 93.88, 121.5], ["M9", 93.88, 127.5], ["M9", 93.88, 133.5], ["M9", 99.28, 121.5], ["M9", 99.28, 127.5], ["M9", 99.28, 133.5], ["M9", 104.68, 121.5], ["M9", 104.68, 127.5], ["M9", 104.68, 133.5],
   ["M9", 142.48, 121.5], ["M9", 142.48, 127.5], ["M9", 142.48, 133.5], ["M9", 147.88, 121.5], ["M9", 147.88, 127.5], ["M9", 147.88, 133.5], ["M9", 153.28, 121.5], ["M9", 153.28, 127.5], ["M9", 153.28, 133.5],
@@ -186,6 +183,9 @@ sources.VSS = [
   ["M9", 293.68, 121.5], ["M9", 293.68, 127.5], ["M9", 293.68, 133.5], ["M9", 299.08, 121.5], ["M9", 299.08, 127.5], ["M9", 299.08, 133.5], ["M9", 304.48, 121.5], ["M9", 304.48, 127.5], ["M9", 304.48, 133.5],
   ["M9", 342.28, 121.5], ["M9", 342.28, 127.5], ["M9", 342.28, 133.5], ["M9", 347.68, 121.5], ["M9", 347.68, 127.5], ["M9", 347.68, 133.5], ["M9", 353.08, 121.5], ["M9", 353.08, 127.5], ["M9", 353.08, 133.5],
   ["M9", 390.88, 121.5], ["M9", 390.88, 127.5], ["M9", 390.88, 133.5], ["M9", 396.28, 121.5], ["M9", 396.28, 127.5], ["M9", 396.28, 133.5], ["M9", 401.68, 121.5], ["M9", 401.68, 127.5], ["M9", 401.68, 133.5],
+  ["M9", 444.88, 121.5], ["M9", 444.88, 127.5], ["M9", 444.88, 133.5], ["M9", 450.28, 121.5], ["M9", 450.28, 127.5], ["M9", 450.28, 133.5],
+  ["M9", 493.48, 121.5], ["M9", 493.48, 127.5], ["M9", 493.48, 133.5], ["M9", 498.88, 121.5], ["M9", 498.88, 127.5], ["M9", 498.88, 133.5], ["M9", 504.28, 121.5], ["M9", 504.28, 127.5], ["M9", 504.28, 133.5],
+  ["M9", 542.08, 121.5], ["M9", 542.08, 127.5], ["M9", 542.08, 133.5], ["M9", 547.48, 121.5], ["M9", 547.48, 127.5], ["M9", 547.48, 133.5], ["M9", 552.88, 121.5], ["M9", 552.88, 127.5], ["M9", 552.88, 133.5],
   ["M9", 45.28, 171.5], ["M9", 45.28, 177.5], ["M9", 45.28, 183.5], ["M9", 50.68, 171.5], ["M9", 50.68, 177.5], ["M9", 50.68, 183.5],
   ["M9", 93.88, 171.5], ["M9", 93.88, 177.5], ["M9", 93.88, 183.5], ["M9", 99.28, 171.5], ["M9", 99.28, 177.5], ["M9", 99.28, 183.5], ["M9", 104.68, 171.5], ["M9", 104.68, 177.5], ["M9", 104.68, 183.5],
   ["M9", 142.48, 171.5], ["M9", 142.48, 177.5], ["M9", 142.48, 183.5], ["M9", 147.88, 171.5], ["M9", 147.88, 177.5], ["M9", 147.88, 183.5], ["M9", 153.28, 171.5], ["M9", 153.28, 177.5], ["M9", 153.28, 183.5],
@@ -194,6 +194,9 @@ sources.VSS = [
   ["M9", 293.68, 171.5], ["M9", 293.68, 177.5], ["M9", 293.68, 183.5], ["M9", 299.08, 171.5], ["M9", 299.08, 177.5], ["M9", 299.08, 183.5], ["M9", 304.48, 171.5], ["M9", 304.48, 177.5], ["M9", 304.48, 183.5],
   ["M9", 342.28, 171.5], ["M9", 342.28, 177.5], ["M9", 342.28, 183.5], ["M9", 347.68, 171.5], ["M9", 347.68, 177.5], ["M9", 347.68, 183.5], ["M9", 353.08, 171.5], ["M9", 353.08, 177.5], ["M9", 353.08, 183.5],
   ["M9", 390.88, 171.5], ["M9", 390.88, 177.5], ["M9", 390.88, 183.5], ["M9", 396.28, 171.5], ["M9", 396.28, 177.5], ["M9", 396.28, 183.5], ["M9", 401.68, 171.5], ["M9", 401.68, 177.5], ["M9", 401.68, 183.5],
+  ["M9", 444.88, 171.5], ["M9", 444.88, 177.5], ["M9", 444.88, 183.5], ["M9", 450.28, 171.5], ["M9", 450.28, 177.5], ["M9", 450.28, 183.5],
+  ["M9", 493.48, 171.5], ["M9", 493.48, 177.5], ["M9", 493.48, 183.5], ["M9", 498.88, 171.5], ["M9", 498.88, 177.5], ["M9", 498.88, 183.5], ["M9", 504.28, 171.5], ["M9", 504.28, 177.5], ["M9", 504.28, 183.5],
+  ["M9", 542.08, 171.5], ["M9", 542.08, 177.5], ["M9", 542.08, 183.5], ["M9", 547.48, 171.5], ["M9", 547.48, 177.5], ["M9", 547.48, 183.5], ["M9", 552.88, 171.5], ["M9", 552.88, 177.5], ["M9", 552.88, 183.5],
   ["M9", 45.28, 221.5], ["M9", 45.28, 227.5], ["M9", 45.28, 233.5], ["M9", 50.68, 221.5], ["M9", 50.68, 227.5], ["M9", 50.68, 233.5],
   ["M9", 93.88, 221.5], ["M9", 93.88, 227.5], ["M9", 93.88, 233.5], ["M9", 99.28, 221.5], ["M9", 99.28, 227.5], ["M9", 99.28, 233.5], ["M9", 104.68, 221.5], ["M9", 104.68, 227.5], ["M9", 104.68, 233.5],
   ["M9", 142.48, 221.5], ["M9", 142.48, 227.5], ["M9", 142.48, 233.5], ["M9", 147.88, 221.5], ["M9", 147.88, 227.5], ["M9", 147.88, 233.5], ["M9", 153.28, 221.5], ["M9", 153.28, 227.5], ["M9", 153.28, 233.5],
@@ -202,28 +205,7 @@ sources.VSS = [
   ["M9", 293.68, 221.5], ["M9", 293.68, 227.5], ["M9", 293.68, 233.5], ["M9", 299.08, 221.5], ["M9", 299.08, 227.5], ["M9", 299.08, 233.5], ["M9", 304.48, 221.5], ["M9", 304.48, 227.5], ["M9", 304.48, 233.5],
   ["M9", 342.28, 221.5], ["M9", 342.28, 227.5], ["M9", 342.28, 233.5], ["M9", 347.68, 221.5], ["M9", 347.68, 227.5], ["M9", 347.68, 233.5], ["M9", 353.08, 221.5], ["M9", 353.08, 227.5], ["M9", 353.08, 233.5],
   ["M9", 390.88, 221.5], ["M9", 390.88, 227.5], ["M9", 390.88, 233.5], ["M9", 396.28, 221.5], ["M9", 396.28, 227.5], ["M9", 396.28, 233.5], ["M9", 401.68, 221.5], ["M9", 401.68, 227.5], ["M9", 401.68, 233.5],
-  ["M9", 45.28, 271.5], ["M9", 45.28, 277.5], ["M9", 45.28, 283.5], ["M9", 50.68, 271.5], ["M9", 50.68, 277.5], ["M9", 50.68, 283.5],
-  ["M9", 93.88, 271.5], ["M9", 93.88, 277.5], ["M9", 93.88, 283.5], ["M9", 99.28, 271.5], ["M9", 99.28, 277.5], ["M9", 99.28, 283.5], ["M9", 104.68, 271.5], ["M9", 104.68, 277.5], ["M9", 104.68, 283.5],
-  ["M9", 142.48, 271.5], ["M9", 142.48, 277.5], ["M9", 142.48, 283.5], ["M9", 147.88, 271.5], ["M9", 147.88, 277.5], ["M9", 147.88, 283.5], ["M9", 153.28, 271.5], ["M9", 153.28, 277.5], ["M9", 153.28, 283.5],
-  ["M9", 191.08, 271.5], ["M9", 191.08, 277.5], ["M9", 191.08, 283.5], ["M9", 196.48, 271.5], ["M9", 196.48, 277.5], ["M9", 196.48, 283.5], ["M9", 201.88, 271.5], ["M9", 201.88, 277.5], ["M9", 201.88, 283.5],
-  ["M9", 245.08, 271.5], ["M9", 245.08, 277.5], ["M9", 245.08, 283.5], ["M9", 250.48, 271.5], ["M9", 250.48, 277.5], ["M9", 250.48, 283.5],
-  ["M9", 293.68, 271.5], ["M9", 293.68, 277.5], ["M9", 293.68, 283.5], ["M9", 299.08, 271.5], ["M9", 299.08, 277.5], ["M9", 299.08, 283.5], ["M9", 304.48, 271.5], ["M9", 304.48, 277.5], ["M9", 304.48, 283.5],
-  ["M9", 342.28, 271.5], ["M9", 342.28, 277.5], ["M9", 342.28, 283.5], ["M9", 347.68, 271.5], ["M9", 347.68, 277.5], ["M9", 347.68, 283.5], ["M9", 353.08, 271.5], ["M9", 353.08, 277.5], ["M9", 353.08, 283.5],
-  ["M9", 390.88, 271.5], ["M9", 390.88, 277.5], ["M9", 390.88, 283.5], ["M9", 396.28, 271.5], ["M9", 396.28, 277.5], ["M9", 396.28, 283.5], ["M9", 401.68, 271.5], ["M9", 401.68, 277.5], ["M9", 401.68, 283.5],
-  ["M9", 45.28, 321.5], ["M9", 45.28, 327.5], ["M9", 45.28, 333.5], ["M9", 50.68, 321.5], ["M9", 50.68, 327.5], ["M9", 50.68, 333.5],
-  ["M9", 93.88, 321.5], ["M9", 93.88, 327.5], ["M9", 93.88, 333.5], ["M9", 99.28, 321.5], ["M9", 99.28, 327.5], ["M9", 99.28, 333.5], ["M9", 104.68, 321.5], ["M9", 104.68, 327.5], ["M9", 104.68, 333.5],
-  ["M9", 142.48, 321.5], ["M9", 142.48, 327.5], ["M9", 142.48, 333.5], ["M9", 147.88, 321.5], ["M9", 147.88, 327.5], ["M9", 147.88, 333.5], ["M9", 153.28, 321.5], ["M9", 153.28, 327.5], ["M9", 153.28, 333.5],
-  ["M9", 191.08, 321.5], ["M9", 191.08, 327.5], ["M9", 191.08, 333.5], ["M9", 196.48, 321.5], ["M9", 196.48, 327.5], ["M9", 196.48, 333.5], ["M9", 201.88, 321.5], ["M9", 201.88, 327.5], ["M9", 201.88, 333.5],
-  ["M9", 245.08, 321.5], ["M9", 245.08, 327.5], ["M9", 245.08, 333.5], ["M9", 250.48, 321.5], ["M9", 250.48, 327.5], ["M9", 250.48, 333.5],
-  ["M9", 293.68, 321.5], ["M9", 293.68, 327.5], ["M9", 293.68, 333.5], ["M9", 299.08, 321.5], ["M9", 299.08, 327.5], ["M9", 299.08, 333.5], ["M9", 304.48, 321.5], ["M9", 304.48, 327.5], ["M9", 304.48, 333.5],
-  ["M9", 342.28, 321.5], ["M9", 342.28, 327.5], ["M9", 342.28, 333.5], ["M9", 347.68, 321.5], ["M9", 347.68, 327.5], ["M9", 347.68, 333.5], ["M9", 353.08, 321.5], ["M9", 353.08, 327.5], ["M9", 353.08, 333.5],
-  ["M9", 390.88, 321.5], ["M9", 390.88, 327.5], ["M9", 390.88, 333.5], ["M9", 396.28, 321.5], ["M9", 396.28, 327.5], ["M9", 396.28, 333.5], ["M9", 401.68, 321.5], ["M9", 401.68, 327.5], ["M9", 401.68, 333.5],
-  ["M9", 45.28, 371.5], ["M9", 45.28, 377.5], ["M9", 45.28, 383.5], ["M9", 50.68, 371.5], ["M9", 50.68, 377.5], ["M9", 50.68, 383.5],
-  ["M9", 93.88, 371.5], ["M9", 93.88, 377.5], ["M9", 93.88, 383.5], ["M9", 99.28, 371.5], ["M9", 99.28, 377.5], ["M9", 99.28, 383.5], ["M9", 104.68, 371.5], ["M9", 104.68, 377.5], ["M9", 104.68, 383.5],
-  ["M9", 142.48, 371.5], ["M9", 142.48, 377.5], ["M9", 142.48, 383.5], ["M9", 147.88, 371.5], ["M9", 147.88, 377.5], ["M9", 147.88, 383.5], ["M9", 153.28, 371.5], ["M9", 153.28, 377.5], ["M9", 153.28, 383.5],
-  ["M9", 191.08, 371.5], ["M9", 191.08, 377.5], ["M9", 191.08, 383.5], ["M9", 196.48, 371.5], ["M9", 196.48, 377.5], ["M9", 196.48, 383.5], ["M9", 201.88, 371.5], ["M9", 201.88, 377.5], ["M9", 201.88, 383.5],
-  ["M9", 245.08, 371.5], ["M9", 245.08, 377.5], ["M9", 245.08, 383.5], ["M9", 250.48, 371.5], ["M9", 250.48, 377.5], ["M9", 250.48, 383.5],
-  ["M9", 293.68, 371.5], ["M9", 293.68, 377.5], ["M9", 293.68, 383.5], ["M9", 299.08, 371.5], ["M9", 299.08, 377.5], ["M9", 299.08, 383.5], ["M9", 304.48, 371.5], ["M9", 304.48, 377.5], ["M9", 304.48, 383.5],
-  ["M9", 342.28, 371.5], ["M9", 342.28, 377.5], ["M9", 342.28, 383.5], ["M9", 347.68, 371.5], ["M9", 347.68, 377.5], ["M9", 347.68, 383.5], ["M9", 353.08, 371.5], ["M9", 353.08, 377.5], ["M9", 353.08, 383.5],
-  ["M9", 390.88, 371.5], ["M9", 390.88, 377.5], ["M9", 390.88, 383.5], ["M9", 396.28, 371.5], ["M9", 396.28, 377.5], ["M9", 396.28, 383.5], ["M9", 401.68, 371.5], ["M9", 401.68, 377.5], ["M9", 401.68, 383.5],
+  ["M9", 444.88, 221.5], ["M9", 444.88, 227.5], ["M9", 444.88, 233.5], ["M9", 450.28, 221.5], ["M9", 450.28, 227.5], ["M9", 450.28, 233.5],
+  ["M9", 493.48, 221.5], ["M9", 493.48, 227.5], ["M9", 493.48, 233.5], ["M9", 498.88, 221.5], ["M9", 498.88, 227.5], ["M9", 498.88, 233.5], ["M9", 504.28, 221.5], ["M9", 504.28, 227.5], ["M9", 504.28, 233.5],
+  ["M9", 542.08, 221.5], ["M9", 542.08, 227.5], ["M9", 542.08, 233.5], ["M9", 547.48, 221.5], ["M9", 547.48, 227.5], ["M9", 547.48, 233.5], ["M9", 552.88, 221.5], ["M9", 552.88, 227.5], ["M9", 552.88, 233.5],
 ]

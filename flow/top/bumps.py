@@ -14,7 +14,7 @@ FIRST_STRAP = {"VDD": 4.78, "VSS": 2.08}
 STRAP_WIDTH = 1.6
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--width", type=float, default=420.012)
+parser.add_argument("--width", type=float, required=True)
 parser.add_argument("--height", type=float, required=True)
 arguments = parser.parse_args()
 

@@ -39,14 +39,18 @@ export SYNTH_CLOCK_GATE = ICGx1_ASAP7_75t_R ENA:CLK:GCLK SE
 export SYNTH_CLOCK_GATE_MIN = 4
 
 # Floorplan
-# The die is 420 um wide. Its height takes the partition from its LEF, a south strip of
-# 18 um for the top logic and a north band of 7.2 um for the cancel stations, rounded up to
-# whole rows, with a core margin of four rows.
-BRANCH_HEIGHT := $(shell awk '$$1 == "SIZE" { print $$4; exit }' $(BRANCH_LEF) 2>/dev/null)
-DIE_HEIGHT := $(shell awk 'BEGIN { rows = int(($(BRANCH_HEIGHT) + 25.2) / 0.27 + 0.999); \
-  printf "%.2f", rows * 0.27 }')
-export DIE_AREA = 0 0 420.012 $(DIE_HEIGHT)
-export CORE_AREA = 1.08 1.08 418.932 $(shell awk 'BEGIN { printf "%.2f", $(DIE_HEIGHT) - 1.08 }')
+# The die follows the partition's LEF. Its width takes the row of eight with 8 um channels
+# and a margin of 5.76 um at each end, in whole sites. Its height takes the partition, a
+# south strip of 18 um for the top logic and a north band of 7.2 um for the cancel
+# stations, in whole rows. The core is four rows and 20 sites in from each die edge.
+BRANCH_SIZE := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(BRANCH_LEF) 2>/dev/null)
+DIE_WIDTH := $(shell awk 'BEGIN { printf "%.3f", int((8 * $(word 1,$(BRANCH_SIZE)) + 56 + 11.52) \
+  / 0.054 + 0.999) * 0.054 }')
+DIE_HEIGHT := $(shell awk 'BEGIN { printf "%.2f", int(($(word 2,$(BRANCH_SIZE)) + 25.2) / 0.27 \
+  + 0.999) * 0.27 }')
+export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
+export CORE_AREA = 1.08 1.08 $(shell awk 'BEGIN { printf "%.3f %.2f", $(DIE_WIDTH) - 1.08, \
+  $(DIE_HEIGHT) - 1.08 }')
 export FOOTPRINT_TCL = flow/top/floorplan.tcl
 export IO_CONSTRAINTS = flow/top/pins.tcl
 export POST_FLOORPLAN_TCL = flow/top/post_floorplan.tcl

@@ -5,7 +5,9 @@ TOP_WORK := build/top
 TOP_RESULTS := $(TOP_WORK)/results/asap7/pimc_top/base
 TOP_LOGS := $(TOP_WORK)/logs/asap7/pimc_top/base
 TOP_STAMPS := $(TOP_WORK)/stamps
-TOP_RTL := $(shell python3 flow/common/design_files.py designs/pimc_top.json)
+# The partitions are black boxes here, so their RTL is no input of the top's stages.
+TOP_RTL := $(filter-out rtl/branch/% rtl/adaptation/%, \
+  $(shell python3 flow/common/design_files.py designs/pimc_top.json))
 
 # Partition views
 # The top is built against the partition's LEF and Liberty, so their content is part of its key.
@@ -76,15 +78,6 @@ early-top: place-top
 	signoff run signoff/pimc_top.toml --early $(TOP_PLACED_ODB)
 
 # Layout picture
-# The picture is drawn by KLayout from the placed DEF, because OpenROAD draws no image
-# without a display.
-TOP_PICTURE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
-  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
-  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-  $(abspath $(BRANCH_VIEWS)/pimc_branch.lef)
-
 picture-top: place-top
-	$(TOP_ORFS) 3_place.odb.def
-	klayout -zz -r flow/top/picture.py -rd design=$(TOP_RESULTS)/3_place.odb.def \
-	  -rd lefs="$(TOP_PICTURE_LEFS)" -rd out=doc/images/pimc_top_placed.png
+	$(TOP_ORFS) run RUN_SCRIPT=flow/common/save_picture.tcl RUN_LOG_NAME_STEM=picture \
+	  CHECK_ODB=$(TOP_PLACED_ODB) PICTURE=$(abspath doc/images/pimc_top_placed.png)
