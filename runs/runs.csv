@@ -2,3 +2,4 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 01_trial_synthesis,2026-12-24,synthesis (ideal wires),-188.8,-81601.1,,,,9648.0,68874
 02_placement_run1,2026-12-24,detailed placement,-357.6,-192083.9,1.0,0.100,,9488,55987
 02_placement_run2,2026-12-24,detailed placement,-357.6,-192083.9,-9.0,0.100,,9488,55987
+06_branch_repaired_placement,2026-12-24,placement repair,-19.3,-74.3,2.3,0.195,,9794,59486
