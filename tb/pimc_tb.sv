@@ -513,6 +513,7 @@ module pimc_tb;
 
   bit aclk_forbidden = 1'b0;
   bit aclk_period_check = 1'b0;
+  bit shift_mode = 1'b0;
   longint last_aclk_cycle = 0;
   longint aclk_release_cycle = 0;
 
@@ -524,7 +525,7 @@ module pimc_tb;
       fail($sformatf("s_axi_aclk edges %0d core cycles apart", cycle - last_aclk_cycle));
     end
     last_aclk_cycle = cycle;
-    aclk_period_check = 1'b1;
+    aclk_period_check = !shift_mode;
   end
 
   // register access
@@ -1510,6 +1511,49 @@ module pimc_tb;
                      32'h0000FFFF);
     end
     check_register(DIV_COUNT_ADDR, 32'h0, 32'hFFFFFFFF);
+    check_shift_clocks();
+  endtask
+
+  // scan shift clocks
+
+  // In shift the divider is bypassed and the s_axi_aclk gate is open through its test
+  // enable, so s_axi_aclk must follow clk in both phases of every cycle. The core period is
+  // kept for the 10 ns shift clock, because the RTL has no delays.
+  task automatic check_shift_clocks();
+    int mismatches;
+    $display("cycle %0d: scan shift clocks", cycle);
+    shift_mode = 1'b1;
+    aclk_period_check = 1'b0;
+    @(negedge clk);
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    repeat (4) @(posedge clk);
+
+    // sample s_axi_aclk in the middle of each clk phase
+    mismatches = 0;
+    for (int index = 0; index < 32; index++) begin
+      @(posedge clk);
+      #(high_ps / 2000.0);
+      if (s_axi_aclk !== 1'b1) begin
+        mismatches++;
+      end
+      @(negedge clk);
+      #(low_ps / 2000.0);
+      if (s_axi_aclk !== 1'b0) begin
+        mismatches++;
+      end
+    end
+    if (mismatches != 0) begin
+      fail($sformatf("s_axi_aclk differs from clk in %0d of 64 half cycles in scan shift",
+                     mismatches));
+    end
+
+    // Return the pins to functional mode and end the run, because the scan flops would
+    // hold shifted data and no return from shift without a reset is specified.
+    @(negedge clk);
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    repeat (4) @(posedge clk);
   endtask
 
   // reset run

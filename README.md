@@ -22,16 +22,16 @@ not been run. Figures below come from the runs that each row names.
 |---|---|---|---|
 | RX latency, pin to pin | at most 30 core cycles | 22 cycles | bench, every run with samples |
 | sustained throughput, slowest branch | at least 61.44 MS/s | 62.51 MS/s | bench `workload` |
-| partition cells | estimate 27,000; ceiling 54,000 | 55,987 (51,154 without buffers and ties) | runs/01_mac_cells.rst |
-| partition utilization at start | 54% | 51.5% at floorplan, 58.3% after global placement (44 x 378 um outline) | runs/02_placement.rst |
-| placed setup WNS at SS, func | no worse than -47 ps (5%) | -357.6 ps before repair (RTL before the pipelining commit) | runs/02_placement.rst |
+| partition cells | estimate 27,000; ceiling 54,000 (1.5 times at synthesis) | 59,486 (54,228 without buffers and ties) | runs/06_branch_repaired_placement.rst |
+| partition utilization at start | 54% | 53.5% effective at floorplan, 61% after placement | runs/06_branch_repaired_placement.rst |
+| partition placed setup WNS at SS, func | no worse than -47 ps (5%) | -19.3 ps (TNS -74.3 ps) after placement repair | runs/06_branch_repaired_placement.rst |
 | channels between partitions | at most 12 um | 8 um (planned) | not yet placed |
 | insertion delay | at most 595 ps, 714 ps through the divider | not measured | no clock tree yet |
 | skew | 80 ps in a partition, 100 ps across | not measured | no clock tree yet |
 | hold buffers | under 10% of cell area | not measured | no clock tree yet |
 | idle standard-cell power | at most 18% of full load | not measured | no power run yet |
 | static IR drop | 2.5% per rail (0.4% partition, 2.1% top) | not measured | no power run yet |
-| SLVT share | at most 35% at every level | 15.4% of partition cells after synthesis | runs/01_trial_synthesis.rst |
+| SLVT share | at most 35% at every level | 19.1% of partition cells after synthesis | runs/06_branch_repaired_placement.rst |
 
 ## What is closed and what is open
 
@@ -39,6 +39,8 @@ Closed:
 - The specification (`doc/specification.rst`), the interface (`doc/interface.rst`) and the
   review table (`doc/design_review.rst`) cover every finding of the plan's review and the
   cases of its second review.
+- The partition is placed at full size and meets the trial target of -47 ps after
+  placement repair (-19.3 ps at SS, ideal clocks).
 - The bit-exact reference model (`model/`) and its generated vectors (`tests/cases/`).
 - The RTL of both levels at full size, with `MAC_CELLS = 1` chosen from trial synthesis.
 - The top-level testbench (`tb/`): eleven runs, all passing on the RTL, bit-exact against
@@ -46,7 +48,6 @@ Closed:
 - `signoff run --only lock,design,bench,mutants` passes on `pimc_branch`.
 
 Open:
-- Placed timing of the partition misses the -47 ps target; see the run records.
 - The partition is about twice the plan's cell estimate, so its outline is 64 x 256 um and
   the die about 570 x 283 um instead of 420 x 205 um. The outline is not frozen yet.
 - Five mutants survive in the solver and the correlator; each needs a better test.
