@@ -9,88 +9,74 @@ Figures that rest on the typical-only SRAM view are estimates.
 Outline
 -------
 
-The partition is a tall rectangle. Its width is set by the row of eight, and its height by
-the synthesized area at the starting utilization of 54%, SRAMs counted.
+The partition is a tall rectangle. Its height and width are chosen so that eight of them in
+a row, with the top's strip and cancel band, give a die about twice as wide as tall, and its
+area is set by the synthesized netlist at the starting utilization of 54%, SRAMs counted.
 
 ======================= ================= =================================================
 dimension               value             derivation
 ======================= ================= =================================================
-die width               44.064 um         816 sites of 0.054 um
-core width              43.200 um         800 sites, with a margin of 8 sites on each side
-row of eight            408.5 um          8 x 44.064 um plus seven channels of 8 um
-core height             376.92 um         1,396 rows of 0.27 um, see below
-die height              378.00 um         core plus a margin of two rows at each end
+die width               64.152 um         1,188 sites of 0.054 um
+core width              63.288 um         1,172 sites, with a margin of 8 sites on each side
+row of eight            569.2 um          8 x 64.152 um plus seven channels of 8 um
+core height             254.61 um         943 rows of 0.27 um
+die height              255.69 um         core plus a margin of two rows at each end
 ======================= ================= =================================================
 
-The core height is found from the cell area of the synthesized netlist with
-``MAC_CELLS = 1``:
+The core holds 16,114 um2. The first single-cell netlist needed 16,097 um2 at 54% (8,111.7
+um2 of synthesized cells with the SRAMs, 478.7 um2 for the scan swap and 101.9 um2 of tap
+and end cells). The pipelined netlist is larger (59,486 cells), so the floorplan measures
+55.1% and placement with its timing repair ends at 60.6%.
 
-========================================== ============
-contribution                               area
-========================================== ============
-synthesized cells, SRAMs included          8,111.7 um2
-scan swap (6,566 flops, 0.0729 um2 each)   478.7 um2
-tap and end cells (3,493)                  101.9 um2
-total                                      8,692.3 um2
-core area at 54%                           16,097 um2
-========================================== ============
-
-Dividing by the core width gives 372.6 um. The outline was set at 1,396 rows from the first
-netlist of that size, which was 13 um2 larger, so the start is at 53.4%. The floorplan
-measures 51.5%, because it removes the 4,813 buffers that synthesis inserted. Timing-driven
-global placement buffers the long wires again and ends at 58.3%.
-
-Note that this outline is 2.1 times the 44 x 180 um of the plan, because the RTL
-synthesizes to about 56,000 cells against the estimate of 27,000. At 180 um the same logic
-would need 112% of the core. The top's die height must grow to about 400 um, or the RTL
-must shrink, before the outline is frozen.
+Note that this outline holds 2.2 times the 44 x 180 um of the plan, because the RTL
+synthesizes to about 59,000 cells against the estimate of 27,000. The die grows with it to
+about 581 x 281 um.
 
 SRAM column
 -----------
 
 The five SRAMs stand in one column in R0, flush with the east core edge, so their pins on the
-west edge face the logic. The column starts 189 um above the core's south edge (700 rows),
-which leaves the south half to the port registers, the basis generator, the FIR and the
+west edge face the logic. The column starts 100.17 um above the core's south edge, which
+leaves the south part to the port registers, the basis generator, the FIR and the
 canceller, and puts the correlator and the CG sequencer beside the SRAMs.
 
 ================ ======================= ================
 SRAM             instance                lower left (um)
 ================ ======================= ================
-bank 0, lane 0   ``u_acc_b0_l0``         (35.272, 189.54)
-bank 0, lane 1   ``u_acc_b0_l1``         (35.272, 217.54)
-bank 1, lane 0   ``u_acc_b1_l0``         (35.272, 245.54)
-bank 1, lane 1   ``u_acc_b1_l1``         (35.272, 273.54)
-CG vectors       ``u_cg_vectors``        (35.272, 301.54)
+bank 0, lane 0   ``u_acc_b0_l0``         (55.360, 100.71)
+bank 0, lane 1   ``u_acc_b0_l1``         (55.360, 128.71)
+bank 1, lane 0   ``u_acc_b1_l0``         (55.360, 156.71)
+bank 1, lane 1   ``u_acc_b1_l1``         (55.360, 184.71)
+CG vectors       ``u_cg_vectors``        (55.360, 212.71)
 ================ ======================= ================
 
 The SRAMs abut, so no short row is left between them. Rows are cut 1 um around the column.
 A soft placement blockage 2 um wide runs along the pin edge of the column. It keeps global
 placement away from the pins and leaves room for the hold buffers that the SRAM inputs need
-after the clock tree. Each SRAM has 78 inputs, and at about five BUFx2 cells of 0.0729 um2
-each, they fill half of the strip beside it.
+after the clock tree.
 
 Pins
 ----
 
 Every pin is on M3 and lies on the south edge, except the cancelled samples on the north
-edge. The clock pin is on the M3 track nearest the centre of the south edge, at x = 22.041 um.
+edge. The clock pin is on the M3 track nearest the centre of the south edge (x = 32.08 um).
 Each interface holds one span of its half of the edge, in bit order, with its width in
 proportion to its pin count. Pin positions therefore do not move with the netlist.
 
 ====================================================== ====== ===================
 interface                                              edge   span (um)
 ====================================================== ====== ===================
-``rx_*``                                               south  1.00 to 5.53
-``tx_own_*``                                           south  5.53 to 10.06
-``tx_partner_*``                                       south  10.06 to 14.58
-``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``   south  14.58 to 20.07
-``reset``, ``test_mode``, ``scan_en``, ``scan_in``     south  20.07 to 21.03
-``clk``                                                south  22.041
-``scan_out``, ``busy``, ``reset_done``                 south  23.03 to 23.77
-``reg_ack``, ``reg_rdata``                             south  23.77 to 27.80
-``div_ack``, ``div_err``, ``div_exp``, ``div_quot``    south  27.80 to 31.22
-``div_req``, ``div_num``, ``div_den``                  south  31.22 to 43.06
-``cancel_*``                                           north  1.00 to 43.06
+``rx_*``                                               south  1.00 to 7.80
+``tx_own_*``                                           south  7.80 to 14.60
+``tx_partner_*``                                       south  14.60 to 21.39
+``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``   south  21.39 to 29.63
+``reset``, ``test_mode``, ``scan_en``, ``scan_in``     south  29.63 to 31.08
+``clk``                                                south  32.08
+``scan_out``, ``busy``, ``reset_done``                 south  33.08 to 34.18
+``reg_ack``, ``reg_rdata``                             south  34.18 to 40.23
+``div_ack``, ``div_err``, ``div_exp``, ``div_quot``    south  40.23 to 45.36
+``div_req``, ``div_num``, ``div_den``                  south  45.36 to 63.15
+``cancel_*``                                           north  1.00 to 63.15
 ====================================================== ====== ===================
 
 Signals route on M2 to M6 inside the partition, so you can cross it on M7.
