@@ -12,6 +12,8 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-# Keep the image near 1,000 pixels tall
+# Keep the image near PICTURE_HEIGHT pixels tall
+# Cells are drawn only at 0.25 um per pixel or finer, so a short height shows macros and pins alone.
 set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
-save_image -resolution [expr { $height / 1000.0 }] $::env(PICTURE)
+set pixels [expr { [info exists ::env(PICTURE_HEIGHT)] ? $::env(PICTURE_HEIGHT) : 1000 }]
+save_image -resolution [expr { $height / double($pixels) }] $::env(PICTURE)

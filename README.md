@@ -9,11 +9,11 @@ is placed eight times under the top level (`pimc_top`), which holds the AXI4-Lit
 registers, the shared divider, the stations and the root clock gates. The target is ASAP7
 at 1.0625 GHz (941 ps).
 
-![Placed partition](doc/images/pimc_branch_placed.png)
+![Placed top: eight partitions in a row over the south strip](doc/images/pimc_top_placed.png)
 
 **Status: not signed off.** The design is at the trial-netlist stage: specification,
 reference model, RTL, testbench and constraints are complete at full size, the partition
-is placed, and the top is being brought up. Clock trees, routing, GDS and sign-off have
+and the top are placed, each meeting the trial timing target with ideal clocks. Clock trees, routing, GDS and sign-off have
 not been run. Figures below come from the runs that each row names.
 
 ## Targets and measured results
@@ -25,7 +25,9 @@ not been run. Figures below come from the runs that each row names.
 | partition cells | estimate 27,000; ceiling 54,000 (1.5 times at synthesis) | 59,486 (54,228 without buffers and ties) | runs/06_branch_repaired_placement.rst |
 | partition utilization at start | 54% | 53.5% effective at floorplan, 61% after placement | runs/06_branch_repaired_placement.rst |
 | partition placed setup WNS at SS, func | no worse than -47 ps (5%) | -19.3 ps (TNS -74.3 ps) after placement repair | runs/06_branch_repaired_placement.rst |
-| channels between partitions | at most 12 um | 8 um (planned) | not yet placed |
+| top placed setup WNS at SS, func | no worse than -47 ps (5%) | +14.6 ps on the partition's views | runs/top_04_placement_on_partition_views.rst |
+| top placed setup WNS at SS, shift | 10 ns met | -297.7 ps (scan clock as data on the unbuffered clock net, before the tree) | runs/top_04_placement_on_partition_views.rst |
+| channels between partitions | at most 12 um | 7.992 to 8.04 um | runs/top_04_placement_on_partition_views.rst |
 | insertion delay | at most 595 ps, 714 ps through the divider | not measured | no clock tree yet |
 | skew | 80 ps in a partition, 100 ps across | not measured | no clock tree yet |
 | hold buffers | under 10% of cell area | not measured | no clock tree yet |
@@ -49,7 +51,10 @@ Closed:
 
 Open:
 - The partition is about twice the plan's cell estimate, so its outline is 64 x 256 um and
-  the die about 570 x 283 um instead of 420 x 205 um. The outline is not frozen yet.
+  the die 580.8 x 281.1 um instead of about 420 x 205 um. The outline is not frozen yet.
+- Synthesis merges the top's reset stations into one flop per stage, which then drives the
+  whole die; they need to be kept apart.
+- The top's shift mode misses on the scan clock used as data before the clock tree.
 - Five mutants survive in the solver and the correlator; each needs a better test.
 - Scan stitching, clock trees, routing, GDS, the hand-off views, flat timing, the clock
   report, power and IR figures, and every other check of `make signoff`.
