@@ -80,4 +80,4 @@ early-top: place-top
 # Layout picture
 picture-top: place-top
 	$(TOP_ORFS) run RUN_SCRIPT=flow/common/save_picture.tcl RUN_LOG_NAME_STEM=picture \
-	  CHECK_ODB=$(TOP_PLACED_ODB) PICTURE=$(abspath doc/images/pimc_top_placed.png)
+	  CHECK_ODB=$(TOP_PLACED_ODB) PICTURE=$(abspath doc/images/pimc_top_placed.png) PICTURE_HEIGHT=500
