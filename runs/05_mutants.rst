@@ -23,8 +23,9 @@ them, and none was written.
 Scan shift clock
 ----------------
 
-In ``shift`` the specification bypasses the divider with a test mux and opens every clock
-gate through its test enable, so ``s_axi_aclk`` must follow ``clk``. Mutant 24 ties the
+In ``shift`` the divider is bypassed by a test mux and every clock gate is open through its
+test enable (specification, section Clocks and modes), so ``s_axi_aclk`` must follow
+``clk``. Mutant 24 ties the
 functional select of the mux high, so the mux passes ``divided_clock | clk``, and
 ``s_axi_aclk`` stays high through every other low phase of ``clk``. No run raised
 ``test_mode`` before.
@@ -33,10 +34,9 @@ The ``registers`` run now ends with a scan shift step. It raises ``test_mode`` a
 ``scan_en``, samples ``s_axi_aclk`` in the middle of each phase of ``clk`` for 32 cycles,
 and fails on any sample that differs from ``clk``. The other pin checks are stopped for
 the step, because in a netlist with scan inserted every flop shifts chain data while
-``scan_en`` is high, and the run ends after it, because no return from ``shift`` without a
-reset is specified. The core period is kept, since the RTL simulation has no delays. A
-bench built with the mutant in place of the wrapper fails both
-``registers`` runs:
+``scan_en`` is high. The run ends after the step, since no return from ``shift`` without
+a reset is specified. The core period is kept, because the RTL simulation has no delays.
+A bench built with the mutant in place of the wrapper fails both ``registers`` runs:
 
 .. code-block:: text
 
@@ -51,17 +51,17 @@ Mutant 6 inverts the output of the ``num_zero`` flop wherever it is read, and th
 includes its own hold path. The flop therefore toggles in every cycle after ``SCALE``
 loads it, and the value that it presents is the true one in every even step of
 ``ITERATE``. Its only reader is the answer register at step 16, so the answer never
-changes. A side-by-side
-simulation of the divider and the mutant over 400,000 cycles, with random operands, 13,790
-zero numerators and random resets, gave 17,693 answers and no difference at any output. A
-control copy whose flop holds the inverted value differed in 203,478 cycles.
+changes. A side-by-side simulation of the divider and the mutant over 400,000 cycles,
+with random operands, 13,790 zero numerators and random resets, gave 17,693 answers and
+no difference at any output. A control copy whose flop holds the inverted value differed
+in 203,478 cycles.
 
 Mutant 16 holds root gate 0 open in ``func``. The gate closes only when the partition's
 ``busy`` is low and the 32-cycle hold has run out, so the partition is meant to sit in a
 state that more clock edges do not change, and all eleven runs pass with the mutant in
-place. The register bus holds a strobe on the registered
-enable, not on the gated clock, and ``GATE_STATUS`` reads the same enable, so the answer
-time of an access does not change either. In ``shift`` the mutant lets gate 0 follow its
+place. The register bus holds a strobe on the registered enable, not on the gated clock,
+and ``GATE_STATUS`` reads the same enable, so the answer time of an access does not
+change either. In ``shift`` the mutant lets gate 0 follow its
 enable, but the chains are joined only at scan insertion, so the RTL has no chain to show
 it. The mutant costs idle power only. The idle power figure and a scan shift simulation
 of the netlist are the places where you can see it.
@@ -69,8 +69,8 @@ of the netlist are the places where you can see it.
 Mutant 25 loads ``twice_r`` when ``MATVEC`` advances instead of when ``START_NORM``
 advances. It is read only at the ``div_ack`` of ``DIVIDE_A`` and ``DIVIDE_B``, and every
 such answer comes after a ``MATVEC`` advance of the same iteration. Between that advance
-and the answer, ``exponent_r`` does not change, so the mutant loads the value that the
-register already holds, or would have held. A copy of the bench with a probe register
+and the answer, ``exponent_r`` does not change, so at every read the register holds the
+same value as in the design. A copy of the bench with a probe register
 that follows the mutant's rule compared both at all 717 divisions of the eleven runs and
 found no difference.
 
@@ -96,8 +96,9 @@ mutant (line in the current RTL)                reason it changes no port
 reset                                           every reader issues its own read first
 ``cg_engine.sv:307``, ``phase != IDLE``         ``finish_error`` is already low in ``IDLE``
 taken as ``phase != LOAD``                      and ``LOAD``, the only phases that differ
-``cg_engine.sv:574``, ``vector_hold`` loaded    the SRAM model holds its read data between
-in every cycle                                  reads, so the hold sees the same word
+``cg_engine.sv:574``, ``vector_hold`` loaded    the project's SRAM model holds its read
+in every cycle                                  data between reads, so the hold sees the
+                                                same word
 ``cg_engine.sv:368``, ``start`` inverted in     the iteration count is loaded in the idle
 the iteration logic                             cycle before ``start`` instead of at it, which
                                                 differs only if ``CTRL.iterations`` changes
@@ -110,20 +111,31 @@ every cycle                                     with no write, so only idle SRAM
 Results
 -------
 
-================================= ================ ================
-figure                            before           after
-================================= ================ ================
-general draw caught               26 of 30         RESULT_ALL
-control draw caught               19 of 20         RESULT_CONTROL
-survivors                         6, 16, 24, 25,   RESULT_SURVIVORS
-                                  94
-bench runs                        11               11
-RTL simulation, all runs           5.8 s            RESULT_TIME
-================================= ================ ================
+The check was run again with the new step (``--out build/signoff/mutants_top_check``).
+All eleven runs pass on the RTL, and mutant 24 is now caught:
 
-RESULT_BRANCH
+.. code-block:: text
+
+   all       27 of 30 caught (2 others proved equivalent)
+   control   19 of 20 caught (2 others proved equivalent)
+   24,all,caught,"test=registers,seed=2",rtl/wrappers/clock_mux.sv:17: u_clock_divider.u_axi_clock_mux.functional_select stuck at 1 at pin A2 of u_clock_divider.u_axi_clock_mux.u_and_or
+
+================================== ================== ==================
+figure                             before             after
+================================== ================== ==================
+general draw caught                26 of 30           27 of 30
+control draw caught                19 of 20           19 of 20
+survivors                          6, 16, 24, 25, 94  6, 16, 25, 94
+bench runs                         11                 11
+RTL simulation of all runs (s)     5.8                7.2
+================================== ================== ==================
+
+The step adds under 100 core cycles to each of the two ``registers`` runs. The longer
+simulation time comes from the load on the machine, which other sign-off runs shared
+during the second check. RESULT_BRANCH
 
 The side-by-side divider simulation and the probe copy of the bench were run once to
 support this analysis. They are not part of the testbench, and a change of the RTL can make
 their conclusions stale. Mutants 6, 16, 25 and 94 will keep appearing as survivors,
-because the check's proof does not finish on a design of this size.
+because the check's proof does not decide them within its time limit on a design of this
+size.

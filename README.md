@@ -47,7 +47,9 @@ Closed:
 - The RTL of both levels at full size, with `MAC_CELLS = 1` chosen from trial synthesis.
 - The top-level testbench (`tb/`): eleven runs, all passing on the RTL, bit-exact against
   the model, with mutants caught within the bars.
-- `signoff run --only lock,design,bench,mutants` passes on `pimc_branch`.
+- `make ci` passes on a fresh clone with an empty home folder: the model tests, the
+  partition flow through global placement with its checks, `signoff run --early` on both
+  levels and `signoff run --only lock,design,bench,mutants` on both levels.
 
 Open:
 - The partition is about twice the plan's cell estimate, so its outline is 64 x 256 um and
@@ -59,6 +61,11 @@ Open:
 - Scan stitching, clock trees, routing, GDS, the hand-off views, flat timing, the clock
   report, power and IR figures, and every other check of `make signoff`.
 - The solver's solve-time figures in the specification predate its last pipeline stages.
+- `make ci` took 48 minutes on a fresh clone with other runs sharing the machine (the
+  partition flow through global placement alone took 36 of them), against an aim of about
+  20 minutes.
+- The idle-to-full-load power ratio has not been measured from workloads on the placed
+  netlists yet.
 
 ## Using the repository
 
