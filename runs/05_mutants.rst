@@ -85,9 +85,11 @@ time but does not fix it, so no test from the specification can see the differen
 Survivors of the partition draw
 -------------------------------
 
-The older partition draw (``signoff/pimc_branch.toml``, on the RTL before the solver's
-added pipeline stages) left five survivors. The same code is still in the RTL, and none of
-them changes a port.
+The partition draw (``signoff/pimc_branch.toml``) had been run last on the RTL before the
+solver's added pipeline stages. Run again on the current RTL and bench (``--out
+build/signoff/mutants_branch_check``), it caught 29 of 30 in the general draw and 16 of 20
+in the control draw, and it left the same five survivors as before. None of them changes
+a port, so none has a test.
 
 =============================================== ===========================================
 mutant (line in the current RTL)                reason it changes no port
@@ -96,7 +98,7 @@ mutant (line in the current RTL)                reason it changes no port
 reset                                           every reader issues its own read first
 ``cg_engine.sv:307``, ``phase != IDLE``         ``finish_error`` is already low in ``IDLE``
 taken as ``phase != LOAD``                      and ``LOAD``, the only phases that differ
-``cg_engine.sv:574``, ``vector_hold`` loaded    the project's SRAM model holds its read
+``cg_engine.sv:575``, ``vector_hold`` loaded    the project's SRAM model holds its read
 in every cycle                                  data between reads, so the hold sees the
                                                 same word
 ``cg_engine.sv:368``, ``start`` inverted in     the iteration count is loaded in the idle
@@ -132,7 +134,7 @@ RTL simulation of all runs (s)     5.8                7.2
 
 The step adds under 100 core cycles to each of the two ``registers`` runs. The longer
 simulation time comes from the load on the machine, which other sign-off runs shared
-during the second check. RESULT_BRANCH
+during the second check.
 
 The side-by-side divider simulation and the probe copy of the bench were run once to
 support this analysis. They are not part of the testbench, and a change of the RTL can make
