@@ -14,7 +14,10 @@ at 1.0625 GHz (941 ps).
 **Status: not signed off.** The design is at the trial-netlist stage: specification,
 reference model, RTL, testbench and constraints are complete at full size, the partition
 and the top are placed, each meeting the trial timing target with ideal clocks. Clock trees, routing, GDS and sign-off have
-not been run. Figures below come from the runs that each row names.
+not been run. Figures below come from the runs that each row names. The layout figures rest on the RTL of
+commit `7bd5bed`, which is unchanged since, and the flow of commit `8456479`; the bench
+figures and the CI result come from commit `b992c3a`, and the bench passes again on
+`1163040`.
 
 ## Targets and measured results
 
