@@ -198,7 +198,7 @@ in the channels.
 ============= ============================= ================================================
 fence         area                          registers
 ============= ============================= ================================================
-stations0..3  lowest 15 rows of the strip,   TX port registers, own and partner stations, RX
+stations0..3  lowest 15 rows of the strip,  TX port registers, own and partner stations, RX
               under each branch pair        port registers and stations, gate enables
 clock         strip at the die centre,      clock divider, AXI phase and hold-off
               8 um wide

@@ -15,12 +15,15 @@ the review findings with their tests are in the design review document.
 Levels and sizes
 ----------------
 
-========== ============= =========================== ============== =======
-level      module        instances                   cell estimate  SRAMs
-========== ============= =========================== ============== =======
-partition  pimc_branch   ``u_branch0`` .. ``u_branch7`` 27,000       5
-top        pimc_top      1                           13,000         0
-========== ============= =========================== ============== =======
+========== ============= ================================ ============== =======
+level      module        instances                        cell estimate  SRAMs
+========== ============= ================================ ============== =======
+partition  pimc_branch   ``u_branch0`` to ``u_branch7``   27,000         5
+top        pimc_top      1                                13,000         0
+========== ============= ================================ ============== =======
+
+Trial synthesis put the partition at about 59,000 cells, so its outline and the die are
+sized from the netlist rather than from this estimate (see the integration notes).
 
 The branches are instantiated one by one, with no generate loop and no parameter
 override. The sizing parameter ``MAC_CELLS`` lives in the package ``pimc_pkg``.
@@ -417,8 +420,10 @@ Then every partition sits behind a closed gate, and only the top's ungated logic
 Floorplan
 ---------
 
-The die is about 420 x 205 um. The eight partitions (about 44 x 180 um) sit in one row
-along the north side in R0, in branch order from west to east, with 8 um channels. A
+The die is 580.77 x 281.07 um, about twice as wide as it is tall. The eight partitions
+(64.152 x 255.69 um each) sit in one row along the north side in R0, in branch order from
+west to east, with 8 um channels. The outline is sized from the synthesized partition and
+is not frozen yet. A
 strip of about 18 um along the south edge holds the top logic: TX and RX stations and the
 root gates under each branch pair, the clock root and divider at the centre, and the
 register file and AXI slave at the east end beside the AXI pins. The cancel stations sit
