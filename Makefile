@@ -33,66 +33,107 @@ BRANCH_FLOORPLAN_INPUTS := $(BRANCH_CONFIG) flow/branch/func.sdc flow/branch/pin
   flow/branch/macros.tcl flow/branch/pdn.tcl flow/common/scan_swap.tcl
 BRANCH_PLACE_INPUTS := $(BRANCH_CONFIG) flow/common/connect_supplies.tcl
 
+BRANCH_LAYOUT_STAMPS = $(addprefix $(BRANCH_STAMPS)/,scan-* cts-* grt-* route-* final-* views-*)
+BRANCH_LATER_STAMPS = $(BRANCH_STAMPS)/*place-* $(BRANCH_LAYOUT_STAMPS)
+
 BRANCH_SYNTH_KEY := $(call content_key,$(BRANCH_SYNTH_INPUTS),$(BRANCH_DONT_USE))
 BRANCH_FLOORPLAN_KEY := $(call content_key,$(BRANCH_FLOORPLAN_INPUTS),$(BRANCH_SYNTH_KEY))
 BRANCH_PLACE_KEY := $(call content_key,$(BRANCH_PLACE_INPUTS),$(BRANCH_FLOORPLAN_KEY))
 
 $(BRANCH_STAMPS)/synth-$(BRANCH_SYNTH_KEY):
-	rm -f $(BRANCH_STAMPS)/synth-* $(BRANCH_STAMPS)/floorplan-* $(BRANCH_STAMPS)/*place-*
+	rm -f $(BRANCH_STAMPS)/*
 	$(BRANCH_ORFS) do-yosys do-1_synth
 	python3 flow/common/cell_count.py $(BRANCH_RESULTS)/1_2_yosys.v
 	@mkdir -p $(@D) && touch $@
 
 # The netlist's database is rewritten with the current SDC, so a change of constraints needs no synthesis.
 $(BRANCH_STAMPS)/floorplan-$(BRANCH_FLOORPLAN_KEY): | $(BRANCH_STAMPS)/synth-$(BRANCH_SYNTH_KEY)
-	rm -f $(BRANCH_STAMPS)/floorplan-* $(BRANCH_STAMPS)/*place-*
+	rm -f $(BRANCH_STAMPS)/floorplan-* $(BRANCH_LATER_STAMPS)
 	cp flow/branch/func.sdc $(BRANCH_RESULTS)/1_2_yosys.sdc
 	$(BRANCH_ORFS) do-1_synth do-floorplan
 	@mkdir -p $(@D) && touch $@
 
 $(BRANCH_STAMPS)/global-place-$(BRANCH_PLACE_KEY): | $(BRANCH_STAMPS)/floorplan-$(BRANCH_FLOORPLAN_KEY)
-	rm -f $(BRANCH_STAMPS)/*place-*
+	rm -f $(BRANCH_LATER_STAMPS)
 	$(BRANCH_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	@mkdir -p $(@D) && touch $@
 
 $(BRANCH_STAMPS)/place-$(BRANCH_PLACE_KEY): | $(BRANCH_STAMPS)/global-place-$(BRANCH_PLACE_KEY)
-	rm -f $(BRANCH_STAMPS)/place-*
+	rm -f $(BRANCH_STAMPS)/place-* $(BRANCH_STAMPS)/repair-place-* $(BRANCH_LAYOUT_STAMPS)
 	$(BRANCH_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	@mkdir -p $(@D) && touch $@
 
 # Repair setup after detailed placement, with placement parasitics
 $(BRANCH_STAMPS)/repair-place-$(BRANCH_PLACE_KEY): | $(BRANCH_STAMPS)/place-$(BRANCH_PLACE_KEY)
+	rm -f $(BRANCH_STAMPS)/repair-place-* $(BRANCH_LAYOUT_STAMPS)
 	$(BRANCH_ORFS) do-3_6_place_repair_timing
 	@mkdir -p $(@D) && touch $@
 
+# Stitch the scan chains of the repaired placement
+BRANCH_SCAN_KEY := $(call content_key,flow/common/scan_stitch.tcl,$(BRANCH_PLACE_KEY))
+$(BRANCH_STAMPS)/scan-$(BRANCH_SCAN_KEY): | $(BRANCH_STAMPS)/repair-place-$(BRANCH_PLACE_KEY)
+	rm -f $(BRANCH_LAYOUT_STAMPS)
+	$(BRANCH_ORFS) run RUN_SCRIPT=flow/common/scan_stitch.tcl RUN_LOG_NAME_STEM=3_7_scan_stitch \
+	  SCAN_INPUT_ODB=$(BRANCH_RESULTS)/3_6_place_repair_timing.odb SCAN_OUTPUT_ODB=$(BRANCH_RESULTS)/3_place.odb \
+	  SCAN_CHAINS=4 SCAN_FIRST_PORT=0 SCAN_PORT_BUFFER=BUFx2_ASAP7_75t_R SCAN_SYNC_FIRST_STAGES='*first_stage*'
+	@mkdir -p $(@D) && touch $@
+
+# Clock tree, routing and finishing use the layout settings
+BRANCH_LAYOUT_ORFS = $(BRANCH_ORFS) DESIGN_CONFIG=flow/branch/layout.mk
+BRANCH_CTS_KEY := $(call content_key,flow/branch/layout.mk flow/common/set_rc.tcl \
+  flow/common/cts_prepare.tcl flow/common/cts_finish.tcl,$(BRANCH_SCAN_KEY))
+BRANCH_ROUTE_KEY := $(BRANCH_CTS_KEY)
+
+$(BRANCH_STAMPS)/cts-$(BRANCH_CTS_KEY): | $(BRANCH_STAMPS)/scan-$(BRANCH_SCAN_KEY)
+	rm -f $(BRANCH_STAMPS)/cts-* $(BRANCH_STAMPS)/grt-* $(BRANCH_STAMPS)/route-* $(BRANCH_STAMPS)/final-* \
+	  $(BRANCH_STAMPS)/views-*
+	$(BRANCH_LAYOUT_ORFS) do-4_1_cts do-4_cts
+	@mkdir -p $(@D) && touch $@
+
+$(BRANCH_STAMPS)/grt-$(BRANCH_ROUTE_KEY): | $(BRANCH_STAMPS)/cts-$(BRANCH_CTS_KEY)
+	rm -f $(BRANCH_STAMPS)/grt-* $(BRANCH_STAMPS)/route-* $(BRANCH_STAMPS)/final-* $(BRANCH_STAMPS)/views-*
+	$(BRANCH_LAYOUT_ORFS) do-5_1_grt
+	@mkdir -p $(@D) && touch $@
+
+$(BRANCH_STAMPS)/route-$(BRANCH_ROUTE_KEY): | $(BRANCH_STAMPS)/grt-$(BRANCH_ROUTE_KEY)
+	rm -f $(BRANCH_STAMPS)/route-* $(BRANCH_STAMPS)/final-* $(BRANCH_STAMPS)/views-*
+	$(BRANCH_LAYOUT_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	@mkdir -p $(@D) && touch $@
+
+$(BRANCH_STAMPS)/final-$(BRANCH_ROUTE_KEY): | $(BRANCH_STAMPS)/route-$(BRANCH_ROUTE_KEY)
+	rm -f $(BRANCH_STAMPS)/final-* $(BRANCH_STAMPS)/views-*
+	$(BRANCH_LAYOUT_ORFS) do-finish do-gds
+	@mkdir -p $(@D) && touch $@
+
+.PHONY: scan-branch cts-branch grt-branch route-branch final-branch
+scan-branch: $(BRANCH_STAMPS)/scan-$(BRANCH_SCAN_KEY)
+cts-branch: $(BRANCH_STAMPS)/cts-$(BRANCH_CTS_KEY)
+grt-branch: $(BRANCH_STAMPS)/grt-$(BRANCH_ROUTE_KEY)
+route-branch: $(BRANCH_STAMPS)/route-$(BRANCH_ROUTE_KEY)
+final-branch: $(BRANCH_STAMPS)/final-$(BRANCH_ROUTE_KEY)
+
 # Partition views for the top, one corner per session
-BRANCH_VIEW_ODB := $(BRANCH_RESULTS)/3_6_place_repair_timing.odb
-$(BRANCH_STAMPS)/views-$(BRANCH_PLACE_KEY): flow/branch/write_views.tcl | $(BRANCH_STAMPS)/repair-place-$(BRANCH_PLACE_KEY)
+BRANCH_VIEW_ODB := $(BRANCH_RESULTS)/6_final.odb
+BRANCH_VIEW_SPEF := $(BRANCH_RESULTS)/6_final.spef
+$(BRANCH_STAMPS)/views-$(BRANCH_ROUTE_KEY): flow/branch/write_views.tcl | $(BRANCH_STAMPS)/final-$(BRANCH_ROUTE_KEY)
 	mkdir -p $(BRANCH_WORK)/views
 	for corner in slow fast typ; do \
-	  $(BRANCH_ORFS) run CORNERS=$$corner TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
+	  $(BRANCH_LAYOUT_ORFS) run CORNERS=$$corner TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
 	    RUN_SCRIPT=flow/branch/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	    VIEW_ODB=$(BRANCH_VIEW_ODB) VIEW_DIR=$(BRANCH_WORK)/views VIEW_CORNER=$$corner || exit 1; \
+	    VIEW_ODB=$(BRANCH_VIEW_ODB) VIEW_SPEF=$(BRANCH_VIEW_SPEF) VIEW_DIR=$(BRANCH_WORK)/views \
+	    VIEW_CORNER=$$corner || exit 1; \
 	done
 	@mkdir -p $(@D) && touch $@
 
 .PHONY: repair-place-branch views-branch
 repair-place-branch: $(BRANCH_STAMPS)/repair-place-$(BRANCH_PLACE_KEY)
-views-branch: $(BRANCH_STAMPS)/views-$(BRANCH_PLACE_KEY)
+views-branch: $(BRANCH_STAMPS)/views-$(BRANCH_ROUTE_KEY)
 
-.PHONY: synth-branch floorplan-branch global-place-branch place-branch cts-branch route-branch final-branch
+.PHONY: synth-branch floorplan-branch global-place-branch place-branch
 synth-branch: $(BRANCH_STAMPS)/synth-$(BRANCH_SYNTH_KEY)
 floorplan-branch: $(BRANCH_STAMPS)/floorplan-$(BRANCH_FLOORPLAN_KEY)
 global-place-branch: $(BRANCH_STAMPS)/global-place-$(BRANCH_PLACE_KEY)
 place-branch: $(BRANCH_STAMPS)/place-$(BRANCH_PLACE_KEY)
-
-# Later stages follow ORFS's own rules from the placed database
-cts-branch: place-branch
-	$(BRANCH_ORFS) cts
-route-branch: cts-branch
-	$(BRANCH_ORFS) route
-final-branch: route-branch
-	$(BRANCH_ORFS) finish
 
 # Checks of the placed partition
 BRANCH_CHECK_ODB := $(BRANCH_RESULTS)/3_3_place_gp.odb
@@ -136,6 +177,11 @@ ci-early-top: ci-views-branch
 ci:
 	flow/ci.sh
 
+# Full sign-off of both levels from their sources, with the project's own figures
+.PHONY: signoff
+signoff:
+	flow/signoff.sh
+
 # Timing and picture of the placed partition
 BRANCH_PLACED_ODB := $(BRANCH_RESULTS)/3_6_place_repair_timing.odb
 
@@ -153,3 +199,4 @@ help:
 	@echo "make synth-branch | floorplan-branch | place-branch | ci-flow"
 
 -include flow/top/top.mk
+-include flow/report/timing.mk flow/report/figures.mk flow/report/power.mk tb/xcheck/xcheck.mk

@@ -11,6 +11,10 @@ create_clock -name clk_scan -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk_scan]
 set_clock_uncertainty -hold 10 [get_clocks clk_scan]
 
+# Clock slew
+# The sign-off bar is 60 ps at the typical corner, which is about 75 ps at the slow one, where the tree is built.
+set_max_transition -clock_path 75 [get_clocks clk_scan]
+
 # Port drivers and loads
 set data_inputs [delete_from_list [all_inputs] [get_ports clk]]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

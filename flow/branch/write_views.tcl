@@ -17,9 +17,22 @@ foreach line [split [read $source] "\n"] {
 }
 close $source
 close $target
+
+# Annotate the routed parasitics and propagate the built tree, or estimate both before routing
+set routed [expr { [info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne "" }]
+if { $routed } {
+  set ::clock_tree_built 1
+  read_spef $::env(VIEW_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 read_sdc flow/branch/func_mode.sdc
 read_sdc $views_sdc
-estimate_parasitics -placement
+
+# Read the parasitics again, since the loads set after the first reading are timed wrongly until then
+if { $routed } {
+  read_spef $::env(VIEW_SPEF)
+}
 
 # Write the view of the one corner loaded in this session
 set corner $::env(VIEW_CORNER)

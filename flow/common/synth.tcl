@@ -20,8 +20,21 @@ read_slang -D SYNTHESIS --ignore-assertions --top $design {*}$::env(VERILOG_FILE
 setattr -unset init
 hierarchy -check -top $design
 
-# Elaborate and flatten
-synth -top $design -flatten -run :fine {*}$::env(SYNTH_ARGS)
+# Flatten
+synth -top $design -flatten -run :coarse {*}$::env(SYNTH_ARGS)
+yosys flatten
+
+# Keep duplicated registers apart
+# Station copies of one register are placed apart on purpose, and the coarse optimization would merge them into one flop. Split them into bits and mark each bit kept before it runs.
+if { [info exists ::env(SYNTH_KEEP_REGISTERS)] } {
+  foreach register $::env(SYNTH_KEEP_REGISTERS) {
+    yosys simplemap w:$register %ci1 t:\$dff %i
+    yosys setattr -set keep 1 w:$register %ci1 t:\$_DFF_P_ %i
+  }
+}
+
+# Elaborate
+synth -top $design -flatten -run coarse:fine {*}$::env(SYNTH_ARGS)
 
 # Map operators
 synth -top $design -run fine:check -noabc \

@@ -37,6 +37,8 @@ export SYNTH_DFF_LIB_FILE = $(firstword $(WC_NLDM_DFF_LIB_FILE))
 export SYNTH_ABC_DONT_USE =
 export SYNTH_CLOCK_GATE = ICGx1_ASAP7_75t_R ENA:CLK:GCLK SE
 export SYNTH_CLOCK_GATE_MIN = 4
+# Reset stations, one copy beside each group of partitions
+export SYNTH_KEEP_REGISTERS = u_reset_control.half_reset u_reset_control.pair_reset u_reset_control.north_reset
 
 # Floorplan
 # The die follows the partition's LEF. Its width takes the row of eight with 8 um channels

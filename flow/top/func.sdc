@@ -21,6 +21,10 @@ create_generated_clock -name clk_axi_out -source [get_pins u_clock_divider.u_axi
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
+# Clock slew
+# The sign-off bar is 60 ps at the typical corner, which is about 75 ps at the slow one, where the tree is built.
+set_max_transition -clock_path 75 [all_clocks]
+
 # Mode selects
 # Hold test_mode low so that the bypass mux passes the divided clock and not clk.
 set_case_analysis 0 [get_ports test_mode]

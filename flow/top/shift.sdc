@@ -13,6 +13,10 @@ create_clock -name clk_scan -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk_scan]
 set_clock_uncertainty -hold 10 [get_clocks clk_scan]
 
+# Clock slew
+# The sign-off bar is 60 ps at the typical corner, which is about 75 ps at the slow one, where the tree is built.
+set_max_transition -clock_path 75 [get_clocks clk_scan]
+
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -early -net_delay 0.95

@@ -37,19 +37,23 @@ top-views:
 	done
 
 $(TOP_STAMPS)/synth-$(TOP_SYNTH_KEY): | top-views
+	rm -f $(TOP_STAMPS)/*
 	$(TOP_ORFS) do-yosys do-1_synth
 	python3 flow/common/cell_count.py $(TOP_RESULTS)/1_2_yosys.v
 	@mkdir -p $(@D) && touch $@
 
 $(TOP_STAMPS)/floorplan-$(TOP_FLOORPLAN_KEY): | $(TOP_STAMPS)/synth-$(TOP_SYNTH_KEY)
+	rm -f $(TOP_STAMPS)/floorplan-* $(TOP_STAMPS)/*place-* $(TOP_LAYOUT_STAMPS)
 	$(TOP_ORFS) do-floorplan
 	@mkdir -p $(@D) && touch $@
 
 $(TOP_STAMPS)/global-place-$(TOP_PLACE_KEY): | $(TOP_STAMPS)/floorplan-$(TOP_FLOORPLAN_KEY)
+	rm -f $(TOP_STAMPS)/*place-* $(TOP_LAYOUT_STAMPS)
 	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	@mkdir -p $(@D) && touch $@
 
 $(TOP_STAMPS)/place-$(TOP_PLACE_KEY): | $(TOP_STAMPS)/global-place-$(TOP_PLACE_KEY)
+	rm -f $(TOP_STAMPS)/place-* $(TOP_LAYOUT_STAMPS)
 	$(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	@mkdir -p $(@D) && touch $@
 
@@ -58,6 +62,50 @@ synth-top: $(TOP_STAMPS)/synth-$(TOP_SYNTH_KEY)
 floorplan-top: $(TOP_STAMPS)/floorplan-$(TOP_FLOORPLAN_KEY)
 global-place-top: $(TOP_STAMPS)/global-place-$(TOP_PLACE_KEY)
 place-top: $(TOP_STAMPS)/place-$(TOP_PLACE_KEY)
+
+# Stitch the top's own scan chains
+# The partitions' 32 chains reach their ports through the RTL. The top's four take ports 32 to 35.
+TOP_SCAN_KEY := $(call content_key,flow/common/scan_stitch.tcl,$(TOP_PLACE_KEY))
+TOP_LAYOUT_STAMPS = $(addprefix $(TOP_STAMPS)/,scan-* cts-* grt-* route-* final-*)
+
+$(TOP_STAMPS)/scan-$(TOP_SCAN_KEY): | $(TOP_STAMPS)/place-$(TOP_PLACE_KEY)
+	rm -f $(TOP_LAYOUT_STAMPS)
+	$(TOP_ORFS) run RUN_SCRIPT=flow/common/scan_stitch.tcl RUN_LOG_NAME_STEM=3_7_scan_stitch \
+	  SCAN_INPUT_ODB=$(TOP_RESULTS)/3_5_place_dp.odb SCAN_OUTPUT_ODB=$(TOP_RESULTS)/3_place.odb \
+	  SCAN_CHAINS=4 SCAN_FIRST_PORT=32 SCAN_PORT_BUFFER=BUFx2_ASAP7_75t_R SCAN_SYNC_FIRST_STAGES='*first_stage*'
+	@mkdir -p $(@D) && touch $@
+
+# Clock tree, routing and finishing use the layout settings
+TOP_LAYOUT_ORFS = $(TOP_ORFS) DESIGN_CONFIG=flow/top/layout.mk
+TOP_CTS_KEY := $(call content_key,flow/top/layout.mk flow/common/set_rc.tcl \
+  flow/common/cts_prepare.tcl flow/common/cts_finish.tcl,$(TOP_SCAN_KEY))
+
+$(TOP_STAMPS)/cts-$(TOP_CTS_KEY): | $(TOP_STAMPS)/scan-$(TOP_SCAN_KEY)
+	rm -f $(TOP_STAMPS)/cts-* $(TOP_STAMPS)/grt-* $(TOP_STAMPS)/route-* $(TOP_STAMPS)/final-*
+	$(TOP_LAYOUT_ORFS) do-4_1_cts do-4_cts
+	@mkdir -p $(@D) && touch $@
+
+$(TOP_STAMPS)/grt-$(TOP_CTS_KEY): | $(TOP_STAMPS)/cts-$(TOP_CTS_KEY)
+	rm -f $(TOP_STAMPS)/grt-* $(TOP_STAMPS)/route-* $(TOP_STAMPS)/final-*
+	$(TOP_LAYOUT_ORFS) do-5_1_grt
+	@mkdir -p $(@D) && touch $@
+
+$(TOP_STAMPS)/route-$(TOP_CTS_KEY): | $(TOP_STAMPS)/grt-$(TOP_CTS_KEY)
+	rm -f $(TOP_STAMPS)/route-* $(TOP_STAMPS)/final-*
+	$(TOP_LAYOUT_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	@mkdir -p $(@D) && touch $@
+
+$(TOP_STAMPS)/final-$(TOP_CTS_KEY): | $(TOP_STAMPS)/route-$(TOP_CTS_KEY)
+	rm -f $(TOP_STAMPS)/final-*
+	$(TOP_LAYOUT_ORFS) do-finish do-gds
+	@mkdir -p $(@D) && touch $@
+
+.PHONY: scan-top cts-top grt-top route-top final-top
+scan-top: $(TOP_STAMPS)/scan-$(TOP_SCAN_KEY)
+cts-top: $(TOP_STAMPS)/cts-$(TOP_CTS_KEY)
+grt-top: $(TOP_STAMPS)/grt-$(TOP_CTS_KEY)
+route-top: $(TOP_STAMPS)/route-$(TOP_CTS_KEY)
+final-top: $(TOP_STAMPS)/final-$(TOP_CTS_KEY)
 
 # Checks of the placed top
 TOP_PLACED_ODB := $(TOP_RESULTS)/3_place.odb
