@@ -487,6 +487,32 @@ module pimc_tb;
     end
   end
 
+  // Branches fed the same traffic must give the same cancel samples in the same cycles
+  logic [7:0] mirror_compare = 8'h00;
+  longint mirror_samples = 0;
+
+  always @(negedge clk) begin
+    if (checks_on && !finished) begin
+      for (int stream = 0; stream < 6; stream++) begin
+        if (mirror_compare[stream]) begin
+          if (cancel_valid[stream] !== cancel_valid[stream + 2]) begin
+            fail($sformatf("cancel_valid of mirrored streams %0d and %0d is %b and %b", stream,
+                           stream + 2, cancel_valid[stream], cancel_valid[stream + 2]));
+          end else if (cancel_valid[stream] === 1'b1) begin
+            mirror_samples++;
+            if ({cancel_i[16 * stream +: 16], cancel_q[16 * stream +: 16]} !==
+                {cancel_i[16 * (stream + 2) +: 16], cancel_q[16 * (stream + 2) +: 16]}) begin
+              fail($sformatf("mirrored streams %0d and %0d cancelled to %04h%04h and %04h%04h",
+                             stream, stream + 2, cancel_i[16 * stream +: 16],
+                             cancel_q[16 * stream +: 16], cancel_i[16 * (stream + 2) +: 16],
+                             cancel_q[16 * (stream + 2) +: 16]));
+            end
+          end
+        end
+      end
+    end
+  end
+
   function automatic int samples_in_flight();
     int total;
     total = 0;
@@ -728,6 +754,7 @@ module pimc_tb;
   // directed traffic, one schedule per stream pair
   bit traffic_on [4];
   logic [3:0] mixed_gaps = 4'h0;
+  logic [3:0] mirror_pairs = 4'h0;
   longint next_sample_cycle [4];
   int amplitude = 16384;
 
@@ -809,6 +836,18 @@ module pimc_tb;
                        random_sample(), random_sample());
         end
         next_sample_cycle[pair] = cycle + next_gap(pair);
+      end
+    end
+
+    // copy the pair below onto a mirrored pair
+    for (int pair = 1; pair < 4; pair++) begin
+      if (mirror_pairs[pair]) begin
+        tx_valid[2 * pair +: 2] = tx_valid[2 * (pair - 1) +: 2];
+        rx_valid[2 * pair +: 2] = rx_valid[2 * (pair - 1) +: 2];
+        tx_i[32 * pair +: 32] = tx_i[32 * (pair - 1) +: 32];
+        tx_q[32 * pair +: 32] = tx_q[32 * (pair - 1) +: 32];
+        rx_i[32 * pair +: 32] = rx_i[32 * (pair - 1) +: 32];
+        rx_q[32 * pair +: 32] = rx_q[32 * (pair - 1) +: 32];
       end
     end
   end
@@ -1198,6 +1237,172 @@ module pimc_tb;
                        changes[branch], snapshots - 1));
       end
     end
+    check_adaptation_controls();
+  endtask
+
+  // adaptation controls
+
+  task automatic read_count(input int branch, input logic [11:0] offset, output logic [15:0] count);
+    logic [31:0] data;
+    read_register(branch_address(branch, offset), data);
+    count = data[15:0];
+  endtask
+
+  // Compare a branch with its mirror, which takes the same traffic two branches up
+  task automatic compare_mirror(input int branch, input logic [31:0] control,
+                                input logic [31:0] mirror_control);
+    logic [431:0] coefs;
+    logic [431:0] mirror_coefs;
+    logic [15:0] count;
+    logic [15:0] mirror_count;
+    logic [11:0] offsets [4];
+    offsets = '{HANDOVER_COUNT, SOLVE_COUNT, DIVERR_COUNT, DISCARD_COUNT};
+    read_active(branch, coefs);
+    read_active(branch + 2, mirror_coefs);
+    if (coefs !== mirror_coefs) begin
+      fail($sformatf("branch %0d (CTRL %03h) and branch %0d (CTRL %03h) hold different active coefficients",
+                     branch, control, branch + 2, mirror_control));
+    end
+    if (coefs == '0) begin
+      fail($sformatf("branch %0d handed over no coefficients", branch));
+    end
+    for (int index = 0; index < 4; index++) begin
+      read_count(branch, offsets[index], count);
+      read_count(branch + 2, offsets[index], mirror_count);
+      if (count !== mirror_count) begin
+        fail($sformatf("register 0x%02h reads %0d on branch %0d (CTRL %03h) and %0d on branch %0d (CTRL %03h)",
+                       offsets[index], count, branch, control, mirror_count, branch + 2,
+                       mirror_control));
+      end
+      if (offsets[index] == HANDOVER_COUNT && count == 0) begin
+        fail($sformatf("branch %0d made no hand-over", branch));
+      end
+    end
+  endtask
+
+  // Iteration counts outside 1 to 12 against their clamped values, and a solve stopped by
+  // clearing CTRL.adapt
+  task automatic check_adaptation_controls();
+    logic [31:0] control [8];
+    logic [31:0] data;
+    logic [15:0] stopped_handovers;
+    logic [15:0] stopped_solves;
+    logic [15:0] stopped_diverrs;
+    logic [15:0] partner_handovers;
+    logic [15:0] count;
+    logic [431:0] frozen;
+    logic [431:0] coefs;
+    longint traffic_start;
+    longint stop_cycle;
+    watchdog_cycles = cycle + 90000;
+
+    // restart from a power-on reset with an empty scoreboard
+    checks_on = 1'b0;
+    for (int stream = 0; stream < 8; stream++) begin
+      queue_head[stream] = 0;
+      queue_count[stream] = 0;
+    end
+    power_on_reset();
+    $display("cycle %0d: adaptation controls", cycle);
+
+    // 0 is taken as 1 in 256-sample blocks, 15 and 13 as 12 in 1,024-sample blocks
+    control[0] = 32'h0000_0201;
+    control[2] = 32'h0000_0211;
+    control[1] = 32'h0000_04F1;
+    control[3] = 32'h0000_04C1;
+    control[4] = 32'h0000_04D1;
+    control[6] = 32'h0000_04C1;
+    control[5] = 32'h0000_0231;
+    control[7] = 32'h0000_0231;
+
+    // start every block 0 on the same sample, so set CTRL before any traffic
+    for (int branch = 0; branch < 8; branch++) begin
+      reference_on[branch] = 1'b0;
+      write_register(branch_address(branch, CTRL), control[branch]);
+    end
+    mirror_pairs = 4'b1010;
+    mirror_compare = 8'b0001_0011;
+    start_traffic(0);
+    start_traffic(2);
+    traffic_start = cycle;
+
+    // clear CTRL.adapt of branch 5 while it solves
+    data = 32'h0;
+    while (!data[0] && cycle < traffic_start + 12000) begin
+      read_register(branch_address(5, STATUS), data);
+    end
+    if (!data[0]) begin
+      fail("branch 5 never started a solve");
+    end
+    write_register(branch_address(5, CTRL), control[5] & ~32'h1);
+    stop_cycle = cycle;
+    $display("cycle %0d: CTRL.adapt of branch 5 cleared during a solve", cycle);
+
+    // Allow 600 cycles, because a division in flight may wait for seven others and the
+    // step in progress is not split.
+    while (data[0] && cycle < stop_cycle + 600) begin
+      read_register(branch_address(5, STATUS), data);
+    end
+    if (data[0] || data[3]) begin
+      fail($sformatf("branch 5 STATUS %01h %0d cycles after CTRL.adapt was cleared", data[3:0],
+                     cycle - stop_cycle));
+    end
+    read_count(5, HANDOVER_COUNT, stopped_handovers);
+    read_count(5, SOLVE_COUNT, stopped_solves);
+    read_count(5, DIVERR_COUNT, stopped_diverrs);
+    read_count(7, HANDOVER_COUNT, partner_handovers);
+
+    // every later sample of branch 5 uses the set that stood at the stop
+    read_active(5, frozen);
+    reference_active[5] = frozen;
+    reference_on[5] = 1'b1;
+
+    // run past the first hand-over of the 1,024-sample branches
+    while (cycle < traffic_start + 38000) begin
+      wait_cycles(1000);
+    end
+    traffic_on[0] = 1'b0;
+    traffic_on[2] = 1'b0;
+    drain_samples();
+    mirror_pairs = 4'b0000;
+    mirror_compare = 8'b0000_0000;
+    $display("cycle %0d: %0d mirrored cancel samples compared", cycle, mirror_samples);
+    if (mirror_samples < 3 * 1800) begin
+      fail($sformatf("only %0d mirrored cancel samples compared", mirror_samples));
+    end
+
+    // no hand-over or count follows the stop, while the mirror of branch 5 goes on
+    read_count(5, HANDOVER_COUNT, count);
+    if (count != stopped_handovers) begin
+      fail($sformatf("branch 5 HANDOVER_COUNT went from %0d to %0d after CTRL.adapt was cleared",
+                     stopped_handovers, count));
+    end
+    read_count(5, SOLVE_COUNT, count);
+    if (count != stopped_solves) begin
+      fail($sformatf("branch 5 SOLVE_COUNT went from %0d to %0d after CTRL.adapt was cleared",
+                     stopped_solves, count));
+    end
+    read_count(5, DIVERR_COUNT, count);
+    if (count != stopped_diverrs) begin
+      fail($sformatf("branch 5 DIVERR_COUNT went from %0d to %0d after CTRL.adapt was cleared",
+                     stopped_diverrs, count));
+    end
+    read_active(5, coefs);
+    if (coefs !== frozen) begin
+      fail("branch 5 active coefficients changed after CTRL.adapt was cleared");
+    end
+    read_count(7, HANDOVER_COUNT, count);
+    if (count <= partner_handovers) begin
+      fail($sformatf("branch 7 HANDOVER_COUNT went from %0d to %0d with adaptation running",
+                     partner_handovers, count));
+    end
+
+    // compare the clamped counts once every solve has ended
+    wait_solves_idle();
+    compare_mirror(0, control[0], control[2]);
+    compare_mirror(1, control[1], control[3]);
+    compare_mirror(4, control[4], control[6]);
+    $display("cycle %0d: adaptation controls checked", cycle);
   endtask
 
   // full-scale run
