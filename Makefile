@@ -79,9 +79,12 @@ $(BRANCH_STAMPS)/scan-$(BRANCH_SCAN_KEY): | $(BRANCH_STAMPS)/repair-place-$(BRAN
 	@mkdir -p $(@D) && touch $@
 
 # Clock tree, routing and finishing use the layout settings
-BRANCH_LAYOUT_ORFS = $(BRANCH_ORFS) DESIGN_CONFIG=flow/branch/layout.mk
+BRANCH_LAYOUT_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=flow/branch/layout.mk WORK_HOME=$(BRANCH_WORK) \
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(BRANCH_DONT_USE)'
 BRANCH_CTS_KEY := $(call content_key,flow/branch/layout.mk flow/common/set_rc.tcl \
-  flow/common/cts_prepare.tcl flow/common/cts_finish.tcl,$(BRANCH_SCAN_KEY))
+  flow/common/cts_prepare.tcl flow/common/cts_finish.tcl flow/common/clock_balance.tcl \
+  flow/branch/flow.sdc,$(BRANCH_SCAN_KEY))
 BRANCH_ROUTE_KEY := $(BRANCH_CTS_KEY)
 
 $(BRANCH_STAMPS)/cts-$(BRANCH_CTS_KEY): | $(BRANCH_STAMPS)/scan-$(BRANCH_SCAN_KEY)

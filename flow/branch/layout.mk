@@ -6,13 +6,26 @@ include flow/branch/config.mk
 export SET_RC_TCL = flow/common/set_rc.tcl
 
 # Clock tree
-# The tree is built on BUFx12 in LVT, with wires estimated on M5. The SRAM clock pins join it after it is built.
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# The tree is built on BUFx12 in SLVT, with wires estimated on M5. A BUFx16f at the clock pin drives
+# the wire to the tree's root. The SRAM clock pins join the tree after it is built.
+# Clock gates count as macro sinks to the tree builder. Clusters of up to eight within 40 um gave
+# the lowest insertion delay of the clusterings tried at the slow corner.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_SL \
+  -macro_clustering_size 8 -macro_clustering_max_diameter 40
 export PRE_CTS_TCL = flow/common/cts_prepare.tcl
+export CLOCK_PORT = clk
+export CLOCK_PIN_BUFFER = BUFx16f_ASAP7_75t_SL
 export SRAM_CLOCK_PINS = wclk rclk
+export CLOCK_BALANCE_BUFFER = BUFx12_ASAP7_75t_SL
+export CLOCK_BALANCE_TOLERANCE = 15
+export CLOCK_BALANCE_REMOVE = 1
 export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_SETUP_ITERATIONS = 150
 export POST_CTS_TCL = flow/common/cts_finish.tcl
-export FLOW_SDC_FILES = flow/branch/func.sdc
+export FLOW_SDC_FILES = flow/branch/func.sdc flow/branch/flow.sdc
+# Repair after the tree works on the worst tenth of the failing endpoints. With all of them it
+# spent half an hour on total slack without moving the worst path.
+export TNS_END_PERCENT = 10
 
 # Global routing
 export MIN_CLK_ROUTING_LAYER = M5

@@ -2,9 +2,13 @@
 
 set block [ord::get_db_block]
 
+# Balance the gated trees
+source flow/common/clock_balance.tcl
+
 # Find the leaf nets of each clock's ungated tree
-# A leaf is the output of a tree buffer that drives register clock pins. Gated branches are
-# left out, because an SRAM on the free-running clock must not follow a gate.
+# A leaf is the output of a tree buffer that drives flop clock pins. The walk follows
+# buffers only, so gated branches are left out, because an SRAM on the free-running clock
+# must not follow a gate.
 proc tree_leaves { root } {
   set leaves {}
   set nets [list $root]
@@ -19,13 +23,13 @@ proc tree_leaves { root } {
       }
       set inst [$pin getInst]
       set master [$inst getMaster]
-      if { [string match BUF* [$master getName]] && [string match clkbuf* [$inst getName]] } {
+      if { [string match BUF* [$master getName]] } {
         set output [[$inst findITerm Y] getNet]
         if { $output != "NULL" && ![dict exists $seen [$output getName]] } {
           dict set seen [$output getName] 1
           lappend nets $output
         }
-      } elseif { [$master isSequential] } {
+      } elseif { [$master isSequential] && ![string match ICG* [$master getName]] } {
         set has_sink 1
       }
     }
@@ -76,7 +80,10 @@ estimate_parasitics -placement
 report_clock_skew
 
 # Repair setup and hold
-repair_timing_helper
+# Setup repair is bounded, because on paths that the tree's skew decides it goes on for
+# half an hour without moving the worst slack. Hold is repaired in full.
+repair_timing_helper -setup -max_iterations $::env(CTS_SETUP_ITERATIONS)
+repair_timing_helper -hold
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)

@@ -18,3 +18,24 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "Clock tree: [llength $::sram_clock_pins] SRAM clock pins held off the tree"
+
+# Buffer the clock at its pin
+# The tree's root buffer stands at the middle of its sinks, far from the pin, and the port's
+# driver would otherwise drive that whole wire.
+set block [ord::get_db_block]
+set clock_port [$block findBTerm $::env(CLOCK_PORT)]
+set clock_net [$clock_port getNet]
+set pin_box [$clock_port getBBox]
+set pin_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_PIN_BUFFER)] clock_pin_buffer]
+$pin_buffer setLocation [$pin_box xMin] [expr { max([$pin_box yMin], [[$block getCoreArea] yMin]) }]
+$pin_buffer setPlacementStatus PLACED
+set tree_net [odb::dbNet_create $block clock_pin_buffered]
+$tree_net setSigType CLOCK
+foreach pin [$clock_net getITerms] {
+  $pin disconnect
+  $pin connect $tree_net
+}
+[$pin_buffer findITerm A] connect $clock_net
+[$pin_buffer findITerm Y] connect $tree_net
+detailed_placement -max_displacement 50
+puts "Clock tree: $::env(CLOCK_PIN_BUFFER) at the $::env(CLOCK_PORT) pin"

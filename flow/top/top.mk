@@ -19,14 +19,14 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) BRANCH_VIEWS=$(BRANCH_VIEWS) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(BRANCH_DONT_USE)'
 
-TOP_SYNTH_INPUTS := Makefile flow/top/top.mk designs/pimc_top.json $(TOP_RTL) $(TOP_VIEWS) \
+TOP_SYNTH_INPUTS := flow/top/top.mk designs/pimc_top.json $(TOP_RTL) $(TOP_VIEWS) \
   $(TOP_CONFIG) flow/top/func.sdc flow/common/synth.tcl flow/common/design_files.py
 TOP_FLOORPLAN_INPUTS := flow/top/floorplan.tcl flow/top/pins.tcl flow/top/pdn.tcl \
   flow/top/post_floorplan.tcl flow/top/fences.tcl \
   flow/common/scan_swap.tcl
 TOP_PLACE_INPUTS := flow/top/clock_cells.tcl flow/top/post_place.tcl
 
-TOP_SYNTH_KEY := $(call content_key,$(TOP_SYNTH_INPUTS))
+TOP_SYNTH_KEY := $(call content_key,$(TOP_SYNTH_INPUTS),$(BRANCH_DONT_USE))
 TOP_FLOORPLAN_KEY := $(call content_key,$(TOP_FLOORPLAN_INPUTS),$(TOP_SYNTH_KEY))
 TOP_PLACE_KEY := $(call content_key,$(TOP_PLACE_INPUTS),$(TOP_FLOORPLAN_KEY))
 
@@ -76,9 +76,11 @@ $(TOP_STAMPS)/scan-$(TOP_SCAN_KEY): | $(TOP_STAMPS)/place-$(TOP_PLACE_KEY)
 	@mkdir -p $(@D) && touch $@
 
 # Clock tree, routing and finishing use the layout settings
-TOP_LAYOUT_ORFS = $(TOP_ORFS) DESIGN_CONFIG=flow/top/layout.mk
+TOP_LAYOUT_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=flow/top/layout.mk WORK_HOME=$(TOP_WORK) BRANCH_VIEWS=$(BRANCH_VIEWS) \
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(BRANCH_DONT_USE)'
 TOP_CTS_KEY := $(call content_key,flow/top/layout.mk flow/common/set_rc.tcl \
-  flow/common/cts_prepare.tcl flow/common/cts_finish.tcl,$(TOP_SCAN_KEY))
+  flow/common/cts_prepare.tcl flow/common/cts_finish.tcl flow/common/clock_balance.tcl,$(TOP_SCAN_KEY))
 
 $(TOP_STAMPS)/cts-$(TOP_CTS_KEY): | $(TOP_STAMPS)/scan-$(TOP_SCAN_KEY)
 	rm -f $(TOP_STAMPS)/cts-* $(TOP_STAMPS)/grt-* $(TOP_STAMPS)/route-* $(TOP_STAMPS)/final-*
