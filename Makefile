@@ -85,7 +85,10 @@ BRANCH_LAYOUT_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 BRANCH_CTS_KEY := $(call content_key,flow/branch/layout.mk flow/common/set_rc.tcl \
   flow/common/cts_prepare.tcl flow/common/cts_finish.tcl flow/common/clock_balance.tcl \
   flow/branch/flow.sdc,$(BRANCH_SCAN_KEY))
-BRANCH_ROUTE_KEY := $(BRANCH_CTS_KEY)
+BRANCH_ROUTE_KEY := $(call content_key,flow/branch/route.mk flow/common/grt_prepare.tcl,$(BRANCH_CTS_KEY))
+BRANCH_ROUTE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=flow/branch/route.mk WORK_HOME=$(BRANCH_WORK) \
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(BRANCH_DONT_USE)'
 
 $(BRANCH_STAMPS)/cts-$(BRANCH_CTS_KEY): | $(BRANCH_STAMPS)/scan-$(BRANCH_SCAN_KEY)
 	rm -f $(BRANCH_STAMPS)/cts-* $(BRANCH_STAMPS)/grt-* $(BRANCH_STAMPS)/route-* $(BRANCH_STAMPS)/final-* \
@@ -95,17 +98,17 @@ $(BRANCH_STAMPS)/cts-$(BRANCH_CTS_KEY): | $(BRANCH_STAMPS)/scan-$(BRANCH_SCAN_KE
 
 $(BRANCH_STAMPS)/grt-$(BRANCH_ROUTE_KEY): | $(BRANCH_STAMPS)/cts-$(BRANCH_CTS_KEY)
 	rm -f $(BRANCH_STAMPS)/grt-* $(BRANCH_STAMPS)/route-* $(BRANCH_STAMPS)/final-* $(BRANCH_STAMPS)/views-*
-	$(BRANCH_LAYOUT_ORFS) do-5_1_grt
+	$(BRANCH_ROUTE_ORFS) do-5_1_grt
 	@mkdir -p $(@D) && touch $@
 
 $(BRANCH_STAMPS)/route-$(BRANCH_ROUTE_KEY): | $(BRANCH_STAMPS)/grt-$(BRANCH_ROUTE_KEY)
 	rm -f $(BRANCH_STAMPS)/route-* $(BRANCH_STAMPS)/final-* $(BRANCH_STAMPS)/views-*
-	$(BRANCH_LAYOUT_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(BRANCH_ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	@mkdir -p $(@D) && touch $@
 
 $(BRANCH_STAMPS)/final-$(BRANCH_ROUTE_KEY): | $(BRANCH_STAMPS)/route-$(BRANCH_ROUTE_KEY)
 	rm -f $(BRANCH_STAMPS)/final-* $(BRANCH_STAMPS)/views-*
-	$(BRANCH_LAYOUT_ORFS) do-finish do-gds
+	$(BRANCH_ROUTE_ORFS) do-finish do-gds
 	@mkdir -p $(@D) && touch $@
 
 .PHONY: scan-branch cts-branch grt-branch route-branch final-branch
@@ -115,13 +118,28 @@ grt-branch: $(BRANCH_STAMPS)/grt-$(BRANCH_ROUTE_KEY)
 route-branch: $(BRANCH_STAMPS)/route-$(BRANCH_ROUTE_KEY)
 final-branch: $(BRANCH_STAMPS)/final-$(BRANCH_ROUTE_KEY)
 
+# Early partition views from the clock tree database
+# The top is synthesized and placed on these, so that it need not wait for the partition's
+# routing. Its outline and pins are those of the routed partition.
+$(BRANCH_STAMPS)/views-cts-$(BRANCH_CTS_KEY): flow/branch/write_views.tcl | $(BRANCH_STAMPS)/cts-$(BRANCH_CTS_KEY)
+	mkdir -p $(BRANCH_WORK)/views_cts
+	for corner in slow fast typ; do \
+	  $(BRANCH_LAYOUT_ORFS) run CORNERS=$$corner TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
+	    RUN_SCRIPT=flow/branch/write_views.tcl RUN_LOG_NAME_STEM=views_cts_$$corner \
+	    VIEW_ODB=$(BRANCH_RESULTS)/4_cts.odb VIEW_DIR=$(BRANCH_WORK)/views_cts VIEW_CORNER=$$corner || exit 1; \
+	done
+	@mkdir -p $(@D) && touch $@
+
+.PHONY: views-cts-branch
+views-cts-branch: $(BRANCH_STAMPS)/views-cts-$(BRANCH_CTS_KEY)
+
 # Partition views for the top, one corner per session
 BRANCH_VIEW_ODB := $(BRANCH_RESULTS)/6_final.odb
 BRANCH_VIEW_SPEF := $(BRANCH_RESULTS)/6_final.spef
 $(BRANCH_STAMPS)/views-$(BRANCH_ROUTE_KEY): flow/branch/write_views.tcl | $(BRANCH_STAMPS)/final-$(BRANCH_ROUTE_KEY)
 	mkdir -p $(BRANCH_WORK)/views
 	for corner in slow fast typ; do \
-	  $(BRANCH_LAYOUT_ORFS) run CORNERS=$$corner TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
+	  $(BRANCH_ROUTE_ORFS) run CORNERS=$$corner TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
 	    RUN_SCRIPT=flow/branch/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 	    VIEW_ODB=$(BRANCH_VIEW_ODB) VIEW_SPEF=$(BRANCH_VIEW_SPEF) VIEW_DIR=$(BRANCH_WORK)/views \
 	    VIEW_CORNER=$$corner || exit 1; \
@@ -173,7 +191,7 @@ ci-views-branch: global-place-branch
 	done
 
 ci-early-top: ci-views-branch
-	$(MAKE) --no-print-directory synth-top
+	$(MAKE) --no-print-directory synth-top BRANCH_EARLY_VIEWS=$(BRANCH_WORK)/views
 	signoff run signoff/pimc_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/ci_top_early
 
 # Every check of a landing

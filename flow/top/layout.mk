@@ -1,4 +1,4 @@
-# pimc_top clock tree, routing and finishing settings
+# pimc_top clock tree settings
 
 include flow/top/config.mk
 
@@ -25,9 +25,3 @@ export FLOW_SDC_FILES = flow/top/func.sdc
 
 # Global routing
 export MIN_CLK_ROUTING_LAYER = M5
-
-# GDS
-# Each partition's layout comes from its own routed GDS. The SRAMs inside it are abstract.
-BRANCH_RESULTS ?= build/branch/results/asap7/pimc_branch/base
-export ADDITIONAL_GDS = $(BRANCH_RESULTS)/6_final.gds
-export GDS_ALLOW_EMPTY = fake.*

@@ -10,16 +10,21 @@ TOP_RTL := $(filter-out rtl/branch/% rtl/adaptation/%, \
   $(shell python3 flow/common/design_files.py designs/pimc_top.json))
 
 # Partition views
-# The top is built against the partition's LEF and Liberty, so their content is part of its key.
+# The top is synthesized and placed on the views of the partition's clock tree database, and
+# its tree and routing are built on the routed partition's views. Their content is part of the
+# keys of those stages.
+BRANCH_EARLY_VIEWS ?= build/branch/views_cts
 BRANCH_VIEWS ?= build/branch/views
+TOP_EARLY_VIEWS := $(BRANCH_EARLY_VIEWS)/pimc_branch.lef $(BRANCH_EARLY_VIEWS)/pimc_branch_slow.lib \
+  $(BRANCH_EARLY_VIEWS)/pimc_branch_fast.lib
 TOP_VIEWS := $(BRANCH_VIEWS)/pimc_branch.lef $(BRANCH_VIEWS)/pimc_branch_slow.lib \
   $(BRANCH_VIEWS)/pimc_branch_fast.lib
 
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) BRANCH_VIEWS=$(BRANCH_VIEWS) \
+  DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) BRANCH_VIEWS=$(BRANCH_EARLY_VIEWS) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(BRANCH_DONT_USE)'
 
-TOP_SYNTH_INPUTS := flow/top/top.mk designs/pimc_top.json $(TOP_RTL) $(TOP_VIEWS) \
+TOP_SYNTH_INPUTS := designs/pimc_top.json $(TOP_RTL) $(TOP_EARLY_VIEWS) \
   $(TOP_CONFIG) flow/top/func.sdc flow/common/synth.tcl flow/common/design_files.py
 TOP_FLOORPLAN_INPUTS := flow/top/floorplan.tcl flow/top/pins.tcl flow/top/pdn.tcl \
   flow/top/post_floorplan.tcl flow/top/fences.tcl \
@@ -30,13 +35,15 @@ TOP_SYNTH_KEY := $(call content_key,$(TOP_SYNTH_INPUTS),$(BRANCH_DONT_USE))
 TOP_FLOORPLAN_KEY := $(call content_key,$(TOP_FLOORPLAN_INPUTS),$(TOP_SYNTH_KEY))
 TOP_PLACE_KEY := $(call content_key,$(TOP_PLACE_INPUTS),$(TOP_FLOORPLAN_KEY))
 
-.PHONY: top-views
-top-views:
-	@for view in $(TOP_VIEWS); do \
+.PHONY: top-early-views top-views
+top-early-views: VIEWS_NEEDED = $(TOP_EARLY_VIEWS)
+top-views: VIEWS_NEEDED = $(TOP_VIEWS)
+top-early-views top-views:
+	@for view in $(VIEWS_NEEDED); do \
 	  test -f $$view || { echo "Missing partition view $$view: build the partition first"; exit 1; }; \
 	done
 
-$(TOP_STAMPS)/synth-$(TOP_SYNTH_KEY): | top-views
+$(TOP_STAMPS)/synth-$(TOP_SYNTH_KEY): | $(BRANCH_STAMPS)/views-cts-$(BRANCH_CTS_KEY) top-early-views
 	rm -f $(TOP_STAMPS)/*
 	$(TOP_ORFS) do-yosys do-1_synth
 	python3 flow/common/cell_count.py $(TOP_RESULTS)/1_2_yosys.v
@@ -79,35 +86,40 @@ $(TOP_STAMPS)/scan-$(TOP_SCAN_KEY): | $(TOP_STAMPS)/place-$(TOP_PLACE_KEY)
 TOP_LAYOUT_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/top/layout.mk WORK_HOME=$(TOP_WORK) BRANCH_VIEWS=$(BRANCH_VIEWS) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(BRANCH_DONT_USE)'
-TOP_CTS_KEY := $(call content_key,flow/top/layout.mk flow/common/set_rc.tcl \
+TOP_CTS_KEY := $(call content_key,flow/top/layout.mk flow/common/set_rc.tcl $(TOP_VIEWS) \
   flow/common/cts_prepare.tcl flow/common/cts_finish.tcl flow/common/clock_balance.tcl,$(TOP_SCAN_KEY))
 
-$(TOP_STAMPS)/cts-$(TOP_CTS_KEY): | $(TOP_STAMPS)/scan-$(TOP_SCAN_KEY)
+$(TOP_STAMPS)/cts-$(TOP_CTS_KEY): | $(TOP_STAMPS)/scan-$(TOP_SCAN_KEY) $(BRANCH_STAMPS)/views-$(BRANCH_ROUTE_KEY) top-views
 	rm -f $(TOP_STAMPS)/cts-* $(TOP_STAMPS)/grt-* $(TOP_STAMPS)/route-* $(TOP_STAMPS)/final-*
 	$(TOP_LAYOUT_ORFS) do-4_1_cts do-4_cts
 	@mkdir -p $(@D) && touch $@
 
-$(TOP_STAMPS)/grt-$(TOP_CTS_KEY): | $(TOP_STAMPS)/cts-$(TOP_CTS_KEY)
+TOP_ROUTE_KEY := $(call content_key,flow/top/route.mk flow/common/grt_prepare.tcl,$(TOP_CTS_KEY))
+TOP_ROUTE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=flow/top/route.mk WORK_HOME=$(TOP_WORK) BRANCH_VIEWS=$(BRANCH_VIEWS) \
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(BRANCH_DONT_USE)'
+
+$(TOP_STAMPS)/grt-$(TOP_ROUTE_KEY): | $(TOP_STAMPS)/cts-$(TOP_CTS_KEY)
 	rm -f $(TOP_STAMPS)/grt-* $(TOP_STAMPS)/route-* $(TOP_STAMPS)/final-*
-	$(TOP_LAYOUT_ORFS) do-5_1_grt
+	$(TOP_ROUTE_ORFS) do-5_1_grt
 	@mkdir -p $(@D) && touch $@
 
-$(TOP_STAMPS)/route-$(TOP_CTS_KEY): | $(TOP_STAMPS)/grt-$(TOP_CTS_KEY)
+$(TOP_STAMPS)/route-$(TOP_ROUTE_KEY): | $(TOP_STAMPS)/grt-$(TOP_ROUTE_KEY)
 	rm -f $(TOP_STAMPS)/route-* $(TOP_STAMPS)/final-*
-	$(TOP_LAYOUT_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	@mkdir -p $(@D) && touch $@
 
-$(TOP_STAMPS)/final-$(TOP_CTS_KEY): | $(TOP_STAMPS)/route-$(TOP_CTS_KEY)
+$(TOP_STAMPS)/final-$(TOP_ROUTE_KEY): | $(TOP_STAMPS)/route-$(TOP_ROUTE_KEY)
 	rm -f $(TOP_STAMPS)/final-*
-	$(TOP_LAYOUT_ORFS) do-finish do-gds
+	$(TOP_ROUTE_ORFS) do-finish do-gds
 	@mkdir -p $(@D) && touch $@
 
 .PHONY: scan-top cts-top grt-top route-top final-top
 scan-top: $(TOP_STAMPS)/scan-$(TOP_SCAN_KEY)
 cts-top: $(TOP_STAMPS)/cts-$(TOP_CTS_KEY)
-grt-top: $(TOP_STAMPS)/grt-$(TOP_CTS_KEY)
-route-top: $(TOP_STAMPS)/route-$(TOP_CTS_KEY)
-final-top: $(TOP_STAMPS)/final-$(TOP_CTS_KEY)
+grt-top: $(TOP_STAMPS)/grt-$(TOP_ROUTE_KEY)
+route-top: $(TOP_STAMPS)/route-$(TOP_ROUTE_KEY)
+final-top: $(TOP_STAMPS)/final-$(TOP_ROUTE_KEY)
 
 # Checks of the placed top
 TOP_PLACED_ODB := $(TOP_RESULTS)/3_place.odb

@@ -1,0 +1,13 @@
+# pimc_top routing and finishing settings
+
+include flow/top/layout.mk
+
+# Global routing
+export PRE_GLOBAL_ROUTE_TCL = flow/common/grt_prepare.tcl
+export GRT_SETUP_ITERATIONS = 300
+
+# GDS
+# Each partition's layout comes from its own routed GDS. The SRAMs inside it are abstract.
+BRANCH_RESULTS ?= build/branch/results/asap7/pimc_branch/base
+export ADDITIONAL_GDS = $(BRANCH_RESULTS)/6_final.gds
+export GDS_ALLOW_EMPTY = fake.*
