@@ -10,7 +10,8 @@ NUM_CORES := 8
 # Each stage is keyed on the content of its inputs, never on file dates.
 # A stage runs when no stamp carries its key, and later stages fold in the key before them.
 # A stage that runs first removes its own stamps and those after it, because the results no longer match them.
-content_key = $(shell (echo '$(2)'; sha256sum $(sort $(1))) | sha256sum | cut -c1-16)
+# A file that is not built yet is left out of the key, so make the views ahead of the stages that read them.
+content_key = $(shell (echo '$(2)'; sha256sum $(sort $(wildcard $(1)))) | sha256sum | cut -c1-16)
 
 # Branch partition
 BRANCH_CONFIG := flow/branch/config.mk

@@ -316,6 +316,24 @@ with ``set_false_path -hold``       check
 Sign-off lists both resets as synchronizer crossings in ``func``, and as untimed in
 ``shift``, where the synchronizer flops shift scan data.
 
+Partition views
+---------------
+
+You build the top against two sets of partition views, each written in a session with one
+corner loaded and from the partition's SDC without ``set_driving_cell``:
+
+========================== ===================================================================== =======================================================
+views                      written from                                                          used for
+========================== ===================================================================== =======================================================
+``build/branch/views_cts`` the clock tree database, with placement parasitics and an ideal clock the top's synthesis, floorplan and placement
+``build/branch/views``     the routed database, with its SPEF and the built tree                 the top's clock tree, routing, sign-off and flat timing
+========================== ===================================================================== =======================================================
+
+The LEF abstract is the same in both, since the outline, pins and blocked layers do not
+change after the tree. The routed Liberty view carries the partition's clock insertion as
+``max_clock_tree_path`` on ``clk``, which the top's tree builder balances against the top's
+own flops. Each partition presents one BUFx16f input at its clock pin.
+
 Top synthesis and placement
 ---------------------------
 

@@ -454,6 +454,17 @@ pins are taken off the tree builder's macro tree and balanced with the flops. Th
 flops are balanced against the partitions' sinks, and the ``clk_axi`` sinks against the
 same mean, so that paths between the two clocks need no hold buffers beyond the skew.
 
+Each level's tree is built the same way. A BUFx16f in SLVT stands at the clock pin and
+drives the wire to the tree's root. The tree is built on BUFx12 in SLVT with its wires on
+M5, and clock gates are clustered eight at a time within 40 um. After the tree is built, the
+SRAM clock pins join the nearest leaf of the free-running register tree, delay buffers of the
+tree builder that stand only ahead of late clock gates are removed, and each clock gate
+whose flops are more than 15 ps early gets BUFx12 stages at its clock pin.
+
+Note that the partition's tree does not meet its 240 ps share. After repair its flops are
+clocked between 340 and 440 ps at SS (mean about 375 ps, placement parasitics), so the 595 ps
+insertion limit leaves about 220 ps for the top's trunk and root gate.
+
 Power and threshold voltage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -471,3 +482,10 @@ Every flop is a scan flop, except the divider flop, which is bypassed in ``shift
 partition has four chains on its own ports and the top has four, so the top has 36
 ``scan_in`` and ``scan_out`` ports. Clock gates have their test enable tied to
 ``scan_en``. ASAP7's ``SDFHx1`` has only QN, so the chains invert.
+
+Chains are stitched by location after placement. The flops of a level are cut into four
+vertical strips of equal count, and each chain runs north through the west half of its strip
+and back south through the east half, so that it starts and ends near its ports on the south
+edge. Each ``scan_in`` and ``scan_out`` port has its own BUFx2. No chain ends on the first
+stage of a synchronizer. In a partition each chain holds 1,815 or 1,816 flops (about 4.5 mm
+of scan wire a chain), and at the top 805 or 806 flops.
