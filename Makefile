@@ -34,7 +34,7 @@ BRANCH_FLOORPLAN_INPUTS := $(BRANCH_CONFIG) flow/branch/func.sdc flow/branch/pin
   flow/branch/macros.tcl flow/branch/pdn.tcl flow/common/scan_swap.tcl
 BRANCH_PLACE_INPUTS := $(BRANCH_CONFIG) flow/common/connect_supplies.tcl
 
-BRANCH_LAYOUT_STAMPS = $(addprefix $(BRANCH_STAMPS)/,scan-* cts-* grt-* route-* final-* views-*)
+BRANCH_LAYOUT_STAMPS = $(addprefix $(BRANCH_STAMPS)/,scan-* cts-* early-views-* grt-* route-* final-* views-*)
 BRANCH_LATER_STAMPS = $(BRANCH_STAMPS)/*place-* $(BRANCH_LAYOUT_STAMPS)
 
 BRANCH_SYNTH_KEY := $(call content_key,$(BRANCH_SYNTH_INPUTS),$(BRANCH_DONT_USE))
@@ -93,7 +93,7 @@ BRANCH_ROUTE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 $(BRANCH_STAMPS)/cts-$(BRANCH_CTS_KEY): | $(BRANCH_STAMPS)/scan-$(BRANCH_SCAN_KEY)
 	rm -f $(BRANCH_STAMPS)/cts-* $(BRANCH_STAMPS)/grt-* $(BRANCH_STAMPS)/route-* $(BRANCH_STAMPS)/final-* \
-	  $(BRANCH_STAMPS)/views-*
+	  $(BRANCH_STAMPS)/early-views-* $(BRANCH_STAMPS)/views-*
 	$(BRANCH_LAYOUT_ORFS) do-4_1_cts do-4_cts
 	@mkdir -p $(@D) && touch $@
 
@@ -122,7 +122,7 @@ final-branch: $(BRANCH_STAMPS)/final-$(BRANCH_ROUTE_KEY)
 # Early partition views from the clock tree database
 # The top is synthesized and placed on these, so that it need not wait for the partition's
 # routing. Its outline and pins are those of the routed partition.
-$(BRANCH_STAMPS)/views-cts-$(BRANCH_CTS_KEY): flow/branch/write_views.tcl | $(BRANCH_STAMPS)/cts-$(BRANCH_CTS_KEY)
+$(BRANCH_STAMPS)/early-views-$(BRANCH_CTS_KEY): flow/branch/write_views.tcl | $(BRANCH_STAMPS)/cts-$(BRANCH_CTS_KEY)
 	mkdir -p $(BRANCH_WORK)/views_cts
 	for corner in slow fast typ; do \
 	  $(BRANCH_LAYOUT_ORFS) run CORNERS=$$corner TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
@@ -132,7 +132,7 @@ $(BRANCH_STAMPS)/views-cts-$(BRANCH_CTS_KEY): flow/branch/write_views.tcl | $(BR
 	@mkdir -p $(@D) && touch $@
 
 .PHONY: views-cts-branch
-views-cts-branch: $(BRANCH_STAMPS)/views-cts-$(BRANCH_CTS_KEY)
+views-cts-branch: $(BRANCH_STAMPS)/early-views-$(BRANCH_CTS_KEY)
 
 # Partition views for the top, one corner per session
 BRANCH_VIEW_ODB := $(BRANCH_RESULTS)/6_final.odb
