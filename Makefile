@@ -180,20 +180,22 @@ early-branch: global-place-branch
 
 ci-flow: check-branch-flow check-branch-func check-branch-floorplan early-branch
 
-# Views from the globally placed partition, so that CI can synthesize the top and hold its
-# constraints to the limits without placing the partition in full
+# Views from the partition's floorplan, so that CI can synthesize the top and hold its
+# constraints to the limits while the partition is placed
 .PHONY: ci-views-branch ci-early-top ci
-ci-views-branch: global-place-branch
-	mkdir -p $(BRANCH_WORK)/views
+ci-views-branch: floorplan-branch
+	mkdir -p $(BRANCH_WORK)/views_ci
 	for corner in slow fast typ; do \
 	  $(BRANCH_ORFS) run CORNERS=$$corner TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
 	    RUN_SCRIPT=flow/branch/write_views.tcl RUN_LOG_NAME_STEM=ci_views_$$corner \
-	    VIEW_ODB=$(BRANCH_CHECK_ODB) VIEW_DIR=$(BRANCH_WORK)/views VIEW_CORNER=$$corner || exit 1; \
+	    VIEW_ODB=$(BRANCH_RESULTS)/2_floorplan.odb VIEW_DIR=$(BRANCH_WORK)/views_ci VIEW_CORNER=$$corner || exit 1; \
 	done
 
 ci-early-top: ci-views-branch
-	$(MAKE) --no-print-directory synth-top BRANCH_EARLY_VIEWS=$(BRANCH_WORK)/views
-	signoff run signoff/pimc_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/ci_top_early
+	$(MAKE) --no-print-directory synth-top TOP_WORK=build/top_ci BRANCH_EARLY_VIEWS=$(BRANCH_WORK)/views_ci \
+	  TOP_EARLY_VIEWS_BUILD=
+	signoff run signoff/pimc_top.toml --early build/top_ci/results/asap7/pimc_top/base/1_2_yosys.v \
+	  -D branch_views=$(BRANCH_WORK)/views_ci --out build/signoff/ci_top_early
 
 # Every check of a landing
 ci:

@@ -73,8 +73,8 @@ carries, and the bench run or layout run that shows it. Bench runs are named by 
    * - DR-12
      - At the SLVT cap, idle power was 17 to 20% of full load.
      - serious
-     - RVT first, SLVT near 10%, top stations gated    p by their valid, ratio measured from placement.
-     - ower script (not yet run)
+     - RVT first, SLVT near 10%, top stations gated by their valid, ratio measured from placement.
+     - ``make power-ratio``: idle 4.3% of full load on the placed databases, an estimate (power ratio run record)
    * - DR-13
      - A misaligned TX valid dropped RX samples.
      - minor

@@ -37,8 +37,22 @@ branch_job=$!
   echo $? > build/ci/signoff_top.status ) &
 top_job=$!
 
+# Run the top's early check on the partition's floorplan beside the partition's placement
+check partition-floorplan make floorplan-branch
+( make ci-early-top > build/ci/top-early.log 2>&1
+  echo $? > build/ci/top-early.status ) &
+early_job=$!
 check partition-flow make ci-flow
-check top-early make ci-early-top
+wait $early_job
+if [ "$(cat build/ci/top-early.status 2>/dev/null || echo 1)" = 0 ]; then
+  passed=$((passed + 1))
+  echo "ci: top-early passed"
+else
+  failed=$((failed + 1))
+  failures+=("top-early")
+  echo "ci: top-early FAILED; last lines of build/ci/top-early.log:"
+  tail -n 25 build/ci/top-early.log
+fi
 
 wait $branch_job $top_job
 for level in branch top; do

@@ -3,3 +3,5 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 02_placement_run1,2026-12-24,detailed placement,-357.6,-192083.9,1.0,0.100,,9488,55987
 02_placement_run2,2026-12-24,detailed placement,-357.6,-192083.9,-9.0,0.100,,9488,55987
 06_branch_repaired_placement,2026-12-24,placement repair,-19.3,-74.3,2.3,0.195,,9794,59486
+12_clock_tree,2026-12-24,partition clock tree and repair (SS func),-80.7,-10550.3,19.8,,,10055,69536
+12_clock_tree,2026-12-24,partition global route and repair,-96.5,-13556.4,9.5,0,,10531,76019

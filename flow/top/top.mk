@@ -43,7 +43,10 @@ top-early-views top-views:
 	  test -f $$view || { echo "Missing partition view $$view: build the partition first"; exit 1; }; \
 	done
 
-$(TOP_STAMPS)/synth-$(TOP_SYNTH_KEY): | $(BRANCH_STAMPS)/views-cts-$(BRANCH_CTS_KEY) top-early-views
+# CI synthesizes the top on views of its own and leaves this empty.
+TOP_EARLY_VIEWS_BUILD ?= $(BRANCH_STAMPS)/early-views-$(BRANCH_CTS_KEY)
+
+$(TOP_STAMPS)/synth-$(TOP_SYNTH_KEY): | $(TOP_EARLY_VIEWS_BUILD) top-early-views
 	rm -f $(TOP_STAMPS)/*
 	$(TOP_ORFS) do-yosys do-1_synth
 	python3 flow/common/cell_count.py $(TOP_RESULTS)/1_2_yosys.v
