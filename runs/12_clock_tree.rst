@@ -93,6 +93,11 @@ The worst paths are the basis products again (``u_basis_generator.product_high[2
 high-fanout select from ``issue_power``, and it now also carries the tree's skew between the
 free-running and the gated flops.
 
+On the global-routed partition, ``flow/report/hold_buffers.py`` counts hold buffers at 5.07%
+of the partition's cell area (4.94% for the chip with the placed top) and
+``flow/report/vt_share.py`` counts 19.06% of the partition's 73,181 cells as SLVT, most of
+them from the repair's threshold-voltage swaps after the tree.
+
 Open: setup on the basis products, the partition's insertion delay (mean about 375 ps, against
 a share of 240 ps in the clock budget), and the skew, which is near the 80 ps limit before
 routing.

@@ -33,10 +33,10 @@ figures from commit `ff40aa4`, and the CI result from commit `46e3938`.
 | channels between partitions | at most 12 um | 8.04 um | runs/11_figures_scan.rst |
 | insertion delay | at most 595 ps, 714 ps through the divider | partition alone: 340 to 440 ps at SS after its tree (placement parasitics); top not built | runs/12_clock_tree.rst |
 | skew | 80 ps in a partition, 100 ps across | partition: about 80 ps spread (all but six flops within 340 to 420 ps); flat not measured | runs/12_clock_tree.rst |
-| hold buffers | under 10% of cell area | partition: 5,694 buffers, about 4% of area after the tree (counted by area growth, not yet by the script) | runs/12_clock_tree.rst |
+| hold buffers | under 10% of cell area | partition 5.07% of cell area after global route, chip 4.94% with the placed top (`flow/report/hold_buffers.py`) | runs/12_clock_tree.rst |
 | idle standard-cell power | at most 18% of full load | 4.3% (10.6 of 245.6 mW), an estimate on the placed databases | runs/09_power_ratio.rst |
 | static IR drop | 2.5% per rail (0.4% partition, 2.1% top) | not measured | no sign-off run yet |
-| SLVT share | at most 35% at every level | 13.5% partition, 4.9% top, 13.3% chip, placed databases | runs/11_figures_scan.rst |
+| SLVT share | at most 35% at every level | partition 19.1% after global route, top 5.6% placed, chip 18.8% (`flow/report/vt_share.py`) | runs/12_clock_tree.rst |
 | coverage | 90% of lines and branches | top 98.7% and 97.7%, partition 98.6% and 97.4% | runs/08_coverage.rst |
 
 ## What is closed and what is open
