@@ -6,6 +6,8 @@ SHELL := /bin/bash
 
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES := 8
+# Global and detailed routing of the partition run alone and take more threads.
+ROUTE_CORES := 12
 
 # Each stage is keyed on the content of its inputs, never on file dates.
 # A stage runs when no stamp carries its key, and later stages fold in the key before them.
@@ -86,10 +88,10 @@ BRANCH_LAYOUT_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 BRANCH_CTS_KEY := $(call content_key,flow/branch/layout.mk flow/common/set_rc.tcl \
   flow/common/cts_prepare.tcl flow/common/cts_finish.tcl flow/common/clock_balance.tcl \
   flow/branch/flow.sdc,$(BRANCH_SCAN_KEY))
-BRANCH_ROUTE_KEY := $(call content_key,flow/branch/route.mk flow/common/grt_prepare.tcl,$(BRANCH_CTS_KEY))
+BRANCH_ROUTE_KEY := $(call content_key,flow/branch/route.mk flow/common/grt_prepare.tcl,$(BRANCH_CTS_KEY) $(ROUTE_CORES))
 BRANCH_ROUTE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/branch/route.mk WORK_HOME=$(BRANCH_WORK) \
-  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(BRANCH_DONT_USE)'
+  NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS='$(BRANCH_DONT_USE)'
 
 $(BRANCH_STAMPS)/cts-$(BRANCH_CTS_KEY): | $(BRANCH_STAMPS)/scan-$(BRANCH_SCAN_KEY)
 	rm -f $(BRANCH_STAMPS)/cts-* $(BRANCH_STAMPS)/grt-* $(BRANCH_STAMPS)/route-* $(BRANCH_STAMPS)/final-* \

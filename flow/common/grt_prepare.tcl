@@ -9,3 +9,13 @@ proc repair_timing_helper { args } {
   repair_timing_unbounded -setup -max_iterations $::env(GRT_SETUP_ITERATIONS) {*}$args
   repair_timing_unbounded -hold {*}$args
 }
+
+# Layer adjustments
+# With the platform's 0.25 on every layer, global routing put half the capacity of M2 and M3 to
+# use and left M6 nearly empty, and detailed routing spent hours on spacing and end-of-line
+# misses on M2 and M3. Each level lists its own adjustments as layer and fraction pairs.
+if { [info exists ::env(GRT_LAYER_ADJUSTMENTS)] } {
+  foreach { layer adjustment } $::env(GRT_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
