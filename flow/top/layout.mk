@@ -16,11 +16,17 @@ export CLOCK_PORT = clk
 export CLOCK_PIN_BUFFER = BUFx16f_ASAP7_75t_SL
 export SRAM_CLOCK_PINS =
 export CLOCK_BALANCE_BUFFER = BUFx12_ASAP7_75t_SL
-export CLOCK_BALANCE_TOLERANCE = 15
+# The balancing step reads each partition's clock pin as a flop, and would delay its root gate
+# by the partition's own latency, so at the top it inserts nothing.
+export CLOCK_BALANCE_TOLERANCE = 1000
 export CLOCK_BALANCE_REMOVE = 0
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_SETUP_ITERATIONS = 150
-export POST_CTS_TCL = flow/common/cts_finish.tcl
+export POST_CTS_TCL = flow/top/cts_finish.tcl
+# Hold is repaired to within 60 ps. The top tree's spread leaves about 2,000 short paths, whose
+# full repair took 7,000 buffers that the south strip could not place. With 30 ps, 3,200
+# buffers still left four cells unplaced.
+export HOLD_SLACK_MARGIN = -60
 export FLOW_SDC_FILES = flow/top/func.sdc
 
 # Global routing

@@ -3,8 +3,14 @@
 include flow/top/layout.mk
 
 # Global routing
-export PRE_GLOBAL_ROUTE_TCL = flow/common/grt_prepare.tcl
+export PRE_GLOBAL_ROUTE_TCL = flow/top/grt_prepare.tcl
 export GRT_SETUP_ITERATIONS = 300
+
+# Final report
+# The flow's own drop analysis stops on M8 and M9, which the platform gives no resistance. Sign-off
+# judges IR drop from the bump array.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
 
 # GDS
 # Each partition's layout comes from its own routed GDS. The SRAMs inside it are abstract.

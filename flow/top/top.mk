@@ -90,14 +90,15 @@ TOP_LAYOUT_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/top/layout.mk WORK_HOME=$(TOP_WORK) BRANCH_VIEWS=$(BRANCH_VIEWS) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(BRANCH_DONT_USE)'
 TOP_CTS_KEY := $(call content_key,flow/top/layout.mk flow/common/set_rc.tcl $(TOP_VIEWS) \
-  flow/common/cts_prepare.tcl flow/common/cts_finish.tcl flow/common/clock_balance.tcl,$(TOP_SCAN_KEY))
+  flow/common/cts_prepare.tcl flow/common/cts_finish.tcl flow/common/clock_balance.tcl \
+  flow/top/cts_finish.tcl flow/top/clock_trim.tcl flow/top/repair_limits.tcl,$(TOP_SCAN_KEY))
 
 $(TOP_STAMPS)/cts-$(TOP_CTS_KEY): | $(TOP_STAMPS)/scan-$(TOP_SCAN_KEY) $(BRANCH_STAMPS)/views-$(BRANCH_ROUTE_KEY) top-views
 	rm -f $(TOP_STAMPS)/cts-* $(TOP_STAMPS)/grt-* $(TOP_STAMPS)/route-* $(TOP_STAMPS)/final-*
 	$(TOP_LAYOUT_ORFS) do-4_1_cts do-4_cts
 	@mkdir -p $(@D) && touch $@
 
-TOP_ROUTE_KEY := $(call content_key,flow/top/route.mk flow/common/grt_prepare.tcl,$(TOP_CTS_KEY))
+TOP_ROUTE_KEY := $(call content_key,flow/top/route.mk flow/common/grt_prepare.tcl flow/top/grt_prepare.tcl,$(TOP_CTS_KEY))
 TOP_ROUTE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/top/route.mk WORK_HOME=$(TOP_WORK) BRANCH_VIEWS=$(BRANCH_VIEWS) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(BRANCH_DONT_USE)'
