@@ -92,6 +92,10 @@ BRANCH_ROUTE_KEY := $(call content_key,flow/branch/route.mk flow/common/grt_prep
 BRANCH_ROUTE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/branch/route.mk WORK_HOME=$(BRANCH_WORK) \
   NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS='$(BRANCH_DONT_USE)'
+BRANCH_FINISH_KEY := $(call content_key,flow/branch/finish.mk,$(BRANCH_ROUTE_KEY))
+BRANCH_FINISH_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=flow/branch/finish.mk WORK_HOME=$(BRANCH_WORK) \
+  NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS='$(BRANCH_DONT_USE)'
 
 $(BRANCH_STAMPS)/cts-$(BRANCH_CTS_KEY): | $(BRANCH_STAMPS)/scan-$(BRANCH_SCAN_KEY)
 	rm -f $(BRANCH_STAMPS)/cts-* $(BRANCH_STAMPS)/grt-* $(BRANCH_STAMPS)/route-* $(BRANCH_STAMPS)/final-* \
@@ -104,22 +108,22 @@ $(BRANCH_STAMPS)/grt-$(BRANCH_ROUTE_KEY): | $(BRANCH_STAMPS)/cts-$(BRANCH_CTS_KE
 	$(BRANCH_ROUTE_ORFS) do-5_1_grt
 	@mkdir -p $(@D) && touch $@
 
-$(BRANCH_STAMPS)/route-$(BRANCH_ROUTE_KEY): | $(BRANCH_STAMPS)/grt-$(BRANCH_ROUTE_KEY)
+$(BRANCH_STAMPS)/route-$(BRANCH_FINISH_KEY): | $(BRANCH_STAMPS)/grt-$(BRANCH_ROUTE_KEY)
 	rm -f $(BRANCH_STAMPS)/route-* $(BRANCH_STAMPS)/final-* $(BRANCH_STAMPS)/views-*
-	$(BRANCH_ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(BRANCH_FINISH_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	@mkdir -p $(@D) && touch $@
 
-$(BRANCH_STAMPS)/final-$(BRANCH_ROUTE_KEY): | $(BRANCH_STAMPS)/route-$(BRANCH_ROUTE_KEY)
+$(BRANCH_STAMPS)/final-$(BRANCH_FINISH_KEY): | $(BRANCH_STAMPS)/route-$(BRANCH_FINISH_KEY)
 	rm -f $(BRANCH_STAMPS)/final-* $(BRANCH_STAMPS)/views-*
-	$(BRANCH_ROUTE_ORFS) do-finish do-gds
+	$(BRANCH_FINISH_ORFS) do-finish do-gds
 	@mkdir -p $(@D) && touch $@
 
 .PHONY: scan-branch cts-branch grt-branch route-branch final-branch
 scan-branch: $(BRANCH_STAMPS)/scan-$(BRANCH_SCAN_KEY)
 cts-branch: $(BRANCH_STAMPS)/cts-$(BRANCH_CTS_KEY)
 grt-branch: $(BRANCH_STAMPS)/grt-$(BRANCH_ROUTE_KEY)
-route-branch: $(BRANCH_STAMPS)/route-$(BRANCH_ROUTE_KEY)
-final-branch: $(BRANCH_STAMPS)/final-$(BRANCH_ROUTE_KEY)
+route-branch: $(BRANCH_STAMPS)/route-$(BRANCH_FINISH_KEY)
+final-branch: $(BRANCH_STAMPS)/final-$(BRANCH_FINISH_KEY)
 
 # Early partition views from the clock tree database
 # The top is synthesized and placed on these, so that it need not wait for the partition's
@@ -139,10 +143,10 @@ views-cts-branch: $(BRANCH_STAMPS)/early-views-$(BRANCH_CTS_KEY)
 # Partition views for the top, one corner per session
 BRANCH_VIEW_ODB := $(BRANCH_RESULTS)/6_final.odb
 BRANCH_VIEW_SPEF := $(BRANCH_RESULTS)/6_final.spef
-$(BRANCH_STAMPS)/views-$(BRANCH_ROUTE_KEY): flow/branch/write_views.tcl | $(BRANCH_STAMPS)/final-$(BRANCH_ROUTE_KEY)
+$(BRANCH_STAMPS)/views-$(BRANCH_FINISH_KEY): flow/branch/write_views.tcl | $(BRANCH_STAMPS)/final-$(BRANCH_FINISH_KEY)
 	mkdir -p $(BRANCH_WORK)/views
 	for corner in slow fast typ; do \
-	  $(BRANCH_ROUTE_ORFS) run CORNERS=$$corner TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
+	  $(BRANCH_FINISH_ORFS) run CORNERS=$$corner TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
 	    RUN_SCRIPT=flow/branch/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 	    VIEW_ODB=$(BRANCH_VIEW_ODB) VIEW_SPEF=$(BRANCH_VIEW_SPEF) VIEW_DIR=$(BRANCH_WORK)/views \
 	    VIEW_CORNER=$$corner || exit 1; \
@@ -151,7 +155,7 @@ $(BRANCH_STAMPS)/views-$(BRANCH_ROUTE_KEY): flow/branch/write_views.tcl | $(BRAN
 
 .PHONY: repair-place-branch views-branch
 repair-place-branch: $(BRANCH_STAMPS)/repair-place-$(BRANCH_PLACE_KEY)
-views-branch: $(BRANCH_STAMPS)/views-$(BRANCH_ROUTE_KEY)
+views-branch: $(BRANCH_STAMPS)/views-$(BRANCH_FINISH_KEY)
 
 .PHONY: synth-branch floorplan-branch global-place-branch place-branch
 synth-branch: $(BRANCH_STAMPS)/synth-$(BRANCH_SYNTH_KEY)
@@ -224,5 +228,5 @@ picture-branch: repair-place-branch
 help:
 	@echo "make synth-branch | floorplan-branch | place-branch | ci-flow"
 
--include flow/top/top.mk
+-include flow/top/top.mk flow/handoff/handoff.mk
 -include flow/report/timing.mk flow/report/figures.mk flow/report/power.mk tb/xcheck/xcheck.mk

@@ -18,7 +18,7 @@ dimension               value             derivation
 ======================= ================= =================================================
 die width               64.152 um         1,188 sites of 0.054 um
 core width              63.288 um         1,172 sites, with a margin of 8 sites on each side
-row of eight            569.2 um          8 x 64.152 um plus seven channels of 8 um
+row of eight            569.2 um          8 x 64.152 um plus seven channels of 7.992 um
 core height             254.61 um         943 rows of 0.27 um
 die height              255.69 um         core plus a margin of two rows at each end
 ======================= ================= =================================================
@@ -149,13 +149,13 @@ edge. A strip along the south edge holds the top's own logic, and a narrow band 
 north edge holds the cancel stations.
 
 ``flow/top/floorplan.tcl`` places the row from the partition's LEF, and the flow settings
-size the die from the same LEF, so the outline follows the partition until it is frozen.
+size the die from the same LEF. The outline is frozen with the RTL.
 The table gives the rule and its values for the partition of 64.152 x 255.69 um.
 
 ======================= ============ ===================================================
 dimension               value        derivation
 ======================= ============ ===================================================
-row of eight            569.2 um     8 x 64.152 um plus seven channels of 8 um
+row of eight            569.2 um     8 x 64.152 um plus seven channels of 7.992 um
 die width               580.77 um    the row plus 5.76 um at each end, in whole sites
 south strip             18.0 um      TX and RX stations, root gates, AXI, clock divider
 north band              7.38 um      cancel stations, at least 7.2 um, in whole rows
@@ -166,21 +166,23 @@ core                    1.08 um in   four rows and 20 sites from each die edge
 The die is then 2.07 times as wide as it is tall. With the earlier partition of
 44.064 x 378 um the same rule gave 420.066 x 403.38 um, about square.
 
-``place_macro`` moves each partition onto the routing tracks, so the channels come out at
-7.992 um or 8.04 um. All channels are plain, with rows 1 um from the partitions on each
-side.
+The partitions' origins stand on a 0.432 um grid, the smallest step that keeps the
+partition's M3 and M5 pins on the top's tracks (0.036 and 0.048 um) and its edges on the
+placement sites (0.054 um). Off that grid the router found no access point on the clock pins.
+The step from one partition to the next is 72.144 um, so every channel is 7.992 um. All
+channels are plain, with rows 1 um from the partitions on each side.
 
 ========== =========== =========== ===============================
 partition  x (um)      y (um)      channel to the west (um)
 ========== =========== =========== ===============================
-u_branch0  5.808       18.000      (west margin)
-u_branch1  77.952      18.000      7.992
-u_branch2  150.096     18.000      7.992
-u_branch3  222.240     18.000      7.992
-u_branch4  294.432     18.000      8.040
-u_branch5  366.576     18.000      7.992
-u_branch6  438.720     18.000      7.992
-u_branch7  510.864     18.000      7.992
+u_branch0  5.616       18.000      (west margin)
+u_branch1  77.760      18.000      7.992
+u_branch2  149.904     18.000      7.992
+u_branch3  222.048     18.000      7.992
+u_branch4  294.192     18.000      7.992
+u_branch5  366.336     18.000      7.992
+u_branch6  438.480     18.000      7.992
+u_branch7  510.624     18.000      7.992
 ========== =========== =========== ===============================
 
 Placement fences

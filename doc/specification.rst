@@ -422,9 +422,8 @@ Floorplan
 
 The die is 580.77 x 281.07 um, about twice as wide as it is tall. The eight partitions
 (64.152 x 255.69 um each) sit in one row along the north side in R0, in branch order from
-west to east, with 8 um channels. The outline is sized from the synthesized partition and
-is not frozen yet. A
-strip of about 18 um along the south edge holds the top logic: TX and RX stations and the
+west to east, with channels of 7.992 um. The outline is sized from the synthesized
+partition and is frozen with the RTL. A strip of about 18 um along the south edge holds the top logic: TX and RX stations and the
 root gates under each branch pair, the clock root and divider at the centre, and the
 register file and AXI slave at the east end beside the AXI pins. The cancel stations sit
 in the channels at the north ends of the partitions.
@@ -489,3 +488,12 @@ and back south through the east half, so that it starts and ends near its ports 
 edge. Each ``scan_in`` and ``scan_out`` port has its own BUFx2. No chain ends on the first
 stage of a synchronizer. In a partition each chain holds 1,815 or 1,816 flops (about 4.5 mm
 of scan wire a chain), and at the top 805 or 806 flops.
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen at commit ``7bd5bed``, together with the outline: the
+partition is 64.152 x 255.69 um and the die 580.77 x 281.07 um. Coverage of the frozen RTL
+is 98.7% of lines and 97.7% of branches at the top, and 98.6% and 97.4% in the partition,
+and CI holds it at 90%. A later change to the design comes as an ECO, a script on the frozen
+design's database, with any RTL change as a patch that the flow applies to a copy.

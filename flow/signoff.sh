@@ -30,11 +30,11 @@ make --no-print-directory views-cts-branch views-branch || { echo "signoff: part
 make --no-print-directory final-top || { echo "signoff: top build FAILED"; exit 1; }
 
 # Run the sign-off command on the partition, then the top
-step branch signoff run signoff/pimc_branch.toml -j 4
-step top signoff run signoff/pimc_top.toml -j 4
+step branch signoff run signoff/pimc_branch.toml -j 4 --record
+step top signoff run signoff/pimc_top.toml -j 4 --record
 
 # Run the project's own figures
-for target in flat-timing clock-report clock-slew figures scan-sim xcheck power-ratio; do
+for target in flat-timing clock-report clock-slew figures scan-sim xcheck power-ratio handoff; do
   step "$target" make --no-print-directory "$target"
 done
 

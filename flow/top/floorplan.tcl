@@ -29,10 +29,15 @@ puts "Partition pimc_branch is $width x $height um"
 
 # Place the partition row
 # The row hangs from a south strip of 18 um for the top logic, with 8 um channels, centred in x.
+# Origins stand on a 0.432 um grid, so that the partition's M3 and M5 pins meet the top's tracks
+# (0.036 and 0.048 um) and its edges the placement sites (0.054 um). Off track, the router
+# finds no access point on the partitions' clock pins.
+set grid 0.432
 set channel 8.0
 set strip 18.0
-set row_width [expr {8 * $width + 7 * $channel}]
-set west [expr {[um [$die xMin]] + ([um [$die dx]] - $row_width) / 2}]
+set step [expr {round(($width + $channel) / $grid) * $grid}]
+set row_width [expr {7 * $step + $width}]
+set west [expr {round(([um [$die xMin]] + ([um [$die dx]] - $row_width) / 2) / $grid) * $grid}]
 set south [expr {[um [$die yMin]] + $strip}]
 set north_band [expr {[um [$die yMax]] - $south - $height}]
 if {$west < [um [$core xMin]] + 2.0 || $north_band < 4.0} {
@@ -40,7 +45,7 @@ if {$west < [um [$core xMin]] + 2.0 || $north_band < 4.0} {
 }
 foreach inst $branches {
   set k [lsearch $branches $inst]
-  set x [expr {$west + $k * ($width + $channel)}]
+  set x [expr {$west + $k * $step}]
   place_macro -macro_name [$inst getName] -location [list $x $south] -orientation R0
   $inst setPlacementStatus FIRM
 }

@@ -6,6 +6,11 @@ include flow/top/layout.mk
 export PRE_GLOBAL_ROUTE_TCL = flow/top/grt_prepare.tcl
 export GRT_SETUP_ITERATIONS = 300
 
+# Detailed routing
+# Routing is bounded at ten passes, so that a route that does not converge still ends with a
+# database whose misses can be read.
+export DETAILED_ROUTE_END_ITERATION = 10
+
 # Final report
 # The flow's own drop analysis stops on M8 and M9, which the platform gives no resistance. Sign-off
 # judges IR drop from the bump array.

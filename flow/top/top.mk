@@ -93,7 +93,7 @@ TOP_CTS_KEY := $(call content_key,flow/top/layout.mk flow/common/set_rc.tcl $(TO
   flow/common/cts_prepare.tcl flow/common/cts_finish.tcl flow/common/clock_balance.tcl \
   flow/top/cts_finish.tcl flow/top/clock_trim.tcl flow/top/repair_limits.tcl,$(TOP_SCAN_KEY))
 
-$(TOP_STAMPS)/cts-$(TOP_CTS_KEY): | $(TOP_STAMPS)/scan-$(TOP_SCAN_KEY) $(BRANCH_STAMPS)/views-$(BRANCH_ROUTE_KEY) top-views
+$(TOP_STAMPS)/cts-$(TOP_CTS_KEY): | $(TOP_STAMPS)/scan-$(TOP_SCAN_KEY) $(BRANCH_STAMPS)/views-$(BRANCH_FINISH_KEY) top-views
 	rm -f $(TOP_STAMPS)/cts-* $(TOP_STAMPS)/grt-* $(TOP_STAMPS)/route-* $(TOP_STAMPS)/final-*
 	$(TOP_LAYOUT_ORFS) do-4_1_cts do-4_cts
 	@mkdir -p $(@D) && touch $@
