@@ -224,6 +224,12 @@ picture-branch: repair-place-branch
 	$(BRANCH_ORFS) run RUN_SCRIPT=flow/common/save_picture.tcl RUN_LOG_NAME_STEM=picture \
 	  CHECK_ODB=$(BRANCH_PLACED_ODB) PICTURE=doc/images/pimc_branch_placed.png
 
+# Picture of the routed partition
+.PHONY: picture-branch-routed
+picture-branch-routed: final-branch
+	$(BRANCH_ORFS) run RUN_SCRIPT=flow/common/save_picture.tcl RUN_LOG_NAME_STEM=picture_routed \
+	  CHECK_ODB=$(BRANCH_RESULTS)/6_final.odb PICTURE=$(abspath doc/images/pimc_branch_routed.png)
+
 .PHONY: help
 help:
 	@echo "make synth-branch | floorplan-branch | place-branch | ci-flow"

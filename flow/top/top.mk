@@ -147,3 +147,9 @@ early-top: place-top
 picture-top: place-top
 	$(TOP_ORFS) run RUN_SCRIPT=flow/common/save_picture.tcl RUN_LOG_NAME_STEM=picture \
 	  CHECK_ODB=$(TOP_PLACED_ODB) PICTURE=$(abspath doc/images/pimc_top_placed.png) PICTURE_HEIGHT=500
+
+# Picture of the routed top
+.PHONY: picture-top-routed
+picture-top-routed: final-top
+	$(TOP_ORFS) run RUN_SCRIPT=flow/common/save_picture.tcl RUN_LOG_NAME_STEM=picture_routed \
+	  CHECK_ODB=$(TOP_RESULTS)/6_final.odb PICTURE=$(abspath doc/images/pimc_top_routed.png) PICTURE_HEIGHT=500
