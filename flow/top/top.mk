@@ -108,22 +108,27 @@ $(TOP_STAMPS)/grt-$(TOP_ROUTE_KEY): | $(TOP_STAMPS)/cts-$(TOP_CTS_KEY)
 	$(TOP_ROUTE_ORFS) do-5_1_grt
 	@mkdir -p $(@D) && touch $@
 
-$(TOP_STAMPS)/route-$(TOP_ROUTE_KEY): | $(TOP_STAMPS)/grt-$(TOP_ROUTE_KEY)
+TOP_FINISH_KEY := $(call content_key,flow/top/finish.mk,$(TOP_ROUTE_KEY))
+TOP_FINISH_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=flow/top/finish.mk WORK_HOME=$(TOP_WORK) BRANCH_VIEWS=$(BRANCH_VIEWS) \
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(BRANCH_DONT_USE)'
+
+$(TOP_STAMPS)/route-$(TOP_FINISH_KEY): | $(TOP_STAMPS)/grt-$(TOP_ROUTE_KEY)
 	rm -f $(TOP_STAMPS)/route-* $(TOP_STAMPS)/final-*
-	$(TOP_ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_FINISH_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	@mkdir -p $(@D) && touch $@
 
-$(TOP_STAMPS)/final-$(TOP_ROUTE_KEY): | $(TOP_STAMPS)/route-$(TOP_ROUTE_KEY)
+$(TOP_STAMPS)/final-$(TOP_FINISH_KEY): | $(TOP_STAMPS)/route-$(TOP_FINISH_KEY)
 	rm -f $(TOP_STAMPS)/final-*
-	$(TOP_ROUTE_ORFS) do-finish do-gds
+	$(TOP_FINISH_ORFS) do-finish do-gds
 	@mkdir -p $(@D) && touch $@
 
 .PHONY: scan-top cts-top grt-top route-top final-top
 scan-top: $(TOP_STAMPS)/scan-$(TOP_SCAN_KEY)
 cts-top: $(TOP_STAMPS)/cts-$(TOP_CTS_KEY)
 grt-top: $(TOP_STAMPS)/grt-$(TOP_ROUTE_KEY)
-route-top: $(TOP_STAMPS)/route-$(TOP_ROUTE_KEY)
-final-top: $(TOP_STAMPS)/final-$(TOP_ROUTE_KEY)
+route-top: $(TOP_STAMPS)/route-$(TOP_FINISH_KEY)
+final-top: $(TOP_STAMPS)/final-$(TOP_FINISH_KEY)
 
 # Checks of the placed top
 TOP_PLACED_ODB := $(TOP_RESULTS)/3_place.odb
