@@ -40,3 +40,16 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops after floorplan, and the chains are stitched after placement"
+
+# Inputs that the partition takes but does not read
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]",
+  "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]",
+  "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the port carries the top's 32-bit write data, and the partition's widest register takes 18 bits"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition has no clock mux or reset bypass, and test_mode is on its port for the shift mode's case analysis"
