@@ -5,3 +5,5 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 06_branch_repaired_placement,2026-12-24,placement repair,-19.3,-74.3,2.3,0.195,,9794,59486
 12_clock_tree,2026-12-24,partition clock tree and repair (SS func),-80.7,-10550.3,19.8,,,10055,69536
 12_clock_tree,2026-12-24,partition global route and repair,-96.5,-13556.4,9.5,0,,10531,76019
+14_partition_detailed_route,2026-12-24,partition routed and finished (sign-off SS func),-78.1,-7816.0,-1.4,0,10390,10547,73400
+top_05_clock_tree,2026-12-24,top routed and finished (flow report),-141.9,-7723.3,-425.8,0,9972,134146,

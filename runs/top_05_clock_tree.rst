@@ -59,3 +59,13 @@ enable, the mixed-corner reading above.
 Still open: the top's flops are neither balanced among themselves (801 to 946 ps) nor with the
 partitions, the insertion delay is about 300 ps over its limit, and hold misses of up to 60 ps
 are left for sign-off to show. A shorter trunk and a shorter partition tree are the fix.
+
+The top was then built on the routed partition's views, whose clock paths run 290 to 403 ps
+at SS. The trim took out 56 delay buffers (top's flops from 970.6 to 931.8 ps mean, against
+847.2 ps for the partitions' flops), and the tree's hold repair added 1,442 buffers and global
+route's 54 more. Global routing had no overflow. Detailed routing, stopped after its first
+pass (``flow/top/finish.mk``), took 32 minutes on 8 threads and left 9,972 misses. The
+flow's final report, with both corners in one session and one SPEF, reads setup at
+-141.9 ps on 107 endpoints (worst on the ``axi_rst_n`` path into its synchronizer) and hold at
+-425.8 ps on the AXI clock gate's enable, with 1,358 hold endpoints in all. These are the
+flow's figures only; the top has no sign-off run yet.
