@@ -35,22 +35,25 @@ about 581 x 281 um.
 SRAM column
 -----------
 
-The five SRAMs stand in one column in R0, flush with the east core edge, so their pins on the
-west edge face the logic. The column starts 100.17 um above the core's south edge, which
+The five SRAMs stand in one column in R0 at the east core edge, so their pins on the west edge
+face the logic. Each SRAM stands on the 0.048 um grid of the M4 and M5 tracks, so that its
+pins, 0.096 um apart, meet the tracks: 16 nm in from the core edge, and 28.032 um apart where
+the SRAM is 28.0 um tall. The column starts about 100.17 um above the core's south edge, which
 leaves the south part to the port registers, the basis generator, the FIR and the
 canceller, and puts the correlator and the CG sequencer beside the SRAMs.
 
-================ ======================= ================
+================ ======================= =================
 SRAM             instance                lower left (um)
-================ ======================= ================
-bank 0, lane 0   ``u_acc_b0_l0``         (55.360, 100.71)
-bank 0, lane 1   ``u_acc_b0_l1``         (55.360, 128.71)
-bank 1, lane 0   ``u_acc_b1_l0``         (55.360, 156.71)
-bank 1, lane 1   ``u_acc_b1_l1``         (55.360, 184.71)
-CG vectors       ``u_cg_vectors``        (55.360, 212.71)
-================ ======================= ================
+================ ======================= =================
+bank 0, lane 0   ``u_acc_b0_l0``         (55.344, 100.704)
+bank 0, lane 1   ``u_acc_b0_l1``         (55.344, 128.736)
+bank 1, lane 0   ``u_acc_b1_l0``         (55.344, 156.768)
+bank 1, lane 1   ``u_acc_b1_l1``         (55.344, 184.800)
+CG vectors       ``u_cg_vectors``        (55.344, 212.832)
+================ ======================= =================
 
-The SRAMs abut, so no short row is left between them. Rows are cut 1 um around the column.
+The SRAMs stand 32 nm apart, so no short row is left between them. Rows are cut 1 um around
+the column.
 A soft placement blockage 2 um wide runs along the pin edge of the column. It keeps global
 placement away from the pins and leaves room for the hold buffers that the SRAM inputs need
 after the clock tree.

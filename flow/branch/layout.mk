@@ -26,6 +26,12 @@ export FLOW_SDC_FILES = flow/branch/func.sdc flow/branch/flow.sdc
 # Repair after the tree works on the worst tenth of the failing endpoints. With all of them it
 # spent half an hour on total slack without moving the worst path.
 export TNS_END_PERCENT = 10
+# Margins for the repairs from the tree on
+# Six data pins ended up to 12% over the slew limit at the slow corner once routed and extracted,
+# and five scan-in paths 1.4 ps short of hold at the fast corner, where hold inside a partition
+# also reads a few ps worse in flat timing than alone.
+export SLEW_MARGIN = 20
+export HOLD_SLACK_MARGIN = 20
 
 # Global routing
 export MIN_CLK_ROUTING_LAYER = M5

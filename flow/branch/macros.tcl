@@ -21,18 +21,23 @@ if { [dict size $srams] != [llength $order] } {
   utl::error FLW 511 "Found [dict size $srams] of the [llength $order] SRAMs: [dict keys $srams]."
 }
 
-# Stack them south to north in R0, flush with the east core edge
+# Stack them south to north in R0 at the east core edge
+# Each SRAM stands on the 0.048 um grid of the M4 and M5 tracks, so that its pins, 0.096 um
+# apart on its west edge, meet the tracks. Off track, detailed routing left thousands of
+# spacing misses beside them.
+set track [expr { round(0.048 * $dbu) }]
 set x_right [$core xMax]
-set y [expr { [$core yMin] + round($::env(SRAM_COLUMN_BOTTOM) * $dbu) }]
+set y [expr { ([$core yMin] + round($::env(SRAM_COLUMN_BOTTOM) * $dbu)) / $track * $track }]
 foreach name $order {
   set inst [dict get $srams $name]
   set master [$inst getMaster]
+  set x [expr { ($x_right - [$master getWidth]) / $track * $track }]
   $inst setOrient R0
-  $inst setLocation [expr { $x_right - [$master getWidth] }] $y
+  $inst setLocation $x $y
   $inst setPlacementStatus FIRM
   puts [format "SRAM %-13s %s at (%.3f, %.3f)" $name [$inst getName] \
-    [expr { double($x_right - [$master getWidth]) / $dbu }] [expr { double($y) / $dbu }]]
-  set y [expr { $y + [$master getHeight] }]
+    [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]]
+  set y [expr { $y + ([$master getHeight] + $track - 1) / $track * $track }]
 }
 
 # Keep logic out of a strip along the SRAM pins

@@ -41,8 +41,15 @@ proc tree_leaves { root } {
   return $leaves
 }
 
-# Join each SRAM clock pin to the nearest leaf of its clock's tree
+# Give each SRAM clock pin a buffer of its own beside the nearest leaf buffer of its clock's tree
+# The buffer hangs on the same net as that leaf buffer, so that the SRAM is clocked with the
+# leaf's flops. Joined to the leaf net itself, the SRAM pin's load and wire slowed that leaf's
+# edges past the clock slew limit.
+set db [ord::get_db]
+set sram_buffer_master [$db findMaster $::env(CLOCK_BALANCE_BUFFER)]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set leaves_by_root [dict create]
+set count 0
 foreach entry $::sram_clock_pins {
   lassign $entry pin root
   set root_name [$root getName]
@@ -62,15 +69,31 @@ foreach entry $::sram_clock_pins {
     lassign [[lindex $leaf 1] getLocation] x y
     set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
     if { $best == "" || $distance < $best_distance } {
-      set best [lindex $leaf 0]
+      set best $leaf
       set best_distance $distance
     }
   }
-  $pin connect $best
-  puts [format "Clock tree: %s/%s on %s, %.1f um from its buffer" [[$pin getInst] getName] \
-    [[$pin getMTerm] getName] [$best getName] [expr { $best_distance / double([$block getDbUnitsPerMicron]) }]]
+  lassign $best leaf_net leaf_buffer
+  set feed [[$leaf_buffer findITerm A] getNet]
+  if { $feed == "NULL" } {
+    utl::error FLW 522 "Leaf buffer [$leaf_buffer getName] has no input net."
+  }
+  set name "sram_clkbuf_$count"
+  set buffer [odb::dbInst_create $block $sram_buffer_master $name]
+  set net [odb::dbNet_create $block "sram_clknet_$count"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  # West of the pin, outside the SRAM; detailed placement legalizes it
+  $buffer setLocation [expr { $pin_x - [$sram_buffer_master getWidth] - 4 * $site_width }] $pin_y
+  $buffer setPlacementStatus PLACED
+  incr count
+  puts [format "Clock tree: %s/%s on %s beside %s, %.1f um from it" [[$pin getInst] getName] \
+    [[$pin getMTerm] getName] $name [$leaf_buffer getName] \
+    [expr { $best_distance / double([$block getDbUnitsPerMicron]) }]]
 }
-
+global_connect
 # Take the port budgets from the built tree
 set ::clock_tree_built 1
 foreach sdc $::env(FLOW_SDC_FILES) {
@@ -92,3 +115,21 @@ check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
+
+# Every input of a standard cell is connected
+# A repair move that copies a cell must carry all of its inputs over: a copy of the top's clock
+# mux once lost its scan clock input here and went on to sign-off.
+set floating {}
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isCore] } {
+    continue
+  }
+  foreach pin [$inst getITerms] {
+    if { [$pin isInputSignal] && [$pin getNet] == "NULL" } {
+      lappend floating "[$inst getName]/[[$pin getMTerm] getName]"
+    }
+  }
+}
+if { [llength $floating] > 0 } {
+  utl::error FLW 523 "[llength $floating] unconnected cell inputs after repair: [lrange $floating 0 9]"
+}
