@@ -41,6 +41,43 @@ puts "Wrote $::env(VIEW_DIR)/pimc_branch_$corner.lib"
 
 # Write the abstract once, from the slow session
 if { $corner == "slow" } {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/pimc_branch.lef
-  puts "Wrote $::env(VIEW_DIR)/pimc_branch.lef"
+  set lef $::env(VIEW_DIR)/pimc_branch.lef
+  write_abstract_lef -bloat_occupied_layers $lef
+  # Obstruct each occupied layer over the whole outline
+  # The bloated obstructions follow what is placed and routed, so the early view's (from the
+  # clock tree database) stood 0.4 um inside the routed view's, and the top, whose database
+  # keeps the early view, no longer matched the view that it is signed off with.
+  set die [[ord::get_db_block] getDieArea]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set outline [format "RECT  %g %g %g %g ;" [expr { double([$die xMin]) / $dbu }] \
+    [expr { double([$die yMin]) / $dbu }] [expr { double([$die xMax]) / $dbu }] \
+    [expr { double([$die yMax]) / $dbu }]]
+  set file [open $lef r]
+  set lines [split [read $file] "\n"]
+  close $file
+  set inside 0
+  set written {}
+  set replaced 0
+  foreach line $lines {
+    if { [regexp {^  OBS\s*$} $line] } {
+      set inside 1
+    } elseif { $inside && [regexp {^  END\s*$} $line] } {
+      set inside 0
+    } elseif { $inside && [regexp {^\s*RECT\s} $line] } {
+      # One outline for each layer, whatever the rectangles were
+      if { [lindex $written end] eq "     $outline" } {
+        continue
+      }
+      set line "     $outline"
+      incr replaced
+    }
+    lappend written $line
+  }
+  if { $replaced == 0 } {
+    utl::error FLW 541 "No obstruction found in $lef."
+  }
+  set file [open $lef w]
+  puts -nonewline $file [join $written "\n"]
+  close $file
+  puts "Wrote $lef, $replaced layers obstructed over the outline"
 }
