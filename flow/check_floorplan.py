@@ -104,7 +104,11 @@ for name in SRAM_ORDER:
     inst = srams[name]
     box = inst.getBBox()
     check(inst.getOrient() == "R0", f"{name} in {inst.getOrient()}")
-    check(box.xMax() == core.xMax(), f"{name} flush with the east core edge")
+    # On the 0.048 um grid of the M4 and M5 tracks, and within one track of the east core edge
+    track = round(0.048 * units)
+    check(box.xMin() % track == 0 and box.yMin() % track == 0,
+          f"{name} at ({box.xMin() / units:.3f}, {box.yMin() / units:.3f}) on the 0.048 um track grid")
+    check(core.xMax() - track < box.xMax() <= core.xMax(), f"{name} within a track of the east core edge")
     if previous_top is not None:
         check(box.yMin() >= previous_top, f"{name} north of the SRAM before it")
     previous_top = box.yMax()

@@ -91,6 +91,21 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops after floorplan, and the top's chains are stitched after placement"
 
+# AXI4-Lite bits that the register map leaves unused (Interface, Registers)
+# Every register sits at a word address, and awprot and arprot are ignored.
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]",
+  "s_axi_awprot[0]", "s_axi_awprot[1]", "s_axi_awprot[2]",
+  "s_axi_arprot[0]", "s_axi_arprot[1]", "s_axi_arprot[2]"]
+reason = "registers sit at word addresses and the protection bits are ignored, as the interface specifies"
+
+# The responses are OKAY (00) or SLVERR (10), so their low bit is always 0
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "AXI4-Lite answers only OKAY and SLVERR here, whose low bit is 0"
+
 # Bump array for IR analysis
 # Each rail has 16 um pads 50 um apart, VSS offset 25 um east of VDD. Each pad feeds the M9
 # straps of its net that lie under it. flow/top/bumps.py writes these lists for the die.

@@ -75,6 +75,24 @@ for netlist in arguments.netlist:
 models = sorted(os.path.join(CELL_MODELS, name) for name in os.listdir(CELL_MODELS)
                 if name.startswith("asap7sc7p5t_") and name.endswith(".v"))
 models.append(os.path.join(CELL_MODELS, "empty.v"))
+
+# Give the flops and latches a clock-to-output delay of one time unit, in a run-time copy
+# With none, a flop whose clock passes more buffers in zero time than its neighbour's took
+# the neighbour's new value on the same edge, and a chain lost a bit on the final netlist.
+# The clock gates keep zero delay, so that no clock arrives after the data.
+for index, model in enumerate(models):
+    if "_SEQ_" not in os.path.basename(model):
+        continue
+    with open(model) as handle:
+        text = handle.read()
+    text, count = re.subn(r"\bbuf \((QN?), (int_fwire_IQN?)\);", r"buf #1 (\1, \2);", text)
+    if count == 0:
+        fail(f"no flop output found to delay in {model}")
+    copy = os.path.abspath(os.path.join(arguments.work, os.path.basename(model)))
+    with open(copy, "w") as handle:
+        handle.write(text)
+    print(f"Copied {os.path.basename(model)} with {count} flop and latch outputs delayed by one unit")
+    models[index] = copy
 sources = models + [os.path.join(ROOT, "tb/models/fakeregfile_64x64.sv")] + netlists + \
     [os.path.join(HERE, "scan_checker.sv"), os.path.join(HERE, bench + ".sv")]
 
