@@ -77,13 +77,6 @@ from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "both resets are asynchronous at the pins and each enters a two-flop reset_sync on clk"
 
-# Reset pins in scan shift
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "axi_rst_n"]
-modes = ["shift"]
-reason = "in shift the synchronizer flops take scan data, so the reset pins are not sampled"
-
 # Scan flops and the clock gates' test enables
 [[inserted]]
 hold = { scan_en = 0 }
