@@ -17,7 +17,7 @@ export ADDITIONAL_LIBS = $(BRANCH_SLOW_LIB)
 # The partitions come in as black boxes from their Liberty view, so their RTL stays out.
 export VERILOG_FILES = $(filter-out rtl/branch/% rtl/adaptation/%, \
   $(shell python3 flow/common/design_files.py designs/pimc_top.json))
-export SDC_FILE = flow/top/func.sdc
+export SDC_FILE = flow/top/flow.sdc
 
 # Corners
 export CORNER = WC

@@ -27,7 +27,7 @@ export POST_CTS_TCL = flow/top/cts_finish.tcl
 # full repair took 7,000 buffers that the south strip could not place. With 30 ps, 3,200
 # buffers still left four cells unplaced.
 export HOLD_SLACK_MARGIN = -60
-export FLOW_SDC_FILES = flow/top/func.sdc
+export FLOW_SDC_FILES = flow/top/flow.sdc
 
 # Global routing
 export MIN_CLK_ROUTING_LAYER = M5

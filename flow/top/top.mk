@@ -25,7 +25,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(BRANCH_DONT_USE)'
 
 TOP_SYNTH_INPUTS := designs/pimc_top.json $(TOP_RTL) $(TOP_EARLY_VIEWS) \
-  $(TOP_CONFIG) flow/top/func.sdc flow/common/synth.tcl flow/common/design_files.py
+  $(TOP_CONFIG) flow/top/func.sdc flow/top/flow.sdc flow/common/synth.tcl flow/common/design_files.py
 TOP_FLOORPLAN_INPUTS := flow/top/floorplan.tcl flow/top/pins.tcl flow/top/pdn.tcl \
   flow/top/post_floorplan.tcl flow/top/fences.tcl \
   flow/common/scan_swap.tcl
