@@ -39,7 +39,8 @@ carries, and the bench run or layout run that shows it. Bench runs are named by 
      - Root gates at the die centre gave 290 ps of gated clock wire on the outer branches.
      - serious
      - One gate under each partition's clock pin at a leaf of a balanced trunk.
-     - flat clock report (not yet run)
+     - flat clock report, runs/top_06_signoff.rst: one root gate under each clock pin, but the
+       partitions' mean arrivals spread over 133 ps at SS, so the trunk is not yet balanced (open)
    * - DR-06
      - No AXI clock left the block, so the master's phase was unknown by a full core cycle.
      - serious
@@ -84,12 +85,14 @@ carries, and the bench run or layout run that shows it. Bench runs are named by 
      - Single-point bump sources read 2.7% IR drop at the top.
      - minor
      - 16 um pads at 50 um pitch as footprints on M9; split 0.4% partition, 2.1% top.
-     - signoff ``ir`` (not yet run)
+     - signoff ``ir``: partition passes; top 1.45% (10.1 mV) at the bump array, runs/top_06_signoff.rst
    * - DR-15
      - ``clk_axi`` sinks budgeted 90 ps late needed about 150 ps of hold buffering per path.
      - minor
      - ``clk_axi`` sinks are balanced to the ``clk_core`` mean.
-     - flat clock report and hold buffer script (not yet run)
+     - flat clock report and hold buffer script, runs/top_06_signoff.rst: hold buffers 5.27% of the
+       chip's cell area; the ``clk_axi`` registers were reached by no clock in that build (copied
+       clock mux), so their balance is not measured yet (open)
    * - DR-16
      - Three MAC cells need three read-modify-write streams into a bank's two 1R1W SRAMs.
      - minor

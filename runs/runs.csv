@@ -7,3 +7,6 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 12_clock_tree,2026-12-24,partition global route and repair,-96.5,-13556.4,9.5,0,,10531,76019
 14_partition_detailed_route,2026-12-24,partition routed and finished (sign-off SS func),-78.1,-7816.0,-1.4,0,10390,10547,73400
 top_05_clock_tree,2026-12-24,top routed and finished (flow report),-141.9,-7723.3,-425.8,0,9972,134146,
+15_partition_srams_on_track,2026-12-25,partition global route and repair (SRAMs on track),-99.9,,,0,,10926,
+15_partition_srams_on_track,2026-12-25,partition detailed routing after pass 2 (stopped in pass 3),,,,,2042,,
+top_06_signoff,2026-12-25,top sign-off (func; setup SS; hold FF),-141.9,-7723.0,-109.9,,3481,,

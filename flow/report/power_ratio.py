@@ -16,8 +16,9 @@ BRANCHES = 8
 
 STD_CELL = re.compile(r"_ASAP7_75t_[A-Z]+$")
 YOSYS_SUFFIX = re.compile(r"\$_[A-Z0-9_]+_$")
-INSTANCE_LINE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\($")
-PIN_CONNECTION = re.compile(r"^\s*\.(\w+)\((.*?)\s*\),?$")
+# An instance starts with its cell and name; its first pin may follow on the same line
+INSTANCE_LINE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*)$")
+PIN_IN_TEXT = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
 OUTPUT_PINS = ("Y", "QN", "Q", "CON", "SN")
 NET_LINE = re.compile(r"^\((\S+) \(T0 \d+\) \(T1 (\d+)\).*\(TC (\d+)\)\)$")
 WINDOW_LINE = re.compile(r"^POWER WINDOW (OPEN|CLOSE) cycle (\d+) time_ps (\d+)")
@@ -106,13 +107,12 @@ def read_netlist(path):
         if match and match.group(1) not in ("module", "input", "output", "wire"):
             cell = match.group(1)
             name = match.group(2).lstrip("\\")
-            pins = {}
-            index += 1
-            while index < len(lines) and not lines[index].strip().startswith(");"):
-                pin = PIN_CONNECTION.match(lines[index])
-                if pin:
-                    pins[pin.group(1)] = pin.group(2).strip().lstrip("\\")
+            # Gather the connections up to the semicolon that ends the instance
+            text = match.group(3)
+            while ";" not in text and index + 1 < len(lines):
                 index += 1
+                text += " " + lines[index]
+            pins = {pin: net.lstrip("\\") for pin, net in PIN_IN_TEXT.findall(text)}
             if not STD_CELL.search(cell):
                 macros.append(name)
             elif cell.startswith(("DFF", "SDF")):
@@ -122,6 +122,9 @@ def read_netlist(path):
                     if pin in OUTPUT_PINS and not net.startswith("_"):
                         drivers.append((name, pin, net))
         index += 1
+    if not registers or not ports:
+        raise SystemExit("POWER RATIO FAIL: %s: %d registers and %d port bits read, the netlist was not understood"
+                         % (path, len(registers), len(ports)))
     return registers, drivers, macros, ports
 
 

@@ -61,11 +61,12 @@ if subprocess.run(trace).returncode != 0:
 # Map LVT and SLVT cells onto the RVT models
 # The kit ships Verilog models for RVT only, and every flavour has the same function.
 netlists = []
-for netlist in arguments.netlist:
+for index, netlist in enumerate(arguments.netlist):
     with open(netlist) as handle:
         text = handle.read()
     text, count = re.subn(r"_ASAP7_75t_(SL|L)\b", "_ASAP7_75t_R", text)
-    copy = os.path.abspath(os.path.join(arguments.work, os.path.basename(netlist)))
+    # Both levels' final netlists have the same file name: number the copies
+    copy = os.path.abspath(os.path.join(arguments.work, f"netlist{index}_{os.path.basename(netlist)}"))
     with open(copy, "w") as handle:
         handle.write(text)
     print(f"Copied {netlist} with {count} LVT and SLVT cells named as RVT")

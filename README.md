@@ -12,15 +12,24 @@ at 1.0625 GHz (941 ps).
 ![Routed top: eight partitions in a row over the south strip](doc/images/pimc_top_routed.png)
 
 **Status: not signed off.** Both levels have been taken from their sources through scan,
-clock trees and routing to a GDS once. The partition has a full sign-off run with its verdict
-and pending list (`signoff/pending`); the top has a routed database and a GDS, and its full
-sign-off run is still to be made. The partition's detailed routing is bounded at three passes
-and leaves 10,390 misses beside its SRAM pins, which stand off the M4 and M5 tracks. The top's
-routing is bounded at its first pass. The RTL is frozen at commit `7bd5bed` together with the
-outline. The layout and sign-off figures come from the flow of commit `c00e3c1`
-(the partition's stages unchanged since `d0a4306`; the sign-off run predates the `[[allow]]`
-entries for unread inputs, with which the structure check alone passed). The bench, coverage
-and mutant figures come from commit `ff40aa4`, and the CI result from commit `e6a7b16`.
+clock trees and routing to a GDS, and each has a full sign-off run with its verdict and its
+misses in `signoff/pending`: the partition SIGNOFF FAIL with 19 checks passed
+(`runs/14_partition_detailed_route.rst`), the top SIGNOFF FAIL with 16 checks passed
+(`runs/top_06_signoff.rst`). The project's own scripts (flat timing, clock report, clock-path
+slew, utilization, hold buffers, SLVT share, four-state check, scan shift simulation,
+power ratio, hand-off set) have run on those final databases. The RTL is frozen at commit
+`7bd5bed` together with the outline.
+
+The layout and sign-off figures below come from the databases built by the flow of commit
+`9e86ad8` (the partition's stages unchanged since `d0a4306`). Later commits change the flow
+for the misses that those runs found (SRAMs on the track grid, SRAM clock buffers, the top's
+clock mux kept from repair, the top's flow SDC, the partition abstract); none of them has
+been run through to a routed database yet. A partial run of the partition with the SRAMs on
+track (`runs/15_partition_srams_on_track.rst`) showed detailed routing converging
+(21,454, 2,815 and 2,042 misses after passes 0 to 2, against 27,741, 11,025 and 10,390 off
+track) before it was stopped. The bench, coverage and mutant figures come from the top's
+sign-off run on commit `9e86ad8`'s RTL, which is the frozen RTL, and the CI result from
+commit `526548e`.
 
 ## Targets and measured results
 
@@ -29,19 +38,19 @@ and mutant figures come from commit `ff40aa4`, and the CI result from commit `e6
 | RX latency, pin to pin | at most 30 core cycles | 22 cycles | bench, every run with samples |
 | sustained throughput, slowest branch | at least 61.44 MS/s | 62.51 MS/s | bench `workload` |
 | partition cells | estimate 27,000; planned 54,000 | 59,486 at synthesis, 73,400 routed (fill and taps aside) | runs/06_branch_repaired_placement.rst, runs/14_partition_detailed_route.rst |
-| partition utilization | 54% at start | 52.1% at floorplan, 65% routed (10,547 um2) | runs/11_figures_scan.rst, ORFS final report |
+| partition utilization | 54% at start | 52.1% at floorplan, 63.4% routed without fillers (65% with the SRAMs over the core) | runs/top_06_signoff.rst |
 | partition setup WNS, SS func | 0 | -78.1 ps, 320 of 15,027 endpoints (sign-off, extracted) | signoff/pending |
 | partition hold WNS, FF | 0 | -1.4 ps, 5 endpoints (sign-off, extracted) | signoff/pending |
 | partition clock slew, TT | 60 ps | 82.1 ps, 9 of 7,261 clock pins over (sign-off) | signoff/pending |
-| partition DRC and LVS | clean | 10,390 routing misses after detailed routing; LVS finds 300 shorts | runs/14_partition_detailed_route.rst |
-| top setup and hold | 0 | flow's final report only (both corners in one session, one SPEF): setup -141.9 ps on 107 endpoints (the `axi_rst_n` path into its synchronizer), hold -425.8 ps at the AXI clock gate's enable and 1,358 endpoints in all; no sign-off run yet | runs/top_05_clock_tree.rst |
+| partition DRC and LVS | clean | 10,390 routing misses after three passes; LVS finds 300 shorts. SRAMs on track: 2,042 after three passes, run stopped | runs/14_partition_detailed_route.rst, runs/15_partition_srams_on_track.rst |
+| top setup and hold | 0 | sign-off: setup -141.9 ps (func SS, 107 endpoints), hold -109.9 ps (func FF, 1,373 endpoints), -491.2 ps in shift at the AXI clock gate; flat timing across both levels: setup -141.9 ps, hold -131.7 ps (func SS) | runs/top_06_signoff.rst |
 | channels between partitions | at most 12 um | 7.992 um | doc/integration.rst |
-| insertion delay | at most 595 ps, 714 ps through the divider | partition alone 290 to 403 ps at SS (routed view); top's flops about 930 ps mean at SS after the tree, partitions' flops about 850 ps | runs/top_05_clock_tree.rst |
-| skew | 80 ps in a partition, 100 ps across | partition 112 ps between its view's shortest and longest clock paths at SS; flat not measured yet | runs/top_05_clock_tree.rst |
-| hold buffers | under 10% of cell area | partition 5.07% after global route, chip 4.94% with the placed top (earlier run) | runs/12_clock_tree.rst |
+| insertion delay | at most 595 ps, 714 ps through the divider | flat, SS: `clk_core` 722 to 975 ps (mean 833), `s_axi_aclk` 1,264.7 ps | runs/top_06_signoff.rst |
+| skew | 80 ps in a partition, 100 ps across | flat: 104.5 ps in each partition and 253.4 ps across at SS (94.9 and 206.2 ps at FF) | runs/top_06_signoff.rst |
+| hold buffers | under 10% of cell area | partition 5.23%, top 6.65%, chip 5.27% (final databases) | runs/top_06_signoff.rst |
 | idle standard-cell power | at most 18% of full load | 4.3% (10.6 of 245.6 mW), an estimate on the placed databases (earlier run) | runs/09_power_ratio.rst |
-| static IR drop | 2.5% per rail (0.4% partition, 2.1% top) | partition passes sign-off's IR check; top not run | sign-off of the partition |
-| SLVT share | at most 35% at every level | partition 19.1% after global route, top 5.6% placed, chip 18.8% (earlier run) | runs/12_clock_tree.rst |
+| static IR drop | 2.5% per rail (0.4% partition, 2.1% top) | partition passes sign-off's IR check; top 1.45% (10.1 mV) | signoff runs of both levels |
+| SLVT share | at most 35% at every level | partition 18.7%, top 10.8%, chip 18.5% (final databases) | runs/top_06_signoff.rst |
 | coverage | 90% of lines and branches | top 98.7% and 97.7%, partition 98.6% and 97.4% | runs/08_coverage.rst |
 
 ## What is closed and what is open
@@ -55,36 +64,44 @@ Closed:
   (partition 64.152 x 255.69 um, die 580.77 x 281.07 um). Coverage is part of CI.
 - The top-level testbench (`tb/`): eleven runs, all passing, bit-exact against the model,
   mutants within the bars, coverage above 90% at both levels.
-- Scan chains stitched by location at both levels (`flow/common/scan_stitch.tcl`).
-- Both levels routed and streamed to GDS, the partition's routed LEF and Liberty views
-  written one corner a session with the built tree, and the top built on them.
-- The top's tree is built against the partitions' flops (`flow/top/clock_trim.tcl`), and the
-  partitions stand on the top's routing tracks.
-- `make handoff` collects the top and flat GDS, the partition's GDS, LEF and Liberty views,
-  both netlists, SPEF and SDC.
-- `make ci` passes on a fresh clone with an empty home folder (6 passed, 0 failed, 2,369 s
-  on a machine that was routing at the same time).
+- Scan chains stitched by location at both levels (`flow/common/scan_stitch.tcl`); the scan
+  shift simulation passes on the partition's final netlist (4 chains, 1,027 bits).
+- Both levels routed (bounded) and streamed to GDS, the partition's routed LEF and Liberty
+  views written one corner a session with the built tree, and the top built on them.
+- A full sign-off run of each level, with every miss in `signoff/pending`, and the figures of
+  both runs in `runs/signoff.csv`.
+- The project's own scripts run on the final databases (`runs/top_06_signoff.rst`): flat
+  timing across both levels, the clock report, clock-path slew, utilization and channels,
+  hold buffers, SLVT share, the four-state check, the scan shift simulation, the power ratio
+  and `make handoff`. Utilization, hold buffers and SLVT share pass; the others show the
+  misses listed below.
 
 Open:
-- The partition's routing misses beside the SRAMs. Each SRAM stands off the 0.048 um track
-  grid by a few nanometres, so none of its 210 pins meets a track. A trial with the SRAMs on
-  the grid (`runs/14_partition_detailed_route.rst`) reached global routing with no overflow and setup at -90.9 ps; its first
-  detailed-routing pass was stopped at 50% (4,194 misses against 4,156 off track, before the
-  SRAM column is reached), so the fix is not shown yet.
+- The partition's routing: with the SRAMs off the track grid, detailed routing stalled at
+  about 10,000 misses along their pins, which leaves DRC, 300 LVS shorts and the routing
+  check failing. The SRAMs now stand on the grid (`flow/branch/macros.tcl`); a partial run
+  converged to 2,042 misses after three passes and was stopped for time
+  (`runs/15_partition_srams_on_track.rst`). A complete partition run, its views and its
+  sign-off are next, then the top on them.
 - The partition's `rtl` check: 26 outputs and 1,166 registers' next states of the routed
-  netlist differ from the RTL, while equivalence passes. The cause is not diagnosed yet.
-- Setup on the basis products in the partition (-78.1 ps at sign-off): a Booth multiply in
-  one cycle behind a high-fanout select. It needs useful skew or, after freeze, an ECO.
-- The insertion delay is about 300 ps over its limit. The top's trunk takes about 480 ps to
-  the partitions' clock pins and the partition's own tree 290 to 403 ps, against budgets of
-  320 and 240 ps. The top's flops sit about 80 ps after the partitions' flops, so hold is
-  repaired at the top only to -60 ps (`runs/top_05_clock_tree.rst`).
-- The top's full sign-off run, the partition's sign-off misses listed in `signoff/pending`
-  (a full run gave SIGNOFF FAIL with 19 checks passed), and the project's own scripts on the final databases (flat
-  timing, the clock report, clock-path slew, utilization, hold buffers, SLVT share, the
-  power ratio, the four-state check and the scan shift simulation).
-  None of these has run on the final databases yet; their figures in the table are from the
-  placed or globally routed databases of earlier runs.
+  netlist differ from the RTL, while equivalence passes. Not diagnosed yet.
+- The four-state check fails on the final netlists: two reads of branch registers answer
+  with unknown data. It still fails with the partition's synthesized netlist under the top's
+  final netlist, and passed on both synthesized netlists. Not diagnosed yet.
+- The top's misses (`runs/top_06_signoff.rst`): setup repair copied the AXI clock mux and left
+  the copy's scan clock input unconnected, so the 124 `clk_axi` registers take no clock (equiv,
+  rtl, structure, constrained, crossings); the top's database keeps the early abstract
+  (macros); `scan_en` was never buffered (3,434 pins over the slew limit); first-pass routing
+  (6,753 misses, 455 shorts, 3,481 DRC hits), nearly all in the 18 um south strip. The flow
+  now keeps repair off the clock mux, fails on unconnected inputs, writes one abstract
+  outline for both views and leaves `scan_en` free; none of this has been run through the top.
+- Timing: partition setup -78.1 ps on the basis products, where the gated capture clock came
+  95 ps before the launch clock; top setup -141.9 ps and hold down to -131.7 ps in flat
+  timing; port skew 138.5 ps against 47.1 ps.
+- Clocks: insertion delay up to 975 ps against 595 ps at SS, skew 104.5 ps in each partition
+  and 253.4 ps across, the partitions' mean arrivals 133 ps apart, `s_axi_aclk` 1,264.7 ps
+  against 714 ps, and 765 clock-tree pins over the 75 ps slew limit at SS (the top's trunk up
+  to 449.7 ps). A shorter, balanced trunk and a shallower partition tree are needed.
 - In a session with both corners the flow reads a hold miss of about 700 ps at the AXI clock
   gate's enable, from the divided clock's slow-corner latency. Sign-off times one corner at a
   time, and its figure decides.
@@ -93,7 +110,7 @@ Open:
 - Four mutants survive at the top and are argued in runs/05_mutants.rst.
 - The solver's solve-time figures in the specification predate its last pipeline stages.
 - `make ci` takes about 40 minutes, against an aim of about 20 minutes; most of it is the
-  partition's global placement.
+  partition's synthesis and global placement and the sign-off function checks.
 
 ## Using the repository
 
