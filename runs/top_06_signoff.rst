@@ -154,6 +154,27 @@ The same harness on a copy of the netlist with the SE pin of ``in_tx_own_q[14]``
 tied low fails: ``SCAN FAIL: 124 of 1027 bits differ``. The top's first run stopped at the
 build, since both netlists' copies took the same file name; the copies are now numbered.
 
+Idle to full-load power
+-----------------------
+
+``make power-ratio`` first read no register and no SRAM from the final netlists, whose
+instances carry their first pin on the instance's line, and went on with ports only. The
+netlist reader now takes that form and fails on a netlist with no register or port
+(``POWER RATIO FAIL: /tmp/noregs.v: 0 registers and 2 port bits read``). On the final
+databases, with their SPEF, activity from the RTL bench's ``workload`` and ``idle`` windows:
+
+.. code-block:: text
+
+   standard-cell power at SS, 0.63 V, 100 C (estimate, SRAM macros excluded)
+   workload    internal mW switching mW   leakage mW     total mW
+   full            192.545       94.874       12.247      299.667
+   idle              4.037        1.036       16.429       21.501
+   annotated register outputs: branch 93.2%, top 99.8%
+   POWER RATIO PASS: idle 21.501 mW / full load 299.667 mW = 7.2% (limit 18%), run time 567 s
+
+Leakage reads higher idle than at full load, probably because OpenSTA weighs each cell's state-dependent
+leakage by the simulated state probabilities, which differ between the windows (not checked).
+
 Hand-off set
 ------------
 

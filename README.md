@@ -48,7 +48,7 @@ commit `526548e`.
 | insertion delay | at most 595 ps, 714 ps through the divider | flat, SS: `clk_core` 722 to 975 ps (mean 833), `s_axi_aclk` 1,264.7 ps | runs/top_06_signoff.rst |
 | skew | 80 ps in a partition, 100 ps across | flat: 104.5 ps in each partition and 253.4 ps across at SS (94.9 and 206.2 ps at FF) | runs/top_06_signoff.rst |
 | hold buffers | under 10% of cell area | partition 5.23%, top 6.65%, chip 5.27% (final databases) | runs/top_06_signoff.rst |
-| idle standard-cell power | at most 18% of full load | 4.3% (10.6 of 245.6 mW), an estimate on the placed databases (earlier run) | runs/09_power_ratio.rst |
+| idle standard-cell power | at most 18% of full load | 7.2% (21.5 of 299.7 mW at SS), an estimate on the final databases with SPEF | runs/top_06_signoff.rst |
 | static IR drop | 2.5% per rail (0.4% partition, 2.1% top) | partition passes sign-off's IR check; top 1.45% (10.1 mV) | signoff runs of both levels |
 | SLVT share | at most 35% at every level | partition 18.7%, top 10.8%, chip 18.5% (final databases) | runs/top_06_signoff.rst |
 | coverage | 90% of lines and branches | top 98.7% and 97.7%, partition 98.6% and 97.4% | runs/08_coverage.rst |
@@ -84,7 +84,10 @@ Open:
   (`runs/15_partition_srams_on_track.rst`). A complete partition run, its views and its
   sign-off are next, then the top on them.
 - The partition's `rtl` check: 26 outputs and 1,166 registers' next states of the routed
-  netlist differ from the RTL, while equivalence passes. Not diagnosed yet.
+  netlist differ from the RTL, while equivalence passes. Not diagnosed yet. One lead, read in
+  the synthesized netlist: synthesis merged the sign-extended read-data registers
+  `reg_rdata[17]` to `[31]` into one flop that drives all fifteen outputs, and 14 of the 26
+  outputs are `reg_rdata[18]` to `[31]`.
 - The four-state check fails on the final netlists: two reads of branch registers answer
   with unknown data. It still fails with the partition's synthesized netlist under the top's
   final netlist, and passed on both synthesized netlists. Not diagnosed yet.
