@@ -77,8 +77,9 @@ Closed:
   misses listed below.
 - `make ci` passes on a fresh clone with an empty home folder: 6 passed, 0 failed, 2,489 s
   on commit `526548e`, on a machine running other jobs. The later commits change the top's
-  flow SDC (its copy into the top's synthesis was read back without error), records,
-  `signoff/pending` and scripts that CI does not run.
+  flow SDC (its copy into the top's synthesis was read back without error), a crossing entry
+  of the top's sign-off configuration (checked with `signoff validate` and a `--only crossings`
+  run), records, `signoff/pending` and scripts that CI does not run.
 
 Open:
 - The partition's routing: with the SRAMs off the track grid, detailed routing stalled at
