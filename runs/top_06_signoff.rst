@@ -154,6 +154,23 @@ The same harness on a copy of the netlist with the SE pin of ``in_tx_own_q[14]``
 tied low fails: ``SCAN FAIL: 124 of 1027 bits differ``. The top's first run stopped at the
 build, since both netlists' copies took the same file name; the copies are now numbered.
 
+Check of the top's flow fixes
+-----------------------------
+
+The committed top flow was run in a scratch work folder (``build/scratch/top_fix``) on the same
+partition views, through synthesis, placement, scan and the tree stage (``make grt-top
+TOP_WORK=build/scratch/top_fix ...`` with the partition's view stamp given as old). It showed:
+
+- ``scan_en`` now drives one buffer from its port after placement (3,330 pins before).
+- ``Clock tree: 3 clock mux and gate cells kept from repair``; setup repair resized 38 cells
+  and copied none.
+- The tree stage then stopped in detailed placement after hold repair (1,442 buffers, as
+  before): ``DPL-0036``, ten cells unplaced. Seven of them are inverters in the 7 um band north
+  of the partitions around x = 468 um, with no fence; the new ``scan_en`` buffers take room
+  that the band no longer has. The top's flow therefore stops at its tree stage until the bands
+  above and below the partitions grow, which is the floorplan change that the routing misses
+  already call for.
+
 Idle to full-load power
 -----------------------
 

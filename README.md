@@ -102,7 +102,10 @@ Open:
   (macros); `scan_en` was never buffered (3,434 pins over the slew limit); first-pass routing
   (6,753 misses, 455 shorts, 3,481 DRC hits), nearly all in the 18 um south strip. The flow
   now keeps repair off the clock mux, fails on unconnected inputs, writes one abstract
-  outline for both views and leaves `scan_en` free; none of this has been run through the top.
+  outline for both views and leaves `scan_en` free. A scratch run of the top with these
+  changes buffered `scan_en` and copied no mux cell, then stopped in the tree stage's
+  detailed placement: ten cells found no room in the 7 um band north of the partitions. The
+  committed top flow stops there until the bands above and below the partitions grow.
 - Timing: partition setup -78.1 ps on the basis products, where the gated capture clock came
   95 ps before the launch clock; top setup -141.9 ps and hold down to -131.7 ps in flat
   timing; port skew 138.5 ps against 47.1 ps.
