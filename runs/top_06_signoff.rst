@@ -171,6 +171,26 @@ TOP_WORK=build/scratch/top_fix ...`` with the partition's view stamp given as ol
   above and below the partitions grow, which is the floorplan change that the routing misses
   already call for.
 
+Two more scratch runs of the tree stage followed (work folder ``build/scratch/top_tall``, die
+and core given on the command line 5.4 um taller, ``DIE_AREA = 0 0 580.770 286.47``, so that
+the north band is 12.8 um; this outline is not committed):
+
+- With the taller die, detailed placement after hold repair succeeded (1,262 hold buffers),
+  and the stage's new check stopped it: ``[ERROR FLW-0523] 1 unconnected cell inputs after
+  repair: clone_1_u_clock_divider.u_axi_clock_mux.u_and_or/B1``. The copy is therefore made
+  before the repair hooks, with the mux not yet ``dont_touch``. Marking it ``dont_touch`` ahead
+  of the tree stage showed where: ``[ERROR ODB-0370] Attempt to disconnect term B1 of
+  dont_touch instance u_clock_divider.u_axi_clock_mux.u_and_or``, raised by the platform flow's
+  first step after the PRE hook, ``repair_clock_inverters``, which copies clock cells that
+  drive registers next to their loads.
+- ``flow/top/cts_prepare.tcl`` now puts a buffer (``clk_axi_root_buffer``) behind the mux
+  before that step, so that the mux drives no register. The tree stage then moved 53 loads
+  behind it, built ``clk_axi_root`` and ``clk_axi_root_regs``, made no copy, and stopped in hold
+  repair: the worst hold endpoint read -1,817.2 ps at the output ``s_axi_arready`` (the
+  forwarded clock's latency in a session with both corners), and ``insert_buffer`` failed
+  (``[ERROR RSZ-3009] insert_buffer failed on drvr_pin '_08279_/Y'``). The committed top flow
+  stops there; the AXI outputs' hold against the forwarded clock is the next item.
+
 Idle to full-load power
 -----------------------
 

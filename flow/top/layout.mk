@@ -11,7 +11,7 @@ export SET_RC_TCL = flow/common/set_rc.tcl
 # of clock gates follow the partition's tree.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_SL \
   -macro_clustering_size 8 -macro_clustering_max_diameter 40
-export PRE_CTS_TCL = flow/common/cts_prepare.tcl
+export PRE_CTS_TCL = flow/top/cts_prepare.tcl
 export CLOCK_PORT = clk
 export CLOCK_PIN_BUFFER = BUFx16f_ASAP7_75t_SL
 export SRAM_CLOCK_PINS =

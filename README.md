@@ -104,8 +104,12 @@ Open:
   now keeps repair off the clock mux, fails on unconnected inputs, writes one abstract
   outline for both views and leaves `scan_en` free. A scratch run of the top with these
   changes buffered `scan_en` and copied no mux cell, then stopped in the tree stage's
-  detailed placement: ten cells found no room in the 7 um band north of the partitions. The
-  committed top flow stops there until the bands above and below the partitions grow.
+  detailed placement: ten cells found no room in the 7 um band north of the partitions. With
+  a die 5.4 um taller (scratch only) placement passed and the stage's new check caught the mux
+  copy, which the platform's `repair_clock_inverters` makes; a buffer behind the mux
+  (`flow/top/cts_prepare.tcl`) removed the copy, and the stage then stopped in hold repair with
+  `RSZ-3009` at -1,817 ps on the AXI outputs. The committed top flow stops in its tree stage
+  until the bands grow and that hold repair is fixed (`runs/top_06_signoff.rst`).
 - Timing: partition setup -78.1 ps on the basis products, where the gated capture clock came
   95 ps before the launch clock; top setup -141.9 ps and hold down to -131.7 ps in flat
   timing; port skew 138.5 ps against 47.1 ps.
