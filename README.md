@@ -79,7 +79,8 @@ Closed:
   on commit `526548e`, on a machine running other jobs. The later commits change the top's
   flow SDC (its copy into the top's synthesis was read back without error), a crossing entry
   of the top's sign-off configuration (checked with `signoff validate` and a `--only crossings`
-  run), records, `signoff/pending` and scripts that CI does not run.
+  run), records, `signoff/pending`, and the top's tree-stage scripts and scripts of the project's
+  own figures, which CI does not run.
 
 Open:
 - The partition's routing: with the SRAMs off the track grid, detailed routing stalled at
