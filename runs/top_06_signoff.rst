@@ -154,6 +154,18 @@ The same harness on a copy of the netlist with the SE pin of ``in_tx_own_q[14]``
 tied low fails: ``SCAN FAIL: 124 of 1027 bits differ``. The top's first run stopped at the
 build, since both netlists' copies took the same file name; the copies are now numbered.
 
+The top's run (36 chains, both final netlists, 1 h 45 min) then shifted 2,072 cycles: 35 chains
+pass, and chain 35, which holds the ``clk_axi`` registers, reads unknown on every bit:
+
+.. code-block:: text
+
+   scan_in[35] -> scan_out[35]: 806 flops, not inverting, 1266 bits, 1266 mismatches
+   SCAN FAIL: 1266 of 13281 bits differ
+
+In shift ``test_mode`` selects the mux's scan clock input, which the copy of the mux left
+unconnected, so those registers are clocked by an unknown value. The harness finds the same
+fault as sign-off's structure and equivalence checks.
+
 Check of the top's flow fixes
 -----------------------------
 

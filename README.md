@@ -65,7 +65,8 @@ Closed:
 - The top-level testbench (`tb/`): eleven runs, all passing, bit-exact against the model,
   mutants within the bars, coverage above 90% at both levels.
 - Scan chains stitched by location at both levels (`flow/common/scan_stitch.tcl`); the scan
-  shift simulation passes on the partition's final netlist (4 chains, 1,027 bits).
+  shift simulation passes on the partition's final netlist (4 chains, 1,027 bits) and on 35 of
+  the top's 36 chains; the 36th holds the `clk_axi` registers behind the copied clock mux.
 - Both levels routed (bounded) and streamed to GDS, the partition's routed LEF and Liberty
   views written one corner a session with the built tree, and the top built on them.
 - A full sign-off run of each level, with every miss in `signoff/pending`, and the figures of
