@@ -133,7 +133,8 @@ $(BRANCH_STAMPS)/early-views-$(BRANCH_CTS_KEY): flow/branch/write_views.tcl | $(
 	for corner in slow fast typ; do \
 	  $(BRANCH_LAYOUT_ORFS) run CORNERS=$$corner TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
 	    RUN_SCRIPT=flow/branch/write_views.tcl RUN_LOG_NAME_STEM=views_cts_$$corner \
-	    VIEW_ODB=$(BRANCH_RESULTS)/4_cts.odb VIEW_DIR=$(BRANCH_WORK)/views_cts VIEW_CORNER=$$corner || exit 1; \
+	    VIEW_ODB=$(BRANCH_RESULTS)/4_cts.odb VIEW_TREE=1 VIEW_DIR=$(BRANCH_WORK)/views_cts \
+	    VIEW_CORNER=$$corner || exit 1; \
 	done
 	@mkdir -p $(@D) && touch $@
 

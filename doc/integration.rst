@@ -207,11 +207,16 @@ stations0..3  lowest 15 rows of the strip,  TX port registers, own and partner s
               under each branch pair        port registers and stations, gate enables
 clock         strip at the die centre,      clock divider, AXI phase and hold-off
               8 um wide
-axi           strip east of the middle of   AXI slave and register file
-              ``u_branch7``
-cancel0..7    north band above each         cancel stations and output registers
-              partition
+axi           strip east of the middle of   AXI slave, register file and the ``s_axi_aclk``
+              ``u_branch7``                 clock gate
+cancel0..7    north band above the middle   cancel stations and output registers
+              half of each partition
 ============= ============================= ================================================
+
+The cancel fences leave the ends of the north band free, because the inverters and buffers
+that serve the cancel registers are not fenced and need room beside them. The ``s_axi_aclk``
+gate stands with the AXI registers, so that the forwarded clock leaves from the same corner
+of the die as the data that it times.
 
 Fence edges lie on the site grid, because an edge between sites lets the legalizer leave a
 cell across it.
@@ -282,9 +287,15 @@ sign-off configuration for a die of W x H um. Run it again whenever the outline 
 Top constraints
 ---------------
 
-Constraints are in picoseconds and femtofarads. ``func.sdc`` is the flow's constraint file.
-Sign-off reads ``func_mode.sdc`` ahead of it, which holds ``scan_en`` low. The flow leaves
-``scan_en`` free so that shift paths get hold repair after the clock tree.
+Constraints are in picoseconds and femtofarads. Sign-off reads ``func.sdc`` and ``shift.sdc``.
+The flow reads ``flow.sdc``, which sources ``func.sdc`` and then changes three things for
+repair only. It leaves ``scan_en`` free, so that its 3,300 loads are buffered and shift paths
+get hold repair after the clock tree, and it drops setup from ``scan_en``. It also takes hold
+on paths to and from ``clk_axi`` and ``clk_axi_out`` out of repair. With both corners loaded,
+OpenSTA takes the early source latency of these generated clocks from the other corner and
+drops their reconvergence credit, which showed up to 1.8 ns of hold misses at the AXI ports
+that a session with one corner does not have. Sign-off times each corner alone with every
+path.
 
 =============== ======================================== ========= ======================
 clock           source                                   period    mode
@@ -330,7 +341,7 @@ corner loaded and from the partition's SDC without ``set_driving_cell``:
 ========================== ===================================================================== =======================================================
 views                      written from                                                          used for
 ========================== ===================================================================== =======================================================
-``build/branch/views_cts`` the clock tree database, with placement parasitics and an ideal clock the top's synthesis, floorplan and placement
+``build/branch/views_cts`` the clock tree database, with placement parasitics and the built tree the top's synthesis, floorplan and placement
 ``build/branch/views``     the routed database, with its SPEF and the built tree                 the top's clock tree, routing, sign-off and flat timing
 ========================== ===================================================================== =======================================================
 

@@ -460,6 +460,12 @@ SRAM clock pins join the nearest leaf of the free-running register tree, delay b
 tree builder that stand only ahead of late clock gates are removed, and each clock gate
 whose flops are more than 15 ps early gets BUFx12 stages at its clock pin.
 
+At the top, delay buffers are taken out of the top's chains until its flops reach the mean of
+the partitions' flops, and a chain that reaches no flop (the tree builder put 51 buffers ahead
+of the ``s_axi_aclk`` gate) goes whole. The divider flop's clock and the mux's test clock input
+are then moved to the taps of the top's delay chains that put the ``clk_axi`` registers at that
+mean. On a balanced leaf the divider flop left them about 600 ps after the core's flops.
+
 Note that the partition's tree does not meet its 240 ps share. After repair its flops are
 clocked between 340 and 440 ps at SS (mean about 375 ps, placement parasitics), so the 595 ps
 insertion limit leaves about 220 ps for the top's trunk and root gate.

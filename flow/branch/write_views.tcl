@@ -19,9 +19,14 @@ close $source
 close $target
 
 # Annotate the routed parasitics and propagate the built tree, or estimate both before routing
+# A database with a built tree is timed with it, so that every output arc carries the tree's
+# latency. With ideal clocks the early view's arcs came out 350 ps short, and the top's tree
+# stage repaired hold on paths that the routed view does not have.
 set routed [expr { [info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne "" }]
-if { $routed } {
+if { $routed || ([info exists ::env(VIEW_TREE)] && $::env(VIEW_TREE)) } {
   set ::clock_tree_built 1
+}
+if { $routed } {
   read_spef $::env(VIEW_SPEF)
 } else {
   estimate_parasitics -placement

@@ -104,7 +104,10 @@ if { $stage_delay <= 0 } {
 
 # Remove delay buffers ahead of the top's late flops
 # One goes where every flop below it stays at or after the target, less half a buffer, without
-# it. Chains that reach a partition stay, because they set its clock pin's arrival.
+# it. Chains that reach a partition stay, because they set its clock pin's arrival. A chain that
+# reaches no flop at all goes whole: the tree builder balances the s_axi_aclk gate as a sink and
+# put 51 buffers ahead of it, which delayed the forwarded clock by 1 ns, so that hold failed at
+# every AXI output and at the gate's enable.
 set removed 0
 foreach inst [$block getInsts] {
   if { ![string match delaybuf* [$inst getName]] } {
@@ -112,7 +115,7 @@ foreach inst [$block getInsts] {
   }
   set output [[$inst findITerm Y] getNet]
   lassign [sinks_below $output] pins partition
-  if { $partition || [llength $pins] == 0 } {
+  if { $partition } {
     continue
   }
   set floor 1e9
@@ -121,7 +124,7 @@ foreach inst [$block getInsts] {
       set floor [expr { min($floor, [dict get $arrivals $pin]) }]
     }
   }
-  if { $floor - $stage_delay < $target - $stage_delay / 2 } {
+  if { [llength $pins] > 0 && $floor - $stage_delay < $target - $stage_delay / 2 } {
     continue
   }
   set input [[$inst findITerm A] getNet]
@@ -143,3 +146,105 @@ foreach inst [$block getInsts] {
 estimate_parasitics -placement
 puts [format "Clock trim: removed %d delay buffers of %.1f ps, top's flops now at %.1f ps mean" \
   $removed $stage_delay [mean_of [top_arrivals]]]
+
+# Tap the AXI clock's sources from the core tree
+# clk_axi leaves the divider flop one clock-to-output, the mux and its own tree after the core
+# clock, so with the divider on a balanced leaf its registers came out about 600 ps after the
+# core's flops, and hold failed on every core-to-AXI path. The divider flop's clock and the
+# mux's test clock input (B1, the clock in shift) are moved to the nets of the top's delay
+# chains whose arrival puts the AXI registers at the mean of the partitions' flops.
+proc clock_arrival { pin } {
+  set arrival [get_property [get_pins $pin] arrival_max_rise]
+  if { $arrival eq "" || abs($arrival) > 1e6 } {
+    utl::error FLW 554 "No clock arrival at $pin."
+  }
+  return $arrival
+}
+proc axi_mean { } {
+  set sum 0.0
+  set count 0
+  foreach pin [get_pins -of_objects [all_registers -clock clk_axi -edge_triggered] -filter "is_clock==1"] {
+    set sum [expr { $sum + [clock_arrival [get_full_name $pin]] }]
+    incr count
+  }
+  if { $count == 0 } {
+    utl::error FLW 555 "No register on clk_axi."
+  }
+  return [expr { $sum / $count }]
+}
+proc retap { iterm wanted } {
+  set best ""
+  set best_arrival 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if { $name ne "clock_pin_buffer" && ![string match delaybuf*_clk_core $name] } {
+      continue
+    }
+    set arrival [clock_arrival $name/Y]
+    if { $arrival <= $wanted && ($best eq "" || $arrival > $best_arrival) } {
+      set best $inst
+      set best_arrival $arrival
+    }
+  }
+  if { $best eq "" } {
+    utl::error FLW 556 "No core tree net arrives before [format %.1f $wanted] ps."
+  }
+  $iterm disconnect
+  $iterm connect [[$best findITerm Y] getNet]
+  return [list [$best getName] $best_arrival]
+}
+# Take the delay chains out of the AXI tree
+# The tree builder balanced the AXI tree's gated and ungated registers with chains that spread
+# them over 400 ps. Without them every AXI register sits one small tree below the mux.
+set axi_chains 0
+foreach inst [$block getInsts] {
+  if { ![string match delaybuf*_clk_axi [$inst getName]] } {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  set input [[$inst findITerm A] getNet]
+  foreach pin [$output getITerms] {
+    if { [$pin isInputSignal] } {
+      $pin disconnect
+      $pin connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  incr axi_chains
+}
+estimate_parasitics -placement
+puts "Clock trim: removed $axi_chains delay buffers from the AXI tree"
+
+set divider_name {u_clock_divider.divided_clock$_SDFF_PP0_}
+set divider [$block findInst $divider_name]
+set mux [$block findInst u_clock_divider.u_axi_clock_mux.u_and_or]
+if { $divider == "NULL" || $mux == "NULL" } {
+  utl::error FLW 557 "Clock divider flop or AXI clock mux not found."
+}
+set divider_clock [clock_arrival "$divider_name/CLK"]
+set axi_before [axi_mean]
+set through [expr { $axi_before - $divider_clock }]
+lassign [retap [$divider findITerm CLK] [expr { $target - $through }]] divider_tap divider_arrival
+estimate_parasitics -placement
+
+# Correct the tap while the AXI mean misses the target by more than one delay buffer
+# The new tap's wire to the divider flop changes the delay behind it, so one move falls short.
+for {set step 0} {$step < 4} {incr step} {
+  set miss [expr { [axi_mean] - $target }]
+  if { abs($miss) <= $stage_delay } {
+    break
+  }
+  set divider_clock [clock_arrival "$divider_name/CLK"]
+  lassign [retap [$divider findITerm CLK] [expr { $divider_clock - $miss }]] divider_tap divider_arrival
+  estimate_parasitics -placement
+}
+set to_mux [expr { [clock_arrival u_clock_divider.u_axi_clock_mux.u_and_or/A1] \
+  - [clock_arrival "$divider_name/CLK"] }]
+lassign [retap [$mux findITerm B1] [expr { $divider_arrival + $to_mux }]] test_tap test_arrival
+estimate_parasitics -placement
+puts [format "Clock trim: clk_axi registers %.1f ps after the divider flop, at %.1f ps mean before" \
+  $through $axi_before]
+puts [format "Clock trim: divider flop on %s at %.1f ps, test clock on %s at %.1f ps" \
+  $divider_tap $divider_arrival $test_tap $test_arrival]
+puts [format "Clock trim: clk_axi registers now at %.1f ps mean, target %.1f ps" [axi_mean] $target]

@@ -2,10 +2,10 @@
 
 source flow/top/clock_trim.tcl
 source flow/top/repair_limits.tcl
-# Keep repair off the clock mux and the AXI clock gate
-# With the forwarded AXI clock timed as data, setup repair copied the mux's AND-OR cell and left
-# the copy's scan clock input unconnected.
-set_dont_touch [get_cells -quiet {u_clock_divider.u_axi_clock_mux.* u_clock_divider.u_aclk_gate.*}]
+# Keep repair off the clock mux
+# A copy of the mux's AND-OR cell once lost its scan clock input. The AXI clock gate stays open
+# to repair, because hold repair on its enable stops with RSZ-3009 at a kept cell's pin.
+set_dont_touch [get_cells -quiet {u_clock_divider.u_axi_clock_mux.*}]
 set_dont_touch [get_nets -quiet {clk_axi u_clock_divider.divided_clock}]
-puts "Clock tree: [llength [get_cells -quiet {u_clock_divider.u_axi_clock_mux.* u_clock_divider.u_aclk_gate.*}]] clock mux and gate cells kept from repair"
+puts "Clock tree: [llength [get_cells -quiet {u_clock_divider.u_axi_clock_mux.*}]] clock mux cells kept from repair"
 source flow/common/cts_finish.tcl

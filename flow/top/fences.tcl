@@ -55,7 +55,9 @@ proc make_fence {name box members} {
 # TX and RX stations of a branch pair share the lowest 15 rows of the strip under the pair,
 # which leaves the rest of the strip to the register bus and the shared divider. The clock
 # divider sits at the die centre, and the AXI slave and register file at the east end next
-# to their pins. Cancel stations sit in the band above each partition.
+# to their pins. Cancel stations sit in the band above each partition, in the middle half of
+# its width. Fenced across the whole band, they left no room for the unfenced inverters and
+# buffers that serve them, and detailed placement failed there after hold repair.
 set east_edge [expr {[lindex [branch_box 7] 0] + $width / 2}]
 set fences {}
 for {set pair 0} {$pair < 4} {incr pair} {
@@ -71,8 +73,8 @@ dict set fences clock [list [expr {$centre - $channel / 2}] $strip_low \
 dict set fences axi [list $east_edge $strip_low [um [$core xMax]] $strip_high]
 for {set k 0} {$k < 8} {incr k} {
   lassign [branch_box $k] x_low x_high
-  dict set fences cancel$k [list [expr {$x_low - 2.0}] $north_low [expr {$x_high + 2.0}] \
-    $north_high]
+  dict set fences cancel$k [list [expr {$x_low + $width / 4}] $north_low \
+    [expr {$x_high - $width / 4}] $north_high]
 }
 
 # Stream of a station register
@@ -121,9 +123,10 @@ proc stream_of {inst} {
 
 # Fill the fences
 # Registers of the clock divider and the AXI side are found by their module's instance name,
-# or by the name of the module output that they drive.
+# or by the name of the module output that they drive. The s_axi_aclk gate joins the AXI side,
+# so that the forwarded clock leaves from beside the registers that drive the AXI outputs.
 set clock_prefixes {u_clock_divider.}
-set axi_prefixes {u_axi_lite_slave. u_register_file. s_axi_ access_ answer_}
+set axi_prefixes {u_axi_lite_slave. u_register_file. s_axi_ access_ answer_ u_clock_divider.u_aclk_gate.}
 set members [dict create]
 foreach inst [$block getInsts] {
   set cell_name [[$inst getMaster] getName]

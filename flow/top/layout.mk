@@ -23,10 +23,9 @@ export CLOCK_BALANCE_REMOVE = 0
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_SETUP_ITERATIONS = 150
 export POST_CTS_TCL = flow/top/cts_finish.tcl
-# Hold is repaired to within 60 ps. The top tree's spread leaves about 2,000 short paths, whose
-# full repair took 7,000 buffers that the south strip could not place. With 30 ps, 3,200
-# buffers still left four cells unplaced.
-export HOLD_SLACK_MARGIN = -60
+# Hold is repaired in full. Before the forwarded AXI clock lost its delay chain and the cancel
+# fences left room in the north band, a full repair took 7,000 buffers that did not fit.
+export HOLD_SLACK_MARGIN = 0
 export FLOW_SDC_FILES = flow/top/flow.sdc
 
 # Global routing
