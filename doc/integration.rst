@@ -229,6 +229,16 @@ global placement (``flow/top/clock_cells.tcl``), in the highest row under its pa
 clock pin, on the free site nearest the pin. The gate then drives about 2.1 um of wire to
 the pin, well inside the limit of 10 um.
 
+The root gates are held off the tree builder and get a trunk of their own after the tree is
+built (``flow/top/clock_trunk.tcl``). The trunk is a binary tree of BUFx24 in the rows under the
+gates, fed from the clock pin's buffer: a root at the die centre, a repeater halfway to each
+half's driver, a driver in the middle of each half, and a driver in the middle of each pair of
+partitions, which feeds the pair's two root gates. Every path has the same wire lengths, so the
+eight clock pins arrive together. In a trial of the tree stage on the early views they arrived at
+289.6 to 294.7 ps at SS, against 469 to 499 ps on the tree builder's H-tree. The top's own tree
+then hangs behind a chain of BUFx12, which the trim shortens until each group of the top's
+flops is centred on the partitions' mean.
+
 Top pins
 --------
 

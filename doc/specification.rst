@@ -460,9 +460,11 @@ SRAM clock pins join the nearest leaf of the free-running register tree, delay b
 tree builder that stand only ahead of late clock gates are removed, and each clock gate
 whose flops are more than 15 ps early gets BUFx12 stages at its clock pin.
 
-At the top, delay buffers are taken out of the top's chains until its flops reach the mean of
-the partitions' flops, and a chain that reaches no flop (the tree builder put 51 buffers ahead
-of the ``s_axi_aclk`` gate) goes whole. The divider flop's clock and the mux's test clock input
+At the top, the eight root gates hang on a trunk of BUFx24 with equal wires on every path,
+built after the tree builder has built the top's own tree. A chain of BUFx12 goes ahead of the
+top's own tree, and delay buffers are taken out of the top's chains until each group of its
+flops is centred on the mean of the partitions' flops. A chain that reaches no flop (the tree
+builder put 51 buffers ahead of the ``s_axi_aclk`` gate) goes whole. The divider flop's clock and the mux's test clock input
 are then moved to the taps of the top's delay chains that put the ``clk_axi`` registers at that
 mean. On a balanced leaf the divider flop left them about 600 ps after the core's flops.
 

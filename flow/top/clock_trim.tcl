@@ -58,6 +58,46 @@ set arrivals [top_arrivals]
 puts [format "Clock trim: partitions' flops at %.1f ps mean, %.1f ps inside, top's flops at %.1f ps mean" \
   $target $internal [mean_of $arrivals]]
 
+# Delay the top's own tree behind the trunk
+# On the trunk the partitions' flops come out later than the top's flops, so a chain of BUFx12
+# goes between the clock pin's buffer and the top's tree, long enough to bring the earliest
+# top flop past the target. The removal below then shortens it.
+set earliest [lindex [lsort -real [dict values $arrivals]] 0]
+set chain_length [expr { int(ceil(($target - $earliest) / 20.0)) + 2 }]
+if { $chain_length > 2 } {
+  set pin_buffer [$block findInst clock_pin_buffer]
+  set source_net [[$pin_buffer findITerm Y] getNet]
+  set tree_net [odb::dbNet_create $block clock_top_tree]
+  $tree_net setSigType CLOCK
+  foreach pin [$source_net getITerms] {
+    if { [$pin isInputSignal] && [[$pin getInst] getName] ne "clock_trunk_root" } {
+      $pin disconnect
+      $pin connect $tree_net
+    }
+  }
+  set chain_master [[ord::get_db] findMaster $::env(CLOCK_BALANCE_BUFFER)]
+  lassign [$pin_buffer getLocation] x y
+  set feed $source_net
+  for {set stage 0} {$stage < $chain_length} {incr stage} {
+    set buffer [odb::dbInst_create $block $chain_master delaybuf_trim_${stage}_clk_core]
+    [$buffer findITerm A] connect $feed
+    if { $stage == $chain_length - 1 } {
+      set feed $tree_net
+    } else {
+      set feed [odb::dbNet_create $block delaynet_trim_${stage}_clk_core]
+      $feed setSigType CLOCK
+    }
+    [$buffer findITerm Y] connect $feed
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  set arrivals [top_arrivals]
+  puts [format "Clock trim: %d delay buffers ahead of the top's tree, top's flops at %.1f ps mean" \
+    $chain_length [mean_of $arrivals]]
+}
+
 # Collect the flop clock pins below a net, and whether a partition is below it
 proc sinks_below { net } {
   set pins {}
@@ -103,8 +143,9 @@ if { $stage_delay <= 0 } {
 }
 
 # Remove delay buffers ahead of the top's late flops
-# One goes where every flop below it stays at or after the target, less half a buffer, without
-# it. Chains that reach a partition stay, because they set its clock pin's arrival. A chain that
+# One goes where the mean of the flops below it stays at or after the target, less half a
+# buffer, without it, so that each group of flops is centred on the partitions' mean. Chains
+# that reach a partition stay, because they set its clock pin's arrival. A chain that
 # reaches no flop at all goes whole: the tree builder balances the s_axi_aclk gate as a sink and
 # put 51 buffers ahead of it, which delayed the forwarded clock by 1 ns, so that hold failed at
 # every AXI output and at the gate's enable.
@@ -118,13 +159,15 @@ foreach inst [$block getInsts] {
   if { $partition } {
     continue
   }
-  set floor 1e9
+  set sum 0.0
+  set count 0
   foreach pin $pins {
     if { [dict exists $arrivals $pin] } {
-      set floor [expr { min($floor, [dict get $arrivals $pin]) }]
+      set sum [expr { $sum + [dict get $arrivals $pin] }]
+      incr count
     }
   }
-  if { [llength $pins] > 0 && $floor - $stage_delay < $target - $stage_delay / 2 } {
+  if { $count > 0 && $sum / $count - $stage_delay < $target - $stage_delay / 2 } {
     continue
   }
   set input [[$inst findITerm A] getNet]

@@ -32,3 +32,16 @@ global_connect
 puts "Clock tree: $moved loads of [$mux_net getName] moved behind [$root getName]"
 
 source flow/common/cts_prepare.tcl
+
+# Hold the root gates off the tree
+# The partitions' root gates get a trunk of their own after the tree is built.
+set ::root_gate_clocks {}
+foreach inst [$block getInsts] {
+  if { [regexp {(^|\.)u_root_gate\d\.u_icg$} [$inst getName]] } {
+    set pin [$inst findITerm CLK]
+    $pin disconnect
+    lappend ::root_gate_clocks $pin
+  }
+}
+puts "Clock tree: [llength $::root_gate_clocks] root gates held off the tree"
+
