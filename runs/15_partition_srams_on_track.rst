@@ -89,9 +89,40 @@ What it shows
   95 ps before the launch clock reached ``issue_power`` in the last sign-off run); repair
   cannot close it.
 
+Routing to the end
+------------------
+
+The global-route database was taken up again with the committed flow unchanged
+(``make BRANCH_WORK=build/branch_next route-branch``, 12 threads, stage keys equal to the
+committed flow's). The passes repeat the stopped run exactly, and the router then converged:
+
+=============== ============ =============
+pass            violations   time
+=============== ============ =============
+0               21,454       31 min
+1               2,815        26 min
+2               2,042        28 min
+3               113
+4               5
+5               0
+=============== ============ =============
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0198] Complete detail routing.
+   Total wire length = 369962 um.
+   Total number of vias = 727633.
+   Elapsed time: 1:53:30[h:]min:sec. CPU time: user 69839.35 sys 587.44 (1034%). Peak memory: 24337208KB.
+
+The finishing stages and the views followed (``make views-branch``). The flow's final report
+gives setup WNS -87.2 ps and TNS -6,835.6 ps on 260 endpoints, hold WNS +6.7 ps, no slew or
+capacitance miss, 81,278 standard cells of 9,755.3 um2 and 67.8% utilization. The sign-off
+figures are in ``runs/signoff.csv``.
+
 Next
 ----
 
-Run the partition from the tree with the hold margin back at 10 ps and let detailed routing
-run to the end, in a session started with it, then the finishing stages, views and the full
-sign-off run.
+Setup at the basis products is the partition's remaining timing miss. It is decided by the skew
+between the free-running tree and the gated branches, not by the logic, so it is closed in the
+tree (or by an ECO on the routed database), not by repair.

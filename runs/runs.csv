@@ -10,3 +10,4 @@ top_05_clock_tree,2026-12-24,top routed and finished (flow report),-141.9,-7723.
 15_partition_srams_on_track,2026-12-25,partition global route and repair (SRAMs on track),-99.9,,,0,,10926,
 15_partition_srams_on_track,2026-12-25,partition detailed routing after pass 2 (stopped in pass 3),,,,,2042,,
 top_06_signoff,2026-12-25,top sign-off (func; setup SS; hold FF),-141.9,-7723.0,-109.9,,3481,,
+15_partition_srams_on_track,2026-12-25,partition routed and finished (flow report SS),-87.2,-6835.6,6.7,0,0,9755,81278
