@@ -1,10 +1,8 @@
 # Top clock trim
 
-# The tree builder delays the top's flops to the partitions' latest internal sink, so the top's
-# flops come out later than most of the partitions' flops, and hold fails at the cancel stations
-# and the port registers. Delay buffers are taken out of the top's own chains until its flops
-# reach the mean arrival of the partitions' flops. That mean is each partition's clock pin
-# arrival plus the middle of the shortest and longest clock paths in its slow view.
+# The top's flops are balanced among themselves and then brought to the mean arrival of the
+# partitions' flops, which is each partition's clock pin arrival plus the middle of the shortest
+# and longest clock paths in its slow view.
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -58,10 +56,177 @@ set arrivals [top_arrivals]
 puts [format "Clock trim: partitions' flops at %.1f ps mean, %.1f ps inside, top's flops at %.1f ps mean" \
   $target $internal [mean_of $arrivals]]
 
+# Measure one delay buffer of the tree builder
+set group_master [[ord::get_db] findMaster $::env(CLOCK_BALANCE_BUFFER)]
+set group_stage 0
+foreach inst [$block getInsts] {
+  if { [string match delaybuf* [$inst getName]] } {
+    set group_stage [expr { [get_property [get_pins [$inst getName]/Y] arrival_max_rise] \
+      - [get_property [get_pins [$inst getName]/A] arrival_max_rise] }]
+    break
+  }
+}
+if { $group_stage <= 0 } {
+  utl::error FLW 558 "No delay buffer on the tree to measure."
+}
+
+# Take out the tree builder's delay chains
+# They balanced the top's gated and free trees against each other, 130 ps apart at the end.
+# The groups are balanced below from the bare tree.
+set stripped 0
+foreach inst [$block getInsts] {
+  if { ![regexp {^delaybuf_\d+_clk_(core|axi)$} [$inst getName]] } {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  set input [[$inst findITerm A] getNet]
+  foreach pin [$output getITerms] {
+    if { [$pin isInputSignal] } {
+      $pin disconnect
+      $pin connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  incr stripped
+}
+estimate_parasitics -placement
+set arrivals [top_arrivals]
+puts [format "Clock trim: removed the tree builder's %d delay buffers on clk_core, top's flops at %.1f ps mean" \
+  $stripped [mean_of $arrivals]]
+
+# Balance the top's clock groups
+# The tree builder leaves the top's clock gates up to 130 ps apart across the strip, while the
+# flops behind one gate stay within 2 ps. Each group of flops behind one clock gate or on one
+# leaf buffer of a free tree that is early gets BUFx12 stages ahead of its driver, so that
+# every group comes within half a buffer of the 95th percentile of its clock's groups. In a
+# trial on the routed views the top's flops then spread 21 ps from the 10th to the 90th
+# percentile, against 110 ps before.
+proc tree_clock { pin } {
+  set names {}
+  foreach clock [get_property [get_pins $pin] clocks] {
+    lappend names [get_name $clock]
+  }
+  return [expr { $names in {clk_core clk_axi} ? $names : "" }]
+}
+set groups {}
+set gated_buffers [dict create]
+set candidates {}
+foreach inst [$block getInsts] {
+  if { [string match ICG* [[$inst getMaster] getName]] } {
+    lappend candidates $inst
+  }
+}
+foreach inst [$block getInsts] {
+  if { [string match BUF* [[$inst getMaster] getName]] } {
+    lappend candidates $inst
+  }
+}
+foreach inst $candidates {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if { [dict exists $gated_buffers $name] } {
+    continue
+  }
+  if { [string match ICG* $master] && ![regexp {(^|\.)u_root_gate\d\.} $name] } {
+    set driver_pin CLK
+    set output [[$inst findITerm GCLK] getNet]
+    set nets [list $output]
+  } elseif { [string match BUF* $master] } {
+    set driver_pin A
+    set output [[$inst findITerm Y] getNet]
+    set nets {}
+    set leaf 1
+    if { $output != "NULL" } {
+      foreach pin [$output getITerms] {
+        if { [$pin isInputSignal] && [regexp {^(BUF|ICG)} [[[$pin getInst] getMaster] getName]] } {
+          set leaf 0
+        }
+      }
+    }
+    if { !$leaf } {
+      continue
+    }
+  } else {
+    continue
+  }
+  set clock [tree_clock "$name/$driver_pin"]
+  if { $output == "NULL" || $clock eq "" } {
+    continue
+  }
+
+  # Gather the group's flops, through tree buffers behind a gate
+  set sum 0.0
+  set count 0
+  set pending [list $output]
+  while { [llength $pending] > 0 } {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach pin [$net getITerms] {
+      if { ![$pin isInputSignal] } {
+        continue
+      }
+      set sink [$pin getInst]
+      set sink_master [$sink getMaster]
+      if { [llength $nets] > 0 && [string match BUF* [$sink_master getName]] } {
+        dict set gated_buffers [$sink getName] 1
+        lappend pending [[$sink findITerm Y] getNet]
+      } elseif { [$sink_master isSequential] && ![string match ICG* [$sink_master getName]] } {
+        set arrival [get_property [get_pins [string map {\\ ""} "[$sink getName]/[[$pin getMTerm] getName]"]] arrival_max_rise]
+        if { $arrival ne "" && abs($arrival) < 1e6 } {
+          set sum [expr { $sum + $arrival }]
+          incr count
+        }
+      }
+    }
+  }
+  if { $count > 0 } {
+    lappend groups [list $inst $driver_pin [expr { $sum / $count }] $count $clock]
+  }
+}
+set group_targets [dict create]
+foreach clock {clk_core clk_axi} {
+  set means [lsort -real [lmap group $groups { expr { [lindex $group 4] eq $clock ? [lindex $group 2] : [continue] } }]]
+  if { [llength $means] > 0 } {
+    dict set group_targets $clock [lindex $means [expr { int(0.95 * ([llength $means] - 1)) }]]
+  }
+}
+set added 0
+set moved 0
+foreach group $groups {
+  lassign $group inst driver_pin mean count clock
+  set stages [expr { int(round(([dict get $group_targets $clock] - $mean) / $group_stage)) }]
+  if { $stages <= 0 } {
+    continue
+  }
+  set pin [$inst findITerm $driver_pin]
+  set feed [$pin getNet]
+  $pin disconnect
+  lassign [$inst getLocation] x y
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set buffer [odb::dbInst_create $block $group_master groupdelay_${moved}_$stage]
+    [$buffer findITerm A] connect $feed
+    set feed [odb::dbNet_create $block groupdelay_net_${moved}_$stage]
+    $feed setSigType CLOCK
+    [$buffer findITerm Y] connect $feed
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr added
+  }
+  $pin connect $feed
+  incr moved
+}
+detailed_placement
+estimate_parasitics -placement
+set arrivals [top_arrivals]
+puts [format "Clock trim: %d of %d clock groups delayed by %d buffers of %.1f ps, to %.1f ps on clk_core and %.1f ps on clk_axi" \
+  $moved [llength $groups] $added $group_stage [dict get $group_targets clk_core] [dict get $group_targets clk_axi]]
+puts [format "Clock trim: top's flops at %.1f ps mean" [mean_of $arrivals]]
+
 # Delay the top's own tree behind the trunk
 # On the trunk the partitions' flops come out later than the top's flops, so a chain of BUFx12
 # goes between the clock pin's buffer and the top's tree, long enough to bring the earliest
-# top flop past the target. The removal below then shortens it.
+# top flop past the target. The removal below then shortens it to the target mean.
 set earliest [lindex [lsort -real [dict values $arrivals]] 0]
 set chain_length [expr { int(ceil(($target - $earliest) / 20.0)) + 2 }]
 if { $chain_length > 2 } {
