@@ -9,27 +9,23 @@ is placed eight times under the top level (`pimc_top`), which holds the AXI4-Lit
 registers, the shared divider, the stations and the root clock gates. The target is ASAP7
 at 1.0625 GHz (941 ps).
 
-![Routed top: eight partitions in a row over the south strip](doc/images/pimc_top_routed.png)
+![Last routed top (runs/top_06_signoff.rst): eight partitions in a row over the south strip](doc/images/pimc_top_routed.png)
 
-**Status: not signed off.** Both levels have been taken from their sources through scan,
-clock trees and routing to a GDS, and each has a full sign-off run with its verdict and its
-misses in `signoff/pending`: the partition SIGNOFF FAIL with 19 checks passed
-(`runs/14_partition_detailed_route.rst`), the top SIGNOFF FAIL with 16 checks passed
-(`runs/top_06_signoff.rst`). The project's own scripts (flat timing, clock report, clock-path
-slew, utilization, hold buffers, SLVT share, four-state check, scan shift simulation,
-power ratio, hand-off set) have run on those final databases. The RTL is frozen at commit
-`7bd5bed` together with the outline.
+**Status: not signed off.** The partition is routed clean (detailed routing converged to 0
+violations) and has a full sign-off run on that database: SIGNOFF FAIL with 19 checks passed
+(`runs/17_partition_signoff.rst`). Its own misses are setup (-87.2 ps), a VSS drop of 0.599%
+against 0.4% and the `rtl` check (register matching, `runs/16_partition_rtl_check.rst`); the
+other failures of that run were pending rows that it found cleared. The top was rebuilt on the
+routed partition's views with a new clock structure (`runs/top_07_tree_stage.rst`): its tree
+stage and global routing complete, and detailed routing was in its fourth pass at this landing
+(13,612, 3,785 and 3,063 misses after passes 0 to 2), so the new top has no GDS or sign-off
+run yet. The last full sign-off run of the top is still the one of `runs/top_06_signoff.rst`, on the old
+databases. The RTL is frozen at commit `7bd5bed` together with the outline.
 
-The layout and sign-off figures below come from the databases built by the flow of commit
-`9e86ad8` (the partition's stages unchanged since `d0a4306`). Later commits change the flow
-for the misses that those runs found (SRAMs on the track grid, SRAM clock buffers, the top's
-clock mux kept from repair, the top's flow SDC, the partition abstract); none of them has
-been run through to a routed database yet. A partial run of the partition with the SRAMs on
-track (`runs/15_partition_srams_on_track.rst`) showed detailed routing converging
-(21,454, 2,815 and 2,042 misses after passes 0 to 2, against 27,741, 11,025 and 10,390 off
-track) before it was stopped. The bench, coverage and mutant figures come from the top's
-sign-off run on commit `9e86ad8`'s RTL, which is the frozen RTL, and the CI result from
-commit `526548e`.
+The partition's figures come from the flow of commit `0631899` (its stages unchanged since; the
+views from `62e38ac`), the top's from commit `cddf9a6`. The bench, coverage and mutant figures
+come from the partition's sign-off run on the frozen RTL, and the CI result from commit
+`923e4ca`.
 
 ## Targets and measured results
 
@@ -37,20 +33,21 @@ commit `526548e`.
 |---|---|---|---|
 | RX latency, pin to pin | at most 30 core cycles | 22 cycles | bench, every run with samples |
 | sustained throughput, slowest branch | at least 61.44 MS/s | 62.51 MS/s | bench `workload` |
-| partition cells | estimate 27,000; planned 54,000 | 59,486 at synthesis, 73,400 routed (fill and taps aside) | runs/06_branch_repaired_placement.rst, runs/14_partition_detailed_route.rst |
-| partition utilization | 54% at start | 52.1% at floorplan, 63.4% routed without fillers (65% with the SRAMs over the core) | runs/top_06_signoff.rst |
-| partition setup WNS, SS func | 0 | -78.1 ps, 320 of 15,027 endpoints (sign-off, extracted) | signoff/pending |
-| partition hold WNS, FF | 0 | -1.4 ps, 5 endpoints (sign-off, extracted) | signoff/pending |
-| partition clock slew, TT | 60 ps | 82.1 ps, 9 of 7,261 clock pins over (sign-off) | signoff/pending |
-| partition DRC and LVS | clean | 10,390 routing misses after three passes; LVS finds 300 shorts. SRAMs on track: 2,042 after three passes, run stopped | runs/14_partition_detailed_route.rst, runs/15_partition_srams_on_track.rst |
-| top setup and hold | 0 | sign-off: setup -141.9 ps (func SS, 107 endpoints), hold -109.9 ps (func FF, 1,373 endpoints), -491.2 ps in shift at the AXI clock gate; flat timing across both levels: setup -141.9 ps, hold -131.7 ps (func SS) | runs/top_06_signoff.rst |
+| partition cells | estimate 27,000; planned 54,000 | 59,481 at synthesis, 81,278 standard cells routed (flow report) | runs/15_partition_srams_on_track.rst |
+| partition utilization | 54% at start | 52.1% at floorplan, 67.8% routed (flow report) | runs/15_partition_srams_on_track.rst |
+| partition setup WNS, SS func | 0 | -87.2 ps, 260 of 15,027 endpoints (sign-off, extracted) | runs/17_partition_signoff.rst |
+| partition hold WNS, FF | 0 | +3.9 ps (sign-off, extracted) | runs/17_partition_signoff.rst |
+| partition DRC and LVS | clean | routing, DRC and LVS checks pass | runs/17_partition_signoff.rst |
+| partition IR drop | 0.4% per rail | VDD passes, VSS 0.599% | runs/17_partition_signoff.rst |
+| top setup and hold | 0 | new top (flow report after global routing, SS): setup -52.7 ps on 60 endpoints, hold -95.5 ps on 354 endpoints; old top sign-off: setup -141.9 ps, hold -109.9 ps (func FF) | runs/top_07_tree_stage.rst, runs/top_06_signoff.rst |
+| top port skew | 47.1 ps | new top, tree stage (SS, placement parasitics): TX and RX port registers within 646.8-678.7 ps; old top sign-off 138.5 ps | runs/top_07_tree_stage.rst |
 | channels between partitions | at most 12 um | 7.992 um | doc/integration.rst |
-| insertion delay | at most 595 ps, 714 ps through the divider | flat, SS: `clk_core` 722 to 975 ps (mean 833), `s_axi_aclk` 1,264.7 ps | runs/top_06_signoff.rst |
-| skew | 80 ps in a partition, 100 ps across | flat: 104.5 ps in each partition and 253.4 ps across at SS (94.9 and 206.2 ps at FF) | runs/top_06_signoff.rst |
-| hold buffers | under 10% of cell area | partition 5.23%, top 6.65%, chip 5.27% (final databases) | runs/top_06_signoff.rst |
-| idle standard-cell power | at most 18% of full load | 7.2% (21.5 of 299.7 mW at SS), an estimate on the final databases with SPEF | runs/top_06_signoff.rst |
-| static IR drop | 2.5% per rail (0.4% partition, 2.1% top) | partition passes sign-off's IR check; top 1.45% (10.1 mV) | signoff runs of both levels |
-| SLVT share | at most 35% at every level | partition 18.7%, top 10.8%, chip 18.5% (final databases) | runs/top_06_signoff.rst |
+| insertion delay | at most 595 ps, 714 ps through the divider | new top, tree stage (SS, placement parasitics): partition clock pins 289-294 ps, partitions' flops about 673 ps (pin plus 358 ps inside), `clk_axi` registers 661-700 ps; old top flat: up to 975 ps, `s_axi_aclk` 1,264.7 ps | runs/top_07_tree_stage.rst |
+| skew | 80 ps in a partition, 100 ps across | partition sign-off 89.4 ps (mean arrival 366.5 ps at SS); new top's flops 21 ps from p10 to p90 at the tree stage, 113 ps with global-route parasitics; old flat 253.4 ps across | runs/top_07_tree_stage.rst |
+| hold buffers | under 10% of cell area | old final databases: partition 5.23%, top 6.65%, chip 5.27%; not measured on the new ones | runs/top_06_signoff.rst |
+| idle standard-cell power | at most 18% of full load | 7.2% (21.5 of 299.7 mW at SS), an estimate on the old final databases | runs/top_06_signoff.rst |
+| static IR drop | 2.5% per rail (0.4% partition, 2.1% top) | partition VSS 0.599%, top 1.45% (old top) | runs/17_partition_signoff.rst, runs/top_06_signoff.rst |
+| SLVT share | at most 35% at every level | old final databases: partition 18.7%, top 10.8%, chip 18.5%; not measured on the new ones | runs/top_06_signoff.rst |
 | coverage | 90% of lines and branches | top 98.7% and 97.7%, partition 98.6% and 97.4% | runs/08_coverage.rst |
 
 ## What is closed and what is open
@@ -65,69 +62,47 @@ Closed:
 - The top-level testbench (`tb/`): eleven runs, all passing, bit-exact against the model,
   mutants within the bars, coverage above 90% at both levels.
 - Scan chains stitched by location at both levels (`flow/common/scan_stitch.tcl`); the scan
-  shift simulation passes on the partition's final netlist (4 chains, 1,027 bits) and on 35 of
-  the top's 36 chains; the 36th holds the `clk_axi` registers behind the copied clock mux.
-- Both levels routed (bounded) and streamed to GDS, the partition's routed LEF and Liberty
-  views written one corner a session with the built tree, and the top built on them.
-- A full sign-off run of each level, with every miss in `signoff/pending`, and the figures of
-  both runs in `runs/signoff.csv`.
-- The project's own scripts run on the final databases (`runs/top_06_signoff.rst`): flat
-  timing across both levels, the clock report, clock-path slew, utilization and channels,
-  hold buffers, SLVT share, the four-state check, the scan shift simulation, the power ratio
-  and `make handoff`. Utilization, hold buffers and SLVT share pass; the others show the
-  misses listed below.
-- `make ci` passes on a fresh clone with an empty home folder: 6 passed, 0 failed, 2,489 s
-  on commit `526548e`, on a machine running other jobs. The later commits change the top's
-  flow SDC (its copy into the top's synthesis was read back without error), a crossing entry
-  of the top's sign-off configuration (checked with `signoff validate` and a `--only crossings`
-  run), records, `signoff/pending`, and the top's tree-stage scripts and scripts of the project's
-  own figures, which CI does not run.
+  shift simulation passes on the routed partition's final netlist (4 chains, 1,027 bits).
+- The partition with its SRAMs on the track grid: routed clean in six passes, finished,
+  streamed and its views written one corner a session (`runs/15_partition_srams_on_track.rst`),
+  and a full sign-off run on it (`runs/17_partition_signoff.rst`).
+- The top's tree stage no longer stops: the AXI clock is tapped to the partitions' flop mean,
+  the forwarded clock has no delay chain, the root gates hang on a balanced BUFx24 trunk, and the
+  top's clock groups are balanced (`runs/top_07_tree_stage.rst`).
+- `make ci` passes on a fresh clone with an empty home folder: 6 passed, 0 failed, 38 min 42 s
+  on commit `923e4ca`, while the top was being routed on the same machine. Later commits
+  change records, `signoff/pending` and the README only.
 
 Open:
-- The partition's routing: with the SRAMs off the track grid, detailed routing stalled at
-  about 10,000 misses along their pins, which leaves DRC, 300 LVS shorts and the routing
-  check failing. The SRAMs now stand on the grid (`flow/branch/macros.tcl`); a partial run
-  converged to 2,042 misses after three passes and was stopped for time
-  (`runs/15_partition_srams_on_track.rst`). A complete partition run, its views and its
-  sign-off are next, then the top on them.
-- The partition's `rtl` check: 26 outputs and 1,166 registers' next states of the routed
-  netlist differ from the RTL, while equivalence passes. Not diagnosed yet. One lead, read in
-  the synthesized netlist: synthesis merged the sign-extended read-data registers
-  `reg_rdata[17]` to `[31]` into one flop that drives all fifteen outputs, and 14 of the 26
-  outputs are `reg_rdata[18]` to `[31]`.
-- The four-state check fails on the final netlists: two reads of branch registers answer
-  with unknown data. It still fails with the partition's synthesized netlist under the top's
-  final netlist, and passed on both synthesized netlists. Not diagnosed yet.
-- The top's misses (`runs/top_06_signoff.rst`): setup repair copied the AXI clock mux and left
-  the copy's scan clock input unconnected, so the 124 `clk_axi` registers take no clock (equiv,
-  rtl, structure, constrained, crossings); the top's database keeps the early abstract
-  (macros); `scan_en` was never buffered (3,434 pins over the slew limit); first-pass routing
-  (6,753 misses, 455 shorts, 3,481 DRC hits), nearly all in the 18 um south strip. The flow
-  now keeps repair off the clock mux, fails on unconnected inputs, writes one abstract
-  outline for both views and leaves `scan_en` free. A scratch run of the top with these
-  changes buffered `scan_en` and copied no mux cell, then stopped in the tree stage's
-  detailed placement: ten cells found no room in the 7 um band north of the partitions. With
-  a die 5.4 um taller (scratch only) placement passed and the stage's new check caught the mux
-  copy, which the platform's `repair_clock_inverters` makes; a buffer behind the mux
-  (`flow/top/cts_prepare.tcl`) removed the copy, and the stage then stopped in hold repair with
-  `RSZ-3009` at -1,817 ps on the AXI outputs. The committed top flow stops in its tree stage
-  until the bands grow and that hold repair is fixed (`runs/top_06_signoff.rst`).
-- Timing: partition setup -78.1 ps on the basis products, where the gated capture clock came
-  95 ps before the launch clock; top setup -141.9 ps and hold down to -131.7 ps in flat
-  timing; port skew 138.5 ps against 47.1 ps.
-- Clocks: insertion delay up to 975 ps against 595 ps at SS, skew 104.5 ps in each partition
-  and 253.4 ps across, the partitions' mean arrivals 133 ps apart, `s_axi_aclk` 1,264.7 ps
-  against 714 ps, and 765 clock-tree pins over the 75 ps slew limit at SS (the top's trunk up
-  to 449.7 ps). A shorter, balanced trunk and a shallower partition tree are needed.
-- In a session with both corners the flow reads a hold miss of about 700 ps at the AXI clock
-  gate's enable, from the divided clock's slow-corner latency. Sign-off times one corner at a
-  time, and its figure decides.
-- The early partition views, on which the top is synthesized and placed, are written with
-  ideal clocks, so their clock-to-output arcs leave out the partition's tree.
+- Top hold and clock balance: with global-route parasitics the top's own tree comes out about
+  220 ps slower than at the tree stage while the trunk to the partitions barely moves, so hold
+  fails on the paths from the partitions into the top (-95.5 ps on 354 endpoints after the
+  global-route repair, which kept only 35 buffers in 50 minutes). The top's groups must be
+  balanced on the parasitics of the route: a clock wire estimate at the tree stage that matches
+  global routing, or a second balancing after global routing. A centring step was tried and is
+  kept outside the flow (`runs/top_07_tree_stage.rst`).
+- The top's full sign-off run on the new databases has not been made; every top row of
+  `signoff/pending` still gives the figures of `runs/top_06_signoff.rst`. Its flow changes
+  address the mux copy (structure, equiv, rtl, constrained, crossings), the early abstract
+  (macros), `scan_en` buffering (electrical) and port skew.
+- Partition setup -87.2 ps on the basis products, set by the skew between the gated capture
+  branch and the free-running launch branch of its tree, and a VSS drop of 0.599% at the SRAM
+  clock buffers.
+- The partition's `rtl` check fails on register matching, not on function: synthesis widens
+  the delay line and stage tags into memories, recodes `reply_group` and merges sign copies
+  (`runs/16_partition_rtl_check.rst`). The fix is in the partition's synthesis script and needs
+  a partition rebuild.
+- Clocks: the partitions' flops sit at about 673 ps at SS (clock pin 290 ps on the trunk plus
+  358 ps inside), against 595 ps; the partition's own tree is 120 ps over its 240 ps share, and
+  its skew 89.4 ps against 80 ps (sign-off). A shallower partition tree is needed.
+- The project's own figures (flat timing, clock report, clock-path slew, power ratio, four-state
+  check, the top's scan shift) have not been rerun on the new top; their last figures are those
+  of `runs/top_06_signoff.rst`.
 - Four mutants survive at the top and are argued in runs/05_mutants.rst.
 - The solver's solve-time figures in the specification predate its last pipeline stages.
-- `make ci` takes about 40 minutes, against an aim of about 20 minutes; most of it is the
-  partition's synthesis and global placement and the sign-off function checks.
+- `make ci` takes about 39 minutes against an aim of about 20 minutes; most of it is the
+  sign-off function checks (Verilator's build of the full top, mutants) and the partition's
+  global placement.
 
 ## Using the repository
 
