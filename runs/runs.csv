@@ -13,5 +13,5 @@ top_06_signoff,2026-12-25,top sign-off (func; setup SS; hold FF),-141.9,-7723.0,
 15_partition_srams_on_track,2026-12-25,partition routed and finished (flow report SS),-87.2,-6835.6,6.7,0,0,9755,81278
 top_07_tree_stage,2026-12-25,top tree stage and repair on routed partition views (flow SS),10.8,,0.05,,,,
 top_07_tree_stage,2026-12-25,top global route and repair (flow report),-52.7,-1255.5,-95.5,0,,134857,43277
-top_07_tree_stage,2026-12-25,top detailed routing after pass 2 (in progress),,,,,3063,,
+top_07_tree_stage,2026-12-25,top detailed routing after pass 4 (in progress),,,,,248,,
 17_partition_signoff,2026-12-25,partition sign-off (func; setup SS; hold FF),-87.2,-6836.0,3.9,0,0,9673,

@@ -94,6 +94,8 @@ pass            violations   time
 0               13,612       15 min
 1               3,785        20 min
 2               3,063        13 min
+3               652
+4               248
 =============== ============ =============
 
 .. code-block:: text
@@ -102,5 +104,5 @@ pass            violations   time
    Short                0   1202     58   1489      9    446     18    121     17    136      0      2
    eolKeepOut           0   1683      0    565      0    959      0    246      0    142      0      0
 
-The route was still in its fourth pass when these records were written; its result, the
+The route was still in its sixth pass when these records were written; its result, the
 finishing stages and the top's sign-off run are the next step.

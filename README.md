@@ -17,9 +17,9 @@ violations) and has a full sign-off run on that database: SIGNOFF FAIL with 19 c
 against 0.4% and the `rtl` check (register matching, `runs/16_partition_rtl_check.rst`); the
 other failures of that run were pending rows that it found cleared. The top was rebuilt on the
 routed partition's views with a new clock structure (`runs/top_07_tree_stage.rst`): its tree
-stage and global routing complete, and detailed routing was in its fourth pass at this landing
-(13,612, 3,785 and 3,063 misses after passes 0 to 2), so the new top has no GDS or sign-off
-run yet. The last full sign-off run of the top is still the one of `runs/top_06_signoff.rst`, on the old
+stage and global routing complete, and detailed routing was in its sixth pass at this landing
+(13,612, 3,785, 3,063, 652 and 248 misses after passes 0 to 4), so the new top has no GDS or
+sign-off run yet. The last full sign-off run of the top is still the one of `runs/top_06_signoff.rst`, on the old
 databases. The RTL is frozen at commit `7bd5bed` together with the outline.
 
 The partition's figures come from the flow of commit `0631899` (its stages unchanged since; the
