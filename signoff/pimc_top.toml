@@ -7,12 +7,14 @@ patience = 3
 [vars]
 branch_views = "build/branch/views"
 branch_results = "build/branch/results/asap7/pimc_branch/base"
+# The routed top, or its clock ECO with -D top_results=build/top/results/asap7/pimc_top/eco
+top_results = "build/top/results/asap7/pimc_top/base"
 
 # ORFS results of the top flow
 [files]
 synth = "build/top/results/asap7/pimc_top/base/1_2_yosys.v"
-odb = "build/top/results/asap7/pimc_top/base/6_final.odb"
-gds = "build/top/results/asap7/pimc_top/base/6_final.gds"
+odb = "$top_results/6_final.odb"
+gds = "$top_results/6_final.gds"
 
 # Functional mode holds test_mode and scan_en at 0
 [[mode]]

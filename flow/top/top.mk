@@ -130,6 +130,41 @@ grt-top: $(TOP_STAMPS)/grt-$(TOP_ROUTE_KEY)
 route-top: $(TOP_STAMPS)/route-$(TOP_FINISH_KEY)
 final-top: $(TOP_STAMPS)/final-$(TOP_FINISH_KEY)
 
+# Clock ECO on the routed top
+# Routed, the top's own tree came out 55 to 68 ps later than the partitions' flops and its
+# groups spread by 130 ps at SS, so hold failed into the top and setup inside it. Each corner's
+# groups are measured on the extracted parasitics in a session of its own, a plan takes the
+# trim chain out and moves each group by the stages that the two corners ask for on average,
+# and only the changed clock nets are routed again. The result is a flow variant of its own
+# (eco), finished and streamed like the base.
+TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/pimc_top/eco
+TOP_ECO_KEY := $(call content_key,flow/top/eco_clock.tcl flow/top/eco_plan.py,$(TOP_FINISH_KEY))
+TOP_ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=flow/top/finish.mk WORK_HOME=$(TOP_WORK) BRANCH_VIEWS=$(BRANCH_VIEWS) FLOW_VARIANT=eco \
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(BRANCH_DONT_USE)'
+TOP_ECO_INPUTS = ECO_INPUT_ODB=$(TOP_RESULTS)/5_route.odb ECO_INPUT_SDC=$(TOP_RESULTS)/5_route.sdc \
+  ECO_INPUT_SPEF=$(TOP_RESULTS)/6_final.spef
+
+$(TOP_STAMPS)/eco-$(TOP_ECO_KEY): | $(TOP_STAMPS)/final-$(TOP_FINISH_KEY)
+	rm -f $(TOP_STAMPS)/eco-*
+	mkdir -p $(TOP_ECO_RESULTS)
+	for corner in slow fast; do \
+	  $(TOP_ECO_ORFS) run CORNERS=$$corner RUN_SCRIPT=flow/top/eco_clock.tcl RUN_LOG_NAME_STEM=5_4_clock_measure_$$corner \
+	    $(TOP_ECO_INPUTS) ECO_BRANCH_LIB=$(BRANCH_VIEWS)/pimc_branch_$$corner.lib \
+	    ECO_REPORT=$(TOP_ECO_RESULTS)/clock_groups_$$corner.csv || exit 1; \
+	done
+	python3 flow/top/eco_plan.py --slow $(TOP_ECO_RESULTS)/clock_groups_slow.csv \
+	  --fast $(TOP_ECO_RESULTS)/clock_groups_fast.csv --out $(TOP_ECO_RESULTS)/clock_plan.csv
+	$(TOP_ECO_ORFS) run CORNERS=fast RUN_SCRIPT=flow/top/eco_clock.tcl RUN_LOG_NAME_STEM=5_4_clock_eco \
+	  $(TOP_ECO_INPUTS) ECO_BRANCH_LIB=$(BRANCH_VIEWS)/pimc_branch_fast.lib ECO_APPLY=1 \
+	  ECO_PLAN=$(TOP_ECO_RESULTS)/clock_plan.csv ECO_OUTPUT_ODB=$(TOP_ECO_RESULTS)/5_route.odb
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_route.sdc
+	$(TOP_ECO_ORFS) do-finish do-gds
+	@mkdir -p $(@D) && touch $@
+
+.PHONY: eco-top
+eco-top: $(TOP_STAMPS)/eco-$(TOP_ECO_KEY)
+
 # Checks of the placed top
 TOP_PLACED_ODB := $(TOP_RESULTS)/3_place.odb
 TOP_SDC_func := flow/top/func.sdc
