@@ -15,3 +15,4 @@ top_07_tree_stage,2026-12-25,top tree stage and repair on routed partition views
 top_07_tree_stage,2026-12-25,top global route and repair (flow report),-52.7,-1255.5,-95.5,0,,134857,43277
 top_07_tree_stage,2026-12-25,top detailed routing after pass 4 (in progress),,,,,248,,
 17_partition_signoff,2026-12-25,partition sign-off (func; setup SS; hold FF),-87.2,-6836.0,3.9,0,0,9673,
+top_08_routed_top,2026-12-25,top detailed routing and finish (flow report; setup SS hold FF),-154.3,-11735.0,-47.9,,3,134857,43277

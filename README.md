@@ -9,23 +9,27 @@ is placed eight times under the top level (`pimc_top`), which holds the AXI4-Lit
 registers, the shared divider, the stations and the root clock gates. The target is ASAP7
 at 1.0625 GHz (941 ps).
 
-![Last routed top (runs/top_06_signoff.rst): eight partitions in a row over the south strip](doc/images/pimc_top_routed.png)
+![Routed top (runs/top_08_routed_top.rst): eight partitions in a row over the south strip](doc/images/pimc_top_routed.png)
 
-**Status: not signed off.** The partition is routed clean (detailed routing converged to 0
-violations) and has a full sign-off run on that database: SIGNOFF FAIL with 19 checks passed
-(`runs/17_partition_signoff.rst`). Its own misses are setup (-87.2 ps), a VSS drop of 0.599%
-against 0.4% and the `rtl` check (register matching, `runs/16_partition_rtl_check.rst`); the
-other failures of that run were pending rows that it found cleared. The top was rebuilt on the
-routed partition's views with a new clock structure (`runs/top_07_tree_stage.rst`): its tree
-stage and global routing complete, and detailed routing was in its sixth pass at this landing
-(13,612, 3,785, 3,063, 652 and 248 misses after passes 0 to 4), so the new top has no GDS or
-sign-off run yet. The last full sign-off run of the top is still the one of `runs/top_06_signoff.rst`, on the old
-databases. The RTL is frozen at commit `7bd5bed` together with the outline.
+**Status: not signed off.** Both levels now have a routed database, a GDS and a full sign-off
+run. The partition's run (`runs/17_partition_signoff.rst`) ends SIGNOFF FAIL with 19 checks
+passed; its own misses are setup (-87.2 ps), a VSS drop of 0.599% against 0.4% and the `rtl`
+check (register matching, `runs/16_partition_rtl_check.rst`). The top, rebuilt on the routed
+partition's views with a new clock structure, was routed to 3 violations in the router's 24
+passes, finished and streamed, and its full sign-off run (`runs/top_08_routed_top.rst`) ends
+SIGNOFF FAIL with 15 checks passed. DRC passes, and structure, equiv, rtl, crossings,
+constrained and macros failed only on pending rows of the old top that nothing fails under any
+more; those rows are removed. Its misses are timing and clock balance: routed, the top's own tree came
+out later than the partitions' flops (27 ps at SS in the flat clock report, 53 ps at FF by the
+group measure) and its groups 124 ps apart at SS, so setup (-154.3 ps) and hold (-128.7 ps at
+FF) fail, and hold buffers of the tree stage make up 26% of the top's cell area. A clock ECO on the routed top (`make eco-top`) that takes out the trim
+chain and moves each group by measured stages was being routed at this landing. The RTL is
+frozen at commit `7bd5bed` together with the outline.
 
 The partition's figures come from the flow of commit `0631899` (its stages unchanged since; the
-views from `62e38ac`), the top's from commit `cddf9a6`. The bench, coverage and mutant figures
-come from the partition's sign-off run on the frozen RTL, and the CI result from commit
-`923e4ca`.
+views from `62e38ac`), the top's from the flow of commit `cddf9a6` (its stages unchanged
+since). The bench, coverage and mutant figures come from the partition's sign-off run on the
+frozen RTL, and the CI result from commit `a221177`.
 
 ## Targets and measured results
 
@@ -39,15 +43,15 @@ come from the partition's sign-off run on the frozen RTL, and the CI result from
 | partition hold WNS, FF | 0 | +3.9 ps (sign-off, extracted) | runs/17_partition_signoff.rst |
 | partition DRC and LVS | clean | routing, DRC and LVS checks pass | runs/17_partition_signoff.rst |
 | partition IR drop | 0.4% per rail | VDD passes, VSS 0.599% | runs/17_partition_signoff.rst |
-| top setup and hold | 0 | new top (flow report after global routing, SS): setup -52.7 ps on 60 endpoints, hold -95.5 ps on 354 endpoints; old top sign-off: setup -141.9 ps, hold -109.9 ps (func FF) | runs/top_07_tree_stage.rst, runs/top_06_signoff.rst |
-| top port skew | 47.1 ps | new top, tree stage (SS, placement parasitics): TX and RX port registers within 646.8-678.7 ps; old top sign-off 138.5 ps | runs/top_07_tree_stage.rst |
+| top setup and hold | 0 | sign-off on the routed top: setup -154.3 ps (SS, 153 endpoints), hold -128.7 ps (func FF, 225 endpoints), -200.0 ps in shift | runs/top_08_routed_top.rst |
+| top port skew | 47.1 ps | 63.9 ps at SS on the routed top (4 of 792 port registers over; sign-off) | runs/top_08_routed_top.rst |
 | channels between partitions | at most 12 um | 7.992 um | doc/integration.rst |
-| insertion delay | at most 595 ps, 714 ps through the divider | new top, tree stage (SS, placement parasitics): partition clock pins 289-294 ps, partitions' flops about 673 ps (pin plus 358 ps inside), `clk_axi` registers 661-700 ps; old top flat: up to 975 ps, `s_axi_aclk` 1,264.7 ps | runs/top_07_tree_stage.rst |
-| skew | 80 ps in a partition, 100 ps across | partition sign-off 89.4 ps (mean arrival 366.5 ps at SS); new top's flops 21 ps from p10 to p90 at the tree stage, 113 ps with global-route parasitics; old flat 253.4 ps across | runs/top_07_tree_stage.rst |
-| hold buffers | under 10% of cell area | old final databases: partition 5.23%, top 6.65%, chip 5.27%; not measured on the new ones | runs/top_06_signoff.rst |
+| insertion delay | at most 595 ps, 714 ps through the divider | routed top, flat at SS: partitions' flops 597-626 ps mean by partition (up to 701 ps for the top's flops), `clk_axi` registers 579-614 ps, `s_axi_aclk` 610.5 ps; partition's own tree 358 ps against its 240 ps share | runs/top_08_routed_top.rst |
+| skew | 80 ps in a partition, 100 ps across | partition 89.4 ps (sign-off and flat); routed top's clock groups 584-709 ps at SS (124 ps, nominal group means), the top's flops 640.4 ps mean and 701.4 ps at most against the partitions' 613.4 ps, whose means lie 29 ps apart (flat) | runs/top_08_routed_top.rst |
+| hold buffers | under 10% of cell area | partition 8.79%, top 26.05%, chip 9.45% (routed databases) | runs/top_08_routed_top.rst |
 | idle standard-cell power | at most 18% of full load | 7.2% (21.5 of 299.7 mW at SS), an estimate on the old final databases | runs/top_06_signoff.rst |
-| static IR drop | 2.5% per rail (0.4% partition, 2.1% top) | partition VSS 0.599%, top 1.45% (old top) | runs/17_partition_signoff.rst, runs/top_06_signoff.rst |
-| SLVT share | at most 35% at every level | old final databases: partition 18.7%, top 10.8%, chip 18.5%; not measured on the new ones | runs/top_06_signoff.rst |
+| static IR drop | 2.5% per rail (0.4% partition, 2.1% top) | partition VSS 0.599%, top VSS 2.54% at a clock buffer in a channel (sign-off) | runs/17_partition_signoff.rst, runs/top_08_routed_top.rst |
+| SLVT share | at most 35% at every level | partition 17.5%, top 7.4%, chip 17.1% (routed databases) | runs/top_08_routed_top.rst |
 | coverage | 90% of lines and branches | top 98.7% and 97.7%, partition 98.6% and 97.4% | runs/08_coverage.rst |
 
 ## What is closed and what is open
@@ -66,25 +70,36 @@ Closed:
 - The partition with its SRAMs on the track grid: routed clean in six passes, finished,
   streamed and its views written one corner a session (`runs/15_partition_srams_on_track.rst`),
   and a full sign-off run on it (`runs/17_partition_signoff.rst`).
-- The top's tree stage no longer stops: the AXI clock is tapped to the partitions' flop mean,
-  the forwarded clock has no delay chain, the root gates hang on a balanced BUFx24 trunk, and the
-  top's clock groups are balanced (`runs/top_07_tree_stage.rst`).
-- `make ci` passes on a fresh clone with an empty home folder: 6 passed, 0 failed, 38 min 42 s
-  on commit `923e4ca`, while the top was being routed on the same machine. Later commits
-  change records, `signoff/pending` and the README only.
+- The top on the routed partition's views: tree stage, global and detailed routing (3
+  violations left after 24 passes), finish, GDS and a full sign-off run
+  (`runs/top_08_routed_top.rst`). The copied clock mux, the early abstract and the unread and
+  constant AXI bits no longer fail: nine pending rows of the old top were removed.
+- `make ci` passes on a fresh clone with an empty home folder: 6 passed, 0 failed, 45 min 8 s
+  on commit `a221177`, while the top's sign-off, its clock ECO and the flat figures ran on the
+  same machine. Later commits change the ECO script, records, `signoff/pending` and the README.
 
 Open:
-- Top hold and clock balance: with global-route parasitics the top's own tree comes out about
-  220 ps slower than at the tree stage while the trunk to the partitions barely moves, so hold
-  fails on the paths from the partitions into the top (-95.5 ps on 354 endpoints after the
-  global-route repair, which kept only 35 buffers in 50 minutes). The top's groups must be
-  balanced on the parasitics of the route: a clock wire estimate at the tree stage that matches
-  global routing, or a second balancing after global routing. A centring step was tried and is
-  kept outside the flow (`runs/top_07_tree_stage.rst`).
-- The top's full sign-off run on the new databases has not been made; every top row of
-  `signoff/pending` still gives the figures of `runs/top_06_signoff.rst`. Its flow changes
-  address the mux copy (structure, equiv, rtl, constrained, crossings), the early abstract
-  (macros), `scan_en` buffering (electrical) and port skew.
+- Top clock balance on routed wires. Routed, the top's own tree is 27 ps (flat clock report)
+  to 35 ps (nominal group measure) later than the partitions' flops at SS and 53 ps at FF,
+  and its groups spread over 124 ps at SS: setup fails in the divider (-154.3 ps) and hold
+  from the partitions into the top. The top's tree is wire-bound (98 ps of wire delay on one
+  40 fF net at FF), so it has to be built with shorter stages or wider wires and balanced on
+  parasitics that match the route. A clock ECO on the routed top (`make eco-top`,
+  `runs/top_08_routed_top.rst`) takes out the trim chain and moves each group by measured
+  stages; it was in its detailed route at this landing and has no result yet.
+- Top hold: -128.7 ps at FF on 720 endpoints (flat), worst on paths from `clk_axi` registers
+  into `clk_core` scan inputs, which the flow's SDC leaves to sign-off and no stage repairs.
+  A repair ECO of those paths in a fast-corner session is drafted, not run.
+- Top hold buffers are 26.05% of the top's cell area (limit 10%; the chip is at 9.45%): the
+  tree stage repaired hold against a tree that routing then moved.
+- Top electrical: 173 pins over the 320 ps slew limit at SS (the `test_mode` net into the AXI
+  clock mux at 839 ps, which the flow's SDC holds by case analysis; data nets loaded more by
+  detailed routing; three tree nets), one clock pin at 73.7 ps against 60 ps at TT, port skew
+  63.9 ps against 47.1 ps, output hold in shift on the forwarded `s_axi_aclk` (-209.8 ps, not
+  diagnosed), and a VSS drop of 2.54% against 2.1% at a tree buffer in the channel between
+  partitions 3 and 4.
+- Top routing: 3 M3 shorts to the rails in the south strip under partition 6 (routing, lvs);
+  the DRC check passes (its deck ran on 343 of the die's 1,711 windows).
 - Partition setup -87.2 ps on the basis products, set by the skew between the gated capture
   branch and the free-running launch branch of its tree, and a VSS drop of 0.599% at the SRAM
   clock buffers.
@@ -92,15 +107,14 @@ Open:
   the delay line and stage tags into memories, recodes `reply_group` and merges sign copies
   (`runs/16_partition_rtl_check.rst`). The fix is in the partition's synthesis script and needs
   a partition rebuild.
-- Clocks: the partitions' flops sit at about 673 ps at SS (clock pin 290 ps on the trunk plus
-  358 ps inside), against 595 ps; the partition's own tree is 120 ps over its 240 ps share, and
-  its skew 89.4 ps against 80 ps (sign-off). A shallower partition tree is needed.
-- The project's own figures (flat timing, clock report, clock-path slew, power ratio, four-state
-  check, the top's scan shift) have not been rerun on the new top; their last figures are those
-  of `runs/top_06_signoff.rst`.
+- Insertion delay: the partitions' flops sit at 597 to 626 ps at SS (flat), against 595 ps; the
+  partition's own tree is 358 ps against its 240 ps share, and its skew 89.4 ps against 80 ps.
+  A shallower partition tree is needed.
+- The project's own figures on the new top: flat timing, the clock report and the utilization,
+  hold-buffer and threshold-voltage figures ran (`runs/top_08_routed_top.rst`); the four-state check passes on it; the clock-path slew, the power ratio and the top's scan shift were still running at this landing, and the hand-off set was not rebuilt.
 - Four mutants survive at the top and are argued in runs/05_mutants.rst.
 - The solver's solve-time figures in the specification predate its last pipeline stages.
-- `make ci` takes about 39 minutes against an aim of about 20 minutes; most of it is the
+- `make ci` takes about 45 minutes on a loaded machine (38 min 42 s on the previous landing, also beside a routing run) against an aim of about 20 minutes; most of it is the
   sign-off function checks (Verilator's build of the full top, mutants) and the partition's
   global placement.
 
