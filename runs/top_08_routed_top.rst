@@ -170,7 +170,14 @@ purpose and clocks only the AXI clock's generation; the report does not leave it
 7.992 um); hold buffers fail at the top (11,074 cells, 26.05% of its cell area; partition
 8.79%, chip 9.45%); SLVT share passes (partition 17.5%, top 7.4%, chip 17.1%).
 
-``make xcheck`` on the new final netlists passes (1,424 half-cycle checks, 0 failures). The clock-path slew, the power ratio and the top's scan shift simulation were running when this record was written.
+``make xcheck`` on the new final netlists passes (1,424 half-cycle checks, 0 failures).
+``make power-ratio`` passes: idle 24.2 mW against full load 309.8 mW at SS, 7.8% (limit 18%, an
+estimate; 23.2% of the top's cell outputs took no activity from simulation or propagation).
+``make clock-slew`` fails in func at SS: 769 clock pins over the SDC's 75 ps clock-path limit,
+worst 444.0 ps at ``clkbuf_1_0_1_clock_pin_buffered_regs/A``, on the top's long tree nets; its
+other five mode and corner sessions and the top's scan shift simulation (no mismatch in its
+first 1,500 of 2,072 cycles) were still running when this record was written. ``make
+handoff`` rebuilt the hand-off set from the base databases.
 
 Clock ECO on the routed top
 ---------------------------

@@ -49,7 +49,7 @@ frozen RTL, and the CI result from commit `a221177`.
 | insertion delay | at most 595 ps, 714 ps through the divider | routed top, flat at SS: partitions' flops 597-626 ps mean by partition (up to 701 ps for the top's flops), `clk_axi` registers 579-614 ps, `s_axi_aclk` 610.5 ps; partition's own tree 358 ps against its 240 ps share | runs/top_08_routed_top.rst |
 | skew | 80 ps in a partition, 100 ps across | partition 89.4 ps (sign-off and flat); routed top's clock groups 584-709 ps at SS (124 ps, nominal group means), the top's flops 640.4 ps mean and 701.4 ps at most against the partitions' 613.4 ps, whose means lie 29 ps apart (flat) | runs/top_08_routed_top.rst |
 | hold buffers | under 10% of cell area | partition 8.79%, top 26.05%, chip 9.45% (routed databases) | runs/top_08_routed_top.rst |
-| idle standard-cell power | at most 18% of full load | 7.2% (21.5 of 299.7 mW at SS), an estimate on the old final databases | runs/top_06_signoff.rst |
+| idle standard-cell power | at most 18% of full load | 7.8% (24.2 of 309.8 mW at SS), an estimate on the routed databases | runs/top_08_routed_top.rst |
 | static IR drop | 2.5% per rail (0.4% partition, 2.1% top) | partition VSS 0.599%, top VSS 2.54% at a clock buffer in a channel (sign-off) | runs/17_partition_signoff.rst, runs/top_08_routed_top.rst |
 | SLVT share | at most 35% at every level | partition 17.5%, top 7.4%, chip 17.1% (routed databases) | runs/top_08_routed_top.rst |
 | coverage | 90% of lines and branches | top 98.7% and 97.7%, partition 98.6% and 97.4% | runs/08_coverage.rst |
@@ -111,7 +111,10 @@ Open:
   partition's own tree is 358 ps against its 240 ps share, and its skew 89.4 ps against 80 ps.
   A shallower partition tree is needed.
 - The project's own figures on the new top: flat timing, the clock report and the utilization,
-  hold-buffer and threshold-voltage figures ran (`runs/top_08_routed_top.rst`); the four-state check passes on it; the clock-path slew, the power ratio and the top's scan shift were still running at this landing, and the hand-off set was not rebuilt.
+  hold-buffer and threshold-voltage figures ran (`runs/top_08_routed_top.rst`); the four-state check and the power ratio pass on it (idle 7.8% of full load, an estimate),
+  the clock-path slew fails (769 pins over 75 ps at SS, worst 444 ps on the top's long tree
+  nets), and the hand-off set was rebuilt; the top's scan shift was still running at this
+  landing.
 - Four mutants survive at the top and are argued in runs/05_mutants.rst.
 - The solver's solve-time figures in the specification predate its last pipeline stages.
 - `make ci` takes about 45 minutes on a loaded machine (38 min 42 s on the previous landing, also beside a routing run) against an aim of about 20 minutes; most of it is the
@@ -133,6 +136,7 @@ project's sign-off tool. Only `SIGNOFF PASS` from `signoff` counts as signed off
 | `make place-branch`, `make repair-place-branch` | the partition through placement and repair |
 | `make final-branch`, `make views-branch` | the partition through scan, clock tree, routing and GDS, and its views |
 | `make place-top`, `make final-top` | the top through placement, and through routing and GDS |
+| `make eco-top` | the clock ECO on the routed top, finished and streamed as flow variant `eco` (`signoff run signoff/pimc_top.toml -D top_results=build/top/results/asap7/pimc_top/eco` judges it) |
 | `make handoff` | the hand-off set in `build/handoff`: top and flat GDS, the partition's GDS, LEF and Liberty, netlists, SPEF and SDC |
 | `make picture-branch-routed`, `make picture-top-routed` | the layout pictures in `doc/images` |
 | `make signoff` | both levels from their sources, the sign-off command and the project's own figures |
