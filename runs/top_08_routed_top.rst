@@ -174,9 +174,10 @@ purpose and clocks only the AXI clock's generation; the report does not leave it
 ``make power-ratio`` passes: idle 24.2 mW against full load 309.8 mW at SS, 7.8% (limit 18%, an
 estimate; 23.2% of the top's cell outputs took no activity from simulation or propagation).
 ``make clock-slew`` fails in func at SS: 769 clock pins over the SDC's 75 ps clock-path limit,
-worst 444.0 ps at ``clkbuf_1_0_1_clock_pin_buffered_regs/A``, on the top's long tree nets; its
-other five mode and corner sessions and the top's scan shift simulation (no mismatch in its
-first 1,500 of 2,072 cycles) were still running when this record was written. ``make
+worst 444.0 ps at ``clkbuf_1_0_1_clock_pin_buffered_regs/A``, on the top's long tree nets (370
+pins at FF, 440 at TT); its shift sessions were still running when this record was written.
+``make scan-sim-top`` passes on the top's and the partition's final netlists: 36 chains,
+2,072 shift cycles, 13,281 bits compared, 0 mismatches. ``make
 handoff`` rebuilt the hand-off set from the base databases.
 
 Clock ECO on the routed top

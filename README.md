@@ -66,7 +66,8 @@ Closed:
 - The top-level testbench (`tb/`): eleven runs, all passing, bit-exact against the model,
   mutants within the bars, coverage above 90% at both levels.
 - Scan chains stitched by location at both levels (`flow/common/scan_stitch.tcl`); the scan
-  shift simulation passes on the routed partition's final netlist (4 chains, 1,027 bits).
+  shift simulation passes on the routed partition's final netlist (4 chains, 1,027 bits) and on
+  the routed top with its partitions (36 chains, 13,281 bits).
 - The partition with its SRAMs on the track grid: routed clean in six passes, finished,
   streamed and its views written one corner a session (`runs/15_partition_srams_on_track.rst`),
   and a full sign-off run on it (`runs/17_partition_signoff.rst`).
@@ -113,8 +114,8 @@ Open:
 - The project's own figures on the new top: flat timing, the clock report and the utilization,
   hold-buffer and threshold-voltage figures ran (`runs/top_08_routed_top.rst`); the four-state check and the power ratio pass on it (idle 7.8% of full load, an estimate),
   the clock-path slew fails (769 pins over 75 ps at SS, worst 444 ps on the top's long tree
-  nets), and the hand-off set was rebuilt; the top's scan shift was still running at this
-  landing.
+  nets), the hand-off set was rebuilt, and the top's scan shift simulation passes (36 chains,
+  13,281 bits, 0 mismatches).
 - Four mutants survive at the top and are argued in runs/05_mutants.rst.
 - The solver's solve-time figures in the specification predate its last pipeline stages.
 - `make ci` takes about 45 minutes on a loaded machine (38 min 42 s on the previous landing, also beside a routing run) against an aim of about 20 minutes; most of it is the
