@@ -125,7 +125,12 @@ clock's output setup in shift. The checks that fail:
   func on 225 endpoints and -200.0 ps in shift on 267, worst from the ``clk_axi`` register
   ``access_wdata[15]`` into the scan input of ``pair_wdata[110]`` (the flow's SDC leaves
   ``clk_axi`` hold to sign-off, so no flow stage repaired these); output hold in shift from
-  ``clk`` to the forwarded ``s_axi_aclk``, -209.8 ps at SS on 29 of 340 endpoints.
+  ``clk`` to the forwarded ``s_axi_aclk``, -209.8 ps at SS on 29 of 340 endpoints. In shift the
+  scan clock reaches ``s_axi_aclk`` through the AXI clock mux's test input, tapped on the trim
+  chain at 93 ps, and leaves the die at 389.6 ps, while the shift SDC's minimum output delay of
+  0 is taken from the mean arrival of the top's flops (599.4 ps). Delaying the test tap alone
+  would move the AXI registers in shift too; delaying the output would move the forwarded clock
+  in func. Neither is done yet.
 - clocks: port skew 63.9 ps against 47.1 ps at SS (4 of 792 port registers; the old top had
   138.5 ps on 295), and one clock pin slew of 73.7 ps against 60 ps at TT (``axi_reset``).
 - electrical: 173 pins over the 320 ps slew limit at SS. The worst is the ``test_mode`` net into
@@ -211,3 +216,32 @@ The plan moves 77 of 123 groups: 35 chain buffers out, 73 in. The two corners ca
 centred, because the top's tree is wire-bound and the partitions' trees are cell-bound: the
 plan leaves the top 23 ps early at SS and 17 ps late at FF. It does not touch the hold of the
 ``clk_axi`` paths into ``clk_core`` scan inputs, which moves with the trim chain on both sides.
+
+The ECO's run (``make eco-top NUM_CORES=4``, beside the sign-off run and CI) applied the plan
+(38 buffers out with the trim chain, 73 in, 72 clock nets unrouted) and started detailed
+routing on the whole top: its first pass took 50 minutes and left 896 violations, and its
+second pass was at 741 violations at 60% when this record was written. The router revisits
+the whole die after an edit, and the new buffers sit in crowded rows (one moved 21.8 um to
+legalise), so an ECO of this size costs about as much as a new route; its result, if the run
+ends, is judged with ``signoff run signoff/pimc_top.toml -D
+top_results=build/top/results/asap7/pimc_top/eco``.
+
+A draft of the next repair, kept outside the flow, was tried once on the base database: in a
+fast-corner session with the sign-off SDC and hold cut on every path that ``clk_core``
+launches, ``repair_timing -hold`` found 115 endpoints on ``clk_axi`` paths, inserted 68
+buffers and stopped at -89.0 ps (RSZ-0066); its unrouting step found no wire to take off the
+split nets, and detailed routing stood at 1,825 violations at 60% of its first pass, so it was
+stopped. That draft is not a result.
+
+Open after this record
+----------------------
+
+- The top's tree: build it with shorter stages or wider wires on M5 to M7 and balance it on
+  parasitics that match the route, so that hold is not repaired against a tree that moves.
+  That is cheaper than an ECO of the routed top and should also remove most of the tree
+  stage's 11,074 hold buffers.
+- The ``clk_axi`` paths into ``clk_core`` scan inputs need hold repair in a session without
+  the two-corner generated-clock artifact.
+- ``test_mode`` needs a buffer tree that the flow inserts itself (repair skips a net held by
+  case analysis); data slew after detailed routing; the channel clock buffer's VSS drop; the
+  forwarded clock's output hold in shift.

@@ -96,8 +96,8 @@ Open:
 - Top electrical: 173 pins over the 320 ps slew limit at SS (the `test_mode` net into the AXI
   clock mux at 839 ps, which the flow's SDC holds by case analysis; data nets loaded more by
   detailed routing; three tree nets), one clock pin at 73.7 ps against 60 ps at TT, port skew
-  63.9 ps against 47.1 ps, output hold in shift on the forwarded `s_axi_aclk` (-209.8 ps, not
-  diagnosed), and a VSS drop of 2.54% against 2.1% at a tree buffer in the channel between
+  63.9 ps against 47.1 ps, output hold in shift on the forwarded `s_axi_aclk` (-209.8 ps: in shift
+  the scan clock leaves through the mux's test tap 210 ps before the top's mean flop edge), and a VSS drop of 2.54% against 2.1% at a tree buffer in the channel between
   partitions 3 and 4.
 - Top routing: 3 M3 shorts to the rails in the south strip under partition 6 (routing, lvs);
   the DRC check passes (its deck ran on 343 of the die's 1,711 windows).
