@@ -66,6 +66,14 @@ mean and 701.4 ps at most; the ``clk_axi`` registers at 579.3 to 614.3 ps and ``
 610.5 ps. Routed, the top's own tree is 27 ps (flat) to 35 ps (group measure) later than the
 partitions' flops at SS, 53 ps at FF, and its groups spread over 124 ps at SS, which the tree
 stage had balanced on placement parasitics.
+The clock wires do not lie where the tree stage's estimate puts them. A probe of the base
+``6_final.odb`` (decoding each of the 1,097 clock nets' wires; kept outside the flow) found
+15,211 um of clock wire: M2 3,133 um, M3 2,302 um, M4 5,465 um, M5 3,058 um, M6 1,240 um and
+M7 14 um, with 18,115 vias. So 72% of it runs below M5, although the flow sets
+``MIN_CLK_ROUTING_LAYER = M5`` and the tree stage estimates every clock wire at M5's 19 ohm/um;
+M2 and M3 have 46 and 36 ohm/um. ``clock_top_tree`` (311 um) runs 141 um on M3, and
+``clknet_1_1_0_clock_pin_buffered`` (319 um) 126 um on M3 and 23 um on M2.
+
 The long BUFx12 stages of the top's tree are wire-bound at ASAP7's M5 to M7 resistance: the net
 from ``clkbuf_1_1_0_clock_pin_buffered`` (40 fF) has 98 ps of wire delay and a 325 ps slew at
 its load even at FF (the flow's final report). The worst setup path (-154.3 ps, ``u_scalar_divider.selected[0]`` to
@@ -236,6 +244,9 @@ stopped. That draft is not a result.
 Open after this record
 ----------------------
 
+- The top's clock wires: find why 72% of their length lies on M2 to M4 despite the clock
+  layer range (the horizontal runs need M6 in M5 to M7), and keep them on the layers that the
+  estimate assumes.
 - The top's tree: build it with shorter stages or wider wires on M5 to M7 and balance it on
   parasitics that match the route, so that hold is not repaired against a tree that moves.
   That is cheaper than an ECO of the routed top and should also remove most of the tree

@@ -84,8 +84,9 @@ Open:
   to 35 ps (nominal group measure) later than the partitions' flops at SS and 53 ps at FF,
   and its groups spread over 124 ps at SS: setup fails in the divider (-154.3 ps) and hold
   from the partitions into the top. The top's tree is wire-bound (98 ps of wire delay on one
-  40 fF net at FF), so it has to be built with shorter stages or wider wires and balanced on
-  parasitics that match the route. A clock ECO on the routed top (`make eco-top`,
+  40 fF net at FF), and 72% of its clock wire runs on M2 to M4 although the flow's clock layer
+  range starts at M5, so it has to be kept on the upper layers, built with shorter stages or
+  wider wires and balanced on parasitics that match the route. A clock ECO on the routed top (`make eco-top`,
   `runs/top_08_routed_top.rst`) takes out the trim chain and moves each group by measured
   stages; it was in its detailed route at this landing and has no result yet.
 - Top hold: -128.7 ps at FF on 720 endpoints (flat), worst on paths from `clk_axi` registers
