@@ -244,9 +244,13 @@ stopped. That draft is not a result.
 Open after this record
 ----------------------
 
-- The top's clock wires: find why 72% of their length lies on M2 to M4 despite the clock
-  layer range (the horizontal runs need M6 in M5 to M7), and keep them on the layers that the
-  estimate assumes.
+- The clock wires of both levels: the flow sets ``MIN_CLK_ROUTING_LAYER = M5`` only in the
+  tree-stage settings (``flow/*/layout.mk``), but ORFS applies the clock layer range once, when
+  the floorplan stage sources the platform's ``fastroute.tcl`` (whose default is M4), and the
+  global-route stage does not set it again. The same probe on the partition's routed database
+  found 14,070 of its 20,068 um of clock wire (70%) on M2 to M4. The global-route preparation
+  has to set the clock layers itself, and both levels have to be routed again; this is the
+  likeliest cause of the partition's tree being 120 ps over its share as well.
 - The top's tree: build it with shorter stages or wider wires on M5 to M7 and balance it on
   parasitics that match the route, so that hold is not repaired against a tree that moves.
   That is cheaper than an ECO of the routed top and should also remove most of the tree
