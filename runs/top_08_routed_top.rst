@@ -248,9 +248,10 @@ Open after this record
   tree-stage settings (``flow/*/layout.mk``), but ORFS applies the clock layer range once, when
   the floorplan stage sources the platform's ``fastroute.tcl`` (whose default is M4), and the
   global-route stage does not set it again. The same probe on the partition's routed database
-  found 14,070 of its 20,068 um of clock wire (70%) on M2 to M4. Wires on M2 and M3 lie
-  below even that M4, so whether the range reaches global routing at all is to be checked in
-  the global-route log of the next run. The global-route preparation has to set the clock
+  found 14,070 of its 20,068 um of clock wire (70%) on M2 to M4. The top's global-route
+  database stores M4 to M7 as its clock layers (read back with ``getMinLayerForClock``), so the
+  flow's M5 never reached it; and the 5,435 um on M2 and M3 lie below even that M4, so the
+  routers do not hold the range either, which the next run's global-route guides will show. The global-route preparation has to set the clock
   layers itself, and both levels have to be routed again; this is the
   likeliest cause of the partition's tree being 120 ps over its share as well.
 - The top's tree: build it with shorter stages or wider wires on M5 to M7 and balance it on
