@@ -69,9 +69,9 @@ stage had balanced on placement parasitics.
 The clock wires do not lie where the tree stage's estimate puts them. A probe of the base
 ``6_final.odb`` (decoding each of the 1,097 clock nets' wires; kept outside the flow) found
 15,211 um of clock wire: M2 3,133 um, M3 2,302 um, M4 5,465 um, M5 3,058 um, M6 1,240 um and
-M7 14 um, with 18,115 vias. So 72% of it runs below M5, although the flow sets
-``MIN_CLK_ROUTING_LAYER = M5`` and the tree stage estimates every clock wire at M5's 19 ohm/um;
-M2 and M3 have 46 and 36 ohm/um. ``clock_top_tree`` (311 um) runs 141 um on M3, and
+M7 14 um, with 18,115 vias. So 72% of it runs below M5, although the flow means its clock wires
+for M5 and up and the tree stage estimates every clock wire at M5's 19 ohm/um; M2 and M3 have
+46 and 36 ohm/um. ``clock_top_tree`` (311 um) runs 141 um on M3, and
 ``clknet_1_1_0_clock_pin_buffered`` (319 um) 126 um on M3 and 23 um on M2.
 
 The long BUFx12 stages of the top's tree are wire-bound at ASAP7's M5 to M7 resistance: the net
@@ -246,14 +246,17 @@ Open after this record
 
 - The clock wires of both levels: the flow sets ``MIN_CLK_ROUTING_LAYER = M5`` only in the
   tree-stage settings (``flow/*/layout.mk``), but ORFS applies the clock layer range once, when
-  the floorplan stage sources the platform's ``fastroute.tcl`` (whose default is M4), and the
-  global-route stage does not set it again. The same probe on the partition's routed database
-  found 14,070 of its 20,068 um of clock wire (70%) on M2 to M4. The top's global-route
-  database stores M4 to M7 as its clock layers (read back with ``getMinLayerForClock``), so the
-  flow's M5 never reached it; and the 5,435 um on M2 and M3 lie below even that M4, so the
-  routers do not hold the range either, which the next run's global-route guides will show. The global-route preparation has to set the clock
-  layers itself, and both levels have to be routed again; this is the
-  likeliest cause of the partition's tree being 120 ps over its share as well.
+  the floorplan stage sources the platform's ``fastroute.tcl`` (whose default is M4). The same
+  probe on the partition's routed database found 14,070 of its 20,068 um of clock wire (70%) on
+  M2 to M4. The top's global-route database stores M4 to M7 as its clock layers (read back with
+  ``getMinLayerForClock``), so the flow's M5 never reached it; and the 5,435 um on M2 and M3 lie
+  below even that M4, so the routers do not hold the range either.
+  A trial on the top's tree-stage database (SS, nominal, kept outside the flow) does not show
+  that the layer range alone helps: the top's flops read 539.7 / 568.4 / 592.2 ps (p10 / p50 /
+  p90) with placement estimates, 741.4 / 773.8 / 802.9 ps after global routing with M4 to M7
+  and 796.3 / 824.1 / 860.4 ps with M5 to M7, while the routed and extracted database reads a
+  median of 652.8 ps. Both estimates miss the extracted tree, by -85 and +120 ps; the tree stage
+  needs an estimate that matches extraction before the layers are judged.
 - The top's tree: build it with shorter stages or wider wires on M5 to M7 and balance it on
   parasitics that match the route, so that hold is not repaired against a tree that moves.
   That is cheaper than an ECO of the routed top and should also remove most of the tree

@@ -87,8 +87,9 @@ Open:
   40 fF net at FF), and 72% of its clock wire runs on M2 to M4 (70% in the partition) although
   the flow means its clock wires for M5 and up: ORFS applies the clock layer range only at the
   floorplan stage, from the platform's default of M4, and the flow's M5 setting comes later and
-  is never applied. The global-route preparation has to set it, and the tree has to be kept on
-  the upper layers, built with shorter stages or
+  is never applied. A global-route trial with M5 to M7 did not make the estimated tree faster,
+  and neither the placement estimate (85 ps early) nor the global-route estimate (120 ps late)
+  matches the extracted tree, so the tree has to be estimated as it will be routed, built with shorter stages or
   wider wires and balanced on parasitics that match the route. A clock ECO on the routed top (`make eco-top`,
   `runs/top_08_routed_top.rst`) takes out the trim chain and moves each group by measured
   stages; it was in its detailed route at this landing and has no result yet.
@@ -114,8 +115,7 @@ Open:
   a partition rebuild.
 - Insertion delay: the partitions' flops sit at 597 to 626 ps at SS (flat), against 595 ps; the
   partition's own tree is 358 ps against its 240 ps share, and its skew 89.4 ps against 80 ps.
-  70% of the partition's clock wire lies on M2 to M4 (see the clock layer range above), so its
-  tree has to be routed again on the upper layers before a shallower tree is judged.
+  70% of the partition's clock wire lies on M2 to M4 (see the clock layer range above).
 - The project's own figures on the new top: flat timing, the clock report and the utilization,
   hold-buffer and threshold-voltage figures ran (`runs/top_08_routed_top.rst`); the four-state check and the power ratio pass on it (idle 7.8% of full load, an estimate),
   the clock-path slew fails (769 pins over 75 ps at SS, worst 444 ps on the top's long tree
