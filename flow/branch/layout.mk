@@ -33,5 +33,3 @@ export TNS_END_PERCENT = 10
 export SLEW_MARGIN = 20
 export HOLD_SLACK_MARGIN = 20
 
-# Global routing
-export MIN_CLK_ROUTING_LAYER = M5

@@ -32,3 +32,9 @@ export SYNTH_DFF_LIB_FILE = $(firstword $(WC_NLDM_DFF_LIB_FILE))
 export SYNTH_ABC_DONT_USE =
 export SYNTH_CLOCK_GATE = ICGx1_ASAP7_75t_R ENA:CLK:GCLK SE
 export SYNTH_CLOCK_GATE_MIN = 4
+# Register names for the comparison with the RTL: map the memories before the coarse passes,
+# keep the read-group register in its RTL encoding and keep the sign copies of the port registers.
+export SYNTH_EARLY_MEMORY_MAP = 1
+export SYNTH_FSM_NONE = u_branch_registers.reply_group
+export SYNTH_KEEP_REGISTERS = u_branch_ports.reg_rdata u_branch_ports.div_num u_branch_ports.div_den \
+  u_adaptation.u_cg_engine.div_num u_adaptation.u_cg_engine.div_den

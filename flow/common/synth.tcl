@@ -24,8 +24,24 @@ hierarchy -check -top $design
 synth -top $design -flatten -run :coarse {*}$::env(SYNTH_ARGS)
 yosys flatten
 
+# Map memories before the coarse passes
+# The coarse passes widen an array that is written one row at a time (opt_mem_widen), so that a
+# register of row s takes the name of row 8s, which the register-by-register comparison with the
+# RTL then pairs with the wrong register. Mapped right after flattening, each row keeps its name.
+if { [info exists ::env(SYNTH_EARLY_MEMORY_MAP)] && $::env(SYNTH_EARLY_MEMORY_MAP) } {
+  yosys memory_collect
+  yosys memory_map
+}
+
+# Keep the listed state registers in their RTL encoding
+if { [info exists ::env(SYNTH_FSM_NONE)] } {
+  foreach register $::env(SYNTH_FSM_NONE) {
+    yosys setattr -set fsm_encoding {"none"} w:$register
+  }
+}
+
 # Keep duplicated registers apart
-# Station copies of one register are placed apart on purpose, and the coarse optimization would merge them into one flop. Split them into bits and mark each bit kept before it runs.
+# Station copies of one register are placed apart on purpose, and the coarse optimization would merge them into one flop. Split them into bits and mark each bit kept before it runs. The partition keeps its sign-extended port registers the same way, so that each bit keeps its RTL partner.
 if { [info exists ::env(SYNTH_KEEP_REGISTERS)] } {
   foreach register $::env(SYNTH_KEEP_REGISTERS) {
     yosys simplemap w:$register %ci1 t:\$dff %i
