@@ -7,7 +7,8 @@ export SET_RC_TCL = flow/common/set_rc.tcl
 
 # Clock tree
 # The tree is built on BUFx12 in SLVT, with wires estimated on M5. A BUFx16f at the clock pin drives
-# the wire to the tree's root. The SRAM clock pins join the tree after it is built.
+# the wire to the tree's root. The SRAM clock pins join the tree after it is built. The clock gates
+# are sized to ICGx3 in SLVT before it is built.
 # Clock gates count as macro sinks to the tree builder. Clusters of up to eight within 40 um gave
 # the lowest insertion delay of the clusterings tried at the slow corner.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_SL \
@@ -19,6 +20,7 @@ export SRAM_CLOCK_PINS = wclk rclk
 export CLOCK_BALANCE_BUFFER = BUFx12_ASAP7_75t_SL
 export CLOCK_BALANCE_TOLERANCE = 15
 export CLOCK_BALANCE_REMOVE = 1
+export CLOCK_GATE_CELL = ICGx3_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_SETUP_ITERATIONS = 150
 export POST_CTS_TCL = flow/common/cts_finish.tcl

@@ -167,24 +167,33 @@ set ::arrivals [read_arrivals]
 set target [mean_arrival [dict keys $::arrivals]]
 
 # Delay each early gate
+# A second round measures again, since the new buffers load the nets above them.
 set inserted 0
-set balanced 0
-foreach group $groups {
-  lassign $group inst pins
-  set early [expr { $target - [mean_arrival $pins] }]
-  set count [expr { int(floor($early / $stage_delay + 0.5)) }]
-  if { $early < $tolerance || $count < 1 } {
-    continue
+for { set round 1 } { $round <= 2 } { incr round } {
+  set balanced 0
+  foreach group $groups {
+    lassign $group inst pins
+    set early [expr { $target - [mean_arrival $pins] }]
+    set count [expr { int(floor($early / $stage_delay + 0.5)) }]
+    if { $early < $tolerance || $count < 1 } {
+      continue
+    }
+    for { set index 0 } { $index < $count } { incr index } {
+      set name "clock_balance_${inserted}"
+      insert_buffer -buffer_cell $delay_cell -net [[[$inst findITerm CLK] getNet] getName] \
+        -load_pins [list "[$inst getName]/CLK"] -buffer_name $name -net_name $name
+      incr inserted
+    }
+    incr balanced
   }
-  for { set index 0 } { $index < $count } { incr index } {
-    set name "clock_balance_${inserted}"
-    insert_buffer -buffer_cell $delay_cell -net [[[$inst findITerm CLK] getNet] getName] \
-      -load_pins [list "[$inst getName]/CLK"] -buffer_name $name -net_name $name
-    incr inserted
+  estimate_parasitics -placement
+  set ::arrivals [read_arrivals]
+  set means {}
+  foreach group $groups {
+    lappend means [mean_arrival [lindex $group 1]]
   }
-  incr balanced
+  set means [lsort -real $means]
+  puts [format "Clock balance: round %d, %d buffers ahead of %d of %d clock gates, mean arrival %.1f ps, gate means %.1f to %.1f ps" \
+    $round $inserted $balanced [llength $groups] [mean_arrival [dict keys $::arrivals]] \
+    [lindex $means 0] [lindex $means end]]
 }
-estimate_parasitics -placement
-set ::arrivals [read_arrivals]
-puts [format "Clock balance: %d buffers ahead of %d of %d clock gates, mean arrival %.1f ps" \
-  $inserted $balanced [llength $groups] [mean_arrival [dict keys $::arrivals]]]

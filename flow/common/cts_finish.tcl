@@ -2,9 +2,6 @@
 
 set block [ord::get_db_block]
 
-# Balance the gated trees
-source flow/common/clock_balance.tcl
-
 # Find the leaf nets of each clock's ungated tree
 # A leaf is the output of a tree buffer that drives flop clock pins. The walk follows
 # buffers only, so gated branches are left out, because an SRAM on the free-running clock
@@ -45,6 +42,32 @@ proc tree_leaves { root } {
 # The buffer hangs on the same net as that leaf buffer, so that the SRAM is clocked with the
 # leaf's flops. Joined to the leaf net itself, the SRAM pin's load and wire slowed that leaf's
 # edges past the clock slew limit.
+# The centre of the nearest ground strap on M5 west of a point, or "" where none crosses its row
+# At the end of a row beside an SRAM, a clock buffer draws its current along the M1 and M2 rails
+# to the last strap before the SRAM's halo: the partition's worst VSS drop was at these buffers.
+proc ground_strap_west_of { x y } {
+  set best ""
+  set net [[ord::get_db_block] findNet VSS]
+  if { $net == "NULL" } {
+    return ""
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if { [$box isVia] || [[$box getTechLayer] getName] ne "M5" } {
+        continue
+      }
+      if { [$box yMin] > $y || [$box yMax] < $y || [$box getDX] > [$box getDY] } {
+        continue
+      }
+      set centre [expr { ([$box xMin] + [$box xMax]) / 2 }]
+      if { $centre <= $x && ($best eq "" || $centre > $best) } {
+        set best $centre
+      }
+    }
+  }
+  return $best
+}
+
 set db [ord::get_db]
 set sram_buffer_master [$db findMaster $::env(CLOCK_BALANCE_BUFFER)]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
@@ -85,8 +108,17 @@ foreach entry $::sram_clock_pins {
   [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
   $pin connect $net
-  # West of the pin, outside the SRAM; detailed placement legalizes it
-  $buffer setLocation [expr { $pin_x - [$sram_buffer_master getWidth] - 4 * $site_width }] $pin_y
+  # West of the pin, outside the SRAM, over the nearest ground strap; detailed placement legalizes it
+  set buffer_x [expr { $pin_x - [$sram_buffer_master getWidth] - 4 * $site_width }]
+  set strap_x [ground_strap_west_of $buffer_x $pin_y]
+  if { $strap_x ne "" } {
+    set buffer_x [expr { $strap_x - [$sram_buffer_master getWidth] / 2 }]
+  }
+  $buffer setLocation $buffer_x $pin_y
+  if { $strap_x ne "" } {
+    puts [format "Clock tree: sram_clkbuf_%d over the ground strap at x = %.3f um" $count \
+      [expr { $strap_x / double([$block getDbUnitsPerMicron]) }]]
+  }
   $buffer setPlacementStatus PLACED
   incr count
   puts [format "Clock tree: %s/%s on %s beside %s, %.1f um from it" [[$pin getInst] getName] \
@@ -99,6 +131,12 @@ set ::clock_tree_built 1
 foreach sdc $::env(FLOW_SDC_FILES) {
   source $sdc
 }
+
+# Balance the gated trees
+# Balanced under the final constraints, with the SRAM buffers in place. Balanced ahead of them,
+# the partition's largest gated group took no buffer and came out 45 ps before the mean once
+# the stage was done; the same script run on that stage's result put 17 buffers in.
+source flow/common/clock_balance.tcl
 estimate_parasitics -placement
 report_clock_skew
 

@@ -19,6 +19,26 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "Clock tree: [llength $::sram_clock_pins] SRAM clock pins held off the tree"
 
+# Size the clock gates up
+# Synthesis maps every clock gate to the smallest one (ICGx1 in RVT). On the partition's tree its
+# clock-to-output took 37 to 71 ps, by load, and the gates with the slowest ones closed the
+# latest groups of flops. The tree is built on the sized gates.
+if { [info exists ::env(CLOCK_GATE_CELL)] && $::env(CLOCK_GATE_CELL) ne "" } {
+  set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
+  if { $gate_master == "NULL" } {
+    utl::error FLW 524 "Clock gate cell $::env(CLOCK_GATE_CELL) not found."
+  }
+  set sized 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if { [string match ICG* [$master getName]] && $master ne $gate_master } {
+      $inst swapMaster $gate_master
+      incr sized
+    }
+  }
+  puts "Clock tree: $sized clock gates sized to $::env(CLOCK_GATE_CELL)"
+}
+
 # Buffer the clock at its pin
 # The tree's root buffer stands at the middle of its sinks, far from the pin, and the port's
 # driver would otherwise drive that whole wire.
