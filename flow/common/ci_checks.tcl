@@ -1,4 +1,4 @@
-# Placed database checks
+# Database checks of a floorplan or placement
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -61,6 +61,6 @@ if { [llength $failures] > 0 } {
   foreach failure $failures {
     puts "FAIL $failure"
   }
-  utl::error FLW 521 "[llength $failures] placed database checks failed."
+  utl::error FLW 521 "[llength $failures] database checks failed."
 }
-puts "Placed database checks passed."
+puts "Database checks passed."
