@@ -1,5 +1,6 @@
 # Top clock tree completion
 
+source flow/top/clock_north.tcl
 source flow/top/clock_trunk.tcl
 source flow/top/clock_trim.tcl
 source flow/top/repair_limits.tcl

@@ -23,6 +23,9 @@ export CLOCK_BALANCE_REMOVE = 0
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_SETUP_ITERATIONS = 150
 export POST_CTS_TCL = flow/top/cts_finish.tcl
+# The north strip's clock pins hang on a chain of repeaters along the strip, one every 70 um,
+# fed by a spine up the middle channel (flow/top/clock_north.tcl).
+export NORTH_REPEATER_PITCH = 70
 # Hold is repaired in full. Before the forwarded AXI clock lost its delay chain and the cancel
 # fences left room in the north band, a full repair took 7,000 buffers that did not fit.
 export HOLD_SLACK_MARGIN = 0

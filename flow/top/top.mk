@@ -91,7 +91,8 @@ TOP_LAYOUT_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(BRANCH_DONT_USE)'
 TOP_CTS_KEY := $(call content_key,flow/top/layout.mk flow/common/set_rc.tcl $(TOP_VIEWS) \
   flow/common/cts_prepare.tcl flow/common/cts_finish.tcl flow/common/clock_balance.tcl \
-  flow/top/cts_prepare.tcl flow/top/cts_finish.tcl flow/top/clock_trim.tcl flow/top/repair_limits.tcl,$(TOP_SCAN_KEY))
+  flow/top/cts_prepare.tcl flow/top/cts_finish.tcl flow/top/clock_north.tcl flow/top/clock_trunk.tcl \
+  flow/top/clock_trim.tcl flow/top/repair_limits.tcl,$(TOP_SCAN_KEY))
 
 $(TOP_STAMPS)/cts-$(TOP_CTS_KEY): | $(TOP_STAMPS)/scan-$(TOP_SCAN_KEY) $(BRANCH_STAMPS)/views-$(BRANCH_FINISH_KEY) top-views
 	rm -f $(TOP_STAMPS)/cts-* $(TOP_STAMPS)/grt-* $(TOP_STAMPS)/route-* $(TOP_STAMPS)/final-*
