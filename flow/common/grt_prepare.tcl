@@ -19,3 +19,10 @@ if { [info exists ::env(GRT_LAYER_ADJUSTMENTS)] } {
     set_global_routing_layer_adjustment $layer $adjustment
   }
 }
+
+# Clock layers
+# A level may give global routing a clock layer range of its own, over the one that the
+# floorplan set from MIN_CLK_ROUTING_LAYER.
+if { [info exists ::env(GRT_CLOCK_LAYERS)] && $::env(GRT_CLOCK_LAYERS) ne "" } {
+  set_routing_layers -clock $::env(GRT_CLOCK_LAYERS)
+}
