@@ -164,13 +164,18 @@ floorplan-branch: $(BRANCH_STAMPS)/floorplan-$(BRANCH_FLOORPLAN_KEY)
 global-place-branch: $(BRANCH_STAMPS)/global-place-$(BRANCH_PLACE_KEY)
 place-branch: $(BRANCH_STAMPS)/place-$(BRANCH_PLACE_KEY)
 
-# Checks of the partition's floorplan
-# Its netlist, pins, macros, taps and cell area are those that placement starts from, so CI
-# checks them without waiting for global placement.
-BRANCH_CHECK_ODB := $(BRANCH_RESULTS)/2_floorplan.odb
+# Checks of the partition's first global placement
+# The placement that ignores the pins (under a minute) places every cell with the netlist, pins,
+# macros, taps and cell area of the full one (17 minutes), so CI checks that one. A floorplan
+# alone places no standard cell, and the grid check needs them.
+BRANCH_CHECK_ODB := $(BRANCH_RESULTS)/3_1_place_gp_skip_io.odb
+
+.PHONY: ci-place-branch
+ci-place-branch: floorplan-branch
+	$(BRANCH_ORFS) do-3_1_place_gp_skip_io
 
 .PHONY: check-branch-flow check-branch-func check-branch-floorplan early-branch ci-flow
-check-branch-flow check-branch-func: check-branch-%: floorplan-branch
+check-branch-flow check-branch-func: check-branch-%: ci-place-branch
 	$(BRANCH_ORFS) run RUN_SCRIPT=flow/common/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks_$* \
 	  CHECK_ODB=$(BRANCH_CHECK_ODB) CHECK_SDC='$(BRANCH_SDC_$*)'
 	@! grep -E "^\[WARNING STA-[0-9]+\] [a-z ]+ '[^']*' not found" $(BRANCH_LOGS)/ci_checks_$*.log
@@ -180,11 +185,11 @@ BRANCH_SDC_flow := flow/branch/func.sdc
 BRANCH_SDC_func := flow/branch/func_mode.sdc flow/branch/func.sdc
 BRANCH_SDC_shift := flow/branch/shift.sdc
 
-check-branch-floorplan: floorplan-branch
+check-branch-floorplan: ci-place-branch
 	openroad -exit -no_init -no_splash -python flow/check_floorplan.py \
 	  --odb $(BRANCH_CHECK_ODB) --floorplan $(BRANCH_RESULTS)/2_floorplan.odb --config $(BRANCH_CONFIG)
 
-early-branch: floorplan-branch
+early-branch: ci-place-branch
 	signoff run signoff/pimc_branch.toml --early $(BRANCH_CHECK_ODB)
 
 ci-flow: check-branch-flow check-branch-func check-branch-floorplan early-branch

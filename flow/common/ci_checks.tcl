@@ -46,21 +46,9 @@ if { $unconnected > 0 } {
 
 # Legalize a copy in memory, then check the macros, taps and the grid
 # Global placement leaves the standard cells off the rows, and both checks need them on the rows.
-# A floorplan has no standard cell placed yet, and legalizing all of them from nothing did not
-# end in 38 minutes, so there the placement check is left out and says so.
-set unplaced 0
-foreach inst [$block getInsts] {
-  if { ![$inst isPlaced] } {
-    incr unplaced
-  }
-}
-if { $unplaced == 0 } {
-  detailed_placement
-  if { [catch { check_placement -verbose } message] } {
-    lappend failures "placement: $message"
-  }
-} else {
-  puts "Placement check left out: $unplaced cells are not placed yet"
+detailed_placement
+if { [catch { check_placement -verbose } message] } {
+  lappend failures "placement: $message"
 }
 foreach net {VDD VSS} {
   if { [catch { check_power_grid -net $net } message] } {
