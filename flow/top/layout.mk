@@ -30,6 +30,9 @@ export NORTH_REPEATER_PITCH = 70
 # fences left room in the north band, a full repair took 7,000 buffers that did not fit.
 export HOLD_SLACK_MARGIN = 0
 export FLOW_SDC_FILES = flow/top/flow.sdc
+# Hold on the AXI clocks' paths is repaired after the tree stage with the fast corner alone
+# (flow/top/axi_hold.tcl), to a margin for the few ps that flat timing reads worse.
+export AXI_HOLD_MARGIN = 5
 
 # Global routing
 export MIN_CLK_ROUTING_LAYER = M5

@@ -92,11 +92,13 @@ TOP_LAYOUT_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 TOP_CTS_KEY := $(call content_key,flow/top/layout.mk flow/common/set_rc.tcl $(TOP_VIEWS) \
   flow/common/cts_prepare.tcl flow/common/cts_finish.tcl flow/common/clock_balance.tcl \
   flow/top/cts_prepare.tcl flow/top/cts_finish.tcl flow/top/clock_north.tcl flow/top/clock_trunk.tcl \
-  flow/top/clock_trim.tcl flow/top/repair_limits.tcl,$(TOP_SCAN_KEY))
+  flow/top/clock_trim.tcl flow/top/repair_limits.tcl flow/top/axi_hold.tcl,$(TOP_SCAN_KEY))
 
 $(TOP_STAMPS)/cts-$(TOP_CTS_KEY): | $(TOP_STAMPS)/scan-$(TOP_SCAN_KEY) $(BRANCH_STAMPS)/views-$(BRANCH_FINISH_KEY) top-views
 	rm -f $(TOP_STAMPS)/cts-* $(TOP_STAMPS)/grt-* $(TOP_STAMPS)/route-* $(TOP_STAMPS)/final-*
 	$(TOP_LAYOUT_ORFS) do-4_1_cts do-4_cts
+	$(TOP_LAYOUT_ORFS) run CORNERS=fast RUN_SCRIPT=flow/top/axi_hold.tcl RUN_LOG_NAME_STEM=4_2_axi_hold \
+	  AXI_HOLD_ODB=$(TOP_RESULTS)/4_cts.odb
 	@mkdir -p $(@D) && touch $@
 
 TOP_ROUTE_KEY := $(call content_key,flow/top/route.mk flow/common/grt_prepare.tcl flow/top/grt_prepare.tcl,$(TOP_CTS_KEY))

@@ -1,0 +1,124 @@
+Top clock tree: no branch across a partition
+=============================================
+
+Why
+---
+
+On the routed top of ``runs/top_08_routed_top.rst`` the top's own flops came out 27 ps (flat)
+to 53 ps later than the partitions' flops, and its clock groups 124 ps apart at SS. The wire of
+its tree nets matched the tree stage's estimate per micron, but not in length. This record finds
+why and tries a tree that avoids it, up to global routing.
+
+What was read
+-------------
+
+Resistance and capacitance of every routed clock net, summed from the top's final SPEF and
+divided by its routed length from the database (a Python probe on ``6_final.odb`` and
+``6_final.spef``):
+
+================ ============ ================ ===============
+level            clock wire   resistance       capacitance
+================ ============ ================ ===============
+top              15,211 um    42.6 ohm/um      0.155 fF/um
+partition        20,069 um    51.3 ohm/um      0.163 fF/um
+================ ============ ================ ===============
+
+The top's long tree nets run at 18 to 25 ohm/um and 0.11 to 0.20 fF/um, which is the M5
+estimate that the tree stage uses (19.3 ohm/um, 0.172 fF/um). Their length is not:
+
+=========================================== ========= ============= ==================
+net                                         pins      half-perimeter routed length
+=========================================== ========= ============= ==================
+``clknet_1_0_0_clock_pin_buffered_regs``    2         67.9 um       327.3 um
+``clknet_0_clock_pin_buffered``             3         72.1 um       326.8 um
+``clknet_1_1_0_clock_pin_buffered``         2         67.0 um       318.6 um
+``clknet_0_clock_pin_buffered_regs``        3         72.7 um       319.0 um
+=========================================== ========= ============= ==================
+
+The tree builder centred its H-tree at mid-height (y = 141 um), between the two strips that hold
+the top's flops (2,773 in the south strip below y = 25 um, 548 in the north strip above
+y = 275 um), and put its branch buffers in the channels between partitions. A branch from one
+channel to the next crosses a partition, where the top has no horizontal signal layer: the
+partition takes M1 to M6, M7 runs north to south and M8 is the power grid. The router took each
+such wire down a channel, along the south strip and up the next channel, about 4.5 times its
+length, which neither the placement estimate nor the tree builder saw.
+
+Arrivals of the top's 3,224 flops at SS (the flow's SDC with its derates, one corner loaded),
+read by the same probe script on three databases of that top:
+
+========================== ======== ======== ======== ======== ========
+parasitics                 mean     10th     median   90th     max
+========================== ======== ======== ======== ======== ========
+placement estimate         596.3    566.7    596.9    621.8    663.6
+global-route estimate      806.6    772.8    810.0    842.3    863.2
+extracted (final SPEF)     680.3    655.3    685.0    704.4    744.3
+========================== ======== ======== ======== ======== ========
+
+What was changed
+----------------
+
+- ``flow/top/cts_prepare.tcl``: the north strip's clock pins (36: clock gates and flops) go on a
+  spine up the middle channel (x = 290.2 um), a BUFx24 at its foot in the south strip and one at
+  its head in the north strip, so that the tree builder's tree covers the south strip alone.
+- ``flow/top/clock_north.tcl`` (new, after the tree is built): the foot hangs on the clock pin's
+  buffer, where the tree builder had put it 150 ps deep in its own tree, and the tree below the
+  head (25 buffers; its north groups sat about 420 ps after the head) is replaced by a chain of
+  BUFx24 repeaters along the strip, one every 70 um, each with a BUFx12 tap for the clock pins
+  nearest to it (9 taps).
+- ``flow/top/top.mk``: the tree stage's key now holds ``clock_north.tcl`` and also
+  ``clock_trunk.tcl``, which it had left out.
+
+Trial
+-----
+
+The tree stage and global routing (no repair after global routing) were run from the routed
+top's placement (``3_place.odb``, flow of ``cddf9a6``, on the partition views of
+``runs/15_partition_srams_on_track.rst``) in a scratch folder, with the scripts above:
+
+========================== ======== ======== ======== ======== ========
+parasitics                 mean     10th     median   90th     max
+========================== ======== ======== ======== ======== ========
+placement estimate         621.7    580.3    625.3    657.2    691.3
+global-route estimate      647.7    593.8    657.6    683.8    725.3
+========================== ======== ======== ======== ======== ========
+
+The global-route estimate now lies 26 ps after the placement estimate, against 210 ps with the
+H-tree, so the tree's wires are no longer routed round the partitions. The trim then brought
+the top's groups to 552.6 ps before its delay chain (the base: 609.5 ps), and the top's flops
+to 668.1 ps mean against the partitions' 654.7 ps. At the tree stage, setup repair ended at
++0.2 ps and hold repair added 4,372 buffers (the base: 4,636).
+
+What it costs and what is open
+------------------------------
+
+- The north groups still come out about 140 ps after the south ones (507 ps against 365 ps
+  mean after the tree builder's delay chains are taken out), so the trim delays 101 of 111
+  groups with 966 BUFx12 (the base: 456). A faster spine (M7, wider wire) or a shorter chain
+  would cut that.
+- Nothing beyond global routing was run: no detailed route, extraction or sign-off. The
+  extracted arrivals of this tree are not known.
+- The trial ran on the partition views of the previous partition build; the top's next build
+  is on the partition of ``runs/18_partition_rebuild.rst``.
+
+Also prepared for the top's next build
+--------------------------------------
+
+Two more changes of the top's flow were run on the trial's databases, but not in a build:
+
+- ``flow/top/grt_prepare.tcl``: before global routing, test_mode's loads leave the port net.
+  Two buffers at the port take them: a BUFx12f for the AXI clock mux's two pins (its cells are
+  kept from repair, so the database's kept flag is lifted for the move alone, and the net is
+  kept from design repair, which cannot put a buffer ahead of a kept cell, RSZ-3006), and a
+  BUFx4f for the eight partitions' pins, through one BUFx4f at the middle of each half's pins.
+  Design repair after global routing runs with the case analysis on test_mode lifted. On the
+  trial's tree-stage database, after global routing and design repair, the worst slews at SS
+  (global-route estimate) were 43 ps on the port's net, 302 ps on the partitions' root net,
+  233 and 262 ps on the two halves' nets and 112 ps on the mux's net, against 1,251 ps for the
+  one net before (839 ps extracted on the routed top). The root net stays close to the 320 ps
+  limit. A first version with one buffer for the partitions' pins left 835 ps after repair,
+  and one with the mux's pins on the port net stopped repair with RSZ-3006.
+- ``flow/top/axi_hold.tcl`` (run by the tree stage's rule after ``4_cts``): hold on every path
+  of the AXI clocks is repaired in a session with the fast corner alone, to a margin of 5 ps,
+  with clk_core to clk_core left to the two-corner repair. On the trial's tree-stage database it
+  found 134 endpoints at -100.8 ps (worst ``reset_done_status[3]`` scan input), inserted 329
+  hold buffers, and after legalizing read -4.7 ps (TNS -5.8 ps) by its own estimate.
