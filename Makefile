@@ -164,15 +164,17 @@ floorplan-branch: $(BRANCH_STAMPS)/floorplan-$(BRANCH_FLOORPLAN_KEY)
 global-place-branch: $(BRANCH_STAMPS)/global-place-$(BRANCH_PLACE_KEY)
 place-branch: $(BRANCH_STAMPS)/place-$(BRANCH_PLACE_KEY)
 
-# Checks of the partition's first global placement
-# The placement that ignores the pins (under a minute) places every cell with the netlist, pins,
-# macros, taps and cell area of the full one (17 minutes), so CI checks that one. A floorplan
-# alone places no standard cell, and the grid check needs them.
-BRANCH_CHECK_ODB := $(BRANCH_RESULTS)/3_1_place_gp_skip_io.odb
+# Checks of the partition's global placement
+# CI builds in a folder of its own (BRANCH_WORK=build/ci_branch) and places without the timing
+# and routability passes, which took 17 of the placement's minutes: the checks read the netlist,
+# constraints, pins, macros, taps, grid and cell area, which those passes do not change. The
+# quick placement that ignores the pins clumps the cells so that legalizing them did not end.
+BRANCH_CHECK_ODB := $(BRANCH_RESULTS)/3_3_place_gp.odb
 
 .PHONY: ci-place-branch
 ci-place-branch: floorplan-branch
-	$(BRANCH_ORFS) do-3_1_place_gp_skip_io
+	$(BRANCH_ORFS) GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 \
+	  do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 .PHONY: check-branch-flow check-branch-func check-branch-floorplan early-branch ci-flow
 check-branch-flow check-branch-func: check-branch-%: ci-place-branch

@@ -39,11 +39,11 @@ branch_job=$!
 top_job=$!
 
 # Run the top's early check on the partition's floorplan beside the partition's placement
-check partition-floorplan make floorplan-branch
-( make ci-early-top > build/ci/top-early.log 2>&1
+check partition-floorplan make floorplan-branch BRANCH_WORK=build/ci_branch
+( make ci-early-top BRANCH_WORK=build/ci_branch > build/ci/top-early.log 2>&1
   echo $? > build/ci/top-early.status ) &
 early_job=$!
-check partition-flow make ci-flow
+check partition-flow make ci-flow BRANCH_WORK=build/ci_branch
 wait $early_job
 if [ "$(cat build/ci/top-early.status 2>/dev/null || echo 1)" = 0 ]; then
   passed=$((passed + 1))
