@@ -20,6 +20,9 @@ export CLOCK_BALANCE_BUFFER = BUFx12_ASAP7_75t_SL
 # by the partition's own latency, so at the top it inserts nothing.
 export CLOCK_BALANCE_TOLERANCE = 1000
 export CLOCK_BALANCE_REMOVE = 0
+# The clock gates are sized to ICGx3 in SLVT before the tree, as in the partition, where the
+# ICGx1's clock-to-output ran from 37 to 71 ps by load.
+export CLOCK_GATE_CELL = ICGx3_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_SETUP_ITERATIONS = 150
 export POST_CTS_TCL = flow/top/cts_finish.tcl
