@@ -122,3 +122,14 @@ Two more changes of the top's flow were run on the trial's databases, but not in
   with clk_core to clk_core left to the two-corner repair. On the trial's tree-stage database it
   found 134 endpoints at -100.8 ps (worst ``reset_done_status[3]`` scan input), inserted 329
   hold buffers, and after legalizing read -4.7 ps (TNS -5.8 ps) by its own estimate.
+
+The committed tree stage
+------------------------
+
+The tree stage of commit ``9737153`` (the changes above, with the clock gates also sized to
+ICGx3 in SLVT as in the partition) and the AXI hold step were run once more from the same
+placement in a scratch folder: 99 clock gates sized, 36 north clock pins on the spine, 22 tree
+buffers below the head replaced by 9 taps; the trim took the partitions' flops to 634.6 ps and
+the top's to 652.0 ps mean (984 group buffers); setup repair ended at +0.8 ps and hold repair
+added 4,187 buffers; the AXI hold step found -100.75 ps, added 336 buffers and read -5.4 ps
+after legalizing. No global or detailed route was run on it.
