@@ -364,7 +364,8 @@ Top synthesis and placement
 ---------------------------
 
 The top's own logic is synthesized flat by the partition's synthesis script, with the same
-threshold-voltage order, barred cells and clock gating on ``ICGx1_ASAP7_75t_R``. The
+threshold-voltage order, barred cells and clock gating on ``ICGx1_ASAP7_75t_R`` (the tree
+stage of either level sizes every clock gate to ``ICGx3_ASAP7_75t_SL`` before building). The
 partitions are read from their slow Liberty view as black boxes, so their RTL stays out of
 the top's synthesis. After floorplan, every flop becomes a scan flop, except the divider
 flop ``u_clock_divider.divided_clock``, which the test mux bypasses in ``shift``.

@@ -16,3 +16,7 @@ top_07_tree_stage,2026-12-25,top global route and repair (flow report),-52.7,-12
 top_07_tree_stage,2026-12-25,top detailed routing after pass 4 (in progress),,,,,248,,
 17_partition_signoff,2026-12-25,partition sign-off (func; setup SS; hold FF),-87.2,-6836.0,3.9,0,0,9673,
 top_08_routed_top,2026-12-25,top detailed routing and finish (flow report; setup SS hold FF),-154.3,-11735.0,-47.9,,3,134857,43277
+18_partition_rebuild,2026-12-25,partition tree stage and repair (flow SS; hold FF),-66.4,,18.1,,,,
+18_partition_rebuild,2026-12-25,partition global route and repair (flow SS; hold FF),-83.1,-15139.4,5.2,0,,,
+top_09_north_spine,2026-12-25,top tree stage trial with north spine (flow SS; hold FF),0.2,,0.0,,,,
+top_09_north_spine,2026-12-25,top committed tree stage trial (flow SS; hold FF),0.8,,0.0,,,,

@@ -1,0 +1,122 @@
+Partition rebuild: RTL register names, clock gates, balance and SRAM clock buffers
+==================================================================================
+
+Why
+---
+
+The partition's sign-off run (``runs/17_partition_signoff.rst``) failed on setup (-87.2 ps),
+on VSS drop (0.599% against 0.4%) and on the ``rtl`` check (``runs/16_partition_rtl_check.rst``).
+This record rebuilds the partition from synthesis with the fixes that those runs and the
+probes below call for, in ``build/branch_s7`` (flow of commit ``1fe83b8``; the stages up to the
+tree stage are unchanged since ``abc6820``).
+
+What the probes read on the previous build
+------------------------------------------
+
+Every flop's clock arrival at SS (one corner, the flow's SDC) on the tree-stage database
+(placement estimate) and on the final database with its SPEF:
+
+=================== ========= ========== ========== ===========
+flops               count     tree stage final      final minus
+                              mean       mean       tree stage
+=================== ========= ========== ========== ===========
+free-running tree   1,519     392.6 ps   393.1 ps   +0.6 ps
+behind clock gates  5,742     397.3 ps   391.7 ps   -5.6 ps
+SRAM clock pins     10        418.3 ps   425.2 ps   +6.8 ps
+=================== ========= ========== ========== ===========
+
+So at the partition the tree stage's estimate holds; the spread is the tree's own. The gated
+groups' means ran from 358 to 456 ps already at the tree stage. The largest gated group
+(149 flops behind ``_109393_``) came out 45 ps before the mean with no balancing buffer, though
+the balancing script, run on that tree-stage database afterwards, put 17 buffers in and left
+the groups' means between 378 and 456 ps. The late groups sat behind clock gates (ICGx1 in RVT)
+whose clock-to-output took 37 to 71 ps by load.
+
+The setup miss of the sign-off run launched from the free-running tree (402 ps) and captured in
+that early gated group (310 ps, derated).
+
+The worst VSS drop sat on the M1 and M2 rails at the row ends beside the SRAM column, where the
+SRAM clock buffers stood 1.5 um east of the last M5 ground strap.
+
+What was changed
+----------------
+
+================================= ===================================================== =========
+change                            where                                                 commit
+================================= ===================================================== =========
+memories mapped right after       ``flow/common/synth.tcl`` (``SYNTH_EARLY_MEMORY_MAP``) ``01074e4``
+flattening, ``reply_group`` kept  ``SYNTH_FSM_NONE``, ``SYNTH_KEEP_REGISTERS`` in
+in its RTL encoding, the port     ``flow/branch/synth.mk``
+registers' sign copies kept
+clock gates sized to ICGx3 in     ``flow/common/cts_prepare.tcl`` (``CLOCK_GATE_CELL``) ``abc6820``
+SLVT before the tree
+gated groups balanced after the   ``flow/common/cts_finish.tcl``,                       ``abc6820``
+final constraints are read, in    ``flow/common/clock_balance.tcl``
+two rounds
+SRAM clock buffers over the       ``flow/common/cts_finish.tcl``                        ``abc6820``
+nearest M5 ground strap
+clock layers M4 to M6 in global   ``flow/common/grt_prepare.tcl`` (``GRT_CLOCK_LAYERS``) ``1fe83b8``
+routing                           in ``flow/branch/route.mk``
+================================= ===================================================== =========
+
+The floorplan also sets ``MIN_CLK_ROUTING_LAYER = M5`` (``flow/branch/config.mk``), which the
+platform's global-route setup reads there. With M5 and M6 alone, global routing did not
+converge (three rounds of 30 extra iterations, the tree's non-default rule dropped on four
+nets) and was stopped; ``GRT_CLOCK_LAYERS`` then gave global routing M4 to M6, as on the
+previous build, and it routed without overflow. The floorplan's comment still speaks of M5 and
+M6; changing it would rebuild the partition from its floorplan.
+
+Register names against the RTL
+------------------------------
+
+The synthesized netlist has the flop names of the scratch synthesis of
+``runs/16_partition_rtl_check.rst`` but one. Sign-off's ``rtl`` check was run on the placed
+and stitched database of this build (``3_place.odb``, with a scratch configuration that points
+``files.odb`` there, ``signoff run ... --only rtl -j 2``, 603 s):
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 603 s
+           note: compared only with scan_en = 0
+           note: not a full proof: 617 of 22864 compare points rest on 20000 random cycles
+
+Stages
+------
+
+======================= ================================== ==================================
+stage                   this build                         previous build
+======================= ================================== ==================================
+synthesis               60,894 cells, 7,296 flops          59,481 cells, 7,261 flops
+tree stage, balance     gate means 390.6 to 443.7 ps       (not logged)
+                        (derated, 9 buffers in round 2)
+tree stage, repair      setup -66.4 ps, hold +18.1 ps      setup -77.2 ps, hold +19.5 ps
+                        (14 min)                           (24 min)
+global route            no overflow, 522,593 um,           no overflow, 488,113 um,
+                        7 min                              80 s
+global-route repair     setup -83.1 ps (437 endpoints),    setup -98.5 ps, hold +20.0 ps
+                        hold +5.2 ps, 36 min               33 min
+======================= ================================== ==================================
+
+Clock arrivals of the tree stage, measured by the same probe at SS (the flow's SDC with its
+derates, placement estimate, one corner loaded):
+
+======================== ======================= =======================
+flops                    this build              previous build
+======================== ======================= =======================
+mean of all flops        359.2 ps                396.3 ps
+1st to 99th percentile   324.3 to 399.2 ps       361.3 to 453.3 ps
+leaf groups, 5th to 95th 335.1 to 390.1 ps       365.2 to 436.9 ps
+free-running tree mean   355.1 ps                392.6 ps
+gated flops mean         360.2 ps                397.3 ps
+======================== ======================= =======================
+
+A swap-only setup repair on the previous routed partition
+---------------------------------------------------------
+
+A probe on the previous build's final database with its SPEF (both corners, the flow's SDC)
+swapped every RVT or LVT logic cell on the failing paths to its SLVT twin, which changes no
+footprint and so no routing, in six rounds. OpenROAD's own ``repair_timing -setup -sequence
+vt_swap`` stopped with a segmentation fault on that database, so the loop was a script of its
+own. Its 1,574 swaps took the total negative slack from -6.84 to -2.53 ns but the worst slack
+only from -87.22 to -82.42 ps, since the worst paths were SLVT already; hold stayed at +4.41 ps.
+The worst setup slack is set by the clock tree, not by the cells' threshold voltage.

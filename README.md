@@ -75,31 +75,31 @@ Closed:
   violations left after 24 passes), finish, GDS and a full sign-off run
   (`runs/top_08_routed_top.rst`). The copied clock mux, the early abstract and the unread and
   constant AXI bits no longer fail: nine pending rows of the old top were removed.
-- `make ci` passes on a fresh clone with an empty home folder: 6 passed, 0 failed, 45 min 8 s
-  on commit `a221177`, while the top's sign-off, its clock ECO and the flat figures ran on the
-  same machine. Later commits change the ECO script, records, `signoff/pending` and the README.
+- `make ci` passes on a fresh clone with an empty home folder: 6 passed, 0 failed, 24 min 2 s
+  on commit `2cf8434`, beside the partition's detailed routing on 12 threads.
 
 Open:
 - Top clock balance on routed wires. Routed, the top's own tree is 27 ps (flat clock report)
   to 35 ps (nominal group measure) later than the partitions' flops at SS and 53 ps at FF,
   and its groups spread over 124 ps at SS: setup fails in the divider (-154.3 ps) and hold
-  from the partitions into the top. The top's tree is wire-bound (98 ps of wire delay on one
-  40 fF net at FF), and 72% of its clock wire runs on M2 to M4 (70% in the partition) although
-  the flow means its clock wires for M5 and up: ORFS applies the clock layer range only at the
-  floorplan stage, from the platform's default of M4, and the flow's M5 setting comes later and
-  is never applied. A global-route trial with M5 to M7 did not make the estimated tree faster,
-  and neither the placement estimate (85 ps early) nor the global-route estimate (120 ps late)
-  matches the extracted tree, so the tree has to be estimated as it will be routed, built with shorter stages or
-  wider wires and balanced on parasitics that match the route. A clock ECO on the routed top (`make eco-top`,
-  `runs/top_08_routed_top.rst`) takes out the trim chain and moves each group by measured
-  stages; it was in its detailed route at this landing and has no result yet.
+  from the partitions into the top. The cause is found (`runs/top_09_north_spine.rst`): the
+  tree builder's H-tree tied branches in different channels together across partitions, where
+  the top has no horizontal signal layer, and the router took those wires round through the
+  strips, 4.5 times their length. The flow now puts the north strip's clock pins on a spine up
+  the middle channel and a chain of repeaters along the strip; in a trial to global routing the
+  global-route estimate of the top's flops then came within 26 ps of the placement estimate,
+  against 210 ps before. The top has not been rebuilt with it: no detailed route, extraction or
+  sign-off of the new tree exists. The clock ECO of the last build (`make eco-top`) was stopped
+  in its detailed route and has no result.
 - Top hold: -128.7 ps at FF on 720 endpoints (flat), worst on paths from `clk_axi` registers
-  into `clk_core` scan inputs, which the flow's SDC leaves to sign-off and no stage repairs.
-  A repair ECO of those paths in a fast-corner session is drafted, not run.
+  into `clk_core` scan inputs, which the flow's SDC leaves to sign-off. The flow now repairs
+  those paths after the tree stage in a session with the fast corner alone
+  (`flow/top/axi_hold.tcl`; -100.8 ps to -5.4 ps in a trial); not yet in a build.
 - Top hold buffers are 26.05% of the top's cell area (limit 10%; the chip is at 9.45%): the
   tree stage repaired hold against a tree that routing then moved.
 - Top electrical: 173 pins over the 320 ps slew limit at SS (the `test_mode` net into the AXI
-  clock mux at 839 ps, which the flow's SDC holds by case analysis; data nets loaded more by
+  clock mux at 839 ps, which the flow's SDC holds by case analysis, now buffered before global
+  routing, 302 ps at worst in a trial, not yet in a build; data nets loaded more by
   detailed routing; three tree nets), one clock pin at 73.7 ps against 60 ps at TT, port skew
   63.9 ps against 47.1 ps, output hold in shift on the forwarded `s_axi_aclk` (-209.8 ps: in shift
   the scan clock leaves through the mux's test tap 210 ps before the top's mean flop edge), and a VSS drop of 2.54% against 2.1% at a tree buffer in the channel between
@@ -123,9 +123,10 @@ Open:
   13,281 bits, 0 mismatches).
 - Four mutants survive at the top and are argued in runs/05_mutants.rst.
 - The solver's solve-time figures in the specification predate its last pipeline stages.
-- `make ci` takes about 45 minutes on a loaded machine (38 min 42 s on the previous landing, also beside a routing run) against an aim of about 20 minutes; most of it is the
-  sign-off function checks (Verilator's build of the full top, mutants) and the partition's
-  global placement.
+- `make ci` took 24 minutes beside a 12-thread routing run against an aim of about 20 minutes.
+  It now builds the partition in `build/ci_branch`, checks a global placement without the
+  timing and routability passes, and leaves the mutants (20 to 27 minutes a level) to
+  `make signoff`.
 
 ## Using the repository
 
@@ -148,9 +149,11 @@ project's sign-off tool. Only `SIGNOFF PASS` from `signoff` counts as signed off
 | `make signoff` | both levels from their sources, the sign-off command and the project's own figures |
 | `signoff run signoff/pimc_branch.toml` | sign-off of a level (`--only` for some checks) |
 
-The test command is `make ci`. It runs the model tests, the partition flow through global
-placement with its constraint, placement and floorplan checks, `signoff run --early` on
-both levels, and `signoff run --only lock,design,bench,coverage,mutants` on both levels.
+The test command is `make ci`. It runs the model tests, the partition's synthesis, floorplan
+and a global placement without its timing and routability passes (in `build/ci_branch`) with
+its constraint, placement and floorplan checks, `signoff run --early` on both levels, and
+`signoff run --only lock,design,bench,coverage` on both levels. The mutants run in
+`make signoff`.
 
 Every stage of the flow is keyed on the content of its inputs, so a fresh checkout with an
 old `build/` folder rebuilds what changed. `build/` should be a link to a folder outside
