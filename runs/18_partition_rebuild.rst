@@ -120,3 +120,65 @@ vt_swap`` stopped with a segmentation fault on that database, so the loop was a 
 own. Its 1,574 swaps took the total negative slack from -6.84 to -2.53 ns but the worst slack
 only from -87.22 to -82.42 ps, since the worst paths were SLVT already; hold stayed at +4.41 ps.
 The worst setup slack is set by the clock tree, not by the cells' threshold voltage.
+
+Detailed routing and finish
+---------------------------
+
+``make final-branch BRANCH_WORK=build/branch_s7`` (12 threads for routing), with every stage
+above:
+
+======== ============ ========== ======== ============ ==========
+pass     violations   time       pass     violations   time
+======== ============ ========== ======== ============ ==========
+0        27,220       29 min     4        12           8 min
+1        3,568        36 min     5        11           0.5 min
+2        2,461        25 min     6        11           0.5 min
+3        76           16 min     7        0            10 min
+======== ============ ========== ======== ============ ==========
+
+The route took 2 h 12 min (the previous build: 6 passes, 1 h 53 min), then fill, finish and
+the GDS merge. The flow's final report (two corners, the flow's SDC, extracted parasitics):
+
+============================== ====================== ======================
+figure                         this build             previous build
+============================== ====================== ======================
+setup WNS, SS                  -80.7 ps (468          -87.2 ps (260
+                               endpoints)             endpoints)
+setup TNS                      -11.02 ns              -6.84 ns
+hold WNS, FF                   +6.1 ps                +6.7 ps
+standard cells, area           83,530, 9,941 um2      81,278, 9,755 um2
+utilization                    69.0%                  67.8%
+clock buffers and inverters    967 and 528            (not read)
+============================== ====================== ======================
+
+The worst setup path now runs from the MAC array's read register into the adaptation's sum
+(``u_adaptation.u_mac_array.read_hold[3][9]`` to ``u_adaptation.sum_i[40]``), no longer from
+the basis generator's issue register.
+
+Project figures on the new partition (``make figures FIGURES_BRANCH_RESULTS=build/branch_s7/...``;
+the top in those runs is still the previous build, so their top and chip lines are not this
+build's):
+
+- hold buffers 12,782 cells, 933.0 um2 of 9,858.5 um2 of logic: 9.46% (previous 8.79%), under 10%
+- SLVT 18.72% of 80,697 logic cells (RVT 68.3%, LVT 13.0%), at most 35%
+- starting utilization 52.73%, within 3 points of 54%
+
+Clock arrivals of the final database with its SPEF, by the same probe as above:
+
+======================== ======================= =======================
+flops                    this build              previous build
+======================== ======================= =======================
+mean of all flops        359.8 ps                392.1 ps
+1st to 99th percentile   320.6 to 415.4 ps       351.6 to 441.2 ps
+leaf groups, 5th to 95th 334.1 to 395.8 ps       358.8 to 432.2 ps
+free-running tree mean   356.6 ps                393.1 ps
+gated flops mean         360.6 ps                391.7 ps
+======================== ======================= =======================
+
+The tree is 32 ps earlier than before, but routed it spreads 95 ps from the 1st to the 99th
+percentile against 75 ps at the tree stage: unlike the previous build, where the tree stage
+and the route agreed, this route moved the groups apart again. Why was not read.
+
+The scan shift simulation on the final netlist
+(``make scan-sim-branch FIGURES_BRANCH_RESULTS=build/branch_s7/... SCAN_WORK=build/scan_s7``):
+4 chains, 1,024 bits, 0 mismatches (SCAN PASS).
