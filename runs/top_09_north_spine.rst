@@ -133,3 +133,17 @@ buffers below the head replaced by 9 taps; the trim took the partitions' flops t
 the top's to 652.0 ps mean (984 group buffers); setup repair ended at +0.8 ps and hold repair
 added 4,187 buffers; the AXI hold step found -100.75 ps, added 336 buffers and read -5.4 ps
 after legalizing. No global or detailed route was run on it.
+
+The top on the rebuilt partition
+--------------------------------
+
+The top was synthesized, placed and stitched on the early views of the rebuilt partition
+(``make scan-top ... TOP_WORK=build/top_s7``), and taken through the tree stage and global
+routing on its routed views (``make grt-top``, 4 threads, commit ``9737153``). The tree stage
+put the partitions' flops at 606.2 ps mean (330.1 ps inside the partition, against 357.6 ps
+before) and the top's at 629.3 ps. The AXI hold step and the test_mode buffers ran. Global
+routing then failed (GRT-0116) after 30 extra iterations with 70 overflowing edges, 36 of the
+39 reported congestion boxes at the east end of the south strip (x 572 to 575 um, y 16 to
+21 um), among the nets of ``access_wdata``, ``tx_q[125..127]`` and ``tx_valid[7]``. The trial
+without the AXI hold step and the test_mode buffers, on the previous partition's views, had
+routed without overflow. Which of the changes crowds that corner was not read.

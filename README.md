@@ -11,25 +11,36 @@ at 1.0625 GHz (941 ps).
 
 ![Routed top (runs/top_08_routed_top.rst): eight partitions in a row over the south strip](doc/images/pimc_top_routed.png)
 
-**Status: not signed off.** Both levels now have a routed database, a GDS and a full sign-off
-run. The partition's run (`runs/17_partition_signoff.rst`) ends SIGNOFF FAIL with 19 checks
-passed; its own misses are setup (-87.2 ps), a VSS drop of 0.599% against 0.4% and the `rtl`
-check (register matching, `runs/16_partition_rtl_check.rst`). The top, rebuilt on the routed
-partition's views with a new clock structure, was routed to 3 violations in the router's 24
-passes, finished and streamed, and its full sign-off run (`runs/top_08_routed_top.rst`) ends
-SIGNOFF FAIL with 15 checks passed. DRC passes, and structure, equiv, rtl, crossings,
-constrained and macros failed only on pending rows of the old top that nothing fails under any
-more; those rows are removed. Its misses are timing and clock balance: routed, the top's own tree came
-out later than the partitions' flops (27 ps at SS in the flat clock report, 53 ps at FF by the
-group measure) and its groups 124 ps apart at SS, so setup (-154.3 ps) and hold (-128.7 ps at
-FF) fail, and hold buffers of the tree stage make up 26% of the top's cell area. A clock ECO on the routed top (`make eco-top`) that takes out the trim
-chain and moves each group by measured stages was being routed at this landing. The RTL is
-frozen at commit `7bd5bed` together with the outline.
+**Status: not signed off.** Both levels have a routed database, a GDS and a full sign-off run.
+The partition was rebuilt from synthesis (`runs/18_partition_rebuild.rst`): its synthesis now
+keeps the RTL's register names, so sign-off's `rtl` check passes on its placed netlist; its
+clock gates are sized up, its gated groups balanced after the final constraints are read and
+its SRAM clock buffers stand over a ground strap. Routed clean and finished, its flow report
+reads setup -80.7 ps (before: -87.2 ps) and hold +6.1 ps, and its tree is 32 ps earlier.
+Its full sign-off run on the rebuilt database (`signoff run signoff/pimc_branch.toml -j 12
+--record`) had not ended at this landing: of its finished checks, `rtl` now passes (it fails
+only on its pending row, since removed), and so do DRC, LVS, routing, equivalence, gate-level
+simulation, bench, coverage, mutants and clock skew; setup (-80.7 ps), data slew (7 pins at
+SS, 25 at FF) and clock slew at TT (13 pins at 132 ps) fail, and IR drop and power were still
+running.
 
-The partition's figures come from the flow of commit `0631899` (its stages unchanged since; the
-views from `62e38ac`), the top's from the flow of commit `cddf9a6` (its stages unchanged
-since). The bench, coverage and mutant figures come from the partition's sign-off run on the
-frozen RTL, and the CI result from commit `a221177`.
+The top has not been rebuilt since `runs/top_08_routed_top.rst` (on the previous partition):
+its full sign-off run ends SIGNOFF FAIL with 15 checks passed, on timing and clock balance
+(setup -154.3 ps, hold -128.7 ps at FF, hold buffers 26% of its cell area, port skew, slew, IR
+and 3 routing shorts). The cause of its late and spread tree is found
+(`runs/top_09_north_spine.rst`): the tree builder tied channels together across the
+partitions, where the top has no horizontal signal layer, and the router went round through
+the strips. The top's flow now builds the north strip's tree on a spine and a chain of
+repeaters, buffers `test_mode` and repairs the AXI clocks' hold with the fast corner alone. On
+the rebuilt partition's views the top was synthesized, placed and taken through its tree stage
+(`build/top_s7`), but its global routing failed with 70 overflowing edges at the east end of
+the south strip, which the trial without the last two changes did not show. The RTL is frozen at commit `7bd5bed` together with the
+outline.
+
+The partition's figures come from the flow of commit `1fe83b8` (build `build/branch_s7`, to
+which `build/branch` now points), the top's from the flow of commit `cddf9a6` on the previous
+partition. The bench, coverage and mutant figures come from the partition's sign-off run on the
+frozen RTL, and the CI result from commit `2cf8434`.
 
 ## Targets and measured results
 
@@ -37,21 +48,21 @@ frozen RTL, and the CI result from commit `a221177`.
 |---|---|---|---|
 | RX latency, pin to pin | at most 30 core cycles | 22 cycles | bench, every run with samples |
 | sustained throughput, slowest branch | at least 61.44 MS/s | 62.51 MS/s | bench `workload` |
-| partition cells | estimate 27,000; planned 54,000 | 59,481 at synthesis, 81,278 standard cells routed (flow report) | runs/15_partition_srams_on_track.rst |
-| partition utilization | 54% at start | 52.1% at floorplan, 67.8% routed (flow report) | runs/15_partition_srams_on_track.rst |
-| partition setup WNS, SS func | 0 | -87.2 ps, 260 of 15,027 endpoints (sign-off, extracted) | runs/17_partition_signoff.rst |
-| partition hold WNS, FF | 0 | +3.9 ps (sign-off, extracted) | runs/17_partition_signoff.rst |
-| partition DRC and LVS | clean | routing, DRC and LVS checks pass | runs/17_partition_signoff.rst |
-| partition IR drop | 0.4% per rail | VDD passes, VSS 0.599% | runs/17_partition_signoff.rst |
+| partition cells | estimate 27,000; planned 54,000 | 60,894 at synthesis, 83,530 standard cells routed (flow report) | runs/18_partition_rebuild.rst |
+| partition utilization | 54% at start | 52.7% at start, 69.0% routed (flow report) | runs/18_partition_rebuild.rst |
+| partition setup WNS, SS func | 0 | -80.7 ps, 468 of 15,097 endpoints (sign-off, extracted) | runs/18_partition_rebuild.rst |
+| partition hold WNS, FF | 0 | +5.7 ps (sign-off, extracted, func) | runs/18_partition_rebuild.rst |
+| partition DRC and LVS | clean | routing, DRC and LVS checks pass | runs/18_partition_rebuild.rst |
+| partition IR drop | 0.4% per rail | rebuilt partition: sign-off still running at this landing; previous build VSS 0.599% | runs/17_partition_signoff.rst |
 | top setup and hold | 0 | sign-off on the routed top: setup -154.3 ps (SS, 153 endpoints), hold -128.7 ps (func FF, 225 endpoints), -200.0 ps in shift | runs/top_08_routed_top.rst |
 | top port skew | 47.1 ps | 63.9 ps at SS on the routed top (4 of 792 port registers over; sign-off) | runs/top_08_routed_top.rst |
 | channels between partitions | at most 12 um | 7.992 um | doc/integration.rst |
-| insertion delay | at most 595 ps, 714 ps through the divider | routed top, flat at SS: partitions' flops 597-626 ps mean by partition (up to 701 ps for the top's flops), `clk_axi` registers 579-614 ps, `s_axi_aclk` 610.5 ps; partition's own tree 358 ps against its 240 ps share | runs/top_08_routed_top.rst |
-| skew | 80 ps in a partition, 100 ps across | partition 89.4 ps (sign-off and flat); routed top's clock groups 584-709 ps at SS (124 ps, nominal group means), the top's flops 640.4 ps mean and 701.4 ps at most against the partitions' 613.4 ps, whose means lie 29 ps apart (flat) | runs/top_08_routed_top.rst |
-| hold buffers | under 10% of cell area | partition 8.79%, top 26.05%, chip 9.45% (routed databases) | runs/top_08_routed_top.rst |
+| insertion delay | at most 595 ps, 714 ps through the divider | routed top, flat at SS: partitions' flops 597-626 ps mean by partition (up to 701 ps for the top's flops), `clk_axi` registers 579-614 ps, `s_axi_aclk` 610.5 ps; partition's own tree 330.1 ps in the rebuilt partition's routed view (358 ps before) against its 240 ps share | runs/top_08_routed_top.rst |
+| skew | 80 ps in a partition, 100 ps across | rebuilt partition: within 80 ps by sign-off's clock check (89.4 ps before); routed top's clock groups 584-709 ps at SS (124 ps, nominal group means), the top's flops 640.4 ps mean and 701.4 ps at most against the partitions' 613.4 ps, whose means lie 29 ps apart (flat) | runs/top_08_routed_top.rst |
+| hold buffers | under 10% of cell area | rebuilt partition 9.46%; top 26.05% and chip 9.45% on the previous partition (routed databases) | runs/18_partition_rebuild.rst, runs/top_08_routed_top.rst |
 | idle standard-cell power | at most 18% of full load | 7.8% (24.2 of 309.8 mW at SS), an estimate on the routed databases | runs/top_08_routed_top.rst |
 | static IR drop | 2.5% per rail (0.4% partition, 2.1% top) | partition VSS 0.599%, top VSS 2.54% at a clock buffer in a channel (sign-off) | runs/17_partition_signoff.rst, runs/top_08_routed_top.rst |
-| SLVT share | at most 35% at every level | partition 17.5%, top 7.4%, chip 17.1% (routed databases) | runs/top_08_routed_top.rst |
+| SLVT share | at most 35% at every level | rebuilt partition 18.7%; top 7.4% and chip 17.1% on the previous partition (routed databases) | runs/18_partition_rebuild.rst, runs/top_08_routed_top.rst |
 | coverage | 90% of lines and branches | top 98.7% and 97.7%, partition 98.6% and 97.4% | runs/08_coverage.rst |
 
 ## What is closed and what is open
@@ -66,11 +77,13 @@ Closed:
 - The top-level testbench (`tb/`): eleven runs, all passing, bit-exact against the model,
   mutants within the bars, coverage above 90% at both levels.
 - Scan chains stitched by location at both levels (`flow/common/scan_stitch.tcl`); the scan
-  shift simulation passes on the routed partition's final netlist (4 chains, 1,027 bits) and on
-  the routed top with its partitions (36 chains, 13,281 bits).
-- The partition with its SRAMs on the track grid: routed clean in six passes, finished,
-  streamed and its views written one corner a session (`runs/15_partition_srams_on_track.rst`),
-  and a full sign-off run on it (`runs/17_partition_signoff.rst`).
+  shift simulation passes on the rebuilt partition's final netlist (4 chains, 1,024 bits) and
+  on the routed top with the previous partition (36 chains, 13,281 bits).
+- The partition rebuilt from synthesis (`runs/18_partition_rebuild.rst`): routed clean in
+  eight passes, finished, streamed and its views written one corner a session. Its synthesis
+  keeps the RTL's register names, and sign-off's `rtl` check passes on it. The previous build
+  and its full sign-off run are in `runs/15_partition_srams_on_track.rst` and
+  `runs/17_partition_signoff.rst`.
 - The top on the routed partition's views: tree stage, global and detailed routing (3
   violations left after 24 passes), finish, GDS and a full sign-off run
   (`runs/top_08_routed_top.rst`). The copied clock mux, the early abstract and the unread and
@@ -106,16 +119,16 @@ Open:
   partitions 3 and 4.
 - Top routing: 3 M3 shorts to the rails in the south strip under partition 6 (routing, lvs);
   the DRC check passes (its deck ran on 343 of the die's 1,711 windows).
-- Partition setup -87.2 ps on the basis products, set by the skew between the gated capture
-  branch and the free-running launch branch of its tree, and a VSS drop of 0.599% at the SRAM
-  clock buffers.
-- The partition's `rtl` check fails on register matching, not on function: synthesis widens
-  the delay line and stage tags into memories, recodes `reply_group` and merges sign copies
-  (`runs/16_partition_rtl_check.rst`). The fix is in the partition's synthesis script and needs
-  a partition rebuild.
-- Insertion delay: the partitions' flops sit at 597 to 626 ps at SS (flat), against 595 ps; the
-  partition's own tree is 358 ps against its 240 ps share, and its skew 89.4 ps against 80 ps.
-  70% of the partition's clock wire lies on M2 to M4 (see the clock layer range above).
+- Partition setup -80.7 ps on 468 endpoints (the MAC array's read register into the
+  adaptation's sums): the rebuilt tree is 32 ps earlier and balanced to 75 ps at the tree
+  stage, but routed its flops spread 95 ps again; a swap-only repair on the previous build
+  moved the worst slack only 5 ps. Data slew (7 pins at SS) and clock slew at TT (13 pins on
+  one leaf net) are new misses of the rebuild. The VSS drop of the rebuilt partition was not
+  yet judged at this landing.
+- Insertion delay: the partitions' flops sit at 597 to 626 ps at SS (flat, previous build),
+  against 595 ps; the rebuilt partition's own tree is 330 ps against its 240 ps share. Its
+  global routing takes the clock nets on M4 to M6, since with M5 and M6 alone it did not
+  converge; the floorplan settings still name M5.
 - The project's own figures on the new top: flat timing, the clock report and the utilization,
   hold-buffer and threshold-voltage figures ran (`runs/top_08_routed_top.rst`); the four-state check and the power ratio pass on it (idle 7.8% of full load, an estimate),
   the clock-path slew fails (769 pins over 75 ps at SS, worst 444 ps on the top's long tree
