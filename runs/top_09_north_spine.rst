@@ -146,4 +146,17 @@ routing then failed (GRT-0116) after 30 extra iterations with 70 overflowing edg
 39 reported congestion boxes at the east end of the south strip (x 572 to 575 um, y 16 to
 21 um), among the nets of ``access_wdata``, ``tx_q[125..127]`` and ``tx_valid[7]``. The trial
 without the AXI hold step and the test_mode buffers, on the previous partition's views, had
-routed without overflow. Which of the changes crowds that corner was not read.
+routed without overflow. A count of the cells in the 25 um square at that corner (x 555 to
+580 um, y 0 to 25 um) on the tree-stage databases:
+
+================================== ============== ===========
+tree-stage database                hold buffers   cell area
+================================== ============== ===========
+previous build (``build/top``)     19             49.5 um2
+trial of this record               12             48.9 um2
+top on the rebuilt partition       173            60.3 um2
+================================== ============== ===========
+
+So the AXI hold step's buffers gather at that corner, where the congested nets (``access_wdata``,
+``tx_q``, ``tx_valid``) run, and crowd its routing. The next build needs that step to
+spread its buffers or to stop at a cell density there.

@@ -34,7 +34,8 @@ the strips. The top's flow now builds the north strip's tree on a spine and a ch
 repeaters, buffers `test_mode` and repairs the AXI clocks' hold with the fast corner alone. On
 the rebuilt partition's views the top was synthesized, placed and taken through its tree stage
 (`build/top_s7`), but its global routing failed with 70 overflowing edges at the east end of
-the south strip, which the trial without the last two changes did not show. The RTL is frozen at commit `7bd5bed` together with the
+the south strip, where the AXI hold step put 173 of its hold buffers (12 to 19 there in the
+builds without it). The RTL is frozen at commit `7bd5bed` together with the
 outline.
 
 The partition's figures come from the flow of commit `1fe83b8` (build `build/branch_s7`, to
