@@ -154,7 +154,10 @@ tree-stage database                hold buffers   cell area
 ================================== ============== ===========
 previous build (``build/top``)     19             49.5 um2
 trial of this record               12             48.9 um2
-top on the rebuilt partition       173            60.3 um2
+top on the rebuilt partition,      15             48.8 um2
+before the AXI hold step
+top on the rebuilt partition,      173            60.3 um2
+after the AXI hold step
 ================================== ============== ===========
 
 So the AXI hold step's buffers gather at that corner, where the congested nets (``access_wdata``,
