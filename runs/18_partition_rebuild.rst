@@ -182,3 +182,33 @@ and the route agreed, this route moved the groups apart again. Why was not read.
 The scan shift simulation on the final netlist
 (``make scan-sim-branch FIGURES_BRANCH_RESULTS=build/branch_s7/... SCAN_WORK=build/scan_s7``):
 4 chains, 1,024 bits, 0 mismatches (SCAN PASS).
+
+Sign-off
+--------
+
+``signoff run signoff/pimc_branch.toml -j 12 --record`` on the rebuilt partition
+(``build/branch`` pointing to ``build/branch_s7``), 44 min:
+
+.. code-block:: text
+
+   SIGNOFF FAIL pimc_branch (not signed off): 22 passed; failed: rtl, ir, clocks, electrical;
+   open: slack
+
+- ``rtl`` and ``ir`` failed only on their pending rows, which nothing fails under any more: the
+  register comparison with the RTL passes (615 of 22,864 points rest on random cycles), and the
+  worst IR drop is 0.366% (2.57 mV) against 0.4% (VSS 0.599% before). Both rows are removed.
+- ``slack``: setup -80.7 ps on 468 of 15,097 endpoints at SS (open under its pending row, now
+  with this figure); hold passes at every corner (+5.7 ps at FF).
+- ``clocks``: the clock slew at TT is 132.2 ps against 60 ps on 13 of 7,296 pins, the flops of
+  one leaf net (``clknet_1_1__leaf__058605_``, one BUFx12 for 13 flops). New; pending.
+- ``electrical``: 7 data pins over the 320 ps slew limit at SS (worst 382.7 ps at
+  ``u_pim_fir.product_last``), 7 at TT and 25 at FF. New; pending.
+- Passed: lock, design, bench, coverage, mutants, gatesim, size, equiv, structure, crossings,
+  placement, macros, grid, routing, power (53.7 mW), lvs, drc, parasitics, corners, sdc,
+  constrained, exceptions.
+
+Figures of the run (``runs/signoff.csv``): clock latency 336.6 ps and clock skew 106.7 ps at SS
+(89.4 ps before, against the specification's 80 ps, which the locked limits leave to the
+project), port skew 24.6 ps. The pending list was checked with
+``signoff run signoff/pimc_branch.toml --only lock --out build/signoff/pending_check_s7``.
+The run was not repeated with the corrected pending list, so its verdict stays FAIL.

@@ -17,12 +17,12 @@ keeps the RTL's register names, so sign-off's `rtl` check passes on its placed n
 clock gates are sized up, its gated groups balanced after the final constraints are read and
 its SRAM clock buffers stand over a ground strap. Routed clean and finished, its flow report
 reads setup -80.7 ps (before: -87.2 ps) and hold +6.1 ps, and its tree is 32 ps earlier.
-Its full sign-off run on the rebuilt database (`signoff run signoff/pimc_branch.toml -j 12
---record`) had not ended at this landing: of its finished checks, `rtl` now passes (it fails
-only on its pending row, since removed), and so do DRC, LVS, routing, equivalence, gate-level
-simulation, bench, coverage, mutants and clock skew; setup (-80.7 ps), data slew (7 pins at
-SS, 25 at FF) and clock slew at TT (13 pins at 132 ps) fail, and IR drop and power were still
-running.
+Its full sign-off run (`runs/18_partition_rebuild.rst`) ends SIGNOFF FAIL with 22 checks
+passed: `rtl` and `ir` fail only on their pending rows, which nothing fails under any more
+(the IR drop is now 0.366% against 0.4%), and those rows are removed; setup (-80.7 ps) is on
+the pending list; data slew (7 pins at SS) and clock slew at TT (13 pins at 132 ps) are new
+misses, now pending. Its flops spread 106.7 ps at SS (89.4 ps before), which misses the
+80 ps target.
 
 The top has not been rebuilt since `runs/top_08_routed_top.rst` (on the previous partition):
 its full sign-off run ends SIGNOFF FAIL with 15 checks passed, on timing and clock balance
@@ -54,12 +54,12 @@ frozen RTL, and the CI result from commit `2cf8434`.
 | partition setup WNS, SS func | 0 | -80.7 ps, 468 of 15,097 endpoints (sign-off, extracted) | runs/18_partition_rebuild.rst |
 | partition hold WNS, FF | 0 | +5.7 ps (sign-off, extracted, func) | runs/18_partition_rebuild.rst |
 | partition DRC and LVS | clean | routing, DRC and LVS checks pass | runs/18_partition_rebuild.rst |
-| partition IR drop | 0.4% per rail | rebuilt partition: sign-off still running at this landing; previous build VSS 0.599% | runs/17_partition_signoff.rst |
+| partition IR drop | 0.4% per rail | 0.366% (2.57 mV, sign-off, worst rail; VSS 0.599% before) | runs/18_partition_rebuild.rst |
 | top setup and hold | 0 | sign-off on the routed top: setup -154.3 ps (SS, 153 endpoints), hold -128.7 ps (func FF, 225 endpoints), -200.0 ps in shift | runs/top_08_routed_top.rst |
 | top port skew | 47.1 ps | 63.9 ps at SS on the routed top (4 of 792 port registers over; sign-off) | runs/top_08_routed_top.rst |
 | channels between partitions | at most 12 um | 7.992 um | doc/integration.rst |
 | insertion delay | at most 595 ps, 714 ps through the divider | routed top, flat at SS: partitions' flops 597-626 ps mean by partition (up to 701 ps for the top's flops), `clk_axi` registers 579-614 ps, `s_axi_aclk` 610.5 ps; partition's own tree 330.1 ps in the rebuilt partition's routed view (358 ps before) against its 240 ps share | runs/top_08_routed_top.rst |
-| skew | 80 ps in a partition, 100 ps across | rebuilt partition: within 80 ps by sign-off's clock check (89.4 ps before); routed top's clock groups 584-709 ps at SS (124 ps, nominal group means), the top's flops 640.4 ps mean and 701.4 ps at most against the partitions' 613.4 ps, whose means lie 29 ps apart (flat) | runs/top_08_routed_top.rst |
+| skew | 80 ps in a partition, 100 ps across | rebuilt partition 106.7 ps (sign-off's figure at SS; 89.4 ps before; sign-off has no partition skew bar); routed top's clock groups 584-709 ps at SS (124 ps, nominal group means), the top's flops 640.4 ps mean and 701.4 ps at most against the partitions' 613.4 ps, whose means lie 29 ps apart (flat) | runs/top_08_routed_top.rst |
 | hold buffers | under 10% of cell area | rebuilt partition 9.46%; top 26.05% and chip 9.45% on the previous partition (routed databases) | runs/18_partition_rebuild.rst, runs/top_08_routed_top.rst |
 | idle standard-cell power | at most 18% of full load | 7.8% (24.2 of 309.8 mW at SS), an estimate on the routed databases | runs/top_08_routed_top.rst |
 | static IR drop | 2.5% per rail (0.4% partition, 2.1% top) | partition VSS 0.599%, top VSS 2.54% at a clock buffer in a channel (sign-off) | runs/17_partition_signoff.rst, runs/top_08_routed_top.rst |
@@ -123,9 +123,9 @@ Open:
 - Partition setup -80.7 ps on 468 endpoints (the MAC array's read register into the
   adaptation's sums): the rebuilt tree is 32 ps earlier and balanced to 75 ps at the tree
   stage, but routed its flops spread 95 ps again; a swap-only repair on the previous build
-  moved the worst slack only 5 ps. Data slew (7 pins at SS) and clock slew at TT (13 pins on
-  one leaf net) are new misses of the rebuild. The VSS drop of the rebuilt partition was not
-  yet judged at this landing.
+  moved the worst slack only 5 ps. Its skew is 106.7 ps against the 80 ps target (89.4 ps
+  before). Data slew (7 pins at SS) and clock slew at TT (13 pins on one leaf net) are new
+  misses of the rebuild.
 - Insertion delay: the partitions' flops sit at 597 to 626 ps at SS (flat, previous build),
   against 595 ps; the rebuilt partition's own tree is 330 ps against its 240 ps share. Its
   global routing takes the clock nets on M4 to M6, since with M5 and M6 alone it did not
