@@ -22,6 +22,10 @@ estimate_parasitics -placement
 if { [info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne "" } {
   set_dont_use $::env(DONT_USE_CELLS)
 }
+# The hold buffers (HB*xp67) are free here, though the platform's pattern bars them: with
+# plain buffers alone this step put 158 buffers into the south strip's east corner, and global
+# routing overflowed there.
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 puts "AXI hold: before repair"
 report_worst_slack -min
 report_tns -min
