@@ -41,7 +41,7 @@ outline.
 The partition's figures come from the flow of commit `1fe83b8` (build `build/branch_s7`, to
 which `build/branch` now points), the top's from the flow of commit `cddf9a6` on the previous
 partition. The bench, coverage and mutant figures come from the partition's sign-off run on the
-frozen RTL, and the CI result from commit `2cf8434`.
+frozen RTL, and the CI result from commit `9b69f1e`.
 
 ## Targets and measured results
 
@@ -89,8 +89,8 @@ Closed:
   violations left after 24 passes), finish, GDS and a full sign-off run
   (`runs/top_08_routed_top.rst`). The copied clock mux, the early abstract and the unread and
   constant AXI bits no longer fail: nine pending rows of the old top were removed.
-- `make ci` passes on a fresh clone with an empty home folder: 6 passed, 0 failed, 24 min 2 s
-  on commit `2cf8434`, beside the partition's detailed routing on 12 threads.
+- `make ci` passes on a fresh clone with an empty home folder: 6 passed, 0 failed, 15 min 10 s
+  on commit `9b69f1e` (24 min 2 s on `2cf8434` beside a 12-thread routing run).
 
 Open:
 - Top clock balance on routed wires. Routed, the top's own tree is 27 ps (flat clock report)
@@ -137,10 +137,6 @@ Open:
   13,281 bits, 0 mismatches).
 - Four mutants survive at the top and are argued in runs/05_mutants.rst.
 - The solver's solve-time figures in the specification predate its last pipeline stages.
-- `make ci` took 24 minutes beside a 12-thread routing run against an aim of about 20 minutes.
-  It now builds the partition in `build/ci_branch`, checks a global placement without the
-  timing and routability passes, and leaves the mutants (20 to 27 minutes a level) to
-  `make signoff`.
 
 ## Using the repository
 
