@@ -22,3 +22,4 @@ top_09_north_spine,2026-12-25,top tree stage trial with north spine (flow SS; ho
 top_09_north_spine,2026-12-25,top committed tree stage trial (flow SS; hold FF),0.8,,0.0,,,,
 18_partition_rebuild,2026-12-25,partition routed and finished (flow report SS; hold FF),-80.7,-11017.8,6.1,0,0,9941,83530
 18_partition_rebuild,2026-12-25,partition sign-off (func; setup SS; hold FF),-80.7,-11020.0,5.7,0,0,9859,
+top_09_north_spine,2026-12-25,top on the rebuilt partition: global route and repair (flow SS; hold FF),-28.8,-55.1,0.0,0,,,

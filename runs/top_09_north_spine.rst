@@ -163,3 +163,20 @@ after the AXI hold step
 So the AXI hold step's buffers gather at that corner, where the congested nets (``access_wdata``,
 ``tx_q``, ``tx_valid``) run, and crowd its routing. The next build needs that step to
 spread its buffers or to stop at a cell density there.
+
+Second try with the hold buffers free in the AXI hold step
+----------------------------------------------------------
+
+``flow/top/axi_hold.tcl`` now frees the hold buffers HB1xp67 to HB4xp67 in its session (commit
+``ede30a6``). The tree stage and global routing of the top on the
+rebuilt partition were run again (``make grt-top ... TOP_WORK=build/top_s7``, 4 threads):
+
+- tree stage: setup and hold repaired (3,678 hold buffers); the AXI hold step found -121.55 ps,
+  inserted 149 buffers (336 before) and read -2.09 ps after legalizing;
+- global routing: no overflow, 349,692 um;
+- repair after global routing: setup -28.8 ps on 3 endpoints (``u_register_file.division_count``)
+  after 82 endpoints were found failing; hold 418 endpoints repaired to +0.005 ps with 376
+  buffers. The whole stage took 9 min, against 61 min for the previous top, whose hold repair
+  chased -166 ps of misses for 50 min and ended at -97.6 ps.
+
+Detailed routing, extraction and sign-off of this top were not run.

@@ -33,9 +33,11 @@ partitions, where the top has no horizontal signal layer, and the router went ro
 the strips. The top's flow now builds the north strip's tree on a spine and a chain of
 repeaters, buffers `test_mode` and repairs the AXI clocks' hold with the fast corner alone. On
 the rebuilt partition's views the top was synthesized, placed and taken through its tree stage
-(`build/top_s7`), but its global routing failed with 70 overflowing edges at the east end of
-the south strip, where the AXI hold step put 173 of its hold buffers (12 to 19 there in the
-builds without it). The RTL is frozen at commit `7bd5bed` together with the
+and global routing (`build/top_s7`): a first try overflowed where the AXI hold step had put 158
+plain buffers; with the hold buffers HB*xp67 free in that step, global routing has no overflow,
+setup reads -28.8 ps and hold is repaired in full with 376 buffers in 9 minutes (the previous
+top: -52.7 ps, and -97.6 ps of hold left after 50 minutes). Its detailed route, GDS and sign-off
+are the next step. The RTL is frozen at commit `7bd5bed` together with the
 outline.
 
 The partition's figures come from the flow of commit `1fe83b8` (build `build/branch_s7`, to
