@@ -92,7 +92,7 @@ BRANCH_LAYOUT_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 BRANCH_CTS_KEY := $(call content_key,flow/branch/layout.mk flow/common/set_rc.tcl \
   flow/common/cts_prepare.tcl flow/common/cts_finish.tcl flow/common/clock_balance.tcl \
   flow/common/clock_gate_clone.tcl flow/branch/flow.sdc,$(BRANCH_SCAN_KEY))
-BRANCH_ROUTE_KEY := $(call content_key,flow/branch/route.mk flow/common/grt_prepare.tcl,$(BRANCH_CTS_KEY) $(ROUTE_CORES))
+BRANCH_ROUTE_KEY := $(call content_key,flow/branch/route.mk flow/common/grt_prepare.tcl flow/branch/grt_prepare.tcl,$(BRANCH_CTS_KEY) $(ROUTE_CORES))
 BRANCH_ROUTE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/branch/route.mk WORK_HOME=$(BRANCH_WORK) \
   NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS='$(BRANCH_DONT_USE)'

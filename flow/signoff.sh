@@ -27,7 +27,7 @@ step() {
 # Each level is made in a make of its own, so that the top's stages are keyed on the partition
 # views that the first one wrote.
 make --no-print-directory views-cts-branch views-branch || { echo "signoff: partition build FAILED"; exit 1; }
-make --no-print-directory final-top || { echo "signoff: top build FAILED"; exit 1; }
+make --no-print-directory top-final || { echo "signoff: top build FAILED"; exit 1; }
 
 # Run the sign-off command on the partition, then the top
 step branch signoff run signoff/pimc_branch.toml -j 4 --record

@@ -7,8 +7,8 @@ patience = 3
 [vars]
 branch_views = "build/branch/views"
 branch_results = "build/branch/results/asap7/pimc_branch/eco"
-# The routed top, or its clock ECO with -D top_results=build/top/results/asap7/pimc_top/eco
-top_results = "build/top/results/asap7/pimc_top/base"
+# The top's hold ECO, or the routed base with -D top_results=build/top/results/asap7/pimc_top/base
+top_results = "build/top/results/asap7/pimc_top/hold"
 
 # ORFS results of the top flow
 [files]

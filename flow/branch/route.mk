@@ -3,7 +3,7 @@
 include flow/branch/layout.mk
 
 # Global routing
-export PRE_GLOBAL_ROUTE_TCL = flow/common/grt_prepare.tcl
+export PRE_GLOBAL_ROUTE_TCL = flow/branch/grt_prepare.tcl
 export GRT_SETUP_ITERATIONS = 300
 # Less of M2 and M3 and more of M4 to M6 than the platform's 0.25 on every layer
 # M5 carries the vertical wires past the SRAM column, on the 20 um west of it: with 0.15 there,

@@ -3,7 +3,7 @@
 PYTHON_EXE ?= python3
 HANDOFF_DIR ?= build/handoff
 HANDOFF_WORK ?= build/reports/handoff
-HANDOFF_TOP ?= build/top/results/asap7/pimc_top/base
+HANDOFF_TOP ?= build/top/results/asap7/pimc_top/hold
 HANDOFF_BRANCH ?= build/branch/results/asap7/pimc_branch/eco
 HANDOFF_VIEWS ?= build/branch/views
 HANDOFF_VIEW_LOGS ?= $(dir $(patsubst %/,%,$(HANDOFF_VIEWS)))logs/asap7/pimc_branch/base
@@ -17,7 +17,7 @@ HANDOFF_INPUTS = $(foreach file,6_final.odb 6_final.gds 6_final.v 6_final.spef 6
   $(POWER_FULL).saif $(POWER_IDLE).saif
 
 # A database is known to match the checkout only where the flow's stamp for its sources exists.
-handoff_stamps = $(if $(filter $(TOP_RESULTS),$(HANDOFF_TOP)),--top-stamp $(TOP_STAMPS)/final-$(TOP_FINISH_KEY)) \
+handoff_stamps = $(if $(filter $(TOP_FINAL_RESULTS),$(HANDOFF_TOP)),--top-stamp $(TOP_FINAL_STAMP)) \
   $(if $(filter $(BRANCH_FINAL_RESULTS),$(HANDOFF_BRANCH)),--branch-stamp $(BRANCH_STAMPS)/views-$(BRANCH_VIEWS_KEY))
 handoff_folders = --out $(HANDOFF_DIR) --work $(HANDOFF_WORK) --top $(HANDOFF_TOP) --branch $(HANDOFF_BRANCH) \
   --views $(HANDOFF_VIEWS) --signoff $(HANDOFF_SIGNOFF) --corners $(HANDOFF_CORNERS)
@@ -25,7 +25,7 @@ handoff_folders = --out $(HANDOFF_DIR) --work $(HANDOFF_WORK) --top $(HANDOFF_TO
 .PHONY: handoff handoff-only handoff-inputs
 
 # Build both levels and the power activity, then collect
-handoff: final-top
+handoff: top-final
 	$(MAKE) --no-print-directory $(POWER_FULL).saif $(POWER_IDLE).saif
 	$(MAKE) --no-print-directory handoff-only
 

@@ -95,7 +95,10 @@ TOP_CTS_KEY := $(call content_key,flow/top/layout.mk flow/common/set_rc.tcl $(TO
   flow/top/cts_prepare.tcl flow/top/cts_finish.tcl flow/top/clock_north.tcl flow/top/clock_trunk.tcl \
   flow/top/clock_trim.tcl flow/top/repair_limits.tcl flow/top/axi_hold.tcl,$(TOP_SCAN_KEY))
 
-$(TOP_STAMPS)/cts-$(TOP_CTS_KEY): | $(TOP_STAMPS)/scan-$(TOP_SCAN_KEY) $(BRANCH_STAMPS)/views-$(BRANCH_VIEWS_KEY) top-views
+# A top built on a kept partition database may leave the partition's build out (empty).
+TOP_VIEWS_BUILD ?= $(BRANCH_STAMPS)/views-$(BRANCH_VIEWS_KEY)
+
+$(TOP_STAMPS)/cts-$(TOP_CTS_KEY): | $(TOP_STAMPS)/scan-$(TOP_SCAN_KEY) $(TOP_VIEWS_BUILD) top-views
 	rm -f $(TOP_STAMPS)/cts-* $(TOP_STAMPS)/grt-* $(TOP_STAMPS)/route-* $(TOP_STAMPS)/final-*
 	$(TOP_LAYOUT_ORFS) do-4_1_cts do-4_cts
 	$(TOP_LAYOUT_ORFS) run CORNERS=fast RUN_SCRIPT=flow/top/axi_hold.tcl RUN_LOG_NAME_STEM=4_2_axi_hold \
@@ -206,6 +209,19 @@ $(TOP_STAMPS)/hold-$(TOP_HOLD_KEY): | $(TOP_STAMPS)/final-$(TOP_FINISH_KEY)
 
 .PHONY: hold-eco-top
 hold-eco-top: $(TOP_STAMPS)/hold-$(TOP_HOLD_KEY)
+
+# Final top database
+# From the hold ECO, or from the routed base with TOP_FINAL=base
+TOP_FINAL ?= hold
+TOP_FINAL_RESULTS := $(TOP_WORK)/results/asap7/pimc_top/$(TOP_FINAL)
+ifeq ($(TOP_FINAL),hold)
+TOP_FINAL_STAMP := $(TOP_STAMPS)/hold-$(TOP_HOLD_KEY)
+else
+TOP_FINAL_STAMP := $(TOP_STAMPS)/final-$(TOP_FINISH_KEY)
+endif
+
+.PHONY: top-final
+top-final: $(TOP_FINAL_STAMP)
 
 # Checks of the placed top
 TOP_PLACED_ODB := $(TOP_RESULTS)/3_place.odb
