@@ -516,5 +516,40 @@ RTL freeze
 The RTL of both levels is frozen at commit ``7bd5bed``, together with the outline: the
 partition is 64.152 x 255.69 um and the die 580.77 x 281.07 um. Coverage of the frozen RTL
 is 98.7% of lines and 97.7% of branches at the top, and 98.6% and 97.4% in the partition,
-and CI holds it at 90%. A later change to the design comes as an ECO, a script on the frozen
-design's database, with any RTL change as a patch that the flow applies to a copy.
+and CI holds it at 90%.
+
+A change after the freeze is made in the RTL itself, inside the frozen outline, and the
+partition is rebuilt from synthesis. It must keep the behaviour at the partition's ports
+cycle-exact, so the bench, coverage and mutants are run on the changed RTL of both levels
+before the rebuild. The table lists every such change.
+
+The partition's sign-off after its sizing ECO missed setup at SS by -56.2 ps on 150
+endpoints, and useful skew could not close it within hold. These changes remove the logic
+behind the failing paths and move no stage, so the RX latency stays at 22 cycles. The
+partition's next build starts from this RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 20 20
+
+   * - unit
+     - change
+     - failing path at sign-off (SS)
+     - checks on the changed RTL
+   * - MAC cell and array
+     - The accumulator word is selected from the SRAM outputs one stage earlier and registered
+       with the addend choice and the product shift, so that the accumulate add sees a
+       registered two-way choice. Each ``a`` operand has a copy for the cross products.
+     - read select into the MAC sum, -56.2 ps; cell multiplies, -24.3 ps
+     - bench: 11 of 11 runs pass at both levels, 22-cycle RX latency. Coverage: 98.6% of
+       lines and 97.4% of branches in the partition, 98.8% and 97.7% at the top. Mutants in
+       the partition: 28 of 30 and 16 of 20 caught, and 27 of 30 and 19 of 20 at the top.
+   * - FIR
+     - Each basis operand has a copy for the cross products.
+     - ``x_i`` into the multiplies, -54.1 ps
+     - as above
+   * - basis generator
+     - Each multiplier has its own registered issue flags and AND-OR operand selects, and the
+       power sums are added in carry-save form.
+     - power sum into ``mb``, -30.7 ps; issue flags into the multiplies, -24.5 ps
+     - as above

@@ -33,8 +33,14 @@ export SYNTH_ABC_DONT_USE =
 export SYNTH_CLOCK_GATE = ICGx1_ASAP7_75t_R ENA:CLK:GCLK SE
 export SYNTH_CLOCK_GATE_MIN = 4
 # Register names for the comparison with the RTL: map the memories before the coarse passes,
-# keep the read-group register in its RTL encoding and keep the sign copies of the port registers.
+# keep the read-group register in its RTL encoding, and keep the sign copies of the port registers
+# and the operand and select copies that split the fanout of the multipliers.
 export SYNTH_EARLY_MEMORY_MAP = 1
 export SYNTH_FSM_NONE = u_branch_registers.reply_group
 export SYNTH_KEEP_REGISTERS = u_branch_ports.reg_rdata u_branch_ports.div_num u_branch_ports.div_den \
-  u_adaptation.u_cg_engine.div_num u_adaptation.u_cg_engine.div_den
+  u_adaptation.u_cg_engine.div_num u_adaptation.u_cg_engine.div_den \
+  u_pim_fir.x_i u_pim_fir.x_q u_pim_fir.x_i_cross u_pim_fir.x_q_cross \
+  u_adaptation.u_mac_array.g_cell*.u_mac_cell.operand_a_i u_adaptation.u_mac_array.g_cell*.u_mac_cell.operand_a_q \
+  u_adaptation.u_mac_array.g_cell*.u_mac_cell.operand_a_i_cross u_adaptation.u_mac_array.g_cell*.u_mac_cell.operand_a_q_cross \
+  u_basis_generator.stage_valid u_basis_generator.square_select u_basis_generator.power_select \
+  u_basis_generator.partner_select u_basis_generator.fourth_select

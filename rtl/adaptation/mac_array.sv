@@ -45,7 +45,7 @@ module mac_array (
   localparam int DECODE_STAGE = 4;
   localparam int LOAD_STAGE = 5;
   localparam int READ_STAGE = 7;
-  localparam int PRODUCT_STAGE = 9;
+  localparam int WORD_STAGE = 8;
   localparam int STAGES = 10;
 
   // hold the taken sample
@@ -314,8 +314,10 @@ module mac_array (
       end
     end
 
-    assign lane = (CELLS == 2) ? 1'(c) : tag_lane[PRODUCT_STAGE];
-    assign read_select = {tag_bank[PRODUCT_STAGE], lane};
+    // The word of a stage 7 read leaves the SRAM at stage 8, and the cell
+    // registers it beside its product.
+    assign lane = (CELLS == 2) ? 1'(c) : tag_lane[WORD_STAGE];
+    assign read_select = {tag_bank[WORD_STAGE], lane};
     assign write_lane = (CELLS == 2) ? 1'(c) : tag_lane[STAGES];
     assign write_select = {tag_bank[STAGES], write_lane};
 
@@ -332,7 +334,7 @@ module mac_array (
       .accumulate   (accumulate),
       .first        (first),
       .p_entry      (entry_p),
-      .read_data    (read_hold[read_select]),
+      .read_data    (sram_read_data[64*read_select +: 64]),
       .product_i    (cell_product_i[c]),
       .product_q    (cell_product_q[c]),
       .write_enable (cell_write),
@@ -390,7 +392,7 @@ module mac_array (
     assign sram_write_address[6*s +: 6] = tag_address[STAGES];
     assign sram_write_data[64*s +: 64] = (CELLS == 2) ? cell_write_data[lane] : cell_write_data[0];
 
-    // hold read data one cycle before any arithmetic
+    // hold read data for the solver
     always_ff @(posedge clk) begin
       if (reset) begin
         read_issued[s] <= 1'b0;

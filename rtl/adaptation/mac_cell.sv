@@ -22,10 +22,14 @@ module mac_cell (
   output logic signed [41:0] sum_q
 );
 
-  // register operands
+  // Register the operands. Each a part has a second copy for the cross
+  // products, so that a register drives only two multipliers. The synthesis
+  // settings keep the copies from being merged.
   logic               operand_valid;
   logic signed [17:0] operand_a_i;
   logic signed [17:0] operand_a_q;
+  logic signed [17:0] operand_a_i_cross;
+  logic signed [17:0] operand_a_q_cross;
   logic signed [17:0] operand_b_i;
   logic signed [17:0] operand_b_q;
   logic [3:0]         operand_mode;
@@ -43,6 +47,8 @@ module mac_cell (
     if (load) begin
       operand_a_i <= a_i;
       operand_a_q <= a_q;
+      operand_a_i_cross <= a_i;
+      operand_a_q_cross <= a_q;
       operand_b_i <= b_i;
       operand_b_q <= b_q;
       operand_conjugate <= conjugate;
@@ -90,10 +96,10 @@ module mac_cell (
       ii_low <= operand_a_i * b_i_low;
       qq_high <= operand_a_q * b_q_high;
       qq_low <= operand_a_q * b_q_low;
-      iq_high <= operand_a_i * b_q_high;
-      iq_low <= operand_a_i * b_q_low;
-      qi_high <= operand_a_q * b_i_high;
-      qi_low <= operand_a_q * b_i_low;
+      iq_high <= operand_a_i_cross * b_q_high;
+      iq_low <= operand_a_i_cross * b_q_low;
+      qi_high <= operand_a_q_cross * b_i_high;
+      qi_low <= operand_a_q_cross * b_i_low;
     end
   end
 
@@ -127,7 +133,8 @@ module mac_cell (
 
   // combine into conj(a) * b or a * b
   logic       product_valid;
-  logic [3:0] product_mode;
+  logic       product_correlate;
+  logic       product_accumulate;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -139,7 +146,8 @@ module mac_cell (
 
   always_ff @(posedge clk) begin
     if (full_valid) begin
-      product_mode <= full_mode;
+      product_correlate <= full_mode[3];
+      product_accumulate <= full_mode[2];
       if (full_conjugate) begin
         product_i <= 37'(ii) + 37'(qq);
         product_q <= 37'(iq) - 37'(qi);
@@ -150,11 +158,33 @@ module mac_cell (
     end
   end
 
+  // Register the addend choice with the product, so that the add sees only a
+  // two-way choice. The accumulator word arrives in the cycle before the
+  // product and is zero for a first update and for every CG slot.
+  logic               full_correlate;
+  logic               full_first;
+  logic               full_p_entry;
+  logic               add_sum;
+  logic [63:0]        read_word;
+  logic               shift_none;
+  logic               shift_12;
+  logic               shift_13;
+
+  assign full_correlate = full_mode[3];
+  assign full_first = full_mode[1];
+  assign full_p_entry = full_mode[0];
+
+  always_ff @(posedge clk) begin
+    if (full_valid) begin
+      add_sum <= !full_correlate && !full_first;
+      read_word <= (full_correlate && !full_first) ? read_data : 64'd0;
+      shift_none <= !full_correlate;
+      shift_12 <= full_correlate && !full_p_entry;
+      shift_13 <= full_correlate && full_p_entry;
+    end
+  end
+
   // add to the accumulator word or the running sum
-  logic               mode_correlate;
-  logic               mode_accumulate;
-  logic               mode_first;
-  logic               mode_p_entry;
   logic signed [41:0] addend_i;
   logic signed [41:0] addend_q;
   logic signed [41:0] term_i;
@@ -162,42 +192,21 @@ module mac_cell (
   logic signed [41:0] total_i;
   logic signed [41:0] total_q;
 
-  assign mode_correlate = product_mode[3];
-  assign mode_accumulate = product_mode[2];
-  assign mode_first = product_mode[1];
-  assign mode_p_entry = product_mode[0];
+  assign addend_i = add_sum ? sum_i : 42'($signed(read_word[31:0]));
+  assign addend_q = add_sum ? sum_q : 42'($signed(read_word[63:32]));
 
-  always_comb begin
-    if (mode_first) begin
-      addend_i = '0;
-      addend_q = '0;
-    end else if (mode_correlate) begin
-      addend_i = 42'($signed(read_data[31:0]));
-      addend_q = 42'($signed(read_data[63:32]));
-    end else begin
-      addend_i = sum_i;
-      addend_q = sum_q;
-    end
-  end
-
-  always_comb begin
-    if (!mode_correlate) begin
-      term_i = 42'(product_i);
-      term_q = 42'(product_q);
-    end else if (mode_p_entry) begin
-      term_i = 42'(product_i >>> 13);
-      term_q = 42'(product_q >>> 13);
-    end else begin
-      term_i = 42'(product_i >>> 12);
-      term_q = 42'(product_q >>> 12);
-    end
-  end
+  assign term_i = ({42{shift_none}} & 42'(product_i))
+                | ({42{shift_12}} & 42'(product_i >>> 12))
+                | ({42{shift_13}} & 42'(product_i >>> 13));
+  assign term_q = ({42{shift_none}} & 42'(product_q))
+                | ({42{shift_12}} & 42'(product_q >>> 12))
+                | ({42{shift_13}} & 42'(product_q >>> 13));
 
   assign total_i = addend_i + term_i;
   assign total_q = addend_q + term_q;
 
   always_ff @(posedge clk) begin
-    if (product_valid && mode_accumulate) begin
+    if (product_valid && product_accumulate) begin
       sum_i <= total_i;
       sum_q <= total_q;
     end
@@ -212,12 +221,12 @@ module mac_cell (
     if (reset) begin
       write_enable <= 1'b0;
     end else begin
-      write_enable <= product_valid && mode_correlate;
+      write_enable <= product_valid && product_correlate;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (product_valid && mode_correlate) begin
+    if (product_valid && product_correlate) begin
       entry_sum_i <= total_i;
       entry_sum_q <= total_q;
     end

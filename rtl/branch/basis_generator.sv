@@ -122,31 +122,53 @@ module basis_generator (
   assign issue_partner_power = stage_valid[5];
   assign issue_fourth_order = stage_valid[6];
 
+  // Each multiplier has its own copy of the issue flags, so that no flag
+  // drives more than one multiplier's operand selects. The synthesis settings
+  // keep the copies from being merged.
+  logic [3:0] square_select;
+  logic [3:0] power_select;
+  logic [3:2] partner_select;
+  logic [3:0] fourth_select;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      square_select <= '0;
+      power_select <= '0;
+      partner_select <= '0;
+      fourth_select <= '0;
+    end else begin
+      square_select <= {4{sample_normal}};
+      power_select <= {4{stage_valid[3]}};
+      partner_select <= {2{stage_valid[4]}};
+      fourth_select <= {4{stage_valid[5]}};
+    end
+  end
+
   // select the operands
   always_comb begin
-    x_operand[0] = issue_power ? 18'($signed({1'b0, ma})) : 18'(a_i);
-    x_operand[1] = issue_power ? 18'($signed({1'b0, ma})) : 18'(a_q);
-    x_operand[2] = issue_square ? 18'(b_i) : 18'(a_i);
-    x_operand[3] = issue_square ? 18'(b_q) : 18'(a_q);
+    x_operand[0] = ({18{power_select[0]}} & {1'b0, ma})
+                 | ({18{~power_select[0]}} & 18'(a_i));
+    x_operand[1] = ({18{power_select[1]}} & {1'b0, ma})
+                 | ({18{~power_select[1]}} & 18'(a_q));
+    x_operand[2] = ({18{square_select[2]}} & 18'(b_i))
+                 | ({18{~square_select[2]}} & 18'(a_i));
+    x_operand[3] = ({18{square_select[3]}} & 18'(b_q))
+                 | ({18{~square_select[3]}} & 18'(a_q));
 
-    y_operand[0] = 19'($signed({1'b0, maa}));
-    y_operand[1] = 19'($signed({1'b0, maa}));
-    y_operand[2] = 19'($signed({1'b0, mab}));
-    y_operand[3] = 19'($signed({1'b0, mab}));
-    if (issue_square) begin
-      y_operand[0] = 19'(a_i);
-      y_operand[1] = 19'(a_q);
-      y_operand[2] = 19'(b_i);
-      y_operand[3] = 19'(b_q);
-    end else if (issue_power) begin
-      y_operand[0] = 19'($signed({1'b0, ma}));
-      y_operand[1] = 19'($signed({1'b0, mb}));
-      y_operand[2] = 19'($signed({1'b0, ma}));
-      y_operand[3] = 19'($signed({1'b0, ma}));
-    end else if (issue_partner_power) begin
-      y_operand[2] = 19'($signed({1'b0, mb}));
-      y_operand[3] = 19'($signed({1'b0, mb}));
-    end
+    y_operand[0] = ({19{square_select[0]}} & 19'(a_i))
+                 | ({19{power_select[0]}} & {2'b0, ma})
+                 | ({19{fourth_select[0]}} & {1'b0, maa});
+    y_operand[1] = ({19{square_select[1]}} & 19'(a_q))
+                 | ({19{power_select[1]}} & {2'b0, mb})
+                 | ({19{fourth_select[1]}} & {1'b0, maa});
+    y_operand[2] = ({19{square_select[2]}} & 19'(b_i))
+                 | ({19{power_select[2]}} & {2'b0, ma})
+                 | ({19{partner_select[2]}} & {2'b0, mb})
+                 | ({19{fourth_select[2]}} & {1'b0, mab});
+    y_operand[3] = ({19{square_select[3]}} & 19'(b_q))
+                 | ({19{power_select[3]}} & {2'b0, ma})
+                 | ({19{partner_select[3]}} & {2'b0, mb})
+                 | ({19{fourth_select[3]}} & {1'b0, mab});
   end
 
   // Each product is split on its second operand into a signed high and an
@@ -177,10 +199,33 @@ module basis_generator (
     end
   end
 
-  assign power_own = (36'(product_high[0]) <<< 9) + 36'(product_low[0])
-                   + (36'(product_high[1]) <<< 9) + 36'(product_low[1]);
-  assign power_partner = (36'(product_high[2]) <<< 9) + 36'(product_low[2])
-                       + (36'(product_high[3]) <<< 9) + 36'(product_low[3]);
+  // Add the four halves of two squares in carry-save form, so that a single
+  // carry chain follows the product registers.
+  function automatic logic [35:0] power_sum(input logic signed [27:0] high_0,
+                                            input logic signed [27:0] low_0,
+                                            input logic signed [27:0] high_1,
+                                            input logic signed [27:0] low_1);
+    logic [35:0] term_0;
+    logic [35:0] term_1;
+    logic [35:0] term_2;
+    logic [35:0] term_3;
+    logic [35:0] sum_1;
+    logic [35:0] carry_1;
+    logic [35:0] sum_2;
+    logic [35:0] carry_2;
+    term_0 = 36'(high_0) << 9;
+    term_1 = 36'(low_0);
+    term_2 = 36'(high_1) << 9;
+    term_3 = 36'(low_1);
+    sum_1 = term_0 ^ term_1 ^ term_2;
+    carry_1 = ((term_0 & term_1) | (term_0 & term_2) | (term_1 & term_2)) << 1;
+    sum_2 = sum_1 ^ carry_1 ^ term_3;
+    carry_2 = ((sum_1 & carry_1) | (sum_1 & term_3) | (carry_1 & term_3)) << 1;
+    power_sum = sum_2 + carry_2;
+  endfunction
+
+  assign power_own = power_sum(product_high[0], product_low[0], product_high[1], product_low[1]);
+  assign power_partner = power_sum(product_high[2], product_low[2], product_high[3], product_low[3]);
 
   // store ma, mb, maa and mab
   always_ff @(posedge clk) begin

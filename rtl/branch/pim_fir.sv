@@ -101,9 +101,13 @@ module pim_fir
     end
   end
 
-  // register the operands
+  // Register the operands. Each basis part has a second copy for the cross
+  // products, so that a register drives only two multipliers. The synthesis
+  // settings keep the copies from being merged.
   logic signed [17:0] x_i;
   logic signed [17:0] x_q;
+  logic signed [17:0] x_i_cross;
+  logic signed [17:0] x_q_cross;
   logic signed [17:0] a_i;
   logic signed [17:0] a_q;
   logic               operand_valid;
@@ -114,6 +118,8 @@ module pim_fir
     if (issue) begin
       x_i <= basis_i[BASIS_BITS * term +: BASIS_BITS];
       x_q <= basis_q[BASIS_BITS * term +: BASIS_BITS];
+      x_i_cross <= basis_i[BASIS_BITS * term +: BASIS_BITS];
+      x_q_cross <= basis_q[BASIS_BITS * term +: BASIS_BITS];
       a_i <= active_i[COEF_BITS * term +: COEF_BITS];
       a_q <= active_q[COEF_BITS * term +: COEF_BITS];
     end
@@ -151,10 +157,10 @@ module pim_fir
       ii_low <= x_i * $signed({1'b0, a_i[8:0]});
       qq_high <= x_q * $signed(a_q[17:9]);
       qq_low <= x_q * $signed({1'b0, a_q[8:0]});
-      iq_high <= x_i * $signed(a_q[17:9]);
-      iq_low <= x_i * $signed({1'b0, a_q[8:0]});
-      qi_high <= x_q * $signed(a_i[17:9]);
-      qi_low <= x_q * $signed({1'b0, a_i[8:0]});
+      iq_high <= x_i_cross * $signed(a_q[17:9]);
+      iq_low <= x_i_cross * $signed({1'b0, a_q[8:0]});
+      qi_high <= x_q_cross * $signed(a_i[17:9]);
+      qi_low <= x_q_cross * $signed({1'b0, a_i[8:0]});
     end
   end
 
