@@ -37,3 +37,4 @@ top_11_trial_on_closure_partition,2026-12-26,top global route on the closure par
 23_partition_closure_build,2026-12-26,partition ECO routed and finished (flow report SS; hold FF),-56.2,-2310.6,,0,0,,74102
 top_11_trial_on_closure_partition,2026-12-26,top global route on the views of the partition's ECO (flow SS; hold FF),8.58,0.0,-2.79,0,,,
 23_partition_closure_build,2026-12-26,partition ECO sign-off (func; setup SS; hold FF),-56.2,-2311.0,4.7,0,0,9625.6,74102
+24_partition_logic_fix,2026-12-26,partition synthesized netlist on the changed RTL (ideal wires SS; before -14.7 ps with 22 failing),20.9,0.0,,,,8901.2,62370
