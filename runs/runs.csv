@@ -38,3 +38,5 @@ top_11_trial_on_closure_partition,2026-12-26,top global route on the closure par
 top_11_trial_on_closure_partition,2026-12-26,top global route on the views of the partition's ECO (flow SS; hold FF),8.58,0.0,-2.79,0,,,
 23_partition_closure_build,2026-12-26,partition ECO sign-off (func; setup SS; hold FF),-56.2,-2311.0,4.7,0,0,9625.6,74102
 24_partition_logic_fix,2026-12-26,partition synthesized netlist on the changed RTL (ideal wires SS; before -14.7 ps with 22 failing),20.9,0.0,,,,8901.2,62370
+25_partition_rebuild_on_logic_fix,2026-12-26,partition global route on the changed RTL (flow SS; hold FF),-21.2,-606.1,-2.1,0,,,
+top_12_routed_on_closure_partition,2026-12-26,top routed on the views of build/branch_s9's ECO (flow finish report; both corners),-38.9,-45.6,,,1,,

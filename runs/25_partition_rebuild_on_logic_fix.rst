@@ -1,0 +1,61 @@
+Partition rebuild on the logic fix
+==================================
+
+The partition was rebuilt from synthesis on the RTL of ``runs/24_partition_logic_fix.rst``
+in ``build/branch_s10``, with the flow of commit ``f03745d``. Its global route now repairs setup
+once more after the last slew repair (``flow/branch/grt_prepare.tcl``). Every other setting
+is that of ``build/branch_s9`` (``runs/23_partition_closure_build.rst``).
+
+Setup repair after the slew repair
+----------------------------------
+
+In ``build/branch_s9``, global route ended at -213.9 ps, against -66.9 ps after its setup
+repair, because the slew repair's 1,866 buffers and the incremental routes after them came
+after the last setup repair. The new step was first tried on that build's tree database
+(``build/ctstrial/t11``, 4 threads)::
+
+    repair_timing ... -setup -max_iterations 300       final ... -83.585 ... entry_sum_q[39]
+    global route report_wns                            wns max -189.98
+
+The step took the worst slack from about -214 to -83.6 ps, but the stage's last incremental
+routes left -190.0 ps. The worst path ran from ``read_hold[3][39]`` through the 4:1 read select
+into the MAC accumulate add, and two of its nets alone read 98.4 and 84.4 ps of wire with
+304 and 254 ps of slew: ``read_hold`` sits beside its SRAM, and the four accumulator SRAMs
+span about 100 um of the column, so the select gathers its words from far apart. The logic fix
+moves that select ahead of a register, so the trial's result does not carry over to the new
+RTL, and the step was kept for the rebuild.
+
+Build
+-----
+
+``make views-cts-branch grt-branch BRANCH_WORK=build/branch_s10`` (8 threads to the tree, 12
+for global routing), from 14:01 to 15:31.
+
+=========================== ================== ======================== ========================
+stage                       wall time          build/branch_s9          build/branch_s10
+=========================== ================== ======================== ========================
+synthesis                   5 min              60,889 cells             62,370 cells
+placement repair            4 min              -141.5 to -23.4 ps       -108.5 to -0.0 ps
+tree, setup repair          11 min             -46.0 ps                 -26.8 ps
+tree, stage report          --                 -69.2 ps                 -83.6 ps
+tree, hold buffers          --                 2,369                    2,520
+global route, setup repair  39 min             -66.9 ps                 -41.2 ps
+global route, after the     --                 --                       -21.1 ps
+slew repair's setup repair
+global route, stage report  --                 -213.9 ps, TNS -13.2 ns  -21.2 ps, TNS -0.61 ns
+global route, hold          --                 no violation             -2.1 ps (1 endpoint)
+global route, overflow      --                 0                        0
+=========================== ================== ======================== ========================
+
+All figures are the flow's own, at SS for setup and FF for hold, on its estimates. The tree's
+stage report is read after its hold repair and detailed placement, which cost 57 ps of setup
+here (the basis generator's ``square_select[1]`` into ``product_low[1][25]``, launched on the
+free-running tree behind its three balance buffers). Global route's setup repair got that back
+and more. At the end of global route the worst path runs from ``power_select[0]`` into
+``product_high[0][22]`` in the basis generator, and slew and capacitance have no violation.
+
+The slew repair after hold repair found 95 slew misses and 969 wires over the 50 um cap
+(1,413 buffers, 147 and 1,185 in ``build/branch_s9``).
+
+Detailed routing started at 15:32 on the global route above, which has no overflow and setup
+within about 20 ps.

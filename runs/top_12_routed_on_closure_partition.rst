@@ -1,0 +1,61 @@
+Top routed on the closure partition's ECO
+=========================================
+
+The top of ``runs/top_11_trial_on_closure_partition.rst`` (``build/top_s9``, on the views of
+the partition ECO in ``build/branch_s9``) was routed and finished with ``make final-top``
+(8 threads), and its hold ECO (``make hold-eco-top``) was started on the routed database. The
+partition has since been rebuilt on a logic fix (``runs/25_partition_rebuild_on_logic_fix.rst``),
+so no figure here is one of the final top, and none is quoted in the README as such.
+
+Detailed route
+--------------
+
+Detailed routing took 1 h 42 min at 23.1 GB and ended with one violation after its 23 passes::
+
+    violation type: Metal Spacing
+        srcs: net:VSS net:net1697
+        bbox = (331.2900, 278.0830) - (331.2960, 278.0840) on Layer M3
+
+It is the same kind as the one left in ``runs/top_10_signoff.rst`` (M3 spacing to VSS at
+y = 278.1 um, on the scan enable of the north strip's port registers), at another x. It has not
+been diagnosed further. The flow's finish report reads -38.9 ps of setup, 137 slew misses and
+118 hold misses, with both corners in one session.
+
+Hold ECO
+--------
+
+The three repair passes, each with sign-off's constraints and one corner in its own session:
+
+=============== ================= ================ ===============
+pass            before            after            cells added
+=============== ================= ================ ===============
+func at FF      -7.36 ps          +5.04 ps         224
+shift at SS     -281.83 ps        +5.28 ps         23
+shift at FF     -78.22 ps         +5.31 ps         24
+=============== ================= ================ ===============
+
+All 271 new cells are HB4xp67 in the south strip, 150 of them within x = 540 to 580 um and
+y = 0 to 20 um, beside the register bus. The route pass unrouted 2,704 nets and made 496 new
+ones, and then ran 56 minutes on one thread in the incremental global route
+(``FastRouteCore::mazeRouteMSMD`` under ``GlobalRouter::endIncremental``), after dropping the
+non-default rule of two clock-gate nets (``GRT-0273``). It was stopped, as it was not
+converging and the partition's detailed route needed the memory.
+
+A trial of the incremental route alone on the same input (``build/scratch/s10hold``, the route
+step with ``-congestion_iterations 10 -allow_congestion``) finished in 28 s::
+
+    [INFO GRT-0009] rerouting 493 nets.
+    Total          3942189         12221            0.31%             7 / 14 / 180
+
+The incremental route reroutes only the 493 nets whose pins changed. The nets whose wires were
+taken off keep the guides of the flow's global route. The 0.31% usage shows that this session's
+global router does not count the routed wires at all, so the 180 units of overflow lie where
+the grid itself has no room for the new buffers' pins, not where the routed wires crowd them.
+Where they lie was not found: the incremental route writes no congestion report. The route
+step with these two options, and its detailed route, are untried and are the next step on the
+top rebuilt on the new partition.
+
+Not run
+-------
+
+The top's hold ECO did not finish, and this top has no sign-off run.
