@@ -17,9 +17,15 @@ Detailed routing took 1 h 42 min at 23.1 GB and ended with one violation after i
         bbox = (331.2900, 278.0830) - (331.2960, 278.0840) on Layer M3
 
 It is the same kind as the one left in ``runs/top_10_signoff.rst`` (M3 spacing to VSS at
-y = 278.1 um, on the scan enable of the north strip's port registers), at another x. It has not
-been diagnosed further. The flow's finish report reads -38.9 ps of setup, 137 slew misses and
-118 hold misses, with both corners in one session.
+y = 278.1 um, on the scan enable of the north strip's port registers), at another x. The VSS
+shape is the M3 landing (x = 331.29 to 331.67 um) of the via stack that joins the M7 strap at
+x = 331.2 to 331.75 um to the M2 rail at y = 278.1 um. The grid drops such a stack at every rail
+under every M7 strap, so every 2.7 um along each row of the strips, and the port registers
+``cancel_q[74]`` to ``cancel_q[76]`` (SDFHx1) sit right under this one, with their pins beside
+its M3 landing. The router has no legal way to the pin there, so more passes would not help.
+The fix belongs in placement (no flop pin under a stack's landings in the strips) or in the
+grid, and was not made in this build. The flow's finish report reads -38.9 ps of setup, 137
+slew misses and 118 hold misses, with both corners in one session.
 
 Hold ECO
 --------
