@@ -22,9 +22,10 @@ shape is the M3 landing (x = 331.29 to 331.67 um) of the via stack that joins th
 x = 331.2 to 331.75 um to the M2 rail at y = 278.1 um. The grid drops such a stack at every rail
 under every M7 strap, so every 2.7 um along each row of the strips, and the port registers
 ``cancel_q[74]`` to ``cancel_q[76]`` (SDFHx1) sit right under this one, with their pins beside
-its M3 landing. The router has no legal way to the pin there, so more passes would not help.
-The fix belongs in placement (no flop pin under a stack's landings in the strips) or in the
-grid, and was not made in this build. The flow's finish report reads -38.9 ps of setup, 137
+its M3 landing. The pin access there was not examined further. The violation of
+``runs/top_10_signoff.rst`` lay on the same rail, and stayed through 24 passes. The fix belongs
+in placement (no flop pin under a stack's landings in the strips) or in the grid, and was not
+made in this build. The flow's finish report reads -38.9 ps of setup, 137
 slew misses and 118 hold misses, with both corners in one session.
 
 Hold ECO
