@@ -188,7 +188,13 @@ dict for { name count } [net_pins] {
   }
 }
 puts "Hold ECO: $destroyed nets unrouted, $touched new nets"
-global_route -end_incremental
+
+# Bound the incremental global route
+# This session's global router does not count the routed wires, and with its default 50
+# congestion iterations it ran for 56 minutes on one thread over local overflow at the new
+# buffers' pins. Ten iterations ended in 28 s with 180 units of overflow, which are left to the
+# detailed router, which sees the real wires.
+global_route -end_incremental -congestion_iterations 10 -allow_congestion
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_hold_eco_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 
