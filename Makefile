@@ -294,4 +294,4 @@ help:
 	@echo "make synth-branch | floorplan-branch | place-branch | ci-flow"
 
 -include flow/top/top.mk flow/handoff/handoff.mk
--include flow/report/timing.mk flow/report/figures.mk flow/report/power.mk tb/xcheck/xcheck.mk
+-include flow/report/timing.mk flow/report/figures.mk flow/report/power.mk tb/xcheck/xcheck.mk tb/solver/solver.mk

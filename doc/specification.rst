@@ -265,23 +265,26 @@ Shortest block
 ~~~~~~~~~~~~~~
 
 A solve of ``K`` iterations must end inside one block, with all eight branches asking the
-divider at once. The figures below were measured on the RTL in a unit test of the solver
-with random traffic, and are the worst seen, not a proven bound. They were taken before
-the solver's operand and update stages were added for timing, which lengthen each array
-step by three cycles, so they understate the current solve time; the bench's blocks run
-at 256 samples and three iterations still hands over on time.
+divider at once. The figures below were measured on the RTL by the solver's unit test
+(``make solver-test``). It runs one partition on random samples 17 or 18 cycles apart,
+against the top's divider with requests on its other seven ports. The start is timed from
+the block boundary to the first matrix-vector product, and an iteration from one product
+to the next, leaving out its divisions. The figures are the worst seen in about 10,000
+solves at each ``MAC_CELLS`` value, not a proven bound.
 
 ================================================== =========== ===========
 figure (cycles)                                    MAC_CELLS 2 MAC_CELLS 1
 ================================================== =========== ===========
 correlation update, array busy                     45          90
 start, array                                       96          168
-start, wall with correlation running               311         567
+start, wall with correlation running               370         577
 iteration, array                                   132         204
-iteration, wall with correlation running           501         841
+iteration, wall with correlation running           636         949
 ================================================== =========== ===========
 
-A division may wait for seven others of 24 cycles each, so
+Each iteration makes two divisions. A division takes 29 cycles when the divider is free
+and 22 more for each of at most seven divisions served ahead of it, 183 cycles in all, so
+the formula allows 8 x 24 cycles for each.
 
 .. code-block:: text
 
@@ -291,8 +294,8 @@ A division may wait for seven others of 24 cycles each, so
 ============ ======= ======= ======= =======
 block length 128     256     512     1,024
 ============ ======= ======= ======= =======
-MAC_CELLS 2  K <= 2  K <= 4  K <= 9  K <= 12
-MAC_CELLS 1  K <= 1  K <= 3  K <= 6  K <= 12
+MAC_CELLS 2  K <= 1  K <= 3  K <= 8  K <= 12
+MAC_CELLS 1  K <= 1  K <= 2  K <= 6  K <= 12
 ============ ======= ======= ======= =======
 
 A 64-sample block is too short for any solve.

@@ -40,3 +40,4 @@ top_11_trial_on_closure_partition,2026-12-26,top global route on the views of th
 24_partition_logic_fix,2026-12-26,partition synthesized netlist on the changed RTL (ideal wires SS; before -14.7 ps with 22 failing),20.9,0.0,,,,8901.2,62370
 25_partition_rebuild_on_logic_fix,2026-12-26,partition global route on the changed RTL (flow SS; hold FF),-21.2,-606.1,-2.1,0,,,
 top_12_routed_on_closure_partition,2026-12-26,top routed on the views of build/branch_s9's ECO (flow finish report; both corners),-38.9,-45.6,,,1,,
+26_solve_time,2026-12-26,solver unit test on the RTL (make solver-test; worst iteration wall cycles at MAC_CELLS 1),,,,,,,
