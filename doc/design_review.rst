@@ -163,9 +163,13 @@ Each row gives the finding, what was done and the run that shows where it stands
      - The top built on the earlier partition fails by 69.0 ps (func, FF) and 135.8 ps (shift,
        SS). The top's chains keep to their clock groups, which leaves 4 hops between the AXI and
        core clocks instead of 60. The hold ECO repairs the routed top in one pass per mode and
-       corner with sign-off's constraints and no exception of its own (on that top: +5.1, +6.3
-       and +5.8 ps in its repair steps); its route pass has not run in this form.
-     - ``runs/top_10_signoff.rst``, ``runs/top_11_trial_on_closure_partition.rst``
+       corner with sign-off's constraints and no exception of its own. On the top routed on the
+       closure partition's ECO its passes took func at FF from -7.4 to +5.0 ps, shift at SS from
+       -281.8 to +5.3 ps and shift at FF from -78.2 to +5.3 ps with 271 cells. Its route pass did
+       not converge in its incremental global route and is now bounded; its detailed route is
+       untried.
+     - ``runs/top_10_signoff.rst``, ``runs/top_11_trial_on_closure_partition.rst``,
+       ``runs/top_12_routed_on_closure_partition.rst``
    * - C-04
      - In shift, ``s_axi_aclk`` is timed as a data output and fails output hold by 209.8 ps.
      - closed
@@ -196,7 +200,8 @@ Each row gives the finding, what was done and the run that shows where it stands
      - The top's figures come from a top built on an earlier partition.
      - open
      - The top was rebuilt and signed off on the partition of ``runs/18_partition_rebuild.rst``,
-       and the partition has been rebuilt since. The top reaches global route on the closure
-       partition's routed views; the README marks every top figure as coming from the earlier
-       partition.
-     - ``runs/top_11_trial_on_closure_partition.rst``
+       and routed on the closure partition's ECO. The partition has since been rebuilt on a
+       logic fix, and the top is being rebuilt on it. The README marks every top figure as
+       coming from an earlier partition.
+     - ``runs/top_11_trial_on_closure_partition.rst``,
+       ``runs/top_12_routed_on_closure_partition.rst``

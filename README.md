@@ -11,33 +11,36 @@ at 1.0625 GHz (941 ps).
 
 ![Routed top (runs/top_10_signoff.rst): eight partitions in a row between the south and north strips](doc/images/pimc_top_routed.png)
 
-**Status: not signed off.** The partition was rebuilt from its floorplan for closure
-(`build/branch_s9`, flow of commit `8cb64fe`) and finished by its ECO (`make eco-branch`, flow of
-commit `e10dc3a`), which balances the clock groups, repairs setup by sizing and repairs hold on
-the routed database (`runs/23_partition_closure_build.rst`). Sign-off on the ECO gives SIGNOFF
-OPEN with 27 checks passed and only setup open: -56.2 ps at SS on 150 endpoints (-139.5 ps on
-the routed base). Clock skew is 60.4 ps against 80 (92.9 ps on the routed base, 106.7 ps on the previous build),
-latency 292.8 ps,
-clock slew, data slew, port skew, hold, DRC, LVS and IR pass, and hold buffers take 2.51% of
-the cell area (9.46% before). The scan chains now keep to their clock groups, wide clock gates
-are cloned by site, and every stage estimates clock wires on M5. The setup miss is the MAC
-cell's accumulate path and the basis generator's register loops, which fail on logic: useful
-skew alone stops at -118.2 ps while hold keeps +5 ps.
+**Status: not signed off.** The last signed-off partition is the ECO of `build/branch_s9`
+(`runs/23_partition_closure_build.rst`): SIGNOFF OPEN with 27 checks passed and only setup
+open, -56.2 ps at SS on 150 endpoints, with clock skew 60.4 ps against 80, latency 292.8 ps,
+hold buffers at 2.51% of the cell area, and clock slew, data slew, port skew, hold, DRC, LVS and
+IR passing. Its setup miss was the MAC cell's accumulate path, the PIM FIR's multiplies and the
+basis generator's operand selects and power sums, which fail on logic.
 
-The top has been rebuilt on this partition's ECO views only to global route. Its flow now balances the north strip's
-port registers (the cause of the 286.9 ps port skew), splits long clock leaves, keeps its scan
-chains to their clock groups (hops between the AXI and core clocks fell from 60 to 4), and
-repairs hold on the routed top in one pass per mode and corner (`make hold-eco-top`). On the
-ECO's views it reaches global route with +8.58 ps of setup, one hold endpoint at -2.79 ps and
-no overflow, with its 776 port registers within 526 to 554 ps on the estimate
-(`runs/top_11_trial_on_closure_partition.rst`); its detailed route, hold ECO and sign-off are
-next. Every top figure below comes from `build/top_s7`, a top built on the
-earlier partition of `runs/18_partition_rebuild.rst`, and is marked so. The RTL is frozen at
-commit `7bd5bed` together with the outline.
+The RTL of the partition was therefore changed after the freeze (commit `b1b1351`, recorded in
+the specification's "RTL freeze" section, `runs/24_partition_logic_fix.rst`): the MAC
+accumulator word is selected a stage earlier and registered with the addend choice, the
+multipliers' operands have copies for the cross products, and the basis generator has one-hot
+issue selects and a carry-save power sum. No stage moved, so the RX latency stays at 22 cycles,
+and the bench, coverage and mutants pass at both levels on the new RTL. The partition is being
+rebuilt on it in `build/branch_s10` (`runs/25_partition_rebuild_on_logic_fix.rst`), whose global
+route now repairs setup once more after its last slew repair: global route ends at -21.2 ps of
+setup (TNS -0.61 ns) with no overflow, against -213.9 ps on `build/branch_s9`. ROUTED_STATUS
 
-Every figure below names its run. Partition figures come from the ECO of `build/branch_s9` unless marked, the bench,
-coverage and mutant figures from its sign-off run on the frozen RTL, and the CI result from
-commit `5f4d99b`.
+The top was routed on the views of the `build/branch_s9` ECO (`build/top_s9`,
+`runs/top_12_routed_on_closure_partition.rst`): one M3 spacing violation is left, on a port
+register's pin under one of the grid's M7-to-M2 via stacks, and the hold ECO's three repair
+passes reach +5.0 to +5.3 ps, but its route pass did not converge in its incremental global
+route. The top flow now keeps cells out from under the via stacks in the strips and channels,
+and bounds that incremental route. The top is being rebuilt on the new partition in
+`build/top_s10` (placement this session, its tree and routing on the new partition's final
+views). Every top figure below comes from `build/top_s7`, a top built on the partition of
+`runs/18_partition_rebuild.rst`, and is marked so.
+
+Every figure below names its run. Partition figures come from the ECO of `build/branch_s9`
+(the RTL before the change after the freeze) unless marked, the bench, coverage and mutant
+figures from its sign-off run, and the CI result from commit `7ea91a4`.
 
 ## Targets and measured results
 
@@ -71,8 +74,11 @@ Closed:
   findings of the review of the first full pass (C-01 to C-08) each have a row with their status.
 - The bit-exact reference model (`model/`) and its generated vectors (`tests/cases/`).
 - The RTL of both levels at full size, frozen at commit `7bd5bed` with the outline
-  (partition 64.152 x 255.69 um, die 580.77 x 281.07 um, within the limits' outline goals).
-  Coverage is part of CI.
+  (partition 64.152 x 255.69 um, die 580.77 x 281.07 um, within the limits' outline goals),
+  with one change after the freeze in the partition for setup (commit `b1b1351`, recorded in
+  the specification with its bench, coverage and mutant results). Coverage is part of CI.
+- The solver's solve-time figures, measured on today's RTL by its unit test
+  (`make solver-test`, part of CI, `runs/26_solve_time.rst`).
 - The top-level testbench (`tb/`): eleven runs, all passing, bit-exact against the model,
   mutants within the bars, coverage above 90% at both levels.
 - Scan chains stitched by location and clock group at both levels
@@ -96,22 +102,18 @@ Closed:
   line of the open list below.
 
 Open (each is on `signoff/pending` where sign-off judges it):
-- Partition setup: -56.2 ps at SS on the ECO (-139.5 ps on the routed base), on the MAC cell's
-  accumulate path (4:1 read mux, 3:1 addend mux and a 42-bit add into `sum_q` and
-  `entry_sum_q`), which the tree stage already read at -45.7 ps, and on the basis generator's
-  register loops. Useful skew alone stops at -118.2 ps while hold keeps +5 ps, so what is left
-  needs the logic changed: the addend mux ahead of the read register and the loops split (RTL
-  changes against the freeze, with the bench, coverage and mutants run again).
+- Partition setup: -56.2 ps at SS on the signed-off ECO of `build/branch_s9`. The logic fix
+  brings global route of `build/branch_s10` to -21.2 ps (from -213.9 ps); its detailed route,
+  ECO and sign-off are not finished (`runs/25_partition_rebuild_on_logic_fix.rst`).
 - Partition clock tree (C-01): skew now 60.4 ps (closed at the partition), latency 292.8 ps
   against the tree's 240 ps share. Whether it leaves flat insertion within 595 ps waits for the
   top on these views.
-- The top on the closure partition: not yet routed. Its new flow is judged at global route only,
-  on the ECO's views
-  (`runs/top_11_trial_on_closure_partition.rst`): port skew's cause (the north strip's port
-  registers on unbalanced taps) and the divider's long clock leaf are fixed in the trim step,
-  and the hold ECO now repairs func at FF and shift at SS and FF in passes of their own (on
-  `build/top_s7` they took the three from -69.0, -135.8 and -99.3 ps at sign-off to +5 to
-  +6 ps in their repair steps); its route pass has not run in this form.
+- The top on the final partition: not yet built past placement. On the `build/branch_s9` ECO
+  (`runs/top_11_trial_on_closure_partition.rst`, `runs/top_12_routed_on_closure_partition.rst`)
+  the trim step fixed port skew's cause at the tree stage, the route left one M3 spacing
+  violation under a via stack of the grid, and the hold ECO's repair passes reached +5.0 to
+  +5.3 ps while its route pass did not converge. The via stack keepouts and the bounded route
+  pass are new in the flow and untried past placement.
 - Every top figure in the table comes from `build/top_s7` on the earlier partition: setup
   -50.6 ps in the scalar divider, hold (C-03) -69.0 ps (func FF) and -135.8 ps (shift SS), port
   skew 286.9 ps, clock slew at TT 94.8 ps, 190 data slew pins, one M3 spacing violation, hold
@@ -122,9 +124,13 @@ Open (each is on `signoff/pending` where sign-off judges it):
   time at today's stage times (the partition's detailed route alone takes 1 h 35 min), so it
   spans more than one working session and resumes from the content-keyed stamps.
 - Four mutants survive at the top and are argued in runs/05_mutants.rst.
-- The solver's solve-time figures in the specification predate its last pipeline stages.
-- CI: `make ci` through `.ci/run` on a fresh clone of commit `5f4d99b` with an empty home
-  folder: 6 passed, 0 failed, 15 min 28 s.
+- The solver's unit test found most solves ending on a division error with the reset
+  `DIAG_LOAD` of 16 and TX peaks of 4,096 or 8,192, and a few with `DIAG_LOAD` of 1,024 to
+  16,384 (39 and 68 of about 11,000 solves). Whether the truncated correlation products can
+  leave the matrix indefinite has not been examined (`runs/26_solve_time.rst`).
+- CI: `make ci` through `.ci/run` on a fresh clone of commit `7ea91a4` with an empty home
+  folder: 6 passed, 0 failed, 22 min 32 s beside a partition detailed route (15 min 28 s alone
+  on commit `5f4d99b`). The solver test was added to it afterwards (33 s alone).
 
 ## Using the repository
 
@@ -147,9 +153,10 @@ project's sign-off tool. Only `SIGNOFF PASS` from `signoff` counts as signed off
 | `make handoff`, `make handoff-only` | the hand-off set in `build/handoff` (the second from databases that exist): GDS with read-back, abstract, netlists, SPEF, SDC, flat clock report, power figures and manifest |
 | `make picture-branch-routed`, `make picture-top-routed` | the layout pictures in `doc/images` |
 | `make signoff` | both levels from their sources, the sign-off command and the project's own figures |
+| `make solver-test` | the solver's unit test, with its solve-time figures checked against the specification |
 | `signoff run signoff/pimc_branch.toml` | sign-off of a level (`--only` for some checks) |
 
-The test command is `make ci`. It runs the model tests, the partition's synthesis, floorplan
+The test command is `make ci`. It runs the model tests, the solver's unit test, the partition's synthesis, floorplan
 and a global placement without its timing and routability passes (in `build/ci_branch`) with
 its constraint, placement and floorplan checks, `signoff run --early` on both levels, and
 `signoff run --only lock,design,bench,coverage` on both levels. The mutants run in
