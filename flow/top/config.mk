@@ -68,9 +68,6 @@ export PDN_TCL = flow/top/pdn.tcl
 # Placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = flow/top/clock_cells.tcl
 export POST_GLOBAL_PLACE_TCL = flow/top/stack_keepout.tcl
-# The placement optimizer after legalization left 950 overlaps and 935 cells off the site grid
-# beside the stack keepouts (DPL-0200), so legalization alone places the top.
-export ENABLE_DPO = 0
 export POST_DETAIL_PLACE_TCL = flow/top/post_place.tcl
 export PLACE_DENSITY = 0.50
 # Routability-driven placement reads the partitions as blocked tiles (over 70% overflow)
