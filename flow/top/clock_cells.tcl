@@ -5,7 +5,7 @@ set dbu [$block getDbUnitsPerMicron]
 
 # Keep the gates off the grid's via stacks, as the later keepouts do
 source flow/top/stack_columns.tcl
-set ::stack_columns [stack_columns]
+set stack_columns [stack_columns]
 
 # Find a free site nearest to x in a row
 proc free_site {row x width} {
