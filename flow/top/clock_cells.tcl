@@ -3,10 +3,6 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Keep the gates off the grid's via stacks, as the later keepouts do
-source flow/top/stack_columns.tcl
-set stack_columns [stack_columns]
-
 # Find a free site nearest to x in a row
 proc free_site {row x width} {
   set site [[$row getSite] getWidth]
@@ -17,8 +13,10 @@ proc free_site {row x width} {
       set left [expr {[$box xMin] + (($x - [$box xMin]) / $site + $direction * $step) * $site}]
       if {$left < [$box xMin] || $left + $width > [$box xMax]} continue
       set clear 1
-      foreach column $::stack_columns {
-        if {[lindex $column 0] < $left + $width && [lindex $column 1] > $left} {
+      foreach blockage [[ord::get_db_block] getBlockages] {
+        set used [$blockage getBBox]
+        if {[$used yMin] < [$box yMax] && [$used yMax] > [$box yMin]
+          && [$used xMin] < $left + $width && [$used xMax] > $left} {
           set clear 0
         }
       }

@@ -64,10 +64,10 @@ export MAX_ROUTING_LAYER = M7
 
 # Power grid
 export PDN_TCL = flow/top/pdn.tcl
+export POST_PDN_TCL = flow/top/stack_keepout.tcl
 
 # Placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = flow/top/clock_cells.tcl
-export POST_GLOBAL_PLACE_TCL = flow/top/stack_keepout.tcl
 export POST_DETAIL_PLACE_TCL = flow/top/post_place.tcl
 export PLACE_DENSITY = 0.50
 # Routability-driven placement reads the partitions as blocked tiles (over 70% overflow)

@@ -1,15 +1,12 @@
 # Via stack keepouts
 
 # Keep cells from under the grid's via stacks
-# A stack stands every 2.7 um along each row of the strips and channels. A port register placed
-# under one had its pins beside the stack's M3 landing, and routed, its net kept an M3 spacing
-# violation to VSS through every pass of the router. The keepouts are made after global
-# placement, because the global placer read them inside the north strip's fences as more fixed
-# area than the fences hold, and stopped (GPL-0304). Detailed placement moves cells out of them.
-source flow/top/stack_columns.tcl
-
+# Every M7 strap drops a via stack to each M2 rail of the strips and channels, every 2.7 um
+# along a row. A port register placed under one had its pins beside the stack's M3 landing,
+# and routed, its net kept an M3 spacing violation to VSS through every pass of the router.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
+set margin [expr {round(0.054 * [$block getDbUnitsPerMicron])}]
 
 set partitions {}
 foreach inst [$block getInsts] {
@@ -19,30 +16,36 @@ foreach inst [$block getInsts] {
 }
 
 set keepouts 0
-foreach column [stack_columns] {
-  lassign $column left right
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} continue
+      set left [expr {[$box xMin] - $margin}]
+      set right [expr {[$box xMax] + $margin}]
 
-  # Cut the column at every partition it crosses
-  set spans [list [list [$core yMin] [$core yMax]]]
-  foreach partition $partitions {
-    if {[$partition xMax] <= $left || [$partition xMin] >= $right} continue
-    set kept {}
-    foreach span $spans {
-      lassign $span bottom top
-      if {[$partition yMax] <= $bottom || [$partition yMin] >= $top} {
-        lappend kept $span
-        continue
+      # Cut the strap's column at every partition it crosses
+      set spans [list [list [$core yMin] [$core yMax]]]
+      foreach partition $partitions {
+        if {[$partition xMax] <= $left || [$partition xMin] >= $right} continue
+        set kept {}
+        foreach span $spans {
+          lassign $span bottom top
+          if {[$partition yMax] <= $bottom || [$partition yMin] >= $top} {
+            lappend kept $span
+            continue
+          }
+          if {[$partition yMin] > $bottom} { lappend kept [list $bottom [$partition yMin]] }
+          if {[$partition yMax] < $top} { lappend kept [list [$partition yMax] $top] }
+        }
+        set spans $kept
       }
-      if {[$partition yMin] > $bottom} { lappend kept [list $bottom [$partition yMin]] }
-      if {[$partition yMax] < $top} { lappend kept [list [$partition yMax] $top] }
-    }
-    set spans $kept
-  }
 
-  foreach span $spans {
-    lassign $span bottom top
-    odb::dbBlockage_create $block $left $bottom $right $top
-    incr keepouts
+      foreach span $spans {
+        lassign $span bottom top
+        odb::dbBlockage_create $block $left $bottom $right $top
+        incr keepouts
+      }
+    }
   }
 }
 puts "Via stack keepouts: $keepouts"
