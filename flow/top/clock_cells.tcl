@@ -13,13 +13,6 @@ proc free_site {row x width} {
       set left [expr {[$box xMin] + (($x - [$box xMin]) / $site + $direction * $step) * $site}]
       if {$left < [$box xMin] || $left + $width > [$box xMax]} continue
       set clear 1
-      foreach blockage [[ord::get_db_block] getBlockages] {
-        set used [$blockage getBBox]
-        if {[$used yMin] < [$box yMax] && [$used yMax] > [$box yMin]
-          && [$used xMin] < $left + $width && [$used xMax] > $left} {
-          set clear 0
-        }
-      }
       foreach other [[ord::get_db_block] getInsts] {
         if {![$other isPlaced]} continue
         set used [$other getBBox]

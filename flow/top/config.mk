@@ -64,7 +64,6 @@ export MAX_ROUTING_LAYER = M7
 
 # Power grid
 export PDN_TCL = flow/top/pdn.tcl
-export POST_PDN_TCL = flow/top/stack_keepout.tcl
 
 # Placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = flow/top/clock_cells.tcl

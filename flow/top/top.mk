@@ -27,7 +27,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 TOP_SYNTH_INPUTS := designs/pimc_top.json $(TOP_RTL) $(TOP_EARLY_VIEWS) \
   $(TOP_CONFIG) flow/top/func.sdc flow/top/flow.sdc flow/common/synth.tcl flow/common/design_files.py
 TOP_FLOORPLAN_INPUTS := flow/top/floorplan.tcl flow/top/pins.tcl flow/top/pdn.tcl \
-  flow/top/post_floorplan.tcl flow/top/fences.tcl flow/top/stack_keepout.tcl \
+  flow/top/post_floorplan.tcl flow/top/fences.tcl \
   flow/common/scan_swap.tcl
 TOP_PLACE_INPUTS := flow/top/clock_cells.tcl flow/top/post_place.tcl
 
