@@ -28,6 +28,25 @@ in placement (no flop pin under a stack's landings in the strips) or in the grid
 made in this build. The flow's finish report reads -38.9 ps of setup, 137
 slew misses and 118 hold misses, with both corners in one session.
 
+A keepout under the via stacks was tried on the top rebuilt on the new partition
+(``build/top_s10``, commits ``7407a99`` to ``bc31f26``, reverted in ``27d8214`` to
+``e626147``). A placement blockage one site wider than each M7 strap on either side, over the
+strips and channels, made 407 blockages and took 24% of the area outside the partitions, where
+cells use 7 to 18% of it. It failed three ways:
+
+- Made after the grid, the global placer read the blockages inside the north strip's fences as
+  more fixed area than the fences hold and stopped (``GPL-0304``, a negative utilization in
+  fence ``cancel7``). Made after global placement instead, the fences placed.
+- The placement optimizer after legalization left 950 overlaps and 935 cells off the site grid
+  beside the blockages (``DPL-0200``).
+- Without the optimizer, the placement check still failed on 6,577 cells: 5,079 end caps and
+  tap cells that the columns cover, and 1,498 flops that legalization left on the blockages,
+  most of them in the stations' fences of the south strip (a band 4.05 um tall) and among the
+  AXI registers at its east end, where the columns leave too little room.
+
+A keepout that skips the fixed cells and the fenced bands, or a grid that drops fewer stacks
+in the north strip, is the next step. The top flow is back to its earlier placement.
+
 Hold ECO
 --------
 

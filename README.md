@@ -32,8 +32,8 @@ The top was routed on the views of the `build/branch_s9` ECO (`build/top_s9`,
 `runs/top_12_routed_on_closure_partition.rst`): one M3 spacing violation is left, on a port
 register's pin under one of the grid's M7-to-M2 via stacks, and the hold ECO's three repair
 passes reach +5.0 to +5.3 ps, but its route pass did not converge in its incremental global
-route. The top flow now keeps cells out from under the via stacks in the strips and channels,
-and bounds that incremental route. The top is being rebuilt on the new partition in
+route. A keepout under the via stacks failed in placement and was reverted, and the route
+pass's incremental route is now bounded. The top is being rebuilt on the new partition in
 `build/top_s10` (placement this session, its tree and routing on the new partition's final
 views). Every top figure below comes from `build/top_s7`, a top built on the partition of
 `runs/18_partition_rebuild.rst`, and is marked so.
@@ -112,8 +112,9 @@ Open (each is on `signoff/pending` where sign-off judges it):
   (`runs/top_11_trial_on_closure_partition.rst`, `runs/top_12_routed_on_closure_partition.rst`)
   the trim step fixed port skew's cause at the tree stage, the route left one M3 spacing
   violation under a via stack of the grid, and the hold ECO's repair passes reached +5.0 to
-  +5.3 ps while its route pass did not converge. The via stack keepouts and the bounded route
-  pass are new in the flow and untried past placement.
+  +5.3 ps while its route pass did not converge. The bounded route pass is untried past its
+  global route, and a keepout under the via stacks failed in placement (5,079 end caps and tap
+  cells and 1,498 flops in the fenced bands off their rows) and was reverted.
 - Every top figure in the table comes from `build/top_s7` on the earlier partition: setup
   -50.6 ps in the scalar divider, hold (C-03) -69.0 ps (func FF) and -135.8 ps (shift SS), port
   skew 286.9 ps, clock slew at TT 94.8 ps, 190 data slew pins, one M3 spacing violation, hold
