@@ -57,5 +57,25 @@ and more. At the end of global route the worst path runs from ``power_select[0]`
 The slew repair after hold repair found 95 slew misses and 969 wires over the 50 um cap
 (1,413 buffers, 147 and 1,185 in ``build/branch_s9``).
 
-Detailed routing started at 15:32 on the global route above, which has no overflow and setup
-within about 20 ps.
+Routed
+------
+
+Detailed routing (``make final-branch``, 12 threads) started at 15:32 on the global route
+above, which had no overflow and setup within about 20 ps. It took 1 h 41 min at 23.8 GB,
+with 24,595, 4,177, 3,179, 139, 4 and 0 violations after its passes (25,733 to 0 in 1 h 35 min
+on ``build/branch_s9``). The flow's finish report, on its own extraction with both corners:
+
+=============================== ======================== ========================
+figure                          build/branch_s9          build/branch_s10
+=============================== ======================== ========================
+setup, SS                       -139.5 ps, 426           -25.0 ps, 95
+setup TNS                       -17.14 ns                -1.31 ns
+hold, FF                        no violation             -1.9 ps, 1
+slew and capacitance            no violation             no violation
+detailed route violations       0                        0
+=============================== ======================== ========================
+
+The worst setup path now runs from ``in_div_ack`` into ``out_div_den[38]``, the divider
+request register at the port, and the worst hold path is a scan input of ``read_hold``.
+The partition ECO (``make eco-branch``) started on this database at 17:21, and sign-off of the
+routed base at 17:24 (``build/signoff/pimc_branch_s10base``).

@@ -26,7 +26,9 @@ issue selects and a carry-save power sum. No stage moved, so the RX latency stay
 and the bench, coverage and mutants pass at both levels on the new RTL. The partition is being
 rebuilt on it in `build/branch_s10` (`runs/25_partition_rebuild_on_logic_fix.rst`), whose global
 route now repairs setup once more after its last slew repair: global route ends at -21.2 ps of
-setup (TNS -0.61 ns) with no overflow, against -213.9 ps on `build/branch_s9`. ROUTED_STATUS
+setup (TNS -0.61 ns) with no overflow, against -213.9 ps on `build/branch_s9`. Detailed routing ends with no violation, and the
+flow's finish report reads -25.0 ps of setup on 95 endpoints (-139.5 ps on 426 before). Its
+ECO and sign-off are running at this commit and are not yet recorded.
 
 The top was routed on the views of the `build/branch_s9` ECO (`build/top_s9`,
 `runs/top_12_routed_on_closure_partition.rst`): one M3 spacing violation is left, on a port
