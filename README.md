@@ -42,7 +42,7 @@ views). Every top figure below comes from `build/top_s7`, a top built on the par
 
 Every figure below names its run. Partition figures come from the ECO of `build/branch_s9`
 (the RTL before the change after the freeze) unless marked, the bench, coverage and mutant
-figures from its sign-off run, and the CI result from commit `7ea91a4`.
+figures from its sign-off run, and the CI result from commit `d526918`.
 
 ## Targets and measured results
 
@@ -131,9 +131,9 @@ Open (each is on `signoff/pending` where sign-off judges it):
   `DIAG_LOAD` of 16 and TX peaks of 4,096 or 8,192, and a few with `DIAG_LOAD` of 1,024 to
   16,384 (39 and 68 of about 11,000 solves). Whether the truncated correlation products can
   leave the matrix indefinite has not been examined (`runs/26_solve_time.rst`).
-- CI: `make ci` through `.ci/run` on a fresh clone of commit `7ea91a4` with an empty home
-  folder: 6 passed, 0 failed, 22 min 32 s beside a partition detailed route (15 min 28 s alone
-  on commit `5f4d99b`). The solver test was added to it afterwards (33 s alone).
+- CI: `make ci` through `.ci/run` on a fresh clone of commit `d526918` with an empty home
+  folder: 7 passed, 0 failed, 19 min 0 s beside a partition ECO and a sign-off run (the
+  solver test took 72 s of it).
 
 ## Using the repository
 
