@@ -77,5 +77,35 @@ detailed route violations       0                        0
 
 The worst setup path now runs from ``in_div_ack`` into ``out_div_den[38]``, the divider
 request register at the port, and the worst hold path is a scan input of ``read_hold``.
-The partition ECO (``make eco-branch``) started on this database at 17:21, and sign-off of the
-routed base at 17:24 (``build/signoff/pimc_branch_s10base``).
+ECO
+---
+
+``make eco-branch BRANCH_WORK=build/branch_s10`` started on this database at 17:21. Its
+measurement on the extracted parasitics at SS found the clock pins within 56.9 ps (259.8 to
+316.7 ps, 283 groups), under its 60 ps spread, so it put no stage ahead of any group. Its
+setup repair by sizing took the worst slack from -25.0 to +0.4 ps with 3 cells resized and
+28 swapped to a faster threshold, and its hold repair added 26 buffers (+10.1 ps at FF, on its
+own session's figures). It unrouted 1,077 nets. Its detailed route had 2,789 violations after
+the first pass and 1,000 after the second when this record was written, and the ECO's
+finish, views and sign-off had not been reached.
+
+Sign-off of the routed base
+---------------------------
+
+``signoff run signoff/pimc_branch.toml -D branch_results=build/branch/results/asap7/pimc_branch/base
+-j 4 --out build/signoff/pimc_branch_s10base``, with ``build/branch`` pointing at
+``build/branch_s10``, started at 17:24. By 18:30, 25 checks had passed (among them clocks,
+electrical, DRC, LVS, IR, routing, equivalence, gate-level simulation, bench and coverage) and
+one had failed::
+
+    FAIL  slack        33 of 36 items passed, 2558 s
+      fail hold/func/FF: -0.001063 ns (at least 0), u_adaptation.cg_a_i[11]$_SDFF_PN0_/QN to
+        u_adaptation.u_mac_array.read_hold[1][6]$_DFF_P_/SI; 1 of 15435 endpoints miss
+      fail hold/shift/FF: -0.001063 ns, the same path
+      fail setup/func/SS: -0.025024 ns (at least 0), in_div_ack$_SDFF_PP0_/QN to
+        out_div_den[38]$_DFF_P_/D; 95 of 15435 endpoints miss, by 1.307 ns in all
+
+Sign-off's setup figure matches the flow's finish report exactly. The mutants, the RTL check
+and the level checks had not finished, so the run has no verdict in this record. The routed
+base is not the partition's final database: its ECO repairs both misses on its own figures, and
+its sign-off is the next run.

@@ -28,7 +28,11 @@ rebuilt on it in `build/branch_s10` (`runs/25_partition_rebuild_on_logic_fix.rst
 route now repairs setup once more after its last slew repair: global route ends at -21.2 ps of
 setup (TNS -0.61 ns) with no overflow, against -213.9 ps on `build/branch_s9`. Detailed routing ends with no violation, and the
 flow's finish report reads -25.0 ps of setup on 95 endpoints (-139.5 ps on 426 before). Its
-ECO and sign-off are running at this commit and are not yet recorded.
+sign-off of that routed base fails only slack so far (setup -25.0 ps on 95 endpoints, hold
+-1.1 ps on one scan input at FF), with clocks, electrical, DRC, LVS, IR, equivalence, bench and
+coverage passing, and its mutant and level checks unfinished at this commit. Its ECO sizes
+setup to +0.4 ps and hold to +10.1 ps on its own figures, and was still in detailed route at
+this commit.
 
 The top was routed on the views of the `build/branch_s9` ECO (`build/top_s9`,
 `runs/top_12_routed_on_closure_partition.rst`): one M3 spacing violation is left, on a port
@@ -104,9 +108,10 @@ Closed:
   line of the open list below.
 
 Open (each is on `signoff/pending` where sign-off judges it):
-- Partition setup: -56.2 ps at SS on the signed-off ECO of `build/branch_s9`. The logic fix
-  brings global route of `build/branch_s10` to -21.2 ps (from -213.9 ps); its detailed route,
-  ECO and sign-off are not finished (`runs/25_partition_rebuild_on_logic_fix.rst`).
+- Partition setup: -56.2 ps at SS on the signed-off ECO of `build/branch_s9`, and -25.0 ps on
+  95 endpoints in sign-off of the routed base of `build/branch_s10` on the logic fix (hold
+  -1.1 ps on one endpoint there). The ECO of that build, which repairs both on its own
+  figures, was still routing at this commit (`runs/25_partition_rebuild_on_logic_fix.rst`).
 - Partition clock tree (C-01): skew now 60.4 ps (closed at the partition), latency 292.8 ps
   against the tree's 240 ps share. Whether it leaves flat insertion within 595 ps waits for the
   top on these views.
