@@ -105,7 +105,14 @@ one had failed::
       fail setup/func/SS: -0.025024 ns (at least 0), in_div_ack$_SDFF_PP0_/QN to
         out_div_den[38]$_DFF_P_/D; 95 of 15435 endpoints miss, by 1.307 ns in all
 
-Sign-off's setup figure matches the flow's finish report exactly. The mutants, the RTL check
-and the level checks had not finished, so the run has no verdict in this record. The routed
-base is not the partition's final database: its ECO repairs both misses on its own figures, and
-its sign-off is the next run.
+The run ended at 18:33 (69 min)::
+
+    SIGNOFF FAIL pimc_branch (not signed off): 27 passed; failed: slack, record; not applicable:
+      frozen, antenna, rebuilt, levels, faults
+
+Sign-off's setup figure matches the flow's finish report exactly. Mutants and the RTL check
+pass. ``record`` fails because the figures moved from those recorded for the earlier ECO
+(synthesis 60,889 to 62,365 cells, cell area 9,625.6 to 9,395.2 um2, power 56.09 to
+53.98 mW, wire 401,800 to 381,630 um, setup -56.2 to -25.0 ps). This run was not recorded,
+since the routed base is not the partition's final database: its ECO repairs both slack misses
+on its own figures, and its sign-off with ``--record`` is the next run.

@@ -28,9 +28,10 @@ rebuilt on it in `build/branch_s10` (`runs/25_partition_rebuild_on_logic_fix.rst
 route now repairs setup once more after its last slew repair: global route ends at -21.2 ps of
 setup (TNS -0.61 ns) with no overflow, against -213.9 ps on `build/branch_s9`. Detailed routing ends with no violation, and the
 flow's finish report reads -25.0 ps of setup on 95 endpoints (-139.5 ps on 426 before). Its
-sign-off of that routed base fails only slack so far (setup -25.0 ps on 95 endpoints, hold
--1.1 ps on one scan input at FF), with clocks, electrical, DRC, LVS, IR, equivalence, bench and
-coverage passing, and its mutant and level checks unfinished at this commit. Its ECO sizes
+sign-off of that routed base gives SIGNOFF FAIL with 27 checks passed: slack fails (setup
+-25.0 ps on 95 endpoints, hold -1.1 ps on one scan input at FF), and so does the comparison
+with the figures recorded for the earlier build, while clocks, electrical, DRC, LVS, IR,
+equivalence, mutants, bench and coverage pass. Its ECO sizes
 setup to +0.4 ps and hold to +10.1 ps on its own figures, and was still in detailed route at
 this commit.
 
