@@ -375,7 +375,6 @@ foreach inst [$block getInsts] {
 }
 puts "Clock ECO: [dict size $neighbour_nets] nets beside the new cells"
 
-filler_placement $::env(FILL_CELLS)
 global_connect
 
 # Take the wiring off every net whose pins changed and route them again
@@ -388,8 +387,21 @@ foreach name [lsort -unique [concat $changed [dict keys $neighbour_nets]]] {
   }
 }
 puts "Clock ECO: $destroyed nets unrouted"
+# A trial can stop here to read the placement and the unrouted nets before detailed routing
+if { [info exists ::env(ECO_STOP_BEFORE_ROUTE)] && $::env(ECO_STOP_BEFORE_ROUTE) ne "" } {
+  write_db $::env(ECO_STOP_BEFORE_ROUTE)
+  exit
+}
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_clock_eco_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+
+# Fill after routing, as the flow does
+# With the fill cells placed before routing, the router saw about 360 M1 spacing markers beside
+# them that it could not clear and ripped up routed nets round them. Its pin access covered
+# 4,164 pins, those of the 1,077 unrouted nets, so a ripped-up net's pin had no access point and
+# the router stopped with DRT-1231 in its third pass.
+filler_placement $::env(FILL_CELLS)
+global_connect
 
 write_db $::env(ECO_OUTPUT_ODB)

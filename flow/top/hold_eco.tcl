@@ -160,7 +160,6 @@ foreach inst [$block getInsts] {
 }
 puts "Hold ECO: [dict size $neighbour_nets] nets beside the new cells"
 
-filler_placement $::env(FILL_CELLS)
 global_connect
 
 # Take the wiring off every net whose pins changed and route them again
@@ -197,5 +196,12 @@ puts "Hold ECO: $destroyed nets unrouted, $touched new nets"
 global_route -end_incremental -congestion_iterations 10 -allow_congestion
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_hold_eco_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+
+# Fill after routing, as the flow does
+# In the partition's ECO, fill cells placed before routing left about 360 M1 spacing markers that
+# the router ripped up routed nets round; their pins had no access points in an incremental route,
+# and the router stopped with DRT-1231.
+filler_placement $::env(FILL_CELLS)
+global_connect
 
 write_db $::env(ECO_OUTPUT_ODB)
