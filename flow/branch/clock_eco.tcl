@@ -396,11 +396,7 @@ global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_clock_eco_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 
-# Fill after routing, as the flow does
-# With the fill cells placed before routing, the router saw about 360 M1 spacing markers beside
-# them that it could not clear and ripped up routed nets round them. Its pin access covered
-# 4,164 pins, those of the 1,077 unrouted nets, so a ripped-up net's pin had no access point and
-# the router stopped with DRT-1231 in its third pass.
+# Fill after routing, as the flow's own route does
 filler_placement $::env(FILL_CELLS)
 global_connect
 

@@ -197,10 +197,7 @@ global_route -end_incremental -congestion_iterations 10 -allow_congestion
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_hold_eco_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 
-# Fill after routing, as the flow does
-# In the partition's ECO, fill cells placed before routing left about 360 M1 spacing markers that
-# the router ripped up routed nets round; their pins had no access points in an incremental route,
-# and the router stopped with DRT-1231.
+# Fill after routing, as the flow's own route does
 filler_placement $::env(FILL_CELLS)
 global_connect
 

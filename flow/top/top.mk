@@ -29,7 +29,7 @@ TOP_SYNTH_INPUTS := designs/pimc_top.json $(TOP_RTL) $(TOP_EARLY_VIEWS) \
 TOP_FLOORPLAN_INPUTS := flow/top/floorplan.tcl flow/top/pins.tcl flow/top/pdn.tcl \
   flow/top/post_floorplan.tcl flow/top/fences.tcl \
   flow/common/scan_swap.tcl
-TOP_PLACE_INPUTS := flow/top/clock_cells.tcl flow/top/post_place.tcl
+TOP_PLACE_INPUTS := flow/top/clock_cells.tcl flow/top/post_place.tcl flow/top/stack_columns.tcl
 
 TOP_SYNTH_KEY := $(call content_key,$(TOP_SYNTH_INPUTS),$(BRANCH_DONT_USE))
 TOP_FLOORPLAN_KEY := $(call content_key,$(TOP_FLOORPLAN_INPUTS),$(TOP_SYNTH_KEY))
