@@ -387,6 +387,22 @@ foreach name [lsort -unique [concat $changed [dict keys $neighbour_nets]]] {
   }
 }
 puts "Clock ECO: $destroyed nets unrouted"
+# Judge the tree's routed clock nets by the default rules
+# The tree's upper nets carry the clock tree's non-default rules. Routed in the base, they were
+# clean, but the ECO's router judged their kept wires anew beside the rails: after its second
+# pass 927 of its 967 M1 and M2 markers were on clock nets that the ECO had not touched, and in
+# its third pass it ripped up a routed net round them and stopped with DRT-1231 on a pin that it
+# found without an access point. A routed clock net keeps its wires and their extraction without
+# the rule; a clock net that the ECO unrouted keeps the rule and is routed with it.
+set cleared 0
+foreach net [$block getNets] {
+  if { [$net getSigType] eq "CLOCK" && [$net getWire] != "NULL" && [$net getNonDefaultRule] != "NULL" } {
+    $net setNonDefaultRule NULL
+    incr cleared
+  }
+}
+puts "Clock ECO: non-default rules taken off $cleared routed clock nets"
+
 # A trial can stop here to read the placement and the unrouted nets before detailed routing
 if { [info exists ::env(ECO_STOP_BEFORE_ROUTE)] && $::env(ECO_STOP_BEFORE_ROUTE) ne "" } {
   write_db $::env(ECO_STOP_BEFORE_ROUTE)

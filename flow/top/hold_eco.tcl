@@ -188,6 +188,20 @@ dict for { name count } [net_pins] {
 }
 puts "Hold ECO: $destroyed nets unrouted, $touched new nets"
 
+# Judge the tree's routed clock nets by the default rules
+# In the partition's ECO, the router judged the kept wires of clock nets with the tree's
+# non-default rules anew beside the rails (927 of 967 M1 and M2 markers after two passes) and
+# stopped with DRT-1231 after ripping up a routed net round them. Routed clock nets keep their
+# wires without the rule; unrouted ones keep it.
+set cleared 0
+foreach net [$block getNets] {
+  if { [$net getSigType] eq "CLOCK" && [$net getWire] != "NULL" && [$net getNonDefaultRule] != "NULL" } {
+    $net setNonDefaultRule NULL
+    incr cleared
+  }
+}
+puts "Hold ECO: non-default rules taken off $cleared routed clock nets"
+
 # Bound the incremental global route
 # This session's global router does not count the routed wires, and with its default 50
 # congestion iterations it ran for 56 minutes on one thread over local overflow at the new
