@@ -85,9 +85,41 @@ measurement on the extracted parasitics at SS found the clock pins within 56.9 p
 316.7 ps, 283 groups), under its 60 ps spread, so it put no stage ahead of any group. Its
 setup repair by sizing took the worst slack from -25.0 to +0.4 ps with 3 cells resized and
 28 swapped to a faster threshold, and its hold repair added 26 buffers (+10.1 ps at FF, on its
-own session's figures). It unrouted 1,077 nets. Its detailed route had 2,789 violations after
-the first pass and 1,000 after the second when this record was written, and the ECO's
-finish, views and sign-off had not been reached.
+own session's figures). It unrouted 1,077 nets.
+
+Its detailed route stopped in its third pass::
+
+    [INFO DRT-0199]   Number of violations = 2789.     (first pass; 354 M1 and 607 M2 spacing)
+    [INFO DRT-0199]   Number of violations = 1000.     (second pass; 354 M1 and 580 M2 spacing)
+    [ERROR DRT-1231] Pin u_canceller.difference_q\[15\]$_DFF_P_/SE does not have access point
+    Error: clock_eco.tcl, 393 DRT-1231
+
+The flop named there is not beside any new or resized cell, and its scan enable net was still
+routed. A first guess, that the fill cells placed before routing caused the M1 markers, was
+wrong: with the fill moved after routing (``e6b0ff8``, the flow's own order, kept) the first
+pass gave the same 2,789 markers, and that run was stopped. A trial of two passes with the
+marker report (``ECO_STOP_BEFORE_ROUTE`` and ``DETAILED_ROUTE_END_ITERATION=1``, in
+``build/branch_s10/results/asap7/pimc_branch/eco_dbg``) showed the cause: 927 of the 967 M1 and
+M2 markers after the second pass lay on clock nets (``clknet_0_*`` and the gates' outputs)
+against VDD or VSS, none of them touched by the ECO. A comparison of the placements before and
+after the edit showed only the 26 new buffers and the 31 resized or swapped cells changed.
+315 routed clock nets carry the clock tree's non-default rules, and the ECO's router judged
+their kept wires anew beside the rails; ripping up routed nets round them in its third pass, it
+reached a pin for which it found no access point.
+
+The fix (``3f77bfd``): before the incremental route, the ECO takes the non-default rule off each
+clock net that is still routed, so its kept wires are judged by the default rules (their shapes
+and extraction do not change); a clock net that the ECO unroutes keeps its rule. The top's hold
+ECO does the same. Run again from 20:13 (``build/logs_s11``)::
+
+    Clock ECO: non-default rules taken off 315 routed clock nets
+    [INFO DRT-0199]   Number of violations = 1958.     (first pass; 0 M1 and 27 M2 spacing)
+    ...
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 02:09:08, elapsed time = 00:13:35, memory = 20277.09 (MB)
+
+The detailed route took 13 min 35 s, against 1 h 50 min for the ECO of ``build/branch_s9``,
+whose first pass also carried 377 M1 spacing markers.
 
 Sign-off of the routed base
 ---------------------------
