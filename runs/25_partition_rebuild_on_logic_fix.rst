@@ -148,3 +148,42 @@ pass. ``record`` fails because the figures moved from those recorded for the ear
 53.98 mW, wire 401,800 to 381,630 um, setup -56.2 to -25.0 ps). This run was not recorded,
 since the routed base is not the partition's final database: its ECO repairs both slack misses
 on its own figures, and its sign-off with ``--record`` is the next run.
+
+Sign-off of the ECO
+-------------------
+
+``signoff run signoff/pimc_branch.toml -j 4 --record`` on the ECO (``build/branch`` pointing at
+``build/branch_s10``), at commit ``fdaac07`` with the flow of ``3f77bfd``. A first run from 20:45
+reached slack with only one failure, the pending row for setup, under which nothing failed any
+more::
+
+    FAIL  slack        36 of 37 items passed, 2515 s
+      fail pending/setup/func/SS: nothing fails under the pending row pimc_branch:slack:setup/func/SS: remove the row
+
+It was stopped, the row was removed, and the full run started again at 21:41 and ended at
+22:57 (76 min)::
+
+    SIGNOFF PASS pimc_branch: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+This is the first ``SIGNOFF PASS`` of the partition. Its figures, recorded in
+``runs/signoff.csv``:
+
+========================== =========================================================
+setup, func, SS            +3.8 ps (``b_i_high[5]`` to ``qi_high[26]`` in MAC cell 0);
+                           +250.1 ps at TT, +331.9 ps at FF
+hold, func and shift       +9.9 ps at FF (``stage_valid[12]`` to ``stage_valid[11]/SI``),
+                           +26.6 ps at SS
+clock skew                 54.8 ps (at most 80)
+clock latency at SS        282.0 ps (223.7 ps at TT, 192.0 ps at FF)
+port skew at SS            19.6 ps (at most 47.1), 0 of 320 port registers over
+clock slew at TT           38.5 ps (at most 60)
+data slew                  0 pins over; worst 278.1 ps at SS (at most 320)
+IR drop                    0.366% on VSS, 0.353% on VDD (at most 0.4%)
+power (TT, workload)       53.99 mW, 39.25 mW of it in the SRAMs (an estimate)
+cells and area             62,365 at synthesis; cell area 9,397.2 um2
+wire                       381,654 um
+mutants                    93.3% of all (28 of 30 caught), 80% of control (16 of 20)
+========================== =========================================================
+
+DRC, LVS, equivalence, gate-level simulation, the bench, coverage and the RTL check pass. The
+``levels`` check of ``pimc_top`` reads this run's verdict.

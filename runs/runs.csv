@@ -43,3 +43,5 @@ top_12_routed_on_closure_partition,2026-12-26,top routed on the views of build/b
 26_solve_time,2026-12-26,solver unit test on the RTL (make solver-test; worst iteration wall cycles at MAC_CELLS 1),,,,,,,
 25_partition_rebuild_on_logic_fix,2026-12-26,partition routed and finished on the changed RTL (flow report SS; hold FF),-25.0,-1307.2,-1.9,0,0,,
 25_partition_rebuild_on_logic_fix,2026-12-26,partition routed base sign-off on the changed RTL (func; setup SS; hold FF),-25.0,-1307.0,-1.1,0,0,9395.2,
+25_partition_rebuild_on_logic_fix,2026-12-26,partition ECO routed and finished (flow finish report SS),3.8,0.0,,0,0,,
+25_partition_rebuild_on_logic_fix,2026-12-26,partition ECO sign-off SIGNOFF PASS (func; setup SS; hold FF),3.8,0.0,9.9,0,0,9397.2,
