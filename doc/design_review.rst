@@ -143,19 +143,22 @@ Each row gives the finding, what was done and the run that shows where it stands
      - The partition's own tree takes 330 to 360 ps against its 240 ps share, and its routed
        flops spread 106.7 ps against 80 ps.
      - open
-     - Every stage now estimates clock wires on M5, and clock gates whose flops lie more than
-       60 um apart are cloned by site. The route still doubled the tree stage's spread (92.9 ps
-       in sign-off on the routed base), and the partition ECO then delayed the early groups:
-       sign-off reads 60.4 ps of skew and 292.8 ps of latency on it. Skew is closed at the
-       partition; the latency against the flat 595 ps waits for the top on these views.
-     - ``runs/19_partition_tree_trials.rst``, ``runs/23_partition_closure_build.rst``
+     - Every stage estimates clock wires on M5, and clock gates whose flops lie more than 60 um
+       apart are cloned by site; the partition ECO delays early groups on the extracted
+       parasitics where their spread needs it. On the final partition (the ECO of
+       ``build/branch_s10``) sign-off reads 54.8 ps of skew and 282.0 ps of latency at SS, so
+       skew is closed at the partition; the latency stays over the 240 ps share, and flat
+       insertion against 595 ps is read on the top built on it (its tree stage estimates the
+       partitions' flops at 505.8 ps mean).
+     - ``runs/23_partition_closure_build.rst``, ``runs/25_partition_rebuild_on_logic_fix.rst``,
+       ``runs/top_13_top_on_final_partition.rst``
    * - C-02
      - Hold buffers: 9.46% of the partition's cell area and 26% of the top's.
      - open
      - The scan chains keep to their clock groups at both levels, and the tree is estimated on
-       M5. The partition is at 2.51% (3,296 cells) after its ECO. The top is at 11.91% on the top built on the
-       earlier partition, and has not been rebuilt since.
-     - ``runs/23_partition_closure_build.rst``, ``runs/top_10_signoff.rst``
+       M5. The final partition is at 2.14% (2,752 cells). The top on it is at 6.54% before its
+       hold ECO, which adds 449 cells; its figure after the ECO is not yet read.
+     - ``runs/25_partition_rebuild_on_logic_fix.rst``, ``runs/top_13_top_on_final_partition.rst``
    * - C-03
      - Top hold fails by 128.7 ps (func, FF) and 200 ps (shift, FF) from ``clk_axi`` registers
        into scan inputs of ``clk_core`` registers.
