@@ -285,9 +285,9 @@ picture-branch: repair-place-branch
 
 # Picture of the routed partition
 .PHONY: picture-branch-routed
-picture-branch-routed: final-branch
+picture-branch-routed: $(BRANCH_FINAL_STAMP)
 	$(BRANCH_ORFS) run RUN_SCRIPT=flow/common/save_picture.tcl RUN_LOG_NAME_STEM=picture_routed \
-	  CHECK_ODB=$(BRANCH_RESULTS)/6_final.odb PICTURE=$(abspath doc/images/pimc_branch_routed.png)
+	  CHECK_ODB=$(BRANCH_FINAL_RESULTS)/6_final.odb PICTURE=$(abspath doc/images/pimc_branch_routed.png)
 
 .PHONY: help
 help:

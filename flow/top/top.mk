@@ -248,6 +248,6 @@ picture-top: place-top
 
 # Picture of the routed top
 .PHONY: picture-top-routed
-picture-top-routed: final-top
+picture-top-routed: top-final
 	$(TOP_ORFS) run RUN_SCRIPT=flow/common/save_picture.tcl RUN_LOG_NAME_STEM=picture_routed \
-	  CHECK_ODB=$(TOP_RESULTS)/6_final.odb PICTURE=$(abspath doc/images/pimc_top_routed.png) PICTURE_HEIGHT=500
+	  CHECK_ODB=$(TOP_FINAL_RESULTS)/6_final.odb PICTURE=$(abspath doc/images/pimc_top_routed.png) PICTURE_HEIGHT=500
