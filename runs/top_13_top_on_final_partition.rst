@@ -59,3 +59,41 @@ started at 20:50. The tree stage::
 Global route had no overflow (11.75% of the resources used). The flow's repair after it took
 setup from -62.0 ps on 37 endpoints (the scalar divider, ``half_den[78]``) to +0.26 ps with 10
 cells resized, and hold on 264 endpoints to +0.03 ps with 291 buffers.
+
+Detailed route and finish
+-------------------------
+
+Detailed routing (8 threads) took 1 h 38 min 36 s and ended with no violation after 12 passes
+(10,630, 1,780, 1,427, 117, 17, 10, 10, 2, 2, 2, 2, 0). The M3 spacing violations at the north
+strip's port registers are gone. Passes 6 and 7 still held ten M3 violations to the rails of the
+south strip (y = 2.7 to 13.5 um, under partitions 4 to 7 and the AXI fence), the kind that an
+earlier routed top kept under partition 6, and the router cleared them. The flow's finish
+report, with both corners in one session and the flow's own constraints, reads -36.6 ps of setup
+(TNS -0.68 ns) on the forwarded clock's output ``s_axi_aclk`` and 146 slew violations over
+320 ps on data nets into the partner and own registers (worst ``_15036_/Y``, 399.6 ps); these are
+not sign-off figures.
+
+Hold ECO
+--------
+
+The three repair passes, each in a session of its own with sign-off's constraints and the
+extracted parasitics:
+
+=============== ================= ================ ===============
+pass            before            after            cells added
+=============== ================= ================ ===============
+func at FF      -23.33 ps         +5.03 ps         390
+shift at SS     -297.12 ps        +23.47 ps        24
+shift at FF     -83.12 ps         +5.80 ps         35
+=============== ================= ================ ===============
+
+The func pass repairs the AXI clocks' paths with their own margin of 40 ps first. Of the 520
+buffers named ``hold*`` of the HB kind in the database after the passes, 231 stand in the south
+east corner (x = 540 to 580 um, y = 0 to 20 um), where the AXI fence is (x = 542.7 to 579.7 um,
+y = 1.08 to 15.66 um); the others are spread along the north strip, about 15 per 20 um.
+
+The route pass unrouted 2,217 nets and routed 841 new ones; 189 routed clock nets lost the tree's
+non-default rules before it (commit ``3f77bfd``). Its bounded incremental global route ended with
+congestion (GRT-0115). The detailed route fell from 7,448 violations after its first pass to
+357, 285, 257, 254, 251, 251, 238, 221 and 202 in the next, at about 3.5 min a pass, with shorts
+on M2 to M6 (100 on M6 after the eighth pass).
