@@ -21,6 +21,19 @@ proc net_pins { } {
   return $pins
 }
 
+# Pin shapes of a master, to tell a threshold swap from a resize
+proc pin_shapes { master } {
+  set shapes {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return [lsort $shapes]
+}
+
 # Record the routed database's cells and nets before the first pass
 if { $::env(ECO_STEP) eq "repair" && ![file exists $::env(ECO_STATE)] } {
   set cells {}
@@ -50,7 +63,12 @@ if { [info exists ::env(GRT_LAYER_ADJUSTMENTS)] } {
 
 if { $::env(ECO_STEP) eq "repair" } {
   set ::clock_tree_built 1
-  read_sdc flow/top/$::env(ECO_MODE).sdc
+  # The setup pass times the functional mode
+  if { $::env(ECO_MODE) eq "setup" } {
+    read_sdc flow/top/func.sdc
+  } else {
+    read_sdc flow/top/$::env(ECO_MODE).sdc
+  }
   source $::env(PLATFORM_DIR)/setRC.tcl
   source flow/common/set_rc.tcl
   set_propagated_clock [all_clocks]
@@ -64,6 +82,51 @@ if { $::env(ECO_STEP) eq "repair" } {
   }
   unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
   remove_fillers
+
+  # Repair setup by threshold voltage alone, at SS, before the hold passes
+  # Routed, the scalar divider's paths missed setup by 36.6 ps on 46 endpoints in sign-off of
+  # the routed base, where global route's repair had left +0.26 ps. A trial of this pass on the
+  # routed base swapped 46 cells to a faster threshold and ended at +0.67 ps. A cell of the same
+  # footprint keeps its pin shapes, so its wires stay; any other change stops the step.
+  if { $::env(ECO_MODE) eq "setup" } {
+    global_route -start_incremental
+    set masters [dict create]
+    foreach inst [$block getInsts] {
+      dict set masters [$inst getName] [$inst getMaster]
+    }
+    puts "Hold ECO: setup at $::env(CORNERS), before repair"
+    report_worst_slack -max
+    report_tns -max
+    repair_timing -setup -setup_margin 0 -max_iterations 300 -skip_buffering -skip_gate_cloning \
+      -skip_buffer_removal -skip_pin_swap -match_cell_footprint -verbose
+    set swapped 0
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if { ![dict exists $masters $name] } {
+        utl::error FLW 921 "setup pass added cell $name"
+      }
+      set old [dict get $masters $name]
+      set new [$inst getMaster]
+      if { $old == $new } {
+        continue
+      }
+      if { [$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]
+           || [pin_shapes $old] ne [pin_shapes $new] } {
+        utl::error FLW 922 "setup pass changed the outline or pins of $name ([$old getName] to [$new getName])"
+      }
+      incr swapped
+    }
+    puts "Hold ECO: setup at $::env(CORNERS), $swapped cells swapped to a faster threshold"
+    puts "Hold ECO: setup at $::env(CORNERS), after repair"
+    report_worst_slack -max
+    report_tns -max
+    report_worst_slack -min
+    if { ![info exists ::env(ECO_REPAIR_ONLY)] || !$::env(ECO_REPAIR_ONLY) } {
+      write_db $::env(ECO_OUTPUT_ODB)
+    }
+    exit
+  }
+
   set before [llength [$block getInsts]]
   puts "Hold ECO: $::env(ECO_MODE) at $::env(CORNERS), before repair"
   report_worst_slack -min

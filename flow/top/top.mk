@@ -182,7 +182,7 @@ eco-top: $(TOP_STAMPS)/eco-$(TOP_ECO_KEY)
 TOP_HOLD_RESULTS := $(TOP_WORK)/results/asap7/pimc_top/hold
 TOP_HOLD_MARGIN := 5
 TOP_AXI_HOLD_MARGIN := 40
-TOP_HOLD_PASSES := func:fast shift:slow shift:fast
+TOP_HOLD_PASSES := setup:slow func:fast shift:slow shift:fast
 TOP_HOLD_KEY := $(call content_key,flow/top/hold_eco.tcl flow/top/func.sdc flow/top/shift.sdc,$(TOP_FINISH_KEY) $(TOP_HOLD_MARGIN) $(TOP_AXI_HOLD_MARGIN) $(TOP_HOLD_PASSES))
 TOP_HOLD_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   BRANCH_RESULTS=$(BRANCH_FINAL_RESULTS) \
