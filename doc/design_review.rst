@@ -147,9 +147,11 @@ Each row gives the finding, what was done and the run that shows where it stands
        apart are cloned by site; the partition ECO delays early groups on the extracted
        parasitics where their spread needs it. On the final partition (the ECO of
        ``build/branch_s10``) sign-off reads 54.8 ps of skew and 282.0 ps of latency at SS, so
-       skew is closed at the partition; the latency stays over the 240 ps share, and flat
-       insertion against 595 ps is read on the top built on it (its tree stage estimates the
-       partitions' flops at 505.8 ps mean).
+       skew is closed at the partition; the latency stays over the 240 ps share. Flat at SS on
+       the top built on it (routed base of ``build/top_s10``), every flop and SRAM clock pin is
+       within 595 ps (563.9 ps at most, 519.1 to 561.4 ps at the SRAMs), so the insertion goal
+       is met there; the skew across the hierarchy, 145.5 ps against 100, is the top's own
+       spread (its flops 418.4 to 546.1 ps) and stays open under C-08.
      - ``runs/23_partition_closure_build.rst``, ``runs/25_partition_rebuild_on_logic_fix.rst``,
        ``runs/top_13_top_on_final_partition.rst``
    * - C-02
@@ -163,16 +165,15 @@ Each row gives the finding, what was done and the run that shows where it stands
      - Top hold fails by 128.7 ps (func, FF) and 200 ps (shift, FF) from ``clk_axi`` registers
        into scan inputs of ``clk_core`` registers.
      - open
-     - The top built on the earlier partition fails by 69.0 ps (func, FF) and 135.8 ps (shift,
-       SS). The top's chains keep to their clock groups, which leaves 4 hops between the AXI and
-       core clocks instead of 60. The hold ECO repairs the routed top in one pass per mode and
-       corner with sign-off's constraints and no exception of its own. On the top routed on the
-       closure partition's ECO its passes took func at FF from -7.4 to +5.0 ps, shift at SS from
-       -281.8 to +5.3 ps and shift at FF from -78.2 to +5.3 ps with 271 cells. Its route pass did
-       not converge in its incremental global route and is now bounded; its detailed route is
-       untried.
-     - ``runs/top_10_signoff.rst``, ``runs/top_11_trial_on_closure_partition.rst``,
-       ``runs/top_12_routed_on_closure_partition.rst``
+     - The top's chains keep to their clock groups, and the hold ECO repairs the routed top in
+       one pass per mode and corner with sign-off's constraints and no exception of its own.
+       On the top on the final partition, sign-off of the routed base reads -23.3 ps (func, FF,
+       225 endpoints) and -23.2 ps (shift, FF, 264); the ECO's passes reach +5.0 ps (func FF),
+       +23.5 ps (shift SS) and +5.8 ps (shift FF) with 449 cells, but its route pass was at
+       326 violations after 18 passes, with 231 of the buffers in the AXI fence's corner, and
+       is not signed off.
+     - ``runs/top_10_signoff.rst``, ``runs/top_12_routed_on_closure_partition.rst``,
+       ``runs/top_13_top_on_final_partition.rst``
    * - C-04
      - In shift, ``s_axi_aclk`` is timed as a data output and fails output hold by 209.8 ps.
      - closed
@@ -202,9 +203,10 @@ Each row gives the finding, what was done and the run that shows where it stands
    * - C-08
      - The top's figures come from a top built on an earlier partition.
      - open
-     - The top was rebuilt and signed off on the partition of ``runs/18_partition_rebuild.rst``,
-       and routed on the closure partition's ECO. The partition has since been rebuilt on a
-       logic fix, and the top is being rebuilt on it. The README marks every top figure as
-       coming from an earlier partition.
-     - ``runs/top_11_trial_on_closure_partition.rst``,
-       ``runs/top_12_routed_on_closure_partition.rst``
+     - The partition is signed off (``SIGNOFF PASS`` on the ECO of ``build/branch_s10``), and the
+       top is rebuilt on its views in ``build/top_s10``: routed clean, with the port registers
+       of the north strip moved from under the grid's via stacks. Its routed base's sign-off
+       (not recorded) fails setup (-36.6 ps), hold (-23.3 ps), port skew (68.4 ps), clock
+       slew at TT (4 pins) and data slew (141 pins); its hold ECO is not yet routed clean.
+       The README names the build of each top figure.
+     - ``runs/top_13_top_on_final_partition.rst``

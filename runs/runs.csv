@@ -45,3 +45,6 @@ top_12_routed_on_closure_partition,2026-12-26,top routed on the views of build/b
 25_partition_rebuild_on_logic_fix,2026-12-26,partition routed base sign-off on the changed RTL (func; setup SS; hold FF),-25.0,-1307.0,-1.1,0,0,9395.2,
 25_partition_rebuild_on_logic_fix,2026-12-26,partition ECO routed and finished (flow finish report SS),3.8,0.0,,0,0,,
 25_partition_rebuild_on_logic_fix,2026-12-26,partition ECO sign-off SIGNOFF PASS (func; setup SS; hold FF),3.8,0.0,9.9,0,0,9397.2,
+top_13_top_on_final_partition,2026-12-26,top global route on the final partition's views (flow; after repair),0.3,0.0,0.0,0,,,
+top_13_top_on_final_partition,2026-12-26,top routed base sign-off on the final partition (func; setup SS; hold FF; not recorded),-36.6,-675.2,-23.3,,0,,
+top_13_top_on_final_partition,2026-12-26,top hold ECO setup pass trial on the routed base (func SS; own session),0.7,0.0,,,,,

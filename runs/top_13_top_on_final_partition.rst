@@ -97,3 +97,81 @@ non-default rules before it (commit ``3f77bfd``). Its bounded incremental global
 congestion (GRT-0115). The detailed route fell from 7,448 violations after its first pass to
 357, 285, 257, 254, 251, 251, 238, 221 and 202 in the next, at about 3.5 min a pass, with shorts
 on M2 to M6 (100 on M6 after the eighth pass).
+
+Sign-off of the routed base
+---------------------------
+
+The hold ECO's route pass was still running, so the routed base (no hold ECO) was signed off to
+read the top's figures on the final partition: ``signoff run signoff/pimc_top.toml
+-D top_results=build/top/results/asap7/pimc_top/base -j 4 --out build/signoff/pimc_top_s10base``
+(``build/top`` pointing at ``build/top_s10``), from 23:37, not recorded. By 00:00 placement,
+size, structure, design, crossings, equivalence, parasitics, corners, grid, exceptions,
+constraints, SDC and LVS had passed, and these had failed::
+
+    FAIL  slack
+      fail pending/output_hold/*: nothing fails under the pending row pimc_top:slack:output_hold/*: remove the row
+      fail setup/func/SS: -0.036618 ns, u_scalar_divider.selected[0] to half_den[49]; 46 of 7802 endpoints miss
+      fail hold/func/FF: -0.023328 ns, access_address[9] to u_register_bus.incoming[28]/D; 225 of 7800 endpoints
+      fail hold/shift/FF: -0.023201 ns, scan_in[18] to u_branch4/scan_in[2]; 264 of 7800 endpoints
+      fail hold/func/TT: -0.000387 ns (1 endpoint); hold/shift/TT: -0.002731 ns (11 endpoints)
+    OPEN  electrical
+      fail slew/func/SS and slew/shift/SS: 141 pins over; worst _15036_/Y 0.3996 ns (at most 0.32)
+    OPEN  clocks
+      fail port_skew/func/SS/clk_core: 0.068422 ns (at most 0.04705), cancel_valid[0] at 0.4216, mean 0.49; 231 of 792
+      fail port_skew/func/TT/clk_core: 0.049377 ns; 34 of 792
+      fail slew/func/TT and slew/shift/TT: 89.54 ps (at most 60), div_ack[1]/CLK; 4 of 3224 pins over
+
+Against the top on the earlier partition (``runs/top_10_signoff.rst``): output hold passes
+(-37.5 ps before), port skew is 68.4 ps at SS against 286.9 ps and passes at FF, setup is
+-36.6 ps against -50.6 ps, clock slew at TT 89.5 ps on 4 pins against 94.8 ps on 12, and data
+slew 141 pins against 190. The hold misses are the ones that the hold ECO repairs (above). The
+setup miss is repaired by the new setup pass below. The run's remaining checks (DRC, IR, power,
+gate-level simulation, bench, mutants, coverage, levels) were still running at this point.
+
+Flat clock report
+-----------------
+
+``make clock-report`` on the routed base (``FLAT_TOP_NETLIST`` and ``FLAT_TOP_SPEF`` of the base,
+``FLAT_REPORTS=build/reports_s10base``), slow corner, func::
+
+    clock       scope       kind        pins     min    mean     max   skew  limit skew limit  verdict
+    clk_axi     top         top          124   461.3   470.0   484.1   22.8    714             PASS
+    clk_core    top         top         3099   418.4   490.2   546.1  127.7    595             PASS
+    clk_core    u_branch0   partition   7456   484.3   504.0   539.2   54.8    595         80  PASS
+    ...
+    clk_core    u_branch5   partition   7456   509.1   528.7   563.9   54.8    595         80  PASS
+    all         all         hierarchy  62871   418.4   515.6   563.9  145.5               100  FAIL
+
+Every flop and SRAM clock pin is within 595 ps at SS (at most 563.9 ps, in ``u_branch5``; the 40
+SRAM clock pins from 519.1 to 561.4 ps), and the AXI registers within 714 ps
+(484.1 ps). The skew across the hierarchy is 145.5 ps against 100 (378.6 ps on the top of
+``runs/top_10_signoff.rst``), set by the top's own flops, which spread from 418.4 to 546.1 ps.
+
+Setup pass for the hold ECO
+---------------------------
+
+The scalar divider's miss is on logic that the flow's repair after global route closed on the
+estimate (+0.26 ps) and the route then slowed. A pass before the hold passes now repairs setup at
+SS by threshold swaps of the same footprint only (commit ``b526b98``), which keep every wire. On
+the routed base, in the hold ECO's own session with sign-off's func constraints and the
+extracted parasitics (``ECO_REPAIR_ONLY=1``)::
+
+    Hold ECO: setup at slow, before repair
+    worst slack max -36.62
+    [INFO RSZ-0051] Resized 46 instances: 0 up, 0 up match, 0 down, 46 VT
+    Hold ECO: setup at slow, 46 cells swapped to a faster threshold
+    worst slack max 0.67
+    worst slack min 19.48
+
+The step stops (FLW-921, FLW-922) if the repair adds a cell or changes a cell's outline or pins;
+the check was seen to fail on a database where one buffer was resized from BUFx2 to BUFx4. The
+pass has not yet run inside ``make hold-eco-top``.
+
+State at the end of this record
+-------------------------------
+
+The hold ECO's route pass (without the setup pass) went 7,448, 1,191, 619, 357, 285, 257, 254,
+251, 238, 221, 202, 185, 171, 161, 156, 153, 146 and then 326 violations after its 18th pass. It
+will not end clean: its bounded incremental global route left congestion, and 231 of its
+buffers crowd the AXI fence's corner. The next top build runs the setup pass and must place the
+hold buffers of the AXI paths with room to route; the top is not signed off.

@@ -21,16 +21,19 @@ first stopped in detailed routing (DRT-1231); the cause was the clock tree's non
 rules on the kept clock wires, which the ECO now takes off routed clock nets before it routes
 (commit `3f77bfd`), and the ECO's route then took 13 min 35 s.
 
-The top is being rebuilt on that partition's views in `build/top_s10`
+The top is rebuilt on that partition's views in `build/top_s10`
 (`runs/top_13_top_on_final_partition.rst`). The north strip's port registers are now moved from
-under the grid's M7-to-M2 via stacks after placement, the site of the last M3 violation in the
-two earlier routed tops, and its detailed route ended with no violation. Its hold ECO was
-routing at this commit, and its sign-off has not run. Every top figure in the table below
-therefore still comes from `build/top_s7`, a top built on an earlier partition, and is marked
-so; `pimc_top` is not signed off.
+under the grid's M7-to-M2 via stacks after placement, and its routed base has no router
+violation. Sign-off of that routed base (before its hold ECO, not recorded) reads setup
+-36.6 ps in the scalar divider, hold -23.3 ps at FF, port skew 68.4 ps, clock slew 89.5 ps at TT
+on 4 pins and 141 data-slew pins; output hold now passes. Flat at SS, every flop and SRAM clock
+pin is within 595 ps (563.9 ps at most), and the skew across the hierarchy is 145.5 ps against
+100. Its hold ECO's route pass did not end clean (326 violations after 18 passes), and a setup
+pass for the ECO was added and tried on its own. `pimc_top` is not signed off.
 
 Every figure below names its run. Partition figures come from the sign-off of the ECO of
-`build/branch_s10` unless marked, and the CI result from commit `d526918`.
+`build/branch_s10` unless marked, top figures from `build/top_s10` where marked (else from
+`build/top_s7`, on an earlier partition), and the CI result from commit `d526918`.
 
 ## Targets and measured results
 
@@ -44,16 +47,16 @@ Every figure below names its run. Partition figures come from the sign-off of th
 | partition hold WNS, FF | 0 | +9.9 ps (sign-off, extracted, func and shift) | runs/25_partition_rebuild_on_logic_fix.rst |
 | partition DRC and LVS | clean | routing, DRC and LVS checks pass | runs/25_partition_rebuild_on_logic_fix.rst |
 | partition IR drop | 0.4% per rail | 0.366% (sign-off, VSS) | runs/25_partition_rebuild_on_logic_fix.rst |
-| top setup and hold | 0 | top_s7, on the earlier partition: setup -50.6 ps (func SS, 65 endpoints, scalar divider), hold -69.0 ps (func FF) and -135.8 ps (shift SS); on the closure partition's routed views, global route reads +1.97 ps of setup and no hold violation (flow) | runs/top_10_signoff.rst, runs/top_11_trial_on_closure_partition.rst |
-| top DRC and LVS | clean | top_s7, on the earlier partition: DRC and LVS pass, 1 M3 spacing violation left by the router | runs/top_10_signoff.rst |
-| top port skew | 47.1 ps | top_s7, on the earlier partition: 286.9 ps at SS (the north strip's port registers early); with the new trim the tree stage holds the 776 port registers within 545 to 573 ps on the estimate | runs/top_10_signoff.rst, runs/top_11_trial_on_closure_partition.rst |
-| channels between partitions | at most 12 um | 7.992 um | `make figures` on build/top_s7 |
-| insertion delay | at most 595 ps, 714 ps through the divider | the partition's own tree 282.0 ps at SS (sign-off) against its 240 ps share; flat figures exist only for top_s7, on the earlier partition (partitions' flops 555 to 585 ps mean by partition, up to 643.8 ps); the tree stage of build/top_s10 puts the partitions' flops at 505.8 ps mean (estimate) | runs/25_partition_rebuild_on_logic_fix.rst, `make clock-report` on build/top_s7, runs/top_13_top_on_final_partition.rst |
-| skew | 80 ps in a partition, 100 ps across | partition 54.8 ps (sign-off's figure at SS); across the hierarchy 378.6 ps flat on top_s7, on the earlier partition | runs/25_partition_rebuild_on_logic_fix.rst, `make clock-report` on build/top_s7 |
-| hold buffers | under 10% of cell area | partition 2.14% (2,752 cells); top 11.91% on top_s7, on the earlier partition | `flow/report/hold_buffers.py` on build/branch_s10 (ECO), `make figures` on build/top_s7 |
+| top setup and hold | 0 | on the final partition (build/top_s10, routed base, before its hold ECO; sign-off, not recorded): setup -36.6 ps (func SS, 46 endpoints, scalar divider), hold -23.3 ps (func FF, 225 endpoints) and -23.2 ps (shift FF, 264); the hold ECO's passes reach +5.0, +23.5 and +5.8 ps and a setup pass +0.67 ps on their own figures, but the ECO is not routed clean | runs/top_13_top_on_final_partition.rst |
+| top DRC and LVS | clean | build/top_s10 routed base: 0 router violations, LVS passes (sign-off); DRC not yet read; the hold ECO's route pass left 326 violations after 18 passes | runs/top_13_top_on_final_partition.rst |
+| top port skew | 47.1 ps | 68.4 ps at SS, 49.4 ps at TT, FF passes (build/top_s10 routed base, sign-off); 286.9 ps on top_s7 | runs/top_13_top_on_final_partition.rst |
+| channels between partitions | at most 12 um | 7.992 um | `flow/report/utilization.py` on build/top_s10 |
+| insertion delay | at most 595 ps, 714 ps through the divider | flat at SS on build/top_s10's routed base: at most 563.9 ps to any flop, 519.1 to 561.4 ps at the 40 SRAM clock pins, AXI registers at most 484.1 ps; the partition's own tree 282.0 ps (sign-off) | `make clock-report` on build/top_s10 (base), runs/top_13_top_on_final_partition.rst, runs/25_partition_rebuild_on_logic_fix.rst |
+| skew | 80 ps in a partition, 100 ps across | partition 54.8 ps (sign-off's figure at SS, and flat in every partition); across the hierarchy 145.5 ps flat at SS on build/top_s10's routed base, set by the top's own flops (418.4 to 546.1 ps) | runs/25_partition_rebuild_on_logic_fix.rst, `make clock-report` on build/top_s10 (base) |
+| hold buffers | under 10% of cell area | partition 2.14% (2,752 cells); top 6.54% on build/top_s10's routed base before its hold ECO (which adds 449 cells) | `flow/report/hold_buffers.py` on build/branch_s10 (ECO) and build/top_s10 (base) |
 | idle standard-cell power | at most 18% of full load | 9.7% (29.9 of 306.6 mW at SS, 0.63 V, 100 C), an estimate on top_s7, on the earlier partition | `make power-ratio` on build/top_s7 |
 | static IR drop | 2.5% per rail (0.4% partition, 2.1% top) | partition 0.366%, top 1.21% on top_s7, on the earlier partition (sign-off) | runs/25_partition_rebuild_on_logic_fix.rst, runs/top_10_signoff.rst |
-| SLVT share | at most 35% at every level | partition 23.5%; top 13.1% on top_s7, on the earlier partition | `flow/report/vt_share.py` on build/branch_s10 (ECO), `make figures` on build/top_s7 |
+| SLVT share | at most 35% at every level | partition 23.5%; top 13.0% and chip 23.2% on build/top_s10's routed base | `flow/report/vt_share.py` on build/branch_s10 (ECO) and build/top_s10 (base) |
 | coverage | 90% of lines and branches | top 98.7% and 97.7%, partition 98.6% and 97.4% | runs/08_coverage.rst |
 
 ## What is closed and what is open
@@ -97,18 +100,19 @@ Open (each is on `signoff/pending` where sign-off judges it):
   282.0 ps at SS against the 240 ps share of the plan. Whether flat insertion stays within
   595 ps is read on the top built on it; its tree stage estimates the partitions' flops at
   505.8 ps mean.
-- The top on the final partition (`build/top_s10`, `runs/top_13_top_on_final_partition.rst`):
-  routed with no violation and finished; its hold ECO's three repair passes reached +5.0 ps
-  (func FF), +23.5 ps (shift SS) and +5.8 ps (shift FF) with 449 cells, and its route pass was
-  running at this commit. The flow's finish report of the routed base reads -36.6 ps of setup
-  on the forwarded clock's output in the flow's own constraints and 146 slew violations over
-  320 ps on data nets into the partner and own registers; sign-off has not run on it.
-- Every top figure in the table comes from `build/top_s7` on the earlier partition: setup
-  -50.6 ps in the scalar divider, hold (C-03) -69.0 ps (func FF) and -135.8 ps (shift SS), port
-  skew 286.9 ps, clock slew at TT 94.8 ps, 190 data slew pins, one M3 spacing violation, hold
-  buffers 11.91% of the top's cell area, and flat insertion over 595 ps at 18 of 40 SRAM clock
-  pins. C-08 stays open until the top on the final partition is signed off.
-- The flat figures, the hand-off set and `make signoff` have not run on the final partition.
+- The top on the final partition (`build/top_s10`, `runs/top_13_top_on_final_partition.rst`),
+  each item on `signoff/pending`: setup -36.6 ps (scalar divider; the new setup pass reaches
+  +0.67 ps on its own, not yet in a build), hold -23.3 ps at FF before the hold ECO (C-03; the
+  ECO's passes reach +5.0 to +23.5 ps, but its route pass ended its 18th pass at 326 violations,
+  with 231 hold buffers crowded into the AXI fence's corner), port skew 68.4 ps at SS, clock slew
+  89.5 ps at TT on 4 pins, 141 data-slew pins at SS (nets into the partner and own registers),
+  and the skew across the hierarchy 145.5 ps flat (the top's own flops, 418.4 to 546.1 ps).
+  The sign-off of the routed base was still running its DRC, IR, power, gate-level simulation,
+  bench and mutants at this commit. C-08 stays open until the top on the final partition is
+  signed off.
+- The flat timing, clock-slew, scan, four-state and power figures, the hand-off set and
+  `make signoff` have not run on the final partition (only the flat clock report has, on the
+  top's routed base).
   A clean `make signoff` rebuilds both levels and runs both sign-offs, about 8 hours of wall
   time at today's stage times (the partition's detailed route alone takes 1 h 35 min), so it
   spans more than one working session and resumes from the content-keyed stamps.
