@@ -175,3 +175,17 @@ The hold ECO's route pass (without the setup pass) went 7,448, 1,191, 619, 357, 
 will not end clean: its bounded incremental global route left congestion, and 231 of its
 buffers crowd the AXI fence's corner. The next top build runs the setup pass and must place the
 hold buffers of the AXI paths with room to route; the top is not signed off.
+
+Where the hold buffers crowd
+----------------------------
+
+On the database after the three hold passes (``hold/5_4_shift_fast.odb``), 294 cells named
+``hold*`` stand in the south east corner (x over 540 um, y under 20 um). Following each through
+any further hold cells to the pin it finally drives: 77 end at registers of the AXI fence
+(scan inputs of ``s_axi_rdata`` and ``u_register_file.scratch``, data inputs of
+``access_address`` and ``s_axi_awready``), 126 at the input buffers of the AXI ports (``inputNNN``,
+two to six hold cells each), and 91 at other cells. Hold on the AXI input ports at FF is
+therefore the largest group, and the fence's members take the rest. Not yet read: the input
+paths' constraints against the capture clock's latency at FF, and whether the hold cells of the
+fence's registers can stand inside the fence, which the legalizer keeps them out of because
+they are not its members.
