@@ -189,3 +189,20 @@ therefore the largest group, and the fence's members take the rest. Not yet read
 paths' constraints against the capture clock's latency at FF, and whether the hold cells of the
 fence's registers can stand inside the fence, which the legalizer keeps them out of because
 they are not its members.
+
+The worst AXI input path in the base's sign-off at FF (func) shows why the ports need hold
+cells::
+
+    Startpoint: s_axi_wdata[21] (input port clocked by clk_axi_out)
+    Endpoint: access_wdata[21]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_axi)
+      0.2502    0.2502   clock network delay (propagated)      (the forwarded clock at s_axi_aclk)
+      0.2656             data arrival time
+      0.2865   ^ access_wdata[21]$_DFF_P_/CLK                  (the register's clock)
+     -0.0013   slack (VIOLATED)
+
+With a minimum input delay of 0 against the forwarded clock, an AXI register must be clocked no
+later than the ``s_axi_aclk`` port. At FF the register's clock arrives 36 ps after the port's;
+at SS the port is 10 ps after the registers' mean (480.3 against 470.0 ps in the flat clock
+report), so the two paths scale differently with the corner. Balancing the forwarded clock's
+output path against the AXI registers' tree at both corners, rather than buffering 126 input
+bits, is the next change for C-03.
