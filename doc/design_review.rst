@@ -169,9 +169,10 @@ Each row gives the finding, what was done and the run that shows where it stands
        one pass per mode and corner with sign-off's constraints and no exception of its own.
        On the top on the final partition, sign-off of the routed base reads -23.3 ps (func, FF,
        225 endpoints) and -23.2 ps (shift, FF, 264); the ECO's passes reach +5.0 ps (func FF),
-       +23.5 ps (shift SS) and +5.8 ps (shift FF) with 449 cells, but its route pass was at
-       326 violations after 18 passes, with 231 of the buffers in the AXI fence's corner, and
-       is not signed off.
+       +23.5 ps (shift SS) and +5.8 ps (shift FF) with 449 cells, but its route pass ended at
+       124 violations, with 231 of the buffers in the AXI fence's corner, most of them on the
+       AXI input ports, whose forwarded clock reaches ``s_axi_aclk`` 36 ps before the AXI
+       registers' clock at FF. The next step balances that clock output.
      - ``runs/top_10_signoff.rst``, ``runs/top_12_routed_on_closure_partition.rst``,
        ``runs/top_13_top_on_final_partition.rst``
    * - C-04

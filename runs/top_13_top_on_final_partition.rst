@@ -167,14 +167,22 @@ The step stops (FLW-921, FLW-922) if the repair adds a cell or changes a cell's 
 the check was seen to fail on a database where one buffer was resized from BUFx2 to BUFx4. The
 pass has not yet run inside ``make hold-eco-top``.
 
-State at the end of this record
--------------------------------
+End of the hold ECO's route pass
+--------------------------------
 
-The hold ECO's route pass (without the setup pass) went 7,448, 1,191, 619, 357, 285, 257, 254,
-251, 238, 221, 202, 185, 171, 161, 156, 153, 146 and then 326 violations after its 18th pass. It
-will not end clean: its bounded incremental global route left congestion, and 231 of its
-buffers crowd the AXI fence's corner. The next top build runs the setup pass and must place the
-hold buffers of the AXI paths with room to route; the top is not signed off.
+The route pass went 7,448, 1,191, 619, 357, 285, 257, 254, 251, 238, 221, 202, 185, 171, 161,
+156, 153, 146, 326, 181, 169, 145, 126 and 124 violations over its passes (1 h 38 min), so it
+would not have ended clean: its bounded incremental global route left congestion, and 231 of
+its buffers crowd the AXI fence's corner. The step then stopped before writing its database::
+
+    [INFO DRT-0180] Post processing.
+    Error: hold_eco.tcl, 219 invalid command name "}"
+
+The script had been edited (the setup pass, ``b526b98``) while this run was using it, and the
+tool reads its script as it goes, so it resumed inside the inserted lines. The routed result
+is lost; nothing in the committed script is wrong at that line. A running stage's scripts are
+not to be edited again. The next top build runs the setup pass and needs the AXI hold cells
+placed with room to route; the top is not signed off.
 
 Where the hold buffers crowd
 ----------------------------

@@ -28,12 +28,13 @@ violation. Sign-off of that routed base (before its hold ECO, not recorded) read
 -36.6 ps in the scalar divider, hold -23.3 ps at FF, port skew 68.4 ps, clock slew 89.5 ps at TT
 on 4 pins and 141 data-slew pins; output hold now passes. Flat at SS, every flop and SRAM clock
 pin is within 595 ps (563.9 ps at most), and the skew across the hierarchy is 145.5 ps against
-100. Its hold ECO's route pass did not end clean (326 violations after 18 passes), and a setup
-pass for the ECO was added and tried on its own. `pimc_top` is not signed off.
+100. Its hold ECO's route pass did not end clean (124 violations after its last pass) and its
+database was lost to a script edited during the run; a setup pass for the ECO was added and
+tried on its own. `pimc_top` is not signed off.
 
 Every figure below names its run. Partition figures come from the sign-off of the ECO of
 `build/branch_s10` unless marked, top figures from `build/top_s10` where marked (else from
-`build/top_s7`, on an earlier partition), and the CI result from commit `d526918`.
+`build/top_s7`, on an earlier partition), and the CI result from commit `68fe584`.
 
 ## Targets and measured results
 
@@ -48,7 +49,7 @@ Every figure below names its run. Partition figures come from the sign-off of th
 | partition DRC and LVS | clean | routing, DRC and LVS checks pass | runs/25_partition_rebuild_on_logic_fix.rst |
 | partition IR drop | 0.4% per rail | 0.366% (sign-off, VSS) | runs/25_partition_rebuild_on_logic_fix.rst |
 | top setup and hold | 0 | on the final partition (build/top_s10, routed base, before its hold ECO; sign-off, not recorded): setup -36.6 ps (func SS, 46 endpoints, scalar divider), hold -23.3 ps (func FF, 225 endpoints) and -23.2 ps (shift FF, 264); the hold ECO's passes reach +5.0, +23.5 and +5.8 ps and a setup pass +0.67 ps on their own figures, but the ECO is not routed clean | runs/top_13_top_on_final_partition.rst |
-| top DRC and LVS | clean | build/top_s10 routed base: 0 router violations, LVS passes (sign-off); DRC not yet read; the hold ECO's route pass left 326 violations after 18 passes | runs/top_13_top_on_final_partition.rst |
+| top DRC and LVS | clean | build/top_s10 routed base: routing and LVS pass (sign-off); the hold ECO's route pass ended at 124 violations | runs/top_13_top_on_final_partition.rst |
 | top port skew | 47.1 ps | 68.4 ps at SS, 49.4 ps at TT, FF passes (build/top_s10 routed base, sign-off); 286.9 ps on top_s7 | runs/top_13_top_on_final_partition.rst |
 | channels between partitions | at most 12 um | 7.992 um | `flow/report/utilization.py` on build/top_s10 |
 | insertion delay | at most 595 ps, 714 ps through the divider | flat at SS on build/top_s10's routed base: at most 563.9 ps to any flop, 519.1 to 561.4 ps at the 40 SRAM clock pins, AXI registers at most 484.1 ps; the partition's own tree 282.0 ps (sign-off) | `make clock-report` on build/top_s10 (base), runs/top_13_top_on_final_partition.rst, runs/25_partition_rebuild_on_logic_fix.rst |
@@ -103,8 +104,9 @@ Open (each is on `signoff/pending` where sign-off judges it):
 - The top on the final partition (`build/top_s10`, `runs/top_13_top_on_final_partition.rst`),
   each item on `signoff/pending`: setup -36.6 ps (scalar divider; the new setup pass reaches
   +0.67 ps on its own, not yet in a build), hold -23.3 ps at FF before the hold ECO (C-03; the
-  ECO's passes reach +5.0 to +23.5 ps, but its route pass ended its 18th pass at 326 violations,
-  with 231 hold buffers crowded into the AXI fence's corner), port skew 68.4 ps at SS, clock slew
+  ECO's passes reach +5.0 to +23.5 ps, but its route pass ended at 124 violations, with 231
+  hold buffers crowded into the AXI fence's corner, mostly on the AXI input ports, whose
+  forwarded clock reaches the port 36 ps before the registers' clock at FF), port skew 68.4 ps at SS, clock slew
   89.5 ps at TT on 4 pins, 141 data-slew pins at SS (nets into the partner and own registers),
   and the skew across the hierarchy 145.5 ps flat (the top's own flops, 418.4 to 546.1 ps).
   The sign-off of the routed base was still running its DRC, IR, power, gate-level simulation,
@@ -121,9 +123,9 @@ Open (each is on `signoff/pending` where sign-off judges it):
   `DIAG_LOAD` of 16 and TX peaks of 4,096 or 8,192, and a few with `DIAG_LOAD` of 1,024 to
   16,384 (39 and 68 of about 11,000 solves). Whether the truncated correlation products can
   leave the matrix indefinite has not been examined (`runs/26_solve_time.rst`).
-- CI: `make ci` through `.ci/run` on a fresh clone of commit `d526918` with an empty home
-  folder: 7 passed, 0 failed, 19 min 0 s beside a partition ECO and a sign-off run (the
-  solver test took 72 s of it).
+- CI: `make ci` through `.ci/run` on a fresh clone of commit `68fe584` with an empty home
+  folder: 7 passed, 0 failed, 26 min 29 s beside a top detailed route and a top sign-off run
+  (19 min 0 s on `d526918` on a quieter machine).
 
 ## Using the repository
 
