@@ -37,19 +37,21 @@ proc pin_shapes { master } {
 # Record the routed database's cells and nets before the first pass
 if { $::env(ECO_STEP) eq "repair" && ![file exists $::env(ECO_STATE)] } {
   set cells {}
+  set masters {}
   foreach inst [$block getInsts] {
     lappend cells [$inst getName]
+    lappend masters [[$inst getMaster] getName]
   }
   set file [open $::env(ECO_STATE) w]
-  puts $file [list $cells [net_pins]]
+  puts $file [list $cells [net_pins] $masters]
   close $file
 }
 set file [open $::env(ECO_STATE) r]
-lassign [read $file] cell_names pins_before
+lassign [read $file] cell_names pins_before master_names
 close $file
 set cells_before [dict create]
-foreach name $cell_names {
-  dict set cells_before $name 1
+foreach name $cell_names master $master_names {
+  dict set cells_before $name $master
 }
 
 # Route in the flow's layers
@@ -61,10 +63,157 @@ if { [info exists ::env(GRT_LAYER_ADJUSTMENTS)] } {
   }
 }
 
+if { $::env(ECO_STEP) eq "repair" && $::env(ECO_MODE) eq "clock" } {
+  # North strip's tree to slower thresholds
+  # Routed, the north strip's port registers, on the spine and the repeater chain, read 55 ps
+  # before the mean of the top's port registers at SS, 37 ps at TT and 28 ps at FF, and the
+  # south strip's 37, 30 and 29 ps after it: the north path is bound by its long wires and the
+  # south path by its cells, so the tree stage, which balanced them on estimated wires at one
+  # corner, cannot centre both at every corner. Port skew failed at SS (68.4 ps against 47.1).
+  # Slower thresholds on the cells below the spine's foot add delay that grows with the corner
+  # as the cells' does: the spine's and the chain's buffers (BUFx24, BUFx12f) go to RVT, the
+  # taps, group buffers and clock gates to LVT. In timing sessions on the routed base with its
+  # extraction, the port registers then came within 25.7, 31.0 and 35.8 ps of their mean at SS,
+  # TT and FF, and the input ports' hold paths into the south strip with under 5 ps of slack at
+  # FF fell from 397 to 173. A cell of the same footprint keeps its pin shapes and wires.
+  set foot [$block findInst clock_spine_foot]
+  if { $foot == "NULL" } {
+    utl::error FLW 924 "No clock_spine_foot in the routed top."
+  }
+  set north {}
+  set pending [list [[$foot findITerm Y] getNet]]
+  while { [llength $pending] > 0 } {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach pin [$net getITerms] {
+      if { ![$pin isInputSignal] } {
+        continue
+      }
+      set inst [$pin getInst]
+      set master [[$inst getMaster] getName]
+      if { [string match BUF* $master] } {
+        lappend north $inst
+        lappend pending [[$inst findITerm Y] getNet]
+      } elseif { [string match ICG* $master] } {
+        lappend north $inst
+        lappend pending [[$inst findITerm GCLK] getNet]
+      }
+    }
+  }
+  set swapped [dict create]
+  foreach inst $north {
+    set old [$inst getMaster]
+    set name [$old getName]
+    set threshold [expr { [regexp {^BUFx(24|12f)_} $name] ? "R" : "L" }]
+    if { ![regsub {_(SL|L|R)$} $name "_$threshold" wanted] } {
+      utl::error FLW 925 "No threshold in the name of [$inst getName]'s cell $name."
+    }
+    if { $wanted eq $name } {
+      continue
+    }
+    set new [[ord::get_db] findMaster $wanted]
+    if { $new == "NULL" || [$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]
+         || [pin_shapes $old] ne [pin_shapes $new] } {
+      utl::error FLW 926 "$wanted does not share the footprint of $name ([$inst getName])."
+    }
+    $inst swapMaster $new
+    dict incr swapped "$name to $wanted"
+  }
+  puts "Hold ECO: clock, [llength $north] cells below the spine's foot"
+  dict for { change count } $swapped {
+    puts "Hold ECO: clock, $count cells $change"
+  }
+
+  # Give far flops of a leaf a buffer of their own
+  # The tree stage splits a long leaf only where every sink is a flop, and the tree builder's
+  # dummy loads (clkload*) kept three leaves of the south strip whole: a BUFx12 drove a flop
+  # 100 um away (div_ack[1], 89.5 ps of clock slew at TT against 60) and two others 81 um away
+  # (73.9 and 63.4 ps). Flops further than ECO_CLOCK_REACH from their leaf's driver are grouped
+  # along the row, and each group gets a buffer of the leaf's cell at its centre, on the
+  # leaf's input net, so that the flops keep their depth in the tree.
+  set reach [expr { $::env(ECO_CLOCK_REACH) * [$block getDbUnitsPerMicron] }]
+  set leaves 0
+  set moved 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { ![string match BUF* [$master getName]] } {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    set input [[$inst findITerm A] getNet]
+    if { $output == "NULL" || $input == "NULL" || [$output getSigType] ne "CLOCK" } {
+      continue
+    }
+    lassign [[$inst findITerm Y] getAvgXY] found driver_x driver_y
+    set far {}
+    set leaf 1
+    foreach pin [$output getITerms] {
+      if { ![$pin isInputSignal] } {
+        continue
+      }
+      set sink [$pin getInst]
+      set sink_master [[$sink getMaster] getName]
+      if { [string match clkload* [$sink getName]] } {
+        continue
+      }
+      if { ![[$sink getMaster] isSequential] || [string match ICG* $sink_master] } {
+        set leaf 0
+        break
+      }
+      lassign [$pin getAvgXY] found x y
+      if { abs($x - $driver_x) + abs($y - $driver_y) > $reach } {
+        lappend far [list $pin $x $y]
+      }
+    }
+    if { !$leaf || [llength $far] == 0 } {
+      continue
+    }
+    set far [lsort -integer -index 1 $far]
+    set groups {}
+    set group {}
+    foreach flop $far {
+      if { [llength $group] > 0 && [lindex $flop 1] - [lindex $group 0 1] > $reach } {
+        lappend groups $group
+        set group {}
+      }
+      lappend group $flop
+    }
+    lappend groups $group
+    foreach group $groups {
+      set name "[$inst getName]_reach_$leaves"
+      set buffer [odb::dbInst_create $block $master $name]
+      set net [odb::dbNet_create $block "${name}_net"]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $input
+      [$buffer findITerm Y] connect $net
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach flop $group {
+        set pin [lindex $flop 0]
+        $pin disconnect
+        $pin connect $net
+        set sum_x [expr { $sum_x + [lindex $flop 1] }]
+        set sum_y [expr { $sum_y + [lindex $flop 2] }]
+        incr moved
+      }
+      set count [llength $group]
+      $buffer setLocation [expr { round($sum_x / $count - [$master getWidth] / 2.0) }] \
+        [expr { round($sum_y / $count) }]
+      $buffer setPlacementStatus PLACED
+      puts [format "Hold ECO: clock, %d flops of %s from %.1f um away on %s" $count [$inst getName] \
+        [expr { (abs($sum_x / $count - $driver_x) + abs($sum_y / $count - $driver_y)) / [$block getDbUnitsPerMicron] }] $name]
+      incr leaves
+    }
+  }
+  puts "Hold ECO: clock, $moved far flops on $leaves buffers of their own"
+  write_db $::env(ECO_OUTPUT_ODB)
+  exit
+}
+
 if { $::env(ECO_STEP) eq "repair" } {
   set ::clock_tree_built 1
   # The setup pass times the functional mode
-  if { $::env(ECO_MODE) eq "setup" } {
+  if { $::env(ECO_MODE) in {setup slew} } {
     read_sdc flow/top/func.sdc
   } else {
     read_sdc flow/top/$::env(ECO_MODE).sdc
@@ -82,6 +231,101 @@ if { $::env(ECO_STEP) eq "repair" } {
   }
   unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
   remove_fillers
+
+  # Upsize the drivers of nets whose routed slew misses at SS
+  # Routed, 141 pins missed the Liberty's 320 ps at SS (up to 484.9 ps), on nets of 70 to 220 um
+  # driven by INVx1 and INVx2 behind flops into the partitions' divider and register ports, by
+  # x1 logic cells into the south strip's registers and by x1 scan flops: the repair after
+  # global route had read them under the limit on estimated wires. Each driver of a net with a
+  # pin over ECO_SLEW_TARGET on the extracted wires goes up through the sizes of its own cell
+  # and threshold until the net's pins come under that target, or to the largest size. A
+  # resized cell is placed again and its nets are routed again in the route step.
+  if { $::env(ECO_MODE) eq "slew" } {
+    set_max_transition $::env(ECO_SLEW_TARGET) [current_design]
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -no_line_splits
+    set text [sta::redirect_string_end]
+    set drivers [dict create]
+    set unsized 0
+    foreach line [split $text "\n"] {
+      if { ![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name] } {
+        continue
+      }
+      set pin [get_pins -quiet $name]
+      if { $pin eq "" } {
+        continue
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      if { $net eq "" || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK" } {
+        continue
+      }
+      set driver [lindex [get_pins -quiet -of_objects $net -filter "direction==output"] 0]
+      if { $driver eq "" } {
+        incr unsized
+        continue
+      }
+      set cell [get_cells -of_objects $driver]
+      set inst [sta::sta_to_db_inst $cell]
+      if { [[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]] } {
+        incr unsized
+        continue
+      }
+      dict set drivers [get_full_name $cell] [list $cell $net]
+    }
+    proc net_slew { net } {
+      set worst 0.0
+      foreach pin [get_pins -of_objects $net] {
+        foreach property { slew_max_rise slew_max_fall } {
+          set slew [get_property $pin $property]
+          if { $slew ne "" && $slew > $worst } {
+            set worst $slew
+          }
+        }
+      }
+      return $worst
+    }
+    set resized 0
+    set short 0
+    dict for { name entry } $drivers {
+      lassign $entry cell net
+      set inst [sta::sta_to_db_inst $cell]
+      set master [[$inst getMaster] getName]
+      if { ![regexp {^(.+)x(\d+)(f?)_ASAP7_75t_(SL|L|R)$} $master -> family size fast threshold] } {
+        puts "Hold ECO: slew, no size ladder for $name ($master)"
+        incr short
+        continue
+      }
+      set sizes {}
+      foreach lib_cell [get_lib_cells "*/${family}x*_ASAP7_75t_$threshold"] {
+        set candidate [get_name $lib_cell]
+        if { [regexp "^${family}x(\\d+)${fast}_ASAP7_75t_$threshold\$" $candidate -> other]
+             && $other > $size && ![get_property $lib_cell dont_use] } {
+          lappend sizes [list $other $candidate]
+        }
+      }
+      set before [net_slew $net]
+      set after $before
+      foreach entry [lsort -integer -index 0 $sizes] {
+        replace_cell $cell [lindex $entry 1]
+        set after [net_slew $net]
+        if { $after <= $::env(ECO_SLEW_TARGET) } {
+          break
+        }
+      }
+      if { $after > $::env(ECO_SLEW_TARGET) } {
+        incr short
+      }
+      if { [[$inst getMaster] getName] ne $master } {
+        incr resized
+        puts [format "Hold ECO: slew, %s %s to %s, %.1f to %.1f ps" $name $master [[$inst getMaster] getName] $before $after]
+      }
+    }
+    puts "Hold ECO: slew, [dict size $drivers] drivers over $::env(ECO_SLEW_TARGET) ps, $resized resized, $short still over, $unsized without a driver to size"
+    if { ![info exists ::env(ECO_REPAIR_ONLY)] || !$::env(ECO_REPAIR_ONLY) } {
+      write_db $::env(ECO_OUTPUT_ODB)
+    }
+    exit
+  }
 
   # Repair setup by threshold voltage alone, at SS, before the hold passes
   # Routed, the scalar divider's paths missed setup by 36.6 ps on 46 endpoints in sign-off of
@@ -158,10 +402,28 @@ if { $::env(ECO_STEP) eq "repair" } {
 remove_fillers
 global_route -start_incremental
 
-# Place the new buffers with every other cell held
+# Find the cells that a pass resized to another footprint
+# A threshold swap keeps the pin shapes and the wires; a resized driver of the slew pass is placed
+# again beside the new cells, and every net on its pins is routed again.
+set resized [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $cells_before $name] } {
+    continue
+  }
+  set old [[ord::get_db] findMaster [dict get $cells_before $name]]
+  set new [$inst getMaster]
+  if { $old != $new && ([$old getWidth] != [$new getWidth] || [pin_shapes $old] ne [pin_shapes $new]) } {
+    dict set resized $name 1
+  }
+}
+puts "Hold ECO: [dict size $resized] cells resized to another footprint"
+
+# Place the new buffers and the resized cells with every other cell held
 set held {}
 foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before [$inst getName]] } {
+  if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before [$inst getName]]
+       && ![dict exists $resized [$inst getName]] } {
     $inst setPlacementStatus LOCKED
     lappend held $inst
   }
@@ -188,8 +450,16 @@ foreach inst [$block getInsts] {
 set reach [expr { [$block getDbUnitsPerMicron] }]
 set neighbour_nets [dict create]
 foreach inst [$block getInsts] {
-  if { [dict exists $cells_before [$inst getName]] } {
+  if { [dict exists $cells_before [$inst getName]] && ![dict exists $resized [$inst getName]] } {
     continue
+  }
+  if { [dict exists $resized [$inst getName]] } {
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if { $net != "NULL" && ![$net isSpecial] } {
+        dict set neighbour_nets [$net getName] 1
+      }
+    }
   }
   set box [$inst getBBox]
   set column [expr { [$box xMin] / $bucket_size }]
@@ -221,7 +491,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "Hold ECO: [dict size $neighbour_nets] nets beside the new cells"
+puts "Hold ECO: [dict size $neighbour_nets] nets on the resized cells and beside the new and resized cells"
 
 global_connect
 

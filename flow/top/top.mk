@@ -182,8 +182,12 @@ eco-top: $(TOP_STAMPS)/eco-$(TOP_ECO_KEY)
 TOP_HOLD_RESULTS := $(TOP_WORK)/results/asap7/pimc_top/hold
 TOP_HOLD_MARGIN := 5
 TOP_AXI_HOLD_MARGIN := 40
-TOP_HOLD_PASSES := setup:slow func:fast shift:slow shift:fast
-TOP_HOLD_KEY := $(call content_key,flow/top/hold_eco.tcl flow/top/func.sdc flow/top/shift.sdc,$(TOP_FINISH_KEY) $(TOP_HOLD_MARGIN) $(TOP_AXI_HOLD_MARGIN) $(TOP_HOLD_PASSES))
+TOP_HOLD_PASSES := clock:slow slew:slow setup:slow func:fast shift:slow shift:fast
+# Flops further than this (um) from their leaf's driver get a buffer of their own (clock pass).
+TOP_CLOCK_REACH := 40
+# Drivers are upsized until their nets' routed slew at SS is under this (ps; the limit is 320).
+TOP_SLEW_TARGET := 290
+TOP_HOLD_KEY := $(call content_key,flow/top/hold_eco.tcl flow/top/func.sdc flow/top/shift.sdc,$(TOP_FINISH_KEY) $(TOP_HOLD_MARGIN) $(TOP_AXI_HOLD_MARGIN) $(TOP_HOLD_PASSES) $(TOP_CLOCK_REACH) $(TOP_SLEW_TARGET))
 TOP_HOLD_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   BRANCH_RESULTS=$(BRANCH_FINAL_RESULTS) \
   DESIGN_CONFIG=flow/top/finish.mk WORK_HOME=$(TOP_WORK) BRANCH_VIEWS=$(BRANCH_VIEWS) FLOW_VARIANT=hold \
@@ -198,7 +202,8 @@ $(TOP_STAMPS)/hold-$(TOP_HOLD_KEY): | $(TOP_STAMPS)/final-$(TOP_FINISH_KEY)
 	  $(TOP_HOLD_ORFS) run CORNERS=$$corner RUN_SCRIPT=flow/top/hold_eco.tcl RUN_LOG_NAME_STEM=5_4_hold_$${mode}_$$corner \
 	    ECO_STEP=repair ECO_MODE=$$mode ECO_INPUT_ODB=$$input ECO_INPUT_SPEF=$(TOP_RESULTS)/6_final.spef \
 	    ECO_STATE=$(TOP_HOLD_RESULTS)/5_4_state.tcl ECO_HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
-	    ECO_AXI_HOLD_MARGIN=$(TOP_AXI_HOLD_MARGIN) ECO_OUTPUT_ODB=$(TOP_HOLD_RESULTS)/5_4_$${mode}_$$corner.odb || exit 1; \
+	    ECO_AXI_HOLD_MARGIN=$(TOP_AXI_HOLD_MARGIN) ECO_CLOCK_REACH=$(TOP_CLOCK_REACH) ECO_SLEW_TARGET=$(TOP_SLEW_TARGET) \
+	    ECO_OUTPUT_ODB=$(TOP_HOLD_RESULTS)/5_4_$${mode}_$$corner.odb || exit 1; \
 	  input=$(TOP_HOLD_RESULTS)/5_4_$${mode}_$$corner.odb; \
 	done; \
 	$(TOP_HOLD_ORFS) run RUN_SCRIPT=flow/top/hold_eco.tcl RUN_LOG_NAME_STEM=5_4_hold_route ECO_STEP=route \
