@@ -177,11 +177,16 @@ eco-top: $(TOP_STAMPS)/eco-$(TOP_ECO_KEY)
 # Hold ECO on the routed top
 # One repair pass for each mode and corner that sign-off times hold in, each in a session of its
 # own with sign-off's constraints and the extracted parasitics: func at FF (the AXI clocks' paths
-# with a margin of their own), then shift at SS and at FF. Only the changed nets are routed again.
-# The result is a flow variant of its own (hold), finished and streamed like the base.
+# first), then shift at SS and at FF, after a clock pass, a slew pass and a setup pass. Only the
+# changed nets are routed again. The result is a flow variant of its own (hold), finished and
+# streamed like the base.
 TOP_HOLD_RESULTS := $(TOP_WORK)/results/asap7/pimc_top/hold
 TOP_HOLD_MARGIN := 5
-TOP_AXI_HOLD_MARGIN := 40
+# The AXI clocks' paths once took 40 ps in the func pass, to cover shift ahead of its own passes.
+# On build/top_s10 that margin put 177 of the func pass's 246 cells into the AXI corner, where the
+# route of the earlier ECO ended with 124 violations; with 5 ps the func pass added 103 cells and
+# the shift passes 25 and 24 (24 and 20 before), each mode ending at +5 ps or more.
+TOP_AXI_HOLD_MARGIN := 5
 TOP_HOLD_PASSES := clock:slow slew:slow setup:slow func:fast shift:slow shift:fast
 # Flops further than this (um) from their leaf's driver get a buffer of their own (clock pass).
 TOP_CLOCK_REACH := 40
