@@ -2,90 +2,70 @@ Branch partition integration notes
 ==================================
 
 The branch partition ``pimc_branch`` is hardened once and placed eight times in one row
-along the north side of the die, all in R0. This document gives what you need to place it
-at the top: its outline, its pins, its power grid and the timing budgets of its ports.
-Figures that rest on the typical-only SRAM view are estimates.
+along the north side of ``pimc_top``, all in R0. Each copy takes its TX and RX streams, its
+gated clock, its reset and the register and divider buses on its south edge, and sends the
+cancelled samples out on its north edge. Every partition input and output is registered at
+the partition edge, so you close each port against a budget rather than against the logic
+behind it.
 
-Outline
--------
+Partition abstract
+------------------
 
-The partition is a tall rectangle. Its height and width are chosen so that eight of them in
-a row, with the top's strip and cancel band, give a die about twice as wide as tall, and its
-area is set by the synthesized netlist at the starting utilization of 54%, SRAMs counted.
+The abstract ``pimc_branch.lef`` is a ``CLASS BLOCK`` macro of 64.152 x 255.69 um with its
+origin at the lower left corner. It obstructs M1 to M6 and the threshold-voltage layers over
+the whole outline. Signals inside the partition route on M2 to M6, so you can cross a
+partition on M7 only, which runs north to south. M8 and M9 carry power.
 
 ======================= ================= =================================================
 dimension               value             derivation
 ======================= ================= =================================================
-die width               64.152 um         1,188 sites of 0.054 um
+width                   64.152 um         1,188 sites of 0.054 um
 core width              63.288 um         1,172 sites, with a margin of 8 sites on each side
-row of eight            569.2 um          8 x 64.152 um plus seven channels of 7.992 um
+height                  255.69 um         core plus a margin of two rows at each end
 core height             254.61 um         943 rows of 0.27 um
-die height              255.69 um         core plus a margin of two rows at each end
+core area               16,114 um2        core width times core height
 ======================= ================= =================================================
 
-The core holds 16,114 um2. The first single-cell netlist needed 16,097 um2 at 54% (8,111.7
-um2 of synthesized cells with the SRAMs, 478.7 um2 for the scan swap and 101.9 um2 of tap
-and end cells). The pipelined netlist is larger (59,486 cells), so the floorplan measures
-55.1% and placement with its timing repair ends at 60.6%.
-
-Note that this outline holds 2.2 times the 44 x 180 um of the plan, because the RTL
-synthesizes to about 59,000 cells against the estimate of 27,000. The die grows with it to
-about 581 x 281 um.
-
-SRAM column
------------
-
-The five SRAMs stand in one column in R0 at the east core edge, so their pins on the west edge
-face the logic. Each SRAM stands on the 0.048 um grid of the M4 and M5 tracks, so that its
-pins, 0.096 um apart, meet the tracks: 16 nm in from the core edge, and 28.032 um apart where
-the SRAM is 28.0 um tall. The column starts about 100.17 um above the core's south edge, which
-leaves the south part to the port registers, the basis generator, the FIR and the
-canceller, and puts the correlator and the CG sequencer beside the SRAMs.
-
-================ ======================= =================
-SRAM             instance                lower left (um)
-================ ======================= =================
-bank 0, lane 0   ``u_acc_b0_l0``         (55.344, 100.704)
-bank 0, lane 1   ``u_acc_b0_l1``         (55.344, 128.736)
-bank 1, lane 0   ``u_acc_b1_l0``         (55.344, 156.768)
-bank 1, lane 1   ``u_acc_b1_l1``         (55.344, 184.800)
-CG vectors       ``u_cg_vectors``        (55.344, 212.832)
-================ ======================= =================
-
-The SRAMs stand 32 nm apart, so no short row is left between them. Rows are cut 1 um around
-the column.
-A soft placement blockage 2 um wide runs along the pin edge of the column. It keeps global
-placement away from the pins and leaves room for the hold buffers that the SRAM inputs need
-after the clock tree.
+The outline was sized from the synthesized netlist at the starting utilization of 54%,
+SRAMs counted, and is frozen with the RTL. The final netlist has 62,365 cells at synthesis
+and 9,397.2 um2 of cell area (``runs/25_partition_rebuild_on_logic_fix.rst``).
 
 Pins
-----
+~~~~
 
-Every pin is on M3 and lies on the south edge, except the cancelled samples on the north
-edge. The clock pin is on the M3 track nearest the centre of the south edge (x = 32.08 um).
-Each interface holds one span of its half of the edge, in bit order, with its width in
-proportion to its pin count. Pin positions therefore do not move with the netlist.
+Signal pins are on M5 on the south and north edges, 24 nm wide and 84 nm deep, two M5
+tracks (0.096 um) apart within each interface. The clock pin is on M3, 18 nm wide and 0.2 um
+deep, on the M3 track nearest the centre of the south edge. The floorplan gives each south
+interface one span of its half of the south edge, in bit order and in proportion to its pin
+count, and the pin placer puts its pins inside that span. The table gives the first and last
+pin centres of each interface as the LEF has them.
 
-====================================================== ====== ===================
-interface                                              edge   span (um)
-====================================================== ====== ===================
-``rx_*``                                               south  1.00 to 7.80
-``tx_own_*``                                           south  7.80 to 14.60
-``tx_partner_*``                                       south  14.60 to 21.39
-``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``   south  21.39 to 29.63
-``reset``, ``test_mode``, ``scan_en``, ``scan_in``     south  29.63 to 31.08
-``clk``                                                south  32.08
-``scan_out``, ``busy``, ``reset_done``                 south  33.08 to 34.18
-``reg_ack``, ``reg_rdata``                             south  34.18 to 40.23
-``div_ack``, ``div_err``, ``div_exp``, ``div_quot``    south  40.23 to 45.36
-``div_req``, ``div_num``, ``div_den``                  south  45.36 to 63.15
-``cancel_*``                                           north  1.00 to 63.15
-====================================================== ====== ===================
+=================================================== ====== ===== ==== ====================
+pins, in order along the edge                       edge   layer pins x from origin (um)
+=================================================== ====== ===== ==== ====================
+``rx_valid``, ``rx_i``, ``rx_q``                    south  M5    33   4.236 to 7.308
+``tx_own_valid``, ``tx_own_i``, ``tx_own_q``        south  M5    33   11.052 to 14.124
+``tx_partner_valid``, ``_i``, ``_q``                south  M5    33   17.772 to 20.844
+``reg_req``, ``reg_we``, ``reg_addr``,              south  M5    40   25.260 to 29.004
+``reg_wdata``
+``reset``, ``test_mode``, ``scan_en``, ``scan_in``  south  M5    7    30.348 to 30.924
+``clk``                                             south  M3    1    32.085
+``scan_out``, ``busy``, ``reset_done``              south  M5    6    33.132 to 33.612
+``reg_ack``, ``reg_rdata``                          south  M5    33   34.188 to 37.260
+``div_ack``, ``div_err``, ``div_exp``,              south  M5    28   40.236 to 42.828
+``div_quot``
+``div_req``, ``div_num``, ``div_den``               south  M5    97   45.420 to 54.636
+``cancel_i``, ``cancel_q``, ``cancel_valid``        north  M5    33   28.140 to 31.212
+=================================================== ====== ===== ==== ====================
 
-Signals route on M2 to M6 inside the partition, so you can cross it on M7.
+The function of each port is in the interface document (Partition ports).
 
-Power grid
-----------
+Supply pins
+~~~~~~~~~~~
+
+The supply pins ``VDD`` and ``VSS`` are the partition's M6 straps. They run east to west
+over the core width (x = 0.432 to 63.72 um), 0.288 um wide at a pitch of 2.7 um per net,
+with each VDD strap 0.096 um north of a VSS strap. The LEF has 95 VDD and 96 VSS straps.
 
 =========== ======= ======== ======== =================================================
 layer       width   spacing  pitch    use
@@ -96,84 +76,32 @@ M5          0.120   0.072    1.08     extra straps over each SRAM, joined to its
 M6          0.288   0.096    2.70     straps, which are also the supply pins
 =========== ======= ======== ======== =================================================
 
-The partition's supply pins are its M6 straps. You join them from M7 straps at the top.
-Because pdngen places the vias between M6 and M7 straps 34 nm apart and the deck asks for
-45 nm, give that ``add_pdn_connect`` a ``-cut_pitch {0.34 0.08}``. The partition takes
-0.4% of the 2.5% drop, and the SRAMs draw most of its current (2.0 mW each, estimate),
-so they get M5 straps at 1.08 um pitch in place of 2.7 um. The drop of this grid has not
-been measured yet.
+Contents
+~~~~~~~~
 
-Port budgets
-------------
+The five SRAMs (``fakeregfile_64x64``, R0) stand in one column at the east core edge with
+their pins facing the logic. You need their positions only to read the flat GDS or an IR
+map.
 
-Every partition input and output is registered at the partition edge. Each port is timed
-against the mean clock arrival at the partition's registers (``at_mean_arrival``), in both
-modes, with the same budgets.
+================ ======================================= =================
+SRAM             instance                                lower left (um)
+================ ======================================= =================
+bank 0, lane 0   ``u_adaptation.u_acc_b0_l0.u_macro``    (55.344, 100.704)
+bank 0, lane 1   ``u_adaptation.u_acc_b0_l1.u_macro``    (55.344, 128.736)
+bank 1, lane 0   ``u_adaptation.u_acc_b1_l0.u_macro``    (55.344, 156.768)
+bank 1, lane 1   ``u_adaptation.u_acc_b1_l1.u_macro``    (55.344, 184.800)
+CG vectors       ``u_adaptation.u_cg_vectors.u_macro``   (55.344, 212.832)
+================ ======================================= =================
 
-=============== ============= ============= ==================================
-ports           max delay     min delay     meaning
-=============== ============= ============= ==================================
-all inputs      400 ps        20 ps         arrival after the mean clock edge
-all outputs     400 ps        -20 ps        time the top needs after the pin
-=============== ============= ============= ==================================
+Placing the partitions
+----------------------
 
-Port drivers are ``BUFx2_ASAP7_75t_R`` and loads are 4 fF, as at the top.
-
-The budgets come from the path between a top station flop and a partition port register,
-at SS for setup and FF for hold. The top balances its station flops to the partitions' mean
-arrival, and the hierarchy's skew limit is 100 ps. A partition's port registers must lie
-within 40 ps of its mean, so a top station can be up to 60 ps early or late against that mean.
-
-For setup, the outside share of an input is the station's late clock (60 ps), its clock to
-output at SS with derate (about 105 ps) and the route through the channel with its buffers
-(about 80 ps). That is 245 ps, so 400 ps leaves the top 155 ps of margin. Inside, 941 ps less
-400 ps and 30 ps of uncertainty leaves 511 ps for the port buffer, up to 45 um of wire, the
-register's setup and a register 40 ps early, about 135 ps in all. Outputs are the mirror
-image: the partition needs about 210 ps from its register to the pin, and the top needs about
-170 ps from the pin to its station.
-
-For hold, the top guarantees that an input changes no earlier than 20 ps after the mean
-clock edge at FF. A station that is 60 ps early with 25 ps of clock to output would arrive
-at -35 ps, so the top adds up to 55 ps of hold delay in its strip. The partition covers the
-rest (10 ps uncertainty, the register's hold time and a register up to 40 ps late) inside,
-where the flow repairs it. For outputs, the partition guarantees that a pin changes no
-earlier than 20 ps after the mean edge, and the top covers its late stations beyond that.
-
-In ``shift`` the same budgets are timed against ``clk_scan`` at 10 ns. Only the scan ports
-carry data in that mode.
-
-Top floorplan
--------------
-
-The top ``pimc_top`` holds the eight partitions in one row along the north side of the die,
-all in R0, ``u_branch0`` to ``u_branch7`` from west to east. Every branch's data then runs
-straight from its pins on the south edge, through the partition, to its pins on the north
-edge. A strip along the south edge holds the top's own logic, and a narrow band along the
-north edge holds the cancel stations.
-
-``flow/top/floorplan.tcl`` places the row from the partition's LEF, and the flow settings
-size the die from the same LEF. The outline is frozen with the RTL.
-The table gives the rule and its values for the partition of 64.152 x 255.69 um.
-
-======================= ============ ===================================================
-dimension               value        derivation
-======================= ============ ===================================================
-row of eight            569.2 um     8 x 64.152 um plus seven channels of 7.992 um
-die width               580.77 um    the row plus 5.76 um at each end, in whole sites
-south strip             18.0 um      TX and RX stations, root gates, AXI, clock divider
-north band              7.38 um      cancel stations, at least 7.2 um, in whole rows
-die height              281.07 um    18.0 + 255.69 + 7.38 um, 1,041 rows of 0.27 um
-core                    1.08 um in   four rows and 20 sites from each die edge
-======================= ============ ===================================================
-
-The die is then 2.07 times as wide as it is tall. With the earlier partition of
-44.064 x 378 um the same rule gave 420.066 x 403.38 um, about square.
-
-The partitions' origins stand on a 0.432 um grid, the smallest step that keeps the
-partition's M3 and M5 pins on the top's tracks (0.036 and 0.048 um) and its edges on the
-placement sites (0.054 um). Off that grid the router found no access point on the clock pins.
-The step from one partition to the next is 72.144 um, so every channel is 7.992 um. All
-channels are plain, with rows 1 um from the partitions on each side.
+Place every partition in R0 (``N`` in DEF) in one row, ``u_branch0`` to ``u_branch7`` from
+west to east, with its south edge 18.0 um above the die's south edge. Origins must stand on
+a 0.432 um grid, the smallest step that keeps the partition's M3 and M5 pins on the top's
+tracks (0.036 and 0.048 um) and its edges on the placement sites. Off that grid the router
+finds no access point on the clock pins. ``flow/top/floorplan.tcl`` places the row from the
+LEF and fixes it, and ``flow/top/config.mk`` sizes the die from the same LEF.
 
 ========== =========== =========== ===============================
 partition  x (um)      y (um)      channel to the west (um)
@@ -188,62 +116,14 @@ u_branch6  438.480     18.000      7.992
 u_branch7  510.624     18.000      7.992
 ========== =========== =========== ===============================
 
-Placement fences
-~~~~~~~~~~~~~~~~
+The step from one partition to the next is 72.144 um. The die is 580.77 x 281.07 um, with a
+south strip of 18.0 um for the top's logic and a north band of 7.38 um for the cancel
+stations, and its core is 1.08 um in from each edge. The placement rows of the top are cut
+1 um east and west and 2 um north and south of each partition, and the top's grid keeps the
+same halo. The channels are plain, with 5.94 um rows between the keep-outs.
 
-Exclusive fences (``flow/top/fences.tcl``) hold the station groups where the plan puts
-them. They are made after the scan flop swap, because the swap replaces every register
-instance. A register joins a station fence when it lies within three cells of logic of a
-stream port or of a partition's stream pin, so the fences follow the netlist rather than
-register names. The clock divider and the AXI side are found by their module's instance
-name, or by the module output that a register drives. Everything else, such as the
-register bus and the shared divider, is placed freely in the upper part of the strip and
-in the channels.
-
-============= ============================= ================================================
-fence         area                          registers
-============= ============================= ================================================
-stations0..3  lowest 15 rows of the strip,  TX port registers, own and partner stations, RX
-              under each branch pair        port registers and stations, gate enables
-clock         strip at the die centre,      clock divider, AXI phase and hold-off
-              8 um wide
-axi           strip east of the middle of   AXI slave, register file and the ``s_axi_aclk``
-              ``u_branch7``                 clock gate
-cancel0..7    north band above the middle   cancel stations and output registers
-              half of each partition
-============= ============================= ================================================
-
-The cancel fences leave the ends of the north band free, because the inverters and buffers
-that serve the cancel registers are not fenced and need room beside them. The ``s_axi_aclk``
-gate stands with the AXI registers, so that the forwarded clock leaves from the same corner
-of the die as the data that it times.
-
-Fence edges lie on the site grid, because an edge between sites lets the legalizer leave a
-cell across it.
-
-Root clock gates
-~~~~~~~~~~~~~~~~
-
-Each root gate (``u_root_clock_gates.u_root_gate<k>.u_icg``) is placed and fixed before
-global placement (``flow/top/clock_cells.tcl``), in the highest row under its partition's
-clock pin, on the free site nearest the pin. The gate then drives about 2.1 um of wire to
-the pin, well inside the limit of 10 um.
-
-The root gates are held off the tree builder and get a trunk of their own after the tree is
-built (``flow/top/clock_trunk.tcl``). The trunk is a binary tree of BUFx24 in the rows under the
-gates, fed from the clock pin's buffer: a root at the die centre, a repeater halfway to each
-half's driver, a driver in the middle of each half, and a driver in the middle of each pair of
-partitions, which feeds the pair's two root gates. Every path has the same wire lengths, so the
-eight clock pins arrive together. In a trial of the tree stage on the early views they arrived at
-289.6 to 294.7 ps at SS, against 469 to 499 ps on the tree builder's H-tree. The top's own tree
-then hangs behind a chain of BUFx12, which the trim shortens until each group of the top's
-flops is centred on the partitions' mean.
-
-Top pins
---------
-
-Every pin lies on a routing track, at least three tracks from its neighbour. South and
-north pins are on M5, east pins on M4.
+The top's pins lie on routing tracks, at least three tracks from their neighbours, on M5 on
+the south and north edges and on M4 on the east edge.
 
 ====================================== ======= =================================================
 pins                                   edge    position
@@ -251,33 +131,222 @@ pins                                   edge    position
 ``rx_*``, ``tx_*`` of stream k, and    south   under ``u_branch<k>``, 1 um in from its edges,
 ``scan_in``, ``scan_out`` [4k+3:4k]            74 pins spread evenly
 ``cancel_*`` of stream k               north   above ``u_branch<k>``, 33 pins
-``scan_in``, ``scan_out`` [35:32],     south   the channel at the die centre, 13 pins within
-``rst_n``, ``test_mode``, ``clk``,             3 um of the centre, ``clk`` in the middle
+``scan_in``, ``scan_out`` [35:32],     south   13 pins within 3 um of the die centre,
+``rst_n``, ``test_mode``, ``clk``,             ``clk`` in the middle
 ``scan_en``, ``axi_rst_n``
-``s_axi_*``, ``s_axi_aclk``            east    113 pins from 1.44 um to 17.57 um, beside the
-                                               AXI fence
+``s_axi_*``, ``s_axi_aclk``            east    113 pins from y = 1.44 to 17.568 um
 ====================================== ======= =================================================
 
-Top power grid
---------------
+Clocks
+------
 
-The top feeds the partitions through their M6 straps, which are their supply pins. M7
-straps run over the whole die and join every partition strap that they cross. M8 and M9
-carry power only and form a dense mesh under the bumps.
+Each partition has one clock pin, ``clk``, driven by a root gate at the top. Inside,
+a ``BUFx16f_ASAP7_75t_SL`` at the pin drives the wire to the tree's root, and the tree
+reaches 7,446 flops and the ten SRAM clock pins. The Liberty views give the partition's
+insertion delay as the shortest and longest clock tree path from ``clk``:
+
+============================ ================== ============= ============= ===========
+view                         conditions         min path (ps) max path (ps) ``clk`` pin
+============================ ================== ============= ============= ===========
+``pimc_branch_slow.lib``     SS, 0.63 V, 100 C  245.4         310.2         2.38 fF
+``pimc_branch_typ.lib``      TT, 0.70 V, 25 C   195.1         247.3         2.57 fF
+``pimc_branch_fast.lib``     FF, 0.77 V, 0 C    166.8         214.0         2.87 fF
+============================ ================== ============= ============= ===========
+
+These are the rising-edge values, which the flops use. The falling-edge values are 263.8 and
+336.2 ps (slow), 207.1 and 265.5 ps (typ) and 175.0 and 227.5 ps (fast). The views in
+``build/branch/views`` were written from the partition's final database, the ECO of
+``build/branch_s10``, with its extracted parasitics and the 5% early and late derate of the
+partition's constraints. Sign-off of that database reads a latency of 282.0 ps at SS
+(223.7 ps at TT, 192.0 ps at FF), 54.8 ps of skew and 38.5 ps of clock slew at TT against
+60 ps (``runs/25_partition_rebuild_on_logic_fix.rst``).
+
+Limits
+~~~~~~
+
+The insertion limit counts from the top's ``clk`` pin to every flop and SRAM clock pin. With
+the slow view's longest path of 310.2 ps, the top must bring each partition's clock pin
+within 595 - 310.2 = 284.8 ps at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 20 44
+
+   * - limit
+     - value
+     - partition alone
+     - flat at SS, top on the final partition
+   * - insertion, flop and SRAM clock pins
+     - 595 ps
+     - 282.0 ps
+     - 563.9 ps at most (``u_branch5``), SRAM clock pins 519.1 to 561.4 ps
+   * - insertion through the divider
+     - 714 ps
+     - --
+     - AXI registers at most 484.1 ps
+   * - skew in a partition
+     - 80 ps
+     - 54.8 ps
+     - 54.8 ps (``u_branch0``, ``u_branch5``)
+   * - skew across the hierarchy
+     - 100 ps
+     - --
+     - 145.5 ps, over the limit
+   * - source
+     -
+     - ``runs/25_partition_rebuild_on_logic_fix.rst``
+     - ``runs/top_13_top_on_final_partition.rst``
+
+The flat figures come from ``make clock-report`` on the routed top before its hold ECO. The
+skew across the hierarchy is set by the top's own flops, which spread from 418.4 to 546.1 ps,
+while the partitions' flops lie between 484.3 and 563.9 ps. The divider flop, which launches
+``clk_axi``, is reported on the divider path and left out of the skew.
+
+How the top balances its tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The root gates (``u_root_clock_gates.u_root_gate<k>.u_icg``, sized to
+``ICGx3_ASAP7_75t_SL``) are fixed before global placement in the row at y = 15.66 um,
+directly under each partition's clock pin and outside its keep-out. They are held off the
+tree builder, which builds the rest of the top's tree first. Four scripts then shape the tree.
+
+1. ``flow/top/clock_trunk.tcl`` drives the root gates from a binary trunk of
+   ``BUFx24_ASAP7_75t_SL`` with the same wire lengths on every path. It has a root at the die
+   centre fed by the clock pin's buffer, a repeater halfway to each half's driver, a driver in
+   the middle of each half and a driver in the middle of each pair of partitions, which feeds
+   the pair's two root gates.
+2. ``flow/top/clock_north.tcl`` feeds the north strip's clock pins from a spine up the middle
+   channel, whose foot hangs on the clock pin's buffer. Below the spine's head a chain of
+   ``BUFx24`` repeaters runs along the strip, one every 70 um, each with a ``BUFx12`` tap for
+   the clock pins nearest to it.
+3. ``flow/top/clock_trim.tcl`` reads the slow view's shortest and longest clock tree path and
+   takes their middle as the partition's internal latency. Its target is the mean, over the
+   eight partitions, of the clock pin's arrival plus that latency. It takes out the tree
+   builder's delay chains, moves flops off a branching clock buffer onto a leaf buffer, splits
+   leaves over 50 um, and delays early groups of flops with ``BUFx12`` stages. A chain of
+   ``BUFx12`` then goes ahead of the top's tree and is shortened until each group of flops
+   is centred on the target. Finally it moves the divider flop's clock and the clock mux's test
+   input to the taps of that chain that put the ``clk_axi`` registers on the same target.
+4. After routing, the clock pass of the hold ECO (``flow/top/hold_eco.tcl``) moves the cells
+   below the spine's foot to slower thresholds of the same footprint. The spine's and the
+   chain's ``BUFx24`` and ``BUFx12f`` go to RVT, and the taps, group buffers and clock gates to
+   LVT. The north strip's clock path is bound by its long wires and the south strip's by its
+   cells, so a balance struck at one corner on estimated wires drifts apart at the others.
+   Slower thresholds add cell delay to the north path, which then scales with the corner as
+   the south path does. The same pass gives flops
+   more than 40 um from their leaf's driver a buffer of their own. On the routed base of
+   ``runs/top_13_top_on_final_partition.rst``, before this pass, the top's port registers
+   lay up to 68.4 ps from their mean at SS against sign-off's 47.1 ps, and four clock pins (worst
+   ``div_ack[1]``) read 89.5 ps of slew at TT against 60 ps.
+
+At the tree stage of ``runs/top_13_top_on_final_partition.rst`` the trim found the
+partitions' flops at a mean of 505.8 ps, 277.8 ps of it inside the partition, and brought the
+``clk_axi`` registers to a mean of 514.2 ps. The trim reads the slow view, so you must run the top's tree stage again whenever the views
+change. The make key of that stage includes the views' content, so ``make`` does this for you.
+
+Clocks by mode
+~~~~~~~~~~~~~~
+
+================ ================================================ ========= ====== =====
+clock            source                                           period    mode   level
+================ ================================================ ========= ====== =====
+``clk_core``     port ``clk``                                     941 ps    func   both
+``clk_axi``      ``u_clock_divider.u_axi_clock_mux.u_and_or/Y``,  1,882 ps  func   top
+                 divide by 2 of ``clk``
+``clk_axi_out``  port ``s_axi_aclk``, from ``clk_axi``            1,882 ps  func   top
+``clk_scan``     port ``clk``                                     10 ns     shift  both
+``clk_scan_out`` port ``s_axi_aclk``, from ``clk``                10 ns     shift  top
+================ ================================================ ========= ====== =====
+
+Every clock has 30 ps of setup and 10 ps of hold uncertainty, and cells and nets are derated
+by 5% early and late. The constraints limit clock-path slew to 75 ps at SS, where the tree is
+built, which stands for sign-off's bar of 60 ps at TT. ``clk_axi`` is defined one cell after the
+divider flop, because the tree builder fails on a generated clock at the flop's output.
+
+Port budgets
+------------
+
+Each partition port is timed against the mean clock arrival at the partition's registers
+(``at_mean_arrival`` of the sign-off command's ``sdc.tcl``). Port drivers are
+``BUFx2_ASAP7_75t_R`` and loads 4 fF, as at the top.
+
+=============== ============= ============= =========== ==================================
+ports           max delay     min delay     mode        meaning
+=============== ============= ============= =========== ==================================
+all inputs      400 ps        20 ps         func        arrival after the mean clock edge
+all outputs     400 ps        -20 ps        func        time the top needs after the pin
+all inputs      4 ns          20 ps         shift       against ``clk_scan``
+all outputs     4 ns          -20 ps        shift       against ``clk_scan``
+=============== ============= ============= =========== ==================================
+
+The budgets come from the path between a top station flop and a partition port register, at
+SS for setup and FF for hold. The top centres its station flops on the partitions' mean
+arrival, and the hierarchy's skew limit is 100 ps. A partition's port registers are taken to
+lie within 40 ps of its mean, so a top station can be up to 60 ps early or late against that
+mean. Sign-off measures the partition's 320 port registers within 19.6 ps of their mean at SS
+against a bar of 47.1 ps (``runs/25_partition_rebuild_on_logic_fix.rst``).
+
+For setup, the outside share of an input is the station's late clock (60 ps), its clock to
+output at SS with derate (about 105 ps) and the route through the channel with its buffers
+(about 80 ps). That is 245 ps, so 400 ps leaves the top 155 ps of margin. Inside, 941 ps less
+400 ps and 30 ps of uncertainty leaves 511 ps for the port buffer, up to 45 um of wire, the
+register's setup and a register 40 ps early, about 135 ps in all. Outputs are the mirror
+image. The partition needs about 210 ps from its register to the pin, and the top needs
+about 170 ps from the pin to its station.
+
+For hold, the top guarantees that an input changes no earlier than 20 ps after the mean clock
+edge at FF. A station that is 60 ps early with 25 ps of clock to output would arrive at
+-35 ps, so the top adds up to 55 ps of hold delay in its strip. The partition covers the rest
+(10 ps of uncertainty, the register's hold time and a register up to 40 ps late) inside,
+where its flow repairs it. For outputs, the partition guarantees that a pin changes no
+earlier than 20 ps after the mean edge, and the top covers its late stations beyond that.
+
+In ``shift`` only the scan ports carry data, so the budgets are a tester's. The top's pin
+budgets are given in the interface document (Timing at the pins).
+
+Resets
+------
+
+Both resets are active low and asynchronous at the top's pins, and each passes a two-flop
+``reset_sync`` on ``clk`` in ``u_reset_control``. The partition sees only a synchronous reset,
+because ASAP7's scan flops have no asynchronous reset.
+
+=============== ======================================== ======================================
+reset           path                                     at the partition
+=============== ======================================== ======================================
+``rst_n``       ``reset_sync``, then one register per    ``reset``, active high, one
+                half of the row and one per pair of      ``pair_reset`` register for each pair
+                partitions                               of partitions
+``axi_rst_n``   ``reset_sync``, then the AXI domain      does not reach the partition
+=============== ======================================== ======================================
+
+The partition's ``reset`` is an ordinary data input with the port budgets above. Inside, it
+is registered once more before it is distributed, and ``reset_done`` rises once the reset
+has ended. Until the top sees ``reset_done``, the branch's root gate stays open and its
+register window answers SLVERR. Each reset must be asserted for at least 32 core cycles, as
+the specification (Resets) gives.
+
+At the top, ``rst_n`` and ``axi_rst_n`` start their paths at a zero input delay and are bounded
+by ``set_max_delay`` of one period (941 ps in ``func``, 10 ns in ``shift``) without clock
+latency, with ``set_false_path -hold``. Sign-off lists both as synchronizer crossings in
+``func``.
+
+Supplies
+--------
+
+The partition has one supply pair, ``VDD`` and ``VSS``, on its M6 straps. The top joins them
+from M7 straps that run over the whole die. Give that connection a cut pitch of 0.34 x 0.08 um
+(``add_pdn_connect -cut_pitch {0.34 0.08}``), because pdngen otherwise places the vias
+between M6 and M7 straps 34 nm apart where the deck asks for 45 nm.
 
 ======= ======== ========= ========= =====================================================
-layer   width    spacing   pitch     use
+layer   width    spacing   pitch     use at the top
 ======= ======== ========= ========= =====================================================
 M1, M2  0.018    --        0.54      rails on the top's rows
 M7      0.544    2.156     5.4       straps over the whole die, VDD and VSS 2.7 um apart
 M8      1.6      1.1       5.4       mesh
 M9      1.6      1.1       5.4       mesh, fed by the bumps
 ======= ======== ========= ========= =====================================================
-
-The M2 rails join M7 directly through stacked vias. Every channel row is 6 um long, so the
-M7 pitch of 5.4 um gives each of them at least one strap of each net. Cuts are spread to
-the pitches in the table below, because the generated arrays break the deck's spacing on
-V6 and V8.
 
 ============== =============
 connection     cut pitch (um)
@@ -288,135 +357,128 @@ M7 to M8       0.08 x 0.08
 M8 to M9       0.114 x 0.114
 ============== =============
 
-The top takes 2.1% of the 2.5% drop per rail. For IR analysis the supplies come from a
-bump array of 16 um pads, 50 um apart per rail, with each VSS pad 25 um east of a VDD pad.
-Each pad feeds the M9 straps of its net that lie under it, at its centre and 6 um above and
-below. ``flow/top/bumps.py --width W --height H`` writes these source lists into the
-sign-off configuration for a die of W x H um. Run it again whenever the outline changes.
+The 2.5% IR-drop limit per rail is shared between the levels, because their drops add.
 
-Top constraints
----------------
+========== ======= ======================================== ====================================
+level      share   measured                                 source
+========== ======= ======================================== ====================================
+partition  0.4%    0.366% on VSS, 0.353% on VDD             runs/25_partition_rebuild_on_logic_fix.rst
+top        2.1%    not read on the final partition          runs/top_13_top_on_final_partition.rst
+total      2.5%    --
+========== ======= ======================================== ====================================
 
-Constraints are in picoseconds and femtofarads. Sign-off reads ``func.sdc`` and ``shift.sdc``.
-The flow reads ``flow.sdc``, which sources ``func.sdc`` and then changes three things for
-repair only. It leaves ``scan_en`` free, so that its 3,300 loads are buffered and shift paths
-get hold repair after the clock tree, and it drops setup from ``scan_en``. It also takes hold
-on paths to and from ``clk_axi`` and ``clk_axi_out`` out of repair. With both corners loaded,
-OpenSTA takes the early source latency of these generated clocks from the other corner and
-drops their reconvergence credit, which showed up to 1.8 ns of hold misses at the AXI ports
-that a session with one corner does not have. Sign-off times each corner alone with every
-path.
+For IR analysis each SRAM draws 2.0 mW. Sign-off gives the partition 53.99 mW at TT on the
+bench's workload, 39.25 mW of it in the SRAMs (an estimate). At the top, the supplies come from a bump array
+of 16 um pads, 50 um apart per rail, with each VSS pad 25 um east of a VDD pad. Each pad
+feeds the M9 straps of its net that lie under it, at its centre and 6 um above and below.
+``flow/top/bumps.py --width W --height H`` writes these source lists into the sign-off
+configuration for a die of W x H um. You must run it again whenever the outline changes.
 
-=============== ======================================== ========= ======================
-clock           source                                   period    mode
-=============== ======================================== ========= ======================
-``clk_core``    port ``clk``                             941 ps    func
-``clk_axi``     ``u_clock_divider.u_axi_clock_mux.       1,882 ps  func
-                u_and_or/Y``, divide by 2 of ``clk``
-``clk_axi_out`` port ``s_axi_aclk``, from ``clk_axi``    1,882 ps  func
-``clk_scan``    port ``clk``                             10 ns     shift
-=============== ======================================== ========= ======================
+Scan
+----
 
-``clk_axi`` is defined on the bypass mux output, one cell after the divider flop, because
-the tree builder fails on a generated clock at the flop's own output. The AXI budgets count
-from ``s_axi_aclk``, where the master's clock leaves. Every clock has 30 ps of setup and
-10 ps of hold uncertainty, and cells and nets are derated by 5% early and late.
+Every flop is a scan flop (``SDFHx1``, which has only QN, so the chains invert), except the
+divider flop ``u_clock_divider.divided_clock``, which the test mux bypasses in ``shift``.
+Clock gates have their test enable tied to ``scan_en``.
 
-The port budgets of ``tx_*``, ``rx_*``, ``cancel_*`` and ``s_axi_*`` are those of the
-interface document. The scan ports get the stream budgets in ``func``, because the
-partition views still time their scan pins. In ``shift`` every data port gets a tester
-budget of 0 to 4 ns against ``clk_scan``.
+=========== ======== ============================================ ===========================
+level       chains   ports                                        flops per chain
+=========== ======== ============================================ ===========================
+partition   4        ``scan_in[3:0]``, ``scan_out[3:0]``          1,861 or 1,862 (7,446 in all)
+top         4 + 32   ``scan_in[35:0]``, ``scan_out[35:0]``, with  --
+                     partition k on bits 4k+3 to 4k and the
+                     top's own chains on bits 35 to 32
+=========== ======== ============================================ ===========================
 
-=================================== ============================================================
-exception                           reason
-=================================== ============================================================
-``test_mode`` held 0 (func)         the bypass mux passes the divided clock
-``scan_en`` held 0 (func, sign-off) scan flops take their functional input
-``test_mode``, ``scan_en`` held 1   the bypass mux passes ``clk`` and every clock gate is open
-(shift)
-``set_max_delay`` of one period     ``rst_n`` and ``axi_rst_n`` are asynchronous and enter
-from ``rst_n`` and ``axi_rst_n``,   two-flop synchronizers, so they need a bound but no hold
-with ``set_false_path -hold``       check
-=================================== ============================================================
+The partition's chain lengths are from its scan stitch log
+(``build/branch/logs/asap7/pimc_branch/base/3_7_scan_stitch.log``).
 
-Sign-off lists both resets as synchronizer crossings in ``func``, and as untimed in
-``shift``, where the synchronizer flops shift scan data.
+``flow/common/scan_stitch.tcl`` stitches each level's chains after placement, by location and
+by clock group. The flops are cut into four vertical strips of equal count, and each chain
+runs north through the west half of its strip and back south through the east half, so that
+it starts and ends near its ports. Flops behind one clock gate, mux or divider stay together,
+cut only where the group leaves a gap of more than 10 um along y, because a hop between
+groups is a hold path between two branches of the tree. A hop longer than 20 um gets a
+``BUFx2`` beside its launching flop, each ``scan_in`` and ``scan_out`` port has a
+``BUFx2`` of its own, and no chain ends on the first stage of a synchronizer.
 
-Partition views
----------------
+Shift is timed with ``flow/top/shift.sdc`` and ``flow/branch/shift.sdc``. Both hold
+``test_mode`` and ``scan_en`` at 1 by case analysis, so every clock gate is open, and at the
+top the bypass mux passes ``clk`` to the AXI side. ``clk_scan`` runs at 10 ns on ``clk``. At the top,
+``s_axi_aclk`` forwards the scan clock as ``clk_scan_out``, and the AXI ports are timed against
+it with 0 to 4 ns. Every other data port gets 0 to 4 ns against the mean arrival of
+``clk_scan``. In ``func`` the scan controls are held at 0, and the top's scan ports get the
+stream budgets (400 ps in, 470 ps out), because the partition views still time their scan
+pins.
 
-You build the top against two sets of partition views, each written in a session with one
-corner loaded and from the partition's SDC without ``set_driving_cell``:
+Views and how to rebuild them
+-----------------------------
 
-========================== ===================================================================== =======================================================
-views                      written from                                                          used for
-========================== ===================================================================== =======================================================
-``build/branch/views_cts`` the clock tree database, with placement parasitics and the built tree the top's synthesis, floorplan and placement
-``build/branch/views``     the routed database, with its SPEF and the built tree                 the top's clock tree, routing, sign-off and flat timing
-========================== ===================================================================== =======================================================
+Every stage is keyed on the content of its inputs, so ``make`` reruns a stage, and those after
+it, only when a script, a setting or an upstream result has changed.
 
-The LEF abstract is the same in both, since the outline, pins and blocked layers do not
-change after the tree. The routed Liberty view carries the partition's clock insertion as
-``max_clock_tree_path`` on ``clk``, which the top's tree builder balances against the top's
-own flops. Each partition presents one BUFx16f input at its clock pin.
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
 
-Top synthesis and placement
----------------------------
+   * - view
+     - file
+     - make target
+   * - partition abstract
+     - ``build/branch/views/pimc_branch.lef``
+     - ``views-branch``
+   * - partition Liberty, per corner
+     - ``build/branch/views/pimc_branch_C.lib``, C = ``slow``, ``typ``, ``fast``
+     - ``views-branch``
+   * - early abstract and Liberty
+     - ``build/branch/views_cts/``
+     - ``views-cts-branch``
+   * - partition netlist, DEF, SPEF, GDS
+     - ``6_final.v``, ``.def``, ``.spef``, ``.gds`` in ``build/branch/results/asap7/pimc_branch/eco``
+     - ``eco-branch``
+   * - top netlist, SPEF, GDS
+     - ``6_final.v``, ``.spef``, ``.gds`` in ``build/top/results/asap7/pimc_top/hold``
+     - ``hold-eco-top`` (``top-final``)
+   * - SDC of the partition
+     - ``flow/branch/func_mode.sdc`` with ``flow/branch/func.sdc`` (``func``),
+       ``flow/branch/shift.sdc`` (``shift``)
+     - committed
+   * - SDC of the top
+     - ``flow/top/func.sdc`` (``func``), ``flow/top/shift.sdc`` (``shift``)
+     - committed
+   * - hand-off set
+     - ``build/handoff/``
+     - ``handoff``, ``handoff-only``
 
-The top's own logic is synthesized flat by the partition's synthesis script, with the same
-threshold-voltage order, barred cells and clock gating on ``ICGx1_ASAP7_75t_R`` (the tree
-stage of either level sizes every clock gate to ``ICGx3_ASAP7_75t_SL`` before building). The
-partitions are read from their slow Liberty view as black boxes, so their RTL stays out of
-the top's synthesis. After floorplan, every flop becomes a scan flop, except the divider
-flop ``u_clock_divider.divided_clock``, which the test mux bypasses in ``shift``.
+``flow/branch/write_views.tcl`` writes each Liberty view in a separate OpenROAD session,
+with one corner loaded, from the partition's ``func`` constraints without
+``set_driving_cell``. With several corners loaded, every view gets the slow corner's
+clock-to-output arcs, which hides hold misses at the top, and a driving cell on the clock port
+is counted into every arc. The views of
+``views-branch`` come from the partition's ECO database and its SPEF, with the built tree
+propagated (``BRANCH_FINAL=base`` takes the routed base instead). The LEF is written once, in
+the slow session, and each occupied layer is then obstructed over the whole outline. The
+early views come from the clock tree database with placement parasitics. The top is
+synthesized and placed on the early views, and its tree, routing, sign-off and flat timing
+use ``build/branch/views``. The outline and pins are the same in both sets.
 
-======================== ========
-kind                     cells
-======================== ========
-flops                    3,217
-clock gates              99
-buffers                  478
-inverters                2,698
-other logic              4,264
-total                    10,757
-======================== ========
+The partition's routed base is ``final-branch`` and its ECO ``eco-branch``. The top's routed
+base is ``final-top``, and ``hold-eco-top`` runs the hold ECO on it. ``top-final`` builds the
+final top, the hold ECO by default or the routed base with ``TOP_FINAL=base``.
 
-The cells are 93.1% RVT, 1.2% LVT and 5.6% SLVT.
-
-Global placement runs neither timing-driven nor routability-driven. With the partitions'
-timing views loaded, the timing-driven mode stops on an assertion in the resizer, and the
-routability mode reads the partitions as blocked tiles and never settles. After detailed
-placement, ``flow/top/post_place.tcl`` repairs setup, legalizes again and connects the
-supplies of the cells that placement added.
-
-The figures below were measured with the earlier partition of 44.064 x 378 um, on views
-written from the partition's placed database in a scratch area before the partition flow
-wrote its own, so they are estimates. Clocks are ideal before the tree.
-
-============================ ============ =====================================================
-figure at SS                 value        worst path
-============================ ============ =====================================================
-WNS, TNS in ``func``         -4.0, -4.0   ``u_scalar_divider.selected[0]`` to ``half_den[93]``
-next endpoints in ``func``   +12.7, +14.7 ``half_den[92]``, ``half_den[91]``
-WNS in ``shift``             -296.8       ``clk`` to ``s_axi_aclk``, the scan clock as data
-hold at FF, both modes       +2.3, +10.2  before the tree, no hold repair yet
-============================ ============ =====================================================
-
-The ``func`` misses sit in the shared divider, whose operand select fans out to all eight
-branches' operands along the strip. The ``shift`` miss is the unbuffered clock net: the
-falling edge of ``clk_scan`` reaches ``s_axi_aclk`` 1.27 ns late, which the clock tree
-removes. Every other ``shift`` endpoint has more than 5.6 ns of slack.
+To time the chip flat yourself, read each level's ``6_final.v``, link ``pimc_top``, read the
+top's SPEF, and read the partition's SPEF once for each instance with ``-path u_branch<k>``.
+``make flat-timing`` and ``make clock-report`` do this with the project's constraints.
 
 Hand-off set
-------------
+~~~~~~~~~~~~
 
-The hand-off set holds everything that chip integration needs to place the block and to time
-it flat: layouts, abstracts, netlists, parasitics and constraints of both levels, with a flat
-clock report, the power figures and a manifest. It is written to ``build/handoff`` from the
-final database of each level and is never committed.
+``make handoff`` builds both levels and the power activity where they are out of date, and
+then collects the set. ``make handoff-only`` collects from databases that already exist. It
+starts no flow stage and stops at once if an input is missing.
 
 =============================== ===============================================================
-file                            content
+file in ``build/handoff``       content
 =============================== ===============================================================
 ``top/pimc_top_flat.gds``       the chip, with the eight partitions merged
 ``top/pimc_top.gds``            the top alone, each ``pimc_branch`` an empty cell of that name
@@ -431,55 +493,52 @@ file                            content
 ``manifest.json``               every file's source, database, checksum and checks
 =============================== ===============================================================
 
+You point the collection at another build with these variables:
+
+========================= =============================================== ==========================
+variable                  default                                         content
+========================= =============================================== ==========================
+``HANDOFF_TOP``           ``build/top/results/asap7/pimc_top/hold``       the top's final results
+``HANDOFF_BRANCH``        ``build/branch/results/asap7/pimc_branch/eco``  the partition's results
+``HANDOFF_VIEWS``         ``build/branch/views``                          LEF and Liberty views
+``HANDOFF_SIGNOFF``       ``build/signoff``                               sign-off runs to match
+``HANDOFF_CORNERS``       ``slow fast typ``                               Liberty and SPEF corners
+``HANDOFF_CLOCK_CORNERS`` ``slow fast``                                   clock report corners
+``HANDOFF_DIR``           ``build/handoff``                               the set
+``HANDOFF_WORK``          ``build/reports/handoff``                       checks and report sessions
+========================= =============================================== ==========================
+
+Note that the top's hold ECO has not yet written a final database, so ``handoff-only`` stops
+on a missing input until ``hold-eco-top`` has run, unless you set ``HANDOFF_TOP`` to the
+routed base (``build/top/results/asap7/pimc_top/base``).
+
 ASAP7 has one set of extraction rules, so one extraction serves every corner. Each corner's
 SPEF is taken from the sign-off extraction where a sign-off run used the same database, and
 from the flow's ``6_final.spef`` otherwise. The manifest says which for each file. The SDC
 files source the sign-off command's ``sdc.tcl`` for ``at_mean_arrival``, so you need that
 procedure, or a fixed reference pin in its place, to read them elsewhere.
 
-Rebuilding the set
-~~~~~~~~~~~~~~~~~~
+Each GDS is read back with KLayout. The chip's top cell must place eight ``pimc_branch`` cells
+in R0 at distinct origins, and 40 ``fakeregfile_64x64`` placements (five in each partition)
+must be reachable through the hierarchy. The partition cell must have the LEF's outline and
+match the partition's GDS, and the top-only GDS must hold the same top cell with empty
+partition cells. The views are checked against the partition's database: the LEF outline and
+pins against its DEF and netlist, the Liberty pins against the LEF, each view's library
+conditions, a log that shows one corner in the session that wrote it, an SDC without
+``set_driving_cell``, and a fast view whose clock-to-output is below the slow view's at every
+output. Any failure stops the hand-off, and the manifest is written last, so a folder without
+it holds an incomplete set. A clock report or power ratio that misses its limit is recorded
+in the manifest without stopping the hand-off.
 
-``make handoff`` builds both levels and the power activity where they are out of date, and
-then collects the set. ``make handoff-only`` collects from databases that already exist. It
-starts no flow stage and stops at once if an input is missing. You point it at another build
-with these variables:
+What the figures rest on
+------------------------
 
-===================== =============================================== ==========================
-variable              default                                         content
-===================== =============================================== ==========================
-``HANDOFF_TOP``       ``build/top/results/asap7/pimc_top/base``       the top's final results
-``HANDOFF_BRANCH``    ``build/branch/results/asap7/pimc_branch/base`` the partition's results
-``HANDOFF_VIEWS``     ``build/branch/views``                          LEF and Liberty views
-``HANDOFF_DIR``       ``build/handoff``                               the set
-``HANDOFF_WORK``      ``build/reports/handoff``                       checks and report sessions
-===================== =============================================== ==========================
-
-The collection takes about half an hour, most of it in the two flat clock sessions and the
-power sessions, with two threads at a time.
-
-Checks on the set
-~~~~~~~~~~~~~~~~~
-
-Each GDS is read back with KLayout. The chip's top cell must place exactly eight
-``pimc_branch`` cells in R0 at distinct origins, and 40 ``fakeregfile_64x64`` placements
-(five in each partition) must be reachable through the hierarchy. The partition cell must
-have the LEF's outline and match the partition's own GDS, and the top-only GDS must hold the
-same top cell with empty partition cells. The views are checked against the partition's
-database: the LEF outline and pins against its DEF and netlist, the Liberty pins against the
-LEF, each view's library conditions, a log that shows one corner in the session that wrote
-it, an SDC without ``set_driving_cell``, and a fast view whose clock-to-output is below the
-slow view's at every output. Any failure stops the hand-off. The manifest is written last,
-so a folder without it holds an incomplete set.
-
-The clock report and the power ratio are judged against their limits, and a missed limit is
-recorded in the manifest without stopping the hand-off. The clock report gives the insertion
-delay of every flop and SRAM clock pin, grouped by partition and by SRAM, beside the limits
-of 595 ps, 714 ps through the divider, 80 ps of skew in a partition and 100 ps across the
-hierarchy. The divider flop, which launches ``clk_axi``, is reported in a group of its own
-and left out of the skew. Every power figure is an estimate, because the SRAMs are abstract
-models with a typical-only view.
-
-The manifest records the git commit of the checkout and whether it has local changes, the
-checksum of each database and whether the flow's stamp for the checkout's sources exists for
-it, and the sign-off verdict where a sign-off run used that database.
+The SRAMs are abstract ``fakeregfile_64x64`` macros with a typical-only Liberty. The
+partition's constraints time them with the same typical arcs at every corner, derated by 10%
+early and late, with their setup and hold checks 10% larger. Power figures that include the SRAMs, and the 2.0 mW per SRAM of IR analysis, are
+therefore estimates. Setup and insertion delay are read at SS (0.63 V, 100 C), hold at FF
+(0.77 V, 0 C), and clock slew and the partition's power at TT (0.70 V, 25 C), each with 5%
+OCV. Partition figures come from the sign-off of the partition's ECO database, which gives
+``SIGNOFF PASS``, and from the views written from that database. Top figures come from the
+routed top on that partition before its hold ECO, from a sign-off run that was not recorded.
+The top is not signed off.
