@@ -479,9 +479,10 @@ builder put 51 buffers ahead of the ``s_axi_aclk`` gate) goes whole. The divider
 are then moved to the taps of the top's delay chains that put the ``clk_axi`` registers at that
 mean. On a balanced leaf the divider flop left them about 600 ps after the core's flops.
 
-Note that the partition's tree does not meet its 240 ps share. After repair its flops are
-clocked between 340 and 440 ps at SS (mean about 375 ps, placement parasitics), so the 595 ps
-insertion limit leaves about 220 ps for the top's trunk and root gate.
+Note that the partition's tree does not meet its 240 ps share. In the final partition its flops
+are clocked between 245.4 and 310.2 ps after the clock pin at SS (the slow view's clock tree
+paths; sign-off reads 282.0 ps of latency), so the 595 ps insertion limit leaves about 285 ps
+for the top's trunk and root gate.
 
 Power and threshold voltage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -510,8 +511,8 @@ along y. A hop between two groups is a hold path between two branches of the tre
 to the groups took the partition's hops between groups from 3,915 to 399 and the top's from
 1,380 to 132. A hop longer than 20 um gets a BUFx2 beside its launching flop, so that the wire
 does not load the flop's QN. Each ``scan_in`` and ``scan_out`` port has its own BUFx2. No chain
-ends on the first stage of a synchronizer. In a partition each chain holds 1,824 flops (4.7 to 5.7 mm
-of scan wire a chain), and at the top 805 or 806 flops.
+ends on the first stage of a synchronizer. In a partition each chain holds 1,861 or 1,862 flops (5.2 to 6.1 mm
+of scan wire a chain), and at the top 805 or 806 flops (4.6 to 6.4 mm).
 
 RTL freeze
 ----------
