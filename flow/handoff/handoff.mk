@@ -3,7 +3,7 @@
 PYTHON_EXE ?= python3
 HANDOFF_DIR ?= build/handoff
 HANDOFF_WORK ?= build/reports/handoff
-HANDOFF_TOP ?= build/top/results/asap7/pimc_top/hold
+HANDOFF_TOP ?= $(TOP_FINAL_RESULTS)
 HANDOFF_BRANCH ?= build/branch/results/asap7/pimc_branch/eco
 HANDOFF_VIEWS ?= build/branch/views
 HANDOFF_VIEW_LOGS ?= $(dir $(patsubst %/,%,$(HANDOFF_VIEWS)))logs/asap7/pimc_branch/base

@@ -4,7 +4,7 @@ FLOW_HOME ?= /opt/orfs/flow
 OPENROAD_PYTHON := openroad -exit -no_init -no_splash -threads 1 -python
 
 FIGURES_BRANCH_RESULTS ?= build/branch/results/asap7/pimc_branch/eco
-FIGURES_TOP_RESULTS ?= build/top/results/asap7/pimc_top/hold
+FIGURES_TOP_RESULTS ?= $(TOP_FINAL_RESULTS)
 FIGURES_BRANCH_ODB ?= $(FIGURES_BRANCH_RESULTS)/6_final.odb
 FIGURES_BRANCH_FLOORPLAN ?= build/branch/results/asap7/pimc_branch/base/2_floorplan.odb
 FIGURES_BRANCH_NETLIST ?= $(FIGURES_BRANCH_RESULTS)/6_final.v

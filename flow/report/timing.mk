@@ -1,8 +1,8 @@
 # Flat timing, clock report and clock-path slew
 
-FLAT_TOP_NETLIST ?= build/top/results/asap7/pimc_top/hold/6_final.v
+FLAT_TOP_NETLIST ?= $(TOP_FINAL_RESULTS)/6_final.v
 FLAT_BRANCH_NETLIST ?= build/branch/results/asap7/pimc_branch/eco/6_final.v
-FLAT_TOP_SPEF ?= build/top/results/asap7/pimc_top/hold/6_final.spef
+FLAT_TOP_SPEF ?= $(TOP_FINAL_RESULTS)/6_final.spef
 FLAT_BRANCH_SPEF ?= build/branch/results/asap7/pimc_branch/eco/6_final.spef
 FLAT_SDC_DIR ?= flow
 FLAT_REPORTS ?= build/reports

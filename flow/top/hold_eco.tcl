@@ -4,10 +4,26 @@
 # last of them runs at the tree stage. Routed, the clk_axi registers' paths into the scan inputs
 # of clk_core registers missed hold by up to 69 ps in func at FF and 136 ps in shift at SS. This
 # step repairs hold on the routed top in one session for each mode and corner, with sign-off's
-# constraints and the extracted parasitics, and then routes only the changed nets again. Several
-# modes or corners in one session time the generated AXI clocks wrongly, as at the tree stage.
+# constraints and the extracted parasitics, and then routes only the changed nets again.
 source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+# Read the corner's Liberty, with the clock gates' arcs as sign-off reads them
+# OpenSTA carries no generated clock's insertion through a conditional arc, and the kit's clock
+# gates have one from CLK to GCLK. With the kit's files the clocks that s_axi_aclk forwards had
+# no insertion in these sessions, the AXI ports were timed about 380 ps early, and the shift pass
+# buffered AXI inputs for hold that sign-off met, which then missed setup at SS by 680 ps.
+if { $::env(ECO_STEP) eq "repair" } {
+  set corner_files "[string toupper $::env(CORNERS)]_LIB_FILES"
+  foreach file $::env($corner_files) {
+    set gate_file $::env(ECO_LIBERTY)/[regsub {\.gz$} [file tail $file] {}]
+    if { [file exists $gate_file] } {
+      set file $gate_file
+    }
+    read_liberty $file
+  }
+} else {
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+}
 read_db $::env(ECO_INPUT_ODB)
 set block [ord::get_db_block]
 
@@ -520,6 +536,14 @@ dict for { name count } [net_pins] {
   }
 }
 puts "Hold ECO: $destroyed nets unrouted, $touched new nets"
+set rerouted {}
+dict for { name count } [net_pins] {
+  if { [dict exists $pins_before $name] && [dict get $pins_before $name] == $count \
+    && ![dict exists $neighbour_nets $name] } {
+    continue
+  }
+  lappend rerouted $name
+}
 
 # Judge the tree's routed clock nets by the default rules
 # In the partition's ECO, the router judged the kept wires of clock nets with the tree's
@@ -541,8 +565,79 @@ puts "Hold ECO: non-default rules taken off $cleared routed clock nets"
 # buffers' pins. Ten iterations ended in 28 s with 180 units of overflow, which are left to the
 # detailed router, which sees the real wires.
 global_route -end_incremental -congestion_iterations 10 -allow_congestion
+
+# Guide the short nets that the incremental global route left without guides
+# On build/top_s10 the global router gave no guide to 34 new nets whose pins lie a few gcells
+# apart in one row (4 clock leaves, 30 hold buffers' outputs), and the detailed router left
+# them open. Each gets guides over the gcells round its pins on M1 to M3.
+set grid [$block getGCellGrid]
+set grid_x [$grid getGridX]
+set grid_y [$grid getGridY]
+proc grid_below { lines value } {
+  set found [lindex $lines 0]
+  foreach line $lines {
+    if { $line <= $value } {
+      set found $line
+    }
+  }
+  return $found
+}
+proc grid_above { lines value } {
+  foreach line $lines {
+    if { $line > $value } {
+      return $line
+    }
+  }
+  return [lindex $lines end]
+}
+set tech [ord::get_db_tech]
+set guide_layers [lmap name {M1 M2 M3} { $tech findLayer $name }]
+set guided 0
+foreach name $rerouted {
+  set net [$block findNet $name]
+  if { $net == "NULL" || [$net isSpecial] || [llength [$net getGuides]] > 0 } {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach pin [$net getITerms] {
+    lassign [$pin getAvgXY] found x y
+    if { $found } {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if { [llength $xs] < 2 } {
+    continue
+  }
+  set box [odb::new_Rect [grid_below $grid_x [tcl::mathfunc::min {*}$xs]] \
+    [grid_below $grid_y [tcl::mathfunc::min {*}$ys]] \
+    [grid_above $grid_x [tcl::mathfunc::max {*}$xs]] [grid_above $grid_y [tcl::mathfunc::max {*}$ys]]]
+  foreach layer $guide_layers below [concat {{}} [lrange $guide_layers 0 end-1]] \
+    above [concat [lrange $guide_layers 1 end] {{}}] {
+    foreach via [list $below $above] {
+      if { $via ne "" } {
+        odb::dbGuide_create $net $layer $via $box 0
+      }
+    }
+  }
+  incr guided
+}
+puts "Hold ECO: $guided nets without guides given guides on M1 to M3"
+
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_hold_eco_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+
+# Count the nets left open
+set open 0
+foreach name $rerouted {
+  set net [$block findNet $name]
+  if { $net != "NULL" && [$net getWire] == "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+    puts "Hold ECO: $name has no wire after routing"
+    incr open
+  }
+}
+puts "Hold ECO: $open of [llength $rerouted] nets routed again have no wire"
 
 # Fill after routing, as the flow's own route does
 filler_placement $::env(FILL_CELLS)

@@ -192,7 +192,11 @@ TOP_HOLD_PASSES := clock:slow slew:slow setup:slow func:fast shift:slow shift:fa
 TOP_CLOCK_REACH := 40
 # Drivers are upsized until their nets' routed slew at SS is under this (ps; the limit is 320).
 TOP_SLEW_TARGET := 290
-TOP_HOLD_KEY := $(call content_key,flow/top/hold_eco.tcl flow/top/func.sdc flow/top/shift.sdc,$(TOP_FINISH_KEY) $(TOP_HOLD_MARGIN) $(TOP_AXI_HOLD_MARGIN) $(TOP_HOLD_PASSES) $(TOP_CLOCK_REACH) $(TOP_SLEW_TARGET))
+# The timing passes read the kit's SEQ Liberty with the clock gates' CLK to GCLK condition left
+# out, as sign-off reads it (flow/top/gate_liberty.py).
+TOP_GATE_LIBERTY := $(foreach threshold,RVT LVT SLVT,$(foreach corner,SS FF,\
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$(threshold)_$(corner)_nldm_220123.lib))
+TOP_HOLD_KEY := $(call content_key,flow/top/hold_eco.tcl flow/top/gate_liberty.py flow/top/func.sdc flow/top/shift.sdc,$(TOP_FINISH_KEY) $(TOP_HOLD_MARGIN) $(TOP_AXI_HOLD_MARGIN) $(TOP_HOLD_PASSES) $(TOP_CLOCK_REACH) $(TOP_SLEW_TARGET))
 TOP_HOLD_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   BRANCH_RESULTS=$(BRANCH_FINAL_RESULTS) \
   DESIGN_CONFIG=flow/top/finish.mk WORK_HOME=$(TOP_WORK) BRANCH_VIEWS=$(BRANCH_VIEWS) FLOW_VARIANT=hold \
@@ -201,6 +205,7 @@ TOP_HOLD_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 $(TOP_STAMPS)/hold-$(TOP_HOLD_KEY): | $(TOP_STAMPS)/final-$(TOP_FINISH_KEY)
 	rm -f $(TOP_STAMPS)/hold-* $(TOP_HOLD_RESULTS)/5_4_*
 	mkdir -p $(TOP_HOLD_RESULTS)
+	python3 flow/top/gate_liberty.py --out $(TOP_HOLD_RESULTS)/liberty $(TOP_GATE_LIBERTY)
 	input=$(TOP_RESULTS)/5_route.odb; \
 	for pass in $(TOP_HOLD_PASSES); do \
 	  mode=$${pass%%:*}; corner=$${pass##*:}; \
@@ -208,6 +213,7 @@ $(TOP_STAMPS)/hold-$(TOP_HOLD_KEY): | $(TOP_STAMPS)/final-$(TOP_FINISH_KEY)
 	    ECO_STEP=repair ECO_MODE=$$mode ECO_INPUT_ODB=$$input ECO_INPUT_SPEF=$(TOP_RESULTS)/6_final.spef \
 	    ECO_STATE=$(TOP_HOLD_RESULTS)/5_4_state.tcl ECO_HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
 	    ECO_AXI_HOLD_MARGIN=$(TOP_AXI_HOLD_MARGIN) ECO_CLOCK_REACH=$(TOP_CLOCK_REACH) ECO_SLEW_TARGET=$(TOP_SLEW_TARGET) \
+	    ECO_LIBERTY=$(TOP_HOLD_RESULTS)/liberty \
 	    ECO_OUTPUT_ODB=$(TOP_HOLD_RESULTS)/5_4_$${mode}_$$corner.odb || exit 1; \
 	  input=$(TOP_HOLD_RESULTS)/5_4_$${mode}_$$corner.odb; \
 	done; \
