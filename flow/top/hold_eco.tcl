@@ -228,6 +228,13 @@ if { $::env(ECO_STEP) eq "repair" && $::env(ECO_MODE) eq "clock" } {
 
 if { $::env(ECO_STEP) eq "repair" } {
   set ::clock_tree_built 1
+
+  # Read the parasitics before the constraints, as sign-off does
+  # The port budgets count from a register whose clock arrives at the mean, and it is chosen as
+  # the constraints are read. Chosen without the parasitics, it moved the input ports' hold by
+  # several ps against sign-off's.
+  read_spef $::env(ECO_INPUT_SPEF)
+
   # The setup pass times the functional mode
   if { $::env(ECO_MODE) in {setup slew} } {
     read_sdc flow/top/func.sdc
@@ -237,6 +244,9 @@ if { $::env(ECO_STEP) eq "repair" } {
   source $::env(PLATFORM_DIR)/setRC.tcl
   source flow/common/set_rc.tcl
   set_propagated_clock [all_clocks]
+  sta::set_analysis_type_cmd on_chip_variation
+  sta::set_recovery_removal_checks_enabled 1
+  sta::set_gated_clk_checks_enabled 1
 
   # Read the routed parasitics
   # A net that an earlier pass split keeps its routed parasitics on the part that the driver
