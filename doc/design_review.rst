@@ -156,25 +156,24 @@ Each row gives the finding, what was done and the run that shows where it stands
        ``runs/top_13_top_on_final_partition.rst``
    * - C-02
      - Hold buffers: 9.46% of the partition's cell area and 26% of the top's.
-     - open
-     - The scan chains keep to their clock groups at both levels, and the tree is estimated on
-       M5. The final partition is at 2.14% (2,752 cells). The top on it is at 6.54% before its
-       hold ECO, which adds 449 cells; its figure after the ECO is not yet read.
-     - ``runs/25_partition_rebuild_on_logic_fix.rst``, ``runs/top_13_top_on_final_partition.rst``
+     - closed
+     - The scan chains keep to their clock groups at both levels, the tree is estimated on M5,
+       and the top repairs hold once, on the routed extraction, in its hold ECO. The final
+       partition is at 2.14% (2,752 cells) and the top's hold ECO at 7.86% (2,593 cells),
+       measured on their final databases by the project's hold buffer script.
+     - ``runs/25_partition_rebuild_on_logic_fix.rst``, ``runs/top_14_eco_clock_slew_hold.rst``
    * - C-03
      - Top hold fails by 128.7 ps (func, FF) and 200 ps (shift, FF) from ``clk_axi`` registers
        into scan inputs of ``clk_core`` registers.
      - open
      - The top's chains keep to their clock groups, and the hold ECO repairs the routed top in
-       one pass per mode and corner with sign-off's constraints and no exception of its own.
-       On the top on the final partition, sign-off of the routed base reads -23.3 ps (func, FF,
-       225 endpoints) and -23.2 ps (shift, FF, 264); the ECO's passes reach +5.0 ps (func FF),
-       +23.5 ps (shift SS) and +5.8 ps (shift FF) with 449 cells, but its route pass ended at
-       124 violations, with 231 of the buffers in the AXI fence's corner, most of them on the
-       AXI input ports, whose forwarded clock reaches ``s_axi_aclk`` 36 ps before the AXI
-       registers' clock at FF. The next step balances that clock output.
-     - ``runs/top_10_signoff.rst``, ``runs/top_12_routed_on_closure_partition.rst``,
-       ``runs/top_13_top_on_final_partition.rst``
+       one pass per mode and corner with sign-off's constraints, sign-off's Liberty for the clock
+       gates and no exception of its own. On the top on the final partition, sign-off of the ECO
+       reads hold -4.4 ps at FF on 2 endpoints (from -23.3 ps on 225 on the routed base), on a
+       flop that the ECO's clock pass moved onto a buffer of its own, and setup -63.0 ps at SS on
+       3 AXI-to-core endpoints where the FF pass's hold buffers take 287 ps.
+     - ``runs/top_10_signoff.rst``, ``runs/top_13_top_on_final_partition.rst``,
+       ``runs/top_14_eco_clock_slew_hold.rst``
    * - C-04
      - In shift, ``s_axi_aclk`` is timed as a data output and fails output hold by 209.8 ps.
      - closed
@@ -205,9 +204,9 @@ Each row gives the finding, what was done and the run that shows where it stands
      - The top's figures come from a top built on an earlier partition.
      - open
      - The partition is signed off (``SIGNOFF PASS`` on the ECO of ``build/branch_s10``), and the
-       top is rebuilt on its views in ``build/top_s10``: routed clean, with the port registers
-       of the north strip moved from under the grid's via stacks. Its routed base's sign-off
-       (not recorded) fails setup (-36.6 ps), hold (-23.3 ps), port skew (68.4 ps), clock
-       slew at TT (4 pins) and data slew (141 pins); its hold ECO is not yet routed clean.
-       The README names the build of each top figure.
-     - ``runs/top_13_top_on_final_partition.rst``
+       top is rebuilt on its views in ``build/top_s10`` and routed clean through its hold ECO.
+       Sign-off of the ECO passes port skew, clock slew and the routed nets, and misses setup
+       (-63.0 ps, 3 endpoints), hold (-4.4 ps, 2 endpoints) and data slew (4 pins); its layout
+       checks were still running when this row was written. The README names the build of each
+       top figure.
+     - ``runs/top_13_top_on_final_partition.rst``, ``runs/top_14_eco_clock_slew_hold.rst``

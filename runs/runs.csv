@@ -48,3 +48,6 @@ top_12_routed_on_closure_partition,2026-12-26,top routed on the views of build/b
 top_13_top_on_final_partition,2026-12-26,top global route on the final partition's views (flow; after repair),0.3,0.0,0.0,0,,,
 top_13_top_on_final_partition,2026-12-26,top routed base sign-off on the final partition (func; setup SS; hold FF; not recorded),-36.6,-675.2,-23.3,,0,,
 top_13_top_on_final_partition,2026-12-26,top hold ECO setup pass trial on the routed base (func SS; own session),0.7,0.0,,,,,
+top_14_eco_clock_slew_hold,2026-12-27,top hold ECO with the kit's clock gate Liberty (route; 34 nets open; sign-off stopped after LVS; not recorded),-680.2,,-4.2,,6,,
+top_14_eco_clock_slew_hold,2026-12-27,top hold ECO routed (flow; detailed route after 17 passes),,,,,0,,
+top_14_eco_clock_slew_hold,2026-12-27,top hold ECO sign-off (func; setup SS; hold FF),-63.0,-126.4,-4.4,,,,

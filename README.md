@@ -22,19 +22,19 @@ rules on the kept clock wires, which the ECO now takes off routed clock nets bef
 (commit `3f77bfd`), and the ECO's route then took 13 min 35 s.
 
 The top is rebuilt on that partition's views in `build/top_s10`
-(`runs/top_13_top_on_final_partition.rst`). The north strip's port registers are now moved from
-under the grid's M7-to-M2 via stacks after placement, and its routed base has no router
-violation. Sign-off of that routed base (before its hold ECO, not recorded) reads setup
--36.6 ps in the scalar divider, hold -23.3 ps at FF, port skew 68.4 ps, clock slew 89.5 ps at TT
-on 4 pins and 141 data-slew pins; output hold now passes. Flat at SS, every flop and SRAM clock
-pin is within 595 ps (563.9 ps at most), and the skew across the hierarchy is 145.5 ps against
-100. Its hold ECO's route pass did not end clean (124 violations after its last pass) and its
-database was lost to a script edited during the run; a setup pass for the ECO was added and
-tried on its own. `pimc_top` is not signed off.
+(`runs/top_13_top_on_final_partition.rst`), and its hold ECO now carries a clock pass, a slew
+pass and a setup pass ahead of the hold passes (`runs/top_14_eco_clock_slew_hold.rst`, flow at
+commit `01e7e4b`). Sign-off of that ECO reads port skew, clock slew, hold at TT and the routed
+nets passing, and three misses, each on `signoff/pending`: setup -63.0 ps at SS on 3 AXI-to-core
+endpoints (hold buffers of the FF pass), hold -4.4 ps at FF on 2 endpoints (a flop on a clock
+buffer that the clock pass added) and 4 data-slew pins at SS (337.6 ps at worst). Its routing,
+DRC, LVS, IR, power, gate-level simulation, bench and mutant checks were still running when
+this was written, so `pimc_top` is not signed off.
 
 Every figure below names its run. Partition figures come from the sign-off of the ECO of
-`build/branch_s10` unless marked, top figures from `build/top_s10` where marked (else from
-`build/top_s7`, on an earlier partition), and the CI result from commit `68fe584`.
+`build/branch_s10` unless marked, top figures from the hold ECO of `build/top_s10` (flow at
+commit `01e7e4b`) where marked, else from its routed base or from `build/top_s7` (an earlier
+partition), and the CI result from commit `5ff5553`.
 
 ## Targets and measured results
 
@@ -48,16 +48,16 @@ Every figure below names its run. Partition figures come from the sign-off of th
 | partition hold WNS, FF | 0 | +9.9 ps (sign-off, extracted, func and shift) | runs/25_partition_rebuild_on_logic_fix.rst |
 | partition DRC and LVS | clean | routing, DRC and LVS checks pass | runs/25_partition_rebuild_on_logic_fix.rst |
 | partition IR drop | 0.4% per rail | 0.366% (sign-off, VSS) | runs/25_partition_rebuild_on_logic_fix.rst |
-| top setup and hold | 0 | on the final partition (build/top_s10, routed base, before its hold ECO; sign-off, not recorded): setup -36.6 ps (func SS, 46 endpoints, scalar divider), hold -23.3 ps (func FF, 225 endpoints) and -23.2 ps (shift FF, 264); the hold ECO's passes reach +5.0, +23.5 and +5.8 ps and a setup pass +0.67 ps on their own figures, but the ECO is not routed clean | runs/top_13_top_on_final_partition.rst |
-| top DRC and LVS | clean | build/top_s10 routed base: routing and LVS pass (sign-off); the hold ECO's route pass ended at 124 violations | runs/top_13_top_on_final_partition.rst |
-| top port skew | 47.1 ps | 68.4 ps at SS, 49.4 ps at TT, FF passes (build/top_s10 routed base, sign-off); 286.9 ps on top_s7 | runs/top_13_top_on_final_partition.rst |
+| top setup and hold | 0 | hold ECO of build/top_s10 (sign-off): setup -63.0 ps (func SS, 3 endpoints, AXI to core), hold -4.4 ps (func and shift FF, 2 endpoints), hold at TT passes; the routed base read -36.6 ps and -23.3 ps | runs/top_14_eco_clock_slew_hold.rst |
+| top DRC and LVS | clean | hold ECO of build/top_s10: detailed route ends with 0 violations and no open net (flow); sign-off of DRC and LVS was still running at this commit | runs/top_14_eco_clock_slew_hold.rst |
+| top port skew | 47.1 ps | passes at SS, TT and FF (hold ECO of build/top_s10, sign-off); 68.4 ps at SS on its routed base | runs/top_14_eco_clock_slew_hold.rst |
 | channels between partitions | at most 12 um | 7.992 um | `flow/report/utilization.py` on build/top_s10 |
 | insertion delay | at most 595 ps, 714 ps through the divider | flat at SS on build/top_s10's routed base: at most 563.9 ps to any flop, 519.1 to 561.4 ps at the 40 SRAM clock pins, AXI registers at most 484.1 ps; the partition's own tree 282.0 ps (sign-off) | `make clock-report` on build/top_s10 (base), runs/top_13_top_on_final_partition.rst, runs/25_partition_rebuild_on_logic_fix.rst |
 | skew | 80 ps in a partition, 100 ps across | partition 54.8 ps (sign-off's figure at SS, and flat in every partition); across the hierarchy 145.5 ps flat at SS on build/top_s10's routed base, set by the top's own flops (418.4 to 546.1 ps) | runs/25_partition_rebuild_on_logic_fix.rst, `make clock-report` on build/top_s10 (base) |
-| hold buffers | under 10% of cell area | partition 2.14% (2,752 cells); top 6.54% on build/top_s10's routed base before its hold ECO (which adds 449 cells) | `flow/report/hold_buffers.py` on build/branch_s10 (ECO) and build/top_s10 (base) |
+| hold buffers | under 10% of cell area | partition 2.14% (2,752 cells); top 7.86% (2,593 cells) and chip 2.33% on the hold ECO of build/top_s10 | `flow/report/hold_buffers.py` on build/branch_s10 (ECO) and build/top_s10 (hold ECO) |
 | idle standard-cell power | at most 18% of full load | 9.7% (29.9 of 306.6 mW at SS, 0.63 V, 100 C), an estimate on top_s7, on the earlier partition | `make power-ratio` on build/top_s7 |
 | static IR drop | 2.5% per rail (0.4% partition, 2.1% top) | partition 0.366%, top 1.21% on top_s7, on the earlier partition (sign-off) | runs/25_partition_rebuild_on_logic_fix.rst, runs/top_10_signoff.rst |
-| SLVT share | at most 35% at every level | partition 23.5%; top 13.0% and chip 23.2% on build/top_s10's routed base | `flow/report/vt_share.py` on build/branch_s10 (ECO) and build/top_s10 (base) |
+| SLVT share | at most 35% at every level | partition 23.5%; top 11.9% and chip 23.2% on the hold ECO of build/top_s10 | `flow/report/vt_share.py` on build/branch_s10 (ECO) and build/top_s10 (hold ECO) |
 | coverage | 90% of lines and branches | top 98.7% and 97.7%, partition 98.6% and 97.4% | runs/08_coverage.rst |
 
 ## What is closed and what is open
@@ -101,17 +101,14 @@ Open (each is on `signoff/pending` where sign-off judges it):
   282.0 ps at SS against the 240 ps share of the plan. Whether flat insertion stays within
   595 ps is read on the top built on it; its tree stage estimates the partitions' flops at
   505.8 ps mean.
-- The top on the final partition (`build/top_s10`, `runs/top_13_top_on_final_partition.rst`),
-  each item on `signoff/pending`: setup -36.6 ps (scalar divider; the new setup pass reaches
-  +0.67 ps on its own, not yet in a build), hold -23.3 ps at FF before the hold ECO (C-03; the
-  ECO's passes reach +5.0 to +23.5 ps, but its route pass ended at 124 violations, with 231
-  hold buffers crowded into the AXI fence's corner, mostly on the AXI input ports, whose
-  forwarded clock reaches the port 36 ps before the registers' clock at FF), port skew 68.4 ps at SS, clock slew
-  89.5 ps at TT on 4 pins, 141 data-slew pins at SS (nets into the partner and own registers),
-  and the skew across the hierarchy 145.5 ps flat (the top's own flops, 418.4 to 546.1 ps).
-  The sign-off of the routed base was still running its DRC, IR, power, gate-level simulation,
-  bench and mutants at this commit. C-08 stays open until the top on the final partition is
-  signed off.
+- The top on the final partition (`build/top_s10`, hold ECO, `runs/top_14_eco_clock_slew_hold.rst`),
+  each item on `signoff/pending`: setup -63.0 ps at SS on 3 AXI-to-core endpoints, where the
+  FF hold pass put two hold buffers that take 287 ps at SS (a pass timed at one corner cannot
+  see the other, and a session with both corners times the forwarded clocks wrongly); hold
+  -4.4 ps at FF on 2 endpoints, whose capture flop hangs on a clock buffer that the clock pass
+  added without extraction; and 4 data-slew pins at SS. The skew across the hierarchy was
+  145.5 ps flat on the routed base; the flat clock report on the ECO was running at this
+  commit. C-03 and C-08 stay open until the top is signed off.
 - The flat timing, clock-slew, scan, four-state and power figures, the hand-off set and
   `make signoff` have not run on the final partition (only the flat clock report has, on the
   top's routed base).
@@ -123,9 +120,8 @@ Open (each is on `signoff/pending` where sign-off judges it):
   `DIAG_LOAD` of 16 and TX peaks of 4,096 or 8,192, and a few with `DIAG_LOAD` of 1,024 to
   16,384 (39 and 68 of about 11,000 solves). Whether the truncated correlation products can
   leave the matrix indefinite has not been examined (`runs/26_solve_time.rst`).
-- CI: `make ci` through `.ci/run` on a fresh clone of commit `68fe584` with an empty home
-  folder: 7 passed, 0 failed, 26 min 29 s beside a top detailed route and a top sign-off run
-  (19 min 0 s on `d526918` on a quieter machine).
+- CI: `make ci` through `.ci/run` on a fresh clone of commit `5ff5553` with an empty home
+  folder: 7 passed, 0 failed, 23 min 25 s beside a top detailed route.
 
 ## Using the repository
 
