@@ -145,15 +145,14 @@ Each row gives the finding, what was done and the run that shows where it stands
      - open
      - Every stage estimates clock wires on M5, and clock gates whose flops lie more than 60 um
        apart are cloned by site; the partition ECO delays early groups on the extracted
-       parasitics where their spread needs it. On the final partition (the ECO of
-       ``build/branch_s10``) sign-off reads 54.8 ps of skew and 282.0 ps of latency at SS, so
-       skew is closed at the partition; the latency stays over the 240 ps share. Flat at SS on
-       the top built on it (routed base of ``build/top_s10``), every flop and SRAM clock pin is
-       within 595 ps (563.9 ps at most, 519.1 to 561.4 ps at the SRAMs), so the insertion goal
-       is met there; the skew across the hierarchy, 145.5 ps against 100, is the top's own
-       spread (its flops 418.4 to 546.1 ps) and stays open under C-08.
+       parasitics where their spread needs it. On the final partition sign-off reads 54.8 ps of
+       skew and 282.0 ps of latency at SS, so skew is closed at the partition; the latency stays
+       over the 240 ps share. Flat on the top's hold ECO every clk_core flop and SRAM clock pin
+       is within 595 ps (563.1 ps at most at SS), and the skew across the hierarchy is 96.4 ps at
+       SS, but 129.7 ps at FF and 116.5 ps at TT, where the clk_axi registers come early (270.2
+       ps at FF against clk_core flops up to 399.9 ps).
      - ``runs/23_partition_closure_build.rst``, ``runs/25_partition_rebuild_on_logic_fix.rst``,
-       ``runs/top_13_top_on_final_partition.rst``
+       ``runs/top_14_eco_clock_slew_hold.rst``
    * - C-02
      - Hold buffers: 9.46% of the partition's cell area and 26% of the top's.
      - closed

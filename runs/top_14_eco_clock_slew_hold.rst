@@ -173,3 +173,22 @@ Open after this record
   and the README only once the run has ended.
 - The tree stage still leaves leaves with dummy loads whole (``flow/top/clock_trim.tcl``); the
   ECO's clock pass covers it on the routed top.
+
+Flat clock report on the ECO
+----------------------------
+
+``make clock-report`` on the ECO (flat, 3 sessions, 49 min), in ps:
+
+====== ============= ============= ============= =========================
+corner clk_core max  clk_core skew clk_axi range skew across the hierarchy
+====== ============= ============= ============= =========================
+SS     563.1         88.4          466.7-502.1   96.4 (passes)
+TT     456.5         85.8          339.9-370.7   116.5 (fails)
+FF     399.9         89.5          270.2-298.6   129.7 (fails)
+====== ============= ============= ============= =========================
+
+Every partition's flops spread 54.8 ps at SS, and every SRAM clock pin is within 595 ps. At SS
+the top's own flops (474.7 to 559.3 ps) now lie among the partitions' (488.8 to 563.1 ps); on the
+routed base they spanned 418.4 to 546.1 ps. At TT and FF the clk_axi registers come early: the
+AXI tree, behind the divider flop and the clock mux, shrinks with the corner less than the core
+tree's chains of group buffers. The report fails on those two corners.

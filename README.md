@@ -52,8 +52,8 @@ partition), and the CI result from commit `5ff5553`.
 | top DRC and LVS | clean | hold ECO of build/top_s10: detailed route ends with 0 violations and no open net (flow); sign-off of DRC and LVS was still running at this commit | runs/top_14_eco_clock_slew_hold.rst |
 | top port skew | 47.1 ps | passes at SS, TT and FF (hold ECO of build/top_s10, sign-off); 68.4 ps at SS on its routed base | runs/top_14_eco_clock_slew_hold.rst |
 | channels between partitions | at most 12 um | 7.992 um | `flow/report/utilization.py` on build/top_s10 |
-| insertion delay | at most 595 ps, 714 ps through the divider | flat at SS on build/top_s10's routed base: at most 563.9 ps to any flop, 519.1 to 561.4 ps at the 40 SRAM clock pins, AXI registers at most 484.1 ps; the partition's own tree 282.0 ps (sign-off) | `make clock-report` on build/top_s10 (base), runs/top_13_top_on_final_partition.rst, runs/25_partition_rebuild_on_logic_fix.rst |
-| skew | 80 ps in a partition, 100 ps across | partition 54.8 ps (sign-off's figure at SS, and flat in every partition); across the hierarchy 145.5 ps flat at SS on build/top_s10's routed base, set by the top's own flops (418.4 to 546.1 ps) | runs/25_partition_rebuild_on_logic_fix.rst, `make clock-report` on build/top_s10 (base) |
+| insertion delay | at most 595 ps, 714 ps through the divider | flat on the hold ECO of build/top_s10: at most 563.1 ps (SS), 399.9 ps (FF) and 456.5 ps (TT) to any clk_core flop or SRAM clock pin, clk_axi registers at most 502.1 ps at SS; the partition's own tree 282.0 ps (sign-off) | `make clock-report` on build/top_s10 (hold ECO), runs/top_14_eco_clock_slew_hold.rst, runs/25_partition_rebuild_on_logic_fix.rst |
+| skew | 80 ps in a partition, 100 ps across | partition 54.8 ps (sign-off at SS, and flat in every partition); across the hierarchy flat on the hold ECO of build/top_s10: 96.4 ps at SS, but 129.7 ps at FF and 116.5 ps at TT, where the clk_axi registers come early (270.2 ps at FF against clk_core flops up to 399.9 ps); clk_core alone spans 88.4, 89.5 and 85.8 ps | `make clock-report` on build/top_s10 (hold ECO) |
 | hold buffers | under 10% of cell area | partition 2.14% (2,752 cells); top 7.86% (2,593 cells) and chip 2.33% on the hold ECO of build/top_s10 | `flow/report/hold_buffers.py` on build/branch_s10 (ECO) and build/top_s10 (hold ECO) |
 | idle standard-cell power | at most 18% of full load | 9.7% (29.9 of 306.6 mW at SS, 0.63 V, 100 C), an estimate on top_s7, on the earlier partition | `make power-ratio` on build/top_s7 |
 | static IR drop | 2.5% per rail (0.4% partition, 2.1% top) | partition 0.366%, top 1.21% on top_s7, on the earlier partition (sign-off) | runs/25_partition_rebuild_on_logic_fix.rst, runs/top_10_signoff.rst |
@@ -106,9 +106,9 @@ Open (each is on `signoff/pending` where sign-off judges it):
   FF hold pass put two hold buffers that take 287 ps at SS (a pass timed at one corner cannot
   see the other, and a session with both corners times the forwarded clocks wrongly); hold
   -4.4 ps at FF on 2 endpoints, whose capture flop hangs on a clock buffer that the clock pass
-  added without extraction; and 4 data-slew pins at SS. The skew across the hierarchy was
-  145.5 ps flat on the routed base; the flat clock report on the ECO was running at this
-  commit. C-03 and C-08 stay open until the top is signed off.
+  added without extraction; and 4 data-slew pins at SS. Flat on the ECO, the skew across the hierarchy is 96.4 ps at
+  SS (145.5 ps on the routed base) but 129.7 ps at FF and 116.5 ps at TT, where the clk_axi
+  registers come early; `make clock-report` fails on those two corners. C-03 and C-08 stay open until the top is signed off.
 - The flat timing, clock-slew, scan, four-state and power figures, the hand-off set and
   `make signoff` have not run on the final partition (only the flat clock report has, on the
   top's routed base).
