@@ -192,3 +192,15 @@ the top's own flops (474.7 to 559.3 ps) now lie among the partitions' (488.8 to 
 routed base they spanned 418.4 to 546.1 ps. At TT and FF the clk_axi registers come early: the
 AXI tree, behind the divider flop and the clock mux, shrinks with the corner less than the core
 tree's chains of group buffers. The report fails on those two corners.
+
+A rebuild started by mistake
+----------------------------
+
+``make picture-top-routed`` with the default partition paths (``build/branch/...`` rather than
+``build/branch_s10/...``, the same files through a link) found no stamp for its keys, because the
+keys include the paths as written, and rebuilt ``build/top`` (``build/top_s10``) from synthesis:
+it removed the stamps and rewrote the base results up to global route (06:10 to 06:47) before it
+was stopped in detailed routing. The routed base that the ECO read and the ECO's results were
+not touched, and the sign-off run had already copied its inputs; the layout picture was then
+drawn from the ECO's database directly. The next top build starts from synthesis, and stage
+keys that hash contents alone would avoid the same trap.

@@ -9,7 +9,7 @@ is placed eight times under the top level (`pimc_top`), which holds the AXI4-Lit
 registers, the shared divider, the stations and the root clock gates. The target is ASAP7
 at 1.0625 GHz (941 ps).
 
-![Routed top (runs/top_10_signoff.rst): eight partitions in a row between the south and north strips](doc/images/pimc_top_routed.png)
+![Routed top, the hold ECO of build/top_s10 (runs/top_14_eco_clock_slew_hold.rst): eight partitions in a row between the south and north strips](doc/images/pimc_top_routed.png)
 
 **Status: the partition is signed off; the top is not yet.** The partition's final database,
 the ECO of `build/branch_s10` on the RTL changed after the freeze (commit `b1b1351`, recorded in
