@@ -204,8 +204,8 @@ Each row gives the finding, what was done and the run that shows where it stands
      - open
      - The partition is signed off (``SIGNOFF PASS`` on the ECO of ``build/branch_s10``), and the
        top is rebuilt on its views in ``build/top_s10`` and routed clean through its hold ECO.
-       Sign-off of the ECO passes port skew, clock slew and the routed nets, and misses setup
-       (-63.0 ps, 3 endpoints), hold (-4.4 ps, 2 endpoints) and data slew (4 pins); its layout
-       checks were still running when this row was written. The README names the build of each
-       top figure.
+       Sign-off of the ECO ends ``SIGNOFF OPEN`` with 27 checks passed (DRC, LVS, IR drop,
+       clocks and the partition's level check among them) and misses setup (-63.0 ps, 3
+       endpoints), hold (-4.4 ps, 2 endpoints) and data slew (4 pins), each on the pending list.
+       The README names the build of each top figure.
      - ``runs/top_13_top_on_final_partition.rst``, ``runs/top_14_eco_clock_slew_hold.rst``

@@ -51,3 +51,4 @@ top_13_top_on_final_partition,2026-12-26,top hold ECO setup pass trial on the ro
 top_14_eco_clock_slew_hold,2026-12-27,top hold ECO with the kit's clock gate Liberty (route; 34 nets open; sign-off stopped after LVS; not recorded),-680.2,,-4.2,,6,,
 top_14_eco_clock_slew_hold,2026-12-27,top hold ECO routed (flow; detailed route after 17 passes),,,,,0,,
 top_14_eco_clock_slew_hold,2026-12-27,top hold ECO sign-off (func; setup SS; hold FF),-63.0,-126.4,-4.4,,,,
+top_14_eco_clock_slew_hold,2026-12-27,top hold ECO sign-off SIGNOFF OPEN (27 passed; pending: setup SS, hold FF, slew SS),-63.0,-126.4,-4.4,,0,2565.3,

@@ -164,13 +164,21 @@ nets that the extraction does not cover.
 
 The four slew pins are on nets whose routing or loads the ECO changed after its slew pass.
 
+The run ended at 07:29 (DRC 84 min of it)::
+
+    PASS  drc          3 of 3 items passed, 5041 s
+    PASS  levels       1 of 1 items passed, 0 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN pimc_top (not signed off): 27 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Routing, LVS, IR drop (1.04% on VDD, 0.94% on VSS, against 2.1%), power (443.1 mW in all),
+clocks, gate-level simulation, bench, coverage and mutants pass, and so does the partition's
+level check. The figures are in ``runs/signoff.csv``.
+
 Open after this record
 ----------------------
 
 - The three misses above, each on the pending list with its figure.
-- The rest of the sign-off run (routing, DRC, LVS, IR, power, gate-level simulation, bench,
-  mutants) was still running when this record was written; its verdict is in ``runs/signoff.csv``
-  and the README only once the run has ended.
 - The tree stage still leaves leaves with dummy loads whole (``flow/top/clock_trim.tcl``); the
   ECO's clock pass covers it on the routed top.
 

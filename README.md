@@ -22,19 +22,20 @@ rules on the kept clock wires, which the ECO now takes off routed clock nets bef
 (commit `3f77bfd`), and the ECO's route then took 13 min 35 s.
 
 The top is rebuilt on that partition's views in `build/top_s10`
-(`runs/top_13_top_on_final_partition.rst`), and its hold ECO now carries a clock pass, a slew
-pass and a setup pass ahead of the hold passes (`runs/top_14_eco_clock_slew_hold.rst`, flow at
-commit `01e7e4b`). Sign-off of that ECO reads port skew, clock slew, hold at TT and the routed
-nets passing, and three misses, each on `signoff/pending`: setup -63.0 ps at SS on 3 AXI-to-core
-endpoints (hold buffers of the FF pass), hold -4.4 ps at FF on 2 endpoints (a flop on a clock
-buffer that the clock pass added) and 4 data-slew pins at SS (337.6 ps at worst). Its routing,
-DRC, LVS, IR, power, gate-level simulation, bench and mutant checks were still running when
-this was written, so `pimc_top` is not signed off.
+(`runs/top_13_top_on_final_partition.rst`), and its hold ECO carries a clock pass, a slew pass
+and a setup pass ahead of the hold passes (`runs/top_14_eco_clock_slew_hold.rst`, flow at commit
+`01e7e4b`). Sign-off of that ECO (`signoff run signoff/pimc_top.toml --record`) ends `SIGNOFF
+OPEN` with 27 checks passed: DRC, LVS, routing, IR drop (1.04% on VDD), power, clocks (port skew
+and clock slew included), gate-level simulation, bench, coverage, mutants and the partition's
+level check pass. Three misses stand on `signoff/pending`: setup -63.0 ps at SS on 3
+AXI-to-core endpoints (hold buffers of the FF pass), hold -4.4 ps at FF on 2 endpoints (a flop
+on a clock buffer that the clock pass added) and 4 data-slew pins at SS (337.6 ps at worst).
+`pimc_top` is not signed off.
 
 Every figure below names its run. Partition figures come from the sign-off of the ECO of
 `build/branch_s10` unless marked, top figures from the hold ECO of `build/top_s10` (flow at
 commit `01e7e4b`) where marked, else from its routed base or from `build/top_s7` (an earlier
-partition), and the CI result from commit `5ff5553`.
+partition), and the CI result from commit `03463be`.
 
 ## Targets and measured results
 
@@ -49,14 +50,14 @@ partition), and the CI result from commit `5ff5553`.
 | partition DRC and LVS | clean | routing, DRC and LVS checks pass | runs/25_partition_rebuild_on_logic_fix.rst |
 | partition IR drop | 0.4% per rail | 0.366% (sign-off, VSS) | runs/25_partition_rebuild_on_logic_fix.rst |
 | top setup and hold | 0 | hold ECO of build/top_s10 (sign-off): setup -63.0 ps (func SS, 3 endpoints, AXI to core), hold -4.4 ps (func and shift FF, 2 endpoints), hold at TT passes; the routed base read -36.6 ps and -23.3 ps | runs/top_14_eco_clock_slew_hold.rst |
-| top DRC and LVS | clean | hold ECO of build/top_s10: detailed route ends with 0 violations and no open net (flow); sign-off of DRC and LVS was still running at this commit | runs/top_14_eco_clock_slew_hold.rst |
+| top DRC and LVS | clean | hold ECO of build/top_s10: DRC, LVS and routing pass (sign-off); the detailed route ends with 0 violations and no open net | runs/top_14_eco_clock_slew_hold.rst |
 | top port skew | 47.1 ps | passes at SS, TT and FF (hold ECO of build/top_s10, sign-off); 68.4 ps at SS on its routed base | runs/top_14_eco_clock_slew_hold.rst |
 | channels between partitions | at most 12 um | 7.992 um | `flow/report/utilization.py` on build/top_s10 |
 | insertion delay | at most 595 ps, 714 ps through the divider | flat on the hold ECO of build/top_s10: at most 563.1 ps (SS), 399.9 ps (FF) and 456.5 ps (TT) to any clk_core flop or SRAM clock pin, clk_axi registers at most 502.1 ps at SS; the partition's own tree 282.0 ps (sign-off) | `make clock-report` on build/top_s10 (hold ECO), runs/top_14_eco_clock_slew_hold.rst, runs/25_partition_rebuild_on_logic_fix.rst |
 | skew | 80 ps in a partition, 100 ps across | partition 54.8 ps (sign-off at SS, and flat in every partition); across the hierarchy flat on the hold ECO of build/top_s10: 96.4 ps at SS, but 129.7 ps at FF and 116.5 ps at TT, where the clk_axi registers come early (270.2 ps at FF against clk_core flops up to 399.9 ps); clk_core alone spans 88.4, 89.5 and 85.8 ps | `make clock-report` on build/top_s10 (hold ECO) |
 | hold buffers | under 10% of cell area | partition 2.14% (2,752 cells); top 7.86% (2,593 cells) and chip 2.33% on the hold ECO of build/top_s10 | `flow/report/hold_buffers.py` on build/branch_s10 (ECO) and build/top_s10 (hold ECO) |
 | idle standard-cell power | at most 18% of full load | 9.7% (29.9 of 306.6 mW at SS, 0.63 V, 100 C), an estimate on top_s7, on the earlier partition | `make power-ratio` on build/top_s7 |
-| static IR drop | 2.5% per rail (0.4% partition, 2.1% top) | partition 0.366%, top 1.21% on top_s7, on the earlier partition (sign-off) | runs/25_partition_rebuild_on_logic_fix.rst, runs/top_10_signoff.rst |
+| static IR drop | 2.5% per rail (0.4% partition, 2.1% top) | partition 0.366% (sign-off); top 1.04% on VDD and 0.94% on VSS on the hold ECO of build/top_s10 (sign-off) | runs/25_partition_rebuild_on_logic_fix.rst, runs/top_14_eco_clock_slew_hold.rst |
 | SLVT share | at most 35% at every level | partition 23.5%; top 11.9% and chip 23.2% on the hold ECO of build/top_s10 | `flow/report/vt_share.py` on build/branch_s10 (ECO) and build/top_s10 (hold ECO) |
 | coverage | 90% of lines and branches | top 98.7% and 97.7%, partition 98.6% and 97.4% | runs/08_coverage.rst |
 
@@ -120,8 +121,9 @@ Open (each is on `signoff/pending` where sign-off judges it):
   `DIAG_LOAD` of 16 and TX peaks of 4,096 or 8,192, and a few with `DIAG_LOAD` of 1,024 to
   16,384 (39 and 68 of about 11,000 solves). Whether the truncated correlation products can
   leave the matrix indefinite has not been examined (`runs/26_solve_time.rst`).
-- CI: `make ci` through `.ci/run` on a fresh clone of commit `5ff5553` with an empty home
-  folder: 7 passed, 0 failed, 23 min 25 s beside a top detailed route.
+- CI: `make ci` through `.ci/run` on a fresh clone of commit `03463be` with an empty home
+  folder: 7 passed, 0 failed, 28 min 55 s beside the top's sign-off run (10 jobs) and its flat
+  clock-slew run (23 min 25 s on `5ff5553` beside a top detailed route alone).
 
 ## Using the repository
 
