@@ -27,11 +27,18 @@ if { $::env(ECO_STEP) eq "repair" } {
 read_db $::env(ECO_INPUT_ODB)
 set block [ord::get_db_block]
 
+# Each net's pins, so that a net whose pins changed is routed again
+# A count of pins missed a pin moved from one net to another with another taking its place, as
+# where the clock pass puts a delay chain ahead of a buffer.
 proc net_pins { } {
   set pins [dict create]
   foreach net [[ord::get_db_block] getNets] {
     if { ![$net isSpecial] } {
-      dict set pins [$net getName] [llength [$net getITerms]]
+      set names {}
+      foreach pin [$net getITerms] {
+        lappend names "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+      }
+      dict set pins [$net getName] [lsort $names]
     }
   }
   return $pins
@@ -222,6 +229,47 @@ if { $::env(ECO_STEP) eq "repair" && $::env(ECO_MODE) eq "clock" } {
     }
   }
   puts "Hold ECO: clock, $moved far flops on $leaves buffers of their own"
+
+  # Delay the AXI tree at its root
+  # The tree stage balanced the clk_axi registers to the partitions' flops at SS on estimated
+  # wires. The AXI tree, behind the divider flop and the clock mux, is a few large buffers, and
+  # shrinks less from SS to FF than the core tree's chains of group buffers: in the flat clock
+  # report of the earlier ECO the clk_axi registers lay at 466.7 to 502.1 ps at SS, inside the
+  # core's 474.7 to 563.1 ps, but at 270.2 to 298.6 ps at FF against the core's 310.4 to
+  # 399.9 ps (skew across the hierarchy 129.7 ps against 100), and the AXI-to-core paths missed
+  # hold at FF by up to 23.3 ps. Their hold buffers then took 287 ps at SS and missed setup there
+  # by 63.0 ps. A chain of small buffers between the mux and the root buffer delays every AXI
+  # register and the forwarded clock alike, so the AXI ports keep their timing. In timing
+  # sessions on that ECO with its extraction, four BUFx2 in SLVT moved the AXI registers by
+  # +36.1 ps at FF and +59.3 ps at SS, and the worst AXI-to-core hold at FF from +1.7 ps (with
+  # the hold buffers) to +33.9 ps.
+  lassign $::env(ECO_AXI_ROOT_DELAY) delay_cell delay_count
+  set root [$block findInst clk_axi_root_buffer]
+  set delay_master [[ord::get_db] findMaster $delay_cell]
+  if { $root == "NULL" || $delay_master == "NULL" } {
+    utl::error FLW 927 "No clk_axi_root_buffer or no cell $delay_cell for the AXI root delay."
+  }
+  set root_pin [$root findITerm A]
+  set root_net [$root_pin getNet]
+  set kept [$root_net isDoNotTouch]
+  $root_net setDoNotTouch 0
+  lassign [$root getLocation] root_x root_y
+  set previous $root_net
+  for { set stage 0 } { $stage < $delay_count } { incr stage } {
+    set buffer [odb::dbInst_create $block $delay_master clk_axi_root_delay_$stage]
+    set net [odb::dbNet_create $block clk_axi_root_delay_${stage}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr { $root_x - ($stage + 1) * [$delay_master getWidth] }] $root_y
+    $buffer setPlacementStatus PLACED
+    set previous $net
+  }
+  $root_pin disconnect
+  $root_pin connect $previous
+  $root_net setDoNotTouch $kept
+  puts "Hold ECO: clock, $delay_count $delay_cell between the clock mux and clk_axi_root_buffer"
+
   write_db $::env(ECO_OUTPUT_ODB)
   exit
 }
@@ -237,25 +285,104 @@ if { $::env(ECO_STEP) eq "repair" } {
 
   # The setup pass times the functional mode
   if { $::env(ECO_MODE) in {setup slew} } {
-    read_sdc flow/top/func.sdc
+    set sdc flow/top/func.sdc
   } else {
-    read_sdc flow/top/$::env(ECO_MODE).sdc
+    set sdc flow/top/$::env(ECO_MODE).sdc
   }
+  read_sdc $sdc
   source $::env(PLATFORM_DIR)/setRC.tcl
   source flow/common/set_rc.tcl
+  set_propagated_clock [all_clocks]
+
+  # Estimate the nets that the earlier passes changed
+  # In the routed extraction a net that an earlier pass added has no parasitics, and a net whose
+  # pins changed keeps the wires of its old pins. On the earlier ECO of build/top_s10 a leaf's
+  # input net that the clock pass had given two buffers 66 um away kept its old wires in the
+  # hold passes, which read the clock of the buffers' flops 28 ps early at FF; routed, two scan
+  # inputs there missed hold by 4.4 ps. Every net whose pins no longer match the extraction is
+  # taken from a placement estimate of this database, calibrated on the nets that did not
+  # change (flow/top/spef_merge.py), and the merged parasitics are read in their place.
+  set stem [file rootname $::env(ECO_OUTPUT_ODB)]
+  estimate_parasitics -placement -spef_file ${stem}_estimate.spef
+  set file [open ${stem}_pins.txt w]
+  foreach net [$block getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set pins [list [$net getName] [$net getSigType]]
+    foreach pin [$net getITerms] {
+      lappend pins "[[$pin getInst] getName]:[[$pin getMTerm] getName]"
+    }
+    foreach port [$net getBTerms] {
+      lappend pins "P:[$port getName]"
+    }
+    puts $file [join $pins "\t"]
+  }
+  close $file
+  puts [exec python3 flow/top/spef_merge.py --base $::env(ECO_INPUT_SPEF) \
+    --estimate ${stem}_estimate.spef --pins ${stem}_pins.txt --out ${stem}.spef \
+    --list ${stem}_estimated.txt]
+  file delete ${stem}_estimate.spef ${stem}_pins.txt
+  read_spef ${stem}.spef
+
+  # Read the constraints again, so that the port budgets count from the register chosen on the
+  # merged parasitics
+  read_sdc $sdc
   set_propagated_clock [all_clocks]
   sta::set_analysis_type_cmd on_chip_variation
   sta::set_recovery_removal_checks_enabled 1
   sta::set_gated_clk_checks_enabled 1
 
-  # Read the routed parasitics
-  # A net that an earlier pass split keeps its routed parasitics on the part that the driver
-  # still drives, and a new net has none until it is routed, which reads its data path early.
-  read_spef $::env(ECO_INPUT_SPEF)
+  # Read the merged parasitics again, since the loads set after the first reading are timed
+  # wrongly until then
+  read_spef ${stem}.spef
+
+  # Hold margin at the registers of changed clock nets
+  # Estimated, the leaf's input net above still read its buffers' flops 9 ps before the routed
+  # extraction did (22.9 fF estimated against 32.0 fF routed on 66 um: the router's detours over
+  # a routed top). Registers clocked from a net that an ECO pass changed get ECO_CLOCK_HOLD_EXTRA
+  # more hold uncertainty in these passes, on top of the constraints' own.
+  set file [open $sdc r]
+  set text [read $file]
+  close $file
+  if { ![regexp -line {^set_clock_uncertainty -hold ([0-9.]+) \[all_clocks\]} $text -> hold_uncertainty] } {
+    utl::error FLW 928 "No hold uncertainty for all clocks in $sdc."
+  }
+  set file [open ${stem}_estimated.txt r]
+  set estimated [split [string trim [read $file]] "\n"]
+  close $file
+  set margin_pins {}
+  foreach name $estimated {
+    set net [$block findNet $name]
+    if { $net == "NULL" || [$net getSigType] ne "CLOCK" } {
+      continue
+    }
+    foreach pin [$net getITerms] {
+      set master [[$pin getInst] getMaster]
+      if { ![$pin isInputSignal] || ![$master isSequential] || [string match ICG* [$master getName]] } {
+        continue
+      }
+      set pin_name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+      set sta_pin [get_pins -quiet $pin_name]
+      if { [llength $sta_pin] != 1 } {
+        utl::error FLW 929 "No timing pin for $pin_name on the changed clock net [$net getName]."
+      }
+      lappend margin_pins $sta_pin
+    }
+  }
+  if { [llength $margin_pins] > 0 } {
+    set_clock_uncertainty -hold [expr { $hold_uncertainty + $::env(ECO_CLOCK_HOLD_EXTRA) }] $margin_pins
+  }
+  puts "Hold ECO: $::env(ECO_MODE) at $::env(CORNERS), [llength $margin_pins] registers on changed clock nets\
+    with $::env(ECO_CLOCK_HOLD_EXTRA) ps more hold uncertainty"
   if { [info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne "" } {
     set_dont_use $::env(DONT_USE_CELLS)
   }
-  unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+  # Free the smallest hold cell alone
+  # With HB1 to HB4 free, the repair chose HB4 for every miss: 75 ps at FF and 173 ps at SS on
+  # one AXI-to-core path that missed hold at FF by 9.5 ps with its margin, which then missed
+  # setup at SS by 98 ps with a second one. A pass timed at FF alone cannot see that.
+  unset_dont_use [get_lib_cells */HB1xp67_ASAP7_75t_*]
   remove_fillers
 
   # Upsize the drivers of nets whose routed slew misses at SS
@@ -526,8 +653,8 @@ global_connect
 # takes it up.
 set destroyed 0
 set touched 0
-dict for { name count } [net_pins] {
-  if { [dict exists $pins_before $name] && [dict get $pins_before $name] == $count \
+dict for { name pins } [net_pins] {
+  if { [dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins \
     && ![dict exists $neighbour_nets $name] } {
     continue
   }
@@ -547,8 +674,8 @@ dict for { name count } [net_pins] {
 }
 puts "Hold ECO: $destroyed nets unrouted, $touched new nets"
 set rerouted {}
-dict for { name count } [net_pins] {
-  if { [dict exists $pins_before $name] && [dict get $pins_before $name] == $count \
+dict for { name pins } [net_pins] {
+  if { [dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins \
     && ![dict exists $neighbour_nets $name] } {
     continue
   }

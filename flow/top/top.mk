@@ -191,12 +191,22 @@ TOP_HOLD_PASSES := clock:slow slew:slow setup:slow func:fast shift:slow shift:fa
 # Flops further than this (um) from their leaf's driver get a buffer of their own (clock pass).
 TOP_CLOCK_REACH := 40
 # Drivers are upsized until their nets' routed slew at SS is under this (ps; the limit is 320).
-TOP_SLEW_TARGET := 290
+# With 290, the route of the ECO on build/top_s10 took 4 nets that the pass had left under it
+# over 320 (up to 337.6 ps on an INVx1 driving a partition 98 um away); 260 resized 240 drivers
+# there in a trial of the pass, against 182.
+TOP_SLEW_TARGET := 260
+# The clock pass delays the AXI tree at its root by this chain (cell, count).
+TOP_AXI_ROOT_DELAY := BUFx2_ASAP7_75t_SL 4
+# Registers on clock nets that the ECO changed get this much more hold uncertainty (ps) in the
+# timing passes, for the estimate of their rerouted clock wires.
+TOP_CLOCK_HOLD_EXTRA := 10
 # The timing passes read the kit's SEQ Liberty with the clock gates' CLK to GCLK condition left
 # out, as sign-off reads it (flow/top/gate_liberty.py).
 TOP_GATE_LIBERTY := $(foreach threshold,RVT LVT SLVT,$(foreach corner,SS FF,\
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$(threshold)_$(corner)_nldm_220123.lib))
-TOP_HOLD_KEY := $(call content_key,flow/top/hold_eco.tcl flow/top/gate_liberty.py flow/top/func.sdc flow/top/shift.sdc,$(TOP_FINISH_KEY) $(TOP_HOLD_MARGIN) $(TOP_AXI_HOLD_MARGIN) $(TOP_HOLD_PASSES) $(TOP_CLOCK_REACH) $(TOP_SLEW_TARGET))
+TOP_HOLD_KEY := $(call content_key,flow/top/hold_eco.tcl flow/top/gate_liberty.py flow/top/spef_merge.py \
+  flow/top/func.sdc flow/top/shift.sdc,$(TOP_FINISH_KEY) $(TOP_HOLD_MARGIN) $(TOP_AXI_HOLD_MARGIN) \
+  $(TOP_HOLD_PASSES) $(TOP_CLOCK_REACH) $(TOP_SLEW_TARGET) $(TOP_AXI_ROOT_DELAY) $(TOP_CLOCK_HOLD_EXTRA))
 TOP_HOLD_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   BRANCH_RESULTS=$(BRANCH_FINAL_RESULTS) \
   DESIGN_CONFIG=flow/top/finish.mk WORK_HOME=$(TOP_WORK) BRANCH_VIEWS=$(BRANCH_VIEWS) FLOW_VARIANT=hold \
@@ -213,6 +223,7 @@ $(TOP_STAMPS)/hold-$(TOP_HOLD_KEY): | $(TOP_STAMPS)/final-$(TOP_FINISH_KEY)
 	    ECO_STEP=repair ECO_MODE=$$mode ECO_INPUT_ODB=$$input ECO_INPUT_SPEF=$(TOP_RESULTS)/6_final.spef \
 	    ECO_STATE=$(TOP_HOLD_RESULTS)/5_4_state.tcl ECO_HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
 	    ECO_AXI_HOLD_MARGIN=$(TOP_AXI_HOLD_MARGIN) ECO_CLOCK_REACH=$(TOP_CLOCK_REACH) ECO_SLEW_TARGET=$(TOP_SLEW_TARGET) \
+	    ECO_AXI_ROOT_DELAY='$(TOP_AXI_ROOT_DELAY)' ECO_CLOCK_HOLD_EXTRA=$(TOP_CLOCK_HOLD_EXTRA) \
 	    ECO_LIBERTY=$(TOP_HOLD_RESULTS)/liberty \
 	    ECO_OUTPUT_ODB=$(TOP_HOLD_RESULTS)/5_4_$${mode}_$$corner.odb || exit 1; \
 	  input=$(TOP_HOLD_RESULTS)/5_4_$${mode}_$$corner.odb; \
