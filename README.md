@@ -149,7 +149,7 @@ project's sign-off tool. Only `SIGNOFF PASS` from `signoff` counts as signed off
 | `make solver-test` | the solver's unit test, with its solve-time figures checked against the specification |
 | `signoff run signoff/pimc_branch.toml` | sign-off of a level (`--only` for some checks) |
 
-The test command is `make ci`. It runs the model tests, the solver's unit test, the partition's synthesis, floorplan
+The test command is `make ci`. It runs the model tests, the unit test of the hold ECO's parasitics merge (`tests/flow/test_spef_merge.py`), the solver's unit test, the partition's synthesis, floorplan
 and a global placement without its timing and routability passes (in `build/ci_branch`) with
 its constraint, placement and floorplan checks, `signoff run --early` on both levels, and
 `signoff run --only lock,design,bench,coverage` on both levels. The mutants run in
