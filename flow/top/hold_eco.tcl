@@ -284,7 +284,7 @@ if { $::env(ECO_STEP) eq "repair" } {
   read_spef $::env(ECO_INPUT_SPEF)
 
   # The setup pass times the functional mode
-  if { $::env(ECO_MODE) in {setup slew} } {
+  if { $::env(ECO_MODE) in {setup slew recover} } {
     set sdc flow/top/func.sdc
   } else {
     set sdc flow/top/$::env(ECO_MODE).sdc
@@ -345,8 +345,9 @@ if { $::env(ECO_STEP) eq "repair" } {
   set file [open $sdc r]
   set text [read $file]
   close $file
-  if { ![regexp -line {^set_clock_uncertainty -hold ([0-9.]+) \[all_clocks\]} $text -> hold_uncertainty] } {
-    utl::error FLW 928 "No hold uncertainty for all clocks in $sdc."
+  if { ![regexp -line {^set_clock_uncertainty -hold ([0-9.]+) \[all_clocks\]} $text -> hold_uncertainty]
+       || ![regexp -line {^set_clock_uncertainty -setup ([0-9.]+) \[all_clocks\]} $text -> setup_uncertainty] } {
+    utl::error FLW 928 "No setup or hold uncertainty for all clocks in $sdc."
   }
   set file [open ${stem}_estimated.txt r]
   set estimated [split [string trim [read $file]] "\n"]
@@ -370,8 +371,12 @@ if { $::env(ECO_STEP) eq "repair" } {
       lappend margin_pins $sta_pin
     }
   }
+  # A pin's uncertainty replaces its clock's for both checks, so the setup figure is set again:
+  # with the hold figure alone, those registers were timed without setup uncertainty, and a
+  # trial read +0.65 ps of setup at SS where sign-off read -29.3 ps.
   if { [llength $margin_pins] > 0 } {
     set_clock_uncertainty -hold [expr { $hold_uncertainty + $::env(ECO_CLOCK_HOLD_EXTRA) }] $margin_pins
+    set_clock_uncertainty -setup $setup_uncertainty $margin_pins
   }
   puts "Hold ECO: $::env(ECO_MODE) at $::env(CORNERS), [llength $margin_pins] registers on changed clock nets\
     with $::env(ECO_CLOCK_HOLD_EXTRA) ps more hold uncertainty"
@@ -390,8 +395,9 @@ if { $::env(ECO_STEP) eq "repair" } {
   # driven by INVx1 and INVx2 behind flops into the partitions' divider and register ports, by
   # x1 logic cells into the south strip's registers and by x1 scan flops: the repair after
   # global route had read them under the limit on estimated wires. Each driver of a net with a
-  # pin over ECO_SLEW_TARGET on the extracted wires goes up through the sizes of its own cell
-  # and threshold until the net's pins come under that target, or to the largest size. A
+  # pin over ECO_SLEW_TARGET on the extracted wires goes first to the faster thresholds of its
+  # own cell, which keep its footprint and wires, and then up through the sizes of its own cell
+  # and threshold, until the net's pins come under that target, or to the largest size. A
   # resized cell is placed again and its nets are routed again in the route step.
   if { $::env(ECO_MODE) eq "slew" } {
     set_max_transition $::env(ECO_SLEW_TARGET) [current_design]
@@ -438,6 +444,7 @@ if { $::env(ECO_STEP) eq "repair" } {
       return $worst
     }
     set resized 0
+    set swapped 0
     set short 0
     dict for { name entry } $drivers {
       lassign $entry cell net
@@ -448,6 +455,15 @@ if { $::env(ECO_STEP) eq "repair" } {
         incr short
         continue
       }
+      # Faster thresholds of the same cell first, which keep its footprint and every wire, then
+      # larger sizes of its own threshold
+      set ladder {}
+      foreach faster [lrange {R L SL} [expr { [lsearch {R L SL} $threshold] + 1 }] end] {
+        set lib_cell [get_lib_cells -quiet "*/${family}x${size}${fast}_ASAP7_75t_$faster"]
+        if { [llength $lib_cell] == 1 && ![get_property $lib_cell dont_use] } {
+          lappend ladder [get_name $lib_cell]
+        }
+      }
       set sizes {}
       foreach lib_cell [get_lib_cells "*/${family}x*_ASAP7_75t_$threshold"] {
         set candidate [get_name $lib_cell]
@@ -456,10 +472,13 @@ if { $::env(ECO_STEP) eq "repair" } {
           lappend sizes [list $other $candidate]
         }
       }
+      foreach entry [lsort -integer -index 0 $sizes] {
+        lappend ladder [lindex $entry 1]
+      }
       set before [net_slew $net]
       set after $before
-      foreach entry [lsort -integer -index 0 $sizes] {
-        replace_cell $cell [lindex $entry 1]
+      foreach candidate $ladder {
+        replace_cell $cell $candidate
         set after [net_slew $net]
         if { $after <= $::env(ECO_SLEW_TARGET) } {
           break
@@ -468,12 +487,18 @@ if { $::env(ECO_STEP) eq "repair" } {
       if { $after > $::env(ECO_SLEW_TARGET) } {
         incr short
       }
-      if { [[$inst getMaster] getName] ne $master } {
-        incr resized
-        puts [format "Hold ECO: slew, %s %s to %s, %.1f to %.1f ps" $name $master [[$inst getMaster] getName] $before $after]
+      set new_master [[$inst getMaster] getName]
+      if { $new_master ne $master } {
+        if { [regsub {_(SL|L|R)$} $new_master {} ] eq [regsub {_(SL|L|R)$} $master {}] } {
+          incr swapped
+        } else {
+          incr resized
+        }
+        puts [format "Hold ECO: slew, %s %s to %s, %.1f to %.1f ps" $name $master $new_master $before $after]
       }
     }
-    puts "Hold ECO: slew, [dict size $drivers] drivers over $::env(ECO_SLEW_TARGET) ps, $resized resized, $short still over, $unsized without a driver to size"
+    puts "Hold ECO: slew, [dict size $drivers] drivers over $::env(ECO_SLEW_TARGET) ps, $swapped swapped to\
+      a faster threshold, $resized resized, $short still over, $unsized without a driver to size"
     if { ![info exists ::env(ECO_REPAIR_ONLY)] || !$::env(ECO_REPAIR_ONLY) } {
       write_db $::env(ECO_OUTPUT_ODB)
     }
@@ -485,7 +510,7 @@ if { $::env(ECO_STEP) eq "repair" } {
   # the routed base, where global route's repair had left +0.26 ps. A trial of this pass on the
   # routed base swapped 46 cells to a faster threshold and ended at +0.67 ps. A cell of the same
   # footprint keeps its pin shapes, so its wires stay; any other change stops the step.
-  if { $::env(ECO_MODE) eq "setup" } {
+  if { $::env(ECO_MODE) in {setup recover} } {
     global_route -start_incremental
     set masters [dict create]
     foreach inst [$block getInsts] {
@@ -518,11 +543,55 @@ if { $::env(ECO_STEP) eq "repair" } {
     report_worst_slack -max
     report_tns -max
     report_worst_slack -min
+
+    # Guard the nets of paths with little setup slack at SS from the hold passes
+    # The hold passes time FF alone. On build/top_s10 the func pass put a hold cell on the output
+    # of an AXI register for a path into u_register_bus.incoming[28] that missed hold by 9.5 ps
+    # with its margin; the same net leads to reply_valid, which then missed setup at SS by 29.3 ps
+    # in sign-off (the cell takes 104 ps there). Every net on the worst path into an endpoint with
+    # less than ECO_SETUP_GUARD of setup slack here is listed, and the hold passes leave those
+    # nets untouched, so that their hold cells go on the branches that only the hold paths use.
+    if { $::env(ECO_MODE) eq "setup" } {
+      set guarded [dict create]
+      set paths [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+        -slack_max $::env(ECO_SETUP_GUARD)]
+      foreach path $paths {
+        foreach point [get_property $path points] {
+          set pin [get_property $point pin]
+          set net [get_nets -quiet -of_objects $pin]
+          if { $net ne "" } {
+            dict set guarded [get_full_name $net] 1
+          }
+        }
+      }
+      set file [open [file dirname $::env(ECO_STATE)]/5_4_setup_guard.txt w]
+      puts $file [join [dict keys $guarded] "\n"]
+      close $file
+      puts "Hold ECO: setup at $::env(CORNERS), [dict size $guarded] nets on the worst paths of\
+        [llength $paths] endpoints under $::env(ECO_SETUP_GUARD) ps guarded from hold cells"
+    }
     if { ![info exists ::env(ECO_REPAIR_ONLY)] || !$::env(ECO_REPAIR_ONLY) } {
       write_db $::env(ECO_OUTPUT_ODB)
     }
     exit
   }
+
+  # Leave the guarded nets to setup
+  set guard_file [file dirname $::env(ECO_STATE)]/5_4_setup_guard.txt
+  if { ![file exists $guard_file] } {
+    utl::error FLW 930 "No setup guard list $guard_file: the setup pass runs before the hold passes."
+  }
+  set file [open $guard_file r]
+  set guarded {}
+  foreach name [split [string trim [read $file]] "\n"] {
+    set net [$block findNet $name]
+    if { $net != "NULL" && ![$net isDoNotTouch] } {
+      $net setDoNotTouch 1
+      lappend guarded $net
+    }
+  }
+  close $file
+  puts "Hold ECO: $::env(ECO_MODE) at $::env(CORNERS), [llength $guarded] nets guarded for setup"
 
   set before [llength [$block getInsts]]
   puts "Hold ECO: $::env(ECO_MODE) at $::env(CORNERS), before repair"
@@ -543,6 +612,9 @@ if { $::env(ECO_STEP) eq "repair" } {
   report_worst_slack -min
   report_tns -min
   report_worst_slack -max
+  foreach net $guarded {
+    $net setDoNotTouch 0
+  }
 
   # Stop here in a trial of the repair alone
   if { ![info exists ::env(ECO_REPAIR_ONLY)] || !$::env(ECO_REPAIR_ONLY) } {

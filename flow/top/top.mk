@@ -187,14 +187,19 @@ TOP_HOLD_MARGIN := 5
 # route of the earlier ECO ended with 124 violations; with 5 ps the func pass added 103 cells and
 # the shift passes 25 and 24 (24 and 20 before), each mode ending at +5 ps or more.
 TOP_AXI_HOLD_MARGIN := 5
-TOP_HOLD_PASSES := clock:slow slew:slow setup:slow func:fast shift:slow shift:fast
+TOP_HOLD_PASSES := clock:slow slew:slow setup:slow func:fast shift:slow shift:fast recover:slow
+# The hold passes leave alone the nets of paths with less setup slack than this at SS (ps), about
+# what one HB1 takes there; the recover pass then swaps thresholds for what setup is left.
+TOP_SETUP_GUARD := 120
 # Flops further than this (um) from their leaf's driver get a buffer of their own (clock pass).
 TOP_CLOCK_REACH := 40
-# Drivers are upsized until their nets' routed slew at SS is under this (ps; the limit is 320).
-# With 290, the route of the ECO on build/top_s10 took 4 nets that the pass had left under it
-# over 320 (up to 337.6 ps on an INVx1 driving a partition 98 um away); 260 resized 240 drivers
-# there in a trial of the pass, against 182.
-TOP_SLEW_TARGET := 260
+# Drivers are swapped to a faster threshold or upsized until their nets' routed slew at SS is
+# under this (ps; the limit is 320). With 290, the route of the ECO on build/top_s10 took 4 nets
+# that the pass had left under it over 320 (up to 337.6 ps on an INVx1 driving a partition 98 um
+# away). With 260 one of them still came out at 336.3 ps: its wire was kept, but new wires beside
+# it raised its capacitance from 12.4 to 20.2 fF; the pass had read it at 217.6 ps. At 200 ps
+# the pass swaps 189 drivers to a faster threshold and resizes 210 (239 at 260 ps without swaps).
+TOP_SLEW_TARGET := 200
 # The clock pass delays the AXI tree at its root by this chain (cell, count).
 TOP_AXI_ROOT_DELAY := BUFx2_ASAP7_75t_SL 4
 # Registers on clock nets that the ECO changed get this much more hold uncertainty (ps) in the
@@ -206,7 +211,7 @@ TOP_GATE_LIBERTY := $(foreach threshold,RVT LVT SLVT,$(foreach corner,SS FF,\
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$(threshold)_$(corner)_nldm_220123.lib))
 TOP_HOLD_KEY := $(call content_key,flow/top/hold_eco.tcl flow/top/gate_liberty.py flow/top/spef_merge.py \
   flow/top/func.sdc flow/top/shift.sdc,$(TOP_FINISH_KEY) $(TOP_HOLD_MARGIN) $(TOP_AXI_HOLD_MARGIN) \
-  $(TOP_HOLD_PASSES) $(TOP_CLOCK_REACH) $(TOP_SLEW_TARGET) $(TOP_AXI_ROOT_DELAY) $(TOP_CLOCK_HOLD_EXTRA))
+  $(TOP_HOLD_PASSES) $(TOP_CLOCK_REACH) $(TOP_SLEW_TARGET) $(TOP_AXI_ROOT_DELAY) $(TOP_CLOCK_HOLD_EXTRA) $(TOP_SETUP_GUARD))
 TOP_HOLD_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   BRANCH_RESULTS=$(BRANCH_FINAL_RESULTS) \
   DESIGN_CONFIG=flow/top/finish.mk WORK_HOME=$(TOP_WORK) BRANCH_VIEWS=$(BRANCH_VIEWS) FLOW_VARIANT=hold \
@@ -224,6 +229,7 @@ $(TOP_STAMPS)/hold-$(TOP_HOLD_KEY): | $(TOP_STAMPS)/final-$(TOP_FINISH_KEY)
 	    ECO_STATE=$(TOP_HOLD_RESULTS)/5_4_state.tcl ECO_HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
 	    ECO_AXI_HOLD_MARGIN=$(TOP_AXI_HOLD_MARGIN) ECO_CLOCK_REACH=$(TOP_CLOCK_REACH) ECO_SLEW_TARGET=$(TOP_SLEW_TARGET) \
 	    ECO_AXI_ROOT_DELAY='$(TOP_AXI_ROOT_DELAY)' ECO_CLOCK_HOLD_EXTRA=$(TOP_CLOCK_HOLD_EXTRA) \
+	    ECO_SETUP_GUARD=$(TOP_SETUP_GUARD) \
 	    ECO_LIBERTY=$(TOP_HOLD_RESULTS)/liberty \
 	    ECO_OUTPUT_ODB=$(TOP_HOLD_RESULTS)/5_4_$${mode}_$$corner.odb || exit 1; \
 	  input=$(TOP_HOLD_RESULTS)/5_4_$${mode}_$$corner.odb; \
