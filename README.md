@@ -24,13 +24,24 @@ rules on the kept clock wires, which the ECO now takes off routed clock nets bef
 The top is rebuilt on that partition's views in `build/top_s10`
 (`runs/top_13_top_on_final_partition.rst`), and its hold ECO carries a clock pass, a slew pass
 and a setup pass ahead of the hold passes (`runs/top_14_eco_clock_slew_hold.rst`, flow at commit
-`01e7e4b`). Sign-off of that ECO (`signoff run signoff/pimc_top.toml --record`) ends `SIGNOFF
-OPEN` with 27 checks passed: DRC, LVS, routing, IR drop (1.04% on VDD), power, clocks (port skew
-and clock slew included), gate-level simulation, bench, coverage, mutants and the partition's
-level check pass. Three misses stand on `signoff/pending`: setup -63.0 ps at SS on 3
-AXI-to-core endpoints (hold buffers of the FF pass), hold -4.4 ps at FF on 2 endpoints (a flop
-on a clock buffer that the clock pass added) and 4 data-slew pins at SS (337.6 ps at worst).
-`pimc_top` is not signed off.
+`01e7e4b`). The last recorded sign-off of the top, on that ECO (`signoff run
+signoff/pimc_top.toml --record`), ends `SIGNOFF OPEN` with 27 checks passed: DRC, LVS, routing,
+IR drop (1.04% on VDD), power, clocks (port skew and clock slew included), gate-level
+simulation, bench, coverage, mutants and the partition's level check pass. Three misses stand
+on `signoff/pending`: setup -63.0 ps at SS on 3 AXI-to-core endpoints, hold -4.4 ps at FF on 2
+endpoints and 4 data-slew pins at SS. `pimc_top` is not signed off.
+
+The hold ECO has since been reworked at the causes of those misses
+(`runs/top_15_eco_axi_root_merged_parasitics.rst`, commits `5db1d6c` and `efe887c`): the AXI
+tree is delayed at its root, the timing passes read the extraction merged with calibrated
+estimates of the nets that they changed, the hold passes use HB1 and leave the nets of
+setup-critical paths alone, and the slew pass swaps thresholds before sizes. A first trial of it
+on the routed base of `build/top_s10` (timing checks of sign-off only, not recorded) read hold
++1.5 ps, port skew and clock slew passing, setup -29.3 ps on 1 endpoint and 1 slew pin, whose
+causes the second commit fixes; flat, its skew across the hierarchy passes at every corner
+(88.8, 87.0 and 96.3 ps at SS, TT and FF). A clean rebuild of both levels from an empty
+`build/` (`make signoff`'s stages, at commit `c577d1e` for the stages before the hold ECO) is
+under way; its partition reproduced `build/branch_s10`'s clock tree database bit for bit.
 
 Every figure below names its run. Partition figures come from the sign-off of the ECO of
 `build/branch_s10` unless marked, top figures from the hold ECO of `build/top_s10` (flow at
@@ -49,12 +60,12 @@ partition), and the CI result from commit `03463be`.
 | partition hold WNS, FF | 0 | +9.9 ps (sign-off, extracted, func and shift) | runs/25_partition_rebuild_on_logic_fix.rst |
 | partition DRC and LVS | clean | routing, DRC and LVS checks pass | runs/25_partition_rebuild_on_logic_fix.rst |
 | partition IR drop | 0.4% per rail | 0.366% (sign-off, VSS) | runs/25_partition_rebuild_on_logic_fix.rst |
-| top setup and hold | 0 | hold ECO of build/top_s10 (sign-off): setup -63.0 ps (func SS, 3 endpoints, AXI to core), hold -4.4 ps (func and shift FF, 2 endpoints), hold at TT passes; the routed base read -36.6 ps and -23.3 ps | runs/top_14_eco_clock_slew_hold.rst |
+| top setup and hold | 0 | hold ECO of build/top_s10 (sign-off): setup -63.0 ps (func SS, 3 endpoints, AXI to core), hold -4.4 ps (func and shift FF, 2 endpoints), hold at TT passes; the routed base read -36.6 ps and -23.3 ps; first trial of the reworked ECO (sign-off's timing checks only): setup -29.3 ps on 1 endpoint, hold +1.5 ps | runs/top_14_eco_clock_slew_hold.rst, runs/top_15_eco_axi_root_merged_parasitics.rst |
 | top DRC and LVS | clean | hold ECO of build/top_s10: DRC, LVS and routing pass (sign-off); the detailed route ends with 0 violations and no open net | runs/top_14_eco_clock_slew_hold.rst |
 | top port skew | 47.1 ps | passes at SS, TT and FF (hold ECO of build/top_s10, sign-off); 68.4 ps at SS on its routed base | runs/top_14_eco_clock_slew_hold.rst |
 | channels between partitions | at most 12 um | 7.992 um | `flow/report/utilization.py` on build/top_s10 |
 | insertion delay | at most 595 ps, 714 ps through the divider | flat on the hold ECO of build/top_s10: at most 563.1 ps (SS), 399.9 ps (FF) and 456.5 ps (TT) to any clk_core flop or SRAM clock pin, clk_axi registers at most 502.1 ps at SS; the partition's own tree 282.0 ps (sign-off) | `make clock-report` on build/top_s10 (hold ECO), runs/top_14_eco_clock_slew_hold.rst, runs/25_partition_rebuild_on_logic_fix.rst |
-| skew | 80 ps in a partition, 100 ps across | partition 54.8 ps (sign-off at SS, and flat in every partition); across the hierarchy flat on the hold ECO of build/top_s10: 96.4 ps at SS, but 129.7 ps at FF and 116.5 ps at TT, where the clk_axi registers come early (270.2 ps at FF against clk_core flops up to 399.9 ps); clk_core alone spans 88.4, 89.5 and 85.8 ps | `make clock-report` on build/top_s10 (hold ECO) |
+| skew | 80 ps in a partition, 100 ps across | partition 54.8 ps (sign-off at SS, and flat in every partition); across the hierarchy flat on the hold ECO of build/top_s10: 96.4 ps at SS, but 129.7 ps at FF and 116.5 ps at TT, where the clk_axi registers come early (270.2 ps at FF against clk_core flops up to 399.9 ps); on the first trial of the reworked ECO (AXI root delay) 88.8, 87.0 and 96.3 ps at SS, TT and FF, passing | `make clock-report` on build/top_s10 (hold ECO) and on build/top_s13t (trial), runs/top_15_eco_axi_root_merged_parasitics.rst |
 | hold buffers | under 10% of cell area | partition 2.14% (2,752 cells); top 7.86% (2,593 cells) and chip 2.33% on the hold ECO of build/top_s10 | `flow/report/hold_buffers.py` on build/branch_s10 (ECO) and build/top_s10 (hold ECO) |
 | idle standard-cell power | at most 18% of full load | 9.7% (29.9 of 306.6 mW at SS, 0.63 V, 100 C), an estimate on top_s7, on the earlier partition | `make power-ratio` on build/top_s7 |
 | static IR drop | 2.5% per rail (0.4% partition, 2.1% top) | partition 0.366% (sign-off); top 1.04% on VDD and 0.94% on VSS on the hold ECO of build/top_s10 (sign-off) | runs/25_partition_rebuild_on_logic_fix.rst, runs/top_14_eco_clock_slew_hold.rst |
@@ -103,19 +114,22 @@ Open (each is on `signoff/pending` where sign-off judges it):
   595 ps is read on the top built on it; its tree stage estimates the partitions' flops at
   505.8 ps mean.
 - The top on the final partition (`build/top_s10`, hold ECO, `runs/top_14_eco_clock_slew_hold.rst`),
-  each item on `signoff/pending`: setup -63.0 ps at SS on 3 AXI-to-core endpoints, where the
-  FF hold pass put two hold buffers that take 287 ps at SS (a pass timed at one corner cannot
-  see the other, and a session with both corners times the forwarded clocks wrongly); hold
-  -4.4 ps at FF on 2 endpoints, whose capture flop hangs on a clock buffer that the clock pass
-  added without extraction; and 4 data-slew pins at SS. Flat on the ECO, the skew across the hierarchy is 96.4 ps at
-  SS (145.5 ps on the routed base) but 129.7 ps at FF and 116.5 ps at TT, where the clk_axi
-  registers come early; `make clock-report` fails on those two corners. C-03 and C-08 stay open until the top is signed off.
+  each item on `signoff/pending` from its recorded sign-off: setup -63.0 ps at SS on 3
+  AXI-to-core endpoints (hold cells of the FF pass), hold -4.4 ps at FF on 2 endpoints (a flop on
+  a clock buffer that the clock pass added, timed without its wires) and 4 data-slew pins at SS;
+  flat, its skew across the hierarchy failed at FF (129.7 ps) and TT (116.5 ps). The reworked
+  hold ECO (`runs/top_15_eco_axi_root_merged_parasitics.rst`) closes the hold and skew misses in
+  its first trial, which is not a sign-off run; its setup and slew misses there (-29.3 ps on 1
+  endpoint, 1 pin) have fixes that a second trial and the clean rebuild's sign-off are to
+  confirm. C-03 and C-08 stay open until the top is signed off.
 - The flat timing, clock-slew, scan, four-state and power figures, the hand-off set and
   `make signoff` have not run on the final partition (only the flat clock report has, on the
-  top's routed base).
-  A clean `make signoff` rebuilds both levels and runs both sign-offs, about 8 hours of wall
-  time at today's stage times (the partition's detailed route alone takes 1 h 35 min), so it
-  spans more than one working session and resumes from the content-keyed stamps.
+  top's ECO and the first trial).
+  A clean `make signoff` rebuilds both levels and runs both sign-offs, about 10 hours of wall
+  time at today's stage times (the partition's and the top's detailed routes take 1 h 40 min
+  each), so it spans two working sessions and resumes from the content-keyed stamps. One is
+  under way from an empty `build/`; its partition's clock tree database is bit for bit the one
+  of `build/branch_s10`.
 - Four mutants survive at the top and are argued in runs/05_mutants.rst.
 - The solver's unit test found most solves ending on a division error with the reset
   `DIAG_LOAD` of 16 and TX peaks of 4,096 or 8,192, and a few with `DIAG_LOAD` of 1,024 to
