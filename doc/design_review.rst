@@ -150,9 +150,11 @@ Each row gives the finding, what was done and the run that shows where it stands
        over the 240 ps share. Flat on the top's hold ECO every clk_core flop and SRAM clock pin
        is within 595 ps (563.1 ps at most at SS), and the skew across the hierarchy is 96.4 ps at
        SS, but 129.7 ps at FF and 116.5 ps at TT, where the clk_axi registers come early (270.2
-       ps at FF against clk_core flops up to 399.9 ps).
+       ps at FF against clk_core flops up to 399.9 ps). The reworked hold ECO delays the AXI
+       tree at its root; on its first trial (not a sign-off run) the skew across the hierarchy
+       is 88.8, 87.0 and 96.3 ps at SS, TT and FF, passing.
      - ``runs/23_partition_closure_build.rst``, ``runs/25_partition_rebuild_on_logic_fix.rst``,
-       ``runs/top_14_eco_clock_slew_hold.rst``
+       ``runs/top_14_eco_clock_slew_hold.rst``, ``runs/top_15_eco_axi_root_merged_parasitics.rst``
    * - C-02
      - Hold buffers: 9.46% of the partition's cell area and 26% of the top's.
      - closed
@@ -170,9 +172,13 @@ Each row gives the finding, what was done and the run that shows where it stands
        gates and no exception of its own. On the top on the final partition, sign-off of the ECO
        reads hold -4.4 ps at FF on 2 endpoints (from -23.3 ps on 225 on the routed base), on a
        flop that the ECO's clock pass moved onto a buffer of its own, and setup -63.0 ps at SS on
-       3 AXI-to-core endpoints where the FF pass's hold buffers take 287 ps.
+       3 AXI-to-core endpoints where the FF pass's hold buffers take 287 ps. The reworked ECO
+       times its passes on the extraction merged with estimates of the changed nets, delays the
+       AXI tree at its root and keeps hold cells off setup-critical nets; its first trial reads
+       hold +1.5 ps at FF (sign-off's timing checks, not recorded) and setup -29.3 ps on 1
+       endpoint, whose cause a later commit fixes.
      - ``runs/top_10_signoff.rst``, ``runs/top_13_top_on_final_partition.rst``,
-       ``runs/top_14_eco_clock_slew_hold.rst``
+       ``runs/top_14_eco_clock_slew_hold.rst``, ``runs/top_15_eco_axi_root_merged_parasitics.rst``
    * - C-04
      - In shift, ``s_axi_aclk`` is timed as a data output and fails output hold by 209.8 ps.
      - closed
