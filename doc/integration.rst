@@ -208,7 +208,8 @@ How the top balances its tree
 The root gates (``u_root_clock_gates.u_root_gate<k>.u_icg``, sized to
 ``ICGx3_ASAP7_75t_SL``) are fixed before global placement in the row at y = 15.66 um,
 directly under each partition's clock pin and outside its keep-out. They are held off the
-tree builder, which builds the rest of the top's tree first. Four scripts then shape the tree.
+tree builder, which builds the rest of the top's tree first. Four scripts then shape the tree,
+and the hold ECO's clock pass adjusts it on the routed top.
 
 1. ``flow/top/clock_trunk.tcl`` drives the root gates from a binary trunk of
    ``BUFx24_ASAP7_75t_SL`` with the same wire lengths on every path. It has a root at the die
@@ -238,6 +239,14 @@ tree builder, which builds the rest of the top's tree first. Four scripts then s
    ``runs/top_13_top_on_final_partition.rst``, before this pass, the top's port registers
    lay up to 68.4 ps from their mean at SS against sign-off's 47.1 ps, and four clock pins (worst
    ``div_ack[1]``) read 89.5 ps of slew at TT against 60 ps.
+5. The same pass puts four ``BUFx2_ASAP7_75t_SL`` between the clock mux and
+   ``clk_axi_root_buffer``. The AXI tree is a few large buffers behind the divider flop and the
+   mux, and shrinks less from SS to FF than the core tree's chains of group buffers, so the
+   ``clk_axi`` registers, balanced at SS, came 40 ps before the earliest ``clk_core`` flop at
+   FF. The chain adds about 36 ps at FF and 59 ps at SS to every ``clk_axi`` register and to
+   ``s_axi_aclk`` alike, so the AXI ports keep their timing against the forwarded clock. On the
+   first trial of ``runs/top_15_eco_axi_root_merged_parasitics.rst`` the skew across the
+   hierarchy is then 88.8, 87.0 and 96.3 ps at SS, TT and FF.
 
 At the tree stage of ``runs/top_13_top_on_final_partition.rst`` the trim found the
 partitions' flops at a mean of 505.8 ps, 277.8 ps of it inside the partition, and brought the

@@ -478,6 +478,13 @@ chains until each group of its flops is centred on the mean of the partitions' f
 builder put 51 buffers ahead of the ``s_axi_aclk`` gate) goes whole. The divider flop's clock and the mux's test clock input
 are then moved to the taps of the top's delay chains that put the ``clk_axi`` registers at that
 mean. On a balanced leaf the divider flop left them about 600 ps after the core's flops.
+Balanced so at SS, the AXI tree (a few large buffers behind the divider flop and the mux)
+shrinks less towards FF than the core's chains of group buffers, and its registers came about
+40 ps before the earliest core flop at FF. On the routed top, the hold ECO's clock pass
+therefore puts four BUFx2 in SLVT between the mux and the AXI tree's root buffer, about 36 ps
+at FF and 59 ps at SS, which moves the AXI registers and the forwarded ``s_axi_aclk`` alike and
+puts the AXI registers inside the core flops' range at every corner
+(``runs/top_15_eco_axi_root_merged_parasitics.rst``).
 
 Note that the partition's tree does not meet its 240 ps share. In the final partition its flops
 are clocked between 245.4 and 310.2 ps after the clock pin at SS (the slow view's clock tree
