@@ -519,8 +519,12 @@ if { $::env(ECO_STEP) eq "repair" } {
     puts "Hold ECO: setup at $::env(CORNERS), before repair"
     report_worst_slack -max
     report_tns -max
-    repair_timing -setup -setup_margin 0 -max_iterations 300 -skip_buffering -skip_gate_cloning \
-      -skip_buffer_removal -skip_pin_swap -match_cell_footprint -verbose
+    # The margin covers the route of the ECO: on the first trial of runs/top_15 sign-off read the
+    # worst setup path 3.6 ps worse than these passes did.
+    # Threshold swaps alone: with a margin the repair also sized cells up, whose footprint changes,
+    # though it was asked to match footprints.
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_iterations 300 -sequence vt_swap \
+      -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap -match_cell_footprint -verbose
     set swapped 0
     foreach inst [$block getInsts] {
       set name [$inst getName]

@@ -191,6 +191,8 @@ TOP_HOLD_PASSES := clock:slow slew:slow setup:slow func:fast shift:slow shift:fa
 # The hold passes leave alone the nets of paths with less setup slack than this at SS (ps), about
 # what one HB1 takes there; the recover pass then swaps thresholds for what setup is left.
 TOP_SETUP_GUARD := 120
+# The setup and recover passes repair to this much setup slack at SS (ps).
+TOP_SETUP_MARGIN := 10
 # Flops further than this (um) from their leaf's driver get a buffer of their own (clock pass).
 TOP_CLOCK_REACH := 40
 # Drivers are swapped to a faster threshold or upsized until their nets' routed slew at SS is
@@ -211,7 +213,7 @@ TOP_GATE_LIBERTY := $(foreach threshold,RVT LVT SLVT,$(foreach corner,SS FF,\
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$(threshold)_$(corner)_nldm_220123.lib))
 TOP_HOLD_KEY := $(call content_key,flow/top/hold_eco.tcl flow/top/gate_liberty.py flow/top/spef_merge.py \
   flow/top/func.sdc flow/top/shift.sdc,$(TOP_FINISH_KEY) $(TOP_HOLD_MARGIN) $(TOP_AXI_HOLD_MARGIN) \
-  $(TOP_HOLD_PASSES) $(TOP_CLOCK_REACH) $(TOP_SLEW_TARGET) $(TOP_AXI_ROOT_DELAY) $(TOP_CLOCK_HOLD_EXTRA) $(TOP_SETUP_GUARD))
+  $(TOP_HOLD_PASSES) $(TOP_CLOCK_REACH) $(TOP_SLEW_TARGET) $(TOP_AXI_ROOT_DELAY) $(TOP_CLOCK_HOLD_EXTRA) $(TOP_SETUP_GUARD) $(TOP_SETUP_MARGIN))
 TOP_HOLD_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   BRANCH_RESULTS=$(BRANCH_FINAL_RESULTS) \
   DESIGN_CONFIG=flow/top/finish.mk WORK_HOME=$(TOP_WORK) BRANCH_VIEWS=$(BRANCH_VIEWS) FLOW_VARIANT=hold \
@@ -229,7 +231,7 @@ $(TOP_STAMPS)/hold-$(TOP_HOLD_KEY): | $(TOP_STAMPS)/final-$(TOP_FINISH_KEY)
 	    ECO_STATE=$(TOP_HOLD_RESULTS)/5_4_state.tcl ECO_HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
 	    ECO_AXI_HOLD_MARGIN=$(TOP_AXI_HOLD_MARGIN) ECO_CLOCK_REACH=$(TOP_CLOCK_REACH) ECO_SLEW_TARGET=$(TOP_SLEW_TARGET) \
 	    ECO_AXI_ROOT_DELAY='$(TOP_AXI_ROOT_DELAY)' ECO_CLOCK_HOLD_EXTRA=$(TOP_CLOCK_HOLD_EXTRA) \
-	    ECO_SETUP_GUARD=$(TOP_SETUP_GUARD) \
+	    ECO_SETUP_GUARD=$(TOP_SETUP_GUARD) ECO_SETUP_MARGIN=$(TOP_SETUP_MARGIN) \
 	    ECO_LIBERTY=$(TOP_HOLD_RESULTS)/liberty \
 	    ECO_OUTPUT_ODB=$(TOP_HOLD_RESULTS)/5_4_$${mode}_$$corner.odb || exit 1; \
 	  input=$(TOP_HOLD_RESULTS)/5_4_$${mode}_$$corner.odb; \
