@@ -156,3 +156,24 @@ Fixes (commit ``efe887c``):
   the footprint and the wires, and aims at 200 ps: 411 drivers, 189 swapped, 210 resized
   (239 resized at 260 ps before), 71 still over 200 ps. ``_08407_`` goes from INVx1 in RVT to
   LVT, 217.6 to 179.4 ps.
+
+The passes with the fixes
+-------------------------
+
+The passes were run again from the same base (4 threads, by hand as above), with the slew
+target of 200 ps and the setup passes at a margin of 10 ps. With a margin, the setup pass's
+repair also sized two cells up to another footprint although it was asked to match footprints,
+and the pass's own check stopped it (``FLW-0922``); it now runs threshold swaps alone
+(``-sequence vt_swap``)::
+
+    Hold ECO: slew, 411 drivers over 200 ps, 189 swapped to a faster threshold, 210 resized, 71 still over
+    Hold ECO: setup at slow, 64 cells swapped to a faster threshold       (-45.59 to +10.00 ps)
+    Hold ECO: setup at slow, 977 nets on the worst paths of 188 endpoints under 120 ps guarded from hold cells
+    Hold ECO: func at fast, 263 cells added                               (-20.10 to +3.85 ps)
+    Hold ECO: shift at fast, 87 cells added                               (+3.08 to +5.03 ps)
+    Hold ECO: recover at slow, 1 cells swapped to a faster threshold     (+0.16 to +20.35 ps)
+
+The setup pass now starts from -45.59 ps where it read -36.62 ps, because the registers of changed
+clock nets keep their setup uncertainty. These passes were not routed: the clean rebuild below
+held the machine's memory for its detailed routes (about 24 GB each, two of which do not fit),
+and its sign-off is the test of these fixes.

@@ -113,15 +113,16 @@ Open (each is on `signoff/pending` where sign-off judges it):
   282.0 ps at SS against the 240 ps share of the plan. Whether flat insertion stays within
   595 ps is read on the top built on it; its tree stage estimates the partitions' flops at
   505.8 ps mean.
-- The top on the final partition (`build/top_s10`, hold ECO, `runs/top_14_eco_clock_slew_hold.rst`),
-  each item on `signoff/pending` from its recorded sign-off: setup -63.0 ps at SS on 3
-  AXI-to-core endpoints (hold cells of the FF pass), hold -4.4 ps at FF on 2 endpoints (a flop on
-  a clock buffer that the clock pass added, timed without its wires) and 4 data-slew pins at SS;
+- The top on the final partition. Its recorded sign-off (`build/top_s10`, hold ECO,
+  `runs/top_14_eco_clock_slew_hold.rst`) missed setup by 63.0 ps at SS on 3 AXI-to-core
+  endpoints (hold cells of the FF pass), hold by 4.4 ps at FF on 2 endpoints (a flop on a clock
+  buffer that the clock pass added, timed without its wires) and data slew on 4 pins at SS;
   flat, its skew across the hierarchy failed at FF (129.7 ps) and TT (116.5 ps). The reworked
   hold ECO (`runs/top_15_eco_axi_root_merged_parasitics.rst`) closes the hold and skew misses in
   its first trial, which is not a sign-off run; its setup and slew misses there (-29.3 ps on 1
-  endpoint, 1 pin) have fixes that a second trial and the clean rebuild's sign-off are to
-  confirm. C-03 and C-08 stay open until the top is signed off.
+  endpoint, 1 pin) stand on `signoff/pending`, with fixes (commits `efe887c`, `540e4e8`) that
+  have run through the ECO's timing passes but not yet through its route; the clean rebuild's
+  sign-off is to judge them. C-03 and C-08 stay open until the top is signed off.
 - The flat timing, clock-slew, scan, four-state and power figures, the hand-off set and
   `make signoff` have not run on the final partition (only the flat clock report has, on the
   top's ECO and the first trial).
