@@ -517,9 +517,10 @@ variable                  default                                         conten
 ``HANDOFF_WORK``          ``build/reports/handoff``                       checks and report sessions
 ========================= =============================================== ==========================
 
-Note that the top's hold ECO has not yet written a final database, so ``handoff-only`` stops
-on a missing input until ``hold-eco-top`` has run, unless you set ``HANDOFF_TOP`` to the
-routed base (``build/top/results/asap7/pimc_top/base``).
+Note that ``handoff-only`` stops on a missing input until ``hold-eco-top`` has written the
+top's final database, unless you set ``HANDOFF_TOP`` to the routed base
+(``build/top/results/asap7/pimc_top/base``). ``make signoff`` runs it last, after both
+sign-off runs, whose extractions it takes.
 
 ASAP7 has one set of extraction rules, so one extraction serves every corner. Each corner's
 SPEF is taken from the sign-off extraction where a sign-off run used the same database, and
@@ -549,5 +550,7 @@ therefore estimates. Setup and insertion delay are read at SS (0.63 V, 100 C), h
 (0.77 V, 0 C), and clock slew and the partition's power at TT (0.70 V, 25 C), each with 5%
 OCV. Partition figures come from the sign-off of the partition's ECO database, which gives
 ``SIGNOFF PASS``, and from the views written from that database. Top figures come from the
-routed top on that partition before its hold ECO, from a sign-off run that was not recorded.
-The top is not signed off.
+recorded sign-off of the top's hold ECO on that partition (``runs/top_14_eco_clock_slew_hold.rst``)
+and from the first trial of the reworked hold ECO (``runs/top_15_eco_axi_root_merged_parasitics.rst``,
+sign-off's timing checks and the flat clock report, not a sign-off run). The top is not signed
+off.
