@@ -172,4 +172,7 @@ its constraint, placement and floorplan checks, `signoff run --early` on both le
 
 Every stage of the flow is keyed on the content of its inputs, so a fresh checkout with an
 old `build/` folder rebuilds what changed. `build/` should be a link to a folder outside
-the checkout.
+the checkout. The keys also hold the inputs' paths as written: a build made with other
+partition paths (`BRANCH_WORK`, `BRANCH_VIEWS`, even the same files through a link) is
+not recognized, and `make` rebuilds it from synthesis, which happened once
+(`runs/top_14_eco_clock_slew_hold.rst`). Give the same paths every time.
