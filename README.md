@@ -46,7 +46,7 @@ under way; its partition reproduced `build/branch_s10`'s clock tree database bit
 Every figure below names its run. Partition figures come from the sign-off of the ECO of
 `build/branch_s10` unless marked, top figures from the hold ECO of `build/top_s10` (flow at
 commit `01e7e4b`) where marked, else from its routed base or from `build/top_s7` (an earlier
-partition), and the CI result from commit `03463be`.
+partition), and the CI result from commit `2eca2d5`.
 
 ## Targets and measured results
 
@@ -136,9 +136,10 @@ Open (each is on `signoff/pending` where sign-off judges it):
   `DIAG_LOAD` of 16 and TX peaks of 4,096 or 8,192, and a few with `DIAG_LOAD` of 1,024 to
   16,384 (39 and 68 of about 11,000 solves). Whether the truncated correlation products can
   leave the matrix indefinite has not been examined (`runs/26_solve_time.rst`).
-- CI: `make ci` through `.ci/run` on a fresh clone of commit `03463be` with an empty home
-  folder: 7 passed, 0 failed, 28 min 55 s beside the top's sign-off run (10 jobs) and its flat
-  clock-slew run (23 min 25 s on `5ff5553` beside a top detailed route alone).
+- CI: `make ci` through `.ci/run` on a fresh clone of commit `2eca2d5` with an empty home
+  folder: 8 passed, 0 failed, 43 min 38 s at low priority beside the clean rebuild's partition
+  detailed route (12 threads) and the ECO's timing passes (23 min 25 s on `5ff5553` beside a
+  top detailed route alone). The time is over the 20 minutes aimed at only under such load.
 
 ## Using the repository
 
