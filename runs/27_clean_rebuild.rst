@@ -39,11 +39,13 @@ detailed route                 24,595, 4,177, 3,179, 139, 4 and 0 violations, as
 routed base                    ``6_final.def`` and ``6_final.v`` identical, ``6_final.spef``
                                identical but for its date line
 clock ECO (final database)     ``6_final.def`` and ``6_final.v`` identical
+views for the top              LEF, three Liberty views and their SDC identical
 ============================== ==================================================
 
 The flow repeats exactly at its pinned thread counts. The partition's detailed route took
 1 h 52 min here beside other runs (1 h 35 min alone before).
 
-The partition's views were being written at 13:40, and the top's synthesis follows. The top's
+The partition's build ended at 13:42 (20,650 s, 5 h 44 min, beside CI, the ECO trials and
+their timing sessions), and the top's synthesis followed. The top's
 detailed route (1 h 40 min alone) cannot end before this session does, so the rebuild goes on
 in the next session from the stamps that this one leaves.

@@ -177,3 +177,7 @@ The setup pass now starts from -45.59 ps where it read -36.62 ps, because the re
 clock nets keep their setup uncertainty. These passes were not routed: the clean rebuild below
 held the machine's memory for its detailed routes (about 24 GB each, two of which do not fit),
 and its sign-off is the test of these fixes.
+
+A second trial, these passes routed and finished in ``build/top_s13u`` as the first was, started
+at 13:42 when the clean rebuild's partition was done and its top was being synthesized; its
+detailed route and the timing checks of sign-off on it are recorded below when they end.

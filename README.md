@@ -41,7 +41,8 @@ on the routed base of `build/top_s10` (timing checks of sign-off only, not recor
 causes the second commit fixes; flat, its skew across the hierarchy passes at every corner
 (88.8, 87.0 and 96.3 ps at SS, TT and FF). A clean rebuild of both levels from an empty
 `build/` (`make signoff`'s stages, at commit `c577d1e` for the stages before the hold ECO) is
-under way; its partition reproduced `build/branch_s10`'s clock tree database bit for bit.
+under way (`runs/27_clean_rebuild.rst`); its partition is done and repeats `build/branch_s10`
+exactly (the same routed DEF and netlist, ECO and views), and its top is being built.
 
 Every figure below names its run. Partition figures come from the sign-off of the ECO of
 `build/branch_s10` unless marked, top figures from the hold ECO of `build/top_s10` (flow at
@@ -129,8 +130,8 @@ Open (each is on `signoff/pending` where sign-off judges it):
   A clean `make signoff` rebuilds both levels and runs both sign-offs, about 10 hours of wall
   time at today's stage times (the partition's and the top's detailed routes take 1 h 40 min
   each), so it spans two working sessions and resumes from the content-keyed stamps. One is
-  under way from an empty `build/`; its partition's clock tree database is bit for bit the one
-  of `build/branch_s10`.
+  under way from an empty `build/` (`runs/27_clean_rebuild.rst`); its partition repeats
+  `build/branch_s10` exactly, and its top goes on in the next session.
 - Four mutants survive at the top and are argued in runs/05_mutants.rst.
 - The solver's unit test found most solves ending on a division error with the reset
   `DIAG_LOAD` of 16 and TX peaks of 4,096 or 8,192, and a few with `DIAG_LOAD` of 1,024 to
