@@ -178,6 +178,30 @@ clock nets keep their setup uncertainty. These passes were not routed: the clean
 held the machine's memory for its detailed routes (about 24 GB each, two of which do not fit),
 and its sign-off is the test of these fixes.
 
-A second trial, these passes routed and finished in ``build/top_s13u`` as the first was, started
-at 13:42 when the clean rebuild's partition was done and its top was being synthesized; its
-detailed route and the timing checks of sign-off on it are recorded below when they end.
+Second trial
+------------
+
+These passes, routed and finished in ``build/top_s13u`` as the first was, from 13:43 when the
+clean rebuild's partition was done (its top's detailed route was held while this one ran)::
+
+    Hold ECO: 210 cells resized to another footprint
+    Hold ECO: 7190 nets unrouted, 368 new nets
+    Hold ECO: 0 of 7558 nets routed again have no wire
+
+The detailed route ended with no violation after 8 passes (13,028 after the first) in 55 min.
+``signoff run signoff/pimc_top.toml --only parasitics,corners,slack,clocks,electrical`` on it
+(not a sign-off run, not recorded):
+
+============================ ================= ================= =================
+check                        runs/top_14 ECO   first trial       second trial
+============================ ================= ================= =================
+setup, func SS               -63.0 ps (3)      -29.3 ps (1)      +16.3 ps
+hold, FF (func and shift)    -4.4 ps (2)       +1.5 ps           +2.9 ps
+clocks (port skew, slew)     pass              pass              pass (13 of 13)
+data slew, SS                4 pins            1 pin             none over
+============================ ================= ================= =================
+
+Every timing and electrical item passes; the two groups failed only on the pending rows of the
+first trial, under which nothing failed any more, and the rows were removed. The database is
+not a make build (its base lost its stamps) and had no DRC, LVS or full sign-off run; the clean
+rebuild (``runs/27_clean_rebuild.rst``) runs the same ECO through ``make`` and signs it off.

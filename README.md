@@ -38,7 +38,10 @@ estimates of the nets that they changed, the hold passes use HB1 and leave the n
 setup-critical paths alone, and the slew pass swaps thresholds before sizes. A first trial of it
 on the routed base of `build/top_s10` (timing checks of sign-off only, not recorded) read hold
 +1.5 ps, port skew and clock slew passing, setup -29.3 ps on 1 endpoint and 1 slew pin, whose
-causes the second commit fixes; flat, its skew across the hierarchy passes at every corner
+causes the later commits fix; the second trial, with them (commit `540e4e8`), routed clean and
+passes every timing and electrical item of sign-off: setup +16.3 ps at SS, hold +2.9 ps at FF,
+port skew, clock slew and data slew (not a sign-off run: no DRC or LVS, not recorded, and its
+base lost its stamps, so it is no make build); flat, its skew across the hierarchy passes at every corner
 (88.8, 87.0 and 96.3 ps at SS, TT and FF). A clean rebuild of both levels from an empty
 `build/` (`make signoff`'s stages, at commit `c577d1e` for the stages before the hold ECO) is
 under way (`runs/27_clean_rebuild.rst`); its partition is done and repeats `build/branch_s10`
@@ -61,7 +64,7 @@ partition), and the CI result from commit `2eca2d5`.
 | partition hold WNS, FF | 0 | +9.9 ps (sign-off, extracted, func and shift) | runs/25_partition_rebuild_on_logic_fix.rst |
 | partition DRC and LVS | clean | routing, DRC and LVS checks pass | runs/25_partition_rebuild_on_logic_fix.rst |
 | partition IR drop | 0.4% per rail | 0.366% (sign-off, VSS) | runs/25_partition_rebuild_on_logic_fix.rst |
-| top setup and hold | 0 | hold ECO of build/top_s10 (sign-off): setup -63.0 ps (func SS, 3 endpoints, AXI to core), hold -4.4 ps (func and shift FF, 2 endpoints), hold at TT passes; the routed base read -36.6 ps and -23.3 ps; first trial of the reworked ECO (sign-off's timing checks only): setup -29.3 ps on 1 endpoint, hold +1.5 ps | runs/top_14_eco_clock_slew_hold.rst, runs/top_15_eco_axi_root_merged_parasitics.rst |
+| top setup and hold | 0 | hold ECO of build/top_s10 (sign-off): setup -63.0 ps (func SS, 3 endpoints, AXI to core), hold -4.4 ps (func and shift FF, 2 endpoints), hold at TT passes; the routed base read -36.6 ps and -23.3 ps; reworked ECO, sign-off's timing checks only: first trial setup -29.3 ps on 1 endpoint and hold +1.5 ps, second trial setup +16.3 ps and hold +2.9 ps | runs/top_14_eco_clock_slew_hold.rst, runs/top_15_eco_axi_root_merged_parasitics.rst |
 | top DRC and LVS | clean | hold ECO of build/top_s10: DRC, LVS and routing pass (sign-off); the detailed route ends with 0 violations and no open net | runs/top_14_eco_clock_slew_hold.rst |
 | top port skew | 47.1 ps | passes at SS, TT and FF (hold ECO of build/top_s10, sign-off); 68.4 ps at SS on its routed base | runs/top_14_eco_clock_slew_hold.rst |
 | channels between partitions | at most 12 um | 7.992 um | `flow/report/utilization.py` on build/top_s10 |
@@ -121,9 +124,9 @@ Open (each is on `signoff/pending` where sign-off judges it):
   flat, its skew across the hierarchy failed at FF (129.7 ps) and TT (116.5 ps). The reworked
   hold ECO (`runs/top_15_eco_axi_root_merged_parasitics.rst`) closes the hold and skew misses in
   its first trial, which is not a sign-off run; its setup and slew misses there (-29.3 ps on 1
-  endpoint, 1 pin) stand on `signoff/pending`, with fixes (commits `efe887c`, `540e4e8`) that
-  have run through the ECO's timing passes but not yet through its route; the clean rebuild's
-  sign-off is to judge them. C-03 and C-08 stay open until the top is signed off.
+  endpoint, 1 pin) pass in the second trial (+16.3 ps, no pin over), and `signoff/pending` is
+  empty. The clean rebuild's sign-off is to confirm them on a database that `make` builds.
+  C-03 and C-08 stay open until the top is signed off.
 - The flat timing, clock-slew, scan, four-state and power figures, the hand-off set and
   `make signoff` have not run on the final partition (only the flat clock report has, on the
   top's ECO and the first trial).
