@@ -176,7 +176,9 @@ Each row gives the finding, what was done and the run that shows where it stands
        times its passes on the extraction merged with estimates of the changed nets, delays the
        AXI tree at its root and keeps hold cells off setup-critical nets; its first trial reads
        hold +1.5 ps at FF (sign-off's timing checks, not recorded) and setup -29.3 ps on 1
-       endpoint, whose cause a later commit fixes.
+       endpoint; with the later fixes the second trial reads setup +16.3 ps at SS and hold
+       +2.9 ps at FF, every timing and electrical item passing (not a sign-off run). The row
+       closes with the clean rebuild's sign-off.
      - ``runs/top_10_signoff.rst``, ``runs/top_13_top_on_final_partition.rst``,
        ``runs/top_14_eco_clock_slew_hold.rst``, ``runs/top_15_eco_axi_root_merged_parasitics.rst``
    * - C-04
