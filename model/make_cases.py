@@ -230,17 +230,20 @@ def workload():
     start = case.cycle + 1000
     cycles = start + 17 * np.arange(samples)
 
-    tx = [tx_signal(rng, samples, -9.0) for _ in range(model.BRANCHES)]
+    # Give each pair its own TX level, with a weak PIM and a noise of about 2 LSB RMS.
+    levels = [-19.0, -15.0, -11.0, -7.0]
+    tx = [tx_signal(rng, samples, levels[stream // 2]) for stream in range(model.BRANCHES)]
     for stream in range(model.BRANCHES):
-        coefficients = pim_coefficients(rng, 0.6)
-        rx = pim_signal(tx[stream], tx[stream ^ 1], coefficients, rng, noise_dbfs=-50.0)
+        coefficients = pim_coefficients(rng, 0.06)
+        rx = pim_signal(tx[stream], tx[stream ^ 1], coefficients, rng, noise_dbfs=-81.0)
         for n, cycle in enumerate(cycles):
             case.event(int(cycle), stream, 1, 1, tx[stream][n], rx[n])
 
     case.read(model.ID, int(cycles[-1]) + SETTLE_CYCLES)
     for branch in range(model.BRANCHES):
         case.final_branch(branch, counters=("HANDOVER_COUNT", "SOLVE_COUNT", "DIVERR_COUNT", "STATUS"))
-    case.notes.append("eight streams every 17 cycles, block 1024, 8 iterations, 3 blocks")
+    case.notes.append("eight streams every 17 cycles, block 1024, 8 iterations, 3 blocks, "
+                      "pairs at -19, -15, -11 and -7 dBFS")
     return case
 
 
@@ -260,10 +263,12 @@ def blocks():
     cycles[meet:] += pause
     apply_cycle = int(cycles[meet - 1]) + pause // 2
 
-    tx = [tx_signal(rng, samples, -9.0) for _ in range(model.BRANCHES)]
+    # Give each pair its own TX level, with a weak PIM and a noise of about 2 LSB RMS.
+    levels = [-19.0, -15.0, -11.0, -7.0]
+    tx = [tx_signal(rng, samples, levels[stream // 2]) for stream in range(model.BRANCHES)]
     for stream in range(model.BRANCHES):
-        coefficients = pim_coefficients(rng, 0.6)
-        rx = pim_signal(tx[stream], tx[stream ^ 1], coefficients, rng, noise_dbfs=-50.0)
+        coefficients = pim_coefficients(rng, 0.06)
+        rx = pim_signal(tx[stream], tx[stream ^ 1], coefficients, rng, noise_dbfs=-81.0)
         for n, cycle in enumerate(cycles):
             case.event(int(cycle), stream, 1, 1, tx[stream][n], rx[n])
 
@@ -431,11 +436,11 @@ def exact_rx(own, partner, coefficients):
 
 
 def division_error_search(block, iterations):
-    # Search for a partner-muted block whose first solve, which starts from zero
+    # Search for a weak, partner-muted block whose first solve, which starts from zero
     # coefficients, ends on a division error after at least one iterate.
     for seed in range(5000, 6000):
         rng = np.random.default_rng(seed)
-        own = tx_signal(rng, 3 * block, -15.0)
+        own = tx_signal(rng, 3 * block, -25.0)
         coefficients = [(0, 0)] * model.TERMS
         for index in (0, 2):
             coefficients[index] = tuple(int(v) for v in rng.integers(-1 << 16, 1 << 16, 2))

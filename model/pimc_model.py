@@ -157,18 +157,26 @@ def cancel(y, coefficients, terms):
 
 # correlator
 
+MATRIX_SHIFT = 3
+VECTOR_SHIFT = 4
+
+
+def round_shift(value, amount):
+    return (value + (1 << (amount - 1))) >> amount
+
+
 def correlate(bank, terms, y, first):
     for i in range(TERMS):
         for j in range(i, TERMS):
             product = cmul_conj(terms[i], terms[j])
-            update = (product[0] >> 12, product[1] >> 12)
+            update = (round_shift(product[0], MATRIX_SHIFT), round_shift(product[1], MATRIX_SHIFT))
             if first:
                 bank.r[i][j] = update
             else:
                 old = bank.r[i][j]
                 bank.r[i][j] = (sat32(old[0] + update[0]), sat32(old[1] + update[1]))
         product = cmul_conj(terms[i], y)
-        update = (product[0] >> 13, product[1] >> 13)
+        update = (round_shift(product[0], VECTOR_SHIFT), round_shift(product[1], VECTOR_SHIFT))
         if first:
             bank.p[i] = update
         else:
@@ -412,7 +420,8 @@ class Branch:
         # that solve first. A solve cut in flight would leave its counters unchanged.
         self.finish_solve()
         self.handover_pending = False
-        self.staging = list(self.active)
+        if not self.apply_pending:
+            self.staging = list(self.active)
         self.block_index = 0
         self.block_length = None
 

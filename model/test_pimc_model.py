@@ -93,16 +93,25 @@ def test_correlator():
 
     # first update writes without reading
     model.correlate(bank, terms, (1000, -1000), first=True)
-    assert bank.r[0][1] == (-6144, 8192)
-    assert bank.r[0][0] == (5120, 0)
-    assert bank.p[0] == (250, -750)
+    assert bank.r[0][1] == (-3145728, 4194304)
+    assert bank.r[0][0] == (2621440, 0)
+    assert bank.p[0] == (128000, -384000)
 
     # later updates add and saturate
     model.correlate(bank, terms, (1000, -1000), first=False)
-    assert bank.r[0][1] == (-12288, 16384)
+    assert bank.r[0][1] == (-6291456, 8388608)
     bank.r[1][1] = ((1 << 31) - 10, 0)
     model.correlate(bank, terms, (0, 0), first=False)
     assert bank.r[1][1] == ((1 << 31) - 1, 0)
+
+    # products round half up
+    terms = [(2, 1), (-2, 0), (-2, 2)] + [(0, 0)] * 9
+    model.correlate(bank, terms, (8, -8), first=True)
+    assert bank.r[0][1] == (0, 0)
+    assert bank.r[0][0] == (1, 0)
+    assert bank.r[2][2] == (1, 0)
+    assert bank.r[0][2] == (0, 1)
+    assert bank.p[0] == (1, -1)
 
 
 def well_conditioned_bank(rng):
@@ -239,14 +248,14 @@ def test_block_statistics():
             total = [0, 0]
             for terms, _ in taken:
                 x, z = terms[i], terms[j]
-                total[0] += (x[0] * z[0] + x[1] * z[1]) >> 12
-                total[1] += (x[0] * z[1] - x[1] * z[0]) >> 12
+                total[0] += (x[0] * z[0] + x[1] * z[1] + 4) >> 3
+                total[1] += (x[0] * z[1] - x[1] * z[0] + 4) >> 3
             assert bank.r[i][j] == tuple(total), (i, j)
         total = [0, 0]
         for terms, y in taken:
             x = terms[i]
-            total[0] += (x[0] * y[0] + x[1] * y[1]) >> 13
-            total[1] += (x[0] * y[1] - x[1] * y[0]) >> 13
+            total[0] += (x[0] * y[0] + x[1] * y[1] + 8) >> 4
+            total[1] += (x[0] * y[1] - x[1] * y[0] + 8) >> 4
         assert bank.p[i] == tuple(total), i
 
 
@@ -295,6 +304,55 @@ def test_stop_adaptation():
     changed = [index for index in range(12) if branch.active[index] != active[index]]
     assert changed == [3] and branch.active[3][0] == -1
     assert branch.counters["mismatch"] == 3 * 64 + 1
+
+
+def test_stop_with_apply_pending():
+    branch = adapting_branch(4, 4)
+    staged = [(300 * (index + 1), -200 * index) for index in range(12)]
+    for index, (part_i, part_q) in enumerate(staged):
+        branch.write(model.stage_offset(index, 0), part_i)
+        branch.write(model.stage_offset(index, 1), part_q & 0xFFFFFFFF)
+    branch.write(model.COEF_APPLY, 1)
+    branch.write(model.CTRL, 0x440)
+    assert branch.staging == staged
+    branch.normal_sample((100, 100), (0, 0), (0, 0), True, True)
+    assert branch.read(model.COEF_APPLY) == 0
+    assert branch.active == staged and branch.staging == staged
+
+
+# Cancelled power against RX power, in dB, over blocks 5 and 6 of 1,024 samples
+def suppression(sigma, seed):
+    rng = np.random.default_rng(seed)
+    branch = adapting_branch(4, 12)
+    coefficients = fixed_pim(rng)
+    history = [[(0, 0)] * model.KERNELS for _ in range(model.TAPS)]
+    rx_power = 0
+    cancel_power = 0
+    for n in range(7 * 1024):
+        a = tuple(int(v) for v in np.clip(np.round(rng.normal(0, sigma, 2)), -32768, 32767))
+        b = tuple(int(v) for v in np.clip(np.round(rng.normal(0, sigma, 2)), -32768, 32767))
+        history = [model.kernels(a, b)] + history[:model.TAPS - 1]
+        total = model.estimate_sum(coefficients, model.basis(history))
+        y = tuple(model.sat16(((part + (1 << 15)) >> 16) + int(rng.integers(-3, 4))) for part in total)
+        out = branch.normal_sample(a, b, y, n == 0, False)
+        if n >= 5 * 1024:
+            rx_power += y[0] ** 2 + y[1] ** 2
+            cancel_power += out[0] ** 2 + out[1] ** 2
+    return 10 * np.log10(cancel_power / rx_power), branch.counters["diverr"]
+
+
+def fixed_pim(rng):
+    return [tuple(int(v) for v in rng.integers(-8000, 8001, 2)) for _ in range(model.TERMS)]
+
+
+def test_suppression_by_level():
+    # least squares on the same samples reaches the noise floor, about -22 dB at 4,000
+    # and -45 dB at 10,000; the bar leaves a few dB below it
+    bars = {4000: -18.0, 6700: -28.0, 10000: -33.0}
+    for sigma, bar in bars.items():
+        figure, errors = suppression(sigma, sigma)
+        print("  TX standard deviation %d: %.1f dB, %d division errors" % (sigma, figure, errors))
+        assert figure < bar and errors == 0, (sigma, figure)
 
 
 def test_early_and_gaps():

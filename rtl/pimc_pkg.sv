@@ -15,4 +15,8 @@ package pimc_pkg;
   // correlator takes every fourth sample with two cells, every eighth with one
   localparam int DECIMATION = (MAC_CELLS == 2) ? 4 : 8;
 
+  // correlator product shifts, rounded half up
+  localparam int MATRIX_SHIFT = 3;
+  localparam int VECTOR_SHIFT = 4;
+
 endpackage

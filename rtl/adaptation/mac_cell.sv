@@ -158,6 +158,41 @@ module mac_cell (
     end
   end
 
+  // Form the rounding bit of each correlation product from its low bits alone, so
+  // that it reaches the accumulator add as a carry-in from a flop.
+  localparam int MATRIX_SHIFT = pimc_pkg::MATRIX_SHIFT;
+  localparam int VECTOR_SHIFT = pimc_pkg::VECTOR_SHIFT;
+
+  logic [VECTOR_SHIFT-1:0] low_i;
+  logic [VECTOR_SHIFT-1:0] low_q;
+  logic                    round_i;
+  logic                    round_q;
+
+  always_comb begin
+    if (full_conjugate) begin
+      low_i = ii[VECTOR_SHIFT-1:0] + qq[VECTOR_SHIFT-1:0];
+      low_q = iq[VECTOR_SHIFT-1:0] - qi[VECTOR_SHIFT-1:0];
+    end else begin
+      low_i = ii[VECTOR_SHIFT-1:0] - qq[VECTOR_SHIFT-1:0];
+      low_q = iq[VECTOR_SHIFT-1:0] + qi[VECTOR_SHIFT-1:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (full_valid) begin
+      if (!full_mode[3]) begin
+        round_i <= 1'b0;
+        round_q <= 1'b0;
+      end else if (full_mode[0]) begin
+        round_i <= low_i[VECTOR_SHIFT-1];
+        round_q <= low_q[VECTOR_SHIFT-1];
+      end else begin
+        round_i <= low_i[MATRIX_SHIFT-1];
+        round_q <= low_q[MATRIX_SHIFT-1];
+      end
+    end
+  end
+
   // Register the addend choice with the product, so that the add sees only a
   // two-way choice. The accumulator word arrives in the cycle before the
   // product and is zero for a first update and for every CG slot.
@@ -167,8 +202,8 @@ module mac_cell (
   logic               add_sum;
   logic [63:0]        read_word;
   logic               shift_none;
-  logic               shift_12;
-  logic               shift_13;
+  logic               shift_matrix;
+  logic               shift_vector;
 
   assign full_correlate = full_mode[3];
   assign full_first = full_mode[1];
@@ -179,8 +214,8 @@ module mac_cell (
       add_sum <= !full_correlate && !full_first;
       read_word <= (full_correlate && !full_first) ? read_data : 64'd0;
       shift_none <= !full_correlate;
-      shift_12 <= full_correlate && !full_p_entry;
-      shift_13 <= full_correlate && full_p_entry;
+      shift_matrix <= full_correlate && !full_p_entry;
+      shift_vector <= full_correlate && full_p_entry;
     end
   end
 
@@ -196,14 +231,14 @@ module mac_cell (
   assign addend_q = add_sum ? sum_q : 42'($signed(read_word[63:32]));
 
   assign term_i = ({42{shift_none}} & 42'(product_i))
-                | ({42{shift_12}} & 42'(product_i >>> 12))
-                | ({42{shift_13}} & 42'(product_i >>> 13));
+                | ({42{shift_matrix}} & 42'(product_i >>> MATRIX_SHIFT))
+                | ({42{shift_vector}} & 42'(product_i >>> VECTOR_SHIFT));
   assign term_q = ({42{shift_none}} & 42'(product_q))
-                | ({42{shift_12}} & 42'(product_q >>> 12))
-                | ({42{shift_13}} & 42'(product_q >>> 13));
+                | ({42{shift_matrix}} & 42'(product_q >>> MATRIX_SHIFT))
+                | ({42{shift_vector}} & 42'(product_q >>> VECTOR_SHIFT));
 
-  assign total_i = addend_i + term_i;
-  assign total_q = addend_q + term_q;
+  assign total_i = addend_i + term_i + 42'(round_i);
+  assign total_q = addend_q + term_q + 42'(round_q);
 
   always_ff @(posedge clk) begin
     if (product_valid && product_accumulate) begin

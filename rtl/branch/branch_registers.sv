@@ -96,8 +96,8 @@ module branch_registers (
   end
 
   // The active set is copied to staging one cycle after CTRL.adapt falls, when
-  // no hand-over can reach the active set any more. An apply in that same cycle
-  // already makes the two sets equal, so the copy is skipped.
+  // no hand-over can reach the active set any more. A pending apply makes the two
+  // sets equal at its swap point, so the copy is skipped while one is pending.
   logic adapt_previous;
   logic copy_active;
 
@@ -109,7 +109,7 @@ module branch_registers (
     end
   end
 
-  assign copy_active = adapt_previous & ~adapt_enable & ~apply_taken;
+  assign copy_active = adapt_previous & ~adapt_enable & ~apply_request;
 
   // write the staging set
   always_ff @(posedge clk) begin

@@ -21,20 +21,21 @@ module clock_divider (
 
   assign joint_reset = core_reset & axi_reset_sync;
 
-  // Divide by two, held low in a joint reset
-  always_ff @(posedge clk) begin
-    if (joint_reset)
-      divided_clock <= 1'b0;
-    else
-      divided_clock <= ~divided_clock;
-  end
-
   // Track the AXI phase on a flop of its own, so that no data pin loads the clock net
   always_ff @(posedge clk) begin
     if (joint_reset)
       axi_second_cycle <= 1'b1;
     else
       axi_second_cycle <= ~axi_second_cycle;
+  end
+
+  // Divide by two, held low in a joint reset. The divider follows the phase flop
+  // rather than its own output, so that the two agree after any sequence of resets.
+  always_ff @(posedge clk) begin
+    if (joint_reset)
+      divided_clock <= 1'b0;
+    else
+      divided_clock <= axi_second_cycle;
   end
 
   assign axi_mid_edge = ~axi_second_cycle & ~joint_reset;
