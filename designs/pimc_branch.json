@@ -66,7 +66,8 @@
       "+test=fullscale",
       "+test=registers +seed=2",
       "+test=resets +seed=2",
-      "+test=idle +seed=2"
+      "+test=idle +seed=2",
+      "+test=phase +verilator+rand+reset+1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -328,17 +328,23 @@ def suppression(sigma, seed):
     history = [[(0, 0)] * model.KERNELS for _ in range(model.TAPS)]
     rx_power = 0
     cancel_power = 0
+    noise_power = 0
     for n in range(7 * 1024):
         a = tuple(int(v) for v in np.clip(np.round(rng.normal(0, sigma, 2)), -32768, 32767))
         b = tuple(int(v) for v in np.clip(np.round(rng.normal(0, sigma, 2)), -32768, 32767))
         history = [model.kernels(a, b)] + history[:model.TAPS - 1]
         total = model.estimate_sum(coefficients, model.basis(history))
-        y = tuple(model.sat16(((part + (1 << 15)) >> 16) + int(rng.integers(-3, 4))) for part in total)
+        noise = [int(v) for v in rng.integers(-3, 4, 2)]
+        y = tuple(model.sat16(((part + (1 << 15)) >> 16) + extra) for part, extra in zip(total, noise))
         out = branch.normal_sample(a, b, y, n == 0, False)
         if n >= 5 * 1024:
             rx_power += y[0] ** 2 + y[1] ** 2
             cancel_power += out[0] ** 2 + out[1] ** 2
-    return 10 * np.log10(cancel_power / rx_power), branch.counters["diverr"]
+            noise_power += noise[0] ** 2 + noise[1] ** 2
+    diagonal = [bank.r[i][i][0] for bank in branch.banks for i in range(model.TERMS)]
+    fifth = [bank.r[i][i][0] for bank in branch.banks for i in (2, 3)]
+    return (10 * np.log10(cancel_power / rx_power), 10 * np.log10(noise_power / rx_power),
+            branch.counters["diverr"], max(diagonal), min(fifth))
 
 
 def fixed_pim(rng):
@@ -346,13 +352,14 @@ def fixed_pim(rng):
 
 
 def test_suppression_by_level():
-    # least squares on the same samples reaches the noise floor, about -22 dB at 4,000
-    # and -45 dB at 10,000; the bar leaves a few dB below it
-    bars = {4000: -18.0, 6700: -28.0, 10000: -33.0}
+    # No solve can pass the RX noise, about 13 dB below the RX power at 2,700 and 45 dB at 10,000
+    bars = {2700: -8.0, 4000: -18.0, 6700: -28.0, 10000: -33.0, 13000: -35.0}
     for sigma, bar in bars.items():
-        figure, errors = suppression(sigma, sigma)
-        print("  TX standard deviation %d: %.1f dB, %d division errors" % (sigma, figure, errors))
-        assert figure < bar and errors == 0, (sigma, figure)
+        figure, noise, errors, peak, fifth = suppression(sigma, sigma)
+        print("  TX standard deviation %d: %.1f dB, RX noise %.1f dB, %d division errors, "
+              "R diagonal up to 2^%.1f, fifth-order diagonal from 2^%.1f"
+              % (sigma, figure, noise, errors, np.log2(peak), np.log2(fifth)))
+        assert figure < bar and errors == 0 and peak < (1 << 31) - 1, (sigma, figure)
 
 
 def test_early_and_gaps():

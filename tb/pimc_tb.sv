@@ -123,6 +123,7 @@ module pimc_tb;
   string test_name;
   string case_folder = "tests/cases";
   int seed = 1;
+  bit model_compare = 1'b1;
   real period_ns = 0.941;
   real drive_delay_ns = 0.2;
   logic [31:0] random_state = 32'h1;
@@ -152,6 +153,7 @@ module pimc_tb;
       period_ns = 0.941;
     end
     u_master.trace = $test$plusargs("trace_axi");
+    model_compare = !$test$plusargs("no_model_compare");
     if (!$value$plusargs("max_errors=%d", max_errors)) begin
       max_errors = 20;
     end
@@ -236,6 +238,12 @@ module pimc_tb;
   longint first_output_cycle [8];
   longint last_output_cycle [8];
 
+  // RX and cancel power over the third 1,024-sample block of each stream
+  localparam int WINDOW_FIRST = 2048;
+  localparam int WINDOW_LAST = 3071;
+  real window_rx_energy [8];
+  real window_cancel_energy [8];
+
   // bench reference of the datapath with adaptation off
   logic [143:0] reference_tap1 [8];
   logic [143:0] reference_tap2 [8];
@@ -261,6 +269,8 @@ module pimc_tb;
       stream_policy[stream] = POLICY_REQUIRED;
       reference_on[stream] = 1'b0;
       outputs_count[stream] = 0;
+      window_rx_energy[stream] = 0.0;
+      window_cancel_energy[stream] = 0.0;
       first_output_cycle[stream] = 0;
       last_output_cycle[stream] = 0;
       expected_count[stream] = 0;
@@ -409,6 +419,14 @@ module pimc_tb;
     end
   endtask
 
+  function automatic real sample_energy(input logic [31:0] sample);
+    real part_i;
+    real part_q;
+    part_i = real'($signed(sample[31:16]));
+    part_q = real'($signed(sample[15:0]));
+    return part_i * part_i + part_q * part_q;
+  endfunction
+
   task automatic check_output(input int stream, input logic [31:0] value);
     int slot;
     int latency;
@@ -432,6 +450,10 @@ module pimc_tb;
       first_output_cycle[stream] = cycle;
     end
     last_output_cycle[stream] = cycle;
+    if (outputs_count[stream] > WINDOW_FIRST && outputs_count[stream] <= WINDOW_LAST + 1) begin
+      window_rx_energy[stream] += sample_energy(entry_data[stream][slot][31:0]);
+      window_cancel_energy[stream] += sample_energy(value);
+    end
     expected = reference_sample(stream, entry_cycle[stream][slot], entry_data[stream][slot]);
     if (entry_check_reference[stream][slot] && value !== expected) begin
       fail($sformatf("stream %0d: sample of cycle %0d cancelled to %08h, bench reference %08h",
@@ -906,6 +928,22 @@ module pimc_tb;
     end
   endtask
 
+  task automatic check_staging(input int branch, input logic [431:0] expected);
+    logic [31:0] data;
+    for (int term = 0; term < 12; term++) begin
+      read_register(coef_address(branch, STAGE_I, term), data);
+      if (data[17:0] !== expected[36 * term +: 18]) begin
+        fail($sformatf("branch %0d STAGE_I[%0d] reads %05h, expected %05h", branch, term,
+                       data[17:0], expected[36 * term +: 18]));
+      end
+      read_register(coef_address(branch, STAGE_Q, term), data);
+      if (data[17:0] !== expected[36 * term + 18 +: 18]) begin
+        fail($sformatf("branch %0d STAGE_Q[%0d] reads %05h, expected %05h", branch, term,
+                       data[17:0], expected[36 * term + 18 +: 18]));
+      end
+    end
+  endtask
+
   // Apply staging in a quiet window of the branch
   task automatic apply_staging(input int branch);
     write_register(branch_address(branch, COEF_APPLY), 32'h1);
@@ -1107,7 +1145,7 @@ module pimc_tb;
     for (int stream = 0; stream < 8; stream++) begin
       reference_on[stream] = reference_check;
     end
-    vector_on = expected_lines > 0;
+    vector_on = model_compare && expected_lines > 0;
     @(posedge clk);
     case_base = cycle;
     sample_next = 0;
@@ -1135,7 +1173,7 @@ module pimc_tb;
     if (adaptation_used) begin
       wait_solves_idle();
     end
-    for (int line = 0; line < final_lines; line++) begin
+    for (int line = 0; line < final_lines && model_compare; line++) begin
       check_register(final_memory[line][43:32], final_memory[line][31:0], 32'hFFFFFFFF);
     end
     for (int stream = 0; stream < 8; stream++) begin
@@ -1168,6 +1206,24 @@ module pimc_tb;
       end
     end
     $display("FIGURE branch_msps %0.2f", slowest);
+
+    // compare cancel and RX power in the third block, where block 0's solve is active
+    for (int stream = 0; stream < 8; stream++) begin
+      if (outputs_count[stream] <= WINDOW_LAST) begin
+        fail($sformatf("stream %0d: %0d cancel samples, too few to measure the third block",
+                       stream, outputs_count[stream]));
+        continue;
+      end
+      $display("stream %0d: RX %0.1f LSB RMS, cancel %0.1f LSB RMS, suppression %0.1f dB over outputs %0d to %0d",
+               stream, $sqrt(window_rx_energy[stream] / real'(2 * (WINDOW_LAST - WINDOW_FIRST + 1))),
+               $sqrt(window_cancel_energy[stream] / real'(2 * (WINDOW_LAST - WINDOW_FIRST + 1))),
+               10.0 * $log10(window_rx_energy[stream] / window_cancel_energy[stream]),
+               WINDOW_FIRST, WINDOW_LAST);
+      if (2.0 * window_cancel_energy[stream] > window_rx_energy[stream]) begin
+        fail($sformatf("stream %0d: cancel power over outputs %0d to %0d is more than half the RX power",
+                       stream, WINDOW_FIRST, WINDOW_LAST));
+      end
+    end
   endtask
 
   // overrun run
@@ -1716,7 +1772,42 @@ module pimc_tb;
                      32'h0000FFFF);
     end
     check_register(DIV_COUNT_ADDR, 32'h0, 32'hFFFFFFFF);
+    check_apply_through_stop();
     check_shift_clocks();
+  endtask
+
+  // An apply still pending when CTRL.adapt is cleared must reach the active set
+  task automatic check_apply_through_stop();
+    logic [431:0] staged [8];
+    $display("cycle %0d: apply pending while CTRL.adapt is cleared", cycle);
+
+    // stage, apply and stop on every branch while the pairs are muted
+    for (int branch = 0; branch < 8; branch++) begin
+      write_register(branch_address(branch, CTRL), 32'h0000_0441);
+      staged[branch] = random_coefs(65536, 1'b0);
+      write_staging(branch, staged[branch]);
+      apply_staging(branch);
+      check_register(branch_address(branch, COEF_APPLY), 32'h1, 32'h1);
+      write_register(branch_address(branch, CTRL), 32'h0000_0440);
+      reference_on[branch] = 1'b1;
+    end
+
+    // run a few samples through every pair past the swap point
+    for (int pair = 0; pair < 4; pair++) begin
+      start_traffic(pair);
+    end
+    wait_cycles(120);
+    for (int pair = 0; pair < 4; pair++) begin
+      traffic_on[pair] = 1'b0;
+    end
+    drain_samples();
+
+    // the staged set is active, and staging still holds it
+    for (int branch = 0; branch < 8; branch++) begin
+      check_register(branch_address(branch, COEF_APPLY), 32'h0, 32'h1);
+      check_active(branch, staged[branch]);
+      check_staging(branch, staged[branch]);
+    end
   endtask
 
   // scan shift clocks
@@ -2211,6 +2302,115 @@ module pimc_tb;
     end
   endtask
 
+  // phase run
+
+  // Check the first accesses after a reset, global and branch
+  task automatic check_first_accesses(input int branch, input logic [31:0] value);
+    u_master.raise_at_once = 1'b1;
+    write_register(branch_address(branch, DIAG_LOAD), value);
+    u_master.raise_at_once = 1'b0;
+    check_register(branch_address(branch, DIAG_LOAD), value, 32'h0001FFFF);
+    check_register(SCRATCH_ADDR, 32'h0, 32'hFFFFFFFF);
+  endtask
+
+  // Hold axi_rst_n alone for 40 core cycles, or 41 to release it in the core cycle of an AXI
+  // cycle that release_phase asks for (0 first, 1 second, -1 either), and measure the time to
+  // the first s_axi_aclk edge
+  task automatic axi_reset_alone(input int release_phase, output longint release_cycle,
+                                 output longint edge_before, output longint restart);
+    @(posedge clk);
+    #(drive_delay_ns);
+    if (cycle - last_aclk_cycle > 2) begin
+      fail("s_axi_aclk not running before axi_rst_n");
+    end
+    edge_before = last_aclk_cycle;
+    assert_reset(1'b0, 1'b1);
+    wait_cycles(40);
+    if (release_phase >= 0 && (cycle - edge_before) % 2 != release_phase) begin
+      wait_cycles(1);
+    end
+    release_cycle = cycle;
+    release_reset(1'b0, 1'b1);
+    restart = last_aclk_cycle - release_cycle;
+    $display("cycle %0d: first s_axi_aclk edge %0d core cycles after axi_rst_n alone, released in core cycle %0d of an AXI cycle",
+             cycle, restart, (release_cycle - edge_before) % 2 + 1);
+  endtask
+
+  // A joint reset restarts the divider with its release, so its figure covers one release
+  // phase only. A release of axi_rst_n alone can fall in either core cycle of an AXI cycle,
+  // and its first edge must then be the first clk_axi rising edge from one core cycle before
+  // the joint figure.
+  task automatic check_restart(input longint release_cycle, input longint edge_before,
+                               input longint restart, input longint joint_restart);
+    longint expected;
+    expected = release_cycle + joint_restart - 1;
+    if ((expected - edge_before) % 2 != 0) begin
+      expected++;
+    end
+    if (release_cycle + restart != expected) begin
+      fail($sformatf("s_axi_aclk restarted %0d core cycles after axi_rst_n alone, released in core cycle %0d of an AXI cycle, not %0d (%0d after a joint reset)",
+                     restart, (release_cycle - edge_before) % 2 + 1, expected - release_cycle,
+                     joint_restart));
+    end
+  endtask
+
+  // Separate resets from power-up, then the same measurement after a joint reset. Run it
+  // from an all-ones start (+verilator+rand+reset+1), because from zeros both synchronizers
+  // read reset at the first edge, which acts as a joint reset and sets the divider phase.
+  task automatic run_phase();
+    longint release_cycle [2];
+    longint edge_before [2];
+    longint restart [2];
+    longint joint_release;
+    longint joint_restart;
+    watchdog_cycles = 20000;
+
+    // rst_n alone from power-up
+    axi_rst_n = 1'b1;
+
+    // arm the checks once rst_n has acted
+    wait_cycles(20);
+    for (int stream = 0; stream < 8; stream++) begin
+      stream_policy[stream] = POLICY_DROP;
+    end
+    checks_on = 1'b1;
+    cancel_forbidden = 1'b1;
+    while (cycle < 40) begin
+      @(posedge clk);
+    end
+    #(drive_delay_ns);
+    rst_n = 1'b1;
+    cancel_forbidden = 1'b0;
+    $display("cycle %0d: rst_n alone released", cycle);
+
+    // axi_rst_n alone 10 cycles later, then in the other core cycle of an AXI cycle
+    wait_cycles(9);
+    axi_reset_alone(-1, release_cycle[0], edge_before[0], restart[0]);
+    check_first_accesses(0, 32'h0000_1234);
+    wait_reset_done();
+    wait_cycles(50);
+    axi_reset_alone(1 - int'((release_cycle[0] - edge_before[0]) % 2), release_cycle[1],
+                    edge_before[1], restart[1]);
+    check_first_accesses(7, 32'h0001_5678);
+
+    // joint reset
+    wait_cycles(50);
+    #(drive_delay_ns);
+    assert_reset(1'b1, 1'b1);
+    wait_cycles(40);
+    joint_release = cycle;
+    release_reset(1'b1, 1'b1);
+    joint_restart = last_aclk_cycle - joint_release;
+    $display("cycle %0d: first s_axi_aclk edge %0d core cycles after the joint reset", cycle,
+             joint_restart);
+    wait_reset_done();
+    check_first_accesses(3, 32'h0000_9ABC);
+
+    for (int index = 0; index < 2; index++) begin
+      check_restart(release_cycle[index], edge_before[index], restart[index], joint_restart);
+    end
+  endtask
+
   // run selection
   initial begin
     #0;
@@ -2232,6 +2432,8 @@ module pimc_tb;
       run_idle();
     end else if (test_name == "fullscale") begin
       run_fullscale();
+    end else if (test_name == "phase") begin
+      run_phase();
     end else begin
       fail($sformatf("no run named %s", test_name));
     end

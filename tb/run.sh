@@ -12,11 +12,12 @@ done
 if [ ${#runs[@]} -eq 0 ]; then
   runs=("+test=workload" "+test=blocks" "+test=overrun" "+test=streams" "+test=registers"
         "+test=resets" "+test=idle" "+test=fullscale"
-        "+test=registers +seed=2" "+test=resets +seed=2" "+test=idle +seed=2")
+        "+test=registers +seed=2" "+test=resets +seed=2" "+test=idle +seed=2"
+        "+test=phase +verilator+rand+reset+1")
 fi
 
-# Build once with Verilator
-build=build/bench
+# Build once with Verilator, in BENCH_BUILD if set
+build=${BENCH_BUILD:-build/bench}
 kit=$FLOW_HOME/platforms/asap7/verilog/stdcell
 mkdir -p "$build"
 echo "building pimc_tb in $build"
@@ -33,7 +34,7 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
 failed=0
 total_start=$(date +%s.%N)
 for plusargs in "${runs[@]}"; do
-  name=$(echo "$plusargs" | tr -d '+' | tr ' ' ',')
+  name=$(echo "$plusargs" | sed -e 's/^+//' -e 's/ +/,/g')
   log="$build/$name.log"
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
