@@ -217,3 +217,28 @@ Each row gives the finding, what was done and the run that shows where it stands
        endpoints), hold (-4.4 ps, 2 endpoints) and data slew (4 pins), each on the pending list.
        The README names the build of each top figure.
      - ``runs/top_13_top_on_final_partition.rst``, ``runs/top_14_eco_clock_slew_hold.rst``
+   * - C-09
+     - At TX levels of -15 dBFS and below, R and p held mostly the bias of the correlator's
+       truncated products (shifts of 12 and 13), most solves ended on a division error, and the
+       cancelled power was 14 to 27 dB above the RX power.
+     - closed in the RTL
+     - The correlator rounds its products half up with shifts of 3 and 4, eight and nine bits
+       finer, which leaves R and p in units of 2^-25 and no entry saturated up to -5 dBFS. The
+       specification states the operating range (-19 to -5 dBFS) and the suppression measured.
+     - bench ``workload`` (each stream's suppression in its third block, at -19 to -7 dBFS),
+       the model's ``test_suppression_by_level``, ``make solver-test``
+   * - C-10
+     - Clearing ``CTRL.adapt`` while an apply was pending copied the old active set over the
+       staged set, and the apply then put the old set back into the FIR.
+     - closed in the RTL
+     - The copy of the active set to staging is skipped while an apply is pending.
+     - bench ``registers`` (both seeds, every branch), the model's
+       ``test_stop_with_apply_pending``
+   * - C-11
+     - After separate resets from some start states, the AXI phase flop held the divider's value
+       instead of its inverse, so the hold-off and the ``s_axi_aclk`` gate enable changed at the
+       ``clk_axi`` rising edge and the first ``s_axi_aclk`` edge came one AXI cycle late.
+     - closed in the RTL
+     - The divider flop takes the phase flop's value, so the two agree one cycle after any start
+       state or reset.
+     - bench ``phase`` (from an all-ones start, a release in each phase of an AXI cycle)

@@ -71,17 +71,25 @@ top cancel station and output register           2
 total, pin to pin                                22
 ================================================ ======
 
-A branch whose ``BRANCH_ENABLE`` bit is clear takes no sample: its valids are dropped at
-the top's stations and its ``cancel_valid`` stays low. While ``rst_n`` is in effect,
-every ``cancel_valid`` is low and every input sample is dropped.
+While bit ``k`` of ``BRANCH_ENABLE`` is clear, branch ``k`` takes no sample. Its TX and RX
+valids are dropped at the top's stations and its ``cancel_valid`` stays low, but TX stream
+``k`` still reaches branch ``k xor 1`` as that branch's partner. While ``rst_n`` is in
+effect, every ``cancel_valid`` is low and every input sample is dropped. Samples in the
+pipeline when ``rst_n`` is asserted are lost, and ``cancel_valid`` is low from the 12th
+core cycle after the assertion. After ``rst_n`` is released, a branch takes every sample
+presented from the 8th core cycle on, and earlier ones may be dropped. ``BRANCH_ENABLE``
+takes its reset value within 12 core cycles after ``axi_rst_n`` is asserted.
 
 Registers
 ---------
 
-Every register is 32 bits wide at a word address. Reads and writes of an address that no
+Every register is 32 bits wide at a word address, and the two low address bits are
+ignored. Bits that a table does not list read as zero and ignore writes, except the upper
+bits of a coefficient, which read as its sign. Reads and writes of an address that no
 table lists answer SLVERR, and a read then returns zero. A write with ``wstrb`` other
-than ``4'b1111`` changes nothing and answers SLVERR. ``awprot`` and ``arprot`` are
-ignored. Writes to read-only registers change nothing and answer OKAY.
+than ``4'b1111`` changes nothing and answers SLVERR at every address, read-only registers
+included. ``awprot`` and ``arprot`` are ignored. Writes to read-only registers change
+nothing and answer OKAY.
 
 Global registers
 ~~~~~~~~~~~~~~~~
@@ -105,9 +113,9 @@ Branch windows
 ~~~~~~~~~~~~~~
 
 Branch ``k`` has a window of 64 words at ``0x400 + 0x100 k`` (``0x400`` to ``0xBFF``).
-Within a window, offsets that the table does not list read zero and answer OKAY. While
-the branch's ``reset_done`` is low, every access to its window answers SLVERR, writes
-change nothing and reads return zero.
+Within a window, offsets that the table does not list read zero, ignore writes and answer
+OKAY. While the branch's ``reset_done`` is low, every access to its window answers SLVERR,
+writes change nothing and reads return zero.
 
 ====== ================ ==== =========== ======================================================
 offset name             type reset       fields
@@ -115,9 +123,13 @@ offset name             type reset       fields
 0x00   CTRL             RW   0x00000480  [0] adapt, [7:4] iterations, [10:8] block
 0x04   DIAG_LOAD        RW   0x00000010  [16:0] added to the diagonal of the normalized R
 0x08   COEF_APPLY       RW   0           write [0] = 1: apply staging at the next swap point;
-                                         read [0]: an apply is pending
+                                         writing 0 has no effect; read [0]: an apply is pending
 0x0C   STATUS           RO   --          [0] solve running, [1] hand-over pending,
-                                         [2] busy, [3] adaptation running
+                                         [2] busy with samples, cancelled samples, adaptation
+                                         or a division in the partition (register accesses
+                                         are not counted), [3] adaptation running while
+                                         ``CTRL.adapt`` is set or a stopped solve has not yet
+                                         ended
 0x10   MISMATCH_COUNT   RO   0           [15:0] normal samples with a TX valid low, saturating
 0x14   EARLY_COUNT      RO   0           [15:0] early samples, saturating
 0x18   DISCARD_COUNT    RO   0           [15:0] blocks discarded by an overrun, saturating
@@ -132,44 +144,55 @@ offset name             type reset       fields
 
 Coefficient reads return the 18-bit value sign-extended to 32 bits. ``CTRL.block`` gives
 a block length of ``64 << block``; values 5 to 7 give 1,024. ``CTRL.iterations`` 0 is
-taken as 1 and 13 to 15 as 12. ``rst_n`` resets every branch register.
+taken as 1 and 13 to 15 as 12, and reads back as written. ``rst_n`` resets every branch
+register.
 
 Access timing
 ~~~~~~~~~~~~~
 
 The slave takes one access at a time. It raises ``awready`` and ``wready`` together,
 once both ``awvalid`` and ``wvalid`` are high, and ``arready`` once ``arvalid`` is high.
+A latency of ``n`` cycles means that ``bvalid`` or ``rvalid`` is first high at the ``n``-th
+``s_axi_aclk`` rising edge after the edge at which the address handshake completes.
 A global register answers two ``s_axi_aclk`` cycles after the address is taken, and so
-does every access that answers SLVERR at once. A branch register answers after the
-register bus round trip: 8 ``s_axi_aclk`` cycles for branches 0 and 1, 7 for 2 and 3, 6 for
-4 and 5 and 5 for 6 and 7 with the branch's gate open, and exactly 1 more with it closed.
-``bvalid`` and ``rvalid`` stay high
-until ``bready`` or ``rready``.
+does every access that answers SLVERR at once. A write with a partial ``wstrb`` to a
+branch window is one of these, and it makes no register bus access. A branch register
+answers after the register bus round trip: 8 ``s_axi_aclk`` cycles for branches 0 and 1,
+7 for 2 and 3, 6 for 4 and 5 and 5 for 6 and 7 with the branch's gate open, and exactly
+1 more with it closed. ``bvalid`` and ``rvalid`` stay high until ``bready`` or ``rready``.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
-================================================= =============================================
-case                                              outcome
-================================================= =============================================
-write and read valid in the same cycle             the write is taken first; the read returns
-                                                   the written value
-register write to staging and a hand-over at       they touch different sets; the hand-over
-the same swap point                                copies the result set to active
-apply and hand-over at the same swap point         staging is copied to active; the hand-over
-                                                   waits for the next block end
-eight branches ask the divider in one cycle        served in round-robin order from the pointer
-access to a branch in reset                        SLVERR, nothing written, read data zero
-access to a branch behind a closed gate            the gate opens, and the access completes
-                                                   normally one ``s_axi_aclk`` cycle later
-access to a disabled branch                        completes normally; the enable blocks only
-                                                   samples
-``rst_n`` asserted while a branch access is        the access answers SLVERR at once
-outstanding
-``CTRL.block`` changed in mid-block                the current block ends at its old length
-``CTRL.adapt`` cleared during a solve              the solve stops after a division in flight
-                                                   returns; no hand-over follows
-================================================= =============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - case
+     - outcome
+   * - write and read valid in the same cycle (a write is valid once both ``awvalid`` and
+       ``wvalid`` are high)
+     - the write is taken first, and the read returns the written value. A read whose
+       ``arvalid`` is high while only one of ``awvalid`` and ``wvalid`` is high is taken
+       first.
+   * - register write to staging and a hand-over at the same swap point
+     - they touch different sets; the hand-over copies the result set to active
+   * - apply and hand-over at the same swap point
+     - staging is copied to active; the hand-over waits for the next block end
+   * - eight branches ask the divider in one cycle
+     - served in round-robin order from the pointer
+   * - access to a branch in reset
+     - SLVERR, nothing written, read data zero
+   * - access to a branch behind a closed gate
+     - the gate opens, and the access completes normally one ``s_axi_aclk`` cycle later
+   * - access to a disabled branch
+     - completes normally; the enable blocks only samples
+   * - ``rst_n`` asserted while a branch access is outstanding
+     - the access answers SLVERR at once
+   * - ``CTRL.block`` changed in mid-block
+     - the current block ends at its old length
+   * - ``CTRL.adapt`` cleared during a solve
+     - the solve stops after a division in flight returns; no hand-over follows
 
 Partition ports
 ---------------

@@ -26,7 +26,8 @@ Trial synthesis put the partition at about 59,000 cells, so its outline and the 
 sized from the netlist rather than from this estimate (see the integration notes).
 
 The branches are instantiated one by one, with no generate loop and no parameter
-override. The sizing parameter ``MAC_CELLS`` lives in the package ``pimc_pkg``.
+override. The sizing parameter ``MAC_CELLS`` lives in the package ``pimc_pkg``. The design
+is built with ``MAC_CELLS = 1``, so the correlator's decimation ``D`` (see Blocks) is 8.
 
 Number formats
 --------------
@@ -121,7 +122,7 @@ one cycle:
 2. otherwise, if the sample closed a block and a hand-over is pending, the result set is
    copied to active.
 
-A hand-over that meets an apply stays pending and goes over at the next block end.
+A hand-over that meets an apply stays pending and goes over at a later block end.
 
 The first sample whose whole sum uses a new set is therefore the sample after the swap
 point. For a hand-over this is the first sample of the next block.
@@ -144,7 +145,8 @@ Adaptation runs while ``CTRL.adapt`` is set. Normal samples are counted into blo
 ``L = 64 << CTRL.block`` samples (64 to 1,024). Setting ``CTRL.adapt`` starts block 0 at
 the next normal sample, with both banks empty and no solve. Block 0 takes the length that
 ``CTRL.block`` holds at its first sample, so one write can set both fields. Later changes
-of ``CTRL.block`` take effect at the next block boundary.
+of ``CTRL.block`` take effect at the next block boundary. Only a change of ``CTRL.adapt``
+acts, and writing the value that it already holds changes nothing.
 
 The correlator takes every ``D``-th sample of a block, the samples whose index in the
 block is a multiple of ``D``, where ``D = 4`` for two MAC cells and ``D = 8`` for one.
@@ -152,12 +154,52 @@ For a taken sample it updates R (upper triangle with the diagonal) and p:
 
 .. code-block:: text
 
-   R[i][j] += (conj(X[i]) * X[j]) >> 12      i <= j, 78 entries
-   p[i]    += (conj(X[i]) * y)    >> 13      12 entries
+   R[i][j] += (conj(X[i]) * X[j] + 4) >> 3      i <= j, 78 entries
+   p[i]    += (conj(X[i]) * y    + 8) >> 4      12 entries
 
-Each product is exact (37 bits per part) before the shift. The sum saturates at 32 bits
-per part. The first update of a block writes the shifted product without reading. With
-these shifts, a solution of ``R w = p`` is the real coefficient ``A / 2^17``.
+Each product is exact (37 bits per part) before the shift, and the shift rounds half up.
+The sum saturates at 32 bits per part. The first update of a block writes the shifted
+product without reading. R and p are then both in units of 2^-25, so a solution of
+``R w = p`` is the real coefficient ``A / 2^17``.
+
+The shifts are set by the range of TX levels. The fifth-order entries of R grow with the
+tenth power of the TX amplitude, and each rounded update adds an error of up to half an
+LSB. At a TX level of -5 dBFS RMS (a standard deviation of 13,000 per part), the largest
+diagonal entry of a 1,024-sample block reaches 2^29.7 with one MAC cell, below saturation.
+At -19 dBFS the smallest fifth-order diagonal entry falls to about 2^4, where the rounding
+errors are large, but those terms then carry little of the PIM. With two MAC cells a block
+takes twice the updates, so the range ends 0.6 dB lower (one bit of a tenth-power entry).
+The figures come from the model's test described below.
+
+Operating range
+~~~~~~~~~~~~~~~
+
+Adaptation reduces the PIM for TX levels from -19 to -5 dBFS RMS. The testbench's
+workload drives its four pairs at -19, -15, -11 and -7 dBFS, with a weak PIM and an RX
+noise of about 2 LSB RMS, and measures each stream's cancelled power against its RX power
+in the third 1,024-sample block, after one solve of eight iterations. The reference model
+gives the same samples bit for bit.
+
+============= =================== ==========================
+TX level      RX power (LSB RMS)  suppression (dB)
+============= =================== ==========================
+-19 dBFS      3.6 to 4.8          4.1 to 6.7
+-15 dBFS      12.5 to 19.5        15.2 to 19.0
+-11 dBFS      60.1 to 84.0        25.7 to 28.0
+-7 dBFS       119.5 to 272.4      22.1 to 23.5
+============= =================== ==========================
+
+The suppression is bounded by the RX noise, which no estimate built from the TX samples
+can remove. The model's own test runs one branch for seven blocks with twelve iterations,
+the PIM coefficients random up to 8,000 per part and an RX noise of up to 3 LSB, and
+measures blocks 5 and 6.
+
+=================================== ======= ======= ======= ======= =======
+TX standard deviation per part      2,700   4,000   6,700   10,000  13,000
+TX level (dBFS RMS)                 -18.7   -15.3   -10.8   -7.3    -5.0
+suppression (dB)                    13.1    22.5    32.2    39.5    44.3
+RX noise against RX power (dB)      -14.4   -23.2   -34.7   -44.0   -53.2
+=================================== ======= ======= ======= ======= =======
 
 Banks and overrun
 ~~~~~~~~~~~~~~~~~
@@ -171,12 +213,13 @@ block has been counted):
   block is discarded, and ``DISCARD_COUNT`` rises by one.
 
 A solve is never cut at a boundary. At each boundary a pending hand-over (the last
-completed iterate) goes to active at that sample's swap point, as above. A solve that
-finishes inside a block hands over at the next boundary. A boundary that falls in the
-12-cycle write of an iterate into the result set hands over nothing; that iterate goes
-over at the next boundary. In normal operation every solve ends inside the block after
-the one whose statistics it uses, so the coefficients that block ``b`` yields are active
-from the first sample of block ``b + 2``.
+completed iterate) goes to active at that sample's swap point, as above. A hand-over held
+back by an apply stays pending until it goes over or a later iterate replaces it, also
+through a solve that ends with no iterate. A solve that finishes inside a block hands over
+at the next boundary. A boundary that falls in the 12-cycle write of an iterate into the
+result set hands over nothing; that iterate goes over at the next boundary. In normal
+operation every solve ends inside the block after the one whose statistics it uses, so the
+coefficients that block ``b`` yields are active from the first sample of block ``b + 2``.
 
 Storage in the array
 ~~~~~~~~~~~~~~~~~~~~
@@ -241,6 +284,8 @@ All products below are exact, and ``shift(x, s)`` is ``x << s`` for ``s >= 0`` a
    d[i]  = sat32(r[i] + shift(mb * d18[i], eb0 + er2' - er2 + s_d))
    rr = rr', er2 = er2'
 
+A solve starts from the active set as it stands after the swap point of its boundary, and
+takes ``DIAG_LOAD`` and ``CTRL.iterations`` as they are then.
 ``K`` is ``CTRL.iterations`` (1 to 12; 0 is taken as 1 and 13 to 15 as 12). An iterate
 is complete when its result set has been written, and that makes a hand-over pending.
 A solve that ends on a division error hands over its last completed iterate, or nothing
@@ -258,7 +303,9 @@ Stopping adaptation
 
 Clearing ``CTRL.adapt`` stops accumulation at once, drops a pending hand-over, and copies
 the active set to the staging set, so that a later single coefficient write changes only
-that coefficient. A running solve stops after any division in flight has returned.
+that coefficient. The copy is not made while an apply is pending, because that apply makes
+the two sets equal at its swap point. A running solve stops after any division in flight has returned.
+A stopped solve counts in neither ``SOLVE_COUNT`` nor ``DIVERR_COUNT``.
 Coefficient writes and applies are accepted at any time.
 
 Shortest block
@@ -383,14 +430,17 @@ in flight, so that no late reply reaches a cleared register bus.
   or in this hold-off, and is restarted glitch-free by a clock gate. The gate's enable is
   a ``clk`` flop that changes only at the core edge in the middle of an AXI cycle, because
   a ``clk_axi`` flop would keep its old value through a joint reset, while the divider is
-  held. The master therefore
-  sees its first edge only after every AXI output flop has been cleared.
+  held. The middle edge is marked by a phase flop that toggles every core cycle, and the
+  divider flop takes the phase flop's value, so the two agree after any sequence of resets
+  and from any start state. The master therefore sees its first edge only after every AXI
+  output flop has been cleared.
 * While ``rst_n`` is in effect, the branches' TX and RX inputs are ignored,
   ``cancel_valid`` is low and the root gates are open. Each partition drives
   ``reset_done`` high once its reset has ended. Until the top sees ``reset_done``, the
   branch's gate stays open and its register window answers SLVERR.
 * If ``rst_n`` is asserted while a branch access is outstanding, the register bus
-  completes that access at once with SLVERR.
+  completes that access at once with SLVERR, within 20 core cycles of the assertion of
+  ``rst_n``.
 
 Register bus
 ~~~~~~~~~~~~
