@@ -199,35 +199,34 @@ Partition ports
 
 Every partition input and output is registered at the partition's edge.
 
-==================== ====== ===== =====================================================
-port                 dir    width function
-==================== ====== ===== =====================================================
-clk                  in     1     gated core clock from the top's root gate
-reset                in     1     synchronized ``rst_n``, active high
-tx_own_i, _q, _valid in     16    own TX stream
-tx_partner_i, _q,    in     16    partner TX stream
-_valid
-rx_i, rx_q, rx_valid in     16    RX stream
-cancel_i, _q, _valid out    16    cancelled RX stream (north edge)
-reg_req              in     1     one-cycle access strobe
-reg_we               in     1     write when high
-reg_addr             in     6     word offset in the branch window
-reg_wdata            in     32    write data
-reg_ack              out    1     one cycle, once per strobe
-reg_rdata            out    32    read data, valid with ``reg_ack``
-div_req              out    1     one-cycle request strobe
-div_num              out    48    numerator, held until ``div_ack``
-div_den              out    48    denominator, held until ``div_ack``
-div_ack              in     1     one cycle, answer valid
-div_quot             in     18    quotient mantissa
-div_exp              in     8     quotient exponent, signed
-div_err              in     1     denominator not positive
-busy                 out    1     work in the partition, see the specification
-reset_done           out    1     the partition's reset has ended
-test_mode            in     1     scan shift
-scan_en              in     1     scan enable
-scan_in, scan_out    in/out 4     the partition's four chains
-==================== ====== ===== =====================================================
+======================== ====== ===== =====================================================
+port                     dir    width function
+======================== ====== ===== =====================================================
+clk                      in     1     gated core clock from the top's root gate
+reset                    in     1     synchronized ``rst_n``, active high
+tx_own_i, _q, _valid     in     16    own TX stream
+tx_partner_i, _q, _valid in     16    partner TX stream
+rx_i, rx_q, rx_valid     in     16    RX stream
+cancel_i, _q, _valid     out    16    cancelled RX stream (north edge)
+reg_req                  in     1     one-cycle access strobe
+reg_we                   in     1     write when high
+reg_addr                 in     6     word offset in the branch window
+reg_wdata                in     32    write data
+reg_ack                  out    1     one cycle, once per strobe
+reg_rdata                out    32    read data, valid with ``reg_ack``
+div_req                  out    1     one-cycle request strobe
+div_num                  out    48    numerator, held until ``div_ack``
+div_den                  out    48    denominator, held until ``div_ack``
+div_ack                  in     1     one cycle, answer valid
+div_quot                 in     18    quotient mantissa
+div_exp                  in     8     quotient exponent, signed
+div_err                  in     1     denominator not positive
+busy                     out    1     work in the partition, see the specification
+reset_done               out    1     the partition's reset has ended
+test_mode                in     1     scan shift
+scan_en                  in     1     scan enable
+scan_in, scan_out        in/out 4     the partition's four chains
+======================== ====== ===== =====================================================
 
 A register strobe reaches a partition only while its ``reset_done`` is high.
 ``reg_ack`` follows ``reg_req`` by a fixed 3 partition cycles. ``div_req`` is not sent

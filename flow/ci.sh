@@ -27,16 +27,15 @@ check() {
 
 
 # Start the sign-off groups of both levels beside the partition flow
-# Mutants take 20 to 27 minutes a level, so they run in the full sign-off (make signoff) only.
 check model python3 model/test_pimc_model.py
 check spef-merge python3 tests/flow/test_spef_merge.py
 check solver make solver-test
 ( check_log=build/ci/signoff_branch.log
-  signoff run signoff/pimc_branch.toml --only lock,design,bench,coverage -j 5 --out build/signoff/ci_branch > "$check_log" 2>&1
+  signoff run signoff/pimc_branch.toml --only lock,design,bench,coverage,mutants -j 5 --out build/signoff/ci_branch > "$check_log" 2>&1
   echo $? > build/ci/signoff_branch.status ) &
 branch_job=$!
 ( check_log=build/ci/signoff_top.log
-  signoff run signoff/pimc_top.toml --only lock,design,bench,coverage -j 5 --out build/signoff/ci_top > "$check_log" 2>&1
+  signoff run signoff/pimc_top.toml --only lock,design,bench,coverage,mutants -j 5 --out build/signoff/ci_top > "$check_log" 2>&1
   echo $? > build/ci/signoff_top.status ) &
 top_job=$!
 

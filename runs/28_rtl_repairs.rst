@@ -1,0 +1,114 @@
+Repairs of the RTL and the layout on them
+==========================================
+
+Why
+---
+
+Three defects were found in the RTL after both levels had been laid out:
+
+* At TX levels of -15 dBFS and below, adaptation made the RX output 14 to 27 dB worse than no
+  cancellation. The correlator truncated its products by 12 and 13 bits, each product was
+  well under one LSB after the shift, and R and p held mostly the -1/2 LSB bias of each
+  update. CG on those statistics stepped far from the solution, the next division failed,
+  and the rule that a solve ending on a division error hands over its last iterate put that
+  iterate into the FIR.
+* Clearing ``CTRL.adapt`` while an apply was pending copied the old active set over the
+  staged set, so the apply then put the old set back.
+* After separate resets from some start states, the AXI phase flop held the divider's value
+  instead of its inverse. The hold-off and the ``s_axi_aclk`` gate enable then changed at the
+  core edge where ``clk_axi`` rises, and the first ``s_axi_aclk`` edge after the AXI reset
+  came one AXI cycle late.
+
+Fix
+---
+
+Commit ``2ec0c2e``:
+
+* ``mac_cell`` rounds each correlation product half up and shifts by 3 (R) and 4 (p), the
+  constants ``MATRIX_SHIFT`` and ``VECTOR_SHIFT`` of ``pimc_pkg``. The rounding bit is formed
+  from the product's low bits in the product stage and enters the accumulator add as a
+  carry-in from a flop, so the accumulator add gains only a carry-in. R and p are now in units of
+  2^-25, and the CG solve is unchanged.
+* ``branch_registers`` skips the copy of the active set to staging while an apply is pending
+  (it skipped it only in the cycle of the swap).
+* ``clock_divider``: the divider flop takes the phase flop's value instead of its own
+  inverse, so the two agree one cycle after any start state. No data pin is added to the
+  divider's output net.
+
+The shifts were chosen on the model before the RTL was changed. Each setting ran one branch
+for seven 1,024-sample blocks with twelve iterations at each TX level, with random PIM
+coefficients up to 8,000 per part and an RX noise of up to 3 LSB, on two seeds:
+
+============================== ======= ======= ======= ======= ======= =======
+cancel against RX (dB)         2,000   2,700   4,000   6,700   10,000  13,000
+============================== ======= ======= ======= ======= ======= =======
+truncated, shifts 12 and 13    0.0     0.0     +26.7   +23.6   -19.1   -37.8
+truncated, shifts 3 and 4      +9.9    +22.0   -15.5   -31.9   -41.3   -44.7
+rounded, shifts 4 and 5        -5.1    -9.6    -21.6   -32.1   -41.2   -44.7
+rounded, shifts 3 and 4        -4.9    -11.6   -21.8   -31.7   -41.2   -44.7
+rounded, shifts 2 and 3        -5.7    -12.3   -21.8   -31.9   -41.2   -31.5
+RX noise, another draw         -6.1    -12.8   -22.5   -35.1   -44.9   --
+============================== ======= ======= ======= ======= ======= =======
+
+The columns are the TX standard deviation per part (seed 1). Rounding is needed at low
+levels, and finer shifts than 3 and 4 saturate R at 13,000 (three solves of seven ended on a
+division error with shifts 2 and 3). With two MAC cells, shifts 3 and 4 give -22.1 to -48.1 dB
+from 4,000 to 13,000 with no division error. The model's own test
+(``test_suppression_by_level``) keeps five of these levels with bars a few dB above the
+figures.
+
+The model (``model/pimc_model.py``), its unit tests and the vectors
+(``model/make_cases.py``, regenerated) follow the repaired RTL. The workload case now drives
+its four pairs at -19, -15, -11 and -7 dBFS with a weak PIM and an RX noise of about 2 LSB RMS.
+The fullscale case's search for a solve that ends on a division error after an iterate moved
+from a -15 dBFS block to a -25 dBFS one, since no -15 dBFS seed gives one any more.
+
+Tests
+-----
+
+Each new check was run on the RTL before the repair (commit ``9076a77``) and on the repaired
+RTL:
+
+============================================== ============================== ===============
+check                                          RTL before the repair          repaired RTL
+============================================== ============================== ===============
+``workload``: cancel power at most half the    fails on 6 of 8 streams:       passes on all 8
+RX power in each stream's third block          cancel 0.0 and +15.4 to +20.5  (4.1 to 28.0 dB
+(comparison with the model switched off by     dB against RX at -19 to -11    of suppression)
+``+no_model_compare`` for the old RTL)         dBFS, 16.4 and 18.7 dB of
+                                               suppression at -7 dBFS
+``registers``: apply pending while             334 cancel samples and every   passes, both
+``CTRL.adapt`` is cleared, every branch        branch's 12 active and 24      seeds
+                                               staging words wrong
+``phase``: first ``s_axi_aclk`` edge after     20 core cycles after a         18 and 19, as
+``axi_rst_n`` alone, released in each phase    release in core cycle 1,       after a joint
+of an AXI cycle, from an all-ones start        not 18                         reset (19)
+model ``test_stop_with_apply_pending``,        fail                           pass
+``test_suppression_by_level``, correlator
+tests
+============================================== ============================== ===============
+
+The ``phase`` run starts from all ones (``+verilator+rand+reset+1``). From Verilator's default
+all-zero start both reset synchronizers read "in reset" at the first edge, which acts as a
+joint reset and sets the right phase, so the old RTL passes from there. With random starts,
+8 of 40 seeds fail on the old RTL and none on the repaired one.
+
+On the repaired RTL, sign-off's function groups pass at both levels
+(``signoff run ... --only lock,design,bench,coverage,mutants -j 5``): bench, coverage and
+mutants, in 892 s at the top and 576 s in the partition beside the partition's build. The
+mutants that survive within the bars are, at the top, 6 (``num_zero`` of the divider
+inverted), 16 (a root clock gate's test enable inverted), 25 (a constant bit in
+``phase == START_NORM`` of ``cg_engine``) and 96 (``phase == START_ROWS`` stuck at 0 in the CG
+copy), where 14 (the AXI reset synchronizer's ``released`` stuck at 1) survived the bench
+without the ``phase`` run; in the partition, 24
+(``read_issued`` of ``mac_array`` stuck at 1), 96, 98, 100 and 106 (``finish_error``,
+``vector_hold``, ``iteration`` and ``vector_write_address`` of ``cg_engine``). The solver's unit
+test (``make solver-test``) passes with no division error in its 1,531 solves at the CI seeds.
+
+Layout
+------
+
+The partition is laid out again from synthesis with ``make views-cts-branch views-branch`` at
+commit ``2ec0c2e``, at the pinned thread counts (8, and 12 for routing), from 22:32 on
+2026-12-27. Synthesis gives 62,210 cells (62,365 before), and the repaired placement reads
+setup -2.1 ps (TNS -9.1 ps) with placement parasitics.

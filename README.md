@@ -11,46 +11,39 @@ at 1.0625 GHz (941 ps).
 
 ![Routed top, the hold ECO of build/top_s10 (runs/top_14_eco_clock_slew_hold.rst): eight partitions in a row between the south and north strips](doc/images/pimc_top_routed.png)
 
-**Status: the partition is signed off; the top is not yet.** The partition's final database,
-the ECO of `build/branch_s10` on the RTL changed after the freeze (commit `b1b1351`, recorded in
-the specification's "RTL freeze" section), gives `SIGNOFF PASS` with 28 checks passed
+**Status: the RTL was repaired after both levels had been laid out, and the layout of the
+repaired RTL is under way; neither level is signed off on it.** Commit `2ec0c2e` changed three
+things: the correlator rounds its products half up with shifts of 3 and 4 (it truncated with
+12 and 13, and at TX levels of -15 dBFS and below adaptation made the RX output worse than no
+cancellation), a pending apply is no longer lost when `CTRL.adapt` is cleared, and the AXI
+divider flop follows the phase flop, so that the AXI phase is right after separate resets
+(review rows C-09 to C-11). The model, the bench vectors, the specification and the interface
+follow the repaired RTL, and the bench (twelve runs, bit-exact against the model), coverage,
+mutants and the solver's unit test pass on it (`runs/28_rtl_repairs.rst`). The partition is
+being laid out again from synthesis with the unchanged flow, and the top follows on its views;
+the record says how far the run has come.
+
+Until then, every layout and sign-off figure below is of the RTL before the repair
+(partition RTL of commit `b1b1351`) and is marked so. On that RTL the partition's final
+database, the ECO of `build/branch_s10`, gave `SIGNOFF PASS` with 28 checks passed
 (`runs/25_partition_rebuild_on_logic_fix.rst`, commit `2b149f1`): setup +3.8 ps at SS, hold
-+9.9 ps at FF, clock skew 54.8 ps, latency 282.0 ps at SS, port skew 19.6 ps, IR drop 0.366%,
-DRC, LVS, equivalence, gate-level simulation, bench, coverage and mutants passing. Its ECO
-first stopped in detailed routing (DRT-1231); the cause was the clock tree's non-default
-rules on the kept clock wires, which the ECO now takes off routed clock nets before it routes
-(commit `3f77bfd`), and the ECO's route then took 13 min 35 s.
++9.9 ps at FF, clock skew 54.8 ps, latency 282.0 ps at SS, port skew 19.6 ps, IR drop 0.366%.
+The top built on it (`build/top_s10`) ended its last recorded sign-off `SIGNOFF OPEN` with 27
+checks passed and three misses on the pending list: setup -63.0 ps at SS on 3 AXI-to-core
+endpoints, hold -4.4 ps at FF on 2 endpoints and 4 data-slew pins
+(`runs/top_14_eco_clock_slew_hold.rst`). The reworked hold ECO
+(`runs/top_15_eco_axi_root_merged_parasitics.rst`, commits `5db1d6c` to `540e4e8`) then routed
+clean on the same base and passed every timing and electrical item of sign-off in a trial that
+was not a sign-off run: setup +16.3 ps at SS, hold +2.9 ps at FF, port skew, clock slew and data
+slew, and flat skew across the hierarchy of 88.8, 87.0 and 96.3 ps at SS, TT and FF. Those
+databases are gone with the machine that built them, and `make` rebuilds the flow on the
+repaired RTL.
 
-The top is rebuilt on that partition's views in `build/top_s10`
-(`runs/top_13_top_on_final_partition.rst`), and its hold ECO carries a clock pass, a slew pass
-and a setup pass ahead of the hold passes (`runs/top_14_eco_clock_slew_hold.rst`, flow at commit
-`01e7e4b`). The last recorded sign-off of the top, on that ECO (`signoff run
-signoff/pimc_top.toml --record`), ends `SIGNOFF OPEN` with 27 checks passed: DRC, LVS, routing,
-IR drop (1.04% on VDD), power, clocks (port skew and clock slew included), gate-level
-simulation, bench, coverage, mutants and the partition's level check pass. Three misses stand
-on `signoff/pending`: setup -63.0 ps at SS on 3 AXI-to-core endpoints, hold -4.4 ps at FF on 2
-endpoints and 4 data-slew pins at SS. `pimc_top` is not signed off.
-
-The hold ECO has since been reworked at the causes of those misses
-(`runs/top_15_eco_axi_root_merged_parasitics.rst`, commits `5db1d6c` and `efe887c`): the AXI
-tree is delayed at its root, the timing passes read the extraction merged with calibrated
-estimates of the nets that they changed, the hold passes use HB1 and leave the nets of
-setup-critical paths alone, and the slew pass swaps thresholds before sizes. A first trial of it
-on the routed base of `build/top_s10` (timing checks of sign-off only, not recorded) read hold
-+1.5 ps, port skew and clock slew passing, setup -29.3 ps on 1 endpoint and 1 slew pin, whose
-causes the later commits fix; the second trial, with them (commit `540e4e8`), routed clean and
-passes every timing and electrical item of sign-off: setup +16.3 ps at SS, hold +2.9 ps at FF,
-port skew, clock slew and data slew (not a sign-off run: no DRC or LVS, not recorded, and its
-base lost its stamps, so it is no make build); flat, its skew across the hierarchy passes at every corner
-(88.8, 87.0 and 96.3 ps at SS, TT and FF). A clean rebuild of both levels from an empty
-`build/` (`make signoff`'s stages, at commit `c577d1e` for the stages before the hold ECO) is
-under way (`runs/27_clean_rebuild.rst`); its partition is done and repeats `build/branch_s10`
-exactly (the same routed DEF and netlist, ECO and views), and its top is being built.
-
-Every figure below names its run. Partition figures come from the sign-off of the ECO of
-`build/branch_s10` unless marked, top figures from the hold ECO of `build/top_s10` (flow at
-commit `01e7e4b`) where marked, else from its routed base or from `build/top_s7` (an earlier
-partition), and the CI result from commit `2eca2d5`.
+Every figure below names its run. Layout figures are of the RTL before the repair: the
+partition's from the sign-off of the ECO of `build/branch_s10` unless marked, the top's from
+the hold ECO of `build/top_s10` (flow at commit `01e7e4b`) where marked, else from its routed
+base or from `build/top_s7` (an earlier partition). Bench and model figures are of the
+repaired RTL (commit `2ec0c2e`).
 
 ## Targets and measured results
 
@@ -58,6 +51,7 @@ partition), and the CI result from commit `2eca2d5`.
 |---|---|---|---|
 | RX latency, pin to pin | at most 30 core cycles | 22 cycles | bench, every run with samples |
 | sustained throughput, slowest branch | at least 61.44 MS/s | 62.51 MS/s | bench `workload` |
+| PIM suppression over the operating range | cancelled power below RX power | 4.1 to 28.0 dB in the third block at -19 to -7 dBFS, bounded by the RX noise (the specification's "Operating range") | bench `workload`, runs/28_rtl_repairs.rst |
 | partition cells | estimate 27,000; planned 54,000 | 62,365 at synthesis (sign-off) | runs/25_partition_rebuild_on_logic_fix.rst |
 | partition utilization | 54% at start | 54.05% at start, 64.13% routed | `flow/report/utilization.py` on build/branch_s10 (ECO) |
 | partition setup WNS, SS func | 0 | +3.8 ps (sign-off, extracted); +250.1 ps at TT, +331.9 ps at FF | runs/25_partition_rebuild_on_logic_fix.rst |
@@ -81,23 +75,28 @@ partition), and the CI result from commit `2eca2d5`.
 Closed:
 - The specification (`doc/specification.rst`), the interface (`doc/interface.rst`) and the
   review table (`doc/design_review.rst`), which covers every finding of the plan's reviews; the
-  findings of the review of the first full pass (C-01 to C-08) each have a row with their status.
+  findings of the review of the first full pass (C-01 to C-08) and the three repairs of the RTL
+  (C-09 to C-11) each have a row with their status.
 - The bit-exact reference model (`model/`) and its generated vectors (`tests/cases/`).
 - The RTL of both levels at full size, frozen at commit `7bd5bed` with the outline
   (partition 64.152 x 255.69 um, die 580.77 x 281.07 um, within the limits' outline goals),
   with one change after the freeze in the partition for setup (commit `b1b1351`, recorded in
-  the specification with its bench, coverage and mutant results). Coverage is part of CI.
+  the specification with its bench, coverage and mutant results) and the repairs of commit
+  `2ec0c2e` (`runs/28_rtl_repairs.rst`). Coverage and mutants are part of CI.
 - The solver's solve-time figures, measured on today's RTL by its unit test
-  (`make solver-test`, part of CI, `runs/26_solve_time.rst`).
-- The top-level testbench (`tb/`): eleven runs, all passing, bit-exact against the model,
-  mutants within the bars, coverage above 90% at both levels.
+  (`make solver-test`, part of CI, `runs/26_solve_time.rst`). With the rounded correlation
+  products, none of the test's 1,531 solves at its CI seeds ends on a division error; with
+  the truncated ones, 39 and 68 of about 11,000 did in its longer sweeps, and most at the
+  reset `DIAG_LOAD` (`runs/28_rtl_repairs.rst`).
+- The top-level testbench (`tb/`): twelve runs, all passing on the repaired RTL, bit-exact
+  against the model, mutants within the bars, coverage above 90% at both levels.
 - Scan chains stitched by location and clock group at both levels
   (`flow/common/scan_stitch.tcl`); the scan shift simulation passes on the closure partition's
   netlist (4 chains, 1,024 bits, `make scan-sim-branch`) and on the routed top `build/top_s7`
   with its partitions of the earlier build (36 chains, 13,289 bits). The four-state reset check
   passes on the netlists of that earlier pair (`make xcheck`).
-- The partition (`pimc_branch`): `SIGNOFF PASS` on the ECO of `build/branch_s10`
-  (`runs/25_partition_rebuild_on_logic_fix.rst`). Its clock skew (106.7 ps in the review, 54.8 ps
+- The partition (`pimc_branch`) on the RTL before the repair: `SIGNOFF PASS` on the ECO of
+  `build/branch_s10` (`runs/25_partition_rebuild_on_logic_fix.rst`). Its clock skew (106.7 ps in the review, 54.8 ps
   now), clock slew (132.2 ps at TT before, 38.5 ps now), data slew (7 pins before, none now),
   setup (-80.7 ps in the review, +3.8 ps now) and hold buffering (9.46% of its cell area in the
   review, 2.14% now) are closed in that run. The partition's floorplan settings name the clock
@@ -113,37 +112,28 @@ Closed:
   line of the open list below.
 
 Open (each is on `signoff/pending` where sign-off judges it):
-- Partition clock tree (C-01): the partition's skew is closed (54.8 ps); its own tree takes
-  282.0 ps at SS against the 240 ps share of the plan. Whether flat insertion stays within
-  595 ps is read on the top built on it; its tree stage estimates the partitions' flops at
-  505.8 ps mean.
-- The top on the final partition. Its recorded sign-off (`build/top_s10`, hold ECO,
-  `runs/top_14_eco_clock_slew_hold.rst`) missed setup by 63.0 ps at SS on 3 AXI-to-core
-  endpoints (hold cells of the FF pass), hold by 4.4 ps at FF on 2 endpoints (a flop on a clock
-  buffer that the clock pass added, timed without its wires) and data slew on 4 pins at SS;
-  flat, its skew across the hierarchy failed at FF (129.7 ps) and TT (116.5 ps). The reworked
-  hold ECO (`runs/top_15_eco_axi_root_merged_parasitics.rst`) closes the hold and skew misses in
-  its first trial, which is not a sign-off run; its setup and slew misses there (-29.3 ps on 1
-  endpoint, 1 pin) pass in the second trial (+16.3 ps, no pin over), and `signoff/pending` is
-  empty. The clean rebuild's sign-off is to confirm them on a database that `make` builds.
-  C-03 and C-08 stay open until the top is signed off.
-- The flat timing, clock-slew, scan, four-state and power figures, the hand-off set and
-  `make signoff` have not run on the final partition (only the flat clock report has, on the
-  top's ECO and the first trial).
-  A clean `make signoff` rebuilds both levels and runs both sign-offs, about 10 hours of wall
-  time at today's stage times (the partition's and the top's detailed routes take 1 h 40 min
-  each), so it spans two working sessions and resumes from the content-keyed stamps. One is
-  under way from an empty `build/` (`runs/27_clean_rebuild.rst`); its partition repeats
-  `build/branch_s10` exactly, and its top goes on in the next session.
-- Four mutants survive at the top and are argued in runs/05_mutants.rst.
-- The solver's unit test found most solves ending on a division error with the reset
-  `DIAG_LOAD` of 16 and TX peaks of 4,096 or 8,192, and a few with `DIAG_LOAD` of 1,024 to
-  16,384 (39 and 68 of about 11,000 solves). Whether the truncated correlation products can
-  leave the matrix indefinite has not been examined (`runs/26_solve_time.rst`).
-- CI: `make ci` through `.ci/run` on a fresh clone of commit `2eca2d5` with an empty home
-  folder: 8 passed, 0 failed, 43 min 38 s at low priority beside the clean rebuild's partition
-  detailed route (12 threads) and the ECO's timing passes (23 min 25 s on `5ff5553` beside a
-  top detailed route alone). The time is over the 20 minutes aimed at only under such load.
+- The layout of the repaired RTL (commit `2ec0c2e`). The partition is laid out again from
+  synthesis with the unchanged flow (`runs/28_rtl_repairs.rst` gives how far it has come);
+  the top follows on its views, then the top's hold ECO, both sign-offs, the flat timing,
+  clock-slew, scan, four-state and power figures and the hand-off set, as `make signoff` runs
+  them. A clean `make signoff` takes about 10 hours of wall time, so it spans two working
+  sessions and resumes from the content-keyed stamps. Until it ends, no layout figure is of
+  the current RTL, and no level is signed off on it.
+- Partition clock tree (C-01), on the RTL before the repair: the partition's skew is closed
+  (54.8 ps), and its own tree takes 282.0 ps at SS against the 240 ps share of the plan. Flat
+  on the top's hold ECO every clk_core flop and SRAM clock pin was within 595 ps (563.1 ps).
+- The top (C-03, C-08), on the RTL before the repair: its recorded sign-off missed setup by
+  63.0 ps at SS on 3 AXI-to-core endpoints, hold by 4.4 ps at FF on 2 endpoints and data slew
+  on 4 pins, and flat, its skew across the hierarchy failed at FF (129.7 ps) and TT (116.5 ps).
+  The reworked hold ECO passed all of these in its second trial (setup +16.3 ps, hold +2.9 ps,
+  no slew pin, skew 96.3 ps at FF), which was not a sign-off run, and `signoff/pending` is
+  empty. C-03 and C-08 stay open until the top is signed off.
+- Mutants that survive within the bars on the repaired RTL: 4 of 50 at the top and 5 of 50 in
+  the partition (`runs/28_rtl_repairs.rst` lists them). Each still wants a better test.
+- CI with the mutants: `make ci` now runs them at both levels beside the other groups. Alone
+  on this machine beside a partition build, the top's groups took 892 s (mutants 890 s) and
+  the partition's 576 s at 5 jobs each, against a whole CI of 1,111 s without them at the last
+  landing. Whether the whole stays near the 20 minutes aimed at is read at the next landing.
 
 ## Using the repository
 
@@ -162,7 +152,7 @@ project's sign-off tool. Only `SIGNOFF PASS` from `signoff` counts as signed off
 | `make place-top`, `make final-top` | the top through placement, and through routing and GDS |
 | `make eco-branch` | the ECO on the routed partition (clock groups, setup by sizing, hold), finished and streamed as flow variant `eco`, the partition's final database; `BRANCH_FINAL=base` and `-D branch_results=build/branch/results/asap7/pimc_branch/base` take the routed base instead |
 | `make hold-eco-top` | the hold ECO on the routed top, finished and streamed as flow variant `hold` (`-D top_results=build/top/results/asap7/pimc_top/hold`) |
-| `make eco-top` | the earlier clock ECO of the top (flow variant `eco`) |
+| `make eco-top` | the earlier clock ECO of the top (flow variant `eco`), outside `make signoff`; it ran at commit `4cb1b4d` |
 | `make handoff`, `make handoff-only` | the hand-off set in `build/handoff` (the second from databases that exist): GDS with read-back, abstract, netlists, SPEF, SDC, flat clock report, power figures and manifest |
 | `make picture-branch-routed`, `make picture-top-routed` | the layout pictures in `doc/images` |
 | `make signoff` | both levels from their sources, the sign-off command and the project's own figures |
@@ -172,8 +162,7 @@ project's sign-off tool. Only `SIGNOFF PASS` from `signoff` counts as signed off
 The test command is `make ci`. It runs the model tests, the unit test of the hold ECO's parasitics merge (`tests/flow/test_spef_merge.py`), the solver's unit test, the partition's synthesis, floorplan
 and a global placement without its timing and routability passes (in `build/ci_branch`) with
 its constraint, placement and floorplan checks, `signoff run --early` on both levels, and
-`signoff run --only lock,design,bench,coverage` on both levels. The mutants run in
-`make signoff`.
+`signoff run --only lock,design,bench,coverage,mutants` on both levels.
 
 Every stage of the flow is keyed on the content of its inputs, so a fresh checkout with an
 old `build/` folder rebuilds what changed. `build/` should be a link to a folder outside
