@@ -49,3 +49,11 @@ The partition's build ended at 13:42 (20,650 s, 5 h 44 min, beside CI, the ECO t
 their timing sessions), and the top's synthesis followed. The top's
 detailed route (1 h 40 min alone) cannot end before this session does, so the rebuild goes on
 in the next session from the stamps that this one leaves.
+
+End
+---
+
+The rebuild did not finish. The machine that held its ``build/`` was replaced between working
+sessions, and with it every database of this rebuild and of ``build/branch_s10`` and
+``build/top_s10``. The RTL was then repaired (``runs/28_rtl_repairs.rst``), so the next build
+of both levels is the layout of the repaired RTL, from an empty ``build/`` with the same flow.
