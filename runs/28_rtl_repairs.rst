@@ -105,6 +105,35 @@ without the ``phase`` run; in the partition, 24
 ``vector_hold``, ``iteration`` and ``vector_write_address`` of ``cg_engine``). The solver's unit
 test (``make solver-test``) passes with no division error in its 1,531 solves at the CI seeds.
 
+Surviving mutants
+-----------------
+
+Each survivor was rebuilt by hand into a copy of the RTL, switched on in every branch rather
+than the one drawn, and run through all twelve bench runs with a hash of every top output
+port in every cycle. Every hash sequence matched the run without a mutant. From the RTL:
+
+====== ============================================================================
+mutant why no port sees it
+====== ============================================================================
+top 6  The divider reads ``num_zero`` only at its last step, exactly 18 cycles after
+       the capture, and the inverted hold path flips it back an even number of times.
+top 16 Branch 0's root gate never stops its clock, which costs power only. Its
+       ``GATE_STATUS`` and the extra access cycle come from the enable flop.
+top 25 ``twice_r`` is loaded at MATVEC instead of START_NORM with the same value, and
+       read only at the division answers after MATVEC.
+top 96 The copy of r into d at START_ROWS is never read, since UPDATE_D rewrites d
+       first. The start phase ends one cycle sooner, and only the solve time changes.
+24     ``read_hold`` reloads after every read, and each use follows its own read.
+98     The same holds for ``vector_hold``.
+106    The copy branch moves the write address only in cycles with no SRAM write.
+96     A stop that meets the solve's first cycle changes ``STATUS[0]`` for one cycle.
+100    ``CTRL.iterations`` is taken one cycle earlier, at the swap point. A different
+       count needs a ``CTRL`` write in exactly that cycle.
+====== ============================================================================
+
+The last two are visible only for a register write in one exact core cycle, which the
+documents do not pin down, so no check of them follows from the specification.
+
 Layout
 ------
 

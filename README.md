@@ -129,7 +129,8 @@ Open (each is on `signoff/pending` where sign-off judges it):
   no slew pin, skew 96.3 ps at FF), which was not a sign-off run, and `signoff/pending` is
   empty. C-03 and C-08 stay open until the top is signed off.
 - Mutants that survive within the bars on the repaired RTL: 4 of 50 at the top and 5 of 50 in
-  the partition (`runs/28_rtl_repairs.rst` lists them). Each still wants a better test.
+  the partition. Seven change no port in any bench run, and two show only for a `CTRL` write in one
+  exact core cycle, which the documents leave open; `runs/28_rtl_repairs.rst` argues each.
 - CI with the mutants: `make ci` now runs them at both levels beside the other groups. Alone
   on this machine beside a partition build, the top's groups took 892 s (mutants 890 s) and
   the partition's 576 s at 5 jobs each, against a whole CI of 1,111 s without them at the last
