@@ -105,6 +105,28 @@ without the ``phase`` run; in the partition, 24
 ``vector_hold``, ``iteration`` and ``vector_write_address`` of ``cg_engine``). The solver's unit
 test (``make solver-test``) passes with no division error in its 1,531 solves at the CI seeds.
 
+CI with the mutants
+-------------------
+
+``make ci`` runs the mutants again at both levels, in the sign-off groups that start beside
+the partition flow. Through ``.ci/run`` on a fresh clone of ``e21bc59`` with an empty home
+folder, at low priority beside the partition's layout run, it passed 8 checks in 1,107 s:
+
+======================== ===========
+check                    time (s)
+======================== ===========
+model, spef-merge        5, 0
+solver                   56
+partition floorplan      413
+partition flow           543
+top sign-off groups      bench 251, coverage 256, mutants 1,043
+partition sign-off       bench 235, coverage 451, mutants 647
+whole                    1,107
+======================== ===========
+
+The last landing's CI, without the mutants, took 1,111 s, so the mutants fit beside the
+partition flow.
+
 Surviving mutants
 -----------------
 

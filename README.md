@@ -108,8 +108,10 @@ Closed:
   (eight partitions, 40 SRAMs), the partition abstract checked against its database, netlists,
   SPEF per corner, SDC per mode, the flat clock report per partition and SRAM, the power
   figures and a manifest. It has run on an earlier pair of databases, not on the current ones.
-- `make ci` passes on a fresh clone with an empty home folder; the latest result is the last
-  line of the open list below.
+- `make ci`, mutants included, passes through `.ci/run` on a fresh clone of commit `e21bc59`
+  with an empty home folder: 8 passed, 0 failed, in 1,107 s (18 min 27 s) at low priority
+  beside the partition's layout run. The top's mutants took 1,043 s of it and the partition's
+  647 s, each beside its other sign-off groups.
 
 Open (each is on `signoff/pending` where sign-off judges it):
 - The layout of the repaired RTL (commit `2ec0c2e`). The partition is laid out again from
@@ -131,10 +133,6 @@ Open (each is on `signoff/pending` where sign-off judges it):
 - Mutants that survive within the bars on the repaired RTL: 4 of 50 at the top and 5 of 50 in
   the partition. Seven change no port in any bench run, and two show only for a `CTRL` write in one
   exact core cycle, which the documents leave open; `runs/28_rtl_repairs.rst` argues each.
-- CI with the mutants: `make ci` now runs them at both levels beside the other groups. Alone
-  on this machine beside a partition build, the top's groups took 892 s (mutants 890 s) and
-  the partition's 576 s at 5 jobs each, against a whole CI of 1,111 s without them at the last
-  landing. Whether the whole stays near the 20 minutes aimed at is read at the next landing.
 
 ## Using the repository
 
