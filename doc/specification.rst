@@ -614,3 +614,13 @@ partition's next build starts from this RTL.
        power sums are added in carry-save form.
      - power sum into ``mb``, -30.7 ps; issue flags into the multiplies, -24.5 ps
      - as above
+
+A second change, at commit ``2ec0c2e``, repairs three faults of behaviour (review rows C-09 to
+C-11): the correlator's rounded shifts, the copy to staging while an apply is pending, and
+the divider that follows the AXI phase flop. It changes the cancelled samples, the staging
+set and, from some start states, the first ``s_axi_aclk`` edge after a separate AXI reset.
+The model and the bench vectors follow it, and both levels are laid out again from
+synthesis. On the changed RTL, 12 of 12 bench runs pass at both levels with the 22-cycle RX
+latency. Coverage is 99.0% of lines and 97.8% of branches in the partition and 99.1% and
+98.1% at the top. The mutants caught are 29 of 30 and 16 of 20 in the partition and 27 of 30
+and 19 of 20 at the top.
