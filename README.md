@@ -68,7 +68,7 @@ repaired RTL (commit `2ec0c2e`).
 | idle standard-cell power | at most 18% of full load | 9.7% (29.9 of 306.6 mW at SS, 0.63 V, 100 C), an estimate on top_s7, on the earlier partition | `make power-ratio` on build/top_s7 |
 | static IR drop | 2.5% per rail (0.4% partition, 2.1% top) | partition 0.366% (sign-off); top 1.04% on VDD and 0.94% on VSS on the hold ECO of build/top_s10 (sign-off) | runs/25_partition_rebuild_on_logic_fix.rst, runs/top_14_eco_clock_slew_hold.rst |
 | SLVT share | at most 35% at every level | partition 23.5%; top 11.9% and chip 23.2% on the hold ECO of build/top_s10 | `flow/report/vt_share.py` on build/branch_s10 (ECO) and build/top_s10 (hold ECO) |
-| coverage | 90% of lines and branches | top 98.7% and 97.7%, partition 98.6% and 97.4% | runs/08_coverage.rst |
+| coverage | 90% of lines and branches | top 99.1% and 98.1%, partition 99.0% and 97.8%, on the repaired RTL | `signoff run --only ...,coverage` at commit `bfc157f`, runs/28_rtl_repairs.rst |
 
 ## What is closed and what is open
 
