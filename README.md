@@ -168,4 +168,6 @@ old `build/` folder rebuilds what changed. `build/` should be a link to a folder
 the checkout. The keys also hold the inputs' paths as written: a build made with other
 partition paths (`BRANCH_WORK`, `BRANCH_VIEWS`, even the same files through a link) is
 not recognized, and `make` rebuilds it from synthesis, which happened once
-(`runs/top_14_eco_clock_slew_hold.rst`). Give the same paths every time.
+(`runs/top_14_eco_clock_slew_hold.rst`). Give the same paths every time. The design files
+`designs/*.json`, which also list the bench's runs, are inputs of synthesis, so a change of
+the run list during a build starts the next `make` of that level from synthesis again.
