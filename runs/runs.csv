@@ -52,3 +52,7 @@ top_14_eco_clock_slew_hold,2026-12-27,top hold ECO with the kit's clock gate Lib
 top_14_eco_clock_slew_hold,2026-12-27,top hold ECO routed (flow; detailed route after 17 passes),,,,,0,,
 top_14_eco_clock_slew_hold,2026-12-27,top hold ECO sign-off (func; setup SS; hold FF),-63.0,-126.4,-4.4,,,,
 top_14_eco_clock_slew_hold,2026-12-27,top hold ECO sign-off SIGNOFF OPEN (27 passed; pending: setup SS, hold FF, slew SS),-63.0,-126.4,-4.4,,0,2565.3,
+28_rtl_repairs,2026-12-27,partition placement repair (RTL 2ec0c2e),-2.1,-9.1,0.1,,,9705.1,
+28_rtl_repairs,2026-12-27,partition clock tree (setup SS; hold before routing's repair),-74.0,-13479.4,-279.5,,,9987.1,
+28_rtl_repairs,2026-12-27,partition global route,-14.6,-20.8,-24.0,0,,10474.9,
+28_rtl_repairs,2026-12-27,top detailed placement on the partition's clock tree views (RTL 2ec0c2e; ideal clocks),58.5,0.0,2.7,,,133772,
