@@ -152,9 +152,11 @@ Each row gives the finding, what was done and the run that shows where it stands
        SS, but 129.7 ps at FF and 116.5 ps at TT, where the clk_axi registers come early (270.2
        ps at FF against clk_core flops up to 399.9 ps). The reworked hold ECO delays the AXI
        tree at its root; on its first trial (not a sign-off run) the skew across the hierarchy
-       is 88.8, 87.0 and 96.3 ps at SS, TT and FF, passing.
+       is 88.8, 87.0 and 96.3 ps at SS, TT and FF, passing. The partition rebuilt on the
+       repaired RTL takes 273.0 ps with a skew of 49.1 ps (sign-off).
      - ``runs/23_partition_closure_build.rst``, ``runs/25_partition_rebuild_on_logic_fix.rst``,
-       ``runs/top_14_eco_clock_slew_hold.rst``, ``runs/top_15_eco_axi_root_merged_parasitics.rst``
+       ``runs/top_14_eco_clock_slew_hold.rst``, ``runs/top_15_eco_axi_root_merged_parasitics.rst``,
+       ``runs/28_rtl_repairs.rst``
    * - C-02
      - Hold buffers: 9.46% of the partition's cell area and 26% of the top's.
      - closed

@@ -159,7 +159,63 @@ documents do not pin down, so no check of them follows from the specification.
 Layout
 ------
 
-The partition is laid out again from synthesis with ``make views-cts-branch views-branch`` at
-commit ``2ec0c2e``, at the pinned thread counts (8, and 12 for routing), from 22:32 on
-2026-12-27. Synthesis gives 62,210 cells (62,365 before), and the repaired placement reads
-setup -2.1 ps (TNS -9.1 ps) with placement parasitics.
+The partition was laid out again from synthesis with ``make views-cts-branch views-branch`` at
+commit ``2ec0c2e``, at the pinned thread counts (8, and 12 for routing). A first start at
+22:32 on 2026-12-27 reached the clock tree views, and the ``make`` of the routed views then
+started again from synthesis at 22:58, because the bench's run list in
+``designs/pimc_branch.json``, an input of synthesis, had gained the ``phase`` run in between.
+The second build repeated the first one's clock tree figures exactly and ended at 01:22 (2 h
+24 min). The flow's own figures, at SS for setup and FF for hold:
+
+================================ ================== ==================== ====================
+stage                            wall time          build/branch_s10     build/branch
+================================ ================== ==================== ====================
+synthesis                        3 min              62,370 cells         62,205 cells
+placement repair                 2 min              -108.5 to -0.0 ps    -2.1 ps, TNS -9.1 ps
+tree, stage report               6 min              -83.6 ps             -74.0 ps
+global route                     23 min             -21.2 ps, hold -2.1  -14.6 ps, hold -24.0
+                                                    ps (1 endpoint)      ps (1 endpoint)
+detailed route                   58 min             1 h 41 min, 0        0 violations
+                                                    violations
+routed base (finish report)      --                 -25.0 ps (95), hold  -6.0 ps (1), hold
+                                                    -1.9 ps (1)          -18.4 ps (1)
+clock ECO (finish report)        24 min             --                   +8.0 ps, hold +4.6 ps
+================================ ================== ==================== ====================
+
+The hold miss of the routed base is a write-data pin of an accumulator SRAM
+(``entry_sum_q[41]`` into ``u_acc_b1_l1.u_macro/wdata_in[63]``), whose typical-only view
+asks 55 ps of hold against a clock pin 69 ps later than the MAC cell's. The clock ECO, which
+repairs hold to a 10 ps margin after it has moved the clock groups, closed it.
+
+Sign-off of the ECO (``signoff run signoff/pimc_branch.toml -j 4 --record`` at commit
+``e6f514c``, 57 min beside the top's build) ends ``SIGNOFF PASS pimc_branch: 28 passed``:
+
+=============================== ======================== ========================
+figure                          build/branch_s10         build/branch
+=============================== ======================== ========================
+setup, SS func                  +3.8 ps                  +8.0 ps
+setup, TT and FF func           +250.1 and +331.9 ps     +248.9 and +318.7 ps
+hold, FF                        +9.9 ps                  +5.7 ps
+clock skew, SS                  54.8 ps                  49.1 ps
+clock latency, SS (mean)        282.0 ps                 273.0 ps
+port skew, SS                   19.6 ps                  16.9 ps
+clock slew                      38.5 ps                  36.6 ps
+IR drop                         0.366%                   0.367%
+power (estimate)                53.99 mW                 53.07 mW
+hold buffers (own script)       2.14%, 2,752 cells       2.30%, 2,910 cells
+SLVT share (own script)         23.5%                    21.7%
+utilization at start, routed    54.05%, 64.13%           54.13%, 63.02%
+=============================== ======================== ========================
+
+DRC, LVS, equivalence (574 of 23,329 compare points rest on 20,000 random cycles, as the tool
+notes), gate-level simulation of all twelve runs on both netlists, bench, coverage and mutants
+pass. The new figures are in ``runs/signoff.csv``. The routed partition's picture is
+``doc/images/pimc_branch_routed.png``.
+
+The top
+-------
+
+The top was placed on the partition's clock tree views from 23:27 (``make scan-top``, 10 min),
+and ``make top-final`` started at 01:22 on the routed partition's views. Its clock tree and
+global route took 7 min. Global route reads setup +25.0 ps and hold -1.7 ps on 1 endpoint, with
+no overflow, and the detailed route followed at 01:30.

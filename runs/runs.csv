@@ -57,3 +57,6 @@ top_14_eco_clock_slew_hold,2026-12-27,top hold ECO sign-off SIGNOFF OPEN (27 pas
 28_rtl_repairs,2026-12-27,partition global route,-14.6,-20.8,-24.0,0,,10474.9,
 28_rtl_repairs,2026-12-27,top detailed placement on the partition's clock tree views (RTL 2ec0c2e; ideal clocks),58.5,0.0,2.7,,,133772,
 28_rtl_repairs,2026-12-28,partition routed base (flow's finish report; detailed route 58 min; 0 violations),-6.0,-6.0,-18.4,,0,,
+28_rtl_repairs,2026-12-28,partition clock ECO (flow's finish report; final database),8.0,0.0,4.6,,0,,
+28_rtl_repairs,2026-12-28,partition sign-off SIGNOFF PASS (28 passed; setup SS; hold FF),8.0,0.0,5.7,,0,9232.1,62205
+28_rtl_repairs,2026-12-28,top global route on the routed partition's views,25.0,0.0,-1.7,0,,,

@@ -9,27 +9,32 @@ is placed eight times under the top level (`pimc_top`), which holds the AXI4-Lit
 registers, the shared divider, the stations and the root clock gates. The target is ASAP7
 at 1.0625 GHz (941 ps).
 
-![Routed top, the hold ECO of build/top_s10 (runs/top_14_eco_clock_slew_hold.rst): eight partitions in a row between the south and north strips](doc/images/pimc_top_routed.png)
+![Routed top on the RTL before the repair, the hold ECO of build/top_s10 (runs/top_14_eco_clock_slew_hold.rst): eight partitions in a row between the south and north strips](doc/images/pimc_top_routed.png)
 
-**Status: the RTL was repaired after both levels had been laid out, and the layout of the
-repaired RTL is under way; neither level is signed off on it.** Commit `2ec0c2e` changed three
+**Status: the RTL was repaired after both levels had been laid out. On the repaired RTL the
+partition is laid out again and signed off (`SIGNOFF PASS`); the top is being laid out on
+it and is not signed off.** Commit `2ec0c2e` changed three
 things: the correlator rounds its products half up with shifts of 3 and 4 (it truncated with
 12 and 13, and at TX levels of -15 dBFS and below adaptation made the RX output worse than no
 cancellation), a pending apply is no longer lost when `CTRL.adapt` is cleared, and the AXI
 divider flop follows the phase flop, so that the AXI phase is right after separate resets
 (review rows C-09 to C-11). The model, the bench vectors, the specification and the interface
 follow the repaired RTL, and the bench (twelve runs, bit-exact against the model), coverage,
-mutants and the solver's unit test pass on it (`runs/28_rtl_repairs.rst`). The partition is
-being laid out again from synthesis with the unchanged flow, and the top follows on its views;
-the record says how far the run has come.
+mutants and the solver's unit test pass on it (`runs/28_rtl_repairs.rst`).
 
-Until then, every layout and sign-off figure below is of the RTL before the repair
-(partition RTL of commit `b1b1351`) and is marked so. On that RTL the partition's final
-database, the ECO of `build/branch_s10`, gave `SIGNOFF PASS` with 28 checks passed
-(`runs/25_partition_rebuild_on_logic_fix.rst`, commit `2b149f1`): setup +3.8 ps at SS, hold
-+9.9 ps at FF, clock skew 54.8 ps, latency 282.0 ps at SS, port skew 19.6 ps, IR drop 0.366%.
-The top built on it (`build/top_s10`) ended its last recorded sign-off `SIGNOFF OPEN` with 27
-checks passed and three misses on the pending list: setup -63.0 ps at SS on 3 AXI-to-core
+The partition was laid out again from synthesis with the unchanged flow (`make
+views-cts-branch views-branch` at commit `2ec0c2e`, 2 h 24 min), and its final database, the
+ECO of `build/branch`, gives `SIGNOFF PASS` with 28 checks passed (`signoff run
+signoff/pimc_branch.toml --record` at commit `e6f514c`, `runs/28_rtl_repairs.rst`): setup
++8.0 ps at SS, hold +5.7 ps at FF, clock skew 49.1 ps, latency 273.0 ps at SS, port skew
+16.9 ps, clock slew 36.6 ps, IR drop 0.367%, DRC, LVS, equivalence, gate-level simulation,
+bench, coverage and mutants passing. The top is being built on its views; its global route
+reads setup +25.0 ps and hold -1.7 ps on 1 endpoint, ahead of its detailed route and hold ECO.
+
+Until the top is rebuilt, its layout and sign-off figures below are of the RTL before the
+repair and are marked so. On that RTL the top (`build/top_s10`), built on the partition then
+signed off (`build/branch_s10`, setup +3.8 ps, hold +9.9 ps), ended its last recorded
+sign-off `SIGNOFF OPEN` with 27 checks passed and three misses on the pending list: setup -63.0 ps at SS on 3 AXI-to-core
 endpoints, hold -4.4 ps at FF on 2 endpoints and 4 data-slew pins
 (`runs/top_14_eco_clock_slew_hold.rst`). The reworked hold ECO
 (`runs/top_15_eco_axi_root_merged_parasitics.rst`, commits `5db1d6c` to `540e4e8`) then routed
@@ -39,11 +44,11 @@ slew, and flat skew across the hierarchy of 88.8, 87.0 and 96.3 ps at SS, TT and
 databases are gone with the machine that built them, and `make` rebuilds the flow on the
 repaired RTL.
 
-Every figure below names its run. Layout figures are of the RTL before the repair: the
-partition's from the sign-off of the ECO of `build/branch_s10` unless marked, the top's from
-the hold ECO of `build/top_s10` (flow at commit `01e7e4b`) where marked, else from its routed
-base or from `build/top_s7` (an earlier partition). Bench and model figures are of the
-repaired RTL (commit `2ec0c2e`).
+Every figure below names its run. Partition figures are of the repaired RTL, from the
+sign-off of the ECO of `build/branch` at commit `e6f514c` unless marked. Top figures are of
+the RTL before the repair: from the hold ECO of `build/top_s10` (flow at commit `01e7e4b`)
+where marked, else from its routed base or from `build/top_s7` (an earlier partition). Bench
+and model figures are of the repaired RTL (commit `2ec0c2e`).
 
 ## Targets and measured results
 
@@ -52,22 +57,22 @@ repaired RTL (commit `2ec0c2e`).
 | RX latency, pin to pin | at most 30 core cycles | 22 cycles | bench, every run with samples |
 | sustained throughput, slowest branch | at least 61.44 MS/s | 62.51 MS/s | bench `workload` |
 | PIM suppression over the operating range | cancelled power below RX power | 4.1 to 28.0 dB in the third block at -19 to -7 dBFS, bounded by the RX noise (the specification's "Operating range") | bench `workload`, runs/28_rtl_repairs.rst |
-| partition cells | estimate 27,000; planned 54,000 | 62,365 at synthesis (sign-off) | runs/25_partition_rebuild_on_logic_fix.rst |
-| partition utilization | 54% at start | 54.05% at start, 64.13% routed | `flow/report/utilization.py` on build/branch_s10 (ECO) |
-| partition setup WNS, SS func | 0 | +3.8 ps (sign-off, extracted); +250.1 ps at TT, +331.9 ps at FF | runs/25_partition_rebuild_on_logic_fix.rst |
-| partition hold WNS, FF | 0 | +9.9 ps (sign-off, extracted, func and shift) | runs/25_partition_rebuild_on_logic_fix.rst |
-| partition DRC and LVS | clean | routing, DRC and LVS checks pass | runs/25_partition_rebuild_on_logic_fix.rst |
-| partition IR drop | 0.4% per rail | 0.366% (sign-off, VSS) | runs/25_partition_rebuild_on_logic_fix.rst |
+| partition cells | estimate 27,000; planned 54,000 | 62,205 at synthesis (sign-off) | runs/28_rtl_repairs.rst |
+| partition utilization | 54% at start | 54.13% at start, 63.02% routed | `flow/report/utilization.py` on build/branch (ECO) |
+| partition setup WNS, SS func | 0 | +8.0 ps (sign-off, extracted); +248.9 ps at TT, +318.7 ps at FF | runs/28_rtl_repairs.rst |
+| partition hold WNS, FF | 0 | +5.7 ps (sign-off, extracted, func and shift) | runs/28_rtl_repairs.rst |
+| partition DRC and LVS | clean | routing, DRC and LVS checks pass | runs/28_rtl_repairs.rst |
+| partition IR drop | 0.4% per rail | 0.367% (sign-off) | runs/28_rtl_repairs.rst |
 | top setup and hold | 0 | hold ECO of build/top_s10 (sign-off): setup -63.0 ps (func SS, 3 endpoints, AXI to core), hold -4.4 ps (func and shift FF, 2 endpoints), hold at TT passes; the routed base read -36.6 ps and -23.3 ps; reworked ECO, sign-off's timing checks only: first trial setup -29.3 ps on 1 endpoint and hold +1.5 ps, second trial setup +16.3 ps and hold +2.9 ps | runs/top_14_eco_clock_slew_hold.rst, runs/top_15_eco_axi_root_merged_parasitics.rst |
 | top DRC and LVS | clean | hold ECO of build/top_s10: DRC, LVS and routing pass (sign-off); the detailed route ends with 0 violations and no open net | runs/top_14_eco_clock_slew_hold.rst |
 | top port skew | 47.1 ps | passes at SS, TT and FF (hold ECO of build/top_s10, sign-off); 68.4 ps at SS on its routed base | runs/top_14_eco_clock_slew_hold.rst |
 | channels between partitions | at most 12 um | 7.992 um | `flow/report/utilization.py` on build/top_s10 |
-| insertion delay | at most 595 ps, 714 ps through the divider | flat on the hold ECO of build/top_s10: at most 563.1 ps (SS), 399.9 ps (FF) and 456.5 ps (TT) to any clk_core flop or SRAM clock pin, clk_axi registers at most 502.1 ps at SS; the partition's own tree 282.0 ps (sign-off) | `make clock-report` on build/top_s10 (hold ECO), runs/top_14_eco_clock_slew_hold.rst, runs/25_partition_rebuild_on_logic_fix.rst |
-| skew | 80 ps in a partition, 100 ps across | partition 54.8 ps (sign-off at SS, and flat in every partition); across the hierarchy flat on the hold ECO of build/top_s10: 96.4 ps at SS, but 129.7 ps at FF and 116.5 ps at TT, where the clk_axi registers come early (270.2 ps at FF against clk_core flops up to 399.9 ps); on the first trial of the reworked ECO (AXI root delay) 88.8, 87.0 and 96.3 ps at SS, TT and FF, passing | `make clock-report` on build/top_s10 (hold ECO) and on build/top_s13t (trial), runs/top_15_eco_axi_root_merged_parasitics.rst |
-| hold buffers | under 10% of cell area | partition 2.14% (2,752 cells); top 7.86% (2,593 cells) and chip 2.33% on the hold ECO of build/top_s10 | `flow/report/hold_buffers.py` on build/branch_s10 (ECO) and build/top_s10 (hold ECO) |
+| insertion delay | at most 595 ps, 714 ps through the divider | flat on the hold ECO of build/top_s10: at most 563.1 ps (SS), 399.9 ps (FF) and 456.5 ps (TT) to any clk_core flop or SRAM clock pin, clk_axi registers at most 502.1 ps at SS (RTL before the repair); the partition's own tree 273.0 ps (sign-off, repaired RTL) | `make clock-report` on build/top_s10 (hold ECO), runs/top_14_eco_clock_slew_hold.rst, runs/28_rtl_repairs.rst |
+| skew | 80 ps in a partition, 100 ps across | partition 49.1 ps (sign-off at SS, repaired RTL); across the hierarchy, on the RTL before the repair, flat on the hold ECO of build/top_s10: 96.4 ps at SS, but 129.7 ps at FF and 116.5 ps at TT, where the clk_axi registers come early (270.2 ps at FF against clk_core flops up to 399.9 ps); on the first trial of the reworked ECO (AXI root delay) 88.8, 87.0 and 96.3 ps at SS, TT and FF, passing | `make clock-report` on build/top_s10 (hold ECO) and on build/top_s13t (trial), runs/top_15_eco_axi_root_merged_parasitics.rst |
+| hold buffers | under 10% of cell area | partition 2.30% (2,910 cells, repaired RTL); top 7.86% (2,593 cells) and chip 2.33% on the hold ECO of build/top_s10 (RTL before the repair) | `flow/report/hold_buffers.py` on build/branch (ECO) and build/top_s10 (hold ECO) |
 | idle standard-cell power | at most 18% of full load | 9.7% (29.9 of 306.6 mW at SS, 0.63 V, 100 C), an estimate on top_s7, on the earlier partition | `make power-ratio` on build/top_s7 |
-| static IR drop | 2.5% per rail (0.4% partition, 2.1% top) | partition 0.366% (sign-off); top 1.04% on VDD and 0.94% on VSS on the hold ECO of build/top_s10 (sign-off) | runs/25_partition_rebuild_on_logic_fix.rst, runs/top_14_eco_clock_slew_hold.rst |
-| SLVT share | at most 35% at every level | partition 23.5%; top 11.9% and chip 23.2% on the hold ECO of build/top_s10 | `flow/report/vt_share.py` on build/branch_s10 (ECO) and build/top_s10 (hold ECO) |
+| static IR drop | 2.5% per rail (0.4% partition, 2.1% top) | partition 0.367% (sign-off, repaired RTL); top 1.04% on VDD and 0.94% on VSS on the hold ECO of build/top_s10 (sign-off, RTL before the repair) | runs/28_rtl_repairs.rst, runs/top_14_eco_clock_slew_hold.rst |
+| SLVT share | at most 35% at every level | partition 21.7% (repaired RTL); top 11.9% and chip 23.2% on the hold ECO of build/top_s10 (RTL before the repair) | `flow/report/vt_share.py` on build/branch (ECO) and build/top_s10 (hold ECO) |
 | coverage | 90% of lines and branches | top 99.1% and 98.1%, partition 99.0% and 97.8%, on the repaired RTL | `signoff run --only ...,coverage` at commit `bfc157f`, runs/28_rtl_repairs.rst |
 
 ## What is closed and what is open
@@ -95,12 +100,13 @@ Closed:
   netlist (4 chains, 1,024 bits, `make scan-sim-branch`) and on the routed top `build/top_s7`
   with its partitions of the earlier build (36 chains, 13,289 bits). The four-state reset check
   passes on the netlists of that earlier pair (`make xcheck`).
-- The partition (`pimc_branch`) on the RTL before the repair: `SIGNOFF PASS` on the ECO of
-  `build/branch_s10` (`runs/25_partition_rebuild_on_logic_fix.rst`). Its clock skew (106.7 ps in the review, 54.8 ps
-  now), clock slew (132.2 ps at TT before, 38.5 ps now), data slew (7 pins before, none now),
-  setup (-80.7 ps in the review, +3.8 ps now) and hold buffering (9.46% of its cell area in the
-  review, 2.14% now) are closed in that run. The partition's floorplan settings name the clock
-  layers that global routing uses (C-07).
+- The partition (`pimc_branch`) on the repaired RTL: `SIGNOFF PASS` on the ECO of `build/branch`
+  (`runs/28_rtl_repairs.rst`), as on the RTL before the repair (`build/branch_s10`,
+  `runs/25_partition_rebuild_on_logic_fix.rst`). Its clock skew (106.7 ps in the review, 49.1 ps
+  now), clock slew (132.2 ps at TT before, 36.6 ps now), data slew (7 pins before, none now),
+  setup (-80.7 ps in the review, +8.0 ps now) and hold buffering (9.46% of its cell area in the
+  review, 2.30% now) are closed. The partition's floorplan settings name the clock layers that
+  global routing uses (C-07).
 - On the top built on the earlier partition (`runs/top_10_signoff.rst`): its VSS drop (C-05),
   its shorts and the forwarded clock's output hold in shift (C-04) are closed; the divider flop
   is reported on its own path in the clock report (C-06).
@@ -114,16 +120,15 @@ Closed:
   647 s, each beside its other sign-off groups.
 
 Open (each is on `signoff/pending` where sign-off judges it):
-- The layout of the repaired RTL (commit `2ec0c2e`). The partition is laid out again from
-  synthesis with the unchanged flow (`runs/28_rtl_repairs.rst` gives how far it has come);
-  the top follows on its views, then the top's hold ECO, both sign-offs, the flat timing,
-  clock-slew, scan, four-state and power figures and the hand-off set, as `make signoff` runs
-  them. A clean `make signoff` takes about 10 hours of wall time, so it spans two working
-  sessions and resumes from the content-keyed stamps. Until it ends, no layout figure is of
-  the current RTL, and no level is signed off on it.
-- Partition clock tree (C-01), on the RTL before the repair: the partition's skew is closed
-  (54.8 ps), and its own tree takes 282.0 ps at SS against the 240 ps share of the plan. Flat
-  on the top's hold ECO every clk_core flop and SRAM clock pin was within 595 ps (563.1 ps).
+- The top on the repaired RTL. It is built on the signed-off partition's views with the
+  unchanged flow: placed, its clock tree built and globally routed (setup +25.0 ps, hold -1.7 ps
+  on 1 endpoint, no overflow), and its detailed route, the hold ECO, its sign-off, the flat
+  timing, clock-slew, scan, four-state and power figures and the hand-off set follow, as `make
+  signoff` runs them. Until then no top figure is of the current RTL, and the top is not signed
+  off on it.
+- Partition clock tree (C-01): the partition's skew is closed (49.1 ps), and its own tree takes
+  273.0 ps at SS against the 240 ps share of the plan. Flat on the top's hold ECO on the RTL
+  before the repair every clk_core flop and SRAM clock pin was within 595 ps (563.1 ps).
 - The top (C-03, C-08), on the RTL before the repair: its recorded sign-off missed setup by
   63.0 ps at SS on 3 AXI-to-core endpoints, hold by 4.4 ps at FF on 2 endpoints and data slew
   on 4 pins, and flat, its skew across the hierarchy failed at FF (129.7 ps) and TT (116.5 ps).
