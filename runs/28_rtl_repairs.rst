@@ -218,4 +218,7 @@ The top
 The top was placed on the partition's clock tree views from 23:27 (``make scan-top``, 10 min),
 and ``make top-final`` started at 01:22 on the routed partition's views. Its clock tree and
 global route took 7 min. Global route reads setup +25.0 ps and hold -1.7 ps on 1 endpoint, with
-no overflow, and the detailed route followed at 01:30.
+no overflow, and the detailed route followed at 01:30. It took 1 h 30 min at 22.1 GB and left 1
+violation (M3 spacing between ``VSS`` and ``net1738`` at x = 380.05 um, y = 2.72 um, in the
+south strip). The flow's finish report on the routed base reads setup +2.6 ps at SS and hold
+-13.7 ps at FF on 46 endpoints, ahead of the hold ECO, which routes its changed nets again.

@@ -121,8 +121,9 @@ Closed:
 
 Open (each is on `signoff/pending` where sign-off judges it):
 - The top on the repaired RTL. It is built on the signed-off partition's views with the
-  unchanged flow: placed, its clock tree built and globally routed (setup +25.0 ps, hold -1.7 ps
-  on 1 endpoint, no overflow), and its detailed route, the hold ECO, its sign-off, the flat
+  unchanged flow: placed, its clock tree built, globally routed (setup +25.0 ps, hold -1.7 ps on
+  1 endpoint, no overflow) and detailed-routed (1 M3 spacing violation left; setup +2.6 ps,
+  hold -13.7 ps on 46 endpoints in the flow's report), and the hold ECO, its sign-off, the flat
   timing, clock-slew, scan, four-state and power figures and the hand-off set follow, as `make
   signoff` runs them. Until then no top figure is of the current RTL, and the top is not signed
   off on it.
