@@ -9,7 +9,7 @@ is placed eight times under the top level (`pimc_top`), which holds the AXI4-Lit
 registers, the shared divider, the stations and the root clock gates. The target is ASAP7
 at 1.0625 GHz (941 ps).
 
-![Routed top on the RTL before the repair, the hold ECO of build/top_s10 (runs/top_14_eco_clock_slew_hold.rst): eight partitions in a row between the south and north strips](doc/images/pimc_top_routed.png)
+![Routed top on the repaired RTL, the hold ECO of build/top (runs/28_rtl_repairs.rst): eight partitions in a row between the south and north strips](doc/images/pimc_top_routed.png)
 
 **Status: the RTL was repaired after both levels had been laid out. On the repaired RTL the
 partition is laid out again and signed off (`SIGNOFF PASS`); the top is being laid out on
@@ -28,8 +28,10 @@ ECO of `build/branch`, gives `SIGNOFF PASS` with 28 checks passed (`signoff run
 signoff/pimc_branch.toml --record` at commit `e6f514c`, `runs/28_rtl_repairs.rst`): setup
 +8.0 ps at SS, hold +5.7 ps at FF, clock skew 49.1 ps, latency 273.0 ps at SS, port skew
 16.9 ps, clock slew 36.6 ps, IR drop 0.367%, DRC, LVS, equivalence, gate-level simulation,
-bench, coverage and mutants passing. The top is being built on its views; its global route
-reads setup +25.0 ps and hold -1.7 ps on 1 endpoint, ahead of its detailed route and hold ECO.
+bench, coverage and mutants passing. The top is rebuilt on its views through its hold ECO
+(`make top-final`, 2 h 15 min), which routes clean (0 violations) and reads setup +14.3 ps at
+SS and hold +2.8 ps at FF in the flow's own report; its sign-off and the flat figures are
+running.
 
 Until the top is rebuilt, its layout and sign-off figures below are of the RTL before the
 repair and are marked so. On that RTL the top (`build/top_s10`), built on the partition then
@@ -121,11 +123,10 @@ Closed:
 
 Open (each is on `signoff/pending` where sign-off judges it):
 - The top on the repaired RTL. It is built on the signed-off partition's views with the
-  unchanged flow: placed, its clock tree built, globally routed (setup +25.0 ps, hold -1.7 ps on
-  1 endpoint, no overflow) and detailed-routed (1 M3 spacing violation left; setup +2.6 ps,
-  hold -13.7 ps on 46 endpoints in the flow's report), and the hold ECO, its sign-off, the flat
-  timing, clock-slew, scan, four-state and power figures and the hand-off set follow, as `make
-  signoff` runs them. Until then no top figure is of the current RTL, and the top is not signed
+  unchanged flow through its hold ECO (`build/top`, flow variant `hold`): routed with 0
+  violations, setup +14.3 ps at SS and hold +2.8 ps at FF in the flow's own report. Its
+  sign-off, the flat timing, clock-slew, scan, four-state and power figures and the hand-off
+  set follow, as `make signoff` runs them. Until then no top figure is of the current RTL, and the top is not signed
   off on it.
 - Partition clock tree (C-01): the partition's skew is closed (49.1 ps), and its own tree takes
   273.0 ps at SS against the 240 ps share of the plan. Flat on the top's hold ECO on the RTL
