@@ -226,7 +226,7 @@ south strip). The flow's finish report on the routed base reads setup +2.6 ps at
 The hold ECO (``make top-final``, its passes 25 min and its route 9 min) moved 17 far flops
 onto 10 clock buffers of their own and put the four AXI root delay buffers in, swapped 150
 drivers to a faster threshold and resized 226 for slew (50 stay over the pass's 200 ps
-target, under the 320 ps limit), guarded 676 nets on the worst paths of 147 endpoints, and
+target), guarded 676 nets on the worst paths of 147 endpoints, and
 added 239 hold cells in the functional pass at FF and 5 in the shift pass. Its route ends with
 0 violations, the south strip's M3 spacing fault gone with it. The flow's finish report reads
 setup +14.3 ps at SS and hold +2.8 ps at FF. The whole top build took 2 h 15 min, and its
