@@ -232,3 +232,25 @@ added 239 hold cells in the functional pass at FF and 5 in the shift pass. Its r
 setup +14.3 ps at SS and hold +2.8 ps at FF. The whole top build took 2 h 15 min, and its
 sign-off and the flat figures started at 03:38. The routed top's picture is
 ``doc/images/pimc_top_routed.png``.
+
+Sign-off of the top's hold ECO (``signoff run signoff/pimc_top.toml -j 4 --record``, from 03:38)
+passed placement, structure, design, equivalence, grid, macros, parasitics, electrical (no
+slew, capacitance or fanout pin over), corners and LVS in its first 12 minutes, and failed
+slack on functional hold:
+
+============ ======================= ==========================================
+corner       worst hold              endpoints
+============ ======================= ==========================================
+SS           -26.0 ps                21 of 7,800, by 306.5 ps in all
+TT           -13.0 ps                20, by 140.6 ps in all
+FF           -3.4 ps                 11, by 20.8 ps in all
+============ ======================= ==========================================
+
+The worst path runs from ``reply_rdata[6]``, a core register of the register bus, into
+``s_axi_rdata[6]``, an AXI register. The ECO's clock pass delays the AXI tree at its root by
+59 ps at SS and 36 ps at FF, for the skew across the hierarchy, and only its FF pass repairs
+functional hold, so SS is left worst on these paths. The ECO's passes are named for the modes
+and corners that sign-off times hold in, and sign-off times functional hold at all three. A
+trial of the ECO with a functional pass at SS after the one at FF (``func:slow`` in
+``TOP_HOLD_PASSES``, into a flow variant of its own) started at 03:54. The three misses stand on
+``signoff/pending``.

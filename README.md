@@ -30,8 +30,11 @@ signoff/pimc_branch.toml --record` at commit `e6f514c`, `runs/28_rtl_repairs.rst
 16.9 ps, clock slew 36.6 ps, IR drop 0.367%, DRC, LVS, equivalence, gate-level simulation,
 bench, coverage and mutants passing. The top is rebuilt on its views through its hold ECO
 (`make top-final`, 2 h 15 min), which routes clean (0 violations) and reads setup +14.3 ps at
-SS and hold +2.8 ps at FF in the flow's own report; its sign-off and the flat figures are
-running.
+SS and hold +2.8 ps at FF in the flow's own report. Its sign-off finds functional hold short
+on core-to-AXI register paths at every corner (-26.0 ps at SS on 21 endpoints, -13.0 ps at TT,
+-3.4 ps at FF), because the ECO repairs functional hold at FF alone while its AXI root delay
+makes SS the worst corner there; these stand on `signoff/pending`, and an ECO with a functional
+pass at SS is on trial.
 
 Until the top is rebuilt, its layout and sign-off figures below are of the RTL before the
 repair and are marked so. On that RTL the top (`build/top_s10`), built on the partition then
@@ -125,8 +128,10 @@ Open (each is on `signoff/pending` where sign-off judges it):
 - The top on the repaired RTL. It is built on the signed-off partition's views with the
   unchanged flow through its hold ECO (`build/top`, flow variant `hold`): routed with 0
   violations, setup +14.3 ps at SS and hold +2.8 ps at FF in the flow's own report. Its
-  sign-off, the flat timing, clock-slew, scan, four-state and power figures and the hand-off
-  set follow, as `make signoff` runs them. Until then no top figure is of the current RTL, and the top is not signed
+  sign-off misses functional hold on core-to-AXI register paths at SS, TT and FF (the rows of
+  `signoff/pending`; the ECO has no functional pass at SS, where its AXI root delay makes these
+  paths worst). The ECO with such a pass, its sign-off, the flat timing, clock-slew, scan,
+  four-state and power figures and the hand-off set follow, as `make signoff` runs them. Until then no top figure is of the current RTL, and the top is not signed
   off on it.
 - Partition clock tree (C-01): the partition's skew is closed (49.1 ps), and its own tree takes
   273.0 ps at SS against the 240 ps share of the plan. Flat on the top's hold ECO on the RTL
@@ -135,8 +140,8 @@ Open (each is on `signoff/pending` where sign-off judges it):
   63.0 ps at SS on 3 AXI-to-core endpoints, hold by 4.4 ps at FF on 2 endpoints and data slew
   on 4 pins, and flat, its skew across the hierarchy failed at FF (129.7 ps) and TT (116.5 ps).
   The reworked hold ECO passed all of these in its second trial (setup +16.3 ps, hold +2.9 ps,
-  no slew pin, skew 96.3 ps at FF), which was not a sign-off run, and `signoff/pending` is
-  empty. C-03 and C-08 stay open until the top is signed off.
+  no slew pin, skew 96.3 ps at FF), which was not a sign-off run. C-03 and C-08 stay open
+  until the top is signed off.
 - Mutants that survive within the bars on the repaired RTL: 4 of 50 at the top and 5 of 50 in
   the partition. Seven change no port in any bench run, and two show only for a `CTRL` write in one
   exact core cycle, which the documents leave open; `runs/28_rtl_repairs.rst` argues each.
