@@ -252,5 +252,40 @@ The worst path runs from ``reply_rdata[6]``, a core register of the register bus
 functional hold, so SS is left worst on these paths. The ECO's passes are named for the modes
 and corners that sign-off times hold in, and sign-off times functional hold at all three. A
 trial of the ECO with a functional pass at SS after the one at FF (``func:slow`` in
-``TOP_HOLD_PASSES``, into a flow variant of its own) started at 03:54. The three misses stand on
-``signoff/pending``.
+``TOP_HOLD_PASSES``, into a flow variant of its own, ``hold_s14``) ran from 03:54 to 04:35. The
+SS pass read 17 endpoints at -13.0 ps on its merged parasitics and added 18 cells. The route
+ended with 0 violations, and sign-off's timing checks on it (``--only
+parasitics,corners,slack,clocks,electrical``, not a full run) read:
+
+============ ======================= =========================
+corner       hold without SS pass    hold with SS pass
+============ ======================= =========================
+SS           -26.0 ps, 21 endpoints  -10.0 ps, 3 endpoints
+TT           -13.0 ps, 20            -6.0 ps, 2
+FF           -3.4 ps, 11             -4.0 ps, 1
+setup, SS    +8.0 ps (flat)          +13.9 ps
+============ ======================= =========================
+
+The remaining paths run from ``u_scalar_divider.half_exp[14]`` into the scan input of
+``axi_reset``, which the SS pass read at +5.7 ps: the merged parasitics of the nets that the
+passes change still read these paths 13 to 16 ps short of the extraction. Clocks, electrical
+and corners pass. ``TOP_HOLD_PASSES`` now holds the SS pass, and its misses replace the three
+rows on ``signoff/pending``.
+
+The project's own figures on the hold ECO without the SS pass:
+
+* Flat timing (``make flat-timing``) reads func setup +8.0 ps at SS and the same hold misses
+  (-26.0 ps at SS, -3.4 ps at FF on 14 endpoints), and in shift -0.7 ps at FF on 3 paths from
+  the top's RX stations into the partitions' port registers, which the top's sign-off, on the
+  partition's Liberty views, passes.
+* The flat clock report (``make clock-report``) passes at FF (95.0 ps across the hierarchy) and
+  TT (92.2 ps), and fails at SS with 131.5 ps: the RX stations' flops come at 465.4 ps, the
+  partitions' at 471.3 to 553.9 ps, the cancel stations' at up to 582.7 ps and the AXI
+  registers at 556.7 to 597.0 ps, after the clock pass's four-buffer AXI root delay, which was
+  sized on ``build/top_s10``, where the AXI registers came early. Every pin stays within 595 ps
+  (714 ps through the divider).
+
+Both stand on ``signoff/pending``. The other checks of the top's sign-off that had ended when
+this record was written (placement, structure, design, equivalence, grid, macros, parasitics,
+electrical, corners, LVS, crossings, clocks, constraints, power, bench, routing, coverage, rtl,
+IR drop and gate-level simulation) pass.

@@ -177,7 +177,8 @@ eco-top: $(TOP_STAMPS)/eco-$(TOP_ECO_KEY)
 # Hold ECO on the routed top
 # One repair pass for each mode and corner that sign-off times hold in, each in a session of its
 # own with sign-off's constraints and the extracted parasitics: func at FF (the AXI clocks' paths
-# first), then shift at SS and at FF, after a clock pass, a slew pass and a setup pass. Only the
+# first) and at SS, then shift at SS and at FF, after a clock pass, a slew pass and a setup pass.
+# The AXI root delay makes SS the worst hold corner on core-to-AXI paths, so func has an SS pass. Only the
 # changed nets are routed again. The result is a flow variant of its own (hold), finished and
 # streamed like the base.
 TOP_HOLD_RESULTS := $(TOP_WORK)/results/asap7/pimc_top/hold
@@ -187,7 +188,7 @@ TOP_HOLD_MARGIN := 5
 # route of the earlier ECO ended with 124 violations; with 5 ps the func pass added 103 cells and
 # the shift passes 25 and 24 (24 and 20 before), each mode ending at +5 ps or more.
 TOP_AXI_HOLD_MARGIN := 5
-TOP_HOLD_PASSES := clock:slow slew:slow setup:slow func:fast shift:slow shift:fast recover:slow
+TOP_HOLD_PASSES := clock:slow slew:slow setup:slow func:fast func:slow shift:slow shift:fast recover:slow
 # The hold passes leave alone the nets of paths with less setup slack than this at SS (ps), about
 # what one HB1 takes there; the recover pass then swaps thresholds for what setup is left.
 TOP_SETUP_GUARD := 120

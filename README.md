@@ -32,9 +32,11 @@ bench, coverage and mutants passing. The top is rebuilt on its views through its
 (`make top-final`, 2 h 15 min), which routes clean (0 violations) and reads setup +14.3 ps at
 SS and hold +2.8 ps at FF in the flow's own report. Its sign-off finds functional hold short
 on core-to-AXI register paths at every corner (-26.0 ps at SS on 21 endpoints, -13.0 ps at TT,
--3.4 ps at FF), because the ECO repairs functional hold at FF alone while its AXI root delay
-makes SS the worst corner there; these stand on `signoff/pending`, and an ECO with a functional
-pass at SS is on trial.
+-3.4 ps at FF), because the ECO repaired functional hold at FF alone while its AXI root delay
+makes SS the worst corner there. With a functional pass at SS, now part of the ECO, a trial
+reads -10.0 ps at SS on 3 endpoints, -6.0 ps at TT and -4.0 ps at FF (sign-off's timing checks
+only). Flat, the skew across the hierarchy fails at SS (131.5 ps), and shift hold misses by
+0.7 ps at FF on 3 paths into partition ports. These stand on `signoff/pending`.
 
 Until the top is rebuilt, its layout and sign-off figures below are of the RTL before the
 repair and are marked so. On that RTL the top (`build/top_s10`), built on the partition then
@@ -127,11 +129,13 @@ Closed:
 Open (each is on `signoff/pending` where sign-off judges it):
 - The top on the repaired RTL. It is built on the signed-off partition's views with the
   unchanged flow through its hold ECO (`build/top`, flow variant `hold`): routed with 0
-  violations, setup +14.3 ps at SS and hold +2.8 ps at FF in the flow's own report. Its
-  sign-off misses functional hold on core-to-AXI register paths at SS, TT and FF (the rows of
-  `signoff/pending`; the ECO has no functional pass at SS, where its AXI root delay makes these
-  paths worst). The ECO with such a pass, its sign-off, the flat timing, clock-slew, scan,
-  four-state and power figures and the hand-off set follow, as `make signoff` runs them. Until then no top figure is of the current RTL, and the top is not signed
+  violations, setup +14.3 ps at SS and hold +2.8 ps at FF in the flow's own report. Open on
+  it, each a row of `signoff/pending`: functional hold on core-to-AXI register paths (-10.0 ps
+  at SS on 3 endpoints with the ECO's new SS pass, in a trial), the flat skew across the
+  hierarchy at SS (131.5 ps: RX stations early at 465.4 ps, AXI registers late at 597.0 ps
+  behind the AXI root delay sized on the earlier top) and flat shift hold (-0.7 ps at FF on 3
+  paths into partition ports). The full sign-off after those, the clock-slew, scan, four-state
+  and power figures and the hand-off set follow, as `make signoff` runs them. Until then no top figure is of the current RTL, and the top is not signed
   off on it.
 - Partition clock tree (C-01): the partition's skew is closed (49.1 ps), and its own tree takes
   273.0 ps at SS against the 240 ps share of the plan. Flat on the top's hold ECO on the RTL
