@@ -179,10 +179,13 @@ Each row gives the finding, what was done and the run that shows where it stands
        AXI tree at its root and keeps hold cells off setup-critical nets; its first trial reads
        hold +1.5 ps at FF (sign-off's timing checks, not recorded) and setup -29.3 ps on 1
        endpoint; with the later fixes the second trial reads setup +16.3 ps at SS and hold
-       +2.9 ps at FF, every timing and electrical item passing (not a sign-off run). The row
-       closes with the clean rebuild's sign-off.
+       +2.9 ps at FF, every timing and electrical item passing (not a sign-off run). On the
+       repaired RTL the rebuilt top's sign-off reads functional hold -26.0 ps at SS on 21
+       core-to-AXI endpoints, since the ECO repaired functional hold at FF alone; with a pass at
+       SS added to the ECO, a trial reads -10.0 ps on 3. The row closes with the top's sign-off.
      - ``runs/top_10_signoff.rst``, ``runs/top_13_top_on_final_partition.rst``,
-       ``runs/top_14_eco_clock_slew_hold.rst``, ``runs/top_15_eco_axi_root_merged_parasitics.rst``
+       ``runs/top_14_eco_clock_slew_hold.rst``, ``runs/top_15_eco_axi_root_merged_parasitics.rst``,
+       ``runs/28_rtl_repairs.rst``
    * - C-04
      - In shift, ``s_axi_aclk`` is timed as a data output and fails output hold by 209.8 ps.
      - closed
