@@ -285,7 +285,18 @@ The project's own figures on the hold ECO without the SS pass:
   sized on ``build/top_s10``, where the AXI registers came early. Every pin stays within 595 ps
   (714 ps through the divider).
 
-Both stand on ``signoff/pending``. The other checks of the top's sign-off that had ended when
-this record was written (placement, structure, design, equivalence, grid, macros, parasitics,
-electrical, corners, LVS, crossings, clocks, constraints, power, bench, routing, coverage, rtl,
-IR drop and gate-level simulation) pass.
+* The flat clock slew (``make clock-slew``) finds 126 clock pins over the SDC's 75 ps at SS
+  (49 at FF, 57 at TT): the top's group delay cells of its clock tree stage up to 164.3 ps
+  (``groupdelay_83_0/A``), the AXI root buffer at 134.7 ps and each partition's
+  ``sram_clkbuf_9/A`` at 102.4 ps, where the partition's own sign-off, with its own input
+  slew, reads 36.6 ps at most.
+* The hold buffers take 2.30% of the partition's cell area, 6.32% of the top's and 2.43% of the
+  chip's, and SLVT 21.7%, 11.8% and 21.5% of the cells (``make figures``).
+
+All three stand on ``signoff/pending``. The top's full sign-off on the hold ECO without the SS
+pass (``signoff run signoff/pimc_top.toml -j 4 --record``, 1 h 44 min beside the figures) ends
+``SIGNOFF FAIL pimc_top: 28 passed; failed: slack``, on the hold misses above alone. DRC, LVS,
+routing, IR drop, power (434.0 mW, an estimate), clocks (port skew and clock slew against the
+limits of the sign-off), electrical, equivalence, gate-level simulation, bench, coverage,
+mutants, levels and goals pass. Its figures are recorded in ``runs/signoff.csv``. The scan
+simulation, the four-state check and the power ratio had not ended when the session closed.

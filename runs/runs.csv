@@ -63,3 +63,4 @@ top_14_eco_clock_slew_hold,2026-12-27,top hold ECO sign-off SIGNOFF OPEN (27 pas
 28_rtl_repairs,2026-12-28,top routed base (flow's finish report; detailed route 1 h 30 min; 1 M3 spacing violation left),2.6,0.0,-13.7,,1,,
 28_rtl_repairs,2026-12-28,top hold ECO (flow's finish report; route 0 violations),14.3,0.0,2.8,,0,,
 28_rtl_repairs,2026-12-28,top hold ECO with a functional pass at SS (trial; sign-off's timing checks; hold SS),13.9,0.0,-10.0,,0,,
+28_rtl_repairs,2026-12-28,top sign-off SIGNOFF FAIL (28 passed; failed: slack, hold func SS/TT/FF; hold ECO without the SS pass),14.3,0.0,-26.0,,0,2498.1,10778

@@ -36,7 +36,10 @@ on core-to-AXI register paths at every corner (-26.0 ps at SS on 21 endpoints, -
 makes SS the worst corner there. With a functional pass at SS, now part of the ECO, a trial
 reads -10.0 ps at SS on 3 endpoints, -6.0 ps at TT and -4.0 ps at FF (sign-off's timing checks
 only). Flat, the skew across the hierarchy fails at SS (131.5 ps), and shift hold misses by
-0.7 ps at FF on 3 paths into partition ports. These stand on `signoff/pending`.
+0.7 ps at FF on 3 paths into partition ports, and the flat clock slew finds 126 pins over
+75 ps at SS. These stand on `signoff/pending`. Every other check of the top's full sign-off
+passes (`SIGNOFF FAIL pimc_top: 28 passed; failed: slack`), DRC, LVS, IR drop, clocks, power,
+gate-level simulation, bench, coverage and mutants among them.
 
 Until the top is rebuilt, its layout and sign-off figures below are of the RTL before the
 repair and are marked so. On that RTL the top (`build/top_s10`), built on the partition then
@@ -133,8 +136,9 @@ Open (each is on `signoff/pending` where sign-off judges it):
   it, each a row of `signoff/pending`: functional hold on core-to-AXI register paths (-10.0 ps
   at SS on 3 endpoints with the ECO's new SS pass, in a trial), the flat skew across the
   hierarchy at SS (131.5 ps: RX stations early at 465.4 ps, AXI registers late at 597.0 ps
-  behind the AXI root delay sized on the earlier top) and flat shift hold (-0.7 ps at FF on 3
-  paths into partition ports). The full sign-off after those, the clock-slew, scan, four-state
+  behind the AXI root delay sized on the earlier top), flat shift hold (-0.7 ps at FF on 3
+  paths into partition ports) and the flat clock slew (126 pins over 75 ps at SS, up to 164.3 ps
+  at the top's group delay cells). The full sign-off after those, the clock-slew, scan, four-state
   and power figures and the hand-off set follow, as `make signoff` runs them. Until then no top figure is of the current RTL, and the top is not signed
   off on it.
 - Partition clock tree (C-01): the partition's skew is closed (49.1 ps), and its own tree takes
