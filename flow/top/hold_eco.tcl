@@ -87,18 +87,17 @@ if { [info exists ::env(GRT_LAYER_ADJUSTMENTS)] } {
 }
 
 if { $::env(ECO_STEP) eq "repair" && $::env(ECO_MODE) eq "clock" } {
-  # North strip's tree to slower thresholds
-  # Routed, the north strip's port registers, on the spine and the repeater chain, read 55 ps
-  # before the mean of the top's port registers at SS, 37 ps at TT and 28 ps at FF, and the
-  # south strip's 37, 30 and 29 ps after it: the north path is bound by its long wires and the
-  # south path by its cells, so the tree stage, which balanced them on estimated wires at one
-  # corner, cannot centre both at every corner. Port skew failed at SS (68.4 ps against 47.1).
-  # Slower thresholds on the cells below the spine's foot add delay that grows with the corner
-  # as the cells' does: the spine's and the chain's buffers (BUFx24, BUFx12f) go to RVT, the
-  # taps, group buffers and clock gates to LVT. In timing sessions on the routed base with its
-  # extraction, the port registers then came within 25.7, 31.0 and 35.8 ps of their mean at SS,
-  # TT and FF, and the input ports' hold paths into the south strip with under 5 ps of slack at
-  # FF fell from 397 to 173. A cell of the same footprint keeps its pin shapes and wires.
+  # North strip's tree to LVT
+  # The north strip's port registers hang on the spine and its repeater chains, whose delay is
+  # mostly long wire. In SLVT they came out early at SS on an earlier top (port skew 68.4 ps
+  # against 47.1), and with the chain's buffers (BUFx24, BUFx12f) in RVT and the rest in LVT
+  # they came out late on the top of the repaired RTL: flat, the north cancel stations reached
+  # 582.7 ps at SS against the partitions' 553.9 ps latest, and the top's clk_core port skew at
+  # SS was 45.6 ps against 47.1. Timed flat on that top with its extraction (the same cells
+  # swapped in the timer), the chain in LVT took the north strip's latest late arrival from
+  # 622.1 to 560.4 ps at SS and from 399.2 to 372.4 ps at FF, and in SLVT to 528.6 and 361.7 ps,
+  # which puts its earliest (468.1 ps) before the RX stations' (494.8 ps). Every cell below the
+  # spine's foot goes to LVT. A cell of the same footprint keeps its pin shapes and wires.
   set foot [$block findInst clock_spine_foot]
   if { $foot == "NULL" } {
     utl::error FLW 924 "No clock_spine_foot in the routed top."
@@ -127,8 +126,7 @@ if { $::env(ECO_STEP) eq "repair" && $::env(ECO_MODE) eq "clock" } {
   foreach inst $north {
     set old [$inst getMaster]
     set name [$old getName]
-    set threshold [expr { [regexp {^BUFx(24|12f)_} $name] ? "R" : "L" }]
-    if { ![regsub {_(SL|L|R)$} $name "_$threshold" wanted] } {
+    if { ![regsub {_(SL|L|R)$} $name "_L" wanted] } {
       utl::error FLW 925 "No threshold in the name of [$inst getName]'s cell $name."
     }
     if { $wanted eq $name } {
@@ -242,7 +240,11 @@ if { $::env(ECO_STEP) eq "repair" && $::env(ECO_MODE) eq "clock" } {
   # register and the forwarded clock alike, so the AXI ports keep their timing. In timing
   # sessions on that ECO with its extraction, four BUFx2 in SLVT moved the AXI registers by
   # +36.1 ps at FF and +59.3 ps at SS, and the worst AXI-to-core hold at FF from +1.7 ps (with
-  # the hold buffers) to +33.9 ps.
+  # the hold buffers) to +33.9 ps. On the top of the repaired RTL the same four stages made the
+  # AXI registers the latest of the hierarchy at SS (556.7 to 597.0 ps against the partitions'
+  # 471.3 to 553.9 ps; skew across the hierarchy 131.5 ps) and core-to-AXI hold the worst
+  # (-26.0 ps at SS). There each stage took 15.7 to 18.2 ps at SS, and ECO_AXI_ROOT_DELAY
+  # gives the count that brings the AXI registers inside the partitions' spread at every corner.
   lassign $::env(ECO_AXI_ROOT_DELAY) delay_cell delay_count
   set root [$block findInst clk_axi_root_buffer]
   set delay_master [[ord::get_db] findMaster $delay_cell]
@@ -378,6 +380,22 @@ if { $::env(ECO_STEP) eq "repair" } {
     set_clock_uncertainty -hold [expr { $hold_uncertainty + $::env(ECO_CLOCK_HOLD_EXTRA) }] $margin_pins
     set_clock_uncertainty -setup $setup_uncertainty $margin_pins
   }
+
+  # Hold margin at the partitions' inputs
+  # The partitions' timing views read hold at their inputs a few ps better than flat timing of
+  # both netlists does: after shift passes that met hold at the views with 5 ps of margin, flat
+  # shift hold at FF missed by 0.7 ps on three RX station to partition port paths, 5.7 ps under
+  # the view. The partitions' clock pins get ECO_PARTITION_HOLD_EXTRA more hold uncertainty,
+  # which the views' hold checks at their inputs take from that pin.
+  set partition_clocks [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == pimc_branch" *] \
+    -filter "is_clock"]
+  if { [llength $partition_clocks] == 0 } {
+    utl::error FLW 935 "No clock pin on a pimc_branch cell of the top."
+  }
+  set_clock_uncertainty -hold [expr { $hold_uncertainty + $::env(ECO_PARTITION_HOLD_EXTRA) }] $partition_clocks
+  set_clock_uncertainty -setup $setup_uncertainty $partition_clocks
+  puts "Hold ECO: $::env(ECO_MODE) at $::env(CORNERS), [llength $partition_clocks] partition clock pins\
+    with $::env(ECO_PARTITION_HOLD_EXTRA) ps more hold uncertainty"
   puts "Hold ECO: $::env(ECO_MODE) at $::env(CORNERS), [llength $margin_pins] registers on changed clock nets\
     with $::env(ECO_CLOCK_HOLD_EXTRA) ps more hold uncertainty"
   if { [info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne "" } {

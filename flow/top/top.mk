@@ -204,7 +204,13 @@ TOP_CLOCK_REACH := 40
 # the pass swaps 189 drivers to a faster threshold and resizes 210 (239 at 260 ps without swaps).
 TOP_SLEW_TARGET := 200
 # The clock pass delays the AXI tree at its root by this chain (cell, count).
-TOP_AXI_ROOT_DELAY := BUFx2_ASAP7_75t_SL 4
+# One stage: on the top of the repaired RTL, four put the AXI registers at 556.7 to 597.0 ps at
+# SS, after the partitions' latest flop (553.9 ps), and each stage took 15.7 to 18.2 ps there
+# (flat clock report and timing of the hold ECO with four).
+TOP_AXI_ROOT_DELAY := BUFx2_ASAP7_75t_SL 1
+# The partitions' clock pins get this much more hold uncertainty (ps) in the hold passes, for
+# what flat timing reads worse than the partitions' views at their inputs.
+TOP_PARTITION_HOLD_EXTRA := 10
 # Registers on clock nets that the ECO changed get this much more hold uncertainty (ps) in the
 # timing passes, for the estimate of their rerouted clock wires.
 TOP_CLOCK_HOLD_EXTRA := 10
@@ -214,7 +220,7 @@ TOP_GATE_LIBERTY := $(foreach threshold,RVT LVT SLVT,$(foreach corner,SS FF,\
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$(threshold)_$(corner)_nldm_220123.lib))
 TOP_HOLD_KEY := $(call content_key,flow/top/hold_eco.tcl flow/top/gate_liberty.py flow/top/spef_merge.py \
   flow/top/func.sdc flow/top/shift.sdc,$(TOP_FINISH_KEY) $(TOP_HOLD_MARGIN) $(TOP_AXI_HOLD_MARGIN) \
-  $(TOP_HOLD_PASSES) $(TOP_CLOCK_REACH) $(TOP_SLEW_TARGET) $(TOP_AXI_ROOT_DELAY) $(TOP_CLOCK_HOLD_EXTRA) $(TOP_SETUP_GUARD) $(TOP_SETUP_MARGIN))
+  $(TOP_HOLD_PASSES) $(TOP_CLOCK_REACH) $(TOP_SLEW_TARGET) $(TOP_AXI_ROOT_DELAY) $(TOP_CLOCK_HOLD_EXTRA) $(TOP_PARTITION_HOLD_EXTRA) $(TOP_SETUP_GUARD) $(TOP_SETUP_MARGIN))
 TOP_HOLD_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   BRANCH_RESULTS=$(BRANCH_FINAL_RESULTS) \
   DESIGN_CONFIG=flow/top/finish.mk WORK_HOME=$(TOP_WORK) BRANCH_VIEWS=$(BRANCH_VIEWS) FLOW_VARIANT=hold \
@@ -231,7 +237,7 @@ $(TOP_STAMPS)/hold-$(TOP_HOLD_KEY): | $(TOP_STAMPS)/final-$(TOP_FINISH_KEY)
 	    ECO_STEP=repair ECO_MODE=$$mode ECO_INPUT_ODB=$$input ECO_INPUT_SPEF=$(TOP_RESULTS)/6_final.spef \
 	    ECO_STATE=$(TOP_HOLD_RESULTS)/5_4_state.tcl ECO_HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
 	    ECO_AXI_HOLD_MARGIN=$(TOP_AXI_HOLD_MARGIN) ECO_CLOCK_REACH=$(TOP_CLOCK_REACH) ECO_SLEW_TARGET=$(TOP_SLEW_TARGET) \
-	    ECO_AXI_ROOT_DELAY='$(TOP_AXI_ROOT_DELAY)' ECO_CLOCK_HOLD_EXTRA=$(TOP_CLOCK_HOLD_EXTRA) \
+	    ECO_AXI_ROOT_DELAY='$(TOP_AXI_ROOT_DELAY)' ECO_CLOCK_HOLD_EXTRA=$(TOP_CLOCK_HOLD_EXTRA) ECO_PARTITION_HOLD_EXTRA=$(TOP_PARTITION_HOLD_EXTRA) \
 	    ECO_SETUP_GUARD=$(TOP_SETUP_GUARD) ECO_SETUP_MARGIN=$(TOP_SETUP_MARGIN) \
 	    ECO_LIBERTY=$(TOP_HOLD_RESULTS)/liberty \
 	    ECO_OUTPUT_ODB=$(TOP_HOLD_RESULTS)/5_4_$${mode}_$$corner.odb || exit 1; \
