@@ -153,10 +153,13 @@ Each row gives the finding, what was done and the run that shows where it stands
        ps at FF against clk_core flops up to 399.9 ps). The reworked hold ECO delays the AXI
        tree at its root; on its first trial (not a sign-off run) the skew across the hierarchy
        is 88.8, 87.0 and 96.3 ps at SS, TT and FF, passing. The partition rebuilt on the
-       repaired RTL takes 273.0 ps with a skew of 49.1 ps (sign-off).
+       repaired RTL takes 273.0 ps with a skew of 49.1 ps (sign-off). Flat on the signed-off
+       top of the repaired RTL every clock pin is within its insertion limit (555.3 ps at most at
+       SS) and the skew across the hierarchy is 90.5, 92.2 and 95.1 ps at SS, TT and FF; the
+       partition's own latency stays over its 240 ps share.
      - ``runs/23_partition_closure_build.rst``, ``runs/25_partition_rebuild_on_logic_fix.rst``,
        ``runs/top_14_eco_clock_slew_hold.rst``, ``runs/top_15_eco_axi_root_merged_parasitics.rst``,
-       ``runs/28_rtl_repairs.rst``
+       ``runs/28_rtl_repairs.rst``, ``runs/top_16_clock_balance_repaired_rtl.rst``
    * - C-02
      - Hold buffers: 9.46% of the partition's cell area and 26% of the top's.
      - closed
@@ -168,24 +171,18 @@ Each row gives the finding, what was done and the run that shows where it stands
    * - C-03
      - Top hold fails by 128.7 ps (func, FF) and 200 ps (shift, FF) from ``clk_axi`` registers
        into scan inputs of ``clk_core`` registers.
-     - open
+     - closed
      - The top's chains keep to their clock groups, and the hold ECO repairs the routed top in
        one pass per mode and corner with sign-off's constraints, sign-off's Liberty for the clock
-       gates and no exception of its own. On the top on the final partition, sign-off of the ECO
-       reads hold -4.4 ps at FF on 2 endpoints (from -23.3 ps on 225 on the routed base), on a
-       flop that the ECO's clock pass moved onto a buffer of its own, and setup -63.0 ps at SS on
-       3 AXI-to-core endpoints where the FF pass's hold buffers take 287 ps. The reworked ECO
-       times its passes on the extraction merged with estimates of the changed nets, delays the
-       AXI tree at its root and keeps hold cells off setup-critical nets; its first trial reads
-       hold +1.5 ps at FF (sign-off's timing checks, not recorded) and setup -29.3 ps on 1
-       endpoint; with the later fixes the second trial reads setup +16.3 ps at SS and hold
-       +2.9 ps at FF, every timing and electrical item passing (not a sign-off run). On the
-       repaired RTL the rebuilt top's sign-off reads functional hold -26.0 ps at SS on 21
-       core-to-AXI endpoints, since the ECO repaired functional hold at FF alone; with a pass at
-       SS added to the ECO, a trial reads -10.0 ps on 3. The row closes with the top's sign-off.
+       gates and no exception of its own, timed on the extraction merged with estimates of the
+       changed nets, with hold cells kept off setup-critical nets. On the repaired RTL the ECO's
+       AXI root delay and north strip thresholds are set from the arrivals measured on the first
+       build (one BUFx2 in place of four, LVT in place of RVT), and the partitions' clock pins
+       carry 10 ps more hold uncertainty. Sign-off passes: hold +8.9, +10.1 and +3.1 ps (func at
+       SS, TT and FF) and +1.1 ps (shift at FF), setup +15.6 ps at SS; flat hold +4.7 ps at FF.
      - ``runs/top_10_signoff.rst``, ``runs/top_13_top_on_final_partition.rst``,
        ``runs/top_14_eco_clock_slew_hold.rst``, ``runs/top_15_eco_axi_root_merged_parasitics.rst``,
-       ``runs/28_rtl_repairs.rst``
+       ``runs/28_rtl_repairs.rst``, ``runs/top_16_clock_balance_repaired_rtl.rst``
    * - C-04
      - In shift, ``s_axi_aclk`` is timed as a data output and fails output hold by 209.8 ps.
      - closed
@@ -214,14 +211,12 @@ Each row gives the finding, what was done and the run that shows where it stands
      - ``runs/23_partition_closure_build.rst``
    * - C-08
      - The top's figures come from a top built on an earlier partition.
-     - open
-     - The partition is signed off (``SIGNOFF PASS`` on the ECO of ``build/branch_s10``), and the
-       top is rebuilt on its views in ``build/top_s10`` and routed clean through its hold ECO.
-       Sign-off of the ECO ends ``SIGNOFF OPEN`` with 27 checks passed (DRC, LVS, IR drop,
-       clocks and the partition's level check among them) and misses setup (-63.0 ps, 3
-       endpoints), hold (-4.4 ps, 2 endpoints) and data slew (4 pins), each on the pending list.
-       The README names the build of each top figure.
-     - ``runs/top_13_top_on_final_partition.rst``, ``runs/top_14_eco_clock_slew_hold.rst``
+     - closed
+     - On the repaired RTL the partition is signed off (``SIGNOFF PASS`` on the ECO of
+       ``build/branch``), and the top is built on its views in ``build/top`` and signed off on
+       them (``SIGNOFF PASS pimc_top: 29 passed``); the flat figures read that pair of
+       databases. The README names the build and commit of each figure.
+     - ``runs/28_rtl_repairs.rst``, ``runs/top_16_clock_balance_repaired_rtl.rst``
    * - C-09
      - At TX levels of -15 dBFS and below, R and p held mostly the bias of the correlator's
        truncated products (shifts of 12 and 13), most solves ended on a division error, and the

@@ -300,3 +300,6 @@ routing, IR drop, power (434.0 mW, an estimate), clocks (port skew and clock sle
 limits of the sign-off), electrical, equivalence, gate-level simulation, bench, coverage,
 mutants, levels and goals pass. Its figures are recorded in ``runs/signoff.csv``. The scan
 simulation, the four-state check and the power ratio had not ended when the session closed.
+
+The top was then closed on a hold ECO with the AXI root delay and the north strip's thresholds
+set from these arrivals (``runs/top_16_clock_balance_repaired_rtl.rst``).

@@ -64,3 +64,6 @@ top_14_eco_clock_slew_hold,2026-12-27,top hold ECO sign-off SIGNOFF OPEN (27 pas
 28_rtl_repairs,2026-12-28,top hold ECO (flow's finish report; route 0 violations),14.3,0.0,2.8,,0,,
 28_rtl_repairs,2026-12-28,top hold ECO with a functional pass at SS (trial; sign-off's timing checks; hold SS),13.9,0.0,-10.0,,0,,
 28_rtl_repairs,2026-12-28,top sign-off SIGNOFF FAIL (28 passed; failed: slack, hold func SS/TT/FF; hold ECO without the SS pass),14.3,0.0,-26.0,,0,2498.1,10778
+top_16_clock_balance_repaired_rtl,2026-12-28,top hold ECO at c70a79d (flow's finish report; route 0 violations),15.6,0.0,3.3,,0,2511.3,16545
+top_16_clock_balance_repaired_rtl,2026-12-28,top sign-off SIGNOFF PASS (29 passed; hold shift FF),15.6,0.0,1.1,,0,2511.3,10778
+top_16_clock_balance_repaired_rtl,2026-12-28,flat timing of top and partitions (func SS setup; hold func FF and shift FF),8.0,0.0,4.7,,,,

@@ -9,56 +9,46 @@ is placed eight times under the top level (`pimc_top`), which holds the AXI4-Lit
 registers, the shared divider, the stations and the root clock gates. The target is ASAP7
 at 1.0625 GHz (941 ps).
 
-![Routed top on the repaired RTL, the hold ECO of build/top (runs/28_rtl_repairs.rst): eight partitions in a row between the south and north strips](doc/images/pimc_top_routed.png)
+![Routed top on the repaired RTL, the hold ECO of build/top at commit c70a79d (runs/top_16_clock_balance_repaired_rtl.rst): eight partitions in a row between the south and north strips](doc/images/pimc_top_routed.png)
 
-**Status: the RTL was repaired after both levels had been laid out. On the repaired RTL the
-partition is laid out again and signed off (`SIGNOFF PASS`); the top is being laid out on
-it and is not signed off.** Commit `2ec0c2e` changed three
-things: the correlator rounds its products half up with shifts of 3 and 4 (it truncated with
-12 and 13, and at TX levels of -15 dBFS and below adaptation made the RX output worse than no
-cancellation), a pending apply is no longer lost when `CTRL.adapt` is cleared, and the AXI
-divider flop follows the phase flop, so that the AXI phase is right after separate resets
-(review rows C-09 to C-11). The model, the bench vectors, the specification and the interface
-follow the repaired RTL, and the bench (twelve runs, bit-exact against the model), coverage,
-mutants and the solver's unit test pass on it (`runs/28_rtl_repairs.rst`).
+**Status: both levels are laid out on the repaired RTL and signed off (`SIGNOFF PASS` for the
+partition and `SIGNOFF PASS pimc_top: 29 passed` for the top); flat timing, skew across the hierarchy and the idle power ratio
+meet their targets. One item is open: the flat clock slew (125 clock-tree pins over the
+constraints' 75 ps at SS, 104 of them inside the partitions), on `signoff/pending`.**
 
-The partition was laid out again from synthesis with the unchanged flow (`make
-views-cts-branch views-branch` at commit `2ec0c2e`, 2 h 24 min), and its final database, the
-ECO of `build/branch`, gives `SIGNOFF PASS` with 28 checks passed (`signoff run
-signoff/pimc_branch.toml --record` at commit `e6f514c`, `runs/28_rtl_repairs.rst`): setup
-+8.0 ps at SS, hold +5.7 ps at FF, clock skew 49.1 ps, latency 273.0 ps at SS, port skew
-16.9 ps, clock slew 36.6 ps, IR drop 0.367%, DRC, LVS, equivalence, gate-level simulation,
-bench, coverage and mutants passing. The top is rebuilt on its views through its hold ECO
-(`make top-final`, 2 h 15 min), which routes clean (0 violations) and reads setup +14.3 ps at
-SS and hold +2.8 ps at FF in the flow's own report. Its sign-off finds functional hold short
-on core-to-AXI register paths at every corner (-26.0 ps at SS on 21 endpoints, -13.0 ps at TT,
--3.4 ps at FF), because the ECO repaired functional hold at FF alone while its AXI root delay
-makes SS the worst corner there. With a functional pass at SS, now part of the ECO, a trial
-reads -10.0 ps at SS on 3 endpoints, -6.0 ps at TT and -4.0 ps at FF (sign-off's timing checks
-only). Flat, the skew across the hierarchy fails at SS (131.5 ps), and shift hold misses by
-0.7 ps at FF on 3 paths into partition ports, and the flat clock slew finds 126 pins over
-75 ps at SS. These stand on `signoff/pending`. Every other check of the top's full sign-off
-passes (`SIGNOFF FAIL pimc_top: 28 passed; failed: slack`), DRC, LVS, IR drop, clocks, power,
-gate-level simulation, bench, coverage and mutants among them.
+Commit `2ec0c2e` repaired three defects of the RTL after both levels had been laid out: the
+correlator rounds its products half up with shifts of 3 and 4 (it truncated with 12 and 13, and
+at TX levels of -15 dBFS and below adaptation made the RX output worse than no cancellation), a
+pending apply is no longer lost when `CTRL.adapt` is cleared, and the AXI divider flop follows
+the phase flop, so that the AXI phase is right after separate resets (review rows C-09 to
+C-11). The model, the bench vectors, the specification and the interface follow the repaired
+RTL, and the bench (twelve runs, bit-exact against the model), coverage, mutants and the
+solver's unit test pass on it (`runs/28_rtl_repairs.rst`).
 
-Until the top is rebuilt, its layout and sign-off figures below are of the RTL before the
-repair and are marked so. On that RTL the top (`build/top_s10`), built on the partition then
-signed off (`build/branch_s10`, setup +3.8 ps, hold +9.9 ps), ended its last recorded
-sign-off `SIGNOFF OPEN` with 27 checks passed and three misses on the pending list: setup -63.0 ps at SS on 3 AXI-to-core
-endpoints, hold -4.4 ps at FF on 2 endpoints and 4 data-slew pins
-(`runs/top_14_eco_clock_slew_hold.rst`). The reworked hold ECO
-(`runs/top_15_eco_axi_root_merged_parasitics.rst`, commits `5db1d6c` to `540e4e8`) then routed
-clean on the same base and passed every timing and electrical item of sign-off in a trial that
-was not a sign-off run: setup +16.3 ps at SS, hold +2.9 ps at FF, port skew, clock slew and data
-slew, and flat skew across the hierarchy of 88.8, 87.0 and 96.3 ps at SS, TT and FF. Those
-databases are gone with the machine that built them, and `make` rebuilds the flow on the
-repaired RTL.
+- Partition: laid out again from synthesis with the unchanged flow (`make views-cts-branch
+  views-branch` at commit `2ec0c2e`, 2 h 24 min); its ECO of `build/branch` gives `SIGNOFF
+  PASS` with 28 checks passed (`signoff run signoff/pimc_branch.toml --record` at commit
+  `e6f514c`, `runs/28_rtl_repairs.rst`): setup +8.0 ps at SS, hold +5.7 ps at FF, clock skew
+  49.1 ps, latency 273.0 ps at SS, port skew 16.9 ps, IR drop 0.367%.
+- Top: built on the partition's views (`build/top`); its hold ECO at commit `c70a79d` sizes the
+  AXI root delay and the north strip's clock thresholds from the arrivals measured on the first
+  build, and routes clean (`runs/top_16_clock_balance_repaired_rtl.rst`). Its sign-off (`signoff run signoff/pimc_top.toml -j 4 --record` at commit `547a1d0`)
+  passes 29 checks: setup +15.6 ps at SS, functional hold +8.9, +10.1 and +3.1 ps at SS, TT
+  and FF, shift hold +1.1 ps at FF, port skew 26.4 ps at SS, IR drop 1.07% (VDD), DRC, LVS,
+  gate-level simulation, bench, coverage and mutants.
+- Flat, both netlists with their extractions (`make flat-timing clock-report clock-slew
+  figures xcheck power-ratio scan-sim` on those databases): func setup +8.0 ps and hold +8.9 ps
+  at SS, hold +4.7 ps at FF, shift hold +4.7 ps at FF; skew across the hierarchy 90.5, 92.2 and
+  95.1 ps at SS, TT and FF; idle standard-cell power 10.0% of full load; the four-state reset
+  check and the scan shift simulation (36 chains, 13,461 bits) pass. The flat clock slew
+  fails: wire-bound slew on a partition net that feeds eight SRAM clock buffers (102.4 ps) and on the top's long tree nets (up to
+  160.0 ps at a group delay chain's first cell); the causes are in
+  `runs/top_16_clock_balance_repaired_rtl.rst`, and both need a new layout from the clock tree.
 
-Every figure below names its run. Partition figures are of the repaired RTL, from the
-sign-off of the ECO of `build/branch` at commit `e6f514c` unless marked. Top figures are of
-the RTL before the repair: from the hold ECO of `build/top_s10` (flow at commit `01e7e4b`)
-where marked, else from its routed base or from `build/top_s7` (an earlier partition). Bench
-and model figures are of the repaired RTL (commit `2ec0c2e`).
+Every figure below names its run. Partition figures are from the sign-off of the ECO of
+`build/branch` at commit `e6f514c`, top and flat figures from the hold ECO of `build/top` at
+commit `c70a79d` (`runs/top_16_clock_balance_repaired_rtl.rst`) unless marked. Bench and model
+figures are of the repaired RTL (commit `2ec0c2e`).
 
 ## Targets and measured results
 
@@ -73,16 +63,17 @@ and model figures are of the repaired RTL (commit `2ec0c2e`).
 | partition hold WNS, FF | 0 | +5.7 ps (sign-off, extracted, func and shift) | runs/28_rtl_repairs.rst |
 | partition DRC and LVS | clean | routing, DRC and LVS checks pass | runs/28_rtl_repairs.rst |
 | partition IR drop | 0.4% per rail | 0.367% (sign-off) | runs/28_rtl_repairs.rst |
-| top setup and hold | 0 | hold ECO of build/top_s10 (sign-off): setup -63.0 ps (func SS, 3 endpoints, AXI to core), hold -4.4 ps (func and shift FF, 2 endpoints), hold at TT passes; the routed base read -36.6 ps and -23.3 ps; reworked ECO, sign-off's timing checks only: first trial setup -29.3 ps on 1 endpoint and hold +1.5 ps, second trial setup +16.3 ps and hold +2.9 ps | runs/top_14_eco_clock_slew_hold.rst, runs/top_15_eco_axi_root_merged_parasitics.rst |
-| top DRC and LVS | clean | hold ECO of build/top_s10: DRC, LVS and routing pass (sign-off); the detailed route ends with 0 violations and no open net | runs/top_14_eco_clock_slew_hold.rst |
-| top port skew | 47.1 ps | passes at SS, TT and FF (hold ECO of build/top_s10, sign-off); 68.4 ps at SS on its routed base | runs/top_14_eco_clock_slew_hold.rst |
-| channels between partitions | at most 12 um | 7.992 um | `flow/report/utilization.py` on build/top_s10 |
-| insertion delay | at most 595 ps, 714 ps through the divider | flat on the hold ECO of build/top_s10: at most 563.1 ps (SS), 399.9 ps (FF) and 456.5 ps (TT) to any clk_core flop or SRAM clock pin, clk_axi registers at most 502.1 ps at SS (RTL before the repair); the partition's own tree 273.0 ps (sign-off, repaired RTL) | `make clock-report` on build/top_s10 (hold ECO), runs/top_14_eco_clock_slew_hold.rst, runs/28_rtl_repairs.rst |
-| skew | 80 ps in a partition, 100 ps across | partition 49.1 ps (sign-off at SS, repaired RTL); across the hierarchy, on the RTL before the repair, flat on the hold ECO of build/top_s10: 96.4 ps at SS, but 129.7 ps at FF and 116.5 ps at TT, where the clk_axi registers come early (270.2 ps at FF against clk_core flops up to 399.9 ps); on the first trial of the reworked ECO (AXI root delay) 88.8, 87.0 and 96.3 ps at SS, TT and FF, passing | `make clock-report` on build/top_s10 (hold ECO) and on build/top_s13t (trial), runs/top_15_eco_axi_root_merged_parasitics.rst |
-| hold buffers | under 10% of cell area | partition 2.30% (2,910 cells, repaired RTL); top 7.86% (2,593 cells) and chip 2.33% on the hold ECO of build/top_s10 (RTL before the repair) | `flow/report/hold_buffers.py` on build/branch (ECO) and build/top_s10 (hold ECO) |
-| idle standard-cell power | at most 18% of full load | 9.7% (29.9 of 306.6 mW at SS, 0.63 V, 100 C), an estimate on top_s7, on the earlier partition | `make power-ratio` on build/top_s7 |
-| static IR drop | 2.5% per rail (0.4% partition, 2.1% top) | partition 0.367% (sign-off, repaired RTL); top 1.04% on VDD and 0.94% on VSS on the hold ECO of build/top_s10 (sign-off, RTL before the repair) | runs/28_rtl_repairs.rst, runs/top_14_eco_clock_slew_hold.rst |
-| SLVT share | at most 35% at every level | partition 21.7% (repaired RTL); top 11.9% and chip 23.2% on the hold ECO of build/top_s10 (RTL before the repair) | `flow/report/vt_share.py` on build/branch (ECO) and build/top_s10 (hold ECO) |
+| top setup and hold | 0 | setup +15.6 ps at SS; hold +8.9 ps (func SS), +3.1 ps (func FF), +1.1 ps (shift FF), every mode and corner met (sign-off, extracted); flat with the partitions: func setup +8.0 ps and hold +8.9 ps at SS, hold +4.7 ps at FF, shift hold +4.7 ps at FF | runs/top_16_clock_balance_repaired_rtl.rst, `make flat-timing` |
+| top DRC and LVS | clean | DRC, LVS and routing pass (sign-off); the hold ECO's detailed route ends with 0 violations | runs/top_16_clock_balance_repaired_rtl.rst |
+| top port skew | 47.1 ps | 26.4 ps at SS, 19.2 ps at TT, 16.4 ps at FF (clk_core, sign-off) | runs/top_16_clock_balance_repaired_rtl.rst |
+| channels between partitions | at most 12 um | 7.992 um | `make figures` on build/top (hold ECO) |
+| insertion delay | at most 595 ps, 714 ps through the divider | flat: at most 555.3 ps at SS to any flop or SRAM clock pin (clk_axi registers at most 555.3 ps, clk_core at most 554.1 ps); the partition's own tree 273.0 ps (sign-off) | `make clock-report` on build/top (hold ECO), runs/28_rtl_repairs.rst |
+| skew | 80 ps in a partition, 100 ps across | partition 49.1 ps (sign-off at SS), 59.6 ps flat at SS; across the hierarchy 90.5 ps at SS, 92.2 ps at TT and 95.1 ps at FF | `make clock-report` on build/top (hold ECO), runs/top_16_clock_balance_repaired_rtl.rst |
+| clock-tree slew | 75 ps (the constraints' clock-path limit) | FAIL: 125 pins over at SS, 57 at TT, 49 at FF (104, 40 and 32 inside the partitions); worst 160.0 ps at SS; at the flops 37.6 ps at TT (sign-off, at most 60) | `make clock-slew` on build/top (hold ECO), runs/top_16_clock_balance_repaired_rtl.rst |
+| hold buffers | under 10% of cell area | partition 2.30% (2,910 cells); top 6.82% (2,420 cells); chip 2.45% | `make figures` on build/branch (ECO) and build/top (hold ECO) |
+| idle standard-cell power | at most 18% of full load | 10.0% (25.147 of 252.620 mW at SS, 0.63 V, 100 C, SRAM macros left out), an estimate | `make power-ratio` on build/top (hold ECO) |
+| static IR drop | 2.5% per rail (0.4% partition, 2.1% top) | partition 0.367%; top 1.07% on VDD and 0.92% on VSS (sign-off) | runs/28_rtl_repairs.rst, runs/top_16_clock_balance_repaired_rtl.rst |
+| SLVT share | at most 35% at every level | partition 21.7%; top 11.6%; chip 21.4% | `make figures` on build/branch (ECO) and build/top (hold ECO) |
 | coverage | 90% of lines and branches | top 99.1% and 98.1%, partition 99.0% and 97.8%, on the repaired RTL | `signoff run --only ...,coverage` at commit `bfc157f`, runs/28_rtl_repairs.rst |
 
 ## What is closed and what is open
@@ -106,10 +97,10 @@ Closed:
 - The top-level testbench (`tb/`): twelve runs, all passing on the repaired RTL, bit-exact
   against the model, mutants within the bars, coverage above 90% at both levels.
 - Scan chains stitched by location and clock group at both levels
-  (`flow/common/scan_stitch.tcl`); the scan shift simulation passes on the closure partition's
-  netlist (4 chains, 1,024 bits, `make scan-sim-branch`) and on the routed top `build/top_s7`
-  with its partitions of the earlier build (36 chains, 13,289 bits). The four-state reset check
-  passes on the netlists of that earlier pair (`make xcheck`).
+  (`flow/common/scan_stitch.tcl`); the scan shift simulation passes on the signed-off partition's
+  netlist (4 chains, 1,026 bits, `make scan-sim-branch`) and on the signed-off top with its
+  partitions (36 chains, 13,461 bits, `make scan-sim`). The four-state reset check passes on
+  the same pair (`make xcheck`, 1,424 half-cycle checks).
 - The partition (`pimc_branch`) on the repaired RTL: `SIGNOFF PASS` on the ECO of `build/branch`
   (`runs/28_rtl_repairs.rst`), as on the RTL before the repair (`build/branch_s10`,
   `runs/25_partition_rebuild_on_logic_fix.rst`). Its clock skew (106.7 ps in the review, 49.1 ps
@@ -117,6 +108,10 @@ Closed:
   setup (-80.7 ps in the review, +8.0 ps now) and hold buffering (9.46% of its cell area in the
   review, 2.30% now) are closed. The partition's floorplan settings name the clock layers that
   global routing uses (C-07).
+- The top (`pimc_top`) on the repaired RTL: `SIGNOFF PASS` with 29 checks passed on the hold
+  ECO of `build/top` (`runs/top_16_clock_balance_repaired_rtl.rst`), with flat timing, skew
+  across the hierarchy, the idle power ratio, the four-state reset check and the scan shift
+  simulation passing on that pair of databases (review rows C-03 and C-08).
 - On the top built on the earlier partition (`runs/top_10_signoff.rst`): its VSS drop (C-05),
   its shorts and the forwarded clock's output hold in shift (C-04) are closed; the divider flop
   is reported on its own path in the clock report (C-06).
@@ -130,26 +125,18 @@ Closed:
   647 s, each beside its other sign-off groups.
 
 Open (each is on `signoff/pending` where sign-off judges it):
-- The top on the repaired RTL. It is built on the signed-off partition's views with the
-  unchanged flow through its hold ECO (`build/top`, flow variant `hold`): routed with 0
-  violations, setup +14.3 ps at SS and hold +2.8 ps at FF in the flow's own report. Open on
-  it, each a row of `signoff/pending`: functional hold on core-to-AXI register paths (-10.0 ps
-  at SS on 3 endpoints with the ECO's new SS pass, in a trial), the flat skew across the
-  hierarchy at SS (131.5 ps: RX stations early at 465.4 ps, AXI registers late at 597.0 ps
-  behind the AXI root delay sized on the earlier top), flat shift hold (-0.7 ps at FF on 3
-  paths into partition ports) and the flat clock slew (126 pins over 75 ps at SS, up to 164.3 ps
-  at the top's group delay cells). The full sign-off after those, the clock-slew, scan, four-state
-  and power figures and the hand-off set follow, as `make signoff` runs them. Until then no top figure is of the current RTL, and the top is not signed
-  off on it.
-- Partition clock tree (C-01): the partition's skew is closed (49.1 ps), and its own tree takes
-  273.0 ps at SS against the 240 ps share of the plan. Flat on the top's hold ECO on the RTL
-  before the repair every clk_core flop and SRAM clock pin was within 595 ps (563.1 ps).
-- The top (C-03, C-08), on the RTL before the repair: its recorded sign-off missed setup by
-  63.0 ps at SS on 3 AXI-to-core endpoints, hold by 4.4 ps at FF on 2 endpoints and data slew
-  on 4 pins, and flat, its skew across the hierarchy failed at FF (129.7 ps) and TT (116.5 ps).
-  The reworked hold ECO passed all of these in its second trial (setup +16.3 ps, hold +2.9 ps,
-  no slew pin, skew 96.3 ps at FF), which was not a sign-off run. C-03 and C-08 stay open
-  until the top is signed off.
+- Flat clock-tree slew (`make clock-slew`): 125 pins over the constraints' 75 ps at SS, 57 at
+  TT and 49 at FF, in func and shift alike. In each partition 13 pins at SS, the worst
+  `sram_clkbuf_8` and `_9` at 102.4 ps: the tree stage hangs each SRAM pin's buffer on the feed
+  net of its nearest leaf, and eight of the ten share one net. In the top 21 pins at SS, the
+  worst 160.0 ps at the first cells of the tree stage's group delay chains, which start at their
+  leaves' places, and 143.8 ps on the AXI root net. The slew is bound by long wires (it reads
+  within a few ps of the same at FF), so each repair is a new layout from the clock tree: the
+  partition's, and the top's on its new views (`runs/top_16_clock_balance_repaired_rtl.rst`).
+  The slew at the flops, which sign-off judges, is 37.6 ps at TT against 60 ps.
+- Partition clock tree (C-01): the partition's own tree takes 273.0 ps at SS against the 240 ps
+  share of the plan; flat, every clock pin is within its insertion limit (555.3 ps at most at
+  SS against 595 ps) and the skew across the hierarchy passes at every corner.
 - Mutants that survive within the bars on the repaired RTL: 4 of 50 at the top and 5 of 50 in
   the partition. Seven change no port in any bench run, and two show only for a `CTRL` write in one
   exact core cycle, which the documents leave open; `runs/28_rtl_repairs.rst` argues each.
