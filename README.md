@@ -118,11 +118,11 @@ Closed:
 - The hand-off set (`make handoff-only`): both levels' GDS with a read-back of the flat GDS
   (eight partitions, 40 SRAMs), the partition abstract checked against its database, netlists,
   SPEF per corner, SDC per mode, the flat clock report per partition and SRAM, the power
-  figures and a manifest. It has run on an earlier pair of databases, not on the current ones.
-- `make ci`, mutants included, passes through `.ci/run` on a fresh clone of commit `e21bc59`
-  with an empty home folder: 8 passed, 0 failed, in 1,107 s (18 min 27 s) at low priority
-  beside the partition's layout run. The top's mutants took 1,043 s of it and the partition's
-  647 s, each beside its other sign-off groups.
+  figures and a manifest. It ran on the signed-off pair (partition ECO of `build/branch`, hold
+  ECO of `build/top`): 30 files, the GDS read-back's 14 checks passing.
+- `make ci`, mutants included, passes through `.ci/run` on a fresh clone of commit `44a0094`
+  with an empty home folder: 8 passed, 0 failed, in 1,097 s (18 min 17 s), beside the hand-off
+  run.
 
 Open (each is on `signoff/pending` where sign-off judges it):
 - Flat clock-tree slew (`make clock-slew`): 125 pins over the constraints' 75 ps at SS, 57 at
