@@ -160,34 +160,59 @@ def cancel(y, coefficients, terms):
 MATRIX_SHIFT = 3
 VECTOR_SHIFT = 4
 
+# block exponent: each block's shift follows from the largest word of the block before
+EXPONENT_TARGET = 26
+EXPONENT_MAX = 8
+
 
 def round_shift(value, amount):
     return (value + (1 << (amount - 1))) >> amount
 
 
-def correlate(bank, terms, y, first):
+def fold(value):
+    return value ^ (value >> 31)
+
+
+def next_exponent(exponent, peak):
+    return min(EXPONENT_MAX, max(0, exponent + peak.bit_length() - 1 - EXPONENT_TARGET))
+
+
+def accumulate(bank, old, update, first):
+    if first:
+        value = update
+    else:
+        total = (old[0] + update[0], old[1] + update[1])
+        value = (sat32(total[0]), sat32(total[1]))
+        if value != total:
+            bank.saturated = True
+    bank.peak |= fold(value[0]) | fold(value[1])
+    return value
+
+
+def correlate(bank, terms, y, first, exponent=0):
+    if first:
+        bank.saturated = False
+        bank.peak = 0
+        bank.exponent = exponent
     for i in range(TERMS):
         for j in range(i, TERMS):
             product = cmul_conj(terms[i], terms[j])
-            update = (round_shift(product[0], MATRIX_SHIFT), round_shift(product[1], MATRIX_SHIFT))
-            if first:
-                bank.r[i][j] = update
-            else:
-                old = bank.r[i][j]
-                bank.r[i][j] = (sat32(old[0] + update[0]), sat32(old[1] + update[1]))
+            update = (round_shift(product[0], MATRIX_SHIFT + exponent),
+                      round_shift(product[1], MATRIX_SHIFT + exponent))
+            bank.r[i][j] = accumulate(bank, bank.r[i][j], update, first)
         product = cmul_conj(terms[i], y)
-        update = (round_shift(product[0], VECTOR_SHIFT), round_shift(product[1], VECTOR_SHIFT))
-        if first:
-            bank.p[i] = update
-        else:
-            old = bank.p[i]
-            bank.p[i] = (sat32(old[0] + update[0]), sat32(old[1] + update[1]))
+        update = (round_shift(product[0], VECTOR_SHIFT + exponent),
+                  round_shift(product[1], VECTOR_SHIFT + exponent))
+        bank.p[i] = accumulate(bank, bank.p[i], update, first)
 
 
 class Bank:
     def __init__(self):
         self.r = [[(0, 0)] * TERMS for _ in range(TERMS)]
         self.p = [(0, 0)] * TERMS
+        self.exponent = 0
+        self.peak = 0
+        self.saturated = False
 
 
 # CG solver
@@ -336,6 +361,9 @@ class Branch:
         self.fill = 0
         self.block_index = 0
         self.block_length = None
+        self.exponent = 0
+        self.peak = 0
+        self.fresh = True
         self.solve = None
         self.solve_log = []
 
@@ -366,7 +394,13 @@ class Branch:
             if self.block_length is None:
                 self.block_length = decode_block((self.ctrl >> 8) & 7)
             if self.block_index % self.decimation == 0:
-                correlate(self.banks[self.fill], terms, y, self.block_index == 0)
+                first = self.block_index == 0
+                if first:
+                    self.exponent = 0 if self.fresh else next_exponent(self.exponent, self.peak)
+                    self.fresh = False
+                bank = self.banks[self.fill]
+                correlate(bank, terms, y, first, self.exponent)
+                self.peak = bank.peak
             self.block_index += 1
             block_end = self.block_index == self.block_length
 
@@ -397,6 +431,9 @@ class Branch:
         self.fill ^= 1
         self.block_index = 0
         self.block_length = None
+        if bank.saturated:
+            self.count("discard")
+            return
         iterations = decode_iterations((self.ctrl >> 4) & 0xF)
         self.solve = cg_solve(bank, self.active, self.diag_load, iterations)
         self.solve_log.append(self.solve)
@@ -438,6 +475,7 @@ class Branch:
                 self.block_index = 0
                 self.block_length = None
                 self.fill = 0
+                self.fresh = True
         elif offset == DIAG_LOAD:
             self.diag_load = data & 0x1FFFF
         elif offset == COEF_APPLY:

@@ -114,6 +114,41 @@ def test_correlator():
     assert bank.p[0] == (1, -1)
 
 
+def test_block_exponent():
+    # the exponent shifts R and p on, rounding half up at the new position
+    bank = model.Bank()
+    terms = [(4096, 2048), (-8192, 4096)] + [(0, 0)] * 10
+    model.correlate(bank, terms, (1000, -1000), first=True, exponent=5)
+    assert bank.r[0][1] == (-98304, 131072)
+    assert bank.p[0] == (4000, -12000)
+    model.correlate(bank, [(3, 0)] + [(0, 0)] * 11, (0, 0), first=True, exponent=2)
+    assert bank.r[0][0] == (0, 0)
+    model.correlate(bank, [(4, 0)] + [(0, 0)] * 11, (0, 0), first=True, exponent=2)
+    assert bank.r[0][0] == (1, 0)
+    model.correlate(bank, [(6, 0)] + [(0, 0)] * 11, (0, 0), first=True, exponent=2)
+    assert bank.r[0][0] == (1, 0)
+    model.correlate(bank, [(7, 0)] + [(0, 0)] * 11, (0, 0), first=True, exponent=2)
+    assert bank.r[0][0] == (2, 0)
+
+    # the peak folds negative words, and saturation is flagged
+    assert not bank.saturated
+    bank.p[0] = (-(1 << 31) + 5, 0)
+    model.correlate(bank, [(0, 0)] * 11 + [(-32768, 0)], (-32768, 0), first=False)
+    assert bank.p[11][0] > 0 and not bank.saturated
+    model.correlate(bank, [(32767, 0)] + [(0, 0)] * 11, (-32768, 0), first=False)
+    assert bank.p[0] == (-(1 << 31), 0) and bank.saturated
+    assert bank.peak == (1 << 31) - 1
+
+    # the next exponent aims the peak at bit 26 and stays within 0 to 8
+    assert model.next_exponent(0, 0) == 0
+    assert model.next_exponent(0, (1 << 27) - 1) == 0
+    assert model.next_exponent(0, 1 << 27) == 1
+    assert model.next_exponent(3, 1 << 20) == 0
+    assert model.next_exponent(3, 1 << 24) == 1
+    assert model.next_exponent(6, (1 << 31) - 1) == 8
+    assert model.next_exponent(8, 1 << 26) == 8
+
+
 def well_conditioned_bank(rng):
     size = model.TERMS
     base = rng.normal(0, 1, (size, size)) + 1j * rng.normal(0, 1, (size, size))
@@ -321,17 +356,36 @@ def test_stop_with_apply_pending():
 
 
 # Cancelled power against RX power, in dB, over blocks 5 and 6 of 1,024 samples
-def suppression(sigma, seed):
+def transmit(rng, kind, level, count):
+    if kind == "gaussian":
+        values = np.round(rng.normal(0, level, (count, 2)))
+    elif kind == "uniform":
+        values = rng.integers(-level, level + 1, (count, 2))
+    else:
+        frequency = rng.uniform(-0.5, 0.5, 2)
+        phase = rng.uniform(0, 2 * np.pi, 2)
+        n = np.arange(count)
+        tones = sum(level / 2 * np.exp(1j * (2 * np.pi * frequency[k] * n + phase[k])) for k in range(2))
+        values = np.round(np.stack([tones.real, tones.imag], 1))
+    return [tuple(int(v) for v in row) for row in np.clip(values, -32768, 32767)]
+
+
+def suppression(level, seed, kind="gaussian", mac_cells=model.MAC_CELLS, diag_load=16):
     rng = np.random.default_rng(seed)
-    branch = adapting_branch(4, 12)
+    branch = model.Branch(mac_cells)
+    branch.write(model.DIAG_LOAD, diag_load)
+    branch.write(model.CTRL, 1 | (12 << 4) | (4 << 8))
     coefficients = fixed_pim(rng)
+    own = transmit(rng, kind, level, 7 * 1024)
+    partner = transmit(rng, kind, level, 7 * 1024)
     history = [[(0, 0)] * model.KERNELS for _ in range(model.TAPS)]
     rx_power = 0
     cancel_power = 0
     noise_power = 0
+    peak = 0
     for n in range(7 * 1024):
-        a = tuple(int(v) for v in np.clip(np.round(rng.normal(0, sigma, 2)), -32768, 32767))
-        b = tuple(int(v) for v in np.clip(np.round(rng.normal(0, sigma, 2)), -32768, 32767))
+        a = own[n]
+        b = partner[n]
         history = [model.kernels(a, b)] + history[:model.TAPS - 1]
         total = model.estimate_sum(coefficients, model.basis(history))
         noise = [int(v) for v in rng.integers(-3, 4, 2)]
@@ -341,10 +395,11 @@ def suppression(sigma, seed):
             rx_power += y[0] ** 2 + y[1] ** 2
             cancel_power += out[0] ** 2 + out[1] ** 2
             noise_power += noise[0] ** 2 + noise[1] ** 2
-    diagonal = [bank.r[i][i][0] for bank in branch.banks for i in range(model.TERMS)]
+        if n % 1024 == 1023 and n > 1024:
+            peak = max(peak, branch.banks[branch.fill ^ 1].peak)
     fifth = [bank.r[i][i][0] for bank in branch.banks for i in (2, 3)]
     return (10 * np.log10(cancel_power / rx_power), 10 * np.log10(noise_power / rx_power),
-            branch.counters["diverr"], max(diagonal), min(fifth))
+            branch.counters, peak, min(fifth), branch.exponent)
 
 
 def fixed_pim(rng):
@@ -353,13 +408,50 @@ def fixed_pim(rng):
 
 def test_suppression_by_level():
     # No solve can pass the RX noise, about 13 dB below the RX power at 2,700 and 45 dB at 10,000
-    bars = {2700: -8.0, 4000: -18.0, 6700: -28.0, 10000: -33.0, 13000: -35.0}
+    bars = {2700: -8.0, 4000: -18.0, 6700: -28.0, 10000: -33.0, 13000: -35.0,
+            16000: -38.0, 20000: -38.0, 23200: -38.0}
     for sigma, bar in bars.items():
-        figure, noise, errors, peak, fifth = suppression(sigma, sigma)
-        print("  TX standard deviation %d: %.1f dB, RX noise %.1f dB, %d division errors, "
-              "R diagonal up to 2^%.1f, fifth-order diagonal from 2^%.1f"
-              % (sigma, figure, noise, errors, np.log2(peak), np.log2(fifth)))
-        assert figure < bar and errors == 0 and peak < (1 << 31) - 1, (sigma, figure)
+        figure, noise, counters, peak, fifth, exponent = suppression(sigma, sigma)
+        print("  TX standard deviation %d: %.1f dB, RX noise %.1f dB, exponent %d, %d discarded, "
+              "%d division errors, highest peak bit %d, fifth-order diagonal from 2^%.1f"
+              % (sigma, figure, noise, exponent, counters["discard"], counters["diverr"],
+                 peak.bit_length() - 1, np.log2(max(fifth, 1))))
+        assert figure < bar and counters["diverr"] == 0, (sigma, figure)
+        assert counters["discard"] <= 1 and peak < (1 << 31) - 1, (sigma, counters["discard"])
+
+
+def test_suppression_at_full_scale():
+    # Block 0 saturates from the starting exponent and is the only block not solved
+    cases = [("gaussian", 23200), ("uniform", 32767), ("tones", 32767), ("tones", 29000)]
+    for mac_cells in (1, 2):
+        for kind, level in cases:
+            figure, noise, counters, peak, fifth, exponent = suppression(level, 7, kind, mac_cells, 64)
+            print("  %s at %d, %d MAC cells: %.1f dB, exponent %d, %d discarded, %d solves"
+                  % (kind, level, mac_cells, figure, exponent, counters["discard"], counters["solve"]))
+            assert figure < -30.0 and counters["diverr"] == 0, (kind, level, mac_cells, figure)
+            assert counters["discard"] <= 1 and counters["solve"] >= 4, (kind, level, mac_cells)
+
+
+def test_saturated_block():
+    # a jump from -19 to 0 dBFS saturates one block, which is not solved
+    rng = np.random.default_rng(3)
+    branch = adapting_branch(4, 12)
+    coefficients = fixed_pim(rng)
+    history = [[(0, 0)] * model.KERNELS for _ in range(model.TAPS)]
+    exponents = []
+    for n in range(6 * 1024):
+        sigma = 2700 if n < 3 * 1024 else 23200
+        a = tuple(int(v) for v in np.clip(np.round(rng.normal(0, sigma, 2)), -32768, 32767))
+        b = tuple(int(v) for v in np.clip(np.round(rng.normal(0, sigma, 2)), -32768, 32767))
+        history = [model.kernels(a, b)] + history[:model.TAPS - 1]
+        total = model.estimate_sum(coefficients, model.basis(history))
+        y = tuple(model.sat16((part + (1 << 15)) >> 16) for part in total)
+        branch.normal_sample(a, b, y, n == 0, False)
+        if n % 1024 == 0:
+            exponents.append(branch.exponent)
+    print("  exponents by block:", exponents, "discarded", branch.counters["discard"])
+    assert exponents[:4] == [0, 0, 0, 0] and exponents[4] > 0
+    assert branch.counters["discard"] >= 1 and branch.counters["solve"] == 5 - branch.counters["discard"]
 
 
 def test_early_and_gaps():

@@ -15,8 +15,12 @@ package pimc_pkg;
   // correlator takes every fourth sample with two cells, every eighth with one
   localparam int DECIMATION = (MAC_CELLS == 2) ? 4 : 8;
 
-  // correlator product shifts, rounded half up
+  // correlator product shifts, rounded half up, before the block exponent
   localparam int MATRIX_SHIFT = 3;
   localparam int VECTOR_SHIFT = 4;
+
+  // block exponent range and the peak bit that it aims at
+  localparam int EXPONENT_MAX = 8;
+  localparam int EXPONENT_TARGET = 26;
 
 endpackage

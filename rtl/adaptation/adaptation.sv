@@ -84,6 +84,7 @@ module adaptation (
 
   // swap banks or discard at a boundary
   logic cg_running;
+  logic solve_skipped;
   logic accumulate_bank;
   logic solve_bank;
   logic start_armed;
@@ -97,7 +98,7 @@ module adaptation (
       cg_start <= 1'b0;
       discard_pulse <= 1'b0;
     end else begin
-      discard_pulse <= 1'b0;
+      discard_pulse <= solve_skipped;
       cg_start <= start_armed && swap_point && adapt_enable;
 
       if (closing && (cg_running || start_armed || cg_start)) begin
@@ -178,6 +179,7 @@ module adaptation (
 
   // connect the array and the solver
   logic [1:0]              bank_busy;
+  logic [1:0]              bank_saturated;
   logic                    correlation_busy;
   logic                    step_request;
   logic                    step_busy;
@@ -212,11 +214,13 @@ module adaptation (
     .take_sample        (taken),
     .take_bank          (accumulate_bank),
     .take_first         (sample_index == '0),
+    .take_fresh         (fresh),
     .basis_i            (basis_i),
     .basis_q            (basis_q),
     .rx_i               (rx_i),
     .rx_q               (rx_q),
     .bank_busy          (bank_busy),
+    .bank_saturated     (bank_saturated),
     .correlation_busy   (correlation_busy),
     .step_request       (step_request),
     .step_busy          (step_busy),
@@ -256,6 +260,7 @@ module adaptation (
     .active_i             (active_i),
     .active_q             (active_q),
     .bank_ready           (!bank_busy[solve_bank]),
+    .bank_saturated       (bank_saturated[solve_bank]),
     .running              (cg_running),
     .division_pending     (division_pending),
     .result_start         (result_start),
@@ -266,6 +271,7 @@ module adaptation (
     .iterate_done         (iterate_done),
     .solve_done_pulse     (solve_done_pulse),
     .diverr_pulse         (diverr_pulse),
+    .skip_pulse           (solve_skipped),
     .step_request         (step_request),
     .step_busy            (step_busy),
     .step_last            (step_last),

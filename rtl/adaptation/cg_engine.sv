@@ -10,6 +10,7 @@ module cg_engine (
   input  logic [215:0]                         active_i,
   input  logic [215:0]                         active_q,
   input  logic                                 bank_ready,
+  input  logic                                 bank_saturated,
   output logic                                 running,
   output logic                                 division_pending,
   output logic                                 result_start,
@@ -20,6 +21,7 @@ module cg_engine (
   output logic                                 iterate_done,
   output logic                                 solve_done_pulse,
   output logic                                 diverr_pulse,
+  output logic                                 skip_pulse,
   output logic                                 step_request,
   output logic                                 step_busy,
   output logic                                 step_last,
@@ -229,12 +231,14 @@ module cg_engine (
   logic       finish;
   logic       finish_done;
   logic       finish_error;
+  logic       finish_skip;
   logic       advance;
 
   always_comb begin
     finish = 1'b0;
     finish_done = 1'b0;
     finish_error = 1'b0;
+    finish_skip = 1'b0;
     advance = 1'b0;
     follow = phase;
     case (phase)
@@ -245,6 +249,7 @@ module cg_engine (
       LOAD: begin
         follow = DIAGONAL;
         advance = bank_ready;
+        finish_skip = bank_ready && bank_saturated;
       end
       DIAGONAL: begin
         follow = START_ROWS;
@@ -308,7 +313,8 @@ module cg_engine (
       finish = 1'b1;
       finish_done = 1'b0;
       finish_error = 1'b0;
-    end else if (finish_error || finish_done) begin
+      finish_skip = 1'b0;
+    end else if (finish_error || finish_done || finish_skip) begin
       finish = 1'b1;
     end
   end
@@ -333,15 +339,18 @@ module cg_engine (
       row <= '0;
       solve_done_pulse <= 1'b0;
       diverr_pulse <= 1'b0;
+      skip_pulse <= 1'b0;
     end else begin
       solve_done_pulse <= 1'b0;
       diverr_pulse <= 1'b0;
+      skip_pulse <= 1'b0;
 
       if (finish) begin
         phase <= IDLE;
         steps_left <= '0;
         solve_done_pulse <= finish_done;
         diverr_pulse <= finish_error;
+        skip_pulse <= finish_skip;
       end else if (advance) begin
         phase <= follow;
         steps_left <= phase_steps;

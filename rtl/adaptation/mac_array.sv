@@ -6,11 +6,13 @@ module mac_array (
   input  logic                                 take_sample,
   input  logic                                 take_bank,
   input  logic                                 take_first,
+  input  logic                                 take_fresh,
   input  logic [215:0]                         basis_i,
   input  logic [215:0]                         basis_q,
   input  logic [15:0]                          rx_i,
   input  logic [15:0]                          rx_q,
   output logic [1:0]                           bank_busy,
+  output logic [1:0]                           bank_saturated,
   output logic                                 correlation_busy,
   input  logic                                 step_request,
   input  logic                                 step_busy,
@@ -171,6 +173,54 @@ module mac_array (
   assign bank_busy[1] = stage_bank_busy[1] || ((update_pending || update_active) && update_bank);
   assign correlation_busy = update_pending || update_active || (|tag_valid);
 
+  // Set the block exponent at the first taken sample of a block. By then the previous
+  // update has left the pipeline, because taken samples are at least 68 cycles apart and an
+  // update with its wait for a CG step takes at most 67, so the peak is complete.
+  localparam int EXPONENT_MAX = pimc_pkg::EXPONENT_MAX;
+  localparam int EXPONENT_TARGET = pimc_pkg::EXPONENT_TARGET;
+
+  logic [3:0]  block_exponent;
+  logic [30:0] block_peak;
+  logic [30:0] write_peak;
+  logic [1:0]  write_overflow;
+
+  function automatic logic [3:0] next_exponent(input logic [3:0] exponent, input logic [30:0] peak);
+    logic signed [6:0] level;
+    level = -7'sd1;
+    for (int b = 0; b <= 30; b++) begin
+      if (peak[b]) begin
+        level = 7'(b);
+      end
+    end
+    level = level + 7'(exponent) - 7'(EXPONENT_TARGET);
+    if (level < 0) begin
+      next_exponent = '0;
+    end else if (level > 7'(EXPONENT_MAX)) begin
+      next_exponent = 4'(EXPONENT_MAX);
+    end else begin
+      next_exponent = level[3:0];
+    end
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      block_exponent <= '0;
+      block_peak <= '0;
+      bank_saturated <= '0;
+    end else if (take_sample && take_first) begin
+      block_exponent <= take_fresh ? '0 : next_exponent(block_exponent, block_peak);
+      block_peak <= '0;
+      bank_saturated[take_bank] <= 1'b0;
+    end else begin
+      block_peak <= block_peak | write_peak;
+      for (int b = 0; b < 2; b++) begin
+        if (write_overflow[b]) begin
+          bank_saturated[b] <= 1'b1;
+        end
+      end
+    end
+  end
+
   // map an accumulator word to its R or p entry
   function automatic logic [8:0] decode_entry(input logic lane, input logic [5:0] address);
     logic [5:0] offset;
@@ -232,6 +282,8 @@ module mac_array (
   logic [3:0]  read_issued;
   logic [3:0]  cell_write_enable;
   logic [63:0] cell_write_data [0:1];
+  logic [30:0] cell_fold [0:1];
+  logic [1:0]  cell_overflow;
   logic signed [36:0] cell_product_i [0:CELLS-1];
   logic signed [36:0] cell_product_q [0:CELLS-1];
 
@@ -258,6 +310,7 @@ module mac_array (
     logic               accumulate;
     logic               first;
     logic               cell_write;
+    logic               cell_saturated;
     logic [63:0]        cell_data;
     logic signed [41:0] cell_sum_i;
     logic signed [41:0] cell_sum_q;
@@ -334,10 +387,12 @@ module mac_array (
       .accumulate   (accumulate),
       .first        (first),
       .p_entry      (entry_p),
+      .exponent     (block_exponent),
       .read_data    (sram_read_data[64*read_select +: 64]),
       .product_i    (cell_product_i[c]),
       .product_q    (cell_product_q[c]),
       .write_enable (cell_write),
+      .write_saturated (cell_saturated),
       .write_data   (cell_data),
       .sum_i        (cell_sum_i),
       .sum_q        (cell_sum_q)
@@ -346,6 +401,11 @@ module mac_array (
     assign sum_i[42*c +: 42] = cell_sum_i;
     assign sum_q[42*c +: 42] = cell_sum_q;
     assign cell_write_data[c] = cell_data;
+
+    // fold each written word onto its magnitude bits
+    assign cell_fold[c] = cell_write ? ((cell_data[30:0] ^ {31{cell_data[31]}})
+                                        | (cell_data[62:32] ^ {31{cell_data[63]}})) : '0;
+    assign cell_overflow[c] = cell_write && cell_saturated;
 
     // route the sum to the lane SRAM of the update's bank
     for (genvar s = 0; s < 4; s++) begin : g_route
@@ -362,7 +422,14 @@ module mac_array (
 
   if (CELLS == 1) begin : g_single
     assign cell_write_data[1] = '0;
+    assign cell_fold[1] = '0;
+    assign cell_overflow[1] = 1'b0;
   end
+
+  // collect the peak and the overflows of the words written this cycle
+  assign write_peak = cell_fold[0] | cell_fold[1];
+  assign write_overflow[1] = (|cell_overflow) && tag_bank[STAGES];
+  assign write_overflow[0] = (|cell_overflow) && !tag_bank[STAGES];
 
   // drive the accumulator SRAMs, index 2 * bank + lane
   logic       read_stage_valid;

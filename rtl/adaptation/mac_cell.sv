@@ -13,10 +13,12 @@ module mac_cell (
   input  logic               accumulate,
   input  logic               first,
   input  logic               p_entry,
+  input  logic [3:0]         exponent,
   input  logic [63:0]        read_data,
   output logic signed [36:0] product_i,
   output logic signed [36:0] product_q,
   output logic               write_enable,
+  output logic               write_saturated,
   output logic [63:0]        write_data,
   output logic signed [41:0] sum_i,
   output logic signed [41:0] sum_q
@@ -34,6 +36,7 @@ module mac_cell (
   logic signed [17:0] operand_b_q;
   logic [3:0]         operand_mode;
   logic               operand_conjugate;
+  logic [3:0]         operand_exponent;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -52,6 +55,7 @@ module mac_cell (
       operand_b_i <= b_i;
       operand_b_q <= b_q;
       operand_conjugate <= conjugate;
+      operand_exponent <= exponent;
       operand_mode <= {correlate, accumulate, first, p_entry};
     end
   end
@@ -71,6 +75,7 @@ module mac_cell (
   logic               partial_valid;
   logic [3:0]         partial_mode;
   logic               partial_conjugate;
+  logic [3:0]         partial_exponent;
   logic signed [26:0] ii_high;
   logic signed [27:0] ii_low;
   logic signed [26:0] qq_high;
@@ -92,6 +97,7 @@ module mac_cell (
     if (operand_valid) begin
       partial_mode <= operand_mode;
       partial_conjugate <= operand_conjugate;
+      partial_exponent <= operand_exponent;
       ii_high <= operand_a_i * b_i_high;
       ii_low <= operand_a_i * b_i_low;
       qq_high <= operand_a_q * b_q_high;
@@ -107,6 +113,7 @@ module mac_cell (
   logic               full_valid;
   logic [3:0]         full_mode;
   logic               full_conjugate;
+  logic [3:0]         full_exponent;
   logic signed [35:0] ii;
   logic signed [35:0] qq;
   logic signed [35:0] iq;
@@ -124,6 +131,7 @@ module mac_cell (
     if (partial_valid) begin
       full_mode <= partial_mode;
       full_conjugate <= partial_conjugate;
+      full_exponent <= partial_exponent;
       ii <= 36'(ii_high) * 36'sd512 + 36'(ii_low);
       qq <= 36'(qq_high) * 36'sd512 + 36'(qq_low);
       iq <= 36'(iq_high) * 36'sd512 + 36'(iq_low);
@@ -132,9 +140,21 @@ module mac_cell (
   end
 
   // combine into conj(a) * b or a * b
-  logic       product_valid;
-  logic       product_correlate;
-  logic       product_accumulate;
+  logic               product_valid;
+  logic               product_correlate;
+  logic               product_accumulate;
+  logic signed [36:0] exact_i;
+  logic signed [36:0] exact_q;
+
+  always_comb begin
+    if (full_conjugate) begin
+      exact_i = 37'(ii) + 37'(qq);
+      exact_q = 37'(iq) - 37'(qi);
+    end else begin
+      exact_i = 37'(ii) - 37'(qq);
+      exact_q = 37'(iq) + 37'(qi);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -148,33 +168,35 @@ module mac_cell (
     if (full_valid) begin
       product_correlate <= full_mode[3];
       product_accumulate <= full_mode[2];
-      if (full_conjugate) begin
-        product_i <= 37'(ii) + 37'(qq);
-        product_q <= 37'(iq) - 37'(qi);
+      if (full_mode[3]) begin
+        product_i <= exact_i >>> full_exponent;
+        product_q <= exact_q >>> full_exponent;
       end else begin
-        product_i <= 37'(ii) - 37'(qq);
-        product_q <= 37'(iq) + 37'(qi);
+        product_i <= exact_i;
+        product_q <= exact_q;
       end
     end
   end
 
-  // Form the rounding bit of each correlation product from its low bits alone, so
-  // that it reaches the accumulator add as a carry-in from a flop.
+  // A correlation product leaves this stage shifted by the block exponent, and the
+  // accumulate stage shifts it on by 3 or 4. Its rounding bit is formed here from the
+  // exact low bits, so that it reaches the accumulator add as a carry-in from a flop.
   localparam int MATRIX_SHIFT = pimc_pkg::MATRIX_SHIFT;
   localparam int VECTOR_SHIFT = pimc_pkg::VECTOR_SHIFT;
+  localparam int LOW_BITS = VECTOR_SHIFT + pimc_pkg::EXPONENT_MAX;
 
-  logic [VECTOR_SHIFT-1:0] low_i;
-  logic [VECTOR_SHIFT-1:0] low_q;
-  logic                    round_i;
-  logic                    round_q;
+  logic [LOW_BITS-1:0] low_i;
+  logic [LOW_BITS-1:0] low_q;
+  logic                round_i;
+  logic                round_q;
 
   always_comb begin
     if (full_conjugate) begin
-      low_i = ii[VECTOR_SHIFT-1:0] + qq[VECTOR_SHIFT-1:0];
-      low_q = iq[VECTOR_SHIFT-1:0] - qi[VECTOR_SHIFT-1:0];
+      low_i = ii[LOW_BITS-1:0] + qq[LOW_BITS-1:0];
+      low_q = iq[LOW_BITS-1:0] - qi[LOW_BITS-1:0];
     end else begin
-      low_i = ii[VECTOR_SHIFT-1:0] - qq[VECTOR_SHIFT-1:0];
-      low_q = iq[VECTOR_SHIFT-1:0] + qi[VECTOR_SHIFT-1:0];
+      low_i = ii[LOW_BITS-1:0] - qq[LOW_BITS-1:0];
+      low_q = iq[LOW_BITS-1:0] + qi[LOW_BITS-1:0];
     end
   end
 
@@ -184,11 +206,11 @@ module mac_cell (
         round_i <= 1'b0;
         round_q <= 1'b0;
       end else if (full_mode[0]) begin
-        round_i <= low_i[VECTOR_SHIFT-1];
-        round_q <= low_q[VECTOR_SHIFT-1];
+        round_i <= low_i[4'(VECTOR_SHIFT - 1) + full_exponent];
+        round_q <= low_q[4'(VECTOR_SHIFT - 1) + full_exponent];
       end else begin
-        round_i <= low_i[MATRIX_SHIFT-1];
-        round_q <= low_q[MATRIX_SHIFT-1];
+        round_i <= low_i[4'(MATRIX_SHIFT - 1) + full_exponent];
+        round_q <= low_q[4'(MATRIX_SHIFT - 1) + full_exponent];
       end
     end
   end
@@ -267,6 +289,10 @@ module mac_cell (
     end
   end
 
+  function automatic logic outside32(input logic signed [41:0] value);
+    outside32 = (value[41:31] != {11{value[41]}});
+  endfunction
+
   function automatic logic [31:0] saturate32(input logic signed [41:0] value);
     if (value > 42'sh0007fffffff) begin
       saturate32 = 32'h7fffffff;
@@ -278,5 +304,6 @@ module mac_cell (
   endfunction
 
   assign write_data = {saturate32(entry_sum_q), saturate32(entry_sum_i)};
+  assign write_saturated = outside32(entry_sum_i) || outside32(entry_sum_q);
 
 endmodule
