@@ -163,9 +163,12 @@ VECTOR_SHIFT = 4
 # block exponent: each block's shift follows from the largest word of the block before
 EXPONENT_TARGET = 26
 EXPONENT_MAX = 8
+EXPONENT_MIN = -3
 
 
 def round_shift(value, amount):
+    if amount == 0:
+        return value
     return (value + (1 << (amount - 1))) >> amount
 
 
@@ -173,8 +176,10 @@ def fold(value):
     return value ^ (value >> 31)
 
 
-def next_exponent(exponent, peak):
-    return min(EXPONENT_MAX, max(0, exponent + peak.bit_length() - 1 - EXPONENT_TARGET))
+def next_exponent(exponent, peak, saturated=False):
+    if saturated:
+        return EXPONENT_MAX
+    return min(EXPONENT_MAX, max(EXPONENT_MIN, exponent + peak.bit_length() - 1 - EXPONENT_TARGET))
 
 
 def accumulate(bank, old, update, first):
@@ -361,8 +366,9 @@ class Branch:
         self.fill = 0
         self.block_index = 0
         self.block_length = None
-        self.exponent = 0
+        self.exponent = EXPONENT_MIN
         self.peak = 0
+        self.saturated = False
         self.fresh = True
         self.solve = None
         self.solve_log = []
@@ -396,11 +402,13 @@ class Branch:
             if self.block_index % self.decimation == 0:
                 first = self.block_index == 0
                 if first:
-                    self.exponent = 0 if self.fresh else next_exponent(self.exponent, self.peak)
+                    self.exponent = (EXPONENT_MIN if self.fresh
+                                     else next_exponent(self.exponent, self.peak, self.saturated))
                     self.fresh = False
                 bank = self.banks[self.fill]
                 correlate(bank, terms, y, first, self.exponent)
                 self.peak = bank.peak
+                self.saturated = bank.saturated
             self.block_index += 1
             block_end = self.block_index == self.block_length
 

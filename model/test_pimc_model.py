@@ -139,14 +139,21 @@ def test_block_exponent():
     assert bank.p[0] == (-(1 << 31), 0) and bank.saturated
     assert bank.peak == (1 << 31) - 1
 
-    # the next exponent aims the peak at bit 26 and stays within 0 to 8
-    assert model.next_exponent(0, 0) == 0
+    # the smallest exponent keeps R exact and rounds p by one bit
+    model.correlate(bank, [(3, 1)] + [(0, 0)] * 11, (3, 0), first=True, exponent=-3)
+    assert bank.r[0][0] == (10, 0) and bank.p[0] == (5, -1)
+
+    # the next exponent aims the peak at bit 26 and stays within -3 to 8
+    assert model.next_exponent(0, 0) == -3
     assert model.next_exponent(0, (1 << 27) - 1) == 0
     assert model.next_exponent(0, 1 << 27) == 1
-    assert model.next_exponent(3, 1 << 20) == 0
+    assert model.next_exponent(3, 1 << 20) == -3
     assert model.next_exponent(3, 1 << 24) == 1
+    assert model.next_exponent(-3, 1 << 24) == -3
+    assert model.next_exponent(-3, (1 << 31) - 1) == 1
     assert model.next_exponent(6, (1 << 31) - 1) == 8
     assert model.next_exponent(8, 1 << 26) == 8
+    assert model.next_exponent(-3, 1 << 20, saturated=True) == 8
 
 
 def well_conditioned_bank(rng):
@@ -278,19 +285,26 @@ def test_block_statistics():
     # block 2 sits in bank 0 again and holds only its own decimated samples
     bank = branch.banks[0]
     assert len(taken) == block // model.decimation()
+    matrix_shift = 3 + bank.exponent
+    vector_shift = 4 + bank.exponent
+    print("  block 2 exponent %d" % bank.exponent)
+
+    def rounded(value, amount):
+        return (value + (1 << amount >> 1)) >> amount
+
     for i in range(model.TERMS):
         for j in range(i, model.TERMS):
             total = [0, 0]
             for terms, _ in taken:
                 x, z = terms[i], terms[j]
-                total[0] += (x[0] * z[0] + x[1] * z[1] + 4) >> 3
-                total[1] += (x[0] * z[1] - x[1] * z[0] + 4) >> 3
+                total[0] += rounded(x[0] * z[0] + x[1] * z[1], matrix_shift)
+                total[1] += rounded(x[0] * z[1] - x[1] * z[0], matrix_shift)
             assert bank.r[i][j] == tuple(total), (i, j)
         total = [0, 0]
         for terms, y in taken:
             x = terms[i]
-            total[0] += (x[0] * y[0] + x[1] * y[1] + 8) >> 4
-            total[1] += (x[0] * y[1] - x[1] * y[0] + 8) >> 4
+            total[0] += rounded(x[0] * y[0] + x[1] * y[1], vector_shift)
+            total[1] += rounded(x[0] * y[1] - x[1] * y[0], vector_shift)
         assert bank.p[i] == tuple(total), i
 
 
@@ -417,7 +431,7 @@ def test_suppression_by_level():
               % (sigma, figure, noise, exponent, counters["discard"], counters["diverr"],
                  peak.bit_length() - 1, np.log2(max(fifth, 1))))
         assert figure < bar and counters["diverr"] == 0, (sigma, figure)
-        assert counters["discard"] <= 1 and peak < (1 << 31) - 1, (sigma, counters["discard"])
+        assert counters["discard"] <= 1, (sigma, counters["discard"])
 
 
 def test_suppression_at_full_scale():
@@ -450,7 +464,7 @@ def test_saturated_block():
         if n % 1024 == 0:
             exponents.append(branch.exponent)
     print("  exponents by block:", exponents, "discarded", branch.counters["discard"])
-    assert exponents[:4] == [0, 0, 0, 0] and exponents[4] > 0
+    assert exponents[:4] == [-3, -3, -3, -3] and exponents[4] > 0
     assert branch.counters["discard"] >= 1 and branch.counters["solve"] == 5 - branch.counters["discard"]
 
 

@@ -20,6 +20,7 @@ package pimc_pkg;
   localparam int VECTOR_SHIFT = 4;
 
   // block exponent range and the peak bit that it aims at
+  localparam int EXPONENT_MIN = -3;
   localparam int EXPONENT_MAX = 8;
   localparam int EXPONENT_TARGET = 26;
 

@@ -173,18 +173,20 @@ module mac_array (
   assign bank_busy[1] = stage_bank_busy[1] || ((update_pending || update_active) && update_bank);
   assign correlation_busy = update_pending || update_active || (|tag_valid);
 
-  // Set the block exponent at the first taken sample of a block. By then the previous
-  // update has left the pipeline, because taken samples are at least 68 cycles apart and an
-  // update with its wait for a CG step takes at most 67, so the peak is complete.
-  localparam int EXPONENT_MAX = pimc_pkg::EXPONENT_MAX;
+  // Set the block shift (the block exponent less its minimum) at the first taken sample of
+  // a block. By then the previous update has left the pipeline, because taken samples are at
+  // least 68 cycles apart and an update with its wait for a CG step takes at most 67, so the
+  // peak is complete.
+  localparam int SHIFT_MAX = pimc_pkg::EXPONENT_MAX - pimc_pkg::EXPONENT_MIN;
   localparam int EXPONENT_TARGET = pimc_pkg::EXPONENT_TARGET;
 
-  logic [3:0]  block_exponent;
+  logic [3:0]  block_shift;
   logic [30:0] block_peak;
+  logic        block_overflow;
   logic [30:0] write_peak;
   logic [1:0]  write_overflow;
 
-  function automatic logic [3:0] next_exponent(input logic [3:0] exponent, input logic [30:0] peak);
+  function automatic logic [3:0] next_shift(input logic [3:0] shift, input logic [30:0] peak);
     logic signed [6:0] level;
     level = -7'sd1;
     for (int b = 0; b <= 30; b++) begin
@@ -192,27 +194,36 @@ module mac_array (
         level = 7'(b);
       end
     end
-    level = level + 7'(exponent) - 7'(EXPONENT_TARGET);
+    level = level + 7'(shift) - 7'(EXPONENT_TARGET);
     if (level < 0) begin
-      next_exponent = '0;
-    end else if (level > 7'(EXPONENT_MAX)) begin
-      next_exponent = 4'(EXPONENT_MAX);
+      next_shift = '0;
+    end else if (level > 7'(SHIFT_MAX)) begin
+      next_shift = 4'(SHIFT_MAX);
     end else begin
-      next_exponent = level[3:0];
+      next_shift = level[3:0];
     end
   endfunction
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      block_exponent <= '0;
+      block_shift <= '0;
       block_peak <= '0;
+      block_overflow <= 1'b0;
       bank_saturated <= '0;
     end else if (take_sample && take_first) begin
-      block_exponent <= take_fresh ? '0 : next_exponent(block_exponent, block_peak);
+      if (take_fresh) begin
+        block_shift <= '0;
+      end else if (block_overflow) begin
+        block_shift <= 4'(SHIFT_MAX);
+      end else begin
+        block_shift <= next_shift(block_shift, block_peak);
+      end
       block_peak <= '0;
+      block_overflow <= 1'b0;
       bank_saturated[take_bank] <= 1'b0;
     end else begin
       block_peak <= block_peak | write_peak;
+      block_overflow <= block_overflow || (|write_overflow);
       for (int b = 0; b < 2; b++) begin
         if (write_overflow[b]) begin
           bank_saturated[b] <= 1'b1;
@@ -387,7 +398,7 @@ module mac_array (
       .accumulate   (accumulate),
       .first        (first),
       .p_entry      (entry_p),
-      .exponent     (block_exponent),
+      .block_shift  (block_shift),
       .read_data    (sram_read_data[64*read_select +: 64]),
       .product_i    (cell_product_i[c]),
       .product_q    (cell_product_q[c]),

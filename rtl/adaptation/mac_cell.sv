@@ -13,7 +13,7 @@ module mac_cell (
   input  logic               accumulate,
   input  logic               first,
   input  logic               p_entry,
-  input  logic [3:0]         exponent,
+  input  logic [3:0]         block_shift,
   input  logic [63:0]        read_data,
   output logic signed [36:0] product_i,
   output logic signed [36:0] product_q,
@@ -55,7 +55,7 @@ module mac_cell (
       operand_b_i <= b_i;
       operand_b_q <= b_q;
       operand_conjugate <= conjugate;
-      operand_exponent <= exponent;
+      operand_exponent <= block_shift;
       operand_mode <= {correlate, accumulate, first, p_entry};
     end
   end
@@ -178,12 +178,13 @@ module mac_cell (
     end
   end
 
-  // A correlation product leaves this stage shifted by the block exponent, and the
-  // accumulate stage shifts it on by 3 or 4. Its rounding bit is formed here from the
-  // exact low bits, so that it reaches the accumulator add as a carry-in from a flop.
-  localparam int MATRIX_SHIFT = pimc_pkg::MATRIX_SHIFT;
-  localparam int VECTOR_SHIFT = pimc_pkg::VECTOR_SHIFT;
-  localparam int LOW_BITS = VECTOR_SHIFT + pimc_pkg::EXPONENT_MAX;
+  // A correlation product leaves this stage shifted by the block shift (the block exponent
+  // less its minimum), and the accumulate stage shifts it on by the rest of 3 or 4. Its
+  // rounding bit is formed here from the exact low bits, so that it reaches the accumulator
+  // add as a carry-in from a flop.
+  localparam int MATRIX_SHIFT = pimc_pkg::MATRIX_SHIFT + pimc_pkg::EXPONENT_MIN;
+  localparam int VECTOR_SHIFT = pimc_pkg::VECTOR_SHIFT + pimc_pkg::EXPONENT_MIN;
+  localparam int LOW_BITS = pimc_pkg::VECTOR_SHIFT + pimc_pkg::EXPONENT_MAX;
 
   logic [LOW_BITS-1:0] low_i;
   logic [LOW_BITS-1:0] low_q;
@@ -208,9 +209,12 @@ module mac_cell (
       end else if (full_mode[0]) begin
         round_i <= low_i[4'(VECTOR_SHIFT - 1) + full_exponent];
         round_q <= low_q[4'(VECTOR_SHIFT - 1) + full_exponent];
+      end else if (4'(MATRIX_SHIFT) + full_exponent == 4'd0) begin
+        round_i <= 1'b0;
+        round_q <= 1'b0;
       end else begin
-        round_i <= low_i[4'(MATRIX_SHIFT - 1) + full_exponent];
-        round_q <= low_q[4'(MATRIX_SHIFT - 1) + full_exponent];
+        round_i <= low_i[4'(MATRIX_SHIFT) + full_exponent - 4'd1];
+        round_q <= low_q[4'(MATRIX_SHIFT) + full_exponent - 4'd1];
       end
     end
   end
