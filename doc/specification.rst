@@ -154,52 +154,90 @@ For a taken sample it updates R (upper triangle with the diagonal) and p:
 
 .. code-block:: text
 
-   R[i][j] += (conj(X[i]) * X[j] + 4) >> 3      i <= j, 78 entries
-   p[i]    += (conj(X[i]) * y    + 8) >> 4      12 entries
+   R[i][j] += (conj(X[i]) * X[j] + 2^(2+E)) >> (3 + E)      i <= j, 78 entries
+   p[i]    += (conj(X[i]) * y    + 2^(3+E)) >> (4 + E)      12 entries
 
-Each product is exact (37 bits per part) before the shift, and the shift rounds half up.
-The sum saturates at 32 bits per part. The first update of a block writes the shifted
-product without reading. R and p are then both in units of 2^-25, so a solution of
-``R w = p`` is the real coefficient ``A / 2^17``.
+Each product is exact (37 bits per part) before the shift, and a shift of one or more
+rounds half up. The sum saturates at 32 bits per part. The first update of a block writes
+the shifted product without reading. ``E`` is the block exponent, -3 to 8, the same for
+every update of a block. R and p are both in units of 2^(E-25), so a solution of
+``R w = p`` is the real coefficient ``A / 2^17`` whatever ``E`` is, and the solve (see CG
+solve) does not read it.
 
-The shifts are set by the range of TX levels. The fifth-order entries of R grow with the
-tenth power of the TX amplitude, and each rounded update adds an error of up to half an
-LSB. At a TX level of -5 dBFS RMS (a standard deviation of 13,000 per part), the largest
-diagonal entry of a 1,024-sample block reaches 2^29.7 with one MAC cell, below saturation.
-At -19 dBFS the smallest fifth-order diagonal entry falls to about 2^4, where the rounding
-errors are large, but those terms then carry little of the PIM. With two MAC cells a block
-takes twice the updates, so the range ends 0.6 dB lower (one bit of a tenth-power entry).
-The figures come from the model's test described below.
+Each block takes its exponent from the words that the block before it wrote:
+
+.. code-block:: text
+
+   peak = OR over every word written in the block, R and p, I and Q, of (v XOR (v >> 31))
+   h    = highest set bit of peak, or -1
+   E'   = 8                                    if any sum of the block saturated
+          min(8, max(-3, E + h - 26))          otherwise
+
+Block 0 has ``E = -3``. A discarded block passes its exponent on in the same way.
+
+The fifth-order entries of R grow with the tenth power of the TX amplitude, so no single
+shift can hold them over the whole TX range. The rule keeps the largest word of a block
+near 2^26 at high TX levels, which leaves four bits, about 2.4 dB of TX level, for the level
+to rise from one block to the next. At low levels it keeps ``E = -3``, where the products
+of R are exact and those of p lose one bit, so that basis terms of a few LSB still reach
+the statistics. At full scale a fifth-order term reaches 4 sqrt(2) per sample, so with two
+MAC cells (256 updates) a diagonal entry stays below 2^38 before the exponent's shift and
+below 2^30 with ``E = 8``, and by the Cauchy-Schwarz inequality so does every other entry
+of R and p. No sum can saturate with ``E = 8``.
+
+A block in which any sum saturated is not solved, because its statistics no longer describe
+the block. At its boundary the banks swap as usual, and the solve that starts on it ends
+before its first read of the bank. It hands over nothing, counts in neither
+``SOLVE_COUNT`` nor ``DIVERR_COUNT``, and ``DISCARD_COUNT`` rises by one. This happens to
+block 0 when adaptation starts above about -10 dBFS RMS, and to a block whose level rises
+well above that of the block before it. The next block then has ``E = 8`` and cannot
+saturate, and the block after that is back at the exponent that its level needs.
 
 Operating range
 ~~~~~~~~~~~~~~~
 
-Adaptation reduces the PIM for TX levels from -19 to -5 dBFS RMS. The testbench's
-workload drives its four pairs at -19, -15, -11 and -7 dBFS, with a weak PIM and an RX
-noise of about 2 LSB RMS, and measures each stream's cancelled power against its RX power
-in the third 1,024-sample block, after one solve of eight iterations. The reference model
-gives the same samples bit for bit.
+Adaptation reduces the PIM at every TX level up to full scale wherever the PIM is above
+the RX noise, and the suppression is bounded by the RX noise, which no estimate built from
+the TX samples can remove. The testbench's workload drives its four pairs at -19, -15, -11
+and -7 dBFS RMS, with a weak PIM and an RX noise of about 2 LSB RMS, and measures each
+stream's cancelled power against its RX power in the third 1,024-sample block, after one
+solve of eight iterations. The reference model gives the same samples bit for bit.
 
 ============= =================== ==========================
 TX level      RX power (LSB RMS)  suppression (dB)
 ============= =================== ==========================
--19 dBFS      3.6 to 4.8          4.1 to 6.7
--15 dBFS      12.5 to 19.5        15.2 to 19.0
--11 dBFS      60.1 to 84.0        25.7 to 28.0
+-19 dBFS      3.6 to 4.8          4.3 to 6.5
+-15 dBFS      12.5 to 19.5        15.2 to 19.1
+-11 dBFS      60.1 to 84.0        26.5 to 28.0
 -7 dBFS       119.5 to 272.4      22.1 to 23.5
 ============= =================== ==========================
 
-The suppression is bounded by the RX noise, which no estimate built from the TX samples
-can remove. The model's own test runs one branch for seven blocks with twelve iterations,
-the PIM coefficients random up to 8,000 per part and an RX noise of up to 3 LSB, and
-measures blocks 5 and 6.
+The testbench's high-level run drives every branch at -5 to 0 dBFS RMS (Gaussian), with
+uniform samples up to full scale or with two tones of up to full-scale peak, and PIM
+coefficients of up to 8,000 per part. Block 0 saturates and is discarded on every branch,
+and blocks 5 and 6 show 32.6 to 50.6 dB of suppression.
 
-=================================== ======= ======= ======= ======= =======
-TX standard deviation per part      2,700   4,000   6,700   10,000  13,000
-TX level (dBFS RMS)                 -18.7   -15.3   -10.8   -7.3    -5.0
-suppression (dB)                    13.1    22.5    32.2    39.5    44.3
-RX noise against RX power (dB)      -14.4   -23.2   -34.7   -44.0   -53.2
-=================================== ======= ======= ======= ======= =======
+The model's own tests run one branch for seven blocks with twelve iterations, the PIM
+coefficients random up to 8,000 per part and an RX noise of up to 3 LSB, and measure blocks
+5 and 6:
+
+=================================== ======= ======= ======= ======= ======= ======= ======= =======
+TX standard deviation per part      2,700   4,000   6,700   10,000  13,000  16,000  20,000  23,200
+TX level (dBFS RMS)                 -18.7   -15.3   -10.8   -7.3    -5.0    -3.2    -1.3    -0.0
+suppression (dB)                    13.4    22.4    32.0    38.9    47.5    54.4    55.2    46.2
+RX noise against RX power (dB)      -13.9   -23.7   -34.8   -44.1   -53.7   -61.8   -67.0   -63.5
+block exponent at the end           -3      -3      -3      0       4       4       6       7
+=================================== ======= ======= ======= ======= ======= ======= ======= =======
+
+With uniform samples up to full scale and two tones of full-scale peak, both MAC_CELLS
+values give 41.4 to 44.5 dB. Above -7 dBFS (-8 dBFS with two MAC cells) block 0 is
+discarded, so the first hand-over comes one block later than at lower levels.
+
+Below -19 dBFS the basis terms are a few LSB, and with the PIM above the RX noise the
+model still removes 3.8 to 12.9 dB at -40 and -30 dBFS with PIM coefficients up to full
+scale. Where the PIM is below the RX noise, each solve fits part of the noise (twelve
+coefficients on 128 taken samples with one MAC cell), and the cancelled power can exceed
+the RX power by up to 2 dB, as the model shows at -40 dBFS with no PIM above 0.1 LSB.
 
 Banks and overrun
 ~~~~~~~~~~~~~~~~~
@@ -615,12 +653,9 @@ partition's next build starts from this RTL.
      - power sum into ``mb``, -30.7 ps; issue flags into the multiplies, -24.5 ps
      - as above
 
-A second change, at commit ``2ec0c2e``, repairs three faults of behaviour (review rows C-09 to
-C-11): the correlator's rounded shifts, the copy to staging while an apply is pending, and
-the divider that follows the AXI phase flop. It changes the cancelled samples, the staging
-set and, from some start states, the first ``s_axi_aclk`` edge after a separate AXI reset.
-The model and the bench vectors follow it, and both levels are laid out again from
-synthesis. On the changed RTL, 12 of 12 bench runs pass at both levels with the 22-cycle RX
-latency. Coverage is 99.0% of lines and 97.8% of branches in the partition and 99.1% and
-98.1% at the top. The mutants caught are 29 of 30 and 16 of 20 in the partition and 27 of 30
-and 19 of 20 at the top.
+Changes of behaviour after the freeze are specified where the behaviour is: the
+correlator's rounded shifts and block exponent (see Blocks), the copy to staging, which
+is skipped while an apply is pending (see Stopping adaptation), and the AXI divider flop,
+which follows the phase flop, so that the AXI phase is right after separate resets (see
+Resets). The model and the bench vectors follow the RTL, and the partition is laid out
+again from synthesis for each such change.

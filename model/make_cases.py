@@ -195,6 +195,20 @@ def pim_signal(own, partner, coefficients, rng, noise_dbfs):
     return np.clip(np.round(values), -32768, 32767).astype(int)
 
 
+def uniform_signal(rng, count, limit):
+    return rng.integers(-limit, limit + 1, (count, 2))
+
+
+def two_tones(rng, count, peak):
+    n = np.arange(count)
+    frequencies = rng.uniform(-0.45, 0.45, 2)
+    phases = rng.uniform(0.0, 2.0 * np.pi, 2)
+    values = 0.5 * peak * (np.exp(1j * (2.0 * np.pi * frequencies[0] * n + phases[0]))
+                           + np.exp(1j * (2.0 * np.pi * frequencies[1] * n + phases[1])))
+    values = np.stack([values.real, values.imag], axis=1)
+    return np.clip(np.round(values), -32768, 32767).astype(int)
+
+
 def pim_coefficients(rng, scale):
     magnitude = scale * rng.uniform(0.2, 1.0, model.TERMS) * np.array([1.0, 0.6, 0.5, 0.3] * 3)
     magnitude *= np.repeat([1.0, 0.5, 0.25], model.KERNELS)
@@ -530,10 +544,44 @@ def fullscale():
     return case
 
 
+def highlevel():
+    case = Case("highlevel")
+    rng = np.random.default_rng(7007)
+    block = 1024
+    samples = 7 * block
+    for branch in range(model.BRANCHES):
+        case.branch_write(branch, model.DIAG_LOAD, 64 if branch in (1, 2, 5, 6) else 16)
+    for branch in range(model.BRANCHES):
+        case.branch_write(branch, model.CTRL, ctrl_value(1, 12, block_code(block)))
+    start = case.cycle + 1000
+    cycles = spaced_cycles(rng, start, samples)
+
+    # Drive Gaussian TX from -5 to 0 dBFS on pairs 0 and 1, uniform on pair 2, two tones on pair 3.
+    tx = [tx_signal(rng, samples, -5.0), tx_signal(rng, samples, -3.0),
+          tx_signal(rng, samples, -1.0), tx_signal(rng, samples, 0.0),
+          uniform_signal(rng, samples, 24000), uniform_signal(rng, samples, 32767),
+          two_tones(rng, samples, 29000), two_tones(rng, samples, 32767)]
+
+    # Build RX from the exact basis with fixed coefficients and a noise of +-3 LSB.
+    for stream in range(model.BRANCHES):
+        coefficients = fixed_coefficients(rng, 8000)
+        rx = np.array(exact_rx(tx[stream], tx[stream ^ 1], coefficients))
+        rx = np.clip(rx + rng.integers(-3, 4, rx.shape), -32768, 32767)
+        for n, cycle in enumerate(cycles):
+            case.event(int(cycle), stream, 1, 1, tx[stream][n], rx[n])
+
+    for branch in range(model.BRANCHES):
+        case.final_branch(branch, counters=("HANDOVER_COUNT", "SOLVE_COUNT", "DIVERR_COUNT",
+                                            "DISCARD_COUNT", "STATUS"))
+    case.notes.append("TX from -5 to 0 dBFS, uniform and two-tone on all eight streams, block 1024, "
+                      "12 iterations, 7 blocks")
+    return case
+
+
 def main():
     os.makedirs(CASES, exist_ok=True)
     total = 0
-    for build in (workload, blocks, overrun, streams, fullscale):
+    for build in (workload, blocks, overrun, streams, fullscale, highlevel):
         case = build()
         print("building %s" % case.name, flush=True)
         top, folder, events, outputs, last = case.save()

@@ -446,6 +446,38 @@ def test_suppression_at_full_scale():
             assert counters["discard"] <= 1 and counters["solve"] >= 4, (kind, level, mac_cells)
 
 
+def test_low_levels():
+    # Where the PIM is above the RX noise the output must fall; below it, the solve fits some noise
+    cases = [(328, 131071), (1036, 131071), (1036, 8000), (1640, 8000), (328, 8000)]
+    for sigma, limit in cases:
+        for seed in (1, 2, 3):
+            rng = np.random.default_rng(seed)
+            branch = adapting_branch(4, 12)
+            coefficients = [tuple(int(v) for v in rng.integers(-limit, limit + 1, 2))
+                            for _ in range(model.TERMS)]
+            history = [[(0, 0)] * model.KERNELS for _ in range(model.TAPS)]
+            rx_power = cancel_power = pim_power = noise_power = 0
+            for n in range(7 * 1024):
+                a = tuple(int(v) for v in np.clip(np.round(rng.normal(0, sigma, 2)), -32768, 32767))
+                b = tuple(int(v) for v in np.clip(np.round(rng.normal(0, sigma, 2)), -32768, 32767))
+                history = [model.kernels(a, b)] + history[:model.TAPS - 1]
+                total = model.estimate_sum(coefficients, model.basis(history))
+                pim = [(part + (1 << 15)) >> 16 for part in total]
+                noise = [int(v) for v in rng.integers(-3, 4, 2)]
+                y = tuple(model.sat16(part + extra) for part, extra in zip(pim, noise))
+                out = branch.normal_sample(a, b, y, n == 0, False)
+                if n >= 5 * 1024:
+                    rx_power += y[0] ** 2 + y[1] ** 2
+                    cancel_power += out[0] ** 2 + out[1] ** 2
+                    pim_power += pim[0] ** 2 + pim[1] ** 2
+                    noise_power += noise[0] ** 2 + noise[1] ** 2
+            figure = 10 * np.log10(cancel_power / rx_power)
+            margin = 10 * np.log10(max(pim_power, 1) / noise_power)
+            print("  TX standard deviation %d, PIM coefficients up to %d, seed %d: %+.1f dB, "
+                  "PIM against noise %+.1f dB" % (sigma, limit, seed, figure, margin))
+            assert figure < (0.0 if margin > 0 else 3.0), (sigma, limit, seed, figure)
+
+
 def test_saturated_block():
     # a jump from -19 to 0 dBFS saturates one block, which is not solved
     rng = np.random.default_rng(3)

@@ -238,11 +238,15 @@ module pimc_tb;
   longint first_output_cycle [8];
   longint last_output_cycle [8];
 
-  // RX and cancel power over the third 1,024-sample block of each stream
-  localparam int WINDOW_FIRST = 2048;
-  localparam int WINDOW_LAST = 3071;
+  // RX and cancel power over a window of outputs, by default the third 1,024-sample block
+  int window_first = 2048;
+  int window_last = 3071;
   real window_rx_energy [8];
   real window_cancel_energy [8];
+
+  // tap-0 diagonal of R over the taken samples of block 0
+  int diagonal_samples = 0;
+  longint diagonal_sum [8][4];
 
   // bench reference of the datapath with adaptation off
   logic [143:0] reference_tap1 [8];
@@ -271,6 +275,9 @@ module pimc_tb;
       outputs_count[stream] = 0;
       window_rx_energy[stream] = 0.0;
       window_cancel_energy[stream] = 0.0;
+      for (int kernel = 0; kernel < 4; kernel++) begin
+        diagonal_sum[stream][kernel] = 0;
+      end
       first_output_cycle[stream] = 0;
       last_output_cycle[stream] = 0;
       expected_count[stream] = 0;
@@ -427,6 +434,29 @@ module pimc_tb;
     return part_i * part_i + part_q * part_q;
   endfunction
 
+  // Add one sample's tap-0 terms to the block-0 diagonal of R
+  function automatic void add_diagonal(input int stream, input logic [97:0] data);
+    logic [143:0] kernels;
+    longint part_i;
+    longint part_q;
+    longint product;
+    int shift;
+    shift = MATRIX_SHIFT + FIRST_EXPONENT;
+    kernels = basis_kernels(data[97] ? longint'($signed(data[95:80])) : 0,
+                            data[97] ? longint'($signed(data[79:64])) : 0,
+                            data[96] ? longint'($signed(data[63:48])) : 0,
+                            data[96] ? longint'($signed(data[47:32])) : 0);
+    for (int kernel = 0; kernel < 4; kernel++) begin
+      part_i = field18(kernels, 2 * kernel);
+      part_q = field18(kernels, 2 * kernel + 1);
+      product = part_i * part_i + part_q * part_q;
+      if (shift > 0) begin
+        product = (product + (64'sd1 <<< (shift - 1))) >>> shift;
+      end
+      diagonal_sum[stream][kernel] += product;
+    end
+  endfunction
+
   task automatic check_output(input int stream, input logic [31:0] value);
     int slot;
     int latency;
@@ -450,9 +480,13 @@ module pimc_tb;
       first_output_cycle[stream] = cycle;
     end
     last_output_cycle[stream] = cycle;
-    if (outputs_count[stream] > WINDOW_FIRST && outputs_count[stream] <= WINDOW_LAST + 1) begin
+    if (outputs_count[stream] > window_first && outputs_count[stream] <= window_last + 1) begin
       window_rx_energy[stream] += sample_energy(entry_data[stream][slot][31:0]);
       window_cancel_energy[stream] += sample_energy(value);
+    end
+    if (outputs_count[stream] <= diagonal_samples &&
+        (outputs_count[stream] - 1) % ((pimc_pkg::MAC_CELLS == 2) ? 4 : 8) == 0) begin
+      add_diagonal(stream, entry_data[stream][slot]);
     end
     expected = reference_sample(stream, entry_cycle[stream][slot], entry_data[stream][slot]);
     if (entry_check_reference[stream][slot] && value !== expected) begin
@@ -1208,20 +1242,73 @@ module pimc_tb;
     $display("FIGURE branch_msps %0.2f", slowest);
 
     // compare cancel and RX power in the third block, where block 0's solve is active
+    check_suppression(10.0 * $log10(2.0));
+  endtask
+
+  // Print each stream's suppression over the window and fail below the bar
+  task automatic check_suppression(input real bar_db);
+    real suppression;
     for (int stream = 0; stream < 8; stream++) begin
-      if (outputs_count[stream] <= WINDOW_LAST) begin
-        fail($sformatf("stream %0d: %0d cancel samples, too few to measure the third block",
-                       stream, outputs_count[stream]));
+      if (outputs_count[stream] <= window_last) begin
+        fail($sformatf("stream %0d: %0d cancel samples, too few to measure outputs %0d to %0d",
+                       stream, outputs_count[stream], window_first, window_last));
         continue;
       end
+      suppression = 10.0 * $log10(window_rx_energy[stream] / window_cancel_energy[stream]);
       $display("stream %0d: RX %0.1f LSB RMS, cancel %0.1f LSB RMS, suppression %0.1f dB over outputs %0d to %0d",
-               stream, $sqrt(window_rx_energy[stream] / real'(2 * (WINDOW_LAST - WINDOW_FIRST + 1))),
-               $sqrt(window_cancel_energy[stream] / real'(2 * (WINDOW_LAST - WINDOW_FIRST + 1))),
-               10.0 * $log10(window_rx_energy[stream] / window_cancel_energy[stream]),
-               WINDOW_FIRST, WINDOW_LAST);
-      if (2.0 * window_cancel_energy[stream] > window_rx_energy[stream]) begin
-        fail($sformatf("stream %0d: cancel power over outputs %0d to %0d is more than half the RX power",
-                       stream, WINDOW_FIRST, WINDOW_LAST));
+               stream, $sqrt(window_rx_energy[stream] / real'(2 * (window_last - window_first + 1))),
+               $sqrt(window_cancel_energy[stream] / real'(2 * (window_last - window_first + 1))),
+               suppression, window_first, window_last);
+      if (!(suppression >= bar_db)) begin
+        fail($sformatf("stream %0d: suppression %0.1f dB over outputs %0d to %0d, below %0.1f dB",
+                       stream, suppression, window_first, window_last, bar_db));
+      end
+    end
+  endtask
+
+  // high TX level run
+
+  // A block of 1,024 samples at 12 iterations never overruns, so each of the seven block
+  // ends either starts a solve that ends in SOLVE_COUNT or DIVERR_COUNT, or is discarded.
+  task automatic run_highlevel();
+    logic [15:0] discards;
+    logic [15:0] solves;
+    logic [15:0] division_errors;
+    longint largest;
+    watchdog_cycles = 190000;
+    window_first = 5 * 1024;
+    window_last = 7 * 1024 - 1;
+    diagonal_samples = 1024;
+    run_case("highlevel", 1'b1, 1'b1);
+
+    // Ask for 20 dB over blocks 5 and 6. The model gives 32 to 51 dB on this case, and a
+    // solve on saturated sums leaves the cancelled power near or above the RX power.
+    check_suppression(20.0);
+
+    // check the block counters
+    for (int branch = 0; branch < 8; branch++) begin
+      read_count(branch, DISCARD_COUNT, discards);
+      read_count(branch, SOLVE_COUNT, solves);
+      read_count(branch, DIVERR_COUNT, division_errors);
+      largest = 0;
+      for (int kernel = 0; kernel < 4; kernel++) begin
+        if (diagonal_sum[branch][kernel] > largest) begin
+          largest = diagonal_sum[branch][kernel];
+        end
+      end
+      $display("branch %0d: block 0 diagonal up to 2^%0.2f, discards %0d, solves %0d, division errors %0d",
+               branch, $ln(real'(largest)) / $ln(2.0), discards, solves, division_errors);
+      if (32'(discards) + 32'(solves) + 32'(division_errors) != 7) begin
+        fail($sformatf("branch %0d: %0d discards, %0d solves and %0d division errors for 7 block ends",
+                       branch, discards, solves, division_errors));
+      end
+
+      // Diagonal words only grow, so a tap-0 diagonal past 2^31 - 1 proves that block 0
+      // saturated. A discard is not required below that bound, since the bench does not follow
+      // the other words of R and p.
+      if (largest > 64'h7FFFFFFF && discards == 0) begin
+        fail($sformatf("branch %0d: block 0 saturated (diagonal 2^%0.2f) but DISCARD_COUNT is 0",
+                       branch, $ln(real'(largest)) / $ln(2.0)));
       end
     end
   endtask
@@ -1312,6 +1399,7 @@ module pimc_tb;
     logic [15:0] count;
     logic [15:0] mirror_count;
     logic [11:0] offsets [4];
+    logic [15:0] counts [4];
     offsets = '{HANDOVER_COUNT, SOLVE_COUNT, DIVERR_COUNT, DISCARD_COUNT};
     read_active(branch, coefs);
     read_active(branch + 2, mirror_coefs);
@@ -1333,7 +1421,10 @@ module pimc_tb;
       if (offsets[index] == HANDOVER_COUNT && count == 0) begin
         fail($sformatf("branch %0d made no hand-over", branch));
       end
+      counts[index] = count;
     end
+    $display("branch %0d: hand-overs %0d, solves %0d, division errors %0d, discards %0d",
+             branch, counts[0], counts[1], counts[2], counts[3]);
   endtask
 
   // Iteration counts outside 1 to 12 against their clamped values, and a solve stopped by
@@ -1350,7 +1441,7 @@ module pimc_tb;
     logic [431:0] coefs;
     longint traffic_start;
     longint stop_cycle;
-    watchdog_cycles = cycle + 90000;
+    watchdog_cycles = cycle + 110000;
 
     // restart from a power-on reset with an empty scoreboard
     checks_on = 1'b0;
@@ -1413,8 +1504,9 @@ module pimc_tb;
     reference_active[5] = frozen;
     reference_on[5] = 1'b1;
 
-    // run past the first hand-over of the 1,024-sample branches
-    while (cycle < traffic_start + 38000) begin
+    // Run past the end of block 2 of the 1,024-sample branches. Their block 0 can saturate
+    // on the full-scale words and be discarded, and then block 1 gives the first hand-over.
+    while (cycle < traffic_start + 56000) begin
       wait_cycles(1000);
     end
     traffic_on[0] = 1'b0;
@@ -2434,6 +2526,8 @@ module pimc_tb;
       run_fullscale();
     end else if (test_name == "phase") begin
       run_phase();
+    end else if (test_name == "highlevel") begin
+      run_highlevel();
     end else begin
       fail($sformatf("no run named %s", test_name));
     end

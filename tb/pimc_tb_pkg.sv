@@ -41,6 +41,10 @@ package pimc_tb_pkg;
   // minimum reset length in core cycles
   localparam int RESET_CYCLES = 32;
 
+  // correlator matrix shift and the block exponent of block 0
+  localparam int MATRIX_SHIFT = 3;
+  localparam int FIRST_EXPONENT = -3;
+
   function automatic logic [11:0] branch_address(input int branch, input logic [11:0] offset);
     return 12'h400 + 12'(branch * 12'h100) + offset;
   endfunction

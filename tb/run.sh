@@ -11,7 +11,7 @@ for name in "$@"; do
 done
 if [ ${#runs[@]} -eq 0 ]; then
   runs=("+test=workload" "+test=blocks" "+test=overrun" "+test=streams" "+test=registers"
-        "+test=resets" "+test=idle" "+test=fullscale"
+        "+test=resets" "+test=idle" "+test=fullscale" "+test=highlevel"
         "+test=registers +seed=2" "+test=resets +seed=2" "+test=idle +seed=2"
         "+test=phase +verilator+rand+reset+1")
 fi
