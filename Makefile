@@ -30,8 +30,9 @@ BRANCH_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(BRANCH_CONFIG) WORK_HOME=$(BRANCH_WORK) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(BRANCH_DONT_USE)'
 
-BRANCH_SYNTH_INPUTS := designs/pimc_branch.json $(BRANCH_RTL) flow/branch/synth.mk \
-  flow/common/synth.tcl flow/common/design_files.py
+# Synthesis reads only the file list of the design file, so the key takes the list in its order
+# and not the whole file, whose bench settings would otherwise start the layout again.
+BRANCH_SYNTH_INPUTS := $(BRANCH_RTL) flow/branch/synth.mk flow/common/synth.tcl flow/common/design_files.py
 BRANCH_FLOORPLAN_INPUTS := $(BRANCH_CONFIG) flow/branch/func.sdc flow/branch/pins.tcl \
   flow/branch/macros.tcl flow/branch/pdn.tcl flow/common/scan_swap.tcl
 BRANCH_PLACE_INPUTS := $(BRANCH_CONFIG) flow/common/connect_supplies.tcl
@@ -39,7 +40,7 @@ BRANCH_PLACE_INPUTS := $(BRANCH_CONFIG) flow/common/connect_supplies.tcl
 BRANCH_LAYOUT_STAMPS = $(addprefix $(BRANCH_STAMPS)/,scan-* cts-* early-views-* grt-* route-* final-* views-*)
 BRANCH_LATER_STAMPS = $(BRANCH_STAMPS)/*place-* $(BRANCH_LAYOUT_STAMPS)
 
-BRANCH_SYNTH_KEY := $(call content_key,$(BRANCH_SYNTH_INPUTS),$(BRANCH_DONT_USE))
+BRANCH_SYNTH_KEY := $(call content_key,$(BRANCH_SYNTH_INPUTS),$(BRANCH_DONT_USE) $(BRANCH_RTL))
 BRANCH_FLOORPLAN_KEY := $(call content_key,$(BRANCH_FLOORPLAN_INPUTS),$(BRANCH_SYNTH_KEY))
 BRANCH_PLACE_KEY := $(call content_key,$(BRANCH_PLACE_INPUTS),$(BRANCH_FLOORPLAN_KEY))
 

@@ -70,6 +70,7 @@
       "+test=resets",
       "+test=idle",
       "+test=fullscale",
+   "+test=highlevel",
       "+test=registers +seed=2",
       "+test=resets +seed=2",
       "+test=idle +seed=2",

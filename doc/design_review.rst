@@ -223,8 +223,7 @@ Each row gives the finding, what was done and the run that shows where it stands
        cancelled power was 14 to 27 dB above the RX power.
      - closed in the RTL
      - The correlator rounds its products half up with shifts of 3 and 4, eight and nine bits
-       finer, which leaves R and p in units of 2^-25 and no entry saturated up to -5 dBFS. The
-       specification states the operating range (-19 to -5 dBFS) and the suppression measured.
+       finer, at a block exponent of 0. Above -5 dBFS the block exponent of C-12 takes over.
      - bench ``workload`` (each stream's suppression in its third block, at -19 to -7 dBFS),
        the model's ``test_suppression_by_level``, ``make solver-test``
    * - C-10
@@ -242,3 +241,16 @@ Each row gives the finding, what was done and the run that shows where it stands
      - The divider flop takes the phase flop's value, so the two agree one cycle after any start
        state or reset.
      - bench ``phase`` (from an all-ones start, a release in each phase of an AXI cycle)
+   * - C-12
+     - Above -5 dBFS RMS the fifth-order entries of R reached the 32-bit rail, and CG on the
+       saturated statistics made the cancelled power 12 to 24 dB higher than the RX power. Below
+       about -30 dBFS products of basis terms of one or two LSB rounded to zero.
+     - closed in the RTL
+     - A block exponent from -3 to 8, taken from the largest word of the block before, moves the
+       shifts to 0 to 11 for R and 1 to 12 for p. A block whose sums saturated is not solved and
+       counts in ``DISCARD_COUNT``, and the next block takes the exponent 8, which cannot
+       saturate. The specification's Blocks and Operating range give the rule and the measured
+       range up to full scale.
+     - bench ``highlevel`` (fails on the RTL before the fix), the model's
+       ``test_suppression_by_level``, ``test_suppression_at_full_scale``, ``test_saturated_block``
+       and ``test_low_levels``

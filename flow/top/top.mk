@@ -24,14 +24,15 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) BRANCH_VIEWS=$(BRANCH_EARLY_VIEWS) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(BRANCH_DONT_USE)'
 
-TOP_SYNTH_INPUTS := designs/pimc_top.json $(TOP_RTL) $(TOP_EARLY_VIEWS) \
+# The design file is keyed by its file list alone, as in the partition's synthesis.
+TOP_SYNTH_INPUTS := $(TOP_RTL) $(TOP_EARLY_VIEWS) \
   $(TOP_CONFIG) flow/top/func.sdc flow/top/flow.sdc flow/common/synth.tcl flow/common/design_files.py
 TOP_FLOORPLAN_INPUTS := flow/top/floorplan.tcl flow/top/pins.tcl flow/top/pdn.tcl \
   flow/top/post_floorplan.tcl flow/top/fences.tcl \
   flow/common/scan_swap.tcl
 TOP_PLACE_INPUTS := flow/top/clock_cells.tcl flow/top/post_place.tcl flow/top/stack_columns.tcl
 
-TOP_SYNTH_KEY := $(call content_key,$(TOP_SYNTH_INPUTS),$(BRANCH_DONT_USE))
+TOP_SYNTH_KEY := $(call content_key,$(TOP_SYNTH_INPUTS),$(BRANCH_DONT_USE) $(TOP_RTL))
 TOP_FLOORPLAN_KEY := $(call content_key,$(TOP_FLOORPLAN_INPUTS),$(TOP_SYNTH_KEY))
 TOP_PLACE_KEY := $(call content_key,$(TOP_PLACE_INPUTS),$(TOP_FLOORPLAN_KEY))
 
