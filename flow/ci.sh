@@ -39,6 +39,11 @@ branch_job=$!
   echo $? > build/ci/signoff_top.status ) &
 top_job=$!
 
+# Run the high-level bench case on a MAC_CELLS = 2 build, which sign-off's bench does not make
+( BENCH_BUILD=build/ci/bench_cells2 tb/run.sh highlevel_cells2 > build/ci/bench-cells2.log 2>&1
+  echo $? > build/ci/bench-cells2.status ) &
+cells2_job=$!
+
 # Run the top's early check on the partition's floorplan beside the partition's placement
 check partition-floorplan make floorplan-branch BRANCH_WORK=build/ci_branch
 ( make ci-early-top BRANCH_WORK=build/ci_branch > build/ci/top-early.log 2>&1
@@ -54,6 +59,17 @@ else
   failures+=("top-early")
   echo "ci: top-early FAILED; last lines of build/ci/top-early.log:"
   tail -n 25 build/ci/top-early.log
+fi
+
+wait $cells2_job
+if [ "$(cat build/ci/bench-cells2.status 2>/dev/null || echo 1)" = 0 ]; then
+  passed=$((passed + 1))
+  echo "ci: bench-cells2 passed"
+else
+  failed=$((failed + 1))
+  failures+=("bench-cells2")
+  echo "ci: bench-cells2 FAILED; last lines of build/ci/bench-cells2.log:"
+  tail -n 25 build/ci/bench-cells2.log
 fi
 
 wait $branch_job $top_job

@@ -22,8 +22,9 @@ SETTLE_CYCLES = 15000
 
 
 class Case:
-    def __init__(self, name):
+    def __init__(self, name, mac_cells=model.MAC_CELLS):
         self.name = name
+        self.mac_cells = mac_cells
         self.events = {}
         self.ops = []
         self.final = []
@@ -96,7 +97,7 @@ class Case:
     # model run
 
     def run(self):
-        top = model.Top()
+        top = model.Top(self.mac_cells)
         ops = sorted(self.ops, key=lambda op: op[0])
         register_lines = []
         outputs = []
@@ -544,8 +545,8 @@ def fullscale():
     return case
 
 
-def highlevel():
-    case = Case("highlevel")
+def highlevel(name="highlevel", mac_cells=model.MAC_CELLS):
+    case = Case(name, mac_cells)
     rng = np.random.default_rng(7007)
     block = 1024
     samples = 7 * block
@@ -575,13 +576,19 @@ def highlevel():
                                             "DISCARD_COUNT", "STATUS"))
     case.notes.append("TX from -5 to 0 dBFS, uniform and two-tone on all eight streams, block 1024, "
                       "12 iterations, 7 blocks")
+    if mac_cells != model.MAC_CELLS:
+        case.notes.append("for a build with MAC_CELLS = %d" % mac_cells)
     return case
+
+
+def highlevel_cells2():
+    return highlevel("highlevel_cells2", 2)
 
 
 def main():
     os.makedirs(CASES, exist_ok=True)
     total = 0
-    for build in (workload, blocks, overrun, streams, fullscale, highlevel):
+    for build in (workload, blocks, overrun, streams, fullscale, highlevel, highlevel_cells2):
         case = build()
         print("building %s" % case.name, flush=True)
         top, folder, events, outputs, last = case.save()
@@ -591,9 +598,10 @@ def main():
               % (os.path.relpath(folder, ROOT), events, outputs, last, size))
         for index, branch in enumerate(top.branches):
             if branch.solve_log and case.expected:
-                print("  branch %d: solves %d, handover %d, solve %d, diverr %d"
+                print("  branch %d: solves %d, handover %d, solve %d, diverr %d, discard %d"
                       % (index, len(branch.solve_log), branch.counters["handover"],
-                         branch.counters["solve"], branch.counters["diverr"]))
+                         branch.counters["solve"], branch.counters["diverr"],
+                         branch.counters["discard"]))
     print("total %d bytes" % total)
 
 

@@ -51,7 +51,7 @@ Before the fix, five or six of the seven solves at those levels ended on a divis
 now none does, and only block 0 is discarded. Below -19 dBFS, with PIM coefficients up to
 full scale, the first form of the fix (exponent 0 to 8) left the output 8.8 to 10.1 dB
 above the RX power at -40 dBFS, with the PIM from 2.7 dB below to 4.9 dB above the RX noise,
-and 3.7 to 6.3 dB above it at -30 dBFS with the spec's weak PIM. At -3 the model
+and 3.7 to 6.3 dB above it at -30 dBFS with PIM coefficients up to 8,000. At -3 the model
 removes 3.8 dB there and 8.3 to 12.9 dB at -30 dBFS (``test_low_levels``). With no PIM above
 the noise, the solve fits some noise and the output is up to 1.9 dB above the RX power.
 

@@ -1270,18 +1270,28 @@ module pimc_tb;
 
   // A block of 1,024 samples at 12 iterations never overruns, so each of the seven block
   // ends either starts a solve that ends in SOLVE_COUNT or DIVERR_COUNT, or is discarded.
-  task automatic run_highlevel();
+  task automatic run_highlevel(input string name, input int cells);
     logic [15:0] discards;
     logic [15:0] solves;
     logic [15:0] division_errors;
     longint largest;
+
+    // Refuse a build of the other MAC_CELLS value, whose outputs differ from the case's
+    if (pimc_pkg::MAC_CELLS != cells) begin
+      fail($sformatf("run %s needs a build with MAC_CELLS = %0d, this one has %0d", test_name,
+                     cells, pimc_pkg::MAC_CELLS));
+      return;
+    end
+    $display("case %s on a build with MAC_CELLS = %0d", name, pimc_pkg::MAC_CELLS);
+
     watchdog_cycles = 190000;
     window_first = 5 * 1024;
     window_last = 7 * 1024 - 1;
     diagonal_samples = 1024;
-    run_case("highlevel", 1'b1, 1'b1);
+    run_case(name, 1'b1, 1'b1);
+    check_register(CONFIG_ADDR, {20'h0, 4'd8, 4'h0, 4'(cells)}, 32'h00000F0F);
 
-    // Ask for 20 dB over blocks 5 and 6. The model gives 32 to 51 dB on this case, and a
+    // Ask for 20 dB over blocks 5 and 6. The model gives 32 to 54 dB on these cases, and a
     // solve on saturated sums leaves the cancelled power near or above the RX power.
     check_suppression(20.0);
 
@@ -2527,7 +2537,9 @@ module pimc_tb;
     end else if (test_name == "phase") begin
       run_phase();
     end else if (test_name == "highlevel") begin
-      run_highlevel();
+      run_highlevel("highlevel", 1);
+    end else if (test_name == "highlevel_cells2") begin
+      run_highlevel("highlevel_cells2", 2);
     end else begin
       fail($sformatf("no run named %s", test_name));
     end
