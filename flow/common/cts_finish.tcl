@@ -165,8 +165,7 @@ global_connect
 # lie 105 um apart, gets a copy of its driver for the loads nearer its slowest load than to the
 # driver, or a stronger driver where the loads lie together. A repeater at the middle of the root
 # wire met the limit as well, but added 5 ps to the mean insertion delay, where moving the root
-# buffer took 12 ps off it. The target lies 23 ps under the SDC's 75 ps clock-path limit,
-# because the global route read these nets up to 13 ps slower than this estimate.
+# buffer took 12 ps off it.
 proc worst_load { net } {
   set worst 0.0
   set worst_pin ""
@@ -186,116 +185,119 @@ proc distance { first second } {
   return [expr { abs($first_x - $second_x) + abs($first_y - $second_y) }]
 }
 
-set_propagated_clock [all_clocks]
-set slew_target 52.0
-set stronger [dict create BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL]
-set clock_nets {}
-foreach net [$block getNets] {
-  if { [$net getSigType] eq "CLOCK" && [$net getFirstOutput] != "NULL" } {
-    lappend clock_nets $net
-  }
-}
-set split_count 0
-for { set round 1 } { $round <= 8 } { incr round } {
-  estimate_parasitics -placement
-  set moves {}
-  set crowded {}
-  foreach net $clock_nets {
-    lassign [worst_load $net] worst_slew worst_pin
-    if { $worst_slew <= $slew_target } {
-      continue
+# The top places and balances its own tree stages, so the step runs where the flow sets a target.
+if { [info exists ::env(CLOCK_NET_SLEW_TARGET)] } {
+  set_propagated_clock [all_clocks]
+  set slew_target $::env(CLOCK_NET_SLEW_TARGET)
+  set stronger [dict create BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL]
+  set clock_nets {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] eq "CLOCK" && [$net getFirstOutput] != "NULL" } {
+      lappend clock_nets $net
     }
-    set driver [[$net getFirstOutput] getInst]
-    set moved 0
-    foreach load [$net getITerms] {
-      set inst [$load getInst]
-      if { ![$load isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]
-           || [string match sram_clkbuf_* [$inst getName]] } {
+  }
+  set split_count 0
+  for { set round 1 } { $round <= 8 } { incr round } {
+    estimate_parasitics -placement
+    set moves {}
+    set crowded {}
+    foreach net $clock_nets {
+      lassign [worst_load $net] worst_slew worst_pin
+      if { $worst_slew <= $slew_target } {
         continue
       }
-      set slew [get_property [get_pins [$inst getName]/A] slew_max]
-      if { $slew > $slew_target && [lindex [worst_load [[$inst findITerm Y] getNet]] 0] < $slew_target - 10 } {
-        lappend moves [list $inst $driver $slew]
-        set moved 1
-      }
-    }
-    if { !$moved && [string match BUF* [[$driver getMaster] getName]] } {
-      lappend crowded [list $net $driver [sta::sta_to_db_inst [$worst_pin instance]] $worst_slew]
-    }
-  }
-  if { [llength $moves] == 0 && [llength $crowded] == 0 } {
-    break
-  }
-
-  # Move buffers toward their drivers
-  foreach move $moves {
-    lassign $move inst driver slew
-    lassign [$inst getLocation] x y
-    lassign [$driver getLocation] driver_x driver_y
-    set to_x [expr { round($x + ($driver_x - $x) / 4.0) }]
-    set to_y [expr { round($y + ($driver_y - $y) / 4.0) }]
-    $inst setLocation $to_x $to_y
-    puts [format "Clock tree: round %d, %s from (%.1f, %.1f) to (%.1f, %.1f) toward %s, input slew %.1f ps" \
-      $round [$inst getName] [expr { $x / $dbu }] [expr { $y / $dbu }] [expr { $to_x / $dbu }] \
-      [expr { $to_y / $dbu }] [$driver getName] $slew]
-  }
-
-  # Split or size up the drivers of crowded nets
-  foreach entry $crowded {
-    lassign $entry net driver slowest slew
-    set far {}
-    set near 0
-    foreach load [$net getITerms] {
-      if { [$load isInputSignal] } {
-        if { [distance [$load getInst] $slowest] < [distance [$load getInst] $driver] } {
-          lappend far $load
-        } else {
-          incr near
+      set driver [[$net getFirstOutput] getInst]
+      set moved 0
+      foreach load [$net getITerms] {
+        set inst [$load getInst]
+        if { ![$load isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]
+             || [string match sram_clkbuf_* [$inst getName]] } {
+          continue
+        }
+        set slew [get_property [get_pins [$inst getName]/A] slew_max]
+        if { $slew > $slew_target && [lindex [worst_load [[$inst findITerm Y] getNet]] 0] < $slew_target - 10 } {
+          lappend moves [list $inst $driver $slew]
+          set moved 1
         }
       }
-    }
-    if { [llength $far] > 0 && $near > 0 } {
-      set copy [odb::dbInst_create $block [$driver getMaster] "clkbuf_split_$split_count"]
-      set copy_net [odb::dbNet_create $block "clknet_split_$split_count"]
-      $copy_net setSigType CLOCK
-      [$copy findITerm A] connect [[$driver findITerm A] getNet]
-      [$copy findITerm Y] connect $copy_net
-      set sum_x 0
-      set sum_y 0
-      foreach load $far {
-        $load disconnect
-        $load connect $copy_net
-        lassign [[$load getInst] getLocation] x y
-        incr sum_x $x
-        incr sum_y $y
+      if { !$moved && [string match BUF* [[$driver getMaster] getName]] } {
+        lappend crowded [list $net $driver [sta::sta_to_db_inst [$worst_pin instance]] $worst_slew]
       }
-      $copy setLocation [expr { $sum_x / [llength $far] }] [expr { $sum_y / [llength $far] }]
-      $copy setPlacementStatus PLACED
-      lappend clock_nets $copy_net
-      puts [format "Clock tree: round %d, %d of the loads of %s on clkbuf_split_%d, a copy of %s, %.1f ps at %s" \
-        $round [llength $far] [$net getName] $split_count [$driver getName] $slew [$slowest getName]]
-      incr split_count
-    } elseif { [dict exists $stronger [[$driver getMaster] getName]] } {
-      set master [dict get $stronger [[$driver getMaster] getName]]
-      $driver swapMaster [$db findMaster $master]
-      puts [format "Clock tree: round %d, %s sized to %s, %.1f ps at %s" $round [$driver getName] $master \
-        $slew [$slowest getName]]
+    }
+    if { [llength $moves] == 0 && [llength $crowded] == 0 } {
+      break
+    }
+
+    # Move buffers toward their drivers
+    foreach move $moves {
+      lassign $move inst driver slew
+      lassign [$inst getLocation] x y
+      lassign [$driver getLocation] driver_x driver_y
+      set to_x [expr { round($x + ($driver_x - $x) / 4.0) }]
+      set to_y [expr { round($y + ($driver_y - $y) / 4.0) }]
+      $inst setLocation $to_x $to_y
+      puts [format "Clock tree: round %d, %s from (%.1f, %.1f) to (%.1f, %.1f) toward %s, input slew %.1f ps" \
+        $round [$inst getName] [expr { $x / $dbu }] [expr { $y / $dbu }] [expr { $to_x / $dbu }] \
+        [expr { $to_y / $dbu }] [$driver getName] $slew]
+    }
+
+    # Split or size up the drivers of crowded nets
+    foreach entry $crowded {
+      lassign $entry net driver slowest slew
+      set far {}
+      set near 0
+      foreach load [$net getITerms] {
+        if { [$load isInputSignal] } {
+          if { [distance [$load getInst] $slowest] < [distance [$load getInst] $driver] } {
+            lappend far $load
+          } else {
+            incr near
+          }
+        }
+      }
+      if { [llength $far] > 0 && $near > 0 } {
+        set copy [odb::dbInst_create $block [$driver getMaster] "clkbuf_split_$split_count"]
+        set copy_net [odb::dbNet_create $block "clknet_split_$split_count"]
+        $copy_net setSigType CLOCK
+        [$copy findITerm A] connect [[$driver findITerm A] getNet]
+        [$copy findITerm Y] connect $copy_net
+        set sum_x 0
+        set sum_y 0
+        foreach load $far {
+          $load disconnect
+          $load connect $copy_net
+          lassign [[$load getInst] getLocation] x y
+          incr sum_x $x
+          incr sum_y $y
+        }
+        $copy setLocation [expr { $sum_x / [llength $far] }] [expr { $sum_y / [llength $far] }]
+        $copy setPlacementStatus PLACED
+        lappend clock_nets $copy_net
+        puts [format "Clock tree: round %d, %d of the loads of %s on clkbuf_split_%d, a copy of %s, %.1f ps at %s" \
+          $round [llength $far] [$net getName] $split_count [$driver getName] $slew [$slowest getName]]
+        incr split_count
+      } elseif { [dict exists $stronger [[$driver getMaster] getName]] } {
+        set master [dict get $stronger [[$driver getMaster] getName]]
+        $driver swapMaster [$db findMaster $master]
+        puts [format "Clock tree: round %d, %s sized to %s, %.1f ps at %s" $round [$driver getName] $master \
+          $slew [$slowest getName]]
+      }
     }
   }
-}
-estimate_parasitics -placement
-set over {}
-foreach net $clock_nets {
-  foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
-    set slew [get_property $pin slew_max]
-    if { $slew > $slew_target } {
-      lappend over [format "%s %.1f ps" [get_full_name $pin] $slew]
+  estimate_parasitics -placement
+  set over {}
+  foreach net $clock_nets {
+    foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+      set slew [get_property $pin slew_max]
+      if { $slew > $slew_target } {
+        lappend over [format "%s %.1f ps" [get_full_name $pin] $slew]
+      }
     }
   }
-}
-puts "Clock tree: [llength $over] clock pins over $slew_target ps on the estimate"
-foreach line [lrange $over 0 9] {
-  puts "  $line"
+  puts "Clock tree: [llength $over] clock pins over $slew_target ps on the estimate"
+  foreach line [lrange $over 0 9] {
+    puts "  $line"
+  }
 }
 
 # Take the port budgets from the built tree
