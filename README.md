@@ -165,7 +165,7 @@ project's sign-off tool. Only `SIGNOFF PASS` from `signoff` counts as signed off
 | `make solver-test` | the solver's unit test, with its solve-time figures checked against the specification |
 | `signoff run signoff/pimc_branch.toml` | sign-off of a level (`--only` for some checks) |
 
-The test command is `make ci`. It runs the model tests, the unit test of the hold ECO's parasitics merge (`tests/flow/test_spef_merge.py`), the solver's unit test, the partition's synthesis, floorplan
+The test command is `make ci`. It runs the model tests, the unit test of the hold ECO's parasitics merge (`tests/flow/test_spef_merge.py`), the solver's unit test, the bench's `highlevel_cells2` run on a MAC_CELLS = 2 build, the partition's synthesis, floorplan
 and a global placement without its timing and routability passes (in `build/ci_branch`) with
 its constraint, placement and floorplan checks, `signoff run --early` on both levels, and
 `signoff run --only lock,design,bench,coverage,mutants` on both levels.
@@ -175,6 +175,6 @@ old `build/` folder rebuilds what changed. `build/` should be a link to a folder
 the checkout. The keys also hold the inputs' paths as written: a build made with other
 partition paths (`BRANCH_WORK`, `BRANCH_VIEWS`, even the same files through a link) is
 not recognized, and `make` rebuilds it from synthesis, which happened once
-(`runs/top_14_eco_clock_slew_hold.rst`). Give the same paths every time. The design files
-`designs/*.json`, which also list the bench's runs, are inputs of synthesis, so a change of
-the run list during a build starts the next `make` of that level from synthesis again.
+(`runs/top_14_eco_clock_slew_hold.rst`). Give the same paths every time. Synthesis is keyed on
+the source list of `designs/*.json` and the sources, not on the whole file, so a change of the
+bench's run list there starts no layout stage again.
