@@ -34,6 +34,9 @@ export POST_CTS_TCL = flow/top/cts_finish.tcl
 export NORTH_REPEATER_PITCH = 70
 # Leaves whose flops lie more than 50 um apart are split (flow/top/clock_trim.tcl).
 export CLOCK_LEAF_SPAN = 50
+# Clock nets of the top with a pin over this slew at SS on the estimated wires get a repeater
+# (ps). The constraints allow 75, and routed, the long clock nets read up to 28% over their estimate.
+export CLOCK_NET_SLEW = 60
 # Hold is repaired in full. Before the forwarded AXI clock lost its delay chain and the cancel
 # fences left room in the north band, a full repair took 7,000 buffers that did not fit.
 export HOLD_SLACK_MARGIN = 0

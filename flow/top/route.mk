@@ -5,6 +5,9 @@ include flow/top/layout.mk
 # Global routing
 export PRE_GLOBAL_ROUTE_TCL = flow/top/grt_prepare.tcl
 export GRT_SETUP_ITERATIONS = 300
+# Clock nets are routed on M5 to M7. With the floorplan's range the router put 72 um of the clock
+# trunk's half net on M2, which read 81 ps of slew routed against 46 ps estimated.
+export GRT_CLOCK_LAYERS = M5-M7
 
 # Detailed routing
 # Routing is bounded at ten passes, so that a route that does not converge still ends with a
