@@ -73,8 +73,7 @@
    "+test=highlevel",
       "+test=registers +seed=2",
       "+test=resets +seed=2",
-      "+test=idle +seed=2",
-      "+test=phase +verilator+rand+reset+1"
+         "+test=phase +verilator+rand+reset+1"
     ]
   },
   "spec": "doc/specification.rst",

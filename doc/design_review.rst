@@ -251,6 +251,7 @@ Each row gives the finding, what was done and the run that shows where it stands
        counts in ``DISCARD_COUNT``, and the next block takes the exponent 8, which cannot
        saturate. The specification's Blocks and Operating range give the rule and the measured
        range up to full scale.
-     - bench ``highlevel`` (fails on the RTL before the fix), the model's
+     - bench ``highlevel`` and ``highlevel_cells2``, both failing on the RTL before the fix,
+       the model's
        ``test_suppression_by_level``, ``test_suppression_at_full_scale``, ``test_saturated_block``
        and ``test_low_levels``

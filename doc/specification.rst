@@ -212,10 +212,11 @@ TX level      RX power (LSB RMS)  suppression (dB)
 -7 dBFS       119.5 to 272.4      22.1 to 23.5
 ============= =================== ==========================
 
-The testbench's high-level run drives every branch at -5 to 0 dBFS RMS (Gaussian), with
+The testbench's highlevel run drives every branch at -5 to 0 dBFS RMS (Gaussian), with
 uniform samples up to full scale or with two tones of up to full-scale peak, and PIM
-coefficients of up to 8,000 per part. Block 0 saturates and is discarded on every branch,
-and blocks 5 and 6 show 32.6 to 50.6 dB of suppression.
+coefficients of up to 8,000 per part. Block 0 saturates and is
+discarded on every branch, and blocks 5 and 6 show 32.6 to 50.6 dB of suppression, and 35.0
+to 53.4 dB on a build with two MAC cells (run ``highlevel_cells2``).
 
 The model's own tests run one branch for seven blocks with twelve iterations, the PIM
 coefficients random up to 8,000 per part and an RX noise of up to 3 LSB, and measure blocks

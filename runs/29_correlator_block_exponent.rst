@@ -59,7 +59,9 @@ Bench
 -----
 
 The new run ``highlevel`` drives every branch at -5 to 0 dBFS and asks for 20 dB of
-suppression over blocks 5 and 6 on each stream:
+suppression over blocks 5 and 6 on each stream. Sign-off's bench takes at most twelve runs, so
+``highlevel`` takes the place of ``idle`` with its second seed there, which ``tb/run.sh`` and
+CI still run. With one MAC cell:
 
 ======= ============================================ ==================
 stream  RTL before the fix (model comparison off)    fixed RTL
@@ -73,6 +75,11 @@ stream  RTL before the fix (model comparison off)    fixed RTL
 6       34.9 dB                                      34.9 dB
 7       44.3 dB                                      42.4 dB
 ======= ============================================ ==================
+
+The run ``highlevel_cells2`` drives the same samples into a build with two MAC cells (a copy of
+the package, in ``tb/run.sh`` and CI). On the RTL before the fix five streams read -11.9 to
+-19.6 dB, and all eight keep a saturated block 0 (13 errors). On the fixed RTL the streams read
+35.0 to 53.4 dB, bit-exact against the model's vectors for that build.
 
 On the old RTL ``DISCARD_COUNT`` also stays 0 where block 0 saturates, and the run ends with
 12 errors. Streams 0 and 4 (-5 dBFS and uniform over +-24,000) and the two-tone streams do

@@ -4,10 +4,13 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-# Take run names from the command line, else the full set
+# Take run names or whole plusarg sets from the command line, else the full set
 runs=()
 for name in "$@"; do
-  runs+=("+test=$name")
+  case $name in
+    +*) runs+=("$name") ;;
+    *) runs+=("+test=$name") ;;
+  esac
 done
 if [ ${#runs[@]} -eq 0 ]; then
   runs=("+test=workload" "+test=blocks" "+test=overrun" "+test=streams" "+test=registers"
