@@ -88,3 +88,80 @@ RTL, bit-exact against the regenerated vectors (``workload``, ``blocks`` and ``f
 changed). The ``overrun`` run's adaptation-control part now runs 56,000 cycles, because a
 branch whose block 0 saturates hands over one block later. The solver's unit test
 (``make solver-test``) passes at both MAC_CELLS values with no division error.
+
+Sign-off's function groups on the RTL at ``fbaa9ec`` (``--only lock,design,bench,coverage,mutants``)
+pass at both levels. Coverage is 99.0% of lines and 97.9% of branches in the partition and 99.1%
+and 98.2% at the top. The mutants caught are 29 of 30 and 16 of 20 in the partition and 27 of 30
+and 18 of 20 at the top. The survivors are those of ``runs/28_rtl_repairs.rst`` under new
+numbers (partition 25, 97, 99, 101 and 107; top 6, 16, 25 and 97), and one more at the top:
+109 holds ``update_bank`` at 0 in ``!update_bank``, so that a pending or running update no longer
+marks bank 0 busy. The solve reads its bank once ``bank_busy`` falls, and its saturation flag
+with it. With one MAC cell, as built and as the mutants run, a block's last update starts at
+least seven samples (119 cycles) before the boundary, and its 90 issue slots, after a wait of
+at most 12, end before it, so only the stage flags, which the mutant keeps, can hold the bank
+busy at the boundary. No legal sample timing reaches the mutant in this build, and no test was
+added for it. With two MAC cells the last update may still issue at the boundary (up to 57
+cycles against 51), where the flag matters; the mutants do not run on that build.
+
+Tree stage for the clock slew
+-----------------------------
+
+The flat clock-slew check of the last pair (``runs/top_16_clock_balance_repaired_rtl.rst``) found
+13 pins over 75 ps in each partition and 21 in the top, all on long wires. Both tree stages
+change with this layout, so that the design is laid out once.
+
+In the partition (``flow/common/cts_finish.tcl``, commits ``4570eed`` and ``380d33b``), each SRAM
+clock pin keeps a buffer of its own, because one buffer on both pins of an SRAM slewed at 57 ps
+and came 16 ps later. Where a leaf feed net would take more than one SRAM's pins, they hang on a
+copy of the net's driver placed among them, so the SRAMs stay at the depth of the leaf flops.
+Then, up to eight times, a tree buffer whose input is over 52 ps on the placement estimate
+moves a quarter of the way toward its driver, or a crowded net gets a copy of its driver for
+its far loads. The step runs only where the flow sets ``CLOCK_NET_SLEW_TARGET``, since the top
+sources the same hook. Rerun on the previous partition's placement (SS):
+
+========================================= ====================== ======================
+measure                                   previous tree stage    new tree stage
+========================================= ====================== ======================
+worst clock pin, placement estimate       91.7 ps (13 over 75)   49.7 ps (none over 65)
+worst clock pin, after global routing     102.1 ps (18 over 75)  65.9 ps (none over 75)
+mean flop latency, estimate               276.2 ps               256.9 ps
+flop skew, estimate                       52.1 ps                46.8 ps
+hold buffers of the tree stage            2,520                  2,069
+========================================= ====================== ======================
+
+In the top (``flow/top/clock_trim.tcl``, ``flow/top/layout.mk`` and ``flow/top/route.mk``, commit
+``584b3c2``), each group's delay chain starts at its feed net's driver with its stages spaced
+toward the group, long leaves are cut by length, a top clock net with a pin over 60 ps on the
+estimate gets a BUFx12 halfway to its far loads (the trunk, which sets the partitions' clock
+pin arrival, is left alone), the mux's test clock input gets a repeater, and global routing
+takes M5 to M7 for clock nets, since the last route put 72 um of the trunk's half net on M2.
+Rerun on the previous top's placement (estimate, SS), the worst top clock pin went from 133.4
+ps to 52.0 ps, the chain heads' feed net from 133.4 to 45.4 ps, the AXI root net from 127.9 to
+43.8 ps, and the top's clk_core flops spread 31.1 ps in place of 69.9. Projected onto the last
+flat report, the FF skew across the hierarchy rises to about 98.5 ps against the 100 ps limit,
+which the rebuilt top must confirm.
+
+Partition layout
+----------------
+
+The partition was laid out again from synthesis on ``fbaa9ec`` with the new tree stage
+(``make views-cts-branch views-branch``, ``build/branch``). The synthesis area grew from 8,915.7
+to 8,934.0 um2. From the flow's logs at SS:
+
+============================================ =============== =================
+stage                                        previous build  this build
+============================================ =============== =================
+setup before placement repair                -68.9 ps        -88.5 ps
+setup after the tree stage's repairs         -15.0 ps        -49.0 ps
+routed base, flow's final report             -6.0 ps         -29.9 ps (TNS -1,199 ps)
+after the ECO, flow's final report           +8.0 ps         -15.7 ps (TNS -178.9 ps)
+detailed route violations                    0               0
+tree stage, clock pins over 52 ps (estimate) --              0
+============================================ =============== =================
+
+The placement of the new netlist is worse at the CG operand paths, the basis generator's
+multiplies and the register reply mux, none of which the change touched. Among the 400 worst
+endpoints after the tree stage, those in the MAC cell are its partial-product registers, not the
+product register behind the new shifter. Setup stays open in the partition and
+needs a further repair before its views go to the top. Not run here: the partition's sign-off,
+the routed clock slews, the top's layout on the new views, the flat checks and the hand-off.

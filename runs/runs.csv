@@ -67,3 +67,5 @@ top_14_eco_clock_slew_hold,2026-12-27,top hold ECO sign-off SIGNOFF OPEN (27 pas
 top_16_clock_balance_repaired_rtl,2026-12-28,top hold ECO at c70a79d (flow's finish report; route 0 violations),15.6,0.0,3.3,,0,2511.3,16545
 top_16_clock_balance_repaired_rtl,2026-12-28,top sign-off SIGNOFF PASS (29 passed; hold shift FF),15.6,0.0,1.1,,0,2511.3,10778
 top_16_clock_balance_repaired_rtl,2026-12-28,flat timing of top and partitions (func SS setup; hold func FF and shift FF),8.0,0.0,4.7,,,,
+29_correlator_block_exponent,2026-12-28,partition routed base on fbaa9ec with the new tree stage (flow's finish report),-29.9,-1199.4,,,0,,
+29_correlator_block_exponent,2026-12-28,partition ECO on that base (flow's finish report),-15.7,-178.9,,,0,10485,

@@ -9,46 +9,54 @@ is placed eight times under the top level (`pimc_top`), which holds the AXI4-Lit
 registers, the shared divider, the stations and the root clock gates. The target is ASAP7
 at 1.0625 GHz (941 ps).
 
-![Routed top on the repaired RTL, the hold ECO of build/top at commit c70a79d (runs/top_16_clock_balance_repaired_rtl.rst): eight partitions in a row between the south and north strips](doc/images/pimc_top_routed.png)
+![Routed top of the previous RTL (commit 2ec0c2e), the hold ECO of build/top at commit c70a79d (runs/top_16_clock_balance_repaired_rtl.rst): eight partitions in a row between the south and north strips](doc/images/pimc_top_routed.png)
 
-**Status: both levels are laid out on the repaired RTL and signed off (`SIGNOFF PASS` for the
-partition and `SIGNOFF PASS pimc_top: 29 passed` for the top); flat timing, skew across the hierarchy and the idle power ratio
-meet their targets. One item is open: the flat clock slew (125 clock-tree pins over the
-constraints' 75 ps at SS, 104 of them inside the partitions), on `signoff/pending`.**
+**Status: the RTL at commit `fbaa9ec` gives the correlator a block exponent, so adaptation
+works at every TX level up to full scale, and is verified (bench, model, solver test, CI). Its
+layout is under way and not signed off: the partition is laid out again from synthesis and routes clean,
+but misses setup by 15.7 ps at SS in the flow's final report, and its sign-off has not run. The top has not yet been laid out on the
+new partition. The last sign-offs (`SIGNOFF PASS` at both levels) are of the RTL before this
+change and no longer describe the design. The flat clock slew stays open on
+`signoff/pending` until the new layout of both levels is measured.**
 
-Commit `2ec0c2e` repaired three defects of the RTL after both levels had been laid out: the
-correlator rounds its products half up with shifts of 3 and 4 (it truncated with 12 and 13, and
-at TX levels of -15 dBFS and below adaptation made the RX output worse than no cancellation), a
-pending apply is no longer lost when `CTRL.adapt` is cleared, and the AXI divider flop follows
-the phase flop, so that the AXI phase is right after separate resets (review rows C-09 to
-C-11). The model, the bench vectors, the specification and the interface follow the repaired
-RTL, and the bench (twelve runs, bit-exact against the model), coverage, mutants and the
-solver's unit test pass on it (`runs/28_rtl_repairs.rst`).
+The correlator adds its products to 32-bit R and p words with shifts of `3 + E` and `4 + E`,
+rounded half up, where the block exponent `E` (-3 to 8) follows from the largest word of the
+block before. A block whose sums saturated is not solved and counts in `DISCARD_COUNT`. The
+specification's Blocks and Operating range give the rule and the measured range: from
+-40 dBFS, where the PIM is above the RX noise, to full scale, with 32.6 to 50.6 dB of
+suppression at -5 to 0 dBFS in the bench (35.0 to 53.4 dB with two MAC cells), where the RTL
+before the fix made the output up to 18.6 dB worse than no cancellation
+(`runs/29_correlator_block_exponent.rst`, review row C-12). The earlier repairs of commit
+`2ec0c2e` (review rows C-09 to C-11) stand.
 
-- Partition: laid out again from synthesis with the unchanged flow (`make views-cts-branch
-  views-branch` at commit `2ec0c2e`, 2 h 24 min); its ECO of `build/branch` gives `SIGNOFF
-  PASS` with 28 checks passed (`signoff run signoff/pimc_branch.toml --record` at commit
-  `e6f514c`, `runs/28_rtl_repairs.rst`): setup +8.0 ps at SS, hold +5.7 ps at FF, clock skew
-  49.1 ps, latency 273.0 ps at SS, port skew 16.9 ps, IR drop 0.367%.
-- Top: built on the partition's views (`build/top`); its hold ECO at commit `c70a79d` sizes the
-  AXI root delay and the north strip's clock thresholds from the arrivals measured on the first
-  build, and routes clean (`runs/top_16_clock_balance_repaired_rtl.rst`). Its sign-off (`signoff run signoff/pimc_top.toml -j 4 --record` at commit `547a1d0`)
-  passes 29 checks: setup +15.6 ps at SS, functional hold +8.9, +10.1 and +3.1 ps at SS, TT
-  and FF, shift hold +1.1 ps at FF, port skew 26.4 ps at SS, IR drop 1.07% (VDD), DRC, LVS,
-  gate-level simulation, bench, coverage and mutants.
-- Flat, both netlists with their extractions (`make flat-timing clock-report clock-slew
-  figures xcheck power-ratio scan-sim` on those databases): func setup +8.0 ps and hold +8.9 ps
-  at SS, hold +4.7 ps at FF, shift hold +4.7 ps at FF; skew across the hierarchy 90.5, 92.2 and
-  95.1 ps at SS, TT and FF; idle standard-cell power 10.0% of full load; the four-state reset
-  check and the scan shift simulation (36 chains, 13,461 bits) pass. The flat clock slew
-  fails: wire-bound slew on a partition net that feeds eight SRAM clock buffers (102.4 ps) and on the top's long tree nets (up to
-  160.0 ps at a group delay chain's first cell); the causes are in
-  `runs/top_16_clock_balance_repaired_rtl.rst`, and both need a new layout from the clock tree.
+The same layout takes two changes of the tree stage for the flat clock slew: in the partition,
+the SRAM clock buffers hang on a feed buffer of their own and long tree nets are shortened
+(`flow/common/cts_finish.tcl`); in the top, the group delay chains start at their feed net's
+driver, long clock nets get repeaters and clock nets are routed on M5 to M7
+(`flow/top/clock_trim.tcl`, `flow/top/route.mk`). Measured on the tree stage alone (placement
+estimate, SS), the worst clock pin went from 91.7 to 49.7 ps in the partition and from 133.4
+to 52.0 ps in the top (`runs/29_correlator_block_exponent.rst`).
+
+- Partition: laid out again from synthesis on the RTL at `fbaa9ec` with the tree stage of commit
+  `380d33b` (`make views-cts-branch views-branch`, `build/branch`, about 2 h 40 min beside other
+  runs). The tree stage's own estimate reads no clock pin over 52 ps. Detailed routing ends with 0
+  violations. The routed base reads -29.9 ps of setup at SS (TNS -1,199 ps) in the flow's final
+  report, and the ECO's sizing brings it to -15.7 ps (TNS -178.9 ps), so setup is open. The
+  worst path runs from the CG engine's scaled operand into `cg_a_i`, logic that the change did
+  not touch. The new netlist placed worse than the last one (-88 ps before repair against -69
+  ps, -49 ps after the tree stage against -15 ps), and its sign-off, slews and views are not yet
+  measured.
+- Top: the last build and sign-off (`build/top_s15`, the hold ECO at commit `c70a79d`, `SIGNOFF
+  PASS pimc_top: 29 passed` at commit `547a1d0`) are on the partition of the previous RTL. The
+  top is synthesized and placed on the new partition's tree-stage views in `build/top`; its tree
+  stage, routing, hold ECO and sign-off wait for the new partition's routed views.
+- Flat figures in the table below are from the previous pair of databases.
 
 Every figure below names its run. Partition figures are from the sign-off of the ECO of
-`build/branch` at commit `e6f514c`, top and flat figures from the hold ECO of `build/top` at
-commit `c70a79d` (`runs/top_16_clock_balance_repaired_rtl.rst`) unless marked. Bench and model
-figures are of the repaired RTL (commit `2ec0c2e`).
+`build/branch` at commit `e6f514c` (now in `build/branch_s15`), top and flat figures from the
+hold ECO of `build/top` at commit `c70a79d` (now in `build/top_s15`,
+`runs/top_16_clock_balance_repaired_rtl.rst`), both of the RTL at commit `2ec0c2e`, unless
+marked. Bench and model figures are of the RTL at commit `fbaa9ec`.
 
 ## Targets and measured results
 
@@ -56,7 +64,7 @@ figures are of the repaired RTL (commit `2ec0c2e`).
 |---|---|---|---|
 | RX latency, pin to pin | at most 30 core cycles | 22 cycles | bench, every run with samples |
 | sustained throughput, slowest branch | at least 61.44 MS/s | 62.51 MS/s | bench `workload` |
-| PIM suppression over the operating range | cancelled power below RX power | 4.1 to 28.0 dB in the third block at -19 to -7 dBFS, bounded by the RX noise (the specification's "Operating range") | bench `workload`, runs/28_rtl_repairs.rst |
+| PIM suppression over the operating range | cancelled power below RX power | 4.3 to 28.0 dB in the third block at -19 to -7 dBFS, bounded by the RX noise; 32.6 to 50.6 dB over blocks 5 and 6 at -5 to 0 dBFS (35.0 to 53.4 dB with two MAC cells) | bench `workload`, `highlevel`, `highlevel_cells2` at commit `fbaa9ec`, runs/29_correlator_block_exponent.rst |
 | partition cells | estimate 27,000; planned 54,000 | 62,205 at synthesis (sign-off) | runs/28_rtl_repairs.rst |
 | partition utilization | 54% at start | 54.13% at start, 63.02% routed | `flow/report/utilization.py` on build/branch (ECO) |
 | partition setup WNS, SS func | 0 | +8.0 ps (sign-off, extracted); +248.9 ps at TT, +318.7 ps at FF | runs/28_rtl_repairs.rst |
@@ -81,35 +89,39 @@ figures are of the repaired RTL (commit `2ec0c2e`).
 Closed:
 - The specification (`doc/specification.rst`), the interface (`doc/interface.rst`) and the
   review table (`doc/design_review.rst`), which covers every finding of the plan's reviews; the
-  findings of the review of the first full pass (C-01 to C-08) and the three repairs of the RTL
-  (C-09 to C-11) each have a row with their status.
+  findings of the review of the first full pass (C-01 to C-08) and the four repairs of the RTL
+  (C-09 to C-12) each have a row with their status.
 - The bit-exact reference model (`model/`) and its generated vectors (`tests/cases/`).
 - The RTL of both levels at full size, frozen at commit `7bd5bed` with the outline
   (partition 64.152 x 255.69 um, die 580.77 x 281.07 um, within the limits' outline goals),
   with one change after the freeze in the partition for setup (commit `b1b1351`, recorded in
-  the specification with its bench, coverage and mutant results) and the repairs of commit
-  `2ec0c2e` (`runs/28_rtl_repairs.rst`). Coverage and mutants are part of CI.
-- The solver's solve-time figures, measured on today's RTL by its unit test
-  (`make solver-test`, part of CI, `runs/26_solve_time.rst`). With the rounded correlation
-  products, none of the test's 1,531 solves at its CI seeds ends on a division error; with
-  the truncated ones, 39 and 68 of about 11,000 did in its longer sweeps, and most at the
-  reset `DIAG_LOAD` (`runs/28_rtl_repairs.rst`).
-- The top-level testbench (`tb/`): twelve runs, all passing on the repaired RTL, bit-exact
-  against the model, mutants within the bars, coverage above 90% at both levels.
+  the specification with its bench, coverage and mutant results), the repairs of commit
+  `2ec0c2e` (`runs/28_rtl_repairs.rst`) and the block exponent of commits `4440559` and
+  `fbaa9ec` (`runs/29_correlator_block_exponent.rst`). Coverage and mutants are part of CI.
+- The solver's solve-time figures, measured by its unit test (`make solver-test`, part of CI,
+  `runs/26_solve_time.rst`), which passes on the RTL at `fbaa9ec` at both MAC_CELLS values with
+  no division error in its solves at the CI seeds.
+- The top-level testbench (`tb/`): fourteen runs, all passing on the RTL at `fbaa9ec`, bit-exact
+  against the model, among them `highlevel` at -5 to 0 dBFS and `highlevel_cells2` on a build
+  with two MAC cells. Sign-off's bench takes twelve of them (it judges at most twelve), and CI
+  runs the other two. On that RTL, sign-off's function groups
+  (`--only lock,design,bench,coverage,mutants`) pass at both levels: coverage 99.0% of lines and
+  97.9% of branches in the partition, 99.1% and 98.2% at the top; mutants caught 29 of 30 and
+  16 of 20 in the partition, 27 of 30 and 18 of 20 at the top.
 - Scan chains stitched by location and clock group at both levels
   (`flow/common/scan_stitch.tcl`); the scan shift simulation passes on the signed-off partition's
   netlist (4 chains, 1,026 bits, `make scan-sim-branch`) and on the signed-off top with its
   partitions (36 chains, 13,461 bits, `make scan-sim`). The four-state reset check passes on
   the same pair (`make xcheck`, 1,424 half-cycle checks).
-- The partition (`pimc_branch`) on the repaired RTL: `SIGNOFF PASS` on the ECO of `build/branch`
-  (`runs/28_rtl_repairs.rst`), as on the RTL before the repair (`build/branch_s10`,
+- The partition (`pimc_branch`) on the RTL of commit `2ec0c2e`: `SIGNOFF PASS` on the ECO of
+  `build/branch`, now `build/branch_s15` (`runs/28_rtl_repairs.rst`), as on the RTL before that repair (`build/branch_s10`,
   `runs/25_partition_rebuild_on_logic_fix.rst`). Its clock skew (106.7 ps in the review, 49.1 ps
   now), clock slew (132.2 ps at TT before, 36.6 ps now), data slew (7 pins before, none now),
   setup (-80.7 ps in the review, +8.0 ps now) and hold buffering (9.46% of its cell area in the
   review, 2.30% now) are closed. The partition's floorplan settings name the clock layers that
   global routing uses (C-07).
-- The top (`pimc_top`) on the repaired RTL: `SIGNOFF PASS` with 29 checks passed on the hold
-  ECO of `build/top` (`runs/top_16_clock_balance_repaired_rtl.rst`), with flat timing, skew
+- The top (`pimc_top`) on the RTL of commit `2ec0c2e`: `SIGNOFF PASS` with 29 checks passed on
+  the hold ECO of `build/top`, now `build/top_s15` (`runs/top_16_clock_balance_repaired_rtl.rst`), with flat timing, skew
   across the hierarchy, the idle power ratio, the four-state reset check and the scan shift
   simulation passing on that pair of databases (review rows C-03 and C-08).
 - On the top built on the earlier partition (`runs/top_10_signoff.rst`): its VSS drop (C-05),
@@ -120,11 +132,16 @@ Closed:
   SPEF per corner, SDC per mode, the flat clock report per partition and SRAM, the power
   figures and a manifest. It ran on the signed-off pair (partition ECO of `build/branch`, hold
   ECO of `build/top`): 30 files, the GDS read-back's 14 checks passing.
-- `make ci`, mutants included, passes through `.ci/run` on a fresh clone of commit `44a0094`
-  with an empty home folder: 8 passed, 0 failed, in 1,097 s (18 min 17 s), beside the hand-off
-  run.
+- `make ci`, mutants included, passes through `.ci/run` on a fresh clone of commit `77fec7a`
+  with an empty home folder: 9 passed, 0 failed, in 3,203 s at low priority beside the
+  partition's routing and sign-off runs (1,097 s on `44a0094` beside a lighter load). The run
+  of `0225d4a` failed sign-off's design check on thirteen bench runs, which `77fec7a` mends.
 
 Open (each is on `signoff/pending` where sign-off judges it):
+- The layout of the RTL at commit `fbaa9ec` and its sign-off at both levels.The partition routes clean and misses
+  setup by 15.7 ps at SS after its ECO (flow report); it needs a further setup repair, then its
+  views, the top's tree stage, routing and hold ECO on them, and sign-off of both levels and
+  the flat checks.
 - Flat clock-tree slew (`make clock-slew`): 125 pins over the constraints' 75 ps at SS, 57 at
   TT and 49 at FF, in func and shift alike. In each partition 13 pins at SS, the worst
   `sram_clkbuf_8` and `_9` at 102.4 ps: the tree stage hangs each SRAM pin's buffer on the feed
@@ -137,9 +154,12 @@ Open (each is on `signoff/pending` where sign-off judges it):
 - Partition clock tree (C-01): the partition's own tree takes 273.0 ps at SS against the 240 ps
   share of the plan; flat, every clock pin is within its insertion limit (555.3 ps at most at
   SS against 595 ps) and the skew across the hierarchy passes at every corner.
-- Mutants that survive within the bars on the repaired RTL: 4 of 50 at the top and 5 of 50 in
-  the partition. Seven change no port in any bench run, and two show only for a `CTRL` write in one
-  exact core cycle, which the documents leave open; `runs/28_rtl_repairs.rst` argues each.
+- Mutants that survive within the bars on the RTL at `fbaa9ec`: 5 of 50 at the top and 5 of 50
+  in the partition. Nine are the survivors that `runs/28_rtl_repairs.rst` argues, drawn again
+  under new numbers. The new one, top 109 (the pending update left out of bank 0's busy flag),
+  is argued in `runs/29_correlator_block_exponent.rst`: with one MAC cell and samples at least
+  17 cycles apart, the last update of a block has left the array's issue before its boundary, so
+  no bench run of the as-built RTL can reach it. No test was added for it.
 
 ## Using the repository
 
