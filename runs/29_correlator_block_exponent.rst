@@ -163,5 +163,19 @@ The placement of the new netlist is worse at the CG operand paths, the basis gen
 multiplies and the register reply mux, none of which the change touched. Among the 400 worst
 endpoints after the tree stage, those in the MAC cell are its partial-product registers, not the
 product register behind the new shifter. Setup stays open in the partition and
-needs a further repair before its views go to the top. Not run here: the partition's sign-off,
-the routed clock slews, the top's layout on the new views, the flat checks and the hand-off.
+needs a further repair before its views go to the top. The ECO's sizing stalled at -14.8 ps on
+the CG engine's adder paths behind a gated clock.
+
+Its sign-off (``signoff run signoff/pimc_branch.toml -j 4 --record``) gives ``SIGNOFF FAIL
+pimc_branch: 27 passed; failed: slack``:
+
+.. code-block:: text
+
+   -0.015657 ns (at least 0), u_adaptation.u_cg_engine.scaled_i[0][1]$_DFF_P_/QN to
+   u_adaptation.cg_a_i[8]$_SDFF_PN0_/D; 30 of 15543 endpoints miss, by 0.1789 ns in all
+
+Hold is +21.1, +15.0 and +7.1 ps at SS, TT and FF, the IR drop 0.366%, the flops' clock latency
+282.0 ps and skew 60.5 ps, their clock slew 38.2 ps, and DRC, LVS, gate-level simulation, bench,
+coverage and mutants pass. Not run here: the flat clock slew, the top's layout on the new views
+(started on the views of this failing partition after the landing), the flat checks and the
+hand-off.

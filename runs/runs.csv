@@ -69,3 +69,4 @@ top_16_clock_balance_repaired_rtl,2026-12-28,top sign-off SIGNOFF PASS (29 passe
 top_16_clock_balance_repaired_rtl,2026-12-28,flat timing of top and partitions (func SS setup; hold func FF and shift FF),8.0,0.0,4.7,,,,
 29_correlator_block_exponent,2026-12-28,partition routed base on fbaa9ec with the new tree stage (flow's finish report),-29.9,-1199.4,,,0,,
 29_correlator_block_exponent,2026-12-28,partition ECO on that base (flow's finish report),-15.7,-178.9,,,0,10485,
+29_correlator_block_exponent,2026-12-28,partition sign-off SIGNOFF FAIL on slack (27 passed; setup func SS; hold func FF),-15.7,-178.9,7.1,,0,9575.8,62557

@@ -14,7 +14,7 @@ at 1.0625 GHz (941 ps).
 **Status: the RTL at commit `fbaa9ec` gives the correlator a block exponent, so adaptation
 works at every TX level up to full scale, and is verified (bench, model, solver test, CI). Its
 layout is under way and not signed off: the partition is laid out again from synthesis and routes clean,
-but misses setup by 15.7 ps at SS in the flow's final report, and its sign-off has not run. The top has not yet been laid out on the
+but its sign-off fails on setup alone (-15.7 ps at SS on 30 endpoints, 27 checks passed). The top has not yet been laid out on the
 new partition. The last sign-offs (`SIGNOFF PASS` at both levels) are of the RTL before this
 change and no longer describe the design. The flat clock slew stays open on
 `signoff/pending` until the new layout of both levels is measured.**
@@ -44,8 +44,12 @@ to 52.0 ps in the top (`runs/29_correlator_block_exponent.rst`).
   report, and the ECO's sizing brings it to -15.7 ps (TNS -178.9 ps), so setup is open. The
   worst path runs from the CG engine's scaled operand into `cg_a_i`, logic that the change did
   not touch. The new netlist placed worse than the last one (-88 ps before repair against -69
-  ps, -49 ps after the tree stage against -15 ps), and its sign-off, slews and views are not yet
-  measured.
+  ps, -49 ps after the tree stage against -15 ps). Its sign-off (`signoff run
+  signoff/pimc_branch.toml -j 4 --record` on the ECO at commit `bf290df`, `runs/signoff.csv`)
+  gives `SIGNOFF FAIL` on slack alone: setup -15.7 ps at SS (30 of 15,543 endpoints, -178.9 ps
+  in all), +232.0 ps at TT and +307.1 ps at FF; hold +21.1, +15.0 and +7.1 ps at SS, TT and FF.
+  DRC, LVS, IR drop (0.366%), clocks (latency 282.0 ps, skew 60.5 ps, slew at the flops 38.2 ps),
+  gate-level simulation, bench, coverage and mutants pass.
 - Top: the last build and sign-off (`build/top_s15`, the hold ECO at commit `c70a79d`, `SIGNOFF
   PASS pimc_top: 29 passed` at commit `547a1d0`) are on the partition of the previous RTL. The
   top is synthesized and placed on the new partition's tree-stage views in `build/top`; its tree
@@ -138,8 +142,8 @@ Closed:
   of `0225d4a` failed sign-off's design check on thirteen bench runs, which `77fec7a` mends.
 
 Open (each is on `signoff/pending` where sign-off judges it):
-- The layout of the RTL at commit `fbaa9ec` and its sign-off at both levels.The partition routes clean and misses
-  setup by 15.7 ps at SS after its ECO (flow report); it needs a further setup repair, then its
+- The layout of the RTL at commit `fbaa9ec` and its sign-off at both levels.The partition routes clean and its sign-off
+  fails on setup alone (-15.7 ps at SS after its ECO); it needs a further setup repair, then its
   views, the top's tree stage, routing and hold ECO on them, and sign-off of both levels and
   the flat checks.
 - Flat clock-tree slew (`make clock-slew`): 125 pins over the constraints' 75 ps at SS, 57 at
