@@ -164,6 +164,7 @@ VECTOR_SHIFT = 4
 EXPONENT_TARGET = 26
 EXPONENT_MAX = 8
 EXPONENT_MIN = -3
+EXPONENT_SLACK = 4
 
 
 def round_shift(value, amount):
@@ -180,6 +181,15 @@ def next_exponent(exponent, peak, saturated=False):
     if saturated:
         return EXPONENT_MAX
     return min(EXPONENT_MAX, max(EXPONENT_MIN, exponent + peak.bit_length() - 1 - EXPONENT_TARGET))
+
+
+# A block is not solved when a sum saturated, or when its exponent lies more than
+# EXPONENT_SLACK above what its own level needs: E > EXPONENT_MIN + EXPONENT_SLACK and no
+# word that it wrote reaches bit EXPONENT_TARGET - EXPONENT_SLACK.
+def unsound(bank):
+    low = (bank.exponent - EXPONENT_MIN > EXPONENT_SLACK
+           and bank.peak < 1 << (EXPONENT_TARGET - EXPONENT_SLACK))
+    return bank.saturated or low
 
 
 def accumulate(bank, old, update, first):
@@ -439,7 +449,7 @@ class Branch:
         self.fill ^= 1
         self.block_index = 0
         self.block_length = None
-        if bank.saturated:
+        if unsound(bank):
             self.count("discard")
             return
         iterations = decode_iterations((self.ctrl >> 4) & 0xF)

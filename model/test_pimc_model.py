@@ -431,11 +431,12 @@ def test_suppression_by_level():
               % (sigma, figure, noise, exponent, counters["discard"], counters["diverr"],
                  peak.bit_length() - 1, np.log2(max(fifth, 1))))
         assert figure < bar and counters["diverr"] == 0, (sigma, figure)
-        assert counters["discard"] <= 1, (sigma, counters["discard"])
+        assert counters["discard"] <= 2, (sigma, counters["discard"])
 
 
 def test_suppression_at_full_scale():
-    # Block 0 saturates from the starting exponent and is the only block not solved
+    # Block 0 saturates from the starting exponent. Block 1, summed at E = 8, is not solved
+    # either where its own level needs an exponent more than four lower.
     cases = [("gaussian", 23200), ("uniform", 32767), ("tones", 32767), ("tones", 29000)]
     for mac_cells in (1, 2):
         for kind, level in cases:
@@ -443,7 +444,7 @@ def test_suppression_at_full_scale():
             print("  %s at %d, %d MAC cells: %.1f dB, exponent %d, %d discarded, %d solves"
                   % (kind, level, mac_cells, figure, exponent, counters["discard"], counters["solve"]))
             assert figure < -30.0 and counters["diverr"] == 0, (kind, level, mac_cells, figure)
-            assert counters["discard"] <= 1 and counters["solve"] >= 4, (kind, level, mac_cells)
+            assert counters["discard"] <= 2 and counters["solve"] >= 4, (kind, level, mac_cells)
 
 
 def test_low_levels():
@@ -498,6 +499,56 @@ def test_saturated_block():
     print("  exponents by block:", exponents, "discarded", branch.counters["discard"])
     assert exponents[:4] == [-3, -3, -3, -3] and exponents[4] > 0
     assert branch.counters["discard"] >= 1 and branch.counters["solve"] == 5 - branch.counters["discard"]
+
+
+def test_low_block():
+    # a block summed more than four bits above its own level is not solved
+    bank = model.Bank()
+    bank.exponent = 2
+    bank.peak = (1 << 22) - 1
+    assert model.unsound(bank)
+    bank.peak = 1 << 22
+    assert not model.unsound(bank)
+    bank.exponent = 1
+    bank.peak = 5
+    assert not model.unsound(bank)
+    bank.exponent = 8
+    bank.peak = 0
+    assert model.unsound(bank)
+
+
+def test_level_fall():
+    # After a fall from -5 to 0 dBFS to about -21 dBFS, no 512-sample window may lose to the RX
+    fall = 5 * 1024 + 310
+    count = fall + 5 * 1024
+    for mac_cells in (1, 2):
+        for high, low, seed in ((13000, 2070, 1), (18000, 1950, 2), (23200, 1840, 3)):
+            rng = np.random.default_rng(seed)
+            branch = model.Branch(mac_cells)
+            branch.write(model.DIAG_LOAD, 16 if seed % 2 else 64)
+            branch.write(model.CTRL, 1 | (12 << 4) | (4 << 8))
+            coefficients = fixed_pim(rng)
+            own = transmit(rng, "gaussian", high, fall) + transmit(rng, "gaussian", low, count - fall)
+            partner = transmit(rng, "gaussian", high, fall) + transmit(rng, "gaussian", low, count - fall)
+            history = [[(0, 0)] * model.KERNELS for _ in range(model.TAPS)]
+            windows = []
+            rx_power = cancel_power = 0
+            for n in range(count):
+                history = [model.kernels(own[n], partner[n])] + history[:model.TAPS - 1]
+                total = model.estimate_sum(coefficients, model.basis(history))
+                noise = [int(v) for v in rng.integers(-3, 4, 2)]
+                y = tuple(model.sat16(((part + (1 << 15)) >> 16) + extra) for part, extra in zip(total, noise))
+                out = branch.normal_sample(own[n], partner[n], y, n == 0, False)
+                if n >= fall:
+                    rx_power += y[0] ** 2 + y[1] ** 2
+                    cancel_power += out[0] ** 2 + out[1] ** 2
+                    if (n - fall) % 512 == 511:
+                        windows.append(10 * np.log10(rx_power / max(cancel_power, 1)))
+                        rx_power = cancel_power = 0
+            print("  %d to %d, %d MAC cells: windows from %.1f to %.1f dB, %d discarded"
+                  % (high, low, mac_cells, min(windows), max(windows), branch.counters["discard"]))
+            assert min(windows) > 0.0, (high, low, mac_cells, windows)
+            assert branch.counters["diverr"] == 0
 
 
 def test_early_and_gaps():

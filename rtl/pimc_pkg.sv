@@ -19,9 +19,11 @@ package pimc_pkg;
   localparam int MATRIX_SHIFT = 3;
   localparam int VECTOR_SHIFT = 4;
 
-  // block exponent range and the peak bit that it aims at
+  // block exponent range, the peak bit that it aims at, and how many bits a block's
+  // exponent may lie above what its own level needs before the block is not solved
   localparam int EXPONENT_MIN = -3;
   localparam int EXPONENT_MAX = 8;
   localparam int EXPONENT_TARGET = 26;
+  localparam int EXPONENT_SLACK = 4;
 
 endpackage

@@ -179,7 +179,7 @@ module adaptation (
 
   // connect the array and the solver
   logic [1:0]              bank_busy;
-  logic [1:0]              bank_saturated;
+  logic [1:0]              bank_unsound;
   logic                    correlation_busy;
   logic                    step_request;
   logic                    step_busy;
@@ -220,7 +220,7 @@ module adaptation (
     .rx_i               (rx_i),
     .rx_q               (rx_q),
     .bank_busy          (bank_busy),
-    .bank_saturated     (bank_saturated),
+    .bank_unsound       (bank_unsound),
     .correlation_busy   (correlation_busy),
     .step_request       (step_request),
     .step_busy          (step_busy),
@@ -260,7 +260,7 @@ module adaptation (
     .active_i             (active_i),
     .active_q             (active_q),
     .bank_ready           (!bank_busy[solve_bank]),
-    .bank_saturated       (bank_saturated[solve_bank]),
+    .bank_unsound         (bank_unsound[solve_bank]),
     .running              (cg_running),
     .division_pending     (division_pending),
     .result_start         (result_start),

@@ -10,7 +10,7 @@ module cg_engine (
   input  logic [215:0]                         active_i,
   input  logic [215:0]                         active_q,
   input  logic                                 bank_ready,
-  input  logic                                 bank_saturated,
+  input  logic                                 bank_unsound,
   output logic                                 running,
   output logic                                 division_pending,
   output logic                                 result_start,
@@ -112,6 +112,32 @@ module cg_engine (
       saturate18 = 18'h20000;
     end else begin
       saturate18 = value[17:0];
+    end
+  endfunction
+
+  // Add the load to the low 18 bits alone and only test the upper bits, so that no
+  // 33-bit carry chain sits between the scaled entry and the cell operand.
+  function automatic logic [17:0] load_saturate18(input logic signed [31:0] value, input logic [16:0] load);
+    logic [18:0] low_sum;
+    logic [13:0] high;
+    logic        carry;
+    logic        high_zero;
+    logic        high_ones;
+    logic        upper_zero;
+    logic        upper_ones;
+    low_sum = {1'b0, value[17:0]} + {2'b0, load};
+    carry = low_sum[18];
+    high = value[31:18];
+    high_zero = (high == 14'h0000);
+    high_ones = (high == 14'h3fff);
+    upper_zero = carry ? high_ones : high_zero;
+    upper_ones = !carry && high_ones;
+    if ((upper_zero && !low_sum[17]) || (upper_ones && low_sum[17])) begin
+      load_saturate18 = low_sum[17:0];
+    end else if (!high[13] || (carry && high_ones)) begin
+      load_saturate18 = 18'h1ffff;
+    end else begin
+      load_saturate18 = 18'h20000;
     end
   endfunction
 
@@ -249,7 +275,7 @@ module cg_engine (
       LOAD: begin
         follow = DIAGONAL;
         advance = bank_ready;
-        finish_skip = bank_ready && bank_saturated;
+        finish_skip = bank_ready && bank_unsound;
       end
       DIAGONAL: begin
         follow = START_ROWS;
@@ -644,12 +670,8 @@ module cg_engine (
 
   always_comb begin
     for (int l = 0; l < 2; l++) begin
-      if (stage_lane_diagonal[4][l]) begin
-        normal_i[l] = saturate18(33'(scaled_i[l]) + 33'(diag_hold));
-      end else begin
-        normal_i[l] = saturate18(33'(scaled_i[l]));
-      end
-      normal_q[l] = saturate18(33'(scaled_q[l]));
+      normal_i[l] = load_saturate18(scaled_i[l], stage_lane_diagonal[4][l] ? diag_hold : 17'd0);
+      normal_q[l] = load_saturate18(scaled_q[l], 17'd0);
     end
   end
 
@@ -846,10 +868,18 @@ module cg_engine (
     end
   end
 
+  // Carry the add or subtract choice with the step, since the phase decode is too slow
+  // for the update adder. A phase never changes with a step in the pipeline.
+  logic               subtract;
+  logic               step_subtract;
+
+  assign subtract = (phase == UPDATE_R_LOW) || (phase == UPDATE_R_HIGH);
+
   always_ff @(posedge clk) begin
     if (stage_valid[STEP_STAGE] && update_phase) begin
       step_i <= saturate32(step_wide_i);
       step_q <= saturate32(step_wide_q);
+      step_subtract <= subtract;
     end
   end
 
@@ -859,13 +889,10 @@ module cg_engine (
   logic [1:0]         update_vector;
   logic signed [33:0] update_sum_i;
   logic signed [33:0] update_sum_q;
-  logic               subtract;
-
-  assign subtract = (phase == UPDATE_R_LOW) || (phase == UPDATE_R_HIGH);
 
   always_ff @(posedge clk) begin
     if (stage_valid[UPDATE_STAGE] && update_phase) begin
-      if (subtract) begin
+      if (step_subtract) begin
         update_sum_i <= 34'($signed(vector_hold[31:0])) - 34'($signed(step_i));
         update_sum_q <= 34'($signed(vector_hold[63:32])) - 34'($signed(step_q));
       end else begin

@@ -12,7 +12,7 @@ module mac_array (
   input  logic [15:0]                          rx_i,
   input  logic [15:0]                          rx_q,
   output logic [1:0]                           bank_busy,
-  output logic [1:0]                           bank_saturated,
+  output logic [1:0]                           bank_unsound,
   output logic                                 correlation_busy,
   input  logic                                 step_request,
   input  logic                                 step_busy,
@@ -184,6 +184,7 @@ module mac_array (
   logic [30:0] block_peak;
   logic        block_overflow;
   logic [30:0] write_peak;
+  logic [1:0]  bank_saturated;
   logic [1:0]  write_overflow;
 
   function automatic logic [3:0] next_shift(input logic [3:0] shift, input logic [30:0] peak);
@@ -204,23 +205,41 @@ module mac_array (
     end
   endfunction
 
+  // A block is unsound when a sum saturated, or when its shift exceeds what its own level
+  // needs by more than EXPONENT_SLACK bits: its shift is above EXPONENT_SLACK and no word
+  // that it wrote reaches bit EXPONENT_TARGET - EXPONENT_SLACK.
+  localparam int EXPONENT_SLACK = pimc_pkg::EXPONENT_SLACK;
+  localparam int LOW_BIT = EXPONENT_TARGET - EXPONENT_SLACK;
+
+  logic [3:0] shift_next;
+  logic [1:0] bank_low;
+  logic       write_high;
+
+  always_comb begin
+    if (take_fresh) begin
+      shift_next = '0;
+    end else if (block_overflow) begin
+      shift_next = 4'(SHIFT_MAX);
+    end else begin
+      shift_next = next_shift(block_shift, block_peak);
+    end
+  end
+
+  assign write_high = |write_peak[30:LOW_BIT];
+
   always_ff @(posedge clk) begin
     if (reset) begin
       block_shift <= '0;
       block_peak <= '0;
       block_overflow <= 1'b0;
       bank_saturated <= '0;
+      bank_low <= '0;
     end else if (take_sample && take_first) begin
-      if (take_fresh) begin
-        block_shift <= '0;
-      end else if (block_overflow) begin
-        block_shift <= 4'(SHIFT_MAX);
-      end else begin
-        block_shift <= next_shift(block_shift, block_peak);
-      end
+      block_shift <= shift_next;
       block_peak <= '0;
       block_overflow <= 1'b0;
       bank_saturated[take_bank] <= 1'b0;
+      bank_low[take_bank] <= (shift_next > 4'(EXPONENT_SLACK));
     end else begin
       block_peak <= block_peak | write_peak;
       block_overflow <= block_overflow || (|write_overflow);
@@ -228,9 +247,14 @@ module mac_array (
         if (write_overflow[b]) begin
           bank_saturated[b] <= 1'b1;
         end
+        if (write_high && (tag_bank[STAGES] == 1'(b))) begin
+          bank_low[b] <= 1'b0;
+        end
       end
     end
   end
+
+  assign bank_unsound = bank_saturated | bank_low;
 
   // map an accumulator word to its R or p entry
   function automatic logic [8:0] decode_entry(input logic lane, input logic [5:0] address);
