@@ -132,7 +132,9 @@ offset name             type reset       fields
                                          ended
 0x10   MISMATCH_COUNT   RO   0           [15:0] normal samples with a TX valid low, saturating
 0x14   EARLY_COUNT      RO   0           [15:0] early samples, saturating
-0x18   DISCARD_COUNT    RO   0           [15:0] blocks discarded by an overrun or a saturated sum, saturating
+0x18   DISCARD_COUNT    RO   0           [15:0] blocks discarded by an overrun or not solved
+                                         because their statistics do not fit (Hodder-PIMC
+                                         specification, Blocks), saturating
 0x1C   HANDOVER_COUNT   RO   0           [15:0] solver hand-overs to the active set, saturating
 0x20   DIVERR_COUNT     RO   0           [15:0] solves ended by a division error, saturating
 0x24   SOLVE_COUNT      RO   0           [15:0] solves that ran all iterations, saturating

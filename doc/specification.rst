@@ -185,13 +185,31 @@ MAC cells (256 updates) a diagonal entry stays below 2^38 before the exponent's 
 below 2^30 with ``E = 8``, and by the Cauchy-Schwarz inequality so does every other entry
 of R and p. No sum can saturate with ``E = 8``.
 
-A block in which any sum saturated is not solved, because its statistics no longer describe
-the block. At its boundary the banks swap as usual, and the solve that starts on it ends
-before its first read of the bank. It hands over nothing, counts in neither
-``SOLVE_COUNT`` nor ``DIVERR_COUNT``, and ``DISCARD_COUNT`` rises by one. This happens to
-block 0 when adaptation starts above about -10 dBFS RMS, and to a block whose level rises
-well above that of the block before it. The next block then has ``E = 8`` and cannot
-saturate, and the block after that is back at the exponent that its level needs.
+A block is not solved when its statistics no longer describe it. That is the case when any
+sum of the block saturated, and when its exponent lies more than four above what its own
+level needs:
+
+.. code-block:: text
+
+   unsound = (any sum of the block saturated) or (E > 1 and h < 22)
+
+At such an exponent the products of basis terms of a few LSB round to zero, and R and p
+would come from the few largest samples of the block. At the boundary of an unsound block
+the banks swap as usual, and the solve that starts on it ends before its first read of the
+bank. It hands over nothing, counts in neither ``SOLVE_COUNT`` nor ``DIVERR_COUNT``, and
+``DISCARD_COUNT`` rises by one. The next block takes its exponent from the unsound block as
+from any other, so it is back at the exponent that its level needs, or at ``E = 8`` after a
+saturated block.
+
+Block 0 saturates when adaptation starts above about -7 dBFS RMS (-8 dBFS with two MAC
+cells), and a block saturates when its level rises well above that of the block before it.
+Block 1, summed at ``E = 8``, then lies too far above its own level from there up to about
+-5 dBFS (-6 dBFS with two MAC cells) and is not solved either. After the TX level falls,
+the first whole block at the new level is summed at the old level's exponent. It is not
+solved where that exponent lies more than four above what the new level needs, as after a
+fall of more than about 8 to 10 dB from -3 dBFS or higher. After a fall from -3 to -21 dBFS,
+for example, that block is summed at ``E = 3`` where its level needs -3, and the block after
+it is solved at ``E = -3``.
 
 Operating range
 ~~~~~~~~~~~~~~~
@@ -214,9 +232,12 @@ TX level      RX power (LSB RMS)  suppression (dB)
 
 The testbench's highlevel run drives every branch at -5 to 0 dBFS RMS (Gaussian), with
 uniform samples up to full scale or with two tones of up to full-scale peak, and PIM
-coefficients of up to 8,000 per part. Block 0 saturates and is
-discarded on every branch, and blocks 5 and 6 show 32.6 to 50.6 dB of suppression, and 35.0
-to 53.4 dB on a build with two MAC cells (run ``highlevel_cells2``).
+coefficients of up to 8,000 per part. Block 0 saturates and is discarded on every branch,
+and blocks 5 and 6 show 32.6 to 50.6 dB of suppression, and 35.0 to 53.4 dB on a build with
+two MAC cells (run ``highlevel_cells2``). 310 samples into block 7 every stream falls to
+-21.75 to -21 dBFS, where its RX is about 4 LSB RMS. In the ten 512-sample windows from the
+fall, RX power over cancelled power is 4.2 to 35 dB on every stream (4.1 to 35 dB with two
+MAC cells), and the first whole block at the low level is not solved.
 
 The model's own tests run one branch for seven blocks with twelve iterations, the PIM
 coefficients random up to 8,000 per part and an RX noise of up to 3 LSB, and measure blocks
@@ -225,20 +246,36 @@ coefficients random up to 8,000 per part and an RX noise of up to 3 LSB, and mea
 =================================== ======= ======= ======= ======= ======= ======= ======= =======
 TX standard deviation per part      2,700   4,000   6,700   10,000  13,000  16,000  20,000  23,200
 TX level (dBFS RMS)                 -18.7   -15.3   -10.8   -7.3    -5.0    -3.2    -1.3    -0.0
-suppression (dB)                    13.4    22.4    32.0    38.9    47.5    54.4    55.2    46.2
+suppression (dB)                    13.4    22.4    32.0    38.9    47.7    54.4    55.2    46.2
 RX noise against RX power (dB)      -13.9   -23.7   -34.8   -44.1   -53.7   -61.8   -67.0   -63.5
 block exponent at the end           -3      -3      -3      0       4       4       6       7
 =================================== ======= ======= ======= ======= ======= ======= ======= =======
 
 With uniform samples up to full scale and two tones of full-scale peak, both MAC_CELLS
-values give 41.4 to 44.5 dB. Above -7 dBFS (-8 dBFS with two MAC cells) block 0 is
-discarded, so the first hand-over comes one block later than at lower levels.
+values give 41.4 to 44.5 dB. Where block 0 is not solved (see Blocks), the first hand-over
+comes one block later than at lower levels, and two blocks later where block 1 is not solved
+either.
+
+A fall of the TX level leaves the output below the RX power wherever the PIM is above the
+RX noise, because the first whole block at the new level is not solved when its exponent
+does not fit. The model's fall sweep (``model/fall_sweep.py``) runs one branch at one level
+for 5.3 blocks and at another for five more, with 16 draws a step, and measures RX power over
+cancelled power in 512-sample windows from the step:
+
+============================== =============== ===============
+TX step (dBFS RMS)             one MAC cell    two MAC cells
+============================== =============== ===============
+-6 to 0 to -21 or -22          1.6 to 43.7 dB  1.9 to 44.0 dB
+-3 to -12, -1 to -9            22.4 to 43.8 dB 21.3 to 44.5 dB
+============================== =============== ===============
 
 Below -19 dBFS the basis terms are a few LSB, and with the PIM above the RX noise the
 model still removes 3.8 to 12.9 dB at -40 and -30 dBFS with PIM coefficients up to full
 scale. Where the PIM is below the RX noise, each solve fits part of the noise (twelve
 coefficients on 128 taken samples with one MAC cell), and the cancelled power can exceed
-the RX power by up to 2 dB, as the model shows at -40 dBFS with no PIM above 0.1 LSB.
+the RX power. In the fall sweep at -25 to -40 dBFS, steady or after a fall, it does so by up
+to 3.4 dB over 512 samples and 2.3 dB over 2,048 samples with one MAC cell, and by up to
+1.3 and 0.9 dB with two.
 
 Banks and overrun
 ~~~~~~~~~~~~~~~~~
@@ -653,10 +690,18 @@ partition's next build starts from this RTL.
        power sums are added in carry-save form.
      - power sum into ``mb``, -30.7 ps; issue flags into the multiplies, -24.5 ps
      - as above
+   * - CG engine
+     - The normalize add of ``DIAG_LOAD`` to a scaled entry adds the low 18 bits alone and
+       tests the upper bits for saturation. The update adder takes its add or subtract choice
+       from a flag registered with the step, not from the phase.
+     - scaled entry into ``cg_a_i``, -15.7 ps; phase into ``update_sum``, -15.3 ps
+     - the normalize saturation is proved equal to the 33-bit form
+       (``tests/formal/test_load_saturate.py``), and the bench compares every solve bit for
+       bit with the model
 
 Changes of behaviour after the freeze are specified where the behaviour is: the
-correlator's rounded shifts and block exponent (see Blocks), the copy to staging, which
-is skipped while an apply is pending (see Stopping adaptation), and the AXI divider flop,
-which follows the phase flop, so that the AXI phase is right after separate resets (see
-Resets). The model and the bench vectors follow the RTL, and the partition is laid out
-again from synthesis for each such change.
+correlator's rounded shifts, block exponent and unsolved blocks (see Blocks), the copy to
+staging, which is skipped while an apply is pending (see Stopping adaptation), and the AXI
+divider flop, which follows the phase flop, so that the AXI phase is right after separate
+resets (see Resets). The model and the bench vectors follow the RTL, and the partition is
+laid out again from synthesis for each such change.

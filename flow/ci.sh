@@ -30,6 +30,7 @@ check() {
 check model python3 model/test_pimc_model.py
 check spef-merge python3 tests/flow/test_spef_merge.py
 check load-saturate python3 tests/formal/test_load_saturate.py
+check step-subtract python3 tests/formal/test_step_subtract.py
 check solver make solver-test
 ( check_log=build/ci/signoff_branch.log
   signoff run signoff/pimc_branch.toml --only lock,design,bench,coverage,mutants -j 5 --out build/signoff/ci_branch > "$check_log" 2>&1

@@ -549,33 +549,65 @@ def highlevel(name="highlevel", mac_cells=model.MAC_CELLS):
     case = Case(name, mac_cells)
     rng = np.random.default_rng(7007)
     block = 1024
-    samples = 7 * block
+    high = 7 * block
+    fall = high + 310
+    samples = fall + 5 * block
     for branch in range(model.BRANCHES):
         case.branch_write(branch, model.DIAG_LOAD, 64 if branch in (1, 2, 5, 6) else 16)
     for branch in range(model.BRANCHES):
         case.branch_write(branch, model.CTRL, ctrl_value(1, 12, block_code(block)))
     start = case.cycle + 1000
-    cycles = spaced_cycles(rng, start, samples)
+    cycles = spaced_cycles(rng, start, high)
 
     # Drive Gaussian TX from -5 to 0 dBFS on pairs 0 and 1, uniform on pair 2, two tones on pair 3.
-    tx = [tx_signal(rng, samples, -5.0), tx_signal(rng, samples, -3.0),
-          tx_signal(rng, samples, -1.0), tx_signal(rng, samples, 0.0),
-          uniform_signal(rng, samples, 24000), uniform_signal(rng, samples, 32767),
-          two_tones(rng, samples, 29000), two_tones(rng, samples, 32767)]
+    # The tones are drawn up to the fall at once, since their draws do not depend on the length.
+    tx = [tx_signal(rng, high, -5.0), tx_signal(rng, high, -3.0),
+          tx_signal(rng, high, -1.0), tx_signal(rng, high, 0.0),
+          uniform_signal(rng, high, 24000), uniform_signal(rng, high, 32767),
+          two_tones(rng, fall, 29000), two_tones(rng, fall, 32767)]
 
-    # Build RX from the exact basis with fixed coefficients and a noise of +-3 LSB.
+    # Fix each stream's PIM coefficients and draw its +-3 LSB noise for the first seven blocks
+    coefficients = []
+    noise = []
     for stream in range(model.BRANCHES):
-        coefficients = fixed_coefficients(rng, 8000)
-        rx = np.array(exact_rx(tx[stream], tx[stream ^ 1], coefficients))
-        rx = np.clip(rx + rng.integers(-3, 4, rx.shape), -32768, 32767)
+        coefficients.append(fixed_coefficients(rng, 8000))
+        noise.append(rng.integers(-3, 4, (high, 2)))
+
+    # Continue the high level up to the fall, then drop every stream to its own low level.
+    # Each low level puts the stream's RX at about 4 LSB RMS, twice the RX noise.
+    low_levels = [-21.75, -21.75, -21.5, -21.0, -21.0, -21.25, -21.5, -21.25]
+    tail = [tx_signal(rng, fall - high, -5.0), tx_signal(rng, fall - high, -3.0),
+            tx_signal(rng, fall - high, -1.0), tx_signal(rng, fall - high, 0.0),
+            uniform_signal(rng, fall - high, 24000), uniform_signal(rng, fall - high, 32767)]
+    for stream in range(model.BRANCHES):
+        if stream < len(tail):
+            tx[stream] = np.concatenate([tx[stream], tail[stream]])
+        low = tx_signal(rng, samples - fall, low_levels[stream])
+        tx[stream] = np.concatenate([tx[stream], low])
+        noise[stream] = np.concatenate([noise[stream], rng.integers(-3, 4, (samples - high, 2))])
+
+    # Keep the 17- and 18-cycle spacing through the fall
+    gaps = np.where(rng.uniform(0.0, 1.0, samples - high) < 0.29, 18, 17)
+    cycles = np.concatenate([cycles, cycles[-1] + np.cumsum(gaps)])
+
+    # Build RX from the exact basis with the fixed coefficients and the noise
+    for stream in range(model.BRANCHES):
+        rx = np.array(exact_rx(tx[stream], tx[stream ^ 1], coefficients[stream]))
+        rx = np.clip(rx + noise[stream], -32768, 32767)
         for n, cycle in enumerate(cycles):
             case.event(int(cycle), stream, 1, 1, tx[stream][n], rx[n])
+
+        # Report the low RX level once the taps have let go of the high level
+        settled = rx[fall + model.TAPS - 1:].astype(float)
+        print("  stream %d: TX %.2f dBFS from sample %d, RX %.2f LSB RMS"
+              % (stream, low_levels[stream], fall, np.sqrt(np.mean(np.square(settled)))), flush=True)
 
     for branch in range(model.BRANCHES):
         case.final_branch(branch, counters=("HANDOVER_COUNT", "SOLVE_COUNT", "DIVERR_COUNT",
                                             "DISCARD_COUNT", "STATUS"))
     case.notes.append("TX from -5 to 0 dBFS, uniform and two-tone on all eight streams, block 1024, "
-                      "12 iterations, 7 blocks")
+                      "12 iterations, 7 blocks, then from sample %d every stream at -21.75 to "
+                      "-21 dBFS for 5 blocks" % fall)
     if mac_cells != model.MAC_CELLS:
         case.notes.append("for a build with MAC_CELLS = %d" % mac_cells)
     return case
@@ -589,8 +621,8 @@ def main():
     os.makedirs(CASES, exist_ok=True)
     total = 0
     for build in (workload, blocks, overrun, streams, fullscale, highlevel, highlevel_cells2):
+        print("building %s" % build.__name__, flush=True)
         case = build()
-        print("building %s" % case.name, flush=True)
         top, folder, events, outputs, last = case.save()
         size = sum(os.path.getsize(os.path.join(folder, name)) for name in os.listdir(folder))
         total += size

@@ -7,9 +7,10 @@ module pimc_tb;
   import pimc_tb_pkg::*;
 
   localparam int DEPTH = 128;
-  localparam int SAMPLE_LINES = 65536;
+  localparam int SAMPLE_LINES = 131072;
   localparam int REGISTER_LINES = 8192;
-  localparam int EXPECTED_LINES = 65536;
+  localparam int EXPECTED_LINES = 131072;
+  localparam int EXPECTED_PER_STREAM = 16384;
   localparam int FINAL_LINES = 2048;
   int max_errors = 20;
 
@@ -244,6 +245,13 @@ module pimc_tb;
   real window_rx_energy [8];
   real window_cancel_energy [8];
 
+  // RX and cancel power in consecutive windows of outputs after a TX level fall
+  localparam int FALL_WINDOWS = 10;
+  int fall_first = -1;
+  int fall_width = 512;
+  real fall_rx_energy [8][FALL_WINDOWS];
+  real fall_cancel_energy [8][FALL_WINDOWS];
+
   // tap-0 diagonal of R over the taken samples of block 0
   int diagonal_samples = 0;
   longint diagonal_sum [8][4];
@@ -262,7 +270,7 @@ module pimc_tb;
 
   // expected cancel samples from the model, per stream
   logic [39:0] expected_memory [EXPECTED_LINES];
-  int expected_index [8][8192];
+  int expected_index [8][EXPECTED_PER_STREAM];
   int expected_count [8];
   int expected_next [8];
 
@@ -275,6 +283,10 @@ module pimc_tb;
       outputs_count[stream] = 0;
       window_rx_energy[stream] = 0.0;
       window_cancel_energy[stream] = 0.0;
+      for (int window = 0; window < FALL_WINDOWS; window++) begin
+        fall_rx_energy[stream][window] = 0.0;
+        fall_cancel_energy[stream][window] = 0.0;
+      end
       for (int kernel = 0; kernel < 4; kernel++) begin
         diagonal_sum[stream][kernel] = 0;
       end
@@ -462,6 +474,7 @@ module pimc_tb;
     int latency;
     logic [31:0] expected;
     int line;
+    int window;
     if (queue_count[stream] == 0) begin
       fail($sformatf("stream %0d: cancel sample %08h with no RX sample in flight", stream, value));
       return;
@@ -483,6 +496,12 @@ module pimc_tb;
     if (outputs_count[stream] > window_first && outputs_count[stream] <= window_last + 1) begin
       window_rx_energy[stream] += sample_energy(entry_data[stream][slot][31:0]);
       window_cancel_energy[stream] += sample_energy(value);
+    end
+    if (fall_first >= 0 && outputs_count[stream] > fall_first &&
+        outputs_count[stream] <= fall_first + FALL_WINDOWS * fall_width) begin
+      window = int'(outputs_count[stream] - 1 - fall_first) / fall_width;
+      fall_rx_energy[stream][window] += sample_energy(entry_data[stream][slot][31:0]);
+      fall_cancel_energy[stream][window] += sample_energy(value);
     end
     if (outputs_count[stream] <= diagonal_samples &&
         (outputs_count[stream] - 1) % ((pimc_pkg::MAC_CELLS == 2) ? 4 : 8) == 0) begin
@@ -1070,9 +1089,21 @@ module pimc_tb;
     end
     expected_lines = 0;
     while (expected_lines < EXPECTED_LINES && expected_memory[expected_lines][39:36] < 4'd8) begin
+      if (expected_count[expected_memory[expected_lines][39:36]] >= EXPECTED_PER_STREAM) begin
+        fail($sformatf("case %s holds over %0d model outputs for stream %0d", name,
+                       EXPECTED_PER_STREAM, expected_memory[expected_lines][39:36]));
+        finish_run();
+      end
       expected_index[expected_memory[expected_lines][39:36]][expected_count[expected_memory[expected_lines][39:36]]] = expected_lines;
       expected_count[expected_memory[expected_lines][39:36]]++;
       expected_lines++;
+    end
+
+    // A full memory may have cut the case short
+    if (sample_lines == SAMPLE_LINES || register_lines == REGISTER_LINES ||
+        expected_lines == EXPECTED_LINES || final_lines == FINAL_LINES) begin
+      fail($sformatf("case %s fills a case memory of the bench", name));
+      finish_run();
     end
     $display("case %s: %0d sample lines, %0d register operations, %0d model outputs, %0d final reads",
              name, sample_lines, register_lines, expected_lines, final_lines);
@@ -1266,9 +1297,44 @@ module pimc_tb;
     end
   endtask
 
+  // Print each stream's RX over cancel power in every window after the fall, and fail
+  // a window where the cancelled power exceeds the RX power
+  task automatic check_fall();
+    real ratio;
+    real low_energy;
+    string ratios;
+    for (int stream = 0; stream < 8; stream++) begin
+      if (outputs_count[stream] < fall_first + FALL_WINDOWS * fall_width) begin
+        fail($sformatf("stream %0d: %0d cancel samples, too few for %0d windows of %0d from output %0d",
+                       stream, outputs_count[stream], FALL_WINDOWS, fall_width, fall_first));
+        continue;
+      end
+
+      // Window 0 starts with samples whose taps still hold the high TX level, so take the
+      // low RX level from window 1 on.
+      low_energy = 0.0;
+      for (int window = 1; window < FALL_WINDOWS; window++) begin
+        low_energy += fall_rx_energy[stream][window];
+      end
+      ratios = "";
+      for (int window = 0; window < FALL_WINDOWS; window++) begin
+        ratio = 10.0 * $log10(fall_rx_energy[stream][window] / fall_cancel_energy[stream][window]);
+        ratios = {ratios, $sformatf(" %0.1f", ratio)};
+        if (!(ratio >= 0.0)) begin
+          fail($sformatf("stream %0d: cancelled power above RX power by %0.1f dB over outputs %0d to %0d",
+                         stream, -ratio, fall_first + window * fall_width,
+                         fall_first + (window + 1) * fall_width - 1));
+        end
+      end
+      $display("stream %0d: after the fall RX %0.1f LSB RMS, RX over cancel per %0d outputs:%s dB",
+               stream, $sqrt(low_energy / real'(2 * (FALL_WINDOWS - 1) * fall_width)), fall_width,
+               ratios);
+    end
+  endtask
+
   // high TX level run
 
-  // A block of 1,024 samples at 12 iterations never overruns, so each of the seven block
+  // A block of 1,024 samples at 12 iterations never overruns, so each of the twelve block
   // ends either starts a solve that ends in SOLVE_COUNT or DIVERR_COUNT, or is discarded.
   task automatic run_highlevel(input string name, input int cells);
     logic [15:0] discards;
@@ -1284,9 +1350,10 @@ module pimc_tb;
     end
     $display("case %s on a build with MAC_CELLS = %0d", name, pimc_pkg::MAC_CELLS);
 
-    watchdog_cycles = 190000;
+    watchdog_cycles = 300000;
     window_first = 5 * 1024;
     window_last = 7 * 1024 - 1;
+    fall_first = 7 * 1024 + 310;
     diagonal_samples = 1024;
     run_case(name, 1'b1, 1'b1);
     check_register(CONFIG_ADDR, {20'h0, 4'd8, 4'h0, 4'(cells)}, 32'h00000F0F);
@@ -1294,6 +1361,11 @@ module pimc_tb;
     // Ask for 20 dB over blocks 5 and 6. The model gives 32 to 54 dB on these cases, and a
     // solve on saturated sums leaves the cancelled power near or above the RX power.
     check_suppression(20.0);
+
+    // The TX of every stream falls to -21.75 to -21 dBFS at output 7,478 and stays there for
+    // five blocks. A solve of the first whole block at the low level with the high level's
+    // exponent hands over coefficients that leave the cancelled power above the RX power.
+    check_fall();
 
     // check the block counters
     for (int branch = 0; branch < 8; branch++) begin
@@ -1308,8 +1380,8 @@ module pimc_tb;
       end
       $display("branch %0d: block 0 diagonal up to 2^%0.2f, discards %0d, solves %0d, division errors %0d",
                branch, $ln(real'(largest)) / $ln(2.0), discards, solves, division_errors);
-      if (32'(discards) + 32'(solves) + 32'(division_errors) != 7) begin
-        fail($sformatf("branch %0d: %0d discards, %0d solves and %0d division errors for 7 block ends",
+      if (32'(discards) + 32'(solves) + 32'(division_errors) != 12) begin
+        fail($sformatf("branch %0d: %0d discards, %0d solves and %0d division errors for 12 block ends",
                        branch, discards, solves, division_errors));
       end
 
@@ -1483,9 +1555,11 @@ module pimc_tb;
     start_traffic(2);
     traffic_start = cycle;
 
-    // clear CTRL.adapt of branch 5 while it solves
+    // Clear CTRL.adapt of branch 5 while it solves. On full-scale random words block 0
+    // saturates and block 1, summed at E = 8, lies too far above its level to be solved,
+    // so the first solve starts at the end of block 2, about 13,100 cycles in.
     data = 32'h0;
-    while (!data[0] && cycle < traffic_start + 12000) begin
+    while (!data[0] && cycle < traffic_start + 17000) begin
       read_register(branch_address(5, STATUS), data);
     end
     if (!data[0]) begin

@@ -35,7 +35,7 @@ def prove(folder, fast, label):
     log = result.stdout + result.stderr
     if result.returncode == 0 and "SAT proof finished - no model found: SUCCESS!" in log:
         return True
-    if "failed" in log.lower() or "SAT proof finished - model found" in log:
+    if "SAT proof finished - model found: FAIL!" in log:
         return False
     sys.exit("%s: yosys gave no verdict (exit %d)\n%s" % (label, result.returncode, log[-2000:]))
 
