@@ -255,3 +255,16 @@ Each row gives the finding, what was done and the run that shows where it stands
        the model's
        ``test_suppression_by_level``, ``test_suppression_at_full_scale``, ``test_saturated_block``
        and ``test_low_levels``
+   * - C-13
+     - After the TX level fell by about 17 dB or more, the first whole block at the new level
+       was summed at the old level's exponent. Its products of a few LSB rounded to zero, and
+       the solve on it made the cancelled power up to 14 dB higher than the RX power for one
+       block.
+     - closed in the RTL
+     - A block whose exponent lies more than four above what its own level needs (``E > 1``
+       and no written word reaching bit 22) is not solved, like a saturated block, and counts
+       in ``DISCARD_COUNT``. The next block takes its exponent from that block's peak. The
+       specification's Blocks and Operating range give the rule and the measured falls.
+     - bench ``highlevel`` and ``highlevel_cells2`` (a fall to -21 dBFS after seven blocks,
+       both failing on the RTL before the fix), the model's ``test_level_fall`` and
+       ``test_low_block``, ``model/fall_sweep.py``

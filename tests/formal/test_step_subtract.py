@@ -103,4 +103,20 @@ with tempfile.TemporaryDirectory() as folder:
     if prove(folder, broken, "mutant"):
         sys.exit("FAIL: the proof passed a wrong register")
     print("  not proved, as it must not be")
+
+    # Prove the mutant that loads the choice only outside steps equal at the adder, since the
+    # phase it reads then is the phase of the step that follows
+    outside = engine.replace("""      step_q <= saturate32(step_wide_q);
+      step_subtract <= subtract;
+    end""", """      step_q <= saturate32(step_wide_q);
+    end
+    if (!(stage_valid[STEP_STAGE] && update_phase)) begin
+      step_subtract <= subtract;
+    end""")
+    if outside == engine:
+        sys.exit("FAIL: the load-outside-steps variant does not apply to this RTL")
+    print("proving the variant that loads the choice only outside steps", flush=True)
+    if not prove(folder, outside, "outside"):
+        sys.exit("FAIL: the load-outside-steps variant is not proved equal")
+    print("  proved, so a mutant of that form cannot be caught by any test")
 print("PASS")
