@@ -70,3 +70,5 @@ top_16_clock_balance_repaired_rtl,2026-12-28,flat timing of top and partitions (
 29_correlator_block_exponent,2026-12-28,partition routed base on fbaa9ec with the new tree stage (flow's finish report),-29.9,-1199.4,,,0,,
 29_correlator_block_exponent,2026-12-28,partition ECO on that base (flow's finish report),-15.7,-178.9,,,0,10485,
 29_correlator_block_exponent,2026-12-28,partition sign-off SIGNOFF FAIL on slack (27 passed; setup func SS; hold func FF),-15.7,-178.9,7.1,,0,9575.8,62557
+30_level_fall_and_cg_paths,2026-12-29,partition tree stage on 6ebaff9 (flow's 4_1_cts log after repair; endpoint TNS),-46.2,-1746.4,19.0,,,,
+30_level_fall_and_cg_paths,2026-12-29,partition routed base on 6ebaff9 (flow's finish report),-28.4,-54.4,,,0,,

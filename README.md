@@ -11,23 +11,28 @@ at 1.0625 GHz (941 ps).
 
 ![Routed top of the previous RTL (commit 2ec0c2e), the hold ECO of build/top at commit c70a79d (runs/top_16_clock_balance_repaired_rtl.rst): eight partitions in a row between the south and north strips](doc/images/pimc_top_routed.png)
 
-**Status: the RTL at commit `fbaa9ec` gives the correlator a block exponent, so adaptation
-works at every TX level up to full scale, and is verified (bench, model, solver test, CI). Its
-layout is under way and not signed off: the partition is laid out again from synthesis and routes clean,
-but its sign-off fails on setup alone (-15.7 ps at SS on 30 endpoints, 27 checks passed). The top has not yet been laid out on the
-new partition. The last sign-offs (`SIGNOFF PASS` at both levels) are of the RTL before this
-change and no longer describe the design. The flat clock slew stays open on
-`signoff/pending` until the new layout of both levels is measured.**
+**Status: the RTL at commit `34e015b` gives the correlator a block exponent, so adaptation
+works at every TX level up to full scale, and skips every block whose statistics do not fit
+its level, so a fall of the TX level no longer makes the output worse than no cancellation.
+It is verified (bench, model, proofs, sign-off's function groups). Its layout is under way and
+not signed off: the partition is laid out again from synthesis and routes clean, and its ECO
+and sign-off were still to run at this commit. The top has not been laid out on the new
+partition. The last sign-offs (`SIGNOFF PASS` at both levels) are of an earlier RTL and no
+longer describe the design. The flat clock slew stays open on `signoff/pending` until the new
+layout of both levels is measured.**
 
 The correlator adds its products to 32-bit R and p words with shifts of `3 + E` and `4 + E`,
 rounded half up, where the block exponent `E` (-3 to 8) follows from the largest word of the
-block before. A block whose sums saturated is not solved and counts in `DISCARD_COUNT`. The
+block before. A block is not solved, and counts in `DISCARD_COUNT`, when a sum saturated or
+when its exponent lies more than four above what its own level needs (`E > 1` and no word
+reaching bit 22), as for the first whole block after a fall of the TX level. The
 specification's Blocks and Operating range give the rule and the measured range: from
 -40 dBFS, where the PIM is above the RX noise, to full scale, with 32.6 to 50.6 dB of
-suppression at -5 to 0 dBFS in the bench (35.0 to 53.4 dB with two MAC cells), where the RTL
-before the fix made the output up to 18.6 dB worse than no cancellation
-(`runs/29_correlator_block_exponent.rst`, review row C-12). The earlier repairs of commit
-`2ec0c2e` (review rows C-09 to C-11) stand.
+suppression at -5 to 0 dBFS in the bench (35.0 to 53.4 dB with two MAC cells), and 4.1 to
+35 dB in every 512-sample window after a fall from there to -21 dBFS
+(`runs/29_correlator_block_exponent.rst`, `runs/30_level_fall_and_cg_paths.rst`, review rows
+C-12 and C-13). The same RTL change shortens the two CG engine paths that failed the last
+partition's setup (`load_saturate18` and `step_subtract`, each proved in `tests/formal/`).
 
 The same layout takes two changes of the tree stage for the flat clock slew: in the partition,
 the SRAM clock buffers hang on a feed buffer of their own and long tree nets are shortened
@@ -37,30 +42,26 @@ driver, long clock nets get repeaters and clock nets are routed on M5 to M7
 estimate, SS), the worst clock pin went from 91.7 to 49.7 ps in the partition and from 133.4
 to 52.0 ps in the top (`runs/29_correlator_block_exponent.rst`).
 
-- Partition: laid out again from synthesis on the RTL at `fbaa9ec` with the tree stage of commit
-  `380d33b` (`make views-cts-branch views-branch`, `build/branch`, about 2 h 40 min beside other
-  runs). The tree stage's own estimate reads no clock pin over 52 ps. Detailed routing ends with 0
-  violations. The routed base reads -29.9 ps of setup at SS (TNS -1,199 ps) in the flow's final
-  report, and the ECO's sizing brings it to -15.7 ps (TNS -178.9 ps), so setup is open. The
-  worst path runs from the CG engine's scaled operand into `cg_a_i`, logic that the change did
-  not touch. The new netlist placed worse than the last one (-88 ps before repair against -69
-  ps, -49 ps after the tree stage against -15 ps). Its sign-off (`signoff run
-  signoff/pimc_branch.toml -j 4 --record` on the ECO at commit `bf290df`, `runs/signoff.csv`)
-  gives `SIGNOFF FAIL` on slack alone: setup -15.7 ps at SS (30 of 15,543 endpoints, -178.9 ps
-  in all), +232.0 ps at TT and +307.1 ps at FF; hold +21.1, +15.0 and +7.1 ps at SS, TT and FF.
-  DRC, LVS, IR drop (0.366%), clocks (latency 282.0 ps, skew 60.5 ps, slew at the flops 38.2 ps),
-  gate-level simulation, bench, coverage and mutants pass.
+- Partition: laid out again from synthesis on the RTL at `34e015b` (`make views-branch`,
+  `build/branch`). The tree stage's estimate reads no clock pin over 52 ps and -46.2 ps of setup
+  at SS, on multiplier paths that a launch 40 to 58 ps later than the capture pushes over.
+  Detailed routing ends with 0 violations, and the routed base reads -28.4 ps of setup at SS
+  on two endpoints (TNS -54.4 ps, against -1,199 ps on the last build) in the flow's final
+  report. The clock ECO (`make eco-branch`) and the partition's sign-off were started at this
+  commit and have no result in it (`runs/30_level_fall_and_cg_paths.rst`).
+- The partition's previous layout, on the RTL at `fbaa9ec`, gave `SIGNOFF FAIL` on setup alone
+  (-15.7 ps at SS on 30 endpoints, the two CG engine paths that `34e015b` shortens) with 27
+  checks passed (`runs/signoff.csv`).
 - Top: the last build and sign-off (`build/top_s15`, the hold ECO at commit `c70a79d`, `SIGNOFF
-  PASS pimc_top: 29 passed` at commit `547a1d0`) are on the partition of the previous RTL. The
-  top is synthesized and placed on the new partition's tree-stage views in `build/top`; its tree
-  stage, routing, hold ECO and sign-off wait for the new partition's routed views.
+  PASS pimc_top: 29 passed` at commit `547a1d0`) are on the partition of an earlier RTL. Its
+  tree stage, routing, hold ECO and sign-off wait for the new partition's routed views.
 - Flat figures in the table below are from the previous pair of databases.
 
 Every figure below names its run. Partition figures are from the sign-off of the ECO of
 `build/branch` at commit `e6f514c` (now in `build/branch_s15`), top and flat figures from the
 hold ECO of `build/top` at commit `c70a79d` (now in `build/top_s15`,
 `runs/top_16_clock_balance_repaired_rtl.rst`), both of the RTL at commit `2ec0c2e`, unless
-marked. Bench and model figures are of the RTL at commit `fbaa9ec`.
+marked. Bench and model figures are of the RTL at commit `34e015b`.
 
 ## Targets and measured results
 
@@ -68,7 +69,7 @@ marked. Bench and model figures are of the RTL at commit `fbaa9ec`.
 |---|---|---|---|
 | RX latency, pin to pin | at most 30 core cycles | 22 cycles | bench, every run with samples |
 | sustained throughput, slowest branch | at least 61.44 MS/s | 62.51 MS/s | bench `workload` |
-| PIM suppression over the operating range | cancelled power below RX power | 4.3 to 28.0 dB in the third block at -19 to -7 dBFS, bounded by the RX noise; 32.6 to 50.6 dB over blocks 5 and 6 at -5 to 0 dBFS (35.0 to 53.4 dB with two MAC cells) | bench `workload`, `highlevel`, `highlevel_cells2` at commit `fbaa9ec`, runs/29_correlator_block_exponent.rst |
+| PIM suppression over the operating range | cancelled power below RX power | 4.3 to 28.0 dB in the third block at -19 to -7 dBFS, bounded by the RX noise; 32.6 to 50.6 dB over blocks 5 and 6 at -5 to 0 dBFS (35.0 to 53.4 dB with two MAC cells); 4.1 to 35 dB in every 512-sample window after a fall to -21 dBFS | bench `workload`, `highlevel`, `highlevel_cells2` at commit `d37edc6`, runs/30_level_fall_and_cg_paths.rst |
 | partition cells | estimate 27,000; planned 54,000 | 62,205 at synthesis (sign-off) | runs/28_rtl_repairs.rst |
 | partition utilization | 54% at start | 54.13% at start, 63.02% routed | `flow/report/utilization.py` on build/branch (ECO) |
 | partition setup WNS, SS func | 0 | +8.0 ps (sign-off, extracted); +248.9 ps at TT, +318.7 ps at FF | runs/28_rtl_repairs.rst |
@@ -94,24 +95,27 @@ Closed:
 - The specification (`doc/specification.rst`), the interface (`doc/interface.rst`) and the
   review table (`doc/design_review.rst`), which covers every finding of the plan's reviews; the
   findings of the review of the first full pass (C-01 to C-08) and the four repairs of the RTL
-  (C-09 to C-12) each have a row with their status.
+  (C-09 to C-13) each have a row with their status.
 - The bit-exact reference model (`model/`) and its generated vectors (`tests/cases/`).
 - The RTL of both levels at full size, frozen at commit `7bd5bed` with the outline
   (partition 64.152 x 255.69 um, die 580.77 x 281.07 um, within the limits' outline goals),
   with one change after the freeze in the partition for setup (commit `b1b1351`, recorded in
   the specification with its bench, coverage and mutant results), the repairs of commit
-  `2ec0c2e` (`runs/28_rtl_repairs.rst`) and the block exponent of commits `4440559` and
-  `fbaa9ec` (`runs/29_correlator_block_exponent.rst`). Coverage and mutants are part of CI.
+  `2ec0c2e` (`runs/28_rtl_repairs.rst`), the block exponent of commits `4440559` and
+  `fbaa9ec` (`runs/29_correlator_block_exponent.rst`), and the unsound blocks and CG engine
+  paths of commit `6ebaff9` (`runs/30_level_fall_and_cg_paths.rst`). Coverage, mutants and the
+  two proofs in `tests/formal/` are part of CI.
 - The solver's solve-time figures, measured by its unit test (`make solver-test`, part of CI,
-  `runs/26_solve_time.rst`), which passes on the RTL at `fbaa9ec` at both MAC_CELLS values with
-  no division error in its solves at the CI seeds.
-- The top-level testbench (`tb/`): fourteen runs, all passing on the RTL at `fbaa9ec`, bit-exact
-  against the model, among them `highlevel` at -5 to 0 dBFS and `highlevel_cells2` on a build
-  with two MAC cells. Sign-off's bench takes twelve of them (it judges at most twelve), and CI
-  runs the other two. On that RTL, sign-off's function groups
-  (`--only lock,design,bench,coverage,mutants`) pass at both levels: coverage 99.0% of lines and
-  97.9% of branches in the partition, 99.1% and 98.2% at the top; mutants caught 29 of 30 and
-  16 of 20 in the partition, 27 of 30 and 18 of 20 at the top.
+  `runs/26_solve_time.rst`), which passed on the RTL at `fbaa9ec` at both MAC_CELLS values with
+  no division error in its solves at the CI seeds, and was not run again on `34e015b`.
+- The top-level testbench (`tb/`): fourteen runs, bit-exact against the model, among them
+  `highlevel` at -5 to 0 dBFS with a fall to -21 dBFS and `highlevel_cells2` on a build with
+  two MAC cells. Sign-off's bench takes twelve of them (it judges at most twelve), and CI runs
+  the other two. On the RTL at `d37edc6`, sign-off's function groups
+  (`--only lock,design,bench,coverage,mutants`) pass at both levels: coverage 99.04% of lines
+  and 97.90% of branches in the partition, 99.10% and 98.17% at the top; mutants caught 29 of
+  30 and 16 of 20 in the partition, 26 of 30 and 18 of 20 at the top. The two runs outside
+  sign-off's list passed on `6ebaff9` and `d37edc6` in separate runs.
 - Scan chains stitched by location and clock group at both levels
   (`flow/common/scan_stitch.tcl`); the scan shift simulation passes on the signed-off partition's
   netlist (4 chains, 1,026 bits, `make scan-sim-branch`) and on the signed-off top with its
@@ -142,10 +146,11 @@ Closed:
   of `0225d4a` failed sign-off's design check on thirteen bench runs, which `77fec7a` mends.
 
 Open (each is on `signoff/pending` where sign-off judges it):
-- The layout of the RTL at commit `fbaa9ec` and its sign-off at both levels.The partition routes clean and its sign-off
-  fails on setup alone (-15.7 ps at SS after its ECO); it needs a further setup repair, then its
-  views, the top's tree stage, routing and hold ECO on them, and sign-off of both levels and
-  the flat checks.
+- The layout of the RTL at commit `34e015b` and its sign-off at both levels. The partition
+  routes clean with -28.4 ps of setup at SS on two endpoints before its ECO; its ECO, views and
+  sign-off, then the top's tree stage, routing and hold ECO on those views, sign-off of both
+  levels and the flat checks are still to run.
+- CI (`.ci/run`) has not run on a fresh clone since commit `77fec7a`.
 - Flat clock-tree slew (`make clock-slew`): 125 pins over the constraints' 75 ps at SS, 57 at
   TT and 49 at FF, in func and shift alike. In each partition 13 pins at SS, the worst
   `sram_clkbuf_8` and `_9` at 102.4 ps: the tree stage hangs each SRAM pin's buffer on the feed
@@ -158,12 +163,14 @@ Open (each is on `signoff/pending` where sign-off judges it):
 - Partition clock tree (C-01): the partition's own tree takes 273.0 ps at SS against the 240 ps
   share of the plan; flat, every clock pin is within its insertion limit (555.3 ps at most at
   SS against 595 ps) and the skew across the hierarchy passes at every corner.
-- Mutants that survive within the bars on the RTL at `fbaa9ec`: 5 of 50 at the top and 5 of 50
+- Mutants that survive within the bars on the RTL at `d37edc6`: 6 of 50 at the top and 5 of 50
   in the partition. Nine are the survivors that `runs/28_rtl_repairs.rst` argues, drawn again
-  under new numbers. The new one, top 109 (the pending update left out of bank 0's busy flag),
-  is argued in `runs/29_correlator_block_exponent.rst`: with one MAC cell and samples at least
-  17 cycles apart, the last update of a block has left the array's issue before its boundary, so
-  no bench run of the as-built RTL can reach it. No test was added for it.
+  under new numbers. Top 109 (the pending update left out of bank 0's busy flag) is argued in
+  `runs/29_correlator_block_exponent.rst`: with one MAC cell and samples at least 17 cycles
+  apart, no bench run of the as-built RTL can reach it, and no test was added for it. Top 25
+  loads `step_subtract` outside the steps instead of with them, and
+  `tests/formal/test_step_subtract.py` proves that form equal at the update adder, so no test
+  can catch it.
 
 ## Using the repository
 
@@ -189,7 +196,7 @@ project's sign-off tool. Only `SIGNOFF PASS` from `signoff` counts as signed off
 | `make solver-test` | the solver's unit test, with its solve-time figures checked against the specification |
 | `signoff run signoff/pimc_branch.toml` | sign-off of a level (`--only` for some checks) |
 
-The test command is `make ci`. It runs the model tests, the unit test of the hold ECO's parasitics merge (`tests/flow/test_spef_merge.py`), the solver's unit test, the bench's `highlevel_cells2` run on a MAC_CELLS = 2 build, the partition's synthesis, floorplan
+The test command is `make ci`. It runs the model tests, the unit test of the hold ECO's parasitics merge (`tests/flow/test_spef_merge.py`), the two CG engine proofs (`tests/formal/`), the solver's unit test, the bench's `highlevel_cells2` run on a MAC_CELLS = 2 build, the partition's synthesis, floorplan
 and a global placement without its timing and routability passes (in `build/ci_branch`) with
 its constraint, placement and floorplan checks, `signoff run --early` on both levels, and
 `signoff run --only lock,design,bench,coverage,mutants` on both levels.
