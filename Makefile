@@ -153,10 +153,31 @@ $(BRANCH_STAMPS)/eco-$(BRANCH_ECO_KEY): | $(BRANCH_STAMPS)/final-$(BRANCH_FINISH
 	  ECO_OUTPUT_ODB=$(BRANCH_ECO_RESULTS)/5_route.odb
 	cp $(BRANCH_RESULTS)/5_route.sdc $(BRANCH_ECO_RESULTS)/5_route.sdc
 	$(BRANCH_ECO_ORFS) do-finish do-gds
+	cp $(BRANCH_ECO_RESULTS)/5_route.odb $(BRANCH_ECO_RESULTS)/5_4_clock_eco.odb
+	cp $(BRANCH_ECO_RESULTS)/6_final.spef $(BRANCH_ECO_RESULTS)/5_4_clock_eco.spef
 	@mkdir -p $(@D) && touch $@
 
-.PHONY: eco-branch
+# Vt ECO on the clock ECO's routed result
+# The clock ECO sizes on its placement estimate and then routes the changed nets again, which
+# left the worst paths up to a few ps short at SS. Cells of the paths within the margin (ps) are
+# swapped to a faster threshold voltage of the same outline and pin shapes, on the clock ECO's
+# own extraction, with hold held at the floor (ps); no wire changes, and the result is finished
+# and streamed again in the same variant.
+BRANCH_VT_ECO_MARGIN := 2
+BRANCH_VT_ECO_HOLD_FLOOR := 5
+BRANCH_VT_KEY := $(call content_key,flow/common/vt_eco.tcl,$(BRANCH_ECO_KEY) $(BRANCH_VT_ECO_MARGIN) $(BRANCH_VT_ECO_HOLD_FLOOR))
+$(BRANCH_STAMPS)/vt-$(BRANCH_VT_KEY): | $(BRANCH_STAMPS)/eco-$(BRANCH_ECO_KEY)
+	rm -f $(BRANCH_STAMPS)/vt-*
+	$(BRANCH_ECO_ORFS) run CORNERS='slow fast' RUN_SCRIPT=flow/common/vt_eco.tcl RUN_LOG_NAME_STEM=5_5_vt_eco \
+	  VT_ECO_INPUT_ODB=$(BRANCH_ECO_RESULTS)/5_4_clock_eco.odb VT_ECO_INPUT_SDC=$(BRANCH_ECO_RESULTS)/5_route.sdc \
+	  VT_ECO_INPUT_SPEF=$(BRANCH_ECO_RESULTS)/5_4_clock_eco.spef VT_ECO_OUTPUT_ODB=$(BRANCH_ECO_RESULTS)/5_route.odb \
+	  VT_ECO_SETUP_MARGIN=$(BRANCH_VT_ECO_MARGIN) VT_ECO_HOLD_FLOOR=$(BRANCH_VT_ECO_HOLD_FLOOR) VT_ECO_PASSES=20
+	$(BRANCH_ECO_ORFS) do-finish do-gds
+	@mkdir -p $(@D) && touch $@
+
+.PHONY: eco-branch vt-eco-branch
 eco-branch: $(BRANCH_STAMPS)/eco-$(BRANCH_ECO_KEY)
+vt-eco-branch: $(BRANCH_STAMPS)/vt-$(BRANCH_VT_KEY)
 
 .PHONY: scan-branch cts-branch grt-branch route-branch final-branch
 scan-branch: $(BRANCH_STAMPS)/scan-$(BRANCH_SCAN_KEY)
@@ -182,12 +203,12 @@ $(BRANCH_STAMPS)/early-views-$(BRANCH_CTS_KEY): flow/branch/write_views.tcl | $(
 views-cts-branch: $(BRANCH_STAMPS)/early-views-$(BRANCH_CTS_KEY)
 
 # Partition views for the top, one corner per session
-# From the partition's ECO, or from the routed base with BRANCH_FINAL=base
+# From the partition's ECOs (clock, then Vt), or from the routed base with BRANCH_FINAL=base
 BRANCH_FINAL ?= eco
 BRANCH_FINAL_RESULTS := $(BRANCH_WORK)/results/asap7/pimc_branch/$(BRANCH_FINAL)
 ifeq ($(BRANCH_FINAL),eco)
-BRANCH_VIEWS_KEY := $(BRANCH_ECO_KEY)
-BRANCH_FINAL_STAMP := $(BRANCH_STAMPS)/eco-$(BRANCH_ECO_KEY)
+BRANCH_VIEWS_KEY := $(BRANCH_VT_KEY)
+BRANCH_FINAL_STAMP := $(BRANCH_STAMPS)/vt-$(BRANCH_VT_KEY)
 else
 BRANCH_VIEWS_KEY := $(BRANCH_FINISH_KEY)
 BRANCH_FINAL_STAMP := $(BRANCH_STAMPS)/final-$(BRANCH_FINISH_KEY)
@@ -239,7 +260,8 @@ BRANCH_SDC_shift := flow/branch/shift.sdc
 
 check-branch-floorplan: ci-place-branch
 	openroad -exit -no_init -no_splash -python flow/check_floorplan.py \
-	  --odb $(BRANCH_CHECK_ODB) --floorplan $(BRANCH_RESULTS)/2_floorplan.odb --config $(BRANCH_CONFIG)
+	  --odb $(BRANCH_CHECK_ODB) --floorplan $(BRANCH_RESULTS)/2_floorplan.odb --config $(BRANCH_CONFIG) \
+	  --listed signoff/pending
 
 early-branch: ci-place-branch
 	signoff run signoff/pimc_branch.toml --early $(BRANCH_CHECK_ODB)

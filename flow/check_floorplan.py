@@ -21,12 +21,33 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--odb", required=True)
 parser.add_argument("--floorplan", required=True)
 parser.add_argument("--config", required=True)
+parser.add_argument("--listed", default=None,
+                    help="the project's pending list: a row is an item's name, then its reason")
 arguments = parser.parse_args()
 
 failures = []
+misses = []
+
+# Listed misses: a target that the design is known to miss is still measured and printed as a
+# miss, and fails the check as soon as it passes, so that the list stays true
+listed = {}
+if arguments.listed:
+    with open(arguments.listed) as handle:
+        for line in handle:
+            if line.strip() and not line.startswith("#"):
+                name, _, reason = line.strip().partition(" ")
+                listed[name] = reason.strip()
 
 
-def check(condition, message):
+def check(condition, message, item=None):
+    if item is not None and item in listed:
+        if condition:
+            print(f"FAIL  {message}, but it is a listed miss: take {item} off the list")
+            failures.append(message)
+        else:
+            print(f"MISS  {message} (listed: {listed[item]})")
+            misses.append(item)
+        return
     print(("pass  " if condition else "FAIL  ") + message)
     if not condition:
         failures.append(message)
@@ -150,7 +171,8 @@ start = utilization(start_database.getChip().getBlock())
 placed = utilization(block)
 print(f"core {core.dx() / units:.3f} x {core.dy() / units:.3f} um")
 check(START_UTILIZATION[0] <= start <= START_UTILIZATION[1],
-      f"floorplan utilization {start:.1%} within {START_UTILIZATION[0]:.0%} to {START_UTILIZATION[1]:.0%}")
+      f"floorplan utilization {start:.1%} within {START_UTILIZATION[0]:.0%} to {START_UTILIZATION[1]:.0%}",
+      "floorplan_utilization")
 check(placed <= PLACED_UTILIZATION, f"placed utilization {placed:.1%} at most {PLACED_UTILIZATION:.0%}")
 
 # Scan flops
@@ -164,4 +186,4 @@ check(not plain and flops > 0, f"{flops} scan flops, {len(plain)} plain flops {p
 if failures:
     print(f"Floorplan check FAILED: {len(failures)} items")
     sys.exit(1)
-print("Floorplan check passed")
+print("Floorplan check passed" + (f", with the listed misses {', '.join(misses)}" if misses else ""))

@@ -106,8 +106,8 @@ Closed:
   paths of commit `6ebaff9` (`runs/30_level_fall_and_cg_paths.rst`). Coverage, mutants and the
   two proofs in `tests/formal/` are part of CI.
 - The solver's solve-time figures, measured by its unit test (`make solver-test`, part of CI,
-  `runs/26_solve_time.rst`), which passed on the RTL at `fbaa9ec` at both MAC_CELLS values with
-  no division error in its solves at the CI seeds, and was not run again on `34e015b`.
+  `runs/26_solve_time.rst`), which passes on the RTL at `34e015b` at both MAC_CELLS values (8 of
+  8 seeds each).
 - The top-level testbench (`tb/`): fourteen runs, bit-exact against the model, among them
   `highlevel` at -5 to 0 dBFS with a fall to -21 dBFS and `highlevel_cells2` on a build with
   two MAC cells. Sign-off's bench takes twelve of them (it judges at most twelve), and CI runs
