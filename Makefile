@@ -260,8 +260,7 @@ BRANCH_SDC_shift := flow/branch/shift.sdc
 
 check-branch-floorplan: ci-place-branch
 	openroad -exit -no_init -no_splash -python flow/check_floorplan.py \
-	  --odb $(BRANCH_CHECK_ODB) --floorplan $(BRANCH_RESULTS)/2_floorplan.odb --config $(BRANCH_CONFIG) \
-	  --listed signoff/pending
+	  --odb $(BRANCH_CHECK_ODB) --floorplan $(BRANCH_RESULTS)/2_floorplan.odb --config $(BRANCH_CONFIG)
 
 early-branch: ci-place-branch
 	signoff run signoff/pimc_branch.toml --early $(BRANCH_CHECK_ODB)

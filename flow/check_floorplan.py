@@ -21,33 +21,12 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--odb", required=True)
 parser.add_argument("--floorplan", required=True)
 parser.add_argument("--config", required=True)
-parser.add_argument("--listed", default=None,
-                    help="the project's pending list: a row is an item's name, then its reason")
 arguments = parser.parse_args()
 
 failures = []
-misses = []
-
-# Listed misses: a target that the design is known to miss is still measured and printed as a
-# miss, and fails the check as soon as it passes, so that the list stays true
-listed = {}
-if arguments.listed:
-    with open(arguments.listed) as handle:
-        for line in handle:
-            if line.strip() and not line.startswith("#"):
-                name, _, reason = line.strip().partition(" ")
-                listed[name] = reason.strip()
 
 
-def check(condition, message, item=None):
-    if item is not None and item in listed:
-        if condition:
-            print(f"FAIL  {message}, but it is a listed miss: take {item} off the list")
-            failures.append(message)
-        else:
-            print(f"MISS  {message} (listed: {listed[item]})")
-            misses.append(item)
-        return
+def check(condition, message):
     print(("pass  " if condition else "FAIL  ") + message)
     if not condition:
         failures.append(message)
@@ -154,26 +133,52 @@ if srams:
                 crowding.append(row.getName())
     check(not crowding, f"no row within {halo} um of an SRAM ({len(crowding)} found)")
 
-# Utilization with the SRAMs counted, at the start and after placement
+# Utilization at the start and after placement, as the specification counts it: standard cells
+# (fillers left out) over the core that the SRAMs and their halos leave, as
+# flow/report/utilization.py reports it. The figure with the SRAMs counted as cells over the
+# whole core is printed beside it, and is not a target.
+def union_area(boxes):
+    xs = sorted({x for b in boxes for x in (b[0], b[2])})
+    ys = sorted({y for b in boxes for y in (b[1], b[3])})
+    total = 0
+    for x0, x1 in zip(xs, xs[1:]):
+        for y0, y1 in zip(ys, ys[1:]):
+            if any(b[0] <= x0 and x1 <= b[2] and b[1] <= y0 and y1 <= b[3] for b in boxes):
+                total += (x1 - x0) * (y1 - y0)
+    return total
+
+
 def utilization(chip_block):
-    area = 0
+    box = chip_block.getCoreArea()
+    halo_x = round(float(settings["MACRO_ROWS_HALO_X"]) * units)
+    halo_y = round(float(settings["MACRO_ROWS_HALO_Y"]) * units)
+    blocked = []
+    cell_area = 0
+    macro_area = 0
     for inst in chip_block.getInsts():
         master = inst.getMaster()
-        if master.getType() not in ("CORE_SPACER", "CORE_ANTENNACELL"):
-            area += master.getWidth() * master.getHeight()
-    box = chip_block.getCoreArea()
-    return area / (box.dx() * box.dy())
+        area = master.getWidth() * master.getHeight()
+        if master.isBlock():
+            macro = inst.getBBox()
+            blocked.append((max(macro.xMin() - halo_x, box.xMin()), max(macro.yMin() - halo_y, box.yMin()),
+                            min(macro.xMax() + halo_x, box.xMax()), min(macro.yMax() + halo_y, box.yMax())))
+            macro_area += area
+        elif master.getType() != "CORE_SPACER":
+            cell_area += area
+    core_area = box.dx() * box.dy()
+    return cell_area / (core_area - union_area(blocked)), (cell_area + macro_area) / core_area
 
 
 start_database = odb.dbDatabase.create()
 odb.read_db(start_database, arguments.floorplan)
-start = utilization(start_database.getChip().getBlock())
-placed = utilization(block)
+start, start_with_macros = utilization(start_database.getChip().getBlock())
+placed, placed_with_macros = utilization(block)
 print(f"core {core.dx() / units:.3f} x {core.dy() / units:.3f} um")
+print(f"with the SRAMs counted as cells over the whole core: {start_with_macros:.1%} at the start, "
+      f"{placed_with_macros:.1%} placed")
 check(START_UTILIZATION[0] <= start <= START_UTILIZATION[1],
-      f"floorplan utilization {start:.1%} within {START_UTILIZATION[0]:.0%} to {START_UTILIZATION[1]:.0%}",
-      "floorplan_utilization")
-check(placed <= PLACED_UTILIZATION, f"placed utilization {placed:.1%} at most {PLACED_UTILIZATION:.0%}")
+      f"floorplan utilization {start:.2%} within {START_UTILIZATION[0]:.0%} to {START_UTILIZATION[1]:.0%}")
+check(placed <= PLACED_UTILIZATION, f"placed utilization {placed:.2%} at most {PLACED_UTILIZATION:.0%}")
 
 # Scan flops
 plain = [inst.getName() for inst in block.getInsts()
@@ -186,4 +191,4 @@ check(not plain and flops > 0, f"{flops} scan flops, {len(plain)} plain flops {p
 if failures:
     print(f"Floorplan check FAILED: {len(failures)} items")
     sys.exit(1)
-print("Floorplan check passed" + (f", with the listed misses {', '.join(misses)}" if misses else ""))
+print("Floorplan check passed")
