@@ -398,6 +398,22 @@ if { $::env(ECO_STEP) eq "repair" } {
     with $::env(ECO_PARTITION_HOLD_EXTRA) ps more hold uncertainty"
   puts "Hold ECO: $::env(ECO_MODE) at $::env(CORNERS), [llength $margin_pins] registers on changed clock nets\
     with $::env(ECO_CLOCK_HOLD_EXTRA) ps more hold uncertainty"
+
+  # Hold margin at the stream outputs
+  # The constraints count the stream outputs' budgets from the register nearest the mean clock
+  # arrival of all registers. Flat, the partitions' flops are among them, and that register sits
+  # later than the one chosen here: on the top of the RTL at 34e015b, whose func pass at FF ended
+  # with 5.0 ps of hold slack or more at every endpoint, flat timing at FF missed hold on eight cancel outputs, by
+  # up to 8.5 ps (cancel_valid[0]). The outputs' minimum delay goes ECO_OUTPUT_HOLD_EXTRA below
+  # the constraints' own, from the same register.
+  if { $::env(ECO_MODE) in {func shift} } {
+    set reference [at_mean_arrival [expr { $::env(ECO_MODE) eq "func" ? "clk_core" : "clk_scan" }]]
+    set stream_outputs [get_ports {cancel_* scan_out*}]
+    set_output_delay {*}$reference -min [expr { -$::env(ECO_OUTPUT_HOLD_EXTRA) }] $stream_outputs
+    set from [expr { [llength $reference] == 4 ? [get_full_name [lindex $reference 3]] : [lindex $reference 1] }]
+    puts "Hold ECO: $::env(ECO_MODE) at $::env(CORNERS), [llength $stream_outputs] stream outputs\
+      with $::env(ECO_OUTPUT_HOLD_EXTRA) ps more hold margin, from $from"
+  }
   if { [info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne "" } {
     set_dont_use $::env(DONT_USE_CELLS)
   }

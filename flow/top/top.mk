@@ -215,13 +215,16 @@ TOP_PARTITION_HOLD_EXTRA := 10
 # Registers on clock nets that the ECO changed get this much more hold uncertainty (ps) in the
 # timing passes, for the estimate of their rerouted clock wires.
 TOP_CLOCK_HOLD_EXTRA := 10
+# Flat timing missed hold at FF on stream outputs by up to 8.5 ps where these passes had met it
+# with 5 ps of margin (hold_eco.tcl), so the stream outputs get 20 ps more
+TOP_OUTPUT_HOLD_EXTRA := 20
 # The timing passes read the kit's SEQ Liberty with the clock gates' CLK to GCLK condition left
 # out, as sign-off reads it (flow/top/gate_liberty.py).
 TOP_GATE_LIBERTY := $(foreach threshold,RVT LVT SLVT,$(foreach corner,SS FF,\
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$(threshold)_$(corner)_nldm_220123.lib))
 TOP_HOLD_KEY := $(call content_key,flow/top/hold_eco.tcl flow/top/gate_liberty.py flow/top/spef_merge.py \
   flow/top/func.sdc flow/top/shift.sdc,$(TOP_FINISH_KEY) $(TOP_HOLD_MARGIN) $(TOP_AXI_HOLD_MARGIN) \
-  $(TOP_HOLD_PASSES) $(TOP_CLOCK_REACH) $(TOP_SLEW_TARGET) $(TOP_AXI_ROOT_DELAY) $(TOP_CLOCK_HOLD_EXTRA) $(TOP_PARTITION_HOLD_EXTRA) $(TOP_SETUP_GUARD) $(TOP_SETUP_MARGIN))
+  $(TOP_HOLD_PASSES) $(TOP_CLOCK_REACH) $(TOP_SLEW_TARGET) $(TOP_AXI_ROOT_DELAY) $(TOP_CLOCK_HOLD_EXTRA) $(TOP_PARTITION_HOLD_EXTRA) $(TOP_OUTPUT_HOLD_EXTRA) $(TOP_SETUP_GUARD) $(TOP_SETUP_MARGIN))
 TOP_HOLD_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   BRANCH_RESULTS=$(BRANCH_FINAL_RESULTS) \
   DESIGN_CONFIG=flow/top/finish.mk WORK_HOME=$(TOP_WORK) BRANCH_VIEWS=$(BRANCH_VIEWS) FLOW_VARIANT=hold \
@@ -239,6 +242,7 @@ $(TOP_STAMPS)/hold-$(TOP_HOLD_KEY): | $(TOP_STAMPS)/final-$(TOP_FINISH_KEY)
 	    ECO_STATE=$(TOP_HOLD_RESULTS)/5_4_state.tcl ECO_HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
 	    ECO_AXI_HOLD_MARGIN=$(TOP_AXI_HOLD_MARGIN) ECO_CLOCK_REACH=$(TOP_CLOCK_REACH) ECO_SLEW_TARGET=$(TOP_SLEW_TARGET) \
 	    ECO_AXI_ROOT_DELAY='$(TOP_AXI_ROOT_DELAY)' ECO_CLOCK_HOLD_EXTRA=$(TOP_CLOCK_HOLD_EXTRA) ECO_PARTITION_HOLD_EXTRA=$(TOP_PARTITION_HOLD_EXTRA) \
+	    ECO_OUTPUT_HOLD_EXTRA=$(TOP_OUTPUT_HOLD_EXTRA) \
 	    ECO_SETUP_GUARD=$(TOP_SETUP_GUARD) ECO_SETUP_MARGIN=$(TOP_SETUP_MARGIN) \
 	    ECO_LIBERTY=$(TOP_HOLD_RESULTS)/liberty \
 	    ECO_OUTPUT_ODB=$(TOP_HOLD_RESULTS)/5_4_$${mode}_$$corner.odb || exit 1; \
@@ -263,8 +267,15 @@ else
 TOP_FINAL_STAMP := $(TOP_STAMPS)/final-$(TOP_FINISH_KEY)
 endif
 
-.PHONY: top-final
-top-final: $(TOP_FINAL_STAMP)
+# The stages' keys hold the partition views' content, which make reads as it starts. A make that
+# built the views and then the stages keyed the stages on the views before the build, so the next
+# make built the top again from synthesis. The views are built in a make of their own first.
+.PHONY: top-final top-views-built top-final-stages
+top-final:
+	$(MAKE) --no-print-directory top-views-built
+	$(MAKE) --no-print-directory top-final-stages
+top-views-built: | $(TOP_EARLY_VIEWS_BUILD) $(TOP_VIEWS_BUILD)
+top-final-stages: $(TOP_FINAL_STAMP)
 
 # Checks of the placed top
 TOP_PLACED_ODB := $(TOP_RESULTS)/3_place.odb
