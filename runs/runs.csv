@@ -72,3 +72,11 @@ top_16_clock_balance_repaired_rtl,2026-12-28,flat timing of top and partitions (
 29_correlator_block_exponent,2026-12-28,partition sign-off SIGNOFF FAIL on slack (27 passed; setup func SS; hold func FF),-15.7,-178.9,7.1,,0,9575.8,62557
 30_level_fall_and_cg_paths,2026-12-29,partition tree stage on 6ebaff9 (flow's 4_1_cts log after repair; endpoint TNS),-46.2,-1746.4,19.0,,,,
 30_level_fall_and_cg_paths,2026-12-29,partition routed base on 6ebaff9 (flow's finish report),-28.4,-54.4,,,0,,
+31_partition_vt_eco_and_top,2026-12-29,partition clock ECO on 6ebaff9 (flow's finish report),-2.53,-2.89,1.75,,0,,
+31_partition_vt_eco_and_top,2026-12-29,partition Vt ECO after it (flow's finish report; 9 swaps),2.36,0.0,1.75,,0,,
+31_partition_vt_eco_and_top,2026-12-29,partition sign-off SIGNOFF PASS (28 passed; hold func FF),2.4,0.0,1.7,,0,9385.3,62447
+31_partition_vt_eco_and_top,2026-12-29,top routed base on the new views (flow's finish report),-28.85,-219.7,,0,0,,
+31_partition_vt_eco_and_top,2026-12-29,top hold ECO at 6785347 (flow's finish report; route 0 violations),12.55,0.0,,,0,,
+31_partition_vt_eco_and_top,2026-12-29,top sign-off SIGNOFF PASS (29 passed; hold FF),12.5,0.0,0.4,,0,2564.3,10778
+31_partition_vt_eco_and_top,2026-12-29,flat timing on that pair (hold at FF FAIL on cancel outputs; func and shift at SS pass),,,-8.5,,,,
+31_partition_vt_eco_and_top,2026-12-29,flat timing on the hold40 trial (func FF),266.0,0.0,0.2,,,,

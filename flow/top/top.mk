@@ -215,9 +215,11 @@ TOP_PARTITION_HOLD_EXTRA := 10
 # Registers on clock nets that the ECO changed get this much more hold uncertainty (ps) in the
 # timing passes, for the estimate of their rerouted clock wires.
 TOP_CLOCK_HOLD_EXTRA := 10
-# Flat timing missed hold at FF on stream outputs by up to 8.5 ps where these passes had met it
-# with 5 ps of margin (hold_eco.tcl), so the stream outputs get 20 ps more
-TOP_OUTPUT_HOLD_EXTRA := 20
+# The stream outputs get this much more hold margin (ps) in the hold passes. Flat, their budgets
+# count from a partition flop that is clocked 35 ps after the top register that the top alone
+# counts from (339.5 against 304.5 ps at FF), and 20 ps left flat hold at FF at -8.5 ps on eight
+# cancel outputs; with 40 it read +0.2 ps (runs/31_partition_vt_eco_and_top.rst).
+TOP_OUTPUT_HOLD_EXTRA := 40
 # The timing passes read the kit's SEQ Liberty with the clock gates' CLK to GCLK condition left
 # out, as sign-off reads it (flow/top/gate_liberty.py).
 TOP_GATE_LIBERTY := $(foreach threshold,RVT LVT SLVT,$(foreach corner,SS FF,\

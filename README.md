@@ -9,17 +9,20 @@ is placed eight times under the top level (`pimc_top`), which holds the AXI4-Lit
 registers, the shared divider, the stations and the root clock gates. The target is ASAP7
 at 1.0625 GHz (941 ps).
 
-![Routed top of the previous RTL (commit 2ec0c2e), the hold ECO of build/top at commit c70a79d (runs/top_16_clock_balance_repaired_rtl.rst): eight partitions in a row between the south and north strips](doc/images/pimc_top_routed.png)
+![Routed top of the RTL at commit 34e015b, the hold ECO of build/top at commit 6785347 (runs/31_partition_vt_eco_and_top.rst): eight partitions in a row between the south and north strips](doc/images/pimc_top_routed.png)
 
 **Status: the RTL at commit `34e015b` gives the correlator a block exponent, so adaptation
 works at every TX level up to full scale, and skips every block whose statistics do not fit
 its level, so a fall of the TX level no longer makes the output worse than no cancellation.
-It is verified (bench, model, proofs, sign-off's function groups). Its layout is under way and
-not signed off: the partition is laid out again from synthesis and routes clean, and its ECO
-and sign-off were still to run at this commit. The top has not been laid out on the new
-partition. The last sign-offs (`SIGNOFF PASS` at both levels) are of an earlier RTL and no
-longer describe the design. The flat clock slew stays open on `signoff/pending` until the new
-layout of both levels is measured.**
+It is verified (bench, model, proofs, sign-off's function groups) and laid out at both
+levels, and both levels give `SIGNOFF PASS`: the partition on its clock and Vt ECOs at commit
+`74b292f` (28 checks), the top on its hold ECO at commit `6785347` (29 checks). Flat, two
+targets are missed on that pair: the clock skew across the hierarchy (115.1 ps at SS against
+100 ps) and hold at FF on eight cancel outputs (-8.5 ps at worst, func and shift), and the flat clock-tree
+slew is still over the constraints' limit on 18 pins. The top's north strip is clocked early
+against the partitions, whose own spread grew to 60.3 ps with their clock ECO. The current
+commit gives the stream outputs 40 ps of hold margin in the top's hold ECO, which took flat
+hold at FF to +0.2 ps in a trial build of that setting; that top's sign-off is open.**
 
 The correlator adds its products to 32-bit R and p words with shifts of `3 + E` and `4 + E`,
 rounded half up, where the block exponent `E` (-3 to 8) follows from the largest word of the
@@ -34,34 +37,44 @@ suppression at -5 to 0 dBFS in the bench (35.0 to 53.4 dB with two MAC cells), a
 C-12 and C-13). The same RTL change shortens the two CG engine paths that failed the last
 partition's setup (`load_saturate18` and `step_subtract`, each proved in `tests/formal/`).
 
-The same layout takes two changes of the tree stage for the flat clock slew: in the partition,
-the SRAM clock buffers hang on a feed buffer of their own and long tree nets are shortened
-(`flow/common/cts_finish.tcl`); in the top, the group delay chains start at their feed net's
-driver, long clock nets get repeaters and clock nets are routed on M5 to M7
-(`flow/top/clock_trim.tcl`, `flow/top/route.mk`). Measured on the tree stage alone (placement
-estimate, SS), the worst clock pin went from 91.7 to 49.7 ps in the partition and from 133.4
-to 52.0 ps in the top (`runs/29_correlator_block_exponent.rst`).
+The same layout carries two changes of the tree stage for the flat clock slew: in the
+partition, the SRAM clock buffers hang on a feed buffer of their own and long tree nets are
+shortened (`flow/common/cts_finish.tcl`); in the top, the group delay chains start at their
+feed net's driver, long clock nets get repeaters and clock nets are routed on M5 to M7
+(`flow/top/clock_trim.tcl`, `flow/top/route.mk`).
 
-- Partition: laid out again from synthesis on the RTL at `34e015b` (`make views-branch`,
-  `build/branch`). The tree stage's estimate reads no clock pin over 52 ps and -46.2 ps of setup
-  at SS, on multiplier paths that a launch 40 to 58 ps later than the capture pushes over.
-  Detailed routing ends with 0 violations, and the routed base reads -28.4 ps of setup at SS
-  on two endpoints (TNS -54.4 ps, against -1,199 ps on the last build) in the flow's final
-  report. The clock ECO (`make eco-branch`) and the partition's sign-off were started at this
-  commit and have no result in it (`runs/30_level_fall_and_cg_paths.rst`).
-- The partition's previous layout, on the RTL at `fbaa9ec`, gave `SIGNOFF FAIL` on setup alone
-  (-15.7 ps at SS on 30 endpoints, the two CG engine paths that `34e015b` shortens) with 27
-  checks passed (`runs/signoff.csv`).
-- Top: the last build and sign-off (`build/top_s15`, the hold ECO at commit `c70a79d`, `SIGNOFF
-  PASS pimc_top: 29 passed` at commit `547a1d0`) are on the partition of an earlier RTL. Its
-  tree stage, routing, hold ECO and sign-off wait for the new partition's routed views.
-- Flat figures in the table below are from the previous pair of databases.
+- Partition: laid out from synthesis on the RTL at `34e015b` (`make views-branch`,
+  `build/branch`). The clock ECO left -2.53 ps of setup at SS; the Vt ECO after it
+  (`flow/common/vt_eco.tcl`, `make vt-eco-branch`) swaps nine cells of the worst paths to SLVT
+  of the same outline and pins, with no wire changed. `SIGNOFF PASS pimc_branch: 28 passed`
+  at commit `74b292f`: setup +2.4 ps at SS, hold +1.7 ps at FF, 62,447 cells at synthesis,
+  IR, DRC, LVS, clocks, gatesim, bench, coverage and mutants passing (`runs/signoff.csv`,
+  `runs/31_partition_vt_eco_and_top.rst`). The scan shift simulation passes on its netlist
+  (4 chains, 1,024 bits).
+- Top: laid out on those views (`make top-final`, `build/top`, commit `6785347`): routing and
+  the hold ECO's route end with 0 violations. `SIGNOFF PASS pimc_top: 29 passed`: setup
+  +12.5 ps at SS, hold +0.4 ps at FF, port skew 37.4 ps at SS, IR 1.12%, DRC, LVS, gatesim,
+  bench, coverage and mutants passing (`runs/signoff.csv`). The scan shift simulation passes on
+  it with its partitions (36 chains, 13,497 bits), and so does the four-state reset check
+  (1,424 half-cycle checks).
+- Flat, on that pair (`make flat-timing`, `make clock-report`, `make clock-slew`): setup and
+  hold pass in func and shift at SS; hold at FF misses on eight cancel outputs in func (-8.5 ps,
+  TNS -21.5 ps) and in shift (-8.3 ps, TNS -19.7 ps), which count their budgets from a partition flop clocked 35 ps after the top
+  register that the top alone counts from. Every clock pin is within its insertion limit
+  (576.3 ps at most at SS), and each partition's skew is 60.3 ps, but the skew across the
+  hierarchy is 115.1 ps at SS and 116.0 ps at FF. 18 clock pins are over the 75 ps slew limit
+  at SS (125 on the previous layout). The idle power ratio passes (10.6%, an estimate).
+- A trial of the hold ECO with 40 ps of margin at the stream outputs (the setting at the
+  current commit; scratch variant `hold40` of `build/top`, same recipe and threads) reads
+  flat func hold at FF +0.2 ps and passes there; its sign-off and the rest of its flat checks
+  were running at the commit of this README.
 
-Every figure below names its run. Partition figures are from the sign-off of the ECO of
-`build/branch` at commit `e6f514c` (now in `build/branch_s15`), top and flat figures from the
-hold ECO of `build/top` at commit `c70a79d` (now in `build/top_s15`,
-`runs/top_16_clock_balance_repaired_rtl.rst`), both of the RTL at commit `2ec0c2e`, unless
-marked. Bench and model figures are of the RTL at commit `34e015b`.
+Every figure below names its run. Unless marked, partition figures are from the sign-off of the
+Vt ECO of `build/branch` at commit `74b292f` and top and flat figures from the hold ECO of
+`build/top` at commit `6785347`, both of the RTL at commit `34e015b`. Bench and model figures
+are of the RTL at commit `34e015b`. Rows marked "previous layout" are of the RTL at commit
+`2ec0c2e` (`build/branch_s15`, `build/top_s15`, `runs/top_16_clock_balance_repaired_rtl.rst`)
+and have no figure on the new layout yet.
 
 ## Targets and measured results
 
@@ -70,24 +83,24 @@ marked. Bench and model figures are of the RTL at commit `34e015b`.
 | RX latency, pin to pin | at most 30 core cycles | 22 cycles | bench, every run with samples |
 | sustained throughput, slowest branch | at least 61.44 MS/s | 62.51 MS/s | bench `workload` |
 | PIM suppression over the operating range | cancelled power below RX power | 4.3 to 28.0 dB in the third block at -19 to -7 dBFS, bounded by the RX noise; 32.6 to 50.6 dB over blocks 5 and 6 at -5 to 0 dBFS (35.0 to 53.4 dB with two MAC cells); 4.1 to 35 dB in every 512-sample window after a fall to -21 dBFS | bench `workload`, `highlevel`, `highlevel_cells2` at commit `d37edc6`, runs/30_level_fall_and_cg_paths.rst |
-| partition cells | estimate 27,000; planned 54,000 | 62,205 at synthesis (sign-off) | runs/28_rtl_repairs.rst |
-| partition utilization | 54% at start | 54.13% at start, 63.02% routed | `flow/report/utilization.py` on build/branch (ECO) |
-| partition setup WNS, SS func | 0 | +8.0 ps (sign-off, extracted); +248.9 ps at TT, +318.7 ps at FF | runs/28_rtl_repairs.rst |
-| partition hold WNS, FF | 0 | +5.7 ps (sign-off, extracted, func and shift) | runs/28_rtl_repairs.rst |
-| partition DRC and LVS | clean | routing, DRC and LVS checks pass | runs/28_rtl_repairs.rst |
-| partition IR drop | 0.4% per rail | 0.367% (sign-off) | runs/28_rtl_repairs.rst |
-| top setup and hold | 0 | setup +15.6 ps at SS; hold +8.9 ps (func SS), +3.1 ps (func FF), +1.1 ps (shift FF), every mode and corner met (sign-off, extracted); flat with the partitions: func setup +8.0 ps and hold +8.9 ps at SS, hold +4.7 ps at FF, shift hold +4.7 ps at FF | runs/top_16_clock_balance_repaired_rtl.rst, `make flat-timing` |
-| top DRC and LVS | clean | DRC, LVS and routing pass (sign-off); the hold ECO's detailed route ends with 0 violations | runs/top_16_clock_balance_repaired_rtl.rst |
-| top port skew | 47.1 ps | 26.4 ps at SS, 19.2 ps at TT, 16.4 ps at FF (clk_core, sign-off) | runs/top_16_clock_balance_repaired_rtl.rst |
-| channels between partitions | at most 12 um | 7.992 um | `make figures` on build/top (hold ECO) |
-| insertion delay | at most 595 ps, 714 ps through the divider | flat: at most 555.3 ps at SS to any flop or SRAM clock pin (clk_axi registers at most 555.3 ps, clk_core at most 554.1 ps); the partition's own tree 273.0 ps (sign-off) | `make clock-report` on build/top (hold ECO), runs/28_rtl_repairs.rst |
-| skew | 80 ps in a partition, 100 ps across | partition 49.1 ps (sign-off at SS), 59.6 ps flat at SS; across the hierarchy 90.5 ps at SS, 92.2 ps at TT and 95.1 ps at FF | `make clock-report` on build/top (hold ECO), runs/top_16_clock_balance_repaired_rtl.rst |
-| clock-tree slew | 75 ps (the constraints' clock-path limit) | FAIL: 125 pins over at SS, 57 at TT, 49 at FF (104, 40 and 32 inside the partitions); worst 160.0 ps at SS; at the flops 37.6 ps at TT (sign-off, at most 60) | `make clock-slew` on build/top (hold ECO), runs/top_16_clock_balance_repaired_rtl.rst |
-| hold buffers | under 10% of cell area | partition 2.30% (2,910 cells); top 6.82% (2,420 cells); chip 2.45% | `make figures` on build/branch (ECO) and build/top (hold ECO) |
-| idle standard-cell power | at most 18% of full load | 10.0% (25.147 of 252.620 mW at SS, 0.63 V, 100 C, SRAM macros left out), an estimate | `make power-ratio` on build/top (hold ECO) |
-| static IR drop | 2.5% per rail (0.4% partition, 2.1% top) | partition 0.367%; top 1.07% on VDD and 0.92% on VSS (sign-off) | runs/28_rtl_repairs.rst, runs/top_16_clock_balance_repaired_rtl.rst |
-| SLVT share | at most 35% at every level | partition 21.7%; top 11.6%; chip 21.4% | `make figures` on build/branch (ECO) and build/top (hold ECO) |
-| coverage | 90% of lines and branches | top 99.1% and 98.1%, partition 99.0% and 97.8%, on the repaired RTL | `signoff run --only ...,coverage` at commit `bfc157f`, runs/28_rtl_repairs.rst |
+| partition cells | estimate 27,000; planned 54,000 | 62,447 at synthesis (sign-off) | runs/31_partition_vt_eco_and_top.rst |
+| partition utilization | 54% at start | 54.30% at start (standard cells over the core that the SRAMs and their halos leave) | `flow/check_floorplan.py` and `flow/report/utilization.py` on build/branch, runs/31_partition_vt_eco_and_top.rst |
+| partition setup WNS, SS func | 0 | +2.4 ps (sign-off, extracted); +247.2 ps at TT, +343.1 ps at FF | runs/31_partition_vt_eco_and_top.rst, runs/signoff.csv |
+| partition hold WNS, FF | 0 | +1.7 ps (sign-off, extracted, func and shift; +14.3 ps at SS) | runs/31_partition_vt_eco_and_top.rst |
+| partition DRC and LVS | clean | routing, DRC and LVS checks pass (sign-off) | runs/31_partition_vt_eco_and_top.rst |
+| partition IR drop | 0.4% per rail | 0.366% on VSS, 0.353% on VDD (sign-off) | runs/31_partition_vt_eco_and_top.rst |
+| top setup and hold | 0 | setup +12.5 ps at SS; hold +7.9 ps (func SS), +0.4 ps (func and shift FF), every mode and corner met (sign-off, extracted); flat with the partitions: func and shift at SS pass, hold at FF FAIL at -8.5 ps (func) and -8.3 ps (shift) on eight cancel outputs; +0.2 ps at FF on the trial with 40 ps of output hold margin | runs/31_partition_vt_eco_and_top.rst, `make flat-timing` |
+| top DRC and LVS | clean | DRC, LVS and routing pass (sign-off); the hold ECO's detailed route ends with 0 violations | runs/31_partition_vt_eco_and_top.rst |
+| top port skew | 47.1 ps | 37.4 ps at SS, 30.2 ps at TT, 27.8 ps at FF (clk_core, sign-off; earliest `cancel_valid[0]`) | runs/31_partition_vt_eco_and_top.rst |
+| channels between partitions | at most 12 um | 7.992 um | `make figures` on build/top (hold ECO, commit `6785347`) |
+| insertion delay | at most 595 ps, 714 ps through the divider | flat: at most 576.3 ps at SS to any flop or SRAM clock pin (`u_branch5`); clk_axi registers at most 571.9 ps and the forwarded clock at `s_axi_aclk` 577.2 ps, against 714 ps | `make clock-report` on build/top (hold ECO, commit `6785347`), runs/31_partition_vt_eco_and_top.rst |
+| skew | 80 ps in a partition, 100 ps across | partition 60.3 ps flat at SS and FF; FAIL across the hierarchy: 115.1 ps at SS, 116.0 ps at FF (north strip 461.2 ps, partitions up to 576.3 ps at SS) | `make clock-report` on build/top (hold ECO, commit `6785347`), runs/31_partition_vt_eco_and_top.rst |
+| clock-tree slew | 75 ps (the constraints' clock-path limit) | FAIL: 18 pins over at SS (worst 105.8 ps at the top's `clock_trunk_repeat1/A`, 79.1 ps at `clock_trunk_repeat0/A`, and two leaf buffers in each partition at 75.8 and 76.5 ps), 2 at TT, 1 at FF, against 125, 57 and 49 on the previous layout; at the flops 29.6 ps at TT in the top and 33.4 ps in the partition (sign-off, at most 60) | `make clock-slew` on build/top (hold ECO, commit `6785347`), runs/31_partition_vt_eco_and_top.rst |
+| hold buffers | under 10% of cell area | partition 2.22%; top 6.88%; chip 2.37% | `make figures` on build/branch (Vt ECO) and build/top (hold ECO, commit `6785347`) |
+| idle standard-cell power | at most 18% of full load | 10.6% (28.139 of 264.456 mW at SS, 0.63 V, 100 C, SRAM macros left out), an estimate | `make power-ratio` on build/top (hold ECO, commit `6785347`) |
+| static IR drop | 2.5% per rail (0.4% partition, 2.1% top) | partition 0.366% (VSS) and 0.353% (VDD); top 1.12% on VDD and 1.04% on VSS (sign-off) | runs/31_partition_vt_eco_and_top.rst |
+| SLVT share | at most 35% at every level | partition 23.5%; top 12.3%; chip 23.1% | `make figures` on build/branch (Vt ECO) and build/top (hold ECO, commit `6785347`) |
+| coverage | 90% of lines and branches | top 99.10% and 98.17%, partition 99.04% and 97.90% | sign-off at commits `74b292f` (partition) and `6785347` (top) |
 
 ## What is closed and what is open
 
@@ -117,10 +130,19 @@ Closed:
   30 and 16 of 20 in the partition, 26 of 30 and 18 of 20 at the top. The two runs outside
   sign-off's list passed on `6ebaff9` and `d37edc6` in separate runs.
 - Scan chains stitched by location and clock group at both levels
-  (`flow/common/scan_stitch.tcl`); the scan shift simulation passes on the signed-off partition's
-  netlist (4 chains, 1,026 bits, `make scan-sim-branch`) and on the signed-off top with its
-  partitions (36 chains, 13,461 bits, `make scan-sim`). The four-state reset check passes on
-  the same pair (`make xcheck`, 1,424 half-cycle checks).
+  (`flow/common/scan_stitch.tcl`); on the layout of the RTL at `34e015b` the scan shift
+  simulation passes on the partition's netlist (4 chains, 1,024 bits, `make scan-sim-branch`)
+  and on the top with its partitions (36 chains, 13,497 bits, `make scan-sim`), and the
+  four-state reset check passes on the same pair (`make xcheck`, 1,424 half-cycle checks).
+- The partition (`pimc_branch`) on the RTL of commit `34e015b`: `SIGNOFF PASS` with 28 checks
+  passed on the Vt ECO of `build/branch` at commit `74b292f`
+  (`runs/31_partition_vt_eco_and_top.rst`).
+- The top (`pimc_top`) on the RTL of commit `34e015b`: `SIGNOFF PASS` with 29 checks passed on
+  the hold ECO of `build/top` at commit `6785347` (`runs/31_partition_vt_eco_and_top.rst`).
+- The floorplan check in CI measures the starting utilization as the specification counts it
+  (standard cells over the core that the SRAMs and their halos leave, 54.30%); it had compared
+  its window with the figure that counts the SRAMs as cells (57.1%), on which CI failed at
+  `55b7ea1`.
 - The partition (`pimc_branch`) on the RTL of commit `2ec0c2e`: `SIGNOFF PASS` on the ECO of
   `build/branch`, now `build/branch_s15` (`runs/28_rtl_repairs.rst`), as on the RTL before that repair (`build/branch_s10`,
   `runs/25_partition_rebuild_on_logic_fix.rst`). Its clock skew (106.7 ps in the review, 49.1 ps
@@ -138,31 +160,36 @@ Closed:
 - The hand-off set (`make handoff-only`): both levels' GDS with a read-back of the flat GDS
   (eight partitions, 40 SRAMs), the partition abstract checked against its database, netlists,
   SPEF per corner, SDC per mode, the flat clock report per partition and SRAM, the power
-  figures and a manifest. It ran on the signed-off pair (partition ECO of `build/branch`, hold
-  ECO of `build/top`): 30 files, the GDS read-back's 14 checks passing.
-- `make ci`, mutants included, passes through `.ci/run` on a fresh clone of commit `77fec7a`
-  with an empty home folder: 9 passed, 0 failed, in 3,203 s at low priority beside the
-  partition's routing and sign-off runs (1,097 s on `44a0094` beside a lighter load). The run
-  of `0225d4a` failed sign-off's design check on thirteen bench runs, which `77fec7a` mends.
+  figures and a manifest. It ran on the signed-off pair of the previous layout (RTL at
+  `2ec0c2e`): 30 files, the GDS read-back's 14 checks passing. It has not been written on the
+  new layout.
+- `make ci`, mutants included, passes through `.ci/run` on a fresh clone of commit `74b292f`
+  with an empty home folder: 11 passed, 0 failed, in 1,461 s at low priority beside the top's
+  layout runs. Sign-off's lock check reads N/A there, since a clone has no lock beside it.
 
 Open (each is on `signoff/pending` where sign-off judges it):
-- The layout of the RTL at commit `34e015b` and its sign-off at both levels. The partition
-  routes clean with -28.4 ps of setup at SS on two endpoints before its ECO; its ECO, views and
-  sign-off, then the top's tree stage, routing and hold ECO on those views, sign-off of both
-  levels and the flat checks are still to run.
-- CI (`.ci/run`) has not run on a fresh clone since commit `77fec7a`.
-- Flat clock-tree slew (`make clock-slew`): 125 pins over the constraints' 75 ps at SS, 57 at
-  TT and 49 at FF, in func and shift alike. In each partition 13 pins at SS, the worst
-  `sram_clkbuf_8` and `_9` at 102.4 ps: the tree stage hangs each SRAM pin's buffer on the feed
-  net of its nearest leaf, and eight of the ten share one net. In the top 21 pins at SS, the
-  worst 160.0 ps at the first cells of the tree stage's group delay chains, which start at their
-  leaves' places, and 143.8 ps on the AXI root net. The slew is bound by long wires (it reads
-  within a few ps of the same at FF), so each repair is a new layout from the clock tree: the
-  partition's, and the top's on its new views (`runs/top_16_clock_balance_repaired_rtl.rst`).
-  The slew at the flops, which sign-off judges, is 37.6 ps at TT against 60 ps.
-- Partition clock tree (C-01): the partition's own tree takes 273.0 ps at SS against the 240 ps
-  share of the plan; flat, every clock pin is within its insertion limit (555.3 ps at most at
-  SS against 595 ps) and the skew across the hierarchy passes at every corner.
+- Skew across the hierarchy (`make clock-report`, on the signed-off pair): 115.1 ps at SS and
+  116.0 ps at FF against 100 ps. The north strip's registers (`u_cancel_stations` and the
+  `cancel_*` registers) are the earliest, from 461.2 ps at SS, and the partitions' the latest,
+  to 576.3 ps; the partitions' own spread grew from 49.1 to 60.3 ps with their clock ECO, whose
+  plan spreads the groups over up to 60 ps. The repair is a slower threshold voltage mix on the
+  north strip's tree in the top's hold ECO (its clock pass), or a narrower spread in the
+  partition's clock ECO, then the hold ECO, flat checks and the top's sign-off again
+  (`runs/31_partition_vt_eco_and_top.rst`).
+- Flat hold at FF on eight cancel outputs (-8.5 ps in func and -8.3 ps in shift on the
+  signed-off pair). The hold ECO at the
+  current commit (40 ps of margin at the stream outputs) reads +0.2 ps in a trial build; that
+  build's sign-off and full flat checks are open, and the hand-off set has not been written
+  again on the new layout.
+- Flat clock-tree slew (`make clock-slew`, on the signed-off pair): 18 pins over the
+  constraints' 75 ps at SS, 2 at TT and 1 at FF (125, 57 and 49 on the previous layout). The
+  worst are the top's trunk repeaters (`clock_trunk_repeat1/A` 105.8 ps, `clock_trunk_repeat0/A`
+  79.1 ps at SS), and in each partition two leaf buffers at 75.8 and 76.5 ps. The slew at the
+  flops, which sign-off judges, is 29.6 ps at TT in the top and 33.4 ps in the partition,
+  against 60 ps.
+- Partition clock tree (C-01): the partition's own tree takes more than the 240 ps share of the
+  plan; flat, every clock pin is within its insertion limit (576.3 ps at most at SS against
+  595 ps).
 - Mutants that survive within the bars on the RTL at `d37edc6`: 6 of 50 at the top and 5 of 50
   in the partition. Nine are the survivors that `runs/28_rtl_repairs.rst` argues, drawn again
   under new numbers. Top 109 (the pending update left out of bank 0's busy flag) is argued in
@@ -187,7 +214,7 @@ project's sign-off tool. Only `SIGNOFF PASS` from `signoff` counts as signed off
 | `make place-branch`, `make repair-place-branch` | the partition through placement and repair |
 | `make final-branch`, `make views-branch` | the partition through scan, clock tree, routing and GDS, and its views |
 | `make place-top`, `make final-top` | the top through placement, and through routing and GDS |
-| `make eco-branch` | the ECO on the routed partition (clock groups, setup by sizing, hold), finished and streamed as flow variant `eco`, the partition's final database; `BRANCH_FINAL=base` and `-D branch_results=build/branch/results/asap7/pimc_branch/base` take the routed base instead |
+| `make eco-branch`, `make vt-eco-branch` | the ECOs on the routed partition: clock groups, setup by sizing and hold, then swaps of the last setup paths to a faster threshold voltage with no wire changed, finished and streamed as flow variant `eco`, the partition's final database; `BRANCH_FINAL=base` and `-D branch_results=build/branch/results/asap7/pimc_branch/base` take the routed base instead |
 | `make hold-eco-top` | the hold ECO on the routed top, finished and streamed as flow variant `hold` (`-D top_results=build/top/results/asap7/pimc_top/hold`) |
 | `make eco-top` | the earlier clock ECO of the top (flow variant `eco`), outside `make signoff`; it ran at commit `4cb1b4d` |
 | `make handoff`, `make handoff-only` | the hand-off set in `build/handoff` (the second from databases that exist): GDS with read-back, abstract, netlists, SPEF, SDC, flat clock report, power figures and manifest |
