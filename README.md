@@ -13,7 +13,7 @@ at 1.0625 GHz (941 ps).
 
 **Status: the RTL at commit `34e015b` gives the correlator a block exponent, so adaptation
 works at every TX level up to full scale, and skips every block whose statistics do not fit
-its level, so a fall of the TX level no longer makes the output worse than no cancellation.
+its level, so a fall of the TX level does not make the output worse than no cancellation.
 It is verified (bench, model, proofs, sign-off's function groups) and laid out at both
 levels, and both levels give `SIGNOFF PASS`: the partition on its clock and Vt ECOs at commit
 `74b292f` (28 checks), the top on its hold ECO at commit `6785347` (29 checks). Flat, two
@@ -34,7 +34,7 @@ specification's Blocks and Operating range give the rule and the measured range:
 suppression at -5 to 0 dBFS in the bench (35.0 to 53.4 dB with two MAC cells), and 4.1 to
 35 dB in every 512-sample window after a fall from there to -21 dBFS
 (`runs/29_correlator_block_exponent.rst`, `runs/30_level_fall_and_cg_paths.rst`, review rows
-C-12 and C-13). The same RTL change shortens the two CG engine paths that failed the last
+C-12 and C-13). The same RTL change shortens two CG engine paths for the
 partition's setup (`load_saturate18` and `step_subtract`, each proved in `tests/formal/`).
 
 The same layout carries two changes of the tree stage for the flat clock slew: in the
