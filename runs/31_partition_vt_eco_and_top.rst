@@ -193,6 +193,19 @@ setup stayed at +12.05 ps on the estimate, and flat func timing at FF on it read
 
 The worst hold endpoint is now ``u_tx_distribution.port_i[72]`` to ``partner_i[88]`` (+0.2 ps),
 the path that sign-off reads at +0.4 ps in the top alone; the cancel outputs no longer lead.
-The current commit sets that margin. The trial's sign-off and the rest of its flat checks were
-started at that commit and have no result in it. The skew across the hierarchy is not changed
-by data-path buffers and stays open, with the clock-slew items.
+Flat func timing at SS on it passes as well. Its sign-off
+(``signoff run signoff/pimc_top.toml -D top_results=build/top/results/asap7/pimc_top/hold40``)
+failed its slack check::
+
+    FAIL  slack        29 of 30 items passed, 130 s
+        fail hold/shift/FF: -4e-05 ns (at least 0), branch_enable_register[0]$_SDFFE_PP1P_/QN
+        to u_register_bus.enable_next[16]$_DFF_P_/D; 1 of 7800 endpoints miss
+
+a register block path, which the signed-off build meets (its worst hold in shift at FF is
++0.4 ps, on another path). Why the trial moved it was not examined. The sign-off was stopped
+there. The flow keeps the signed-off
+20 ps, since a 40 ps build is not signed off. The next layout of the top takes the north
+strip's clock later (the skew above), which moves the cancel registers later as well, and is
+then judged on flat hold at the cancel outputs before any output margin is raised. The skew
+across the hierarchy is not changed by data-path buffers and stays open, with the clock-slew
+items.

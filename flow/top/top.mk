@@ -217,9 +217,11 @@ TOP_PARTITION_HOLD_EXTRA := 10
 TOP_CLOCK_HOLD_EXTRA := 10
 # The stream outputs get this much more hold margin (ps) in the hold passes. Flat, their budgets
 # count from a partition flop that is clocked 35 ps after the top register that the top alone
-# counts from (339.5 against 304.5 ps at FF), and 20 ps left flat hold at FF at -8.5 ps on eight
-# cancel outputs; with 40 it read +0.2 ps (runs/31_partition_vt_eco_and_top.rst).
-TOP_OUTPUT_HOLD_EXTRA := 40
+# counts from (339.5 against 304.5 ps at FF), so 20 ps left flat hold at FF at -8.5 ps on eight
+# cancel outputs. A trial with 40 read +0.2 ps flat, but its route left one shift path of the
+# top at -0.04 ps of hold in sign-off, so the signed-off 20 stays until the north strip's clock
+# is moved (runs/31_partition_vt_eco_and_top.rst).
+TOP_OUTPUT_HOLD_EXTRA := 20
 # The timing passes read the kit's SEQ Liberty with the clock gates' CLK to GCLK condition left
 # out, as sign-off reads it (flow/top/gate_liberty.py).
 TOP_GATE_LIBERTY := $(foreach threshold,RVT LVT SLVT,$(foreach corner,SS FF,\

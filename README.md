@@ -20,9 +20,10 @@ levels, and both levels give `SIGNOFF PASS`: the partition on its clock and Vt E
 targets are missed on that pair: the clock skew across the hierarchy (115.1 ps at SS against
 100 ps) and hold at FF on eight cancel outputs (-8.5 ps at worst, func and shift), and the flat clock-tree
 slew is still over the constraints' limit on 18 pins. The top's north strip is clocked early
-against the partitions, whose own spread grew to 60.3 ps with their clock ECO. The current
-commit gives the stream outputs 40 ps of hold margin in the top's hold ECO, which took flat
-hold at FF to +0.2 ps in a trial build of that setting; that top's sign-off is open.**
+against the partitions, whose own spread grew to 60.3 ps with their clock ECO. A trial of the
+top's hold ECO with 40 ps of hold margin at the stream outputs took flat hold at FF to +0.2 ps,
+but missed hold in sign-off by 0.04 ps on one shift path of the top, so the flow keeps the
+signed-off setting.**
 
 The correlator adds its products to 32-bit R and p words with shifts of `3 + E` and `4 + E`,
 rounded half up, where the block exponent `E` (-3 to 8) follows from the largest word of the
@@ -64,10 +65,11 @@ feed net's driver, long clock nets get repeaters and clock nets are routed on M5
   (576.3 ps at most at SS), and each partition's skew is 60.3 ps, but the skew across the
   hierarchy is 115.1 ps at SS and 116.0 ps at FF. 18 clock pins are over the 75 ps slew limit
   at SS (125 on the previous layout). The idle power ratio passes (10.6%, an estimate).
-- A trial of the hold ECO with 40 ps of margin at the stream outputs (the setting at the
-  current commit; scratch variant `hold40` of `build/top`, same recipe and threads) reads
-  flat func hold at FF +0.2 ps and passes there; its sign-off and the rest of its flat checks
-  were running at the commit of this README.
+- A trial of the hold ECO with 40 ps of margin at the stream outputs (scratch variant `hold40`
+  of `build/top`, the recipe that make gives for that setting, same threads) reads flat func
+  hold at FF +0.2 ps, but its sign-off's slack check failed: hold -0.04 ps in shift at FF from
+  `branch_enable_register[0]` to `u_register_bus.enable_next[16]`, which the signed-off build
+  meets. The sign-off was stopped there, and the flow keeps 20 ps.
 
 Every figure below names its run. Unless marked, partition figures are from the sign-off of the
 Vt ECO of `build/branch` at commit `74b292f` and top and flat figures from the hold ECO of
@@ -177,9 +179,9 @@ Open (each is on `signoff/pending` where sign-off judges it):
   partition's clock ECO, then the hold ECO, flat checks and the top's sign-off again
   (`runs/31_partition_vt_eco_and_top.rst`).
 - Flat hold at FF on eight cancel outputs (-8.5 ps in func and -8.3 ps in shift on the
-  signed-off pair). The hold ECO at the
-  current commit (40 ps of margin at the stream outputs) reads +0.2 ps in a trial build; that
-  build's sign-off and full flat checks are open, and the hand-off set has not been written
+  signed-off pair). 40 ps of margin at the stream outputs closed it in a trial (+0.2 ps) but
+  left one shift path at -0.04 ps in sign-off; moving the north strip's clock later, as for
+  the skew above, takes the cancel registers later too. The hand-off set has not been written
   again on the new layout.
 - Flat clock-tree slew (`make clock-slew`, on the signed-off pair): 18 pins over the
   constraints' 75 ps at SS, 2 at TT and 1 at FF (125, 57 and 49 on the previous layout). The
