@@ -91,7 +91,7 @@ and have no figure on the new layout yet.
 | partition hold WNS, FF | 0 | +1.7 ps (sign-off, extracted, func and shift; +14.3 ps at SS) | runs/31_partition_vt_eco_and_top.rst |
 | partition DRC and LVS | clean | routing, DRC and LVS checks pass (sign-off) | runs/31_partition_vt_eco_and_top.rst |
 | partition IR drop | 0.4% per rail | 0.366% on VSS, 0.353% on VDD (sign-off) | runs/31_partition_vt_eco_and_top.rst |
-| top setup and hold | 0 | setup +12.5 ps at SS; hold +7.9 ps (func SS), +0.4 ps (func and shift FF), every mode and corner met (sign-off, extracted); flat with the partitions: func and shift at SS pass, hold at FF FAIL at -8.5 ps (func) and -8.3 ps (shift) on eight cancel outputs; +0.2 ps at FF on the trial with 40 ps of output hold margin | runs/31_partition_vt_eco_and_top.rst, `make flat-timing` |
+| top setup and hold | 0 | setup +12.5 ps at SS; hold +7.9 ps (func SS), +0.4 ps (func and shift FF), every mode and corner met (sign-off, extracted); flat with the partitions: func and shift at SS pass, hold at FF FAIL at -8.5 ps (func) and -8.3 ps (shift) on eight cancel outputs; +0.2 ps at FF on a trial with 40 ps of output hold margin, whose sign-off missed hold by 0.04 ps on another path | runs/31_partition_vt_eco_and_top.rst, `make flat-timing` |
 | top DRC and LVS | clean | DRC, LVS and routing pass (sign-off); the hold ECO's detailed route ends with 0 violations | runs/31_partition_vt_eco_and_top.rst |
 | top port skew | 47.1 ps | 37.4 ps at SS, 30.2 ps at TT, 27.8 ps at FF (clk_core, sign-off; earliest `cancel_valid[0]`) | runs/31_partition_vt_eco_and_top.rst |
 | channels between partitions | at most 12 um | 7.992 um | `make figures` on build/top (hold ECO, commit `6785347`) |
