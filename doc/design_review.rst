@@ -261,10 +261,26 @@ Each row gives the finding, what was done and the run that shows where it stands
        the solve on it made the cancelled power up to 14 dB higher than the RX power for one
        block.
      - closed in the RTL
-     - A block whose exponent lies more than four above what its own level needs (``E > 1``
-       and no written word reaching bit 22) is not solved, like a saturated block, and counts
-       in ``DISCARD_COUNT``. The next block takes its exponent from that block's peak. The
+     - A block whose exponent lies more than four above what its own level needs is not
+       solved, like a saturated block, and counts in ``DISCARD_COUNT``; C-14 gives the rule
+       as it stands. The next block takes its exponent from that block's peak. The
        specification's Blocks and Operating range give the rule and the measured falls.
      - bench ``highlevel`` and ``highlevel_cells2`` (a fall to -21 dBFS after seven blocks,
        both failing on the RTL before the fix), the model's ``test_level_fall`` and
        ``test_low_block``, ``model/fall_sweep.py``
+   * - C-14
+     - The rule of C-13 measured a block's excess exponent against what its level needs after
+       the clamp at ``E = -3`` (``E > 1`` and no written word reaching bit 22), so a block
+       summed at ``E = -2`` to 1 was always solved. After a fall from a level whose exponent
+       settles at -2 to 1, or a fall inside a block from a higher level that hands on an
+       exponent between the two levels', the first whole block at a level of -27 to -30 dBFS
+       was solved on products that mostly round to 0 or 1, and its hand-over made the
+       cancelled power up to 9.2 dB higher than the RX power for one block.
+     - closed in the RTL
+     - The excess is counted without the clamp: a block is unsound when a sum saturated, or
+       when ``E > -3`` and no written word reaches bit 22 (in the partition's block shift, a
+       block is low when its shift is not zero). The specification's Blocks and Operating
+       range give the rule and the falls that the model's sweep measures.
+     - bench ``lowfall`` and ``lowfall_cells2`` (falls as above on every branch, both failing
+       on the RTL before the fix), ``highlevel`` and ``highlevel_cells2``, the model's
+       ``test_low_block`` and ``test_level_fall``, ``model/fall_sweep.py``

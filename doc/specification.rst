@@ -187,11 +187,11 @@ of R and p. No sum can saturate with ``E = 8``.
 
 A block is not solved when its statistics no longer describe it. That is the case when any
 sum of the block saturated, and when its exponent lies more than four above what its own
-level needs:
+level needs, counted without the clamp at ``E = -3``:
 
 .. code-block:: text
 
-   unsound = (any sum of the block saturated) or (E > 1 and h < 22)
+   unsound = (any sum of the block saturated) or (E > -3 and h < 22)
 
 At such an exponent the products of basis terms of a few LSB round to zero, and R and p
 would come from the few largest samples of the block. At the boundary of an unsound block
@@ -205,11 +205,13 @@ Block 0 saturates when adaptation starts above about -7 dBFS RMS (-8 dBFS with t
 cells), and a block saturates when its level rises well above that of the block before it.
 Block 1, summed at ``E = 8``, then lies too far above its own level from there up to about
 -5 dBFS (-6 dBFS with two MAC cells) and is not solved either. After the TX level falls,
-the first whole block at the new level is summed at the old level's exponent. It is not
-solved where that exponent lies more than four above what the new level needs, as after a
-fall of more than about 8 to 10 dB from -3 dBFS or higher. After a fall from -3 to -21 dBFS,
-for example, that block is summed at ``E = 3`` where its level needs -3, and the block after
-it is solved at ``E = -3``.
+the first whole block at the new level is summed at the exponent that the block before it
+handed on. That is the old level's exponent, or one between the two levels' where the fall
+came inside the block before. The block is not solved where its largest word lies more than
+four bits under bit 26 at an exponent above -3, as after a fall of about 8 dB or more from a
+level at which the exponent settles above -3 (about -11 dBFS and higher with one MAC cell).
+After a fall from -7 to -28 dBFS, for example, that block is summed at ``E = -1`` and its
+largest word reaches bit 8, and the block after it is solved at ``E = -3``.
 
 Operating range
 ~~~~~~~~~~~~~~~
@@ -236,8 +238,16 @@ coefficients of up to 8,000 per part. Block 0 saturates and is discarded on ever
 and blocks 5 and 6 show 32.6 to 50.6 dB of suppression, and 35.0 to 53.4 dB on a build with
 two MAC cells (run ``highlevel_cells2``). 310 samples into block 7 every stream falls to
 -21.75 to -21 dBFS, where its RX is about 4 LSB RMS. In the ten 512-sample windows from the
-fall, RX power over cancelled power is 4.2 to 35 dB on every stream (4.1 to 35 dB with two
-MAC cells), and the first whole block at the low level is not solved.
+fall, RX power over cancelled power is 4.1 to 34.5 dB on every stream (4.1 to 34.7 dB with
+two MAC cells), and the first whole block at the low level is not solved.
+
+The testbench's lowfall run (``lowfall_cells2`` on a build with two MAC cells) drives eleven
+blocks of 1,024 samples with PIM coefficients up to full scale on pairs 0 and 1 and up to
+half scale on pairs 2 and 3. Pairs 0 and 1 fall 310 samples into block 5 from -8.5 to
+-6.5 dBFS RMS to -30 to -27 dBFS, and pairs 2 and 3 at their own place 0.1 to 0.7 of the way
+into block 5 from -6 to -4.5 dBFS to -28 to -27 dBFS (each high level 1 dB lower with two MAC
+cells). In the ten 512-sample windows from each stream's fall, RX power over cancelled power
+is 2.1 to 31.5 dB on every stream (1.3 to 39.5 dB with two MAC cells).
 
 The model's own tests run one branch for seven blocks with twelve iterations, the PIM
 coefficients random up to 8,000 per part and an RX noise of up to 3 LSB, and measure blocks
@@ -257,25 +267,41 @@ comes one block later than at lower levels, and two blocks later where block 1 i
 either.
 
 A fall of the TX level leaves the output below the RX power wherever the PIM is above the
-RX noise, because the first whole block at the new level is not solved when its exponent
-does not fit. The model's fall sweep (``model/fall_sweep.py``) runs one branch at one level
-for 5.3 blocks and at another for five more, with 16 draws a step, and measures RX power over
-cancelled power in 512-sample windows from the step:
+RX noise and the RX did not clip before the fall, because the first whole block at the new
+level is not solved when its exponent does not fit (see Blocks). The model's fall sweep
+(``model/fall_sweep.py``) runs one branch at one level up to the fall and at another for five
+blocks more, with DIAG_LOAD 16 or 64 and CTRL = 0x4C1, and measures RX power over cancelled
+power in 512-sample windows from the fall. It runs fixed steps with 16 draws each, 310
+samples into block 5, and falls from every level from -10 to -4 dBFS in steps of 0.5 dB to
+-22, -25, -27, -30 and -40 dBFS, 310 and 717 samples into block 5, with 16 draws each, at PIM
+coefficients up to 8,000 and up to full scale. With coefficients up to 8,000 the RX does not
+clip:
 
-============================== =============== ===============
-TX step (dBFS RMS)             one MAC cell    two MAC cells
-============================== =============== ===============
--6 to 0 to -21 or -22          1.6 to 43.7 dB  1.9 to 44.0 dB
--3 to -12, -1 to -9            22.4 to 43.8 dB 21.3 to 44.5 dB
-============================== =============== ===============
+====================================== =============== ===============
+TX fall (dBFS RMS), coefficients 8,000 one MAC cell    two MAC cells
+====================================== =============== ===============
+-6 to 0 to -21 or -22                  1.6 to 43.7 dB  1.9 to 44.0 dB
+-3 to -12, -1 to -9                    22.4 to 43.8 dB 21.3 to 44.5 dB
+-10 to -4 to -22, either place         1.5 to 42.2 dB  1.9 to 42.2 dB
+====================================== =============== ===============
+
+With coefficients up to full scale the RX clips above about -10 dBFS (0.3% of its samples at
+-9.5 dBFS, 41% at -4 dBFS). From -10 and -9.5 dBFS, where it clips on 0.3% of its samples or
+fewer, every window after a fall to -22 to -30 dBFS reads 1.6 dB or more (2.2 dB with two MAC
+cells), and after a fall to -40 dBFS, where the PIM of some draws is below the RX noise,
+-1.3 dB or more (0.6 dB). From -9 dBFS and higher, the coefficients that the blocks before the
+fall solve describe the clipped RX, and after the fall the cancelled power exceeds the RX
+power by up to 3.9 dB over 512 samples (3.6 dB with two MAC cells), with the PIM above the
+RX noise.
 
 Below -19 dBFS the basis terms are a few LSB, and with the PIM above the RX noise the
 model still removes 3.8 to 12.9 dB at -40 and -30 dBFS with PIM coefficients up to full
 scale. Where the PIM is below the RX noise, each solve fits part of the noise (twelve
 coefficients on 128 taken samples with one MAC cell), and the cancelled power can exceed
-the RX power. In the fall sweep at -25 to -40 dBFS, steady or after a fall, it does so by up
-to 3.4 dB over 512 samples and 2.3 dB over 2,048 samples with one MAC cell, and by up to
-1.3 and 0.9 dB with two.
+the RX power. In the fall sweep with coefficients up to 8,000 at -25 to -40 dBFS, where the
+PIM is below the noise, it does so after a fall by up to 3.9 dB over 512 samples and 3.0 dB
+over 2,048 samples with one MAC cell, and by up to 2.1 and 1.1 dB with two; at a steady level
+by up to 2.7 and 2.2 dB with one MAC cell, and 1.3 and 0.9 dB with two.
 
 Banks and overrun
 ~~~~~~~~~~~~~~~~~

@@ -41,9 +41,10 @@ branch_job=$!
   echo $? > build/ci/signoff_top.status ) &
 top_job=$!
 
-# Run the bench runs that sign-off's bench leaves out: the high-level case on a MAC_CELLS = 2
-# build, which it does not make, and idle with its second seed, since it takes twelve runs
-( BENCH_BUILD=build/ci/bench_cells2 tb/run.sh highlevel_cells2 "+test=idle +seed=2" > build/ci/bench-cells2.log 2>&1
+# Run the bench runs that sign-off's bench leaves out, since it takes twelve runs: the high-level
+# and level-fall cases on a MAC_CELLS = 2 build, which it does not make, the level-fall case on
+# the delivered build, and idle with its second seed
+( BENCH_BUILD=build/ci/bench_cells2 tb/run.sh highlevel_cells2 lowfall lowfall_cells2 "+test=idle +seed=2" > build/ci/bench-cells2.log 2>&1
   echo $? > build/ci/bench-cells2.status ) &
 cells2_job=$!
 

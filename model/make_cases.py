@@ -30,6 +30,7 @@ class Case:
         self.final = []
         self.notes = []
         self.expected = True
+        self.falls = None
         self.cycle = 0
 
     # stimulus
@@ -150,6 +151,8 @@ class Case:
                      for stream, value in outputs]
             self.emit(folder, "expected.memh", lines)
             self.emit(folder, "final.memh", [register_line(op) for op in final_lines])
+        if self.falls is not None:
+            self.emit(folder, "falls.memh", ["%08X" % sample for sample in self.falls])
         last = max(max(self.events), max(op[0] for op in self.ops))
         self.emit(folder, "info.memh", ["%08X" % last])
         return top, folder, len(sample_lines), len(outputs), last
@@ -617,10 +620,92 @@ def highlevel_cells2():
     return highlevel("highlevel_cells2", 2)
 
 
+# Draw one pair for a TX level fall. Kind A falls 310 samples into block 5, with PIM
+# coefficients up to full scale. Kind B starts higher and falls less, at a random point 0.1 to
+# 0.7 of the way into block 5, with coefficients up to half scale.
+def fall_pair(seed, kind, mac_cells, samples, block=1024):
+    rng = np.random.default_rng(seed)
+    if kind == "A":
+        high = (-8.5, -6.5) if mac_cells == 1 else (-9.5, -7.5)
+        low = (-30.0, -27.0)
+        fall = 5 * block + 310
+        limit = 131071
+    else:
+        high = (-6.0, -4.5) if mac_cells == 1 else (-7.0, -5.5)
+        low = (-28.0, -27.0)
+        fall = 5 * block + int(rng.integers(block // 10, 7 * block // 10 + 1))
+        limit = 65536
+    high_levels = rng.uniform(high[0], high[1], 2)
+    low_levels = rng.uniform(low[0], low[1], 2)
+    tx = [np.concatenate([tx_signal(rng, fall, high_levels[k]),
+                          tx_signal(rng, samples - fall, low_levels[k])]) for k in range(2)]
+
+    # Build RX from the exact basis with fixed coefficients and +-3 LSB of uniform noise
+    rx = []
+    for k in range(2):
+        coefficients = fixed_coefficients(rng, limit)
+        values = np.array(exact_rx(tx[k], tx[k ^ 1], coefficients))
+        values += rng.integers(-3, 4, (samples, 2))
+        rx.append(np.clip(values, -32768, 32767))
+    return fall, high_levels, low_levels, tx, rx
+
+
+# The seeds are picked so that a solve of the first whole block at the low level, at the
+# exponent of the block before, would hand over coefficients that raise the cancelled power
+# above the RX power on at least one stream of every pair.
+LOWFALL_SEEDS = {1: (5, 4, 16, 11), 2: (15, 64, 25, 23)}
+
+
+def lowfall(name="lowfall", mac_cells=model.MAC_CELLS):
+    case = Case(name, mac_cells)
+    rng = np.random.default_rng(8008)
+    block = 1024
+    samples = 11 * block
+    for branch in range(model.BRANCHES):
+        case.branch_write(branch, model.DIAG_LOAD, 64 if branch in (1, 2, 5, 6) else 16)
+    for branch in range(model.BRANCHES):
+        case.branch_write(branch, model.CTRL, ctrl_value(1, 12, block_code(block)))
+    start = case.cycle + 1000
+    cycles = spaced_cycles(rng, start, samples)
+
+    # Drive input A on pairs 0 and 1, input B on pairs 2 and 3
+    case.falls = [0] * model.BRANCHES
+    for pair_index, seed in enumerate(LOWFALL_SEEDS[mac_cells]):
+        kind = "A" if pair_index < 2 else "B"
+        fall, high_levels, low_levels, tx, rx = fall_pair(seed, kind, mac_cells, samples, block)
+        for k in range(2):
+            stream = 2 * pair_index + k
+            case.falls[stream] = fall
+            for n, cycle in enumerate(cycles):
+                case.event(int(cycle), stream, 1, 1, tx[k][n], rx[k][n])
+            settled = rx[k][fall + model.TAPS - 1:].astype(float)
+            print("  stream %d: input %s, seed %d, TX %.2f dBFS, from sample %d %.2f dBFS, "
+                  "RX %.2f LSB RMS" % (stream, kind, seed, high_levels[k], fall, low_levels[k],
+                                       np.sqrt(np.mean(np.square(settled)))), flush=True)
+
+    for branch in range(model.BRANCHES):
+        case.final_branch(branch, counters=("HANDOVER_COUNT", "SOLVE_COUNT", "DIVERR_COUNT",
+                                            "DISCARD_COUNT", "STATUS"))
+    step = 0 if mac_cells == 1 else 1
+    case.notes.append("block 1024, 12 iterations, 11 blocks; TX falls on pairs 0 and 1 from %g to "
+                      "%g dBFS to -30 to -27 dBFS at sample %d, on pairs 2 and 3 from %g to %g dBFS "
+                      "to -28 to -27 dBFS at samples %d and %d"
+                      % (-8.5 - step, -6.5 - step, case.falls[0], -6.0 - step, -4.5 - step,
+                         case.falls[4], case.falls[6]))
+    if mac_cells != model.MAC_CELLS:
+        case.notes.append("for a build with MAC_CELLS = %d" % mac_cells)
+    return case
+
+
+def lowfall_cells2():
+    return lowfall("lowfall_cells2", 2)
+
+
 def main():
     os.makedirs(CASES, exist_ok=True)
     total = 0
-    for build in (workload, blocks, overrun, streams, fullscale, highlevel, highlevel_cells2):
+    for build in (workload, blocks, overrun, streams, fullscale, highlevel, highlevel_cells2,
+                  lowfall, lowfall_cells2):
         print("building %s" % build.__name__, flush=True)
         case = build()
         top, folder, events, outputs, last = case.save()

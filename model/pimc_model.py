@@ -184,10 +184,10 @@ def next_exponent(exponent, peak, saturated=False):
 
 
 # A block is not solved when a sum saturated, or when its exponent lies more than
-# EXPONENT_SLACK above what its own level needs: E > EXPONENT_MIN + EXPONENT_SLACK and no
-# word that it wrote reaches bit EXPONENT_TARGET - EXPONENT_SLACK.
+# EXPONENT_SLACK above what its own level needs, counted without the clamp at EXPONENT_MIN:
+# E > EXPONENT_MIN and no word that it wrote reaches bit EXPONENT_TARGET - EXPONENT_SLACK.
 def unsound(bank):
-    low = (bank.exponent - EXPONENT_MIN > EXPONENT_SLACK
+    low = (bank.exponent > EXPONENT_MIN
            and bank.peak < 1 << (EXPONENT_TARGET - EXPONENT_SLACK))
     return bank.saturated or low
 

@@ -1,13 +1,20 @@
 #!/usr/bin/env python3
 # Reference model unit tests
 
+import importlib.util
 import os
 import sys
 
 import numpy as np
 
-sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-import pimc_model as model
+# Test another copy of the model when PIMC_MODEL gives its path
+if os.environ.get("PIMC_MODEL"):
+    spec = importlib.util.spec_from_file_location("pimc_model", os.environ["PIMC_MODEL"])
+    model = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(model)
+else:
+    sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+    import pimc_model as model
 
 # Largest CG error accepted on a well-conditioned block, in Q1.17 steps, after 12 iterations.
 CG_TOLERANCE = 64
@@ -502,53 +509,86 @@ def test_saturated_block():
 
 
 def test_low_block():
-    # a block summed more than four bits above its own level is not solved
+    # a block summed above E = -3 whose largest word stays below bit 22 is not solved
     bank = model.Bank()
-    bank.exponent = 2
+    bank.exponent = -2
     bank.peak = (1 << 22) - 1
     assert model.unsound(bank)
     bank.peak = 1 << 22
-    assert not model.unsound(bank)
-    bank.exponent = 1
-    bank.peak = 5
     assert not model.unsound(bank)
     bank.exponent = 8
     bank.peak = 0
     assert model.unsound(bank)
 
+    # E = -3 is solved at any peak, but not after a saturated sum
+    bank.exponent = -3
+    for peak in (0, 5, (1 << 22) - 1):
+        bank.peak = peak
+        assert not model.unsound(bank)
+    bank.saturated = True
+    assert model.unsound(bank)
+
+
+def deviation(dbfs):
+    return 32768 / np.sqrt(2) * 10 ** (dbfs / 20)
+
+
+# RX power over cancelled power in the 512-sample windows of the five blocks from a fall
+def fall_windows(mac_cells, high, low, fall, limit, seed):
+    count = fall + 5 * 1024
+    rng = np.random.default_rng(seed)
+    branch = model.Branch(mac_cells)
+    branch.write(model.DIAG_LOAD, 16 if seed % 2 else 64)
+    branch.write(model.CTRL, 1 | (12 << 4) | (4 << 8))
+    coefficients = [tuple(int(v) for v in rng.integers(-limit, limit + 1, 2)) for _ in range(model.TERMS)]
+    own = transmit(rng, "gaussian", high, fall) + transmit(rng, "gaussian", low, count - fall)
+    partner = transmit(rng, "gaussian", high, fall) + transmit(rng, "gaussian", low, count - fall)
+    history = [[(0, 0)] * model.KERNELS for _ in range(model.TAPS)]
+    windows = []
+    rx_power = cancel_power = 0
+    for n in range(count):
+        history = [model.kernels(own[n], partner[n])] + history[:model.TAPS - 1]
+        total = model.estimate_sum(coefficients, model.basis(history))
+        noise = [int(v) for v in rng.integers(-3, 4, 2)]
+        y = tuple(model.sat16(((part + (1 << 15)) >> 16) + extra) for part, extra in zip(total, noise))
+        out = branch.normal_sample(own[n], partner[n], y, n == 0, False)
+        if n >= fall:
+            rx_power += y[0] ** 2 + y[1] ** 2
+            cancel_power += out[0] ** 2 + out[1] ** 2
+            if (n - fall) % 512 == 511:
+                windows.append(10 * np.log10(rx_power / max(cancel_power, 1)))
+                rx_power = cancel_power = 0
+    return windows, branch.counters
+
 
 def test_level_fall():
     # After a fall from -5 to 0 dBFS to about -21 dBFS, no 512-sample window may lose to the RX
-    fall = 5 * 1024 + 310
-    count = fall + 5 * 1024
     for mac_cells in (1, 2):
         for high, low, seed in ((13000, 2070, 1), (18000, 1950, 2), (23200, 1840, 3)):
-            rng = np.random.default_rng(seed)
-            branch = model.Branch(mac_cells)
-            branch.write(model.DIAG_LOAD, 16 if seed % 2 else 64)
-            branch.write(model.CTRL, 1 | (12 << 4) | (4 << 8))
-            coefficients = fixed_pim(rng)
-            own = transmit(rng, "gaussian", high, fall) + transmit(rng, "gaussian", low, count - fall)
-            partner = transmit(rng, "gaussian", high, fall) + transmit(rng, "gaussian", low, count - fall)
-            history = [[(0, 0)] * model.KERNELS for _ in range(model.TAPS)]
-            windows = []
-            rx_power = cancel_power = 0
-            for n in range(count):
-                history = [model.kernels(own[n], partner[n])] + history[:model.TAPS - 1]
-                total = model.estimate_sum(coefficients, model.basis(history))
-                noise = [int(v) for v in rng.integers(-3, 4, 2)]
-                y = tuple(model.sat16(((part + (1 << 15)) >> 16) + extra) for part, extra in zip(total, noise))
-                out = branch.normal_sample(own[n], partner[n], y, n == 0, False)
-                if n >= fall:
-                    rx_power += y[0] ** 2 + y[1] ** 2
-                    cancel_power += out[0] ** 2 + out[1] ** 2
-                    if (n - fall) % 512 == 511:
-                        windows.append(10 * np.log10(rx_power / max(cancel_power, 1)))
-                        rx_power = cancel_power = 0
+            windows, counters = fall_windows(mac_cells, high, low, 5 * 1024 + 310, 8000, seed)
             print("  %d to %d, %d MAC cells: windows from %.1f to %.1f dB, %d discarded"
-                  % (high, low, mac_cells, min(windows), max(windows), branch.counters["discard"]))
+                  % (high, low, mac_cells, min(windows), max(windows), counters["discard"]))
             assert min(windows) > 0.0, (high, low, mac_cells, windows)
-            assert branch.counters["diverr"] == 0
+            assert counters["diverr"] == 0
+
+
+def test_fall_to_low_exponent():
+    # The first whole block after these falls is summed at E = 0 or 1. Solved, its hand-over
+    # leaves the output as much as 10 dB above the RX, so it must be discarded.
+    cases = [(1, -6.5, -30.0, 310, 131071, 2), (1, -7.5, -28.5, 310, 131071, 1),
+             (2, -8.5, -30.0, 310, 131071, 1), (2, -7.5, -28.5, 310, 131071, 3),
+             (1, -6.0, -27.0, 717, 65536, 1), (1, -4.5, -28.0, 102, 65536, 1),
+             (2, -7.0, -28.0, 410, 65536, 2), (2, -5.5, -27.0, 102, 65536, 1)]
+    losses = []
+    for mac_cells, high, low, offset, limit, seed in cases:
+        windows, counters = fall_windows(mac_cells, deviation(high), deviation(low), 5 * 1024 + offset,
+                                         limit, seed)
+        print("  %.1f to %.1f dBFS at %.2f blocks, PIM coefficients up to %d, %d MAC cells: windows "
+              "from %.1f dB, %d discarded" % (high, low, 5 + offset / 1024, limit, mac_cells, min(windows),
+                                             counters["discard"]))
+        if min(windows) <= 0.0 or counters["diverr"]:
+            losses.append((mac_cells, high, low, offset, seed, round(min(windows), 1), counters["diverr"]))
+    assert not losses, losses
 
 
 def test_early_and_gaps():

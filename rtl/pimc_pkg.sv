@@ -19,8 +19,8 @@ package pimc_pkg;
   localparam int MATRIX_SHIFT = 3;
   localparam int VECTOR_SHIFT = 4;
 
-  // block exponent range, the peak bit that it aims at, and how many bits a block's
-  // exponent may lie above what its own level needs before the block is not solved
+  // block exponent range, the peak bit that it aims at, and how many bits below that bit a
+  // block's largest word may lie before a block summed above EXPONENT_MIN is not solved
   localparam int EXPONENT_MIN = -3;
   localparam int EXPONENT_MAX = 8;
   localparam int EXPONENT_TARGET = 26;

@@ -245,9 +245,9 @@ module pimc_tb;
   real window_rx_energy [8];
   real window_cancel_energy [8];
 
-  // RX and cancel power in consecutive windows of outputs after a TX level fall
+  // RX and cancel power in consecutive windows of outputs after each stream's TX level fall
   localparam int FALL_WINDOWS = 10;
-  int fall_first = -1;
+  int fall_first [8];
   int fall_width = 512;
   real fall_rx_energy [8][FALL_WINDOWS];
   real fall_cancel_energy [8][FALL_WINDOWS];
@@ -283,6 +283,7 @@ module pimc_tb;
       outputs_count[stream] = 0;
       window_rx_energy[stream] = 0.0;
       window_cancel_energy[stream] = 0.0;
+      fall_first[stream] = -1;
       for (int window = 0; window < FALL_WINDOWS; window++) begin
         fall_rx_energy[stream][window] = 0.0;
         fall_cancel_energy[stream][window] = 0.0;
@@ -497,9 +498,9 @@ module pimc_tb;
       window_rx_energy[stream] += sample_energy(entry_data[stream][slot][31:0]);
       window_cancel_energy[stream] += sample_energy(value);
     end
-    if (fall_first >= 0 && outputs_count[stream] > fall_first &&
-        outputs_count[stream] <= fall_first + FALL_WINDOWS * fall_width) begin
-      window = int'(outputs_count[stream] - 1 - fall_first) / fall_width;
+    if (fall_first[stream] >= 0 && outputs_count[stream] > fall_first[stream] &&
+        outputs_count[stream] <= fall_first[stream] + FALL_WINDOWS * fall_width) begin
+      window = int'(outputs_count[stream] - 1 - fall_first[stream]) / fall_width;
       fall_rx_energy[stream][window] += sample_energy(entry_data[stream][slot][31:0]);
       fall_cancel_energy[stream][window] += sample_energy(value);
     end
@@ -1304,9 +1305,10 @@ module pimc_tb;
     real low_energy;
     string ratios;
     for (int stream = 0; stream < 8; stream++) begin
-      if (outputs_count[stream] < fall_first + FALL_WINDOWS * fall_width) begin
+      if (fall_first[stream] < 0 ||
+          outputs_count[stream] < fall_first[stream] + FALL_WINDOWS * fall_width) begin
         fail($sformatf("stream %0d: %0d cancel samples, too few for %0d windows of %0d from output %0d",
-                       stream, outputs_count[stream], FALL_WINDOWS, fall_width, fall_first));
+                       stream, outputs_count[stream], FALL_WINDOWS, fall_width, fall_first[stream]));
         continue;
       end
 
@@ -1322,13 +1324,40 @@ module pimc_tb;
         ratios = {ratios, $sformatf(" %0.1f", ratio)};
         if (!(ratio >= 0.0)) begin
           fail($sformatf("stream %0d: cancelled power above RX power by %0.1f dB over outputs %0d to %0d",
-                         stream, -ratio, fall_first + window * fall_width,
-                         fall_first + (window + 1) * fall_width - 1));
+                         stream, -ratio, fall_first[stream] + window * fall_width,
+                         fall_first[stream] + (window + 1) * fall_width - 1));
         end
       end
-      $display("stream %0d: after the fall RX %0.1f LSB RMS, RX over cancel per %0d outputs:%s dB",
-               stream, $sqrt(low_energy / real'(2 * (FALL_WINDOWS - 1) * fall_width)), fall_width,
-               ratios);
+      $display("stream %0d: after the fall at output %0d RX %0.1f LSB RMS, RX over cancel per %0d outputs:%s dB",
+               stream, fall_first[stream], $sqrt(low_energy / real'(2 * (FALL_WINDOWS - 1) * fall_width)),
+               fall_width, ratios);
+    end
+  endtask
+
+  // Refuse a build of the other MAC_CELLS value, whose outputs differ from the case's
+  task automatic check_build(input string name, input int cells, output bit build_fits);
+    build_fits = pimc_pkg::MAC_CELLS == cells;
+    if (!build_fits) begin
+      fail($sformatf("run %s needs a build with MAC_CELLS = %0d, this one has %0d", test_name,
+                     cells, pimc_pkg::MAC_CELLS));
+      return;
+    end
+    $display("case %s on a build with MAC_CELLS = %0d", name, pimc_pkg::MAC_CELLS);
+  endtask
+
+  // Read one branch's block counters and fail unless every block end is accounted for
+  task automatic check_block_ends(input int branch, input int block_ends,
+                                  output logic [15:0] discards);
+    logic [15:0] solves;
+    logic [15:0] division_errors;
+    read_count(branch, DISCARD_COUNT, discards);
+    read_count(branch, SOLVE_COUNT, solves);
+    read_count(branch, DIVERR_COUNT, division_errors);
+    $display("branch %0d: discards %0d, solves %0d, division errors %0d", branch, discards, solves,
+             division_errors);
+    if (32'(discards) + 32'(solves) + 32'(division_errors) != 32'(block_ends)) begin
+      fail($sformatf("branch %0d: %0d discards, %0d solves and %0d division errors for %0d block ends",
+                     branch, discards, solves, division_errors, block_ends));
     end
   endtask
 
@@ -1338,22 +1367,20 @@ module pimc_tb;
   // ends either starts a solve that ends in SOLVE_COUNT or DIVERR_COUNT, or is discarded.
   task automatic run_highlevel(input string name, input int cells);
     logic [15:0] discards;
-    logic [15:0] solves;
-    logic [15:0] division_errors;
     longint largest;
+    bit build_fits;
 
-    // Refuse a build of the other MAC_CELLS value, whose outputs differ from the case's
-    if (pimc_pkg::MAC_CELLS != cells) begin
-      fail($sformatf("run %s needs a build with MAC_CELLS = %0d, this one has %0d", test_name,
-                     cells, pimc_pkg::MAC_CELLS));
+    check_build(name, cells, build_fits);
+    if (!build_fits) begin
       return;
     end
-    $display("case %s on a build with MAC_CELLS = %0d", name, pimc_pkg::MAC_CELLS);
 
     watchdog_cycles = 300000;
     window_first = 5 * 1024;
     window_last = 7 * 1024 - 1;
-    fall_first = 7 * 1024 + 310;
+    for (int stream = 0; stream < 8; stream++) begin
+      fall_first[stream] = 7 * 1024 + 310;
+    end
     diagonal_samples = 1024;
     run_case(name, 1'b1, 1'b1);
     check_register(CONFIG_ADDR, {20'h0, 4'd8, 4'h0, 4'(cells)}, 32'h00000F0F);
@@ -1369,21 +1396,14 @@ module pimc_tb;
 
     // check the block counters
     for (int branch = 0; branch < 8; branch++) begin
-      read_count(branch, DISCARD_COUNT, discards);
-      read_count(branch, SOLVE_COUNT, solves);
-      read_count(branch, DIVERR_COUNT, division_errors);
+      check_block_ends(branch, 12, discards);
       largest = 0;
       for (int kernel = 0; kernel < 4; kernel++) begin
         if (diagonal_sum[branch][kernel] > largest) begin
           largest = diagonal_sum[branch][kernel];
         end
       end
-      $display("branch %0d: block 0 diagonal up to 2^%0.2f, discards %0d, solves %0d, division errors %0d",
-               branch, $ln(real'(largest)) / $ln(2.0), discards, solves, division_errors);
-      if (32'(discards) + 32'(solves) + 32'(division_errors) != 12) begin
-        fail($sformatf("branch %0d: %0d discards, %0d solves and %0d division errors for 12 block ends",
-                       branch, discards, solves, division_errors));
-      end
+      $display("branch %0d: block 0 diagonal up to 2^%0.2f", branch, $ln(real'(largest)) / $ln(2.0));
 
       // Diagonal words only grow, so a tap-0 diagonal past 2^31 - 1 proves that block 0
       // saturated. A discard is not required below that bound, since the bench does not follow
@@ -1392,6 +1412,50 @@ module pimc_tb;
         fail($sformatf("branch %0d: block 0 saturated (diagonal 2^%0.2f) but DISCARD_COUNT is 0",
                        branch, $ln(real'(largest)) / $ln(2.0)));
       end
+    end
+  endtask
+
+  // TX level fall run
+
+  // Each stream's fall comes from falls.memh of the case, as the index of its first
+  // output at the low level.
+  task automatic run_lowfall(input string name, input int cells);
+    logic [31:0] falls [8];
+    logic [15:0] discards;
+    bit build_fits;
+
+    check_build(name, cells, build_fits);
+    if (!build_fits) begin
+      return;
+    end
+
+    // read and check the fall points
+    for (int stream = 0; stream < 8; stream++) begin
+      falls[stream] = '1;
+    end
+    $readmemh({case_folder, "/", name, "/falls.memh"}, falls);
+    for (int stream = 0; stream < 8; stream++) begin
+      if ($isunknown(falls[stream]) || falls[stream] == '1 || falls[stream] >= 32'(SAMPLE_LINES)) begin
+        fail($sformatf("case %s: no fall point for stream %0d in falls.memh", name, stream));
+        return;
+      end
+      fall_first[stream] = int'(falls[stream]);
+    end
+
+    watchdog_cycles = 280000;
+    run_case(name, 1'b1, 1'b1);
+    check_register(CONFIG_ADDR, {20'h0, 4'd8, 4'h0, 4'(cells)}, 32'h00000F0F);
+
+    // Pairs 0 and 1 fall 310 samples into block 5, from -8.5 to -6.5 dBFS to -30 to -27 dBFS,
+    // and pairs 2 and 3 at their own point in block 5, from -6 to -4.5 dBFS to -28 to
+    // -27 dBFS (the high levels are 1 dB lower with two MAC cells). A solve of the first
+    // whole block at the low level, at the exponent of the block before, hands over
+    // coefficients that leave the cancelled power above the RX power.
+    check_fall();
+
+    // Eleven blocks of 1,024 samples end eleven times, with no overrun at 12 iterations
+    for (int branch = 0; branch < 8; branch++) begin
+      check_block_ends(branch, 11, discards);
     end
   endtask
 
@@ -2614,6 +2678,10 @@ module pimc_tb;
       run_highlevel("highlevel", 1);
     end else if (test_name == "highlevel_cells2") begin
       run_highlevel("highlevel_cells2", 2);
+    end else if (test_name == "lowfall") begin
+      run_lowfall("lowfall", 1);
+    end else if (test_name == "lowfall_cells2") begin
+      run_lowfall("lowfall_cells2", 2);
     end else begin
       fail($sformatf("no run named %s", test_name));
     end

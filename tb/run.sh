@@ -15,6 +15,7 @@ done
 if [ ${#runs[@]} -eq 0 ]; then
   runs=("+test=workload" "+test=blocks" "+test=overrun" "+test=streams" "+test=registers"
         "+test=resets" "+test=idle" "+test=fullscale" "+test=highlevel" "+test=highlevel_cells2"
+        "+test=lowfall" "+test=lowfall_cells2"
         "+test=registers +seed=2" "+test=resets +seed=2" "+test=idle +seed=2"
         "+test=phase +verilator+rand+reset+1")
 fi
@@ -37,7 +38,7 @@ build_bench() {
   echo "building pimc_tb in $folder with $(grep -o 'MAC_CELLS = [0-9]*' "$package")"
   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
     --timescale 1ns/1ps --build-jobs "$jobs" --Mdir "$folder/obj_dir" --top-module pimc_tb -o pimc_tb \
-    "$package" rtl/wrappers/*.sv rtl/branch/*.sv rtl/adaptation/*.sv rtl/top/*.sv \
+    "$package" "$rtl"/wrappers/*.sv "$rtl"/branch/*.sv "$rtl"/adaptation/*.sv "$rtl"/top/*.sv \
     tb/models/fakeregfile_64x64.sv \
     "$kit/asap7sc7p5t_SEQ_RVT_TT_220101.v" "$kit/asap7sc7p5t_INVBUF_RVT_TT_201020.v" \
     "$kit/asap7sc7p5t_AO_RVT_TT_201020.v" \
@@ -46,7 +47,9 @@ build_bench() {
 }
 
 # Build in BENCH_BUILD if set, and the MAC_CELLS = 2 simulator in its mac_cells_2 folder
+# Take the RTL from BENCH_RTL if set, for example a copy of an earlier version.
 build=${BENCH_BUILD:-build/bench}
+rtl=${BENCH_RTL:-rtl}
 build_cells2=$build/mac_cells_2
 kit=$FLOW_HOME/platforms/asap7/verilog/stdcell
 mkdir -p "$build"
@@ -55,9 +58,9 @@ build_start=$(date +%s)
 # Set MAC_CELLS in a copy of the package, and stop if the substitution did not take
 if [ "$wants_cells2" -eq 1 ]; then
   mkdir -p "$build_cells2"
-  sed -E "s/(localparam int MAC_CELLS =) [0-9]+;/\1 2;/" rtl/pimc_pkg.sv > "$build_cells2/pimc_pkg.sv"
+  sed -E "s/(localparam int MAC_CELLS =) [0-9]+;/\1 2;/" "$rtl/pimc_pkg.sv" > "$build_cells2/pimc_pkg.sv"
   if ! grep -q "localparam int MAC_CELLS = 2;" "$build_cells2/pimc_pkg.sv"; then
-    echo "could not set MAC_CELLS to 2 in a copy of rtl/pimc_pkg.sv"
+    echo "could not set MAC_CELLS to 2 in a copy of $rtl/pimc_pkg.sv"
     echo "BENCH FAIL"
     exit 1
   fi
@@ -72,7 +75,7 @@ if [ "$wants_default" -eq 1 ] && [ "$wants_cells2" -eq 1 ]; then
 fi
 pids=()
 if [ "$wants_default" -eq 1 ]; then
-  build_bench "$build" rtl/pimc_pkg.sv "$jobs" &
+  build_bench "$build" "$rtl/pimc_pkg.sv" "$jobs" &
   pids+=($!)
 fi
 if [ "$wants_cells2" -eq 1 ]; then
@@ -93,7 +96,7 @@ echo "built in $(( $(date +%s) - build_start )) s"
 failed=0
 total_start=$(date +%s.%N)
 for plusargs in "${runs[@]}"; do
-  name=$(echo "$plusargs" | sed -e 's/^+//' -e 's/ +/,/g')
+  name=$(echo "$plusargs" | sed -e 's/^+//' -e 's/ +/,/g' -e 's#/#_#g')
   log="$build/$name.log"
   start=$(date +%s.%N)
   simulator=$build/obj_dir/pimc_tb

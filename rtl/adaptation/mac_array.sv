@@ -205,9 +205,10 @@ module mac_array (
     end
   endfunction
 
-  // A block is unsound when a sum saturated, or when its shift exceeds what its own level
-  // needs by more than EXPONENT_SLACK bits: its shift is above EXPONENT_SLACK and no word
-  // that it wrote reaches bit EXPONENT_TARGET - EXPONENT_SLACK.
+  // A block is unsound when a sum saturated, or when it is summed above the lowest exponent
+  // (its shift is not zero) and no word that it wrote reaches bit
+  // EXPONENT_TARGET - EXPONENT_SLACK: its exponent then lies more than EXPONENT_SLACK above
+  // what its own level needs, counted without the clamp at the lowest exponent.
   localparam int EXPONENT_SLACK = pimc_pkg::EXPONENT_SLACK;
   localparam int LOW_BIT = EXPONENT_TARGET - EXPONENT_SLACK;
 
@@ -239,7 +240,7 @@ module mac_array (
       block_peak <= '0;
       block_overflow <= 1'b0;
       bank_saturated[take_bank] <= 1'b0;
-      bank_low[take_bank] <= (shift_next > 4'(EXPONENT_SLACK));
+      bank_low[take_bank] <= (shift_next != '0);
     end else begin
       block_peak <= block_peak | write_peak;
       block_overflow <= block_overflow || (|write_overflow);
