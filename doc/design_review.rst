@@ -275,7 +275,9 @@ Each row gives the finding, what was done and the run that shows where it stands
        settles at -2 to 1, or a fall inside a block from a higher level that hands on an
        exponent between the two levels', the first whole block at a level of -27 to -30 dBFS
        was solved on products that mostly round to 0 or 1, and its hand-over made the
-       cancelled power up to 9.2 dB higher than the RX power for one block.
+       cancelled power higher than the RX power for one block: in the bench's ``lowfall`` run
+       on the RTL before the fix, by up to 9.0 dB over 512 samples (8.0 dB with two MAC
+       cells) on 7 of 8 streams.
      - closed in the RTL
      - The excess is counted without the clamp: a block is unsound when a sum saturated, or
        when ``E > -3`` and no written word reaches bit 22 (in the partition's block shift, a

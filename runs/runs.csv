@@ -82,3 +82,4 @@ top_16_clock_balance_repaired_rtl,2026-12-28,flat timing of top and partitions (
 31_partition_vt_eco_and_top,2026-12-29,hold40 trial: flat func FF (hold +0.2 ps); its sign-off FAIL on slack (hold shift FF -0.04 ps),266.0,0.0,0.2,,,,
 32_clock_slew,2026-12-31,partition Vt ECO on c3dfcfc (flow's finish report; 9 swaps),2.14,0.0,4.75,,,,
 32_clock_slew,2026-12-31,partition sign-off SIGNOFF PASS (28 passed; hold func FF),2.1,0.0,4.8,,0,,
+33_level_fall_rule,2026-12-31,top trunk trial: tree stage and global route on early views of c3dfcfc (worst trunk pin 44.1 ps at SS),,,,,,,

@@ -11,30 +11,37 @@ at 1.0625 GHz (941 ps).
 
 ![Routed top of the RTL at commit 34e015b, the hold ECO of build/top at commit 6785347 (runs/31_partition_vt_eco_and_top.rst): eight partitions in a row between the south and north strips](doc/images/pimc_top_routed.png)
 
-**Status: the RTL at commit `34e015b` is verified (bench, model, proofs, sign-off's function
-groups). The partition is laid out again on it at commit `c3dfcfc`, with the tree stage's
-clock-slew changes of `runs/32_clock_slew.rst`; routed, extracted and through its clock and Vt
-ECOs, no clock pin of the partition is over the constraints' 75 ps in func or shift at SS, TT
-or FF (65.8 ps at most, at SS), and `SIGNOFF PASS pimc_branch: 28 passed` (setup +2.1 ps at SS,
-hold +4.8 ps at FF, `runs/32_clock_slew.rst`). The top has not been laid out on that partition yet: its last
-finished layout is the hold ECO of commit `6785347` on the partition of commit `74b292f`, and
-the figures of the top and of flat timing below are of that pair. The trunk change for the
-top's clock slew (a root buffer for each repeater) is in the flow and was tried only up to
-global routing, where it cleared the repeaters but left another trunk input over the limit
-(Known issues). Several figures of that pair miss targets: see Known issues.**
+**Status: not signed off. The design is signed off only when every level gives `SIGNOFF PASS`
+on one layout of the current RTL and the flat scripts (`make flat-timing`, `make clock-report`,
+`make clock-slew`) pass on that pair. The RTL at commit `9fc23f9` carries the repair of the
+unsound-block rule for falls of the TX level (review row C-14); it passes the bench (the new
+`lowfall` and `lowfall_cells2` runs, and `highlevel` and `highlevel_cells2`) and the model's
+tests, and has no finished layout yet. The last finished layouts are of the RTL at commit
+`34e015b`: the partition at commit `c3dfcfc` (`SIGNOFF PASS pimc_branch: 28 passed`, no clock
+pin over 75 ps, `runs/32_clock_slew.rst`), and the top at commit `6785347` on the partition of
+commit `74b292f` (`SIGNOFF PASS pimc_top: 29 passed`), whose flat figures miss the skew across
+the hierarchy, flat hold at FF and the clock-tree slew (Known issues, `signoff/pending`). The
+layout figures below are of those layouts, as each row says. The top's trunk change of commit
+`aac44f5` (one buffer per pair at each half's middle, the trunk's upper levels in rows of their
+own, double width and spacing) has been tried up to global routing only.**
 
 The correlator adds its products to 32-bit R and p words with shifts of `3 + E` and `4 + E`,
 rounded half up, where the block exponent `E` (-3 to 8) follows from the largest word of the
 block before. A block is not solved, and counts in `DISCARD_COUNT`, when a sum saturated or
-when its exponent lies more than four above what its own level needs (`E > 1` and no word
-reaching bit 22), as for the first whole block after a fall of the TX level. The
-specification's Blocks and Operating range give the rule and the measured range: from
--40 dBFS, where the PIM is above the RX noise, to full scale, with 32.6 to 50.6 dB of
-suppression at -5 to 0 dBFS in the bench (35.0 to 53.4 dB with two MAC cells), and 4.1 to
-35 dB in every 512-sample window after a fall from there to -21 dBFS
-(`runs/29_correlator_block_exponent.rst`, `runs/30_level_fall_and_cg_paths.rst`, review rows
-C-12 and C-13). The same RTL change shortens two CG engine paths for the
-partition's setup (`load_saturate18` and `step_subtract`, each proved in `tests/formal/`).
+when its exponent lies more than four above what its own level needs, counted without the
+clamp at `E = -3` (`E > -3` and no word reaching bit 22), as for the first whole block after a
+fall of the TX level. The specification's Blocks and Operating range give the rule and the
+measured range: from -40 dBFS, where the PIM is above the RX noise, to full scale, with 32.6 to
+50.6 dB of suppression at -5 to 0 dBFS in the bench (35.0 to 53.4 dB with two MAC cells), 4.1
+to 34.5 dB in every 512-sample window after a fall from there to -21 dBFS, and 2.1 to 31.5 dB
+(1.3 to 39.5 dB with two MAC cells) after the falls of the `lowfall` run from -8.5 to -4.5 dBFS
+to -30 to -27 dBFS (`runs/29_correlator_block_exponent.rst`,
+`runs/30_level_fall_and_cg_paths.rst`, `runs/33_level_fall_rule.rst`, review rows C-12 to
+C-14). Where the RX clips before a fall (PIM coefficients up to full scale at -9 dBFS and
+higher), the model's fall sweep reads the cancelled power up to 3.9 dB over the RX power after
+the fall (Known issues). The RTL change of commit `6ebaff9` also shortens two CG engine paths
+for the partition's setup (`load_saturate18` and `step_subtract`, each proved in
+`tests/formal/`).
 
 The same layout carries two changes of the tree stage for the flat clock slew: in the
 partition, the SRAM clock buffers hang on a feed buffer of their own and long tree nets are
@@ -72,7 +79,8 @@ feed net's driver, long clock nets get repeaters and clock nets are routed on M5
 Every figure below names its run. Unless marked, partition figures are from the sign-off of the
 Vt ECO of `build/branch` at commit `74b292f` and top and flat figures from the hold ECO of
 `build/top` at commit `6785347`, both of the RTL at commit `34e015b`. Bench and model figures
-are of the RTL at commit `34e015b`. Rows marked "previous layout" are of the RTL at commit
+are of the RTL at commit `9fc23f9` where the row names it, else of the RTL at commit
+`34e015b`. Rows marked "previous layout" are of the RTL at commit
 `2ec0c2e` (`build/branch_s15`, `build/top_s15`, `runs/top_16_clock_balance_repaired_rtl.rst`)
 and have no figure on the new layout yet.
 
@@ -82,7 +90,7 @@ and have no figure on the new layout yet.
 |---|---|---|---|
 | RX latency, pin to pin | at most 30 core cycles | 22 cycles | bench, every run with samples |
 | sustained throughput, slowest branch | at least 61.44 MS/s | 62.51 MS/s | bench `workload` |
-| PIM suppression over the operating range | cancelled power below RX power | 4.3 to 28.0 dB in the third block at -19 to -7 dBFS, bounded by the RX noise; 32.6 to 50.6 dB over blocks 5 and 6 at -5 to 0 dBFS (35.0 to 53.4 dB with two MAC cells); 4.1 to 35 dB in every 512-sample window after a fall to -21 dBFS | bench `workload`, `highlevel`, `highlevel_cells2` at commit `d37edc6`, runs/30_level_fall_and_cg_paths.rst |
+| PIM suppression over the operating range | cancelled power below RX power | 4.3 to 28.0 dB in the third block at -19 to -7 dBFS, bounded by the RX noise; 32.6 to 50.6 dB over blocks 5 and 6 at -5 to 0 dBFS (35.0 to 53.4 dB with two MAC cells); 4.1 to 34.5 dB in every 512-sample window after a fall to -21 dBFS, and 2.1 to 31.5 dB (1.3 to 39.5 dB with two MAC cells) after falls from -8.5 to -4.5 dBFS to -30 to -27 dBFS; open where the RX clips before a fall: up to 3.9 dB the other way in the model's fall sweep (Known issues) | bench `workload` at commit `d37edc6`; `highlevel`, `highlevel_cells2`, `lowfall`, `lowfall_cells2` and `model/fall_sweep.py` at commit `9fc23f9`, runs/33_level_fall_rule.rst |
 | partition cells | estimate 27,000; planned 54,000 | 62,447 at synthesis (sign-off) | runs/31_partition_vt_eco_and_top.rst |
 | partition utilization | 54% at start | 54.30% at start (standard cells over the core that the SRAMs and their halos leave) | `flow/check_floorplan.py` and `flow/report/utilization.py` on build/branch, runs/31_partition_vt_eco_and_top.rst |
 | partition setup WNS, SS func | 0 | +2.4 ps (sign-off, extracted); +247.2 ps at TT, +343.1 ps at FF | runs/31_partition_vt_eco_and_top.rst, runs/signoff.csv |
@@ -107,8 +115,8 @@ and have no figure on the new layout yet.
 Closed:
 - The specification (`doc/specification.rst`), the interface (`doc/interface.rst`) and the
   review table (`doc/design_review.rst`), which covers every finding of the plan's reviews; the
-  findings of the review of the first full pass (C-01 to C-08) and the four repairs of the RTL
-  (C-09 to C-13) each have a row with their status.
+  findings of the review of the first full pass (C-01 to C-08) and the six repairs of the RTL
+  (C-09 to C-14) each have a row with their status.
 - The bit-exact reference model (`model/`) and its generated vectors (`tests/cases/`).
 - The RTL of both levels at full size, frozen at commit `7bd5bed` with the outline
   (partition 64.152 x 255.69 um, die 580.77 x 281.07 um, within the limits' outline goals),
@@ -116,15 +124,17 @@ Closed:
   the specification with its bench, coverage and mutant results), the repairs of commit
   `2ec0c2e` (`runs/28_rtl_repairs.rst`), the block exponent of commits `4440559` and
   `fbaa9ec` (`runs/29_correlator_block_exponent.rst`), and the unsound blocks and CG engine
-  paths of commit `6ebaff9` (`runs/30_level_fall_and_cg_paths.rst`). Coverage, mutants and the
-  two proofs in `tests/formal/` are part of CI.
+  paths of commit `6ebaff9` (`runs/30_level_fall_and_cg_paths.rst`), and the unsound-block
+  rule of commit `9fc23f9` (`runs/33_level_fall_rule.rst`). Coverage, mutants and the two
+  proofs in `tests/formal/` are part of CI.
 - The solver's solve-time figures, measured by its unit test (`make solver-test`, part of CI,
   `runs/26_solve_time.rst`), which passes on the RTL at `34e015b` at both MAC_CELLS values (8 of
   8 seeds each).
-- The top-level testbench (`tb/`): fourteen runs, bit-exact against the model, among them
-  `highlevel` at -5 to 0 dBFS with a fall to -21 dBFS and `highlevel_cells2` on a build with
-  two MAC cells. Sign-off's bench takes twelve of them (it judges at most twelve), and CI runs
-  the other two. On the RTL at `d37edc6`, sign-off's function groups
+- The top-level testbench (`tb/`): sixteen runs, bit-exact against the model, among them
+  `highlevel` at -5 to 0 dBFS with a fall to -21 dBFS, `lowfall` with falls from -8.5 to
+  -4.5 dBFS to -30 to -27 dBFS at several places in a block, and `highlevel_cells2` and
+  `lowfall_cells2` on a build with two MAC cells. Sign-off's bench takes twelve of them (it
+  judges at most twelve), and CI runs the other four. On the RTL at `d37edc6`, sign-off's function groups
   (`--only lock,design,bench,coverage,mutants`) pass at both levels: coverage 99.04% of lines
   and 97.90% of branches in the partition, 99.10% and 98.17% at the top; mutants caught 29 of
   30 and 16 of 20 in the partition, 26 of 30 and 18 of 20 at the top. The two runs outside
@@ -173,43 +183,49 @@ Closed:
 
 ## Known issues
 
-These miss the kit's rules or the project's own limits although the sign-off command passes
-the level; `signoff/pending` lists none of them. Names follow the form level:check:item.
+These miss the kit's rules, the project's own limits or the specification's aims although the
+sign-off command passes the level. The clock-slew items carry the sign-off names
+(level:check:item); the misses of the project's own flat scripts also stand in
+`signoff/pending` with their figures.
 
 - `pimc_top:electrical:slew/func/SS`, `slew/func/TT`, `slew/func/FF`, `slew/shift/SS`,
   `slew/shift/TT` and `slew/shift/FF`: open. On the last finished top (hold ECO of commit
   `6785347`) `clock_trunk_repeat1/A` reads 105.8 ps at SS (103.6 at TT, 103.9 at FF) and
-  `clock_trunk_repeat0/A` 79.1 ps at SS (75.7 at TT), against 75 ps. The flow now gives each
-  repeater a root buffer of its own. On a trial tree stage of the top on the new partition's
-  early views (scratch build, global route, estimated parasitics at SS) the repeaters' inputs
-  read 61.1 and 52.1 ps, but `clock_trunk_pair2/A` read 91.4 ps, where the placement estimate
-  read 46.0 ps. That net (`clock_trunk_half1` to two pair buffers 72 um to each side) took
-  155.6 um of global route, against 159.6 um for its mirror in the west half, whose loads read
-  48 ps, so the difference is not in length; the layers that the route took have not been read. The top has not been routed or signed off with the change (`runs/32_clock_slew.rst`).
+  `clock_trunk_repeat0/A` 79.1 ps at SS (75.7 at TT), against 75 ps. The trunk of commit
+  `aac44f5` gives each repeater a root of its own and each pair a buffer of its own at its
+  half's middle, puts the trunk's upper levels 20 to 32 rows below the gates, and routes its
+  nets at double width and spacing. On a trial tree stage and global route of the top on the
+  early views of the partition of commit `c3dfcfc` (scratch build, estimated parasitics at SS),
+  every trunk pin reads 44.1 ps or less (`runs/33_level_fall_rule.rst`). The top has not been
+  routed, extracted or signed off with it.
 - `pimc_branch:electrical:slew/func/SS` and `slew/shift/SS`: closed on the partition of commit
-  `c3dfcfc`, which gives `SIGNOFF PASS` (28 passed), by the partition alone (0 clock pins over 75 ps, 65.8 ps at most at SS, scratch
-  timing of the routed and extracted database in each mode and corner); the signed-off partition
-  of commit `74b292f` read 76.5 and 75.8 ps at `clkbuf_leaf_13` and `_14_clock_pin_buffered/A`.
-  Flat with a top on it has not been run.
-- Skew across the hierarchy (`make clock-report`, on the signed-off pair): 115.1 ps at SS and
-  116.0 ps at FF against 100 ps. The north strip's registers (`u_cancel_stations` and the
-  `cancel_*` registers) are the earliest, from 461.2 ps at SS, and the partitions' the latest,
-  to 576.3 ps; the partitions' own spread grew from 49.1 to 60.3 ps with their clock ECO, whose
-  plan spreads the groups over up to 60 ps. The repair is a slower threshold voltage mix on the
-  north strip's tree in the top's hold ECO (its clock pass), or a narrower spread in the
-  partition's clock ECO, then the hold ECO, flat checks and the top's sign-off again
+  `c3dfcfc` (RTL of `34e015b`), which gives `SIGNOFF PASS` (28 passed), by the partition alone
+  (0 clock pins over 75 ps, 65.8 ps at most at SS, scratch timing of the routed and extracted
+  database in each mode and corner); the signed-off partition of commit `74b292f` read 76.5 and
+  75.8 ps at `clkbuf_leaf_13` and `_14_clock_pin_buffered/A`. The partition of the RTL at
+  `9fc23f9` is built with the same flow and has not been measured yet; flat with a top on it
+  has not been run.
+- Skew across the hierarchy (`make clock-report`, `signoff/pending` row `flat_skew`): 115.1 ps
+  at SS and 116.0 ps at FF against 100 ps on the last finished pair. The north strip's
+  registers (`u_cancel_stations` and the `cancel_*` registers) are the earliest, from 461.2 ps
+  at SS, and the partitions' the latest, to 576.3 ps; the partitions' own spread grew from 49.1
+  to 60.3 ps with their clock ECO, whose plan spreads the groups over up to 60 ps. Proposed and
+  not tried: a slower threshold voltage mix on the north strip's tree in the top's hold ECO
+  (its clock pass), or a narrower spread in the partition's clock ECO, judged on the new pair
   (`runs/31_partition_vt_eco_and_top.rst`).
-- Flat hold at FF on eight cancel outputs (-8.5 ps in func and -8.3 ps in shift on the
-  signed-off pair). 40 ps of margin at the stream outputs closed it in a trial (+0.2 ps) but
-  left one shift path at -0.04 ps in sign-off; moving the north strip's clock later, as for
-  the skew above, takes the cancel registers later too. The hand-off set has not been written
-  again on the new layout.
-- Level falls (not mended in this RTL): after the TX level falls by about 8 dB or more from a
-  level whose block exponent settles above -3 (about -11 dBFS and higher with one MAC cell),
-  the first whole block at the new level can be summed at `E` = -2 to 1, which the unsound
-  rule (`E > 1` and no word reaching bit 22) lets through; CG on it can hand over coefficients
-  that make the cancelled power higher than the RX power for a block. Seen in the model after a
-  fall from -7 to -28 dBFS; the bench's runs do not cover such a fall.
+- Flat hold at FF on eight cancel outputs (`make flat-timing`, `signoff/pending` row
+  `flat_hold`): -8.5 ps in func and -8.3 ps in shift on the last finished pair. 40 ps of margin
+  at the stream outputs closed it in a trial (+0.2 ps) but left one shift path at -0.04 ps in
+  sign-off; moving the north strip's clock later, as for the skew above, takes the cancel
+  registers later too. The hand-off set has not been written again on the new layout.
+- Falls of the TX level with the RX clipped before the fall: with PIM coefficients up to full
+  scale the RX clips above about -10 dBFS (0.3% of its samples at -9.5 dBFS, 41% at -4 dBFS),
+  the coefficients solved before the fall describe the clipped RX, and in the model's fall
+  sweep the cancelled power exceeds the RX power by up to 3.9 dB over 512 samples (3.6 dB with
+  two MAC cells) after falls from -9 to -4 dBFS to -22 to -40 dBFS, the PIM above the RX noise.
+  The rule of C-14 does not change that case: a scratch run of the model before it reads the
+  same worst windows after falls from -5 and -4 dBFS. Not mended
+  (`runs/33_level_fall_rule.rst`).
 - Partition clock tree (C-01): the partition's own tree takes more than the 240 ps share of the
   plan; flat, every clock pin is within its insertion limit (576.3 ps at most at SS against
   595 ps).
