@@ -134,11 +134,12 @@ Closed:
   `highlevel` at -5 to 0 dBFS with a fall to -21 dBFS, `lowfall` with falls from -8.5 to
   -4.5 dBFS to -30 to -27 dBFS at several places in a block, and `highlevel_cells2` and
   `lowfall_cells2` on a build with two MAC cells. Sign-off's bench takes twelve of them (it
-  judges at most twelve), and CI runs the other four. On the RTL at `d37edc6`, sign-off's function groups
-  (`--only lock,design,bench,coverage,mutants`) pass at both levels: coverage 99.04% of lines
-  and 97.90% of branches in the partition, 99.10% and 98.17% at the top; mutants caught 29 of
-  30 and 16 of 20 in the partition, 26 of 30 and 18 of 20 at the top. The two runs outside
-  sign-off's list passed on `6ebaff9` and `d37edc6` in separate runs.
+  judges at most twelve), and CI runs the other four. On the RTL at `9fc23f9`, sign-off's
+  function groups (`--only lock,design,bench,coverage,mutants`, in `build/signoff/s21_branch_func`
+  and `s21_top_func`) pass at both levels: coverage 99.04% of lines and 97.90% of branches in
+  the partition, 99.10% and 98.17% at the top; mutants caught 29 of 30 and 16 of 20 in the
+  partition, 26 of 30 and 18 of 20 at the top, the same figures as on `d37edc6`. The four runs
+  outside sign-off's list passed on `9fc23f9` in `tb/run.sh` runs of their own.
 - Scan chains stitched by location and clock group at both levels
   (`flow/common/scan_stitch.tcl`); on the layout of the RTL at `34e015b` the scan shift
   simulation passes on the partition's netlist (4 chains, 1,024 bits, `make scan-sim-branch`)
@@ -177,9 +178,11 @@ Closed:
   figures and a manifest. It ran on the signed-off pair of the previous layout (RTL at
   `2ec0c2e`): 30 files, the GDS read-back's 14 checks passing. It has not been written on the
   new layout.
-- `make ci`, mutants included, passes through `.ci/run` on a fresh clone of commit `756ae03`
-  with an empty home folder: 11 passed, 0 failed, in about 1,760 s beside the partition's
-  sign-off. Sign-off's lock check reads N/A there, since a clone has no lock beside it.
+- `make ci`, mutants included, passes through `.ci/run` on a fresh clone of commit `ee13942`
+  with an empty home folder: 11 passed, 0 failed, in about 3,960 s, niced beside the
+  partition's detailed routing on 12 threads (about 1,760 s on `756ae03` beside a sign-off).
+  Its bench job ran `highlevel_cells2`, `lowfall`, `lowfall_cells2` and `idle` with seed 2, all
+  passing. Sign-off's lock check reads N/A there, since a clone has no lock beside it.
 
 ## Known issues
 
@@ -229,8 +232,8 @@ sign-off command passes the level. The clock-slew items carry the sign-off names
 - Partition clock tree (C-01): the partition's own tree takes more than the 240 ps share of the
   plan; flat, every clock pin is within its insertion limit (576.3 ps at most at SS against
   595 ps).
-- Mutants that survive within the bars on the RTL at `d37edc6`: 6 of 50 at the top and 5 of 50
-  in the partition. Nine are the survivors that `runs/28_rtl_repairs.rst` argues, drawn again
+- Mutants that survive within the bars on the RTL at `9fc23f9`, as at `d37edc6`: 6 of 50 at
+  the top and 5 of 50 in the partition. Nine are the survivors that `runs/28_rtl_repairs.rst` argues, drawn again
   under new numbers. Top 109 (the pending update left out of bank 0's busy flag) is argued in
   `runs/29_correlator_block_exponent.rst`: with one MAC cell and samples at least 17 cycles
   apart, no bench run of the as-built RTL can reach it, and no test was added for it. Top 25
