@@ -89,6 +89,12 @@ where the route's guides gave M6 to 11 to 27 nets a row over the east quarter. A
     clock_trunk_pair0/A to pair3/A      26.7 to 30.7 ps
     clock_trunk_root0/A, root1/A        19.1, 18.9 ps
 
+Partition on the RTL of ``9fc23f9`` (``make vt-eco-branch``, ``build/branch``, flow of
+``c3dfcfc``): synthesis, placement, tree stage, global route and detailed route (0 violations)
+and the clock ECO ran; the Vt ECO read -30.73 ps of setup at SS before its swaps and -29.89 ps
+after 68 swaps to SLVT (hold 8.09 ps), and stopped on its own check (FLW-0595). Its worst paths
+have not been read yet; the stage's limit on swaps per pass left 1 swap a pass from pass 2 on.
+
 What is left
 ------------
 

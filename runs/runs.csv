@@ -83,3 +83,4 @@ top_16_clock_balance_repaired_rtl,2026-12-28,flat timing of top and partitions (
 32_clock_slew,2026-12-31,partition Vt ECO on c3dfcfc (flow's finish report; 9 swaps),2.14,0.0,4.75,,,,
 32_clock_slew,2026-12-31,partition sign-off SIGNOFF PASS (28 passed; hold func FF),2.1,0.0,4.8,,0,,
 33_level_fall_rule,2026-12-31,top trunk trial: tree stage and global route on early views of c3dfcfc (worst trunk pin 44.1 ps at SS),,,,,,,
+33_level_fall_rule,2026-12-31,partition Vt ECO on 9fc23f9 (stopped: setup still negative after 68 swaps),-29.89,,8.09,,0,,

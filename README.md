@@ -16,7 +16,7 @@ on one layout of the current RTL and the flat scripts (`make flat-timing`, `make
 `make clock-slew`) pass on that pair. The RTL at commit `9fc23f9` carries the repair of the
 unsound-block rule for falls of the TX level (review row C-14); it passes the bench (the new
 `lowfall` and `lowfall_cells2` runs, and `highlevel` and `highlevel_cells2`) and the model's
-tests, and has no finished layout yet. The last finished layouts are of the RTL at commit
+tests, and has no finished layout yet: its partition was routed (0 violations) and went through its clock ECO, but the Vt ECO stopped at -29.9 ps of setup at SS after 68 swaps (-30.7 ps before it), so the partition is not closed on it (`runs/33_level_fall_rule.rst`). The last finished layouts are of the RTL at commit
 `34e015b`: the partition at commit `c3dfcfc` (`SIGNOFF PASS pimc_branch: 28 passed`, no clock
 pin over 75 ps, `runs/32_clock_slew.rst`), and the top at commit `6785347` on the partition of
 commit `74b292f` (`SIGNOFF PASS pimc_top: 29 passed`), whose flat figures miss the skew across
